@@ -1,0 +1,447 @@
+Doubs-PRP interface
+===================
+
+The block has four AXI4-Stream ports, a clock and strobe input, three reset
+inputs and the scan ports. It has no register port: everything firmware sets
+arrives as configuration packets, and everything it reads leaves as result
+packets. A beat transfers on a rising edge of the port's clock at which
+``tvalid`` and ``tready`` are both high. Every input is registered at the
+boundary and every output comes from a register.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.0 GHz core clock
+   * - ``div_strobe``
+     - in
+     - 1
+     - clk_core
+     - divider phase strobe from the clock controller
+   * - ``rst_core_n``, ``rst_div2_n``, ``rst_div4_n``
+     - in
+     - 1 each
+     - asynchronous
+     - domain resets, active low
+   * - ``smp_tdata``
+     - in
+     - 32
+     - clk_div2
+     - one complex sample, I in bits 15:0 and Q in bits 31:16
+   * - ``smp_tvalid``
+     - in
+     - 1
+     - clk_div2
+     -
+   * - ``smp_tready``
+     - out
+     - 1
+     - clk_div2
+     -
+   * - ``rep_tdata``
+     - in
+     - 32
+     - clk_div2
+     - replica packet beats
+   * - ``rep_tvalid``, ``rep_tlast``
+     - in
+     - 1 each
+     - clk_div2
+     -
+   * - ``rep_tready``
+     - out
+     - 1
+     - clk_div2
+     -
+   * - ``cfg_tdata``
+     - in
+     - 64
+     - clk_div4
+     - configuration packet beats
+   * - ``cfg_tvalid``, ``cfg_tlast``
+     - in
+     - 1 each
+     - clk_div4
+     -
+   * - ``cfg_tready``
+     - out
+     - 1
+     - clk_div4
+     -
+   * - ``res_tdata``
+     - out
+     - 64
+     - clk_div4
+     - result packet beats
+   * - ``res_tvalid``, ``res_tlast``
+     - out
+     - 1 each
+     - clk_div4
+     -
+   * - ``res_tready``
+     - in
+     - 1
+     - clk_div4
+     -
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz shift clock
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` at the root and opens every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan_clk
+     - the eight scan chains
+
+The divided port clocks are not outputs. They rise together on the fourth
+``clk_core`` edge after the last edge at which ``div_strobe`` is sampled high,
+and every fourth edge after that, and ``clk_div2`` also rises halfway between.
+The neighbours' dividers must follow the same rule (Doubs-PRP specification,
+Clocks).
+
+The sample stream carries 122.88 Msps, a beat on about one div2 cycle in
+four. The DFE cannot wait: a beat offered while ``smp_tready`` is low is lost,
+and the block sets the time-base-lost flag. ``smp_tready`` is low only while
+the block's sample path or ring writer is in reset.
+
+Configuration packets
+---------------------
+
+A packet is a header beat and the beats that its type fixes, with ``tlast``
+on the last. Header bits 63:56 give the type and bits 50:48 the slot where one
+is used; other header bits are zero. Data beats carry a 256-bit entry low bits
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - beats after the header
+     - content
+   * - 0x10
+     - SEGMENTS
+     - 8
+     - beats 1 to 4: delay segment entry; beats 5 to 8: phase segment entry
+   * - 0x20
+     - GAINS
+     - 4
+     - gains entry
+   * - 0x30
+     - SCHEDULE
+     - 2
+     - beat 1: ``first_abs`` in bits 47:0; beat 2: ``first_sym`` in 15:0,
+       ``sat_mask`` in 23:16, ``M`` in 27:24, ``P`` in 39:32, ``K`` in 47:40
+   * - 0x40
+     - CONTROL
+     - 0
+     - header bit 0 ``run``, bit 1 clear the sticky flags
+
+``first_abs`` is the absolute sample index of symbol ``first_sym``'s cyclic
+prefix, counted from the combined reset. ``sat_mask`` selects the slots
+processed. ``M`` is 1 to 14 symbols an occasion, ``P >= M`` the occasion
+period in symbols and ``K`` 1 to 255 occasions a report period.
+
+A bad packet is discarded up to and including its ``tlast``, nothing of it is
+written and the bad-packet flag is set. A packet is bad when its type is
+unknown, its ``tlast`` comes early or late, its slot is above 7, or it is a
+SCHEDULE while the block runs.
+
+SEGMENTS writes the slot's inactive segment set. The set becomes active once
+the packet's ``tlast`` has been taken and both entries are written, at a cycle
+in which the predictor is not evaluating that slot. An evaluation therefore
+reads either the old pair or the new pair, never one of each.
+
+State table entries
+-------------------
+
+The table holds eight 256-bit entries for each slot, at address
+``8*slot + kind``. Unused bits are written zero and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - entry
+     - writer
+   * - 0, 1
+     - delay and phase segment, set A
+     - configuration
+   * - 2, 3
+     - delay and phase segment, set B
+     - configuration
+   * - 4
+     - gains
+     - configuration
+   * - 5
+     - loop state
+     - loops
+   * - 6, 7
+     - unused
+     -
+
+.. list-table:: Delay segment
+   :header-rows: 1
+
+   * - bits
+     - field
+     - unit
+   * - 47:0
+     - ``d0``
+     - 2^-28 sample
+   * - 87:48
+     - ``d1``
+     - 2^-28 sample per symbol
+   * - 119:88
+     - ``d2``
+     - 2^-28 sample per symbol squared
+   * - 151:120
+     - ``r0``
+     - 2^-28 sample per sample
+   * - 175:152
+     - ``r1``
+     - 2^-28 sample per sample per symbol
+   * - 191:176
+     - ``ref``
+     - symbol number, unsigned
+
+.. list-table:: Phase segment
+   :header-rows: 1
+
+   * - bits
+     - field
+     - unit
+   * - 39:0
+     - ``p0``
+     - 2^-40 turn, unsigned
+   * - 79:40
+     - ``p1``
+     - 2^-40 turn per symbol
+   * - 111:80
+     - ``p2``
+     - 2^-40 turn per symbol squared
+   * - 151:112
+     - ``f0``
+     - 2^-48 turn per sample
+   * - 183:152
+     - ``f1``
+     - 2^-48 turn per sample per symbol
+   * - 207:184
+     - ``fr``
+     - 2^-48 turn per sample squared
+   * - 223:208
+     - ``ref``
+     - symbol number, unsigned
+
+.. list-table:: Gains
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - start number
+   * - 12:8
+     - ``g_d1``, delay loop proportional shift
+   * - 20:16
+     - ``g_d2``, delay loop rate shift
+   * - 28:24
+     - ``g_p1``, phase loop proportional shift
+   * - 36:32
+     - ``g_p2``, phase loop frequency shift
+   * - 40
+     - loop enable
+
+.. list-table:: Loop state
+   :header-rows: 1
+
+   * - bits
+     - field
+     - unit
+   * - 47:0
+     - ``corr_d``
+     - 2^-28 sample
+   * - 95:48
+     - ``rate_d``
+     - 2^-28 sample per occasion
+   * - 135:96
+     - ``corr_p``
+     - 2^-40 turn
+   * - 175:136
+     - ``freq_p``
+     - 2^-40 turn per occasion
+   * - 183:176
+     - start number
+     -
+
+A slot is reused by writing its gains with a new start number. The loop state
+written under the old number then reads as zero, so the new satellite starts
+from its segments alone.
+
+Replica packets
+---------------
+
+Beat 0 is the header: 0xA5 in bits 31:24 and the symbol number in bits 15:0.
+Beats 1 to 512 carry the replica, sixteen samples a beat, slot 0 first:
+bits ``2i+1:2i`` of beat ``64*s + j + 1`` are sample ``16*j + i`` of slot ``s``,
+bit 0 the sign of ``rI`` and bit 1 the sign of ``rQ``. ``tlast`` is on beat 512.
+A packet with another header or length is discarded and sets the bad-packet
+flag.
+
+The replica port writes into a free ping-pong buffer and holds ``rep_tready``
+low while neither is free. A buffer becomes full at ``tlast`` and carries the
+packet's symbol number. The sequencer uses a buffer only for the symbol of
+that number and frees buffers of older symbols. If no buffer matches when the
+symbol's first slot has its window, every slot of the symbol is skipped and
+flagged replica-missing.
+
+Result packets
+--------------
+
+After each report period the block sends one packet for each active slot in
+slot order, ``LAGS + 3`` beats with ``tlast`` on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - 63:56
+     - 0xC0
+   * -
+     - 50:48
+     - slot
+   * -
+     - 47:40
+     - flags
+   * -
+     - 39:32
+     - symbols accumulated in the period
+   * -
+     - 31:16
+     - number of the period's last symbol
+   * -
+     - 15:0
+     - core cycles spent waiting for this slot's window in the last symbol,
+       saturating
+   * - 1
+     - 63:32
+     - core cycle stamp of the slot's first correlated sample in the last
+       symbol
+   * -
+     - 31:0
+     - stamp of its last correlated sample
+   * - 2
+     - 47:0
+     - ``corr_d`` after the period's last loop update
+   * -
+     - 63:48
+     - ``corr_p[39:24]``
+   * - 3 to LAGS + 2
+     - 31:0, 63:32
+     - I and Q sums of lanes 0 to ``LAGS - 1``
+
+The stamps count core cycles from the end of the core reset. After a reset
+of the report's domain cut a packet short, one beat with 0xEE in bits 63:56,
+zeros elsewhere and ``tlast`` closes it before the next packet.
+
+Flags
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set by
+     - scope
+   * - 0
+     - window overwritten
+     - a slot skipped because the ring had overwritten its window
+     - slot, period
+   * - 1
+     - replica missing
+     - a symbol skipped for want of its replica
+     - slot, period
+   * - 2
+     - report overrun
+     - the slot's previous report overtaken by this period's accumulation
+     - slot, period
+   * - 3
+     - time-base lost
+     - a refused sample beat, or the counter cleared by the combined reset
+     - sticky
+   * - 4
+     - bad packet
+     - a discarded configuration or replica packet
+     - sticky
+   * - 5
+     - reset
+     - a single-domain reset that cut a packet or a period
+     - sticky
+
+Sticky flags are cleared by a CONTROL packet with bit 1 set, and by the
+combined reset except for time-base lost, which the combined reset sets.
+
+Shared resources
+----------------
+
+Where two requests meet on one address or resource, the outcome is fixed as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requesters
+     - outcome
+   * - ring bank port
+     - ring writer, ring reader
+     - The reader wins. The writer's two-word buffer waits, and a word reaches
+       the ring within a few cycles; ``written`` counts only committed words.
+       A reader never reads a word the writer has not committed, because a
+       slot starts only when its window is written.
+   * - state table port
+     - loops, predictor, configuration
+     - Loops first, then the predictor, then configuration. Each entry has one
+       writer, so only a read and a write of the same entry can meet: the
+       predictor's read returns either the old or the new loop state, and the
+       predictor waits for a slot's loop update of the previous occasion
+       before evaluating it.
+   * - segment sets
+     - configuration, predictor
+     - A new set is written while inactive and switched between evaluations
+       of that slot.
+   * - accumulation banks
+     - ``prp_accum``, loops, report
+     - ``prp_accum`` first, then the loops, then the report. The report reads
+       a slot's entries after its period ends; if the next period writes them
+       first, the report's packet still completes and the next period's
+       packet for that slot carries the overrun flag.
+   * - replica buffers
+     - replica port, sequencer
+     - The port writes only a free buffer; the sequencer frees a buffer after
+       the symbol's last slot or when its symbol is older than the one due.

@@ -1,0 +1,482 @@
+Doubs-PRP specification
+=======================
+
+Doubs-PRP is the NTN positioning reference processor of the modem. It keeps
+the last 4,096 DFE samples in a ring, resamples and derotates them along each
+satellite's predicted delay and phase, correlates them against a sign replica
+at ``LAGS`` lags, and adds the lag sums coherently across PRS occasions.
+Second-order delay and phase loops close on the residual and write their state
+back beside the polynomial segments. The block is one flat level on ASAP7 with
+about 52,000 placed standard cells and nine SRAM macros, and its core clock
+runs at 1.0 GHz.
+
+The ports, packets, entries and flags are specified in the Doubs-PRP interface
+document. This document gives the function, the clocks and resets, the
+memories, the schedule and its budgets, and the floorplan.
+
+Function
+--------
+
+The L1 controller configures the block with packets on the 64-bit
+configuration stream. They carry, for each of up to eight satellite slots, a
+delay segment and a phase segment (quadratic polynomials in the symbol number
+that firmware derives from ephemeris), loop gains, the PRS schedule and a run
+control. Samples arrive from the DFE at 122.88 Msps on the 32-bit sample
+stream and are written into the ring. The replica of each PRS symbol arrives on
+the 32-bit replica stream, two sign bits a sample for all eight slots.
+
+For every symbol of the schedule and every active slot, in slot order:
+
+#. The predictor evaluates the slot's segments at the symbol and adds the
+   slot's loop corrections. This gives the absolute start position of the
+   slot's 1,024-sample useful part (12.28 fixed point), the resampler step,
+   the start phase, the frequency and the frequency rate.
+#. The sequencer waits until the ring holds the slot's window and the
+   replica of the symbol is in a ping-pong buffer, then loads the parameters
+   into the datapath. This is the satellite switch.
+#. For 1,024 consecutive core cycles the ring reader delivers the four samples
+   around the current position, the cubic Farrow resampler interpolates, the
+   derotator removes the predicted phase, and the correlator adds the product
+   with the replica into each of its ``LAGS`` lanes. Lane ``l`` correlates at
+   the lag offset ``l - LAGS/2``, so lane ``LAGS/2`` is the prompt.
+#. At the last sample the lanes are copied into a shadow and cleared in one
+   cycle, and ``prp_accum`` adds the shadow into the slot's entries of the
+   accumulation banks while the next slot runs.
+#. After the last symbol of an occasion the loops read the early, prompt and
+   late sums of each slot, update the delay and phase loops and write the loop
+   state back into the state table. After the last occasion of a report period
+   the report sends each slot's sums, loop state and flags on the result
+   stream.
+
+The arithmetic of every step is exact and is given below. The reference model
+(``model/prp_model.py``) implements the same definitions.
+
+Arithmetic
+----------
+
+Widths are two's complement unless stated. ``>>>`` is an arithmetic right
+shift (floor). A value "mod 2^N" wraps to N bits.
+
+Predictor
+~~~~~~~~~
+
+For symbol number ``sym`` and a segment with reference symbol ``ref``, the
+symbol offset ``dn`` is ``sym - ref`` read as a signed 16-bit value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - definition
+     - unit
+   * - delay
+     - ``(d0 + d1*dn + d2*dn*dn) mod 2^48``, signed
+     - 2^-28 sample
+   * - start_fx
+     - ``((S + 72) * 2^28 + delay + corr_d) mod 2^76``
+     - 2^-28 sample
+   * - start_int
+     - ``start_fx[75:28]``, the absolute index of the first sample
+     - sample
+   * - position0
+     - ``{start_int[11:0], start_fx[27:0]}``
+     - 12.28
+   * - step
+     - ``(2^28 + r0 + r1*dn) mod 2^40``
+     - 12.28
+   * - phase0
+     - ``(p0 + p1*dn + p2*dn*dn + corr_p) mod 2^40``
+     - 2^-40 turn
+   * - freq0
+     - ``(f0 + f1*dn) mod 2^40``, signed
+     - 2^-48 turn per sample
+   * - frate
+     - ``fr`` sign-extended to 40 bits
+     - 2^-48 turn per sample squared
+
+``S`` is the absolute sample index of the symbol's cyclic prefix (see
+Schedule), and ``S + 72`` the first sample of its useful part. The delay and
+phase segments each use their own reference symbol. ``corr_d`` and ``corr_p``
+come from the slot's loop state, or are zero when the loop state's start
+number differs from the gains entry's.
+
+Resampler
+~~~~~~~~~
+
+The position register ``pos`` (40 bits, unsigned 12.28) is loaded with
+``position0`` and advanced by ``step`` after each output sample, mod 2^40.
+Output sample ``k`` interpolates at ``pos``: ``n = pos[39:28]`` is a ring index
+and ``mu = pos[27:16]`` is an unsigned 12-bit fraction. With ``x_m1``, ``x0``,
+``x1``, ``x2`` the samples at ring indices ``n-1`` to ``n+2`` (mod 4,096), each
+of I and Q is interpolated by the Catmull-Rom cubic in Farrow form::
+
+    c1 = x1 - x_m1
+    c2 = 2*x_m1 - 5*x0 + 4*x1 - x2
+    c3 = -x_m1 + 3*x0 - 3*x1 + x2
+    t2 = ((c3 * mu) >>> 12) + c2
+    t1 = ((t2 * mu) >>> 12) + c1
+    t0 = ((t1 * mu) >>> 12) + 2*x0
+    y  = clamp(t0 >>> 1, -32768, 32767)
+
+The coefficients carry a factor of two, which the last shift removes. The
+products are exact.
+
+Derotator
+~~~~~~~~~
+
+The phase (40 bits, unsigned, 2^-40 turn), frequency (40 bits, 2^-48 turn per
+sample) and frequency rate (40 bits) are loaded with the first sample of a
+slot. Sample ``k`` uses ``m = phase[39:30]``, after which
+``phase += freq >>> 8`` and ``freq += frate``, both mod 2^40. The table holds
+``C[m] = round(16383 * cos(2*pi*(m + 0.5)/1024))`` and
+``S[m] = round(16383 * sin(2*pi*(m + 0.5)/1024))``, rounded half away from
+zero. The half-step offset makes the quarter-wave symmetry exact::
+
+    re = yI*C[m] + yQ*S[m]
+    im = yQ*C[m] - yI*S[m]
+    dI = re >>> 17
+    dQ = im >>> 17
+
+``dI`` and ``dQ`` lie within 14 bits and are carried as 15-bit values.
+
+Lanes
+~~~~~
+
+The pre-sums are ``A = dI + dQ`` and ``B = dI - dQ`` (16 bits). A replica
+sample is two sign bits, bit 0 for ``rI`` and bit 1 for ``rQ`` (0 is +1, 1 is
+-1), and the product ``d * conj(r)`` is one of the pre-sums or its negative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rQ bit, rI bit
+     - real part
+     - imaginary part
+   * - 0, 0
+     - A
+     - -B
+   * - 0, 1
+     - -B
+     - -A
+   * - 1, 0
+     - B
+     - A
+   * - 1, 1
+     - -A
+     - B
+
+For the samples ``k = 0 .. 1023`` of a slot, lane ``l`` adds the product of
+``d[k]`` with the replica sample ``r[(k - l + LAGS/2) mod 1024]`` into its I and
+Q accumulators (26 bits, mod 2^26). The correlation is cyclic over the useful
+part, because the cyclic prefix makes the channel circular. At the end of the
+slot the accumulators move to the shadow and restart from zero.
+
+Coherent add
+~~~~~~~~~~~~
+
+For each lane the shadow is sign-extended to 32 bits. On the first symbol of a
+report period it is written into the slot's entry; on later symbols it is
+added, mod 2^32. A slot that was skipped leaves its entries as they are, or
+writes zeros when the skipped symbol is the first of the period.
+
+Loops
+~~~~~
+
+After the last symbol of every occasion, for each slot whose gains entry
+enables the loop, with ``E``, ``P`` and ``L`` the sums of lanes ``LAGS/2 - 1``,
+``LAGS/2`` and ``LAGS/2 + 1`` and ``mag(z) = |I| + |Q|``::
+
+    e_d = (mag(L) - mag(E)) * 2^15 / (mag(L) + mag(E))
+    e_p = sgn(I_P) * Q_P * 2^15 / (|I_P| + |Q_P|)
+
+Both quotients are truncated toward zero and clamped to +/-32,767, a zero
+denominator gives zero, and ``sgn(0)`` is +1. The second-order loops then
+update, each sum using the new rate or frequency::
+
+    rate_d = (rate_d + (e_d << g_d2)) mod 2^48
+    corr_d = (corr_d + (e_d << g_d1) + rate_d) mod 2^48
+    freq_p = (freq_p + (e_p << g_p2)) mod 2^40
+    corr_p = (corr_p + (e_p << g_p1) + freq_p) mod 2^40
+
+The state is taken as zero when its start number differs from the gains
+entry's, and is written back with the gains entry's start number. A slot
+skipped in the occasion's last symbol keeps its state.
+
+Schedule
+--------
+
+Occasion ``o`` (0, 1, ...) holds ``M`` consecutive symbols and starts every
+``P`` symbols (``P >= M``). Symbol ``m`` of occasion ``o`` has the number
+``sym = first_sym + o*P + m`` (mod 2^16) and starts at the absolute sample
+``S = first_abs + (sym - first_sym) * 1096`` (mod 2^48), its useful part 72
+samples later. A report period is ``K`` occasions. Its first symbol writes the
+accumulation entries and the later ones add. The loops run after every
+occasion, the report after the last occasion of each period.
+
+The predictor iterates the schedule while ``run`` is set. A CONTROL packet with
+``run`` clear stops the block at the end of the current occasion. A new
+SCHEDULE is accepted only while the block is stopped, and ``run`` then starts
+at occasion 0 of it.
+
+Budgets
+~~~~~~~
+
+A symbol is 1,096 samples, or 8,919 core cycles at 122.88 Msps. The block must
+keep pace with that, and the specification's budget is 8,928 cycles a symbol
+with at most 24 cycles a satellite switch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - slot processing
+     - 8 slots x 1,024 samples = 8,192 cycles
+   * - switches
+     - 8 x 24 = 192 cycles
+   * - symbol
+     - 8,384 of 8,928 cycles (544 to spare)
+
+A symbol is processed while the next one arrives, so slot windows may lag the
+symbol start by up to about one symbol plus the spread of satellite delays.
+
+Ring. The ring holds 4,096 samples, 3.7 symbols, and wraps every 33,300 core
+cycles. The sequencer starts a slot only when the ring holds
+``written >= start_int + 1032`` (the window plus the interpolator's three
+neighbours and a margin for a step above one) and skips it when
+``written > start_int + 4096 - 256``: while the slot is read, about 126 more
+samples arrive, and 256 leaves room for them. The spread of satellite delays
+must therefore stay under about 1,800 samples.
+
+Ring port. The reader needs a new 128-bit word about every four cycles and
+three words to prime a slot; the writer needs one word every 32.5 cycles. The
+reader has priority and the two-word write buffer holds the writer's words
+meanwhile.
+
+Replica. A symbol's replica is 8 x 1,024 x 2 = 16,384 bits, one 256 x 64
+buffer. The stream delivers it in 513 beats, about 1.03 us at 500 MHz.
+
+Dump. ``prp_accum`` reads, adds and writes one entry every two div2 cycles,
+so ``LAGS`` entries take ``4 * LAGS`` core cycles, 256 at 64 lags, within the
+next slot's 1,048.
+
+Report. A slot's packet is ``LAGS + 3`` beats, so a period's report of eight
+slots at 64 lags is 536 beats, 2,144 core cycles at 250 MHz. It reads each
+slot's entries before that slot's next accumulation, at least a symbol later,
+unless the result stream holds it back; a report overtaken that way is
+flagged.
+
+Accumulation banks. Entry ``slot * LAGS + lag`` of the 512 (bank ``e[8]``,
+row ``e[7:0]``). Up to 64 lags all eight slots fit; above 64 lags only slots 0
+to 4 are accumulated.
+
+Crossings. At a switch about 200 bits of staged parameters move from div4
+registers into the core, and ring and replica words move from div2 registers
+into the core, each on one timed 1 ns path.
+
+Clocks
+------
+
+Every functional clock is ``clk_core`` passed through one clock gate at the
+root, so the three domains have the same structure from the pin to the leaves
+and a crossing sees only tree imbalance as skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - branches and logic
+   * - clk_core
+     - 1 ns
+     - free: strobe and phase counter, ring banks and writer, replica buffers,
+       reset sequencer; gated: ring reader, resampler, derotator, correlator,
+       replica reader, sequencer
+   * - clk_div2
+     - 2 ns
+     - free: sample and replica ports; gated: ``prp_accum`` and the
+       accumulation banks
+   * - clk_div4
+     - 4 ns
+     - free: configuration, state table, report, staging; gated: predictor,
+       loops
+   * - scan_clk
+     - 10 ns
+     - every branch, shift mode only
+
+Divider. A 2-bit phase counter on the free core branch counts every core edge
+and is loaded with 1 on the edge after ``div_strobe`` is sampled high. The
+div2 gate passes the core pulse after a cycle with an odd count, the div4 gate
+the pulse after a count of 3, and both are held off while the sampled strobe
+is high. The divided clocks therefore rise together on the fourth core edge
+after the last edge at which the strobe is sampled high, and every fourth edge
+after that; clk_div2 also rises two edges after each of those. An out-of-phase
+strobe can only stretch a divided period, and a strobe in phase changes
+nothing. No functional reset touches the counter.
+
+Idle gating. Each domain has a free and an idle-gated branch, six root gates
+in all. The activity enable, registered on the free core branch, is the OR of
+the busy flags of the sequencer, ``prp_accum``, the loops, the predictor, the
+report and the state-table arbiter, and of every reset in progress. A unit's
+busy flag stays high until the busy flag of the unit it hands work to has been
+seen high, so the enable never drops between two units. A gated divided
+branch is enabled by its phase and the activity enable together, in the same
+gate.
+
+Shift mode. ``test_mode`` selects ``scan_clk`` at the root mux and holds every
+gate's test enable, so all six branches run at 100 MHz and the divider is
+bypassed. ``scan_en`` selects the shift path of the eight chains.
+
+Crossings. The divided clocks are generated from ``clk_core`` with aligned
+edges, so every functional crossing is synchronous and timed at the 1 ns core
+edge spacing. There is no multicycle path. Control crossing between two
+frequencies uses a two-phase toggle handshake, in which the payload is held
+stable from the request's toggle until the acknowledge's. The three resets are
+the only asynchronous inputs.
+
+Clock budgets. Insertion delay is at most 350 ps on clk_core and 420 ps on the
+divided clocks, and skew at most 80 ps within each domain and across every
+crossing, at SS and FF. The SRAM clock pins are clocked about 25 ps early, so
+the macros' 50 ps input hold is met with at most one buffer a pin.
+
+Resets
+------
+
+Each domain has its own asynchronous reset pin, active low. It passes a
+two-flop synchronizer on the domain's free branch and a reset sequencer, and
+then resets the domain's logic synchronously.
+
+Sequencer. On assertion the sequencer first closes every port that feeds the
+domain (``hold``), then resets the logic; on release the logic leaves reset
+first and the ports reopen afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - ports closed by its hold
+     - hold to logic reset
+     - logic release to hold release
+   * - core
+     - sample, replica
+     - 4 core edges
+     - 3 core edges
+   * - div2
+     - sample, replica
+     - 2 div2 edges
+     - 2 div2 edges
+   * - div4
+     - configuration; result stream valid forced low
+     - 2 div4 edges
+     - 2 div4 edges
+
+A port's ready register closes on the first port edge after the hold, before
+the logic behind it is reset, so no port accepts a transfer while that logic
+is in reset.
+
+Minimum lengths. Each pin must stay asserted for its minimum length with the
+clocks running: 24 ns for ``rst_core_n`` and ``rst_div2_n``, and 48 ns for
+``rst_div4_n``. That covers two synchronizer edges, the close count, the first
+edge of the gated branch after the activity enable rises, and one more edge
+of the logic reset.
+
+Combined reset. The absolute sample counter and the packet-open bits of the
+streams are cleared only while all three domains are in reset at once.
+
+Power-up and scan exit. Both follow one sequence: all three resets asserted,
+the clocks quiet while ``test_mode`` changes, ``div_strobe`` pulsed, then the
+resets held for their minimum length counted from the strobe.
+
+A reset of one domain alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - effect
+   * - core
+     - The ring reader, datapath, correlator, replica reader and sequencer
+       clear, and the symbol in progress is abandoned. The sample and replica
+       ports close, so samples offered meanwhile are refused and the
+       time-base-lost flag is set.
+   * - div2
+     - The sample and replica ports and ``prp_accum`` clear. The counter is
+       kept. The time-base-lost flag is set, and the period in progress is
+       reported with the reset flag.
+   * - div4
+     - The configuration parser, schedule, predictor, loops, report and
+       staging clear; the block stops and firmware must send SCHEDULE and
+       CONTROL again. The state table keeps its contents, and every slot's
+       active segment set returns to A. A result packet cut short is closed
+       by an error beat with ``tlast``.
+
+An input packet cut by a reset of its domain is discarded up to and including
+its ``tlast``. A reset between packets loses nothing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - LEF cell
+     - clock
+     - content
+   * - 4 ring banks
+     - fakeram_256x128
+     - core free
+     - 4,096 samples, four to a word; sample ``a`` in word ``a[11:2]``, bank
+       ``a[11:10]``, row ``a[9:2]``
+   * - 2 replica buffers
+     - fakeram_256x64
+     - core free
+     - one symbol each; slot ``s`` word ``j`` at row ``32*s + j``
+   * - 2 accumulation banks
+     - fakeram_256x64
+     - div2 gated
+     - 512 entries of 32-bit I and Q sums
+   * - 1 state table
+     - fakeram7_64x256
+     - div4 free
+     - eight 256-bit entries a slot
+
+Every macro is single-port and sits behind its wrapper, which registers the
+read data on the cycle after a read and holds it. The macro's output is
+undefined after a cycle without a read. The macros' timing views are typical
+only, so every figure that rests on them is an estimate. The kit's simulation
+models OR a write into the old word and its ``fakeram7_64x256`` model is empty,
+so the testbench and the sign-off simulations use the project's own models,
+which overwrite.
+
+The state table has one write enable and no bit mask, so every entry has
+exactly one writer: the configuration writes segments and gains, and the
+loops write loop state.
+
+Floorplan
+---------
+
+The core is sized so that standard cells, taps and macros fill 53% of it, as
+a 3:2 rectangle with the long side north. The outline is fixed at RTL freeze.
+
+* South-west: the four ring banks as two back-to-back pairs (MY, R0, MY, R0),
+  each pair facing a shared pin channel that holds its write data and read
+  select. The macros' pins are on one vertical M4 edge.
+* North-west, over the ring: the replica buffer pair, with the sample and
+  replica input logic between the macros and the west pins.
+* Middle: the window, resampler and derotator between the ring channels and
+  the correlator.
+* East and centre: the correlator lanes as a compact array. The pre-sum
+  registers are replicated once for each quarter of the lanes, so no net fans
+  out to all of them.
+* North: the accumulation bank pair and the state table under the stream
+  pins, with configuration, predictor, loops and report beside them. The div4
+  staging registers sit beside the core sequencer.
+* South centre: the clock unit by the ``clk_core`` pin. The six root gates are
+  placed together and each drives its own tree.
+
+Pins: the sample and replica streams on the west side, the configuration and
+result streams on the north side, and the clock, strobe, resets and test pins
+on the south side. Signals are routed on M1 to M7. The grid has M1 and M2
+rails, M5 and M6 straps over the macros' M4 rails, and M8 and M9 for the
+supply pins.
