@@ -1,0 +1,234 @@
+import math
+import os
+import random
+import sys
+import unittest
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+import prp_model as prp  # noqa: E402
+
+
+def ring_from(values_i, values_q):
+    return np.asarray(values_i, dtype=np.int64), np.asarray(values_q, dtype=np.int64)
+
+
+class ResamplerTest(unittest.TestCase):
+    def test_zero_fraction_returns_sample(self):
+        rng = np.random.default_rng(1)
+        ring_i, ring_q = ring_from(rng.integers(-32768, 32768, prp.RING_SIZE),
+                                   rng.integers(-32768, 32768, prp.RING_SIZE))
+        position0 = 4000 << 28
+        y_i, y_q = prp.resample(ring_i, ring_q, position0, 1 << 28)
+        index = (4000 + np.arange(prp.USEFUL_LENGTH)) % prp.RING_SIZE
+        np.testing.assert_array_equal(y_i, ring_i[index])
+        np.testing.assert_array_equal(y_q, ring_q[index])
+
+    def test_ramp_interpolates_linearly(self):
+        ramp = np.arange(prp.RING_SIZE, dtype=np.int64) * 4 - 8000
+        ring_i, ring_q = ring_from(ramp, -ramp)
+        position0 = (100 << 28) | (3 << 26)
+        y_i, y_q = prp.resample(ring_i, ring_q, position0, 1 << 28)
+        expected = ramp[100:100 + prp.USEFUL_LENGTH] + 3
+        self.assertLessEqual(int(np.max(np.abs(y_i - expected))), 1)
+        self.assertLessEqual(int(np.max(np.abs(y_q + expected))), 1)
+
+    def test_scalar_formula(self):
+        rng = random.Random(2)
+        for _ in range(200):
+            taps = [rng.randrange(-32768, 32768) for _ in range(4)]
+            mu = rng.randrange(4096)
+            x_m1, x0, x1, x2 = taps
+            c1 = x1 - x_m1
+            c2 = 2 * x_m1 - 5 * x0 + 4 * x1 - x2
+            c3 = -x_m1 + 3 * x0 - 3 * x1 + x2
+            t2 = ((c3 * mu) >> 12) + c2
+            t1 = ((t2 * mu) >> 12) + c1
+            t0 = ((t1 * mu) >> 12) + 2 * x0
+            expected = max(-32768, min(32767, t0 >> 1))
+            got = prp.farrow(*[np.array([value], dtype=np.int64) for value in taps], np.array([mu]))
+            self.assertEqual(int(got[0]), expected)
+
+
+class DerotatorTest(unittest.TestCase):
+    def test_table(self):
+        self.assertEqual(prp.COSINE[0], 16383)
+        self.assertEqual(prp.SINE[0], round(16383 * math.sin(math.pi / 1024)))
+        for m in range(prp.TABLE_SIZE):
+            self.assertEqual(prp.SINE[m], prp.COSINE[(m - 256) % 1024])
+            self.assertEqual(prp.COSINE[m], -prp.COSINE[511 - m])
+        self.assertEqual(prp.round_half_away(-2.5), -3)
+        self.assertEqual(prp.round_half_away(2.5), 3)
+
+    def test_undoes_rotation(self):
+        phase = 0.37
+        freq = 2.1e-4
+        frate = 3.0e-9
+        k = np.arange(prp.USEFUL_LENGTH)
+        angle = 2 * np.pi * (phase + freq * k + 0.5 * frate * k * k)
+        y_i = np.round(20000 * np.cos(angle)).astype(np.int64)
+        y_q = np.round(20000 * np.sin(angle)).astype(np.int64)
+        phase0 = round(phase * 2 ** 40)
+        freq0 = prp.wrap(round((freq + 0.5 * frate) * 2 ** 48), 40)
+        rate = prp.wrap(round(frate * 2 ** 48), 40)
+        d_i, d_q = prp.derotate(y_i, y_q, phase0, freq0, rate)
+        gain = 20000 * 16383 / 2 ** 17
+        self.assertGreater(int(d_i.min()), gain * 0.99)
+        self.assertLess(int(np.abs(d_q).max()), gain * 0.01)
+
+    def test_negative_frequency_wraps(self):
+        index = prp.nco_indices(0, prp.wrap(-(1 << 38), 40), 0, 4)
+        self.assertEqual([int(value) for value in index], [0, 1023, 1022, 1021])
+
+
+class CorrelatorTest(unittest.TestCase):
+    def test_matches_lane_table(self):
+        rng = np.random.default_rng(3)
+        lags = 32
+        d_i = rng.integers(-8192, 8192, prp.USEFUL_LENGTH)
+        d_q = rng.integers(-8192, 8192, prp.USEFUL_LENGTH)
+        bits_i = rng.integers(0, 2, prp.USEFUL_LENGTH)
+        bits_q = rng.integers(0, 2, prp.USEFUL_LENGTH)
+        acc_i, acc_q = prp.correlate(d_i, d_q, bits_i, bits_q, lags)
+        for lane in (0, 15, 16, 17, 31):
+            offset = lane - lags // 2
+            sum_i = sum_q = 0
+            for k in range(prp.USEFUL_LENGTH):
+                r = (k - offset) % prp.USEFUL_LENGTH
+                real, imag = prp.lane_product(int(d_i[k]), int(d_q[k]), int(bits_i[r]), int(bits_q[r]))
+                sum_i += real
+                sum_q += imag
+            self.assertEqual((int(acc_i[lane]), int(acc_q[lane])), (prp.signed(sum_i, 26), prp.signed(sum_q, 26)))
+
+    def test_noiseless_satellite_peaks_in_prompt(self):
+        lags = 48
+        satellite = gen_cases.Satellite("test", 7, 2000.0, (23.4, 1.5e-5, 2e-11), (0.2, 1.7e-4, 5e-11))
+        case = gen_cases.Case("test", lags, grid_start=200, base_symbol=10, satellites=[satellite], seed=8)
+        samples_i, samples_q = gen_cases.render([satellite], 200, 4 * prp.SYMBOL_LENGTH, 9, noise=0.0)
+        delay_entry, phase_entry = gen_cases.fit_segments(satellite, case, ref_index=1)
+        prediction = prp.predict(delay_entry, phase_entry, gen_cases.gains_entry(1, 0), 0,
+                                 case.symbol_number(2), case.symbol_start(2))
+        model = prp.PrpModel(lags, samples_i, samples_q)
+        bits_i, bits_q = satellite.code(2)
+        acc_i, acc_q = model.correlate_slot(prediction, bits_i, bits_q)
+        power = np.abs(acc_i) + np.abs(acc_q)
+        self.assertEqual(int(np.argmax(power)), lags // 2)
+        self.assertGreater(int(acc_i[lags // 2]), 20 * abs(int(acc_q[lags // 2])))
+        self.assertLess(abs(prp.delay_discriminator((acc_i[23], acc_q[23]), (acc_i[25], acc_q[25]))), 2000)
+
+
+class PredictorTest(unittest.TestCase):
+    def test_worked_example(self):
+        delay_entry = prp.pack_entry(prp.DELAY_FIELDS, d0=int(5.5 * 2 ** 28), d1=-(1 << 26), d2=1 << 20,
+                                     r0=-300, r1=2, ref=0xFFFE)
+        phase_entry = prp.pack_entry(prp.PHASE_FIELDS, p0=(1 << 40) - 5, p1=7, p2=-1, f0=-1000, f1=3,
+                                     fr=-2, ref=1)
+        gains = prp.pack_entry(prp.GAINS_FIELDS, start=4)
+        loop = prp.pack_entry(prp.LOOP_FIELDS, corr_d=-(1 << 27), corr_p=100, start=4)
+        result = prp.predict(delay_entry, phase_entry, gains, loop, 1, 5000)
+        dn = 3
+        delay = int(5.5 * 2 ** 28) - (1 << 26) * dn + (1 << 20) * dn * dn
+        start_fx = (5072 << 28) + delay - (1 << 27)
+        self.assertEqual(result["start_int"], start_fx >> 28)
+        self.assertEqual(result["position0"], ((start_fx >> 28) % 4096 << 28) | (start_fx & prp.mask(28)))
+        self.assertEqual(result["step"], (1 << 28) - 300 + 2 * dn)
+        self.assertEqual(result["phase0"], prp.wrap((1 << 40) - 5 + 100, 40))
+        self.assertEqual(result["freq0"], prp.wrap(-1000, 40))
+        self.assertEqual(result["frate"], prp.wrap(-2, 40))
+
+        stale = prp.pack_entry(prp.LOOP_FIELDS, corr_d=-(1 << 27), corr_p=100, start=3)
+        self.assertEqual(prp.predict(delay_entry, phase_entry, gains, stale, 1, 5000)["corr_d"], 0)
+
+
+class LoopTest(unittest.TestCase):
+    def test_restoring_division(self):
+        rng = random.Random(4)
+        for _ in range(500):
+            denominator = rng.randrange(1, 1 << 34)
+            numerator = rng.randrange(-denominator, denominator + 1)
+            quotient = abs(numerator) * 32768 // denominator
+            expected = max(-32767, min(32767, quotient if numerator >= 0 else -quotient))
+            self.assertEqual(prp.scaled_ratio(numerator, denominator), expected)
+        self.assertEqual(prp.scaled_ratio(5, 0), 0)
+        self.assertEqual(prp.delay_discriminator((0, 0), (10, -4)), 32767)
+        self.assertEqual(prp.phase_discriminator((0, -7)), -32767)
+        self.assertEqual(prp.phase_discriminator((-3, 1)), -8192)
+
+    def test_second_order_update(self):
+        gains = prp.unpack_entry(prp.GAINS_FIELDS, gen_cases.gains_entry(1, 1, 4, 2, 6, 3))
+        state = {"corr_d": 0, "rate_d": 0, "corr_p": 0, "freq_p": 0, "start": 1}
+        state, e_d, e_p = prp.loop_update(state, gains, (100, 0), (300, -100), (300, 0))
+        self.assertEqual(e_d, 16384)
+        self.assertEqual(e_p, -8192)
+        self.assertEqual(state["rate_d"], 16384 << 2)
+        self.assertEqual(state["corr_d"], (16384 << 4) + (16384 << 2))
+        self.assertEqual(prp.signed(state["corr_p"], 40), -(8192 << 6) - (8192 << 3))
+
+
+class PacketTest(unittest.TestCase):
+    def setUp(self):
+        self.entry = prp.pack_entry(prp.GAINS_FIELDS, start=9, g_d1=3, enable=1)
+
+    def test_bad_configuration_packets(self):
+        good = prp.gains_packet(2, self.entry)
+        self.assertIsNotNone(prp.parse_config_packet(good))
+        unknown = [(prp.config_header(0x50), True)]
+        short = good[:-1]
+        short[-1] = (short[-1][0], True)
+        long_packet = [(data, False) for data, _ in good] + [(0, True)]
+        high_slot = list(good)
+        high_slot[0] = (prp.config_header(prp.GAINS, 8), False)
+        for packet in (unknown, short, long_packet, high_slot):
+            self.assertIsNone(prp.parse_config_packet(packet))
+
+    def test_bad_packet_sets_flag_and_writes_nothing(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        short = prp.gains_packet(2, self.entry)[:-1]
+        short[-1] = (short[-1][0], True)
+        model.simulate([(0, short)], [])
+        self.assertEqual(model.table[2][prp.KIND_GAINS], 0)
+        self.assertEqual(model.sticky, prp.FLAG_TIMEBASE_LOST | prp.FLAG_BAD_PACKET)
+        model = prp.PrpModel(32, zeros, zeros)
+        model.simulate([(0, prp.gains_packet(2, self.entry))], [])
+        self.assertEqual(model.table[2][prp.KIND_GAINS], self.entry)
+        self.assertEqual(model.sticky, prp.FLAG_TIMEBASE_LOST)
+
+    def test_segments_write_inactive_set(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        model.simulate([(0, prp.segments_packet(5, 11, 12)), (0, prp.segments_packet(5, 21, 22))], [])
+        self.assertEqual(model.table[5][:4], [21, 22, 11, 12])
+        self.assertEqual(model.active_set[5], 0)
+
+    def test_replica_round_trip(self):
+        rng = np.random.default_rng(5)
+        bits_i = [rng.integers(0, 2, prp.USEFUL_LENGTH) for _ in range(prp.SLOTS)]
+        bits_q = [rng.integers(0, 2, prp.USEFUL_LENGTH) for _ in range(prp.SLOTS)]
+        beats = prp.replica_packet(0x1234, bits_i, bits_q)
+        self.assertEqual(len(beats), prp.REPLICA_BEATS)
+        self.assertEqual(beats[1][0] & 3, int(bits_i[0][0]) | (int(bits_q[0][0]) << 1))
+        symbol, got_i, got_q = prp.parse_replica_packet(beats)
+        self.assertEqual(symbol, 0x1234)
+        np.testing.assert_array_equal(got_i[6], bits_i[6])
+        np.testing.assert_array_equal(got_q[7], bits_q[7])
+        self.assertIsNone(prp.parse_replica_packet(prp.replica_packet(0x1234, bits_i, bits_q, header=0xA4)))
+        self.assertIsNone(prp.parse_replica_packet(beats[:-1]))
+
+
+class CaseTest(unittest.TestCase):
+    def test_smoke_case_is_free_of_hazards(self):
+        case = gen_cases.build_smoke(32)
+        length = int(case.dry_run(20 * prp.SYMBOL_LENGTH).end_time) + 400
+        samples_i, samples_q = gen_cases.render(case.satellites, case.grid_start, length, case.seed)
+        model = case.run(samples_i, samples_q, compute=True)
+        self.assertEqual(model.hazards(), [])
+        self.assertEqual(len(model.results), 4 * (32 + 3))
+        self.assertEqual([entry["skip"] for entry in model.slot_log], [0, 0, 0, 0])
+
+
+if __name__ == "__main__":
+    unittest.main()
