@@ -1,0 +1,1315 @@
+`timescale 1ns/1ps
+
+module doubs_prp_tb;
+
+  // SIZES
+  localparam int SMP_DEPTH = 1 << 17;
+  localparam int REP_DEPTH = 1 << 16;
+  localparam int CFG_DEPTH = 1 << 12;
+  localparam int RES_DEPTH = 1 << 16;
+  localparam int PKT_DEPTH = 1 << 10;
+  localparam int REC_DEPTH = 1 << 12;
+  localparam int MAX_ERRORS = 12;
+
+  localparam int CORE = 0;
+  localparam int DIV2 = 1;
+  localparam int DIV4 = 2;
+
+  // DFE rate as a fraction of the div2 rate (122.88 Msps on 500 MHz)
+  localparam int DFE_STEP = 12288;
+  localparam int DFE_WRAP = 50000;
+
+  // Minimum reset lengths and port reopening bounds
+  localparam int MIN_RESET_CORE_NS = 24;
+  localparam int MIN_RESET_DIV2_NS = 24;
+  localparam int MIN_RESET_DIV4_NS = 48;
+  localparam longint REOPEN_SMP_EDGES = 16;
+  localparam longint REOPEN_CFG_EDGES = 24;
+
+  localparam logic [7:0] TYPE_SEGMENTS = 8'h10;
+  localparam logic [7:0] TYPE_GAINS = 8'h20;
+  localparam logic [7:0] TYPE_CONTROL = 8'h40;
+  localparam logic [7:0] TYPE_RESULT = 8'hC0;
+  localparam logic [7:0] TYPE_CUT = 8'hEE;
+
+  // RUN SETTINGS
+  string run_name = "smoke";
+  string case_name = "";
+  real period_ns = 1.0;
+  int unsigned seed = 1;
+  int error_count = 0;
+  logic run_finished = 1'b0;
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic clk_div2 = 1'b0;
+  logic clk_div4 = 1'b0;
+  logic div_strobe = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_div2_n = 1'b0;
+  logic rst_div4_n = 1'b0;
+  logic [31:0] smp_tdata = 32'd0;
+  logic smp_tvalid = 1'b0;
+  wire smp_tready;
+  logic [31:0] rep_tdata = 32'd0;
+  logic rep_tvalid = 1'b0;
+  logic rep_tlast = 1'b0;
+  wire rep_tready;
+  logic [63:0] cfg_tdata = 64'd0;
+  logic cfg_tvalid = 1'b0;
+  logic cfg_tlast = 1'b0;
+  wire cfg_tready;
+  wire [63:0] res_tdata;
+  wire res_tvalid;
+  wire res_tlast;
+  logic res_tready = 1'b1;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  wire [7:0] scan_out;
+
+  doubs_prp dut (
+    .clk_core   (clk_core),
+    .div_strobe (div_strobe),
+    .rst_core_n (rst_core_n),
+    .rst_div2_n (rst_div2_n),
+    .rst_div4_n (rst_div4_n),
+    .smp_tdata  (smp_tdata),
+    .smp_tvalid (smp_tvalid),
+    .smp_tready (smp_tready),
+    .rep_tdata  (rep_tdata),
+    .rep_tvalid (rep_tvalid),
+    .rep_tlast  (rep_tlast),
+    .rep_tready (rep_tready),
+    .cfg_tdata  (cfg_tdata),
+    .cfg_tvalid (cfg_tvalid),
+    .cfg_tlast  (cfg_tlast),
+    .cfg_tready (cfg_tready),
+    .res_tdata  (res_tdata),
+    .res_tvalid (res_tvalid),
+    .res_tlast  (res_tlast),
+    .res_tready (res_tready),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // REPORTING
+  task automatic fail(input string message);
+    if (run_finished) begin
+      return;
+    end
+    error_count = error_count + 1;
+    $display("ERROR run=%s t=%0.1f ns: %s", run_name, $realtime, message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+  endtask
+
+  task automatic note(input string message);
+    if (run_finished) begin
+      return;
+    end
+    $display("run=%s t=%0.1f ns: %s", run_name, $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    if (!run_finished) begin
+      run_finished = 1'b1;
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish(0);
+    end
+  endtask
+
+  // CLOCKS
+  // The divided clocks come from the bench's own copy of the divider rule:
+  // both rise on the 4th core edge after the strobe is sampled high, and the
+  // divided pulses are suppressed while the sampled strobe is high.
+  logic [1:0] divider_phase = 2'd0;
+  logic strobe_q = 1'b0;
+  logic divider_synced = 1'b0;
+  logic pass_div2 = 1'b0;
+  logic pass_div4 = 1'b0;
+  logic div2_edge = 1'b0;
+  logic div4_edge = 1'b0;
+  longint core_edges = 0;
+  longint strobe_edge = -1;
+  longint monitor_start_edge = 64'h7fff_ffff_ffff_ffff;
+
+  // Mirror of the reset synchronizers and sequencers, in each domain's edges.
+  // forbid marks an edge that ends a cycle in which the logic was in reset.
+  int reset_settle [3] = '{4, 2, 1};
+  logic [2:0] sync_first = 3'b000;
+  logic [2:0] sync_second = 3'b000;
+  logic [2:0] in_reset = 3'b000;
+  logic [2:0] forbid = 3'b000;
+  int sync_count [3] = '{0, 0, 0};
+  longint release_edge [3] = '{0, 0, 0};
+  longint smp_grace_until = 0;
+  longint smp_first_accept = 0;
+  longint cfg_first_accept = 0;
+
+  task automatic mirror_step(input int domain, input logic pin_n);
+    logic held;
+    held = in_reset[domain];
+    if (sync_second[domain]) begin
+      sync_count[domain] = sync_count[domain] + 1;
+    end else begin
+      sync_count[domain] = 0;
+    end
+    in_reset[domain] = sync_second[domain] && (sync_count[domain] >= reset_settle[domain] + 1);
+    sync_second[domain] = sync_first[domain];
+    sync_first[domain] = !pin_n;
+    forbid[domain] = held;
+    if (held && !in_reset[domain]) begin
+      release_edge[domain] = core_edges;
+      if (domain != DIV4) begin
+        smp_grace_until = core_edges + REOPEN_SMP_EDGES;
+        smp_first_accept = 0;
+      end else begin
+        cfg_first_accept = 0;
+      end
+    end
+  endtask
+
+  initial begin : clock_generator
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_div2 = pass_div2;
+      clk_div4 = pass_div4;
+      div2_edge = pass_div2;
+      div4_edge = pass_div4;
+      core_edges = core_edges + 1;
+      mirror_step(CORE, rst_core_n);
+      if (pass_div2) begin
+        mirror_step(DIV2, rst_div2_n);
+      end
+      if (pass_div4) begin
+        mirror_step(DIV4, rst_div4_n);
+      end
+      divider_phase = strobe_q ? 2'd1 : divider_phase + 2'd1;
+      if (strobe_q) begin
+        divider_synced = 1'b1;
+      end
+      strobe_q = div_strobe;
+      if (div_strobe) begin
+        strobe_edge = core_edges;
+      end
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+      clk_div2 = 1'b0;
+      clk_div4 = 1'b0;
+      pass_div2 = divider_synced && divider_phase[0] && !strobe_q;
+      pass_div4 = divider_synced && (divider_phase == 2'd3) && !strobe_q;
+    end
+  end
+
+  function automatic logic domain_busy(input int domain);
+    logic pin_n;
+    pin_n = domain == CORE ? rst_core_n : domain == DIV2 ? rst_div2_n : rst_div4_n;
+    return !pin_n || sync_first[domain] || sync_second[domain] || in_reset[domain];
+  endfunction
+
+  // CASE VECTORS
+  logic [31:0] smp_mem [SMP_DEPTH];
+  logic [35:0] rep_mem [REP_DEPTH];
+  logic [67:0] cfg_mem [CFG_DEPTH];
+  logic [67:0] res_mem [RES_DEPTH];
+  logic [47:0] cfg_at [PKT_DEPTH];
+  logic [47:0] rep_at [PKT_DEPTH];
+  logic [63:0] params [8];
+  int cfg_start [PKT_DEPTH];
+  int rep_start [PKT_DEPTH];
+  int cfg_packets = 0;
+  int rep_packets = 0;
+  longint smp_total = 0;
+  int res_total = 0;
+  int lags = 0;
+  longint end_sample = 0;
+  logic [7:0] gains_start_offset = 8'd0;
+
+  function automatic logic file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic read_case_file(input string file_name, output logic present);
+    string path;
+    path = {"tests/cases/", case_name, "/", file_name};
+    present = file_exists(path);
+    if (!present) begin
+      fail($sformatf("case file %s is missing", path));
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    logic present;
+    int beat;
+    case_name = name;
+    folder = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < CFG_DEPTH; i++) begin
+      cfg_mem[i] = {4'hf, 64'd0};
+    end
+    for (int i = 0; i < REP_DEPTH; i++) begin
+      rep_mem[i] = {4'hf, 32'd0};
+    end
+    for (int i = 0; i < RES_DEPTH; i++) begin
+      res_mem[i] = {4'hf, 64'd0};
+    end
+    for (int i = 0; i < PKT_DEPTH; i++) begin
+      cfg_at[i] = '1;
+      rep_at[i] = '1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      params[i] = '1;
+    end
+
+    read_case_file("params.hex", present);
+    if (present) $readmemh({folder, "params.hex"}, params);
+    read_case_file("smp.hex", present);
+    if (present) $readmemh({folder, "smp.hex"}, smp_mem);
+    read_case_file("rep.hex", present);
+    if (present) $readmemh({folder, "rep.hex"}, rep_mem);
+    read_case_file("rep_at.hex", present);
+    if (present) $readmemh({folder, "rep_at.hex"}, rep_at);
+    read_case_file("cfg.hex", present);
+    if (present) $readmemh({folder, "cfg.hex"}, cfg_mem);
+    read_case_file("cfg_at.hex", present);
+    if (present) $readmemh({folder, "cfg_at.hex"}, cfg_at);
+    read_case_file("res.hex", present);
+    if (present) $readmemh({folder, "res.hex"}, res_mem);
+    if (error_count != 0) begin
+      finish_run();
+    end
+
+    smp_total = longint'(params[0]);
+    res_total = int'(params[1]);
+    lags = int'(params[2]);
+    end_sample = longint'(params[3]);
+    if (smp_total <= 0 || smp_total > longint'(SMP_DEPTH) || res_total >= RES_DEPTH || lags < 32 || lags > 96) begin
+      fail($sformatf("case %s: params.hex out of range (samples %0d, result beats %0d, LAGS %0d)",
+                     case_name, smp_total, res_total, lags));
+      finish_run();
+    end
+
+    // packet boundaries
+    cfg_packets = 0;
+    beat = 0;
+    while (beat < CFG_DEPTH && cfg_mem[beat][67:65] == 3'b000) begin
+      if (beat == 0 || cfg_mem[beat - 1][64]) begin
+        cfg_start[cfg_packets] = beat;
+        cfg_packets = cfg_packets + 1;
+      end
+      beat = beat + 1;
+    end
+    cfg_start[cfg_packets] = beat;
+    rep_packets = 0;
+    beat = 0;
+    while (beat < REP_DEPTH && rep_mem[beat][35:33] == 3'b000) begin
+      if (beat == 0 || rep_mem[beat - 1][32]) begin
+        rep_start[rep_packets] = beat;
+        rep_packets = rep_packets + 1;
+      end
+      beat = beat + 1;
+    end
+    rep_start[rep_packets] = beat;
+    if (cfg_at[cfg_packets] != '1 || (cfg_packets > 0 && cfg_at[cfg_packets - 1] == '1)) begin
+      fail($sformatf("case %s: cfg_at.hex does not give one index for each of %0d packets", case_name, cfg_packets));
+    end
+    if (rep_at[rep_packets] != '1 || (rep_packets > 0 && rep_at[rep_packets - 1] == '1)) begin
+      fail($sformatf("case %s: rep_at.hex does not give one index for each of %0d packets", case_name, rep_packets));
+    end
+    if (res_total > 0 && (res_mem[res_total - 1][67:64] != 4'b0001 || res_mem[res_total][67:65] == 3'b000)) begin
+      fail($sformatf("case %s: res.hex does not hold %0d beats ending in tlast", case_name, res_total));
+    end
+    note($sformatf("case %s: %0d samples, %0d configuration packets, %0d replica packets, %0d result beats, LAGS %0d",
+                   case_name, smp_total, cfg_packets, rep_packets, res_total, lags));
+  endtask
+
+  // A replay after a full reset must not meet loop state left in the table
+  // by the first pass, so every start number of its gains packets is moved by
+  // an offset that lands on no start number already sent for that slot.
+  logic [255:0] starts_sent [8] = '{default: '0};
+
+  task automatic choose_gains_offset();
+    logic clash;
+    logic [2:0] slot;
+    logic [7:0] start;
+    for (int offset = 0; offset < 256; offset++) begin
+      clash = 1'b0;
+      for (int p = 0; p < cfg_packets; p++) begin
+        if (cfg_mem[cfg_start[p]][63:56] == TYPE_GAINS) begin
+          slot = cfg_mem[cfg_start[p]][50:48];
+          start = cfg_mem[cfg_start[p] + 1][7:0] + 8'(offset);
+          if (starts_sent[slot][start]) clash = 1'b1;
+        end
+      end
+      if (!clash) begin
+        gains_start_offset = 8'(offset);
+        return;
+      end
+    end
+    fail("no start-number offset keeps the replay clear of the first pass");
+  endtask
+
+  // RESULT EXPECTATIONS
+  logic compare_on = 1'b0;
+  logic expect_cut_beat = 1'b0;
+  logic [7:0] flags_required = 8'h00;
+  logic [7:0] flags_forbidden = 8'h00;
+  longint flags_check_from = 0;
+  int res_position = 0;
+
+  // SAMPLE DRIVER
+  logic smp_run = 1'b0;
+  logic smp_burst = 1'b0;
+  longint smp_next = 0;
+  longint samples_sent = 0;
+  longint smp_dropped = 0;
+  int dfe_phase = 0;
+
+  always @(posedge clk_div2) begin : sample_driver
+    logic accepted;
+    logic due;
+    longint sent;
+    sent = samples_sent;
+    accepted = smp_tvalid && smp_tready;
+    if (accepted) begin
+      sent = sent + 1;
+      if (smp_first_accept == 0) smp_first_accept = core_edges;
+      if (core_edges > monitor_start_edge && (forbid[CORE] || forbid[DIV2])) begin
+        fail($sformatf("sample beat %0d accepted while core or div2 logic is in reset", smp_next - 1));
+      end
+    end
+    if (smp_tvalid && !smp_tready && core_edges > monitor_start_edge && !smp_refusal_allowed()) begin
+      fail($sformatf("sample beat %0d refused outside any reset (smp_tready low)", smp_next - 1));
+    end
+    due = 1'b0;
+    if (smp_run) begin
+      dfe_phase = dfe_phase + DFE_STEP;
+      if (dfe_phase >= DFE_WRAP) begin
+        dfe_phase = dfe_phase - DFE_WRAP;
+        due = 1'b1;
+      end
+    end
+    if (!smp_run) begin
+      smp_tvalid <= 1'b0;
+    end else if (smp_tvalid && !accepted) begin
+      // the DFE cannot wait, so a sample that falls due behind a refused beat is lost
+      if (due && !smp_burst && smp_next < smp_total) begin
+        smp_next = smp_next + 1;
+        smp_dropped = smp_dropped + 1;
+        sent = sent + 1;
+      end
+    end else if (smp_next < smp_total && (due || smp_burst)) begin
+      smp_tvalid <= 1'b1;
+      smp_tdata <= smp_mem[smp_next[16:0]];
+      smp_next = smp_next + 1;
+    end else begin
+      smp_tvalid <= 1'b0;
+    end
+    samples_sent <= sent;
+  end
+
+  function automatic logic smp_refusal_allowed();
+    return domain_busy(CORE) || domain_busy(DIV2) || core_edges <= smp_grace_until;
+  endfunction
+
+  // REPLICA DRIVER
+  logic rep_run = 1'b0;
+  logic rep_active = 1'b0;
+  int rep_next = 0;
+  int rep_beat = 0;
+  int rep_beat_in_packet = 0;
+
+  always @(posedge clk_div2) begin : replica_driver
+    if (rep_tvalid && rep_tready) begin
+      if (core_edges > monitor_start_edge && (forbid[CORE] || forbid[DIV2])) begin
+        fail($sformatf("replica beat %0d accepted while core or div2 logic is in reset", rep_beat));
+      end
+      if (rep_tlast) begin
+        rep_active = 1'b0;
+      end
+      rep_beat = rep_beat + 1;
+      rep_beat_in_packet = rep_beat_in_packet + 1;
+    end
+    if (!rep_tvalid || rep_tready) begin
+      if (rep_active) begin
+        rep_tvalid <= 1'b1;
+        rep_tdata <= rep_mem[rep_beat][31:0];
+        rep_tlast <= rep_mem[rep_beat][32];
+      end else if (rep_run && rep_next < rep_packets && samples_sent >= longint'(rep_at[rep_next])) begin
+        rep_active = 1'b1;
+        rep_beat = rep_start[rep_next];
+        rep_beat_in_packet = 0;
+        rep_next = rep_next + 1;
+        rep_tvalid <= 1'b1;
+        rep_tdata <= rep_mem[rep_beat][31:0];
+        rep_tlast <= rep_mem[rep_beat][32];
+      end else begin
+        rep_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // CONFIGURATION DRIVER
+  logic cfg_run = 1'b0;
+  logic cfg_active = 1'b0;
+  int cfg_next = 0;
+  int cfg_packet = 0;
+  int cfg_beat = 0;
+  int cfg_resend_next = 0;
+  int cfg_resend_end = 0;
+  logic cfg_resending = 1'b0;
+  logic cfg_repeat_request = 1'b0;
+  int cfg_repeat_packet = 0;
+  int cfg_headers = 0;
+  logic control_stop_sent = 1'b0;
+
+  function automatic logic [63:0] cfg_beat_data(input int packet, input int beat);
+    logic [63:0] data;
+    data = cfg_mem[beat][63:0];
+    if (cfg_mem[cfg_start[packet]][63:56] == TYPE_GAINS && beat == cfg_start[packet] + 1) begin
+      data[7:0] = data[7:0] + gains_start_offset;
+    end
+    // a configuration sent again after a reset keeps the flags that the reset set
+    if (cfg_resending && beat == cfg_start[packet] && data[63:56] == TYPE_CONTROL) begin
+      data[1] = 1'b0;
+    end
+    return data;
+  endfunction
+
+  always @(posedge clk_div4) begin : configuration_driver
+    logic start;
+    if (cfg_tvalid && cfg_tready) begin
+      if (cfg_first_accept == 0) cfg_first_accept = core_edges;
+      if (core_edges > monitor_start_edge && forbid[DIV4]) begin
+        fail($sformatf("configuration beat %0d accepted while div4 logic is in reset", cfg_beat));
+      end
+      if (cfg_beat == cfg_start[cfg_packet]) begin
+        cfg_headers = cfg_headers + 1;
+        if (cfg_tdata[63:56] == TYPE_CONTROL && !cfg_tdata[0]) begin
+          control_stop_sent = 1'b1;
+        end
+        if (cfg_tdata[63:56] == TYPE_CONTROL && cfg_tdata[1]) begin
+          flags_required = 8'h00;
+        end
+      end
+      if (cfg_beat == cfg_start[cfg_packet] + 1 && cfg_mem[cfg_start[cfg_packet]][63:56] == TYPE_GAINS) begin
+        starts_sent[cfg_mem[cfg_start[cfg_packet]][50:48]][cfg_tdata[7:0]] = 1'b1;
+      end
+      if (cfg_tlast) begin
+        cfg_active = 1'b0;
+      end
+      cfg_beat = cfg_beat + 1;
+    end
+    if (!cfg_tvalid || cfg_tready) begin
+      start = 1'b0;
+      if (!cfg_active && cfg_run) begin
+        cfg_resending = 1'b0;
+        if (cfg_repeat_request) begin
+          cfg_repeat_request = 1'b0;
+          cfg_packet = cfg_repeat_packet;
+          start = 1'b1;
+        end else if (cfg_resend_next < cfg_resend_end) begin
+          cfg_packet = cfg_resend_next;
+          cfg_resend_next = cfg_resend_next + 1;
+          cfg_resending = 1'b1;
+          start = 1'b1;
+        end else if (cfg_next < cfg_packets && samples_sent >= longint'(cfg_at[cfg_next])) begin
+          cfg_packet = cfg_next;
+          cfg_next = cfg_next + 1;
+          start = 1'b1;
+        end
+        if (start) begin
+          cfg_active = 1'b1;
+          cfg_beat = cfg_start[cfg_packet];
+        end
+      end
+      if (cfg_active) begin
+        cfg_tvalid <= 1'b1;
+        cfg_tdata <= cfg_beat_data(cfg_packet, cfg_beat);
+        cfg_tlast <= cfg_mem[cfg_beat][64];
+      end else begin
+        cfg_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // RESULT MONITOR
+  int res_beats = 0;
+  int res_packets = 0;
+  int res_packets_after_reset = 0;
+  int expected_index = 0;
+  int expected_position = 0;
+  logic res_held = 1'b0;
+  logic [64:0] res_held_beat = 65'd0;
+  int stall_percent = 0;
+  logic stall_hold = 1'b0;
+
+  logic [7:0] header_type = 8'd0;
+  logic [2:0] header_slot = 3'd0;
+  logic [7:0] header_flags = 8'd0;
+  logic [15:0] header_symbol = 16'd0;
+  logic [15:0] header_wait = 16'd0;
+  logic [31:0] stamp_first = 32'd0;
+  logic [31:0] stamp_last = 32'd0;
+
+  int records = 0;
+  logic [2:0] record_slot [REC_DEPTH];
+  logic [7:0] record_flags [REC_DEPTH];
+  logic [15:0] record_symbol [REC_DEPTH];
+  logic [15:0] record_wait [REC_DEPTH];
+  logic [31:0] record_first [REC_DEPTH];
+  logic [31:0] record_last [REC_DEPTH];
+
+  task automatic check_header_structure(input logic [63:0] data);
+    if (data[63:56] != TYPE_RESULT) begin
+      fail($sformatf("result beat %0d: header type %02h, expected %02h", res_beats, data[63:56], TYPE_RESULT));
+    end
+    if (core_edges > flags_check_from && (data[47:40] & flags_required) != flags_required) begin
+      fail($sformatf("result beat %0d (slot %0d): flags %02h lack the bits %02h that the reset must set",
+                     res_beats, data[50:48], data[47:40], flags_required));
+    end
+    if ((data[47:40] & flags_forbidden) != 0) begin
+      fail($sformatf("result beat %0d (slot %0d): flags %02h carry bits %02h that must stay clear",
+                     res_beats, data[50:48], data[47:40], data[47:40] & flags_forbidden));
+    end
+  endtask
+
+  task automatic compare_beat(input logic last, input logic [63:0] data);
+    logic [64:0] expected;
+    logic [63:0] mask;
+    if (expected_index >= res_total) begin
+      fail($sformatf("result beat %0d: not expected (case gives %0d), got tlast=%0b data=%016h",
+                     res_beats, res_total, last, data));
+      return;
+    end
+    expected = res_mem[expected_index][64:0];
+    mask = '1;
+    if (expected_position == 0) begin
+      mask[15:0] = 16'd0;
+    end
+    if (expected_position == 1) begin
+      mask = 64'd0;
+    end
+    if (last != expected[64] || (data & mask) != (expected[63:0] & mask)) begin
+      fail($sformatf("result beat %0d (packet %0d, beat %0d): expected tlast=%0b data=%016h, got tlast=%0b data=%016h (compared bits %016h)",
+                     expected_index, res_packets, expected_position, expected[64], expected[63:0], last, data, mask));
+    end
+    expected_index = expected_index + 1;
+    expected_position = expected[64] ? 0 : expected_position + 1;
+  endtask
+
+  task automatic take_result_beat(input logic last, input logic [63:0] data);
+    longint stamp_now;
+    if (res_position == 0 && expect_cut_beat) begin
+      expect_cut_beat = 1'b0;
+      if (!last || data != {TYPE_CUT, 56'd0}) begin
+        fail($sformatf("result beat %0d: expected the cut-packet beat tlast=1 data=%016h after the reset, got tlast=%0b data=%016h",
+                       res_beats, {TYPE_CUT, 56'd0}, last, data));
+      end else begin
+        note("cut-packet beat received after the reset");
+      end
+      res_beats = res_beats + 1;
+      return;
+    end
+    if (compare_on) begin
+      compare_beat(last, data);
+    end
+    if (res_position == 0) begin
+      header_type = data[63:56];
+      header_slot = data[50:48];
+      header_flags = data[47:40];
+      header_symbol = data[31:16];
+      header_wait = data[15:0];
+      if (!compare_on) begin
+        check_header_structure(data);
+      end
+    end
+    if (res_position == 1) begin
+      stamp_first = data[63:32];
+      stamp_last = data[31:0];
+      stamp_now = core_edges - release_edge[CORE];
+      if (compare_on && header_flags[1:0] == 2'b00) begin
+        if (stamp_last - stamp_first != 32'd1023) begin
+          fail($sformatf("result beat %0d (slot %0d, symbol %0d): stamps %0d to %0d do not span 1024 correlated samples",
+                         res_beats, header_slot, header_symbol, stamp_first, stamp_last));
+        end
+        if (longint'(stamp_last) > stamp_now + 8) begin
+          fail($sformatf("result beat %0d (slot %0d): stamp %0d lies after the present core cycle %0d",
+                         res_beats, header_slot, stamp_last, stamp_now));
+        end
+      end
+    end
+    if (last && res_position != lags + 2) begin
+      fail($sformatf("result beat %0d: tlast on beat %0d of the packet, expected on beat %0d (LAGS %0d)",
+                     res_beats, res_position, lags + 2, lags));
+    end
+    if (!last && res_position == lags + 2) begin
+      fail($sformatf("result beat %0d: no tlast on beat %0d of the packet (LAGS %0d)", res_beats, res_position, lags));
+    end
+    res_beats = res_beats + 1;
+    if (last) begin
+      res_position = 0;
+      res_packets = res_packets + 1;
+      res_packets_after_reset = res_packets_after_reset + 1;
+      if (header_type == TYPE_RESULT && records < REC_DEPTH) begin
+        record_slot[records] = header_slot;
+        record_flags[records] = header_flags;
+        record_symbol[records] = header_symbol;
+        record_wait[records] = header_wait;
+        record_first[records] = stamp_first;
+        record_last[records] = stamp_last;
+        records = records + 1;
+      end
+    end else begin
+      res_position = res_position + 1;
+    end
+  endtask
+
+  always @(posedge clk_div4) begin : result_monitor
+    if (core_edges > monitor_start_edge) begin
+      if (res_held && !forbid[DIV4] && !domain_busy(DIV4)) begin
+        if (!res_tvalid || {res_tlast, res_tdata} != res_held_beat) begin
+          fail($sformatf("result beat %0d withdrawn or changed under back-pressure: held tlast=%0b data=%016h, now tvalid=%0b tlast=%0b data=%016h",
+                         res_beats, res_held_beat[64], res_held_beat[63:0], res_tvalid, res_tlast, res_tdata));
+        end
+      end
+      if (res_tvalid && forbid[DIV4]) begin
+        fail("res_tvalid high while div4 logic is in reset");
+      end
+      if (res_tvalid && res_tready) begin
+        take_result_beat(res_tlast, res_tdata);
+      end
+      res_held = res_tvalid && !res_tready;
+      res_held_beat = {res_tlast, res_tdata};
+    end
+    if (stall_hold) begin
+      res_tready <= 1'b0;
+    end else if (stall_percent > 0) begin
+      res_tready <= ($urandom % 100) >= stall_percent;
+    end else begin
+      res_tready <= 1'b1;
+    end
+  end
+
+  // PORT EDGE CHECK
+  // Every output comes from a register of its port's domain, so it may change
+  // only after a rising edge of the bench's own divided clock.
+  logic [1:0] div2_ports_before = 2'b00;
+  logic [66:0] div4_ports_before = 67'd0;
+
+  always @(negedge clk_core) begin : port_edge_check
+    logic [1:0] div2_ports;
+    logic [66:0] div4_ports;
+    div2_ports = {smp_tready, rep_tready};
+    div4_ports = {cfg_tready, res_tvalid, res_tlast, res_tdata};
+    if (core_edges > monitor_start_edge) begin
+      if (div2_ports != div2_ports_before && !div2_edge) begin
+        fail($sformatf("smp_tready/rep_tready changed from %b to %b after core edge %0d, which is no div2 edge",
+                       div2_ports_before, div2_ports, core_edges));
+      end
+      if (div4_ports != div4_ports_before && !div4_edge) begin
+        fail($sformatf("cfg_tready/res_* changed after core edge %0d, which is no div4 edge", core_edges));
+      end
+    end
+    div2_ports_before = div2_ports;
+    div4_ports_before = div4_ports;
+  end
+
+  // TIMING FIGURES
+  task automatic report_figures();
+    longint symbol_cycles;
+    longint switch_cycles;
+    longint value;
+    longint waits;
+    int pairs;
+    logic usable;
+    logic [31:0] gap;
+    int group_start;
+    int next_group;
+    symbol_cycles = -1;
+    switch_cycles = -1;
+    pairs = 0;
+    for (int r = 1; r < records; r++) begin
+      if (record_flags[r][1:0] == 0 && record_flags[r - 1][1:0] == 0 && record_wait[r] != 16'hffff &&
+          (record_symbol[r] == record_symbol[r - 1] && record_slot[r] > record_slot[r - 1] ||
+           record_symbol[r] == record_symbol[r - 1] + 16'd1)) begin
+        gap = record_first[r] - record_last[r - 1] - 32'd1;
+        value = longint'(gap) - longint'(record_wait[r]);
+        if (value < 0) begin
+          fail($sformatf("slot %0d of symbol %0d: %0d wait cycles exceed the gap of %0d cycles after the previous satellite",
+                         record_slot[r], record_symbol[r], record_wait[r], gap));
+        end
+        if (value > switch_cycles) begin
+          switch_cycles = value;
+        end
+      end
+    end
+    group_start = 0;
+    while (group_start < records) begin
+      next_group = group_start + 1;
+      while (next_group < records && record_symbol[next_group] == record_symbol[group_start]) begin
+        next_group = next_group + 1;
+      end
+      if (next_group < records && record_symbol[next_group] == record_symbol[group_start] + 16'd1) begin
+        waits = 0;
+        usable = 1'b1;
+        for (int r = group_start; r <= next_group; r++) begin
+          if (r > group_start) waits = waits + longint'(record_wait[r]);
+          if (record_flags[r][1:0] != 0 || record_wait[r] == 16'hffff) usable = 1'b0;
+        end
+        gap = record_first[next_group] - record_first[group_start];
+        value = longint'(gap) - waits;
+        if (usable && value > symbol_cycles) begin
+          symbol_cycles = value;
+        end
+        if (usable) pairs = pairs + 1;
+      end
+      group_start = next_group;
+    end
+    if (pairs == 0 || switch_cycles < 0) begin
+      fail("no two consecutive symbols were reported, so the timing figures are not measured");
+      return;
+    end
+    note($sformatf("%0d symbol pairs measured", pairs));
+    $display("FIGURE symbol_cycles %0d", symbol_cycles);
+    $display("FIGURE switch_cycles %0d", switch_cycles);
+  endtask
+
+  task automatic check_no_skips();
+    int skipped;
+    skipped = 0;
+    for (int r = 0; r < records; r++) begin
+      if (record_flags[r][1:0] != 0) begin
+        if (skipped < 4) begin
+          fail($sformatf("workload: slot %0d of the period ending at symbol %0d was skipped (flags %02h)",
+                         record_slot[r], record_symbol[r], record_flags[r]));
+        end
+        skipped = skipped + 1;
+      end
+    end
+    if (records == 0) begin
+      fail("workload: no result packet received");
+    end
+  endtask
+
+  // SEQUENCING
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic pulse_strobe(input int cycles);
+    @(negedge clk_core);
+    div_strobe = 1'b1;
+    wait_core(cycles);
+    div_strobe = 1'b0;
+  endtask
+
+  // Power-up without scan: all resets asserted, the strobe, then each reset
+  // held for its length counted from the strobe.
+  task automatic power_up(input int core_ns, input int div2_ns, input int div4_ns, input int strobe_delay);
+    longint sampled;
+    int longest;
+    rst_core_n = 1'b0;
+    rst_div2_n = 1'b0;
+    rst_div4_n = 1'b0;
+    wait_core(strobe_delay);
+    pulse_strobe(1);
+    sampled = strobe_edge;
+    longest = core_ns > div2_ns ? core_ns : div2_ns;
+    longest = longest > div4_ns ? longest : div4_ns;
+    for (int t = 1; t <= longest + 1; t++) begin
+      @(negedge clk_core);
+      // judge no output before the reset has acted in every domain
+      if (in_reset == 3'b111 && monitor_start_edge > core_edges) begin
+        monitor_start_edge = core_edges;
+      end
+      if (real'(core_edges - sampled) * period_ns >= real'(core_ns)) rst_core_n = 1'b1;
+      if (real'(core_edges - sampled) * period_ns >= real'(div2_ns)) rst_div2_n = 1'b1;
+      if (real'(core_edges - sampled) * period_ns >= real'(div4_ns)) rst_div4_n = 1'b1;
+    end
+    if (monitor_start_edge > core_edges) begin
+      fail("the mirrored resets of the three domains never overlapped during power-up");
+    end
+    wait (!in_reset[CORE] && !in_reset[DIV2] && !in_reset[DIV4]);
+    note($sformatf("power-up done, strobe sampled at core edge %0d", sampled));
+  endtask
+
+  task automatic start_play();
+    smp_next = 0;
+    samples_sent = 0;
+    dfe_phase = 0;
+    rep_next = 0;
+    rep_active = 1'b0;
+    cfg_next = 0;
+    cfg_active = 1'b0;
+    cfg_resend_next = 0;
+    cfg_resend_end = 0;
+    expected_index = 0;
+    expected_position = 0;
+    res_position = 0;
+    smp_run = 1'b1;
+    rep_run = 1'b1;
+    cfg_run = 1'b1;
+  endtask
+
+  task automatic wait_samples(input longint count);
+    while (samples_sent < count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_result_packets(input int count, input longint timeout_cycles, output logic reached);
+    longint limit;
+    limit = core_edges + timeout_cycles;
+    while (res_packets < count && core_edges < limit) @(negedge clk_core);
+    reached = res_packets >= count;
+  endtask
+
+  // end of a compared play: every sample sent, every expected beat received,
+  // and nothing more within a settling time
+  task automatic finish_compared_play();
+    wait (samples_sent >= smp_total || samples_sent >= end_sample);
+    wait (expected_index >= res_total);
+    wait_core(4000);
+    if (res_position != 0) begin
+      fail($sformatf("result packet left open after beat %0d", res_beats));
+    end
+    note($sformatf("%0d result beats compared, %0d samples sent (%0d lost)", expected_index, samples_sent, smp_dropped));
+  endtask
+
+  // end of a play that is no longer compared: enough packets after the
+  // reset, or the case played out
+  task automatic finish_structural_play(input int minimum_packets);
+    while (!(res_packets_after_reset >= minimum_packets && res_position == 0) && samples_sent < smp_total) begin
+      @(negedge clk_core);
+    end
+    if (res_packets_after_reset < minimum_packets) begin
+      wait_core(20000);
+    end
+    if (res_packets_after_reset < minimum_packets) begin
+      fail($sformatf("only %0d result packets after the last reset, expected at least %0d",
+                     res_packets_after_reset, minimum_packets));
+    end
+    note($sformatf("%0d result packets after the last reset, %0d samples sent (%0d lost)",
+                   res_packets_after_reset, samples_sent, smp_dropped));
+  endtask
+
+  // Assert the resets in mask at the negedge after core edge (div4 edge +
+  // offset) and release each after its length. The port monitors hold that no
+  // handshake completes while the mirrored reset behind a port is active.
+  task automatic pulse_resets(input logic [2:0] mask, input int core_ns, input int div2_ns, input int div4_ns,
+                              input int offset);
+    int core_cycles;
+    int div2_cycles;
+    int div4_cycles;
+    int longest;
+    logic div4_seen;
+    core_cycles = int'($ceil(real'(core_ns) / period_ns));
+    div2_cycles = int'($ceil(real'(div2_ns) / period_ns));
+    div4_cycles = int'($ceil(real'(div4_ns) / period_ns));
+    @(posedge clk_div4);
+    repeat (offset) @(posedge clk_core);
+    @(negedge clk_core);
+    if (mask[CORE]) rst_core_n = 1'b0;
+    if (mask[DIV2]) rst_div2_n = 1'b0;
+    if (mask[DIV4]) rst_div4_n = 1'b0;
+    note($sformatf("reset %b asserted after core edge %0d (%0d core edges after a div4 edge)", mask, core_edges, offset));
+    longest = 0;
+    if (mask[CORE] && core_cycles > longest) longest = core_cycles;
+    if (mask[DIV2] && div2_cycles > longest) longest = div2_cycles;
+    if (mask[DIV4] && div4_cycles > longest) longest = div4_cycles;
+    div4_seen = 1'b0;
+    for (int t = 1; t <= longest; t++) begin
+      @(negedge clk_core);
+      // once the report is in reset nothing more can leave it: a packet
+      // still open then is cut, and a div4 reset alone closes it with one
+      // marked beat
+      if (mask[DIV4] && in_reset[DIV4] && !div4_seen) begin
+        div4_seen = 1'b1;
+        expect_cut_beat = mask != 3'b111 && res_position != 0;
+        res_position = 0;
+      end
+      if (mask[CORE] && t == core_cycles) rst_core_n = 1'b1;
+      if (mask[DIV2] && t == div2_cycles) rst_div2_n = 1'b1;
+      if (mask[DIV4] && t == div4_cycles) rst_div4_n = 1'b1;
+    end
+    if (mask[DIV4] && !div4_seen) begin
+      fail("div4 reset released before its mirrored reset began");
+    end
+    wait ((in_reset & mask) == 3'b000 && (sync_first & mask) == 3'b000 && (sync_second & mask) == 3'b000);
+  endtask
+
+  // After a reset ends, a beat offered in every cycle must be taken within
+  // the reopening bound.
+  task automatic check_reopen(input logic [2:0] mask);
+    longint smp_released;
+    longint cfg_released;
+    longint smp_first;
+    longint cfg_first;
+    logic smp_offered;
+    logic cfg_offered;
+    smp_released = 0;
+    if (mask[CORE]) smp_released = release_edge[CORE];
+    if (mask[DIV2] && release_edge[DIV2] > smp_released) smp_released = release_edge[DIV2];
+    cfg_released = release_edge[DIV4];
+    smp_offered = smp_tvalid && (mask[CORE] || mask[DIV2]);
+    cfg_offered = cfg_tvalid && mask[DIV4];
+    while (core_edges < smp_released + REOPEN_SMP_EDGES + 4 || core_edges < cfg_released + REOPEN_CFG_EDGES + 4) begin
+      @(negedge clk_core);
+    end
+    smp_first = smp_first_accept;
+    cfg_first = cfg_first_accept;
+    if (smp_offered && (smp_first == 0 || smp_first > smp_released + REOPEN_SMP_EDGES)) begin
+      fail($sformatf("sample port not reopened within %0d core edges after the reset ended at core edge %0d (first beat at %0d)",
+                     REOPEN_SMP_EDGES, smp_released, smp_first));
+    end
+    if (cfg_offered && (cfg_first == 0 || cfg_first > cfg_released + REOPEN_CFG_EDGES)) begin
+      fail($sformatf("configuration port not reopened within %0d core edges after the reset ended at core edge %0d (first beat at %0d)",
+                     REOPEN_CFG_EDGES, cfg_released, cfg_first));
+    end
+    if (smp_offered) note($sformatf("first sample beat after the reset at +%0d core edges", smp_first - smp_released));
+    if (cfg_offered) note($sformatf("first configuration beat after the reset at +%0d core edges", cfg_first - cfg_released));
+  endtask
+
+  function automatic int last_segments_packet();
+    int found;
+    found = -1;
+    for (int p = 0; p < cfg_next; p++) begin
+      if (cfg_mem[cfg_start[p]][63:56] == TYPE_SEGMENTS) found = p;
+    end
+    return found;
+  endfunction
+
+  // Send one earlier segments packet again and return once its header has
+  // been taken, so that a reset asserted now cuts it.
+  task automatic open_segments_packet(output logic opened);
+    int packet;
+    int headers;
+    packet = last_segments_packet();
+    opened = 1'b0;
+    if (packet < 0) begin
+      return;
+    end
+    wait (!cfg_active);
+    headers = cfg_headers;
+    cfg_repeat_packet = packet;
+    cfg_repeat_request = 1'b1;
+    wait (cfg_headers > headers);
+    opened = 1'b1;
+  endtask
+
+  // After a div4 reset the block has stopped, so the configuration sent so
+  // far is sent again once the cut packet has ended.
+  task automatic resend_configuration();
+    wait (!cfg_active);
+    cfg_resend_next = 0;
+    cfg_resend_end = cfg_next;
+  endtask
+
+  // SINGLE RESET IN MID-TRAFFIC
+  task automatic run_single_reset(input int domain);
+    logic reached;
+    logic opened;
+    logic [2:0] mask;
+    mask = 3'b000;
+    mask[domain] = 1'b1;
+    wait_result_packets(1, 400000, reached);
+    if (!reached) begin
+      fail("no result packet before the reset point");
+      return;
+    end
+    flags_forbidden = 8'h10 & ~header_flags;
+    if (domain == DIV4) begin
+      // cut a result packet and a configuration packet together
+      while (res_position < 4) @(negedge clk_core);
+      open_segments_packet(opened);
+      if (!opened) begin
+        fail("no segments packet sent before the reset point");
+        return;
+      end
+      flags_required = 8'h20;
+    end else begin
+      // cut a replica packet when one is in flight
+      for (int t = 0; t < 200000 && !(rep_active && rep_beat_in_packet >= 64 && rep_beat_in_packet < 400); t++) begin
+        @(negedge clk_core);
+      end
+      if (!rep_active) begin
+        note("no replica packet in flight at the reset");
+      end
+      flags_required = domain == DIV2 && rep_active ? 8'h28 : 8'h08;
+      smp_burst = 1'b1;
+    end
+    compare_on = 1'b0;
+    flags_check_from = 64'h7fff_ffff_ffff_ffff;
+    res_packets_after_reset = 0;
+    pulse_resets(mask, 60, 60, 96, int'($urandom % 4));
+    if (domain == DIV4 && !expect_cut_beat) begin
+      fail("the reset met no open result packet");
+    end
+    check_reopen(mask);
+    // headers that start after this point carry the flags the reset set
+    flags_check_from = core_edges + 64;
+    wait_core(64);
+    smp_burst = 1'b0;
+    if (domain == DIV4) begin
+      resend_configuration();
+    end
+    finish_structural_play(8);
+  endtask
+
+  // MINIMUM-LENGTH RESETS
+  // Each reset at its minimum length, alone and all together, at each of the
+  // four core phases of a div4 period, at seeded random points in traffic.
+  // The last event is a full reset, after which the case is played again and
+  // compared beat by beat.
+  task automatic run_minimum_resets();
+    string replay_name;
+    logic reached;
+    logic opened;
+    logic [2:0] mask;
+    wait_result_packets(1, 400000, reached);
+    if (!reached) begin
+      fail("no result packet before the first reset");
+    end
+    flags_forbidden = 8'h10 & ~header_flags;
+    compare_on = 1'b0;
+    for (int event_index = 0; event_index < 16; event_index++) begin
+      mask = event_index % 4 == 3 ? 3'b111 : 3'b001 << (event_index % 4);
+      wait_core(300 + int'($urandom % 2500));
+      if (mask[DIV4]) begin
+        open_segments_packet(opened);
+        if (!opened) begin
+          note("no segments packet open at the div4 reset");
+        end
+      end
+      smp_burst = mask[CORE] || mask[DIV2];
+      pulse_resets(mask, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, event_index / 4);
+      check_reopen(mask);
+      wait_core(32);
+      smp_burst = 1'b0;
+      if (mask[DIV4]) begin
+        resend_configuration();
+      end
+    end
+
+    // full reset, then a fresh play of the case from sample 0
+    wait_core(1000);
+    smp_run = 1'b0;
+    rep_run = 1'b0;
+    cfg_run = 1'b0;
+    wait (!cfg_active && !rep_active && !smp_tvalid);
+    pulse_resets(3'b111, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, int'($urandom % 4));
+    wait_core(64);
+    if (res_position != 0 || expect_cut_beat) begin
+      fail("result stream not idle after the full reset");
+    end
+    replay_name = "smoke";
+    void'($value$plusargs("replay=%s", replay_name));
+    load_case(replay_name);
+    choose_gains_offset();
+    note($sformatf("case %s played after a full reset, start numbers moved by %0d", replay_name, gains_start_offset));
+    flags_forbidden = 8'h00;
+    compare_on = 1'b1;
+    start_play();
+    finish_compared_play();
+  endtask
+
+  // STROBE
+  // A strobe sampled on a common rising edge changes nothing; one sampled
+  // elsewhere only stretches divided periods. The port edge check and the
+  // compared results cover both.
+  task automatic strobe_at(input int offset, input int cycles);
+    @(posedge clk_div4);
+    repeat (3 + offset) @(posedge clk_core);
+    @(negedge clk_core);
+    div_strobe = 1'b1;
+    wait_core(cycles);
+    div_strobe = 1'b0;
+    note($sformatf("strobe sampled %0d core edges after a common rise, held %0d cycles", offset, cycles));
+  endtask
+
+  task automatic run_strobes();
+    longint step;
+    step = smp_total / 10;
+    wait_samples(step);
+    strobe_at(0, 1);
+    wait_samples(2 * step);
+    strobe_at(1, 1);
+    wait_samples(3 * step);
+    strobe_at(0, 1);
+    wait_samples(4 * step);
+    strobe_at(2, 1);
+    wait_samples(5 * step);
+    strobe_at(3, 1);
+    wait_samples(6 * step);
+    strobe_at(1, 3);
+    wait_samples(7 * step);
+    strobe_at(0, 2);
+  endtask
+
+  // BACK-PRESSURE
+  // Random stalls all through. The first packet of the last report before
+  // the first stop is also held from its 8th beat until shortly before the
+  // restart falls due, so the block stops and idles with a report held.
+  task automatic run_back_pressure();
+    int stop_packet;
+    int position;
+    int period_start;
+    int held_start;
+    logic [15:0] symbol;
+    logic [15:0] previous_symbol;
+    longint restart_at;
+    stall_percent = 30;
+    stop_packet = -1;
+    for (int p = cfg_packets - 1; p > 0; p--) begin
+      if (cfg_mem[cfg_start[p]][63:56] == TYPE_CONTROL && !cfg_mem[cfg_start[p]][0] && cfg_at[p] > 0) stop_packet = p;
+    end
+    if (stop_packet < 0 || stop_packet + 1 >= cfg_packets) begin
+      fail("back-pressure: the case has no stop followed by a restart");
+      return;
+    end
+    restart_at = longint'(cfg_at[stop_packet + 1]);
+
+    // the period whose symbols are followed by a gap is the last before the stop
+    held_start = -1;
+    period_start = 0;
+    position = 0;
+    previous_symbol = res_mem[0][31:16];
+    for (int beat = 0; beat < res_total && held_start < 0; beat++) begin
+      if (position == 0) begin
+        symbol = res_mem[beat][31:16];
+        if (symbol != previous_symbol && symbol != previous_symbol + 16'd1) held_start = period_start;
+        if (symbol != previous_symbol) period_start = beat;
+        previous_symbol = symbol;
+      end
+      position = res_mem[beat][64] ? 0 : position + 1;
+    end
+    if (held_start < 0) begin
+      fail("back-pressure: no gap in the reported symbols marks the stop");
+      return;
+    end
+    while (expected_index < held_start + 8) @(negedge clk_core);
+    if (samples_sent + 200 >= restart_at) begin
+      note("the report before the stop ran past the restart, so it is not held");
+      return;
+    end
+    stall_hold = 1'b1;
+    note($sformatf("report held at result beat %0d (symbol %0d), samples %0d, restart due at %0d",
+                   expected_index, res_mem[held_start][31:16], samples_sent, restart_at));
+    while (samples_sent + 200 < restart_at) @(negedge clk_core);
+    stall_hold = 1'b0;
+    note($sformatf("report released at sample %0d, stop sent %0d", samples_sent, control_stop_sent));
+    if (!control_stop_sent) begin
+      fail("back-pressure: the stop was not sent while the report was held");
+    end
+  endtask
+
+  // WATCHDOG
+  longint watchdog_cycles = 0;
+
+  initial begin : watchdog
+    longint limit;
+    wait (watchdog_cycles > 0);
+    limit = watchdog_cycles;
+    if ($value$plusargs("watchdog_cycles=%d", limit)) begin
+      note($sformatf("watchdog set to %0d core cycles", limit));
+    end
+    while (core_edges < limit) @(posedge clk_core);
+    fail($sformatf("watchdog: run not finished after %0d core cycles (samples sent %0d of %0d, result beats %0d, expected %0d)",
+                   limit, samples_sent, smp_total, res_beats, res_total));
+    finish_run();
+  end
+
+  // MAIN
+  initial begin : main
+    int unsigned plusarg_seed;
+    string play_name;
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "smoke";
+    end
+    if ($value$plusargs("seed=%d", plusarg_seed)) begin
+      seed = plusarg_seed;
+    end
+    void'($urandom(seed));
+    case (run_name)
+      "smoke", "strobe", "powerup": play_name = "smoke";
+      "segments": play_name = "segments";
+      "errors": play_name = "errors";
+      default: play_name = "workload";
+    endcase
+    void'($value$plusargs("case=%s", play_name));
+    note($sformatf("case %s, seed %0d, core period %0.3f ns", play_name, seed, period_ns));
+    load_case(play_name);
+    watchdog_cycles = 2 * longint'(real'(smp_total) * 8.2) + 200000;
+    if (run_name == "reset_min") begin
+      watchdog_cycles = 2 * watchdog_cycles;
+    end
+
+    if (run_name == "powerup") begin
+      // minimal power-up from a random strobe point, configuration offered
+      // from inside the reset so that its first beat meets the reopened port
+      fork
+        power_up(MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, 3 + int'($urandom % 9));
+        begin
+          wait (in_reset[DIV4]);
+          cfg_run = 1'b1;
+        end
+      join
+      check_reopen(3'b100);
+      wait_core(64);
+      compare_on = 1'b1;
+      smp_run = 1'b1;
+      rep_run = 1'b1;
+    end else begin
+      power_up(100, 100, 200, 8);
+      wait_core(64);
+      compare_on = 1'b1;
+      start_play();
+    end
+
+    case (run_name)
+      "workload": begin
+        finish_compared_play();
+        check_no_skips();
+        report_figures();
+      end
+      "smoke", "segments", "errors", "powerup": begin
+        finish_compared_play();
+      end
+      "backpressure": begin
+        run_back_pressure();
+        finish_compared_play();
+      end
+      "strobe": begin
+        run_strobes();
+        finish_compared_play();
+      end
+      "reset_core": run_single_reset(CORE);
+      "reset_div2": run_single_reset(DIV2);
+      "reset_div4": run_single_reset(DIV4);
+      "reset_min": run_minimum_resets();
+      default: fail($sformatf("unknown test %s", run_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
