@@ -240,7 +240,17 @@ with at most 24 cycles a satellite switch:
 A symbol is processed while the next one arrives, so slot windows may lag the
 symbol start by up to about one symbol plus the spread of satellite delays.
 
-Ring. The ring holds 4,096 samples, 3.7 symbols, and wraps every 33,300 core
+Both figures are counted at the correlator input, from the stamps and wait
+counts that each result packet carries. ``symbol_cycles`` is the largest, over
+consecutive pairs of symbols, of the core cycles from the first correlated
+sample of one symbol's first slot to that of the next symbol, less the cycles
+in which the sequencer waited for samples in between. ``switch_cycles`` is the
+largest gap between the last sample of one slot and the first of the next, the
+switch into the next symbol included, less any such wait. The workload run
+also checks that no slot of a run of consecutive symbols is skipped, so the
+block keeps pace with the samples.
+
+Ring. The ring holds 4,096 samples, 3.7 symbols, and wraps every 33,333 core
 cycles. The sequencer starts a slot only when the ring holds
 ``written >= start_int + 1032`` (the window plus the interpolator's three
 neighbours and a margin for a step above one) and skips it when
@@ -269,6 +279,11 @@ flagged.
 Accumulation banks. Entry ``slot * LAGS + lag`` of the 512 (bank ``e[8]``,
 row ``e[7:0]``). Up to 64 lags all eight slots fit; above 64 lags only slots 0
 to 4 are accumulated.
+
+Lags. ``LAGS`` sets the size of the block, at about 380 cells a lane. It is
+set from the first synthesis's cell count, unit by unit, to come nearest the
+planned 52,000 placed cells, and the run records give the count and the
+choice. The figures above are given for any ``LAGS`` and worked at 64.
 
 Crossings. At a switch about 200 bits of staged parameters move from div4
 registers into the core, and ring and replica words move from div2 registers
@@ -401,16 +416,18 @@ A reset of one domain alone:
        time-base-lost flag is set.
    * - div2
      - The sample and replica ports and ``prp_accum`` clear. The counter is
-       kept. The time-base-lost flag is set, and the period in progress is
-       reported with the reset flag.
+       kept. The time-base-lost flag is set if a sample was refused, and the
+       period in progress is reported with the overrun and reset flags, since
+       its sums are incomplete.
    * - div4
      - The configuration parser, schedule, predictor, loops, report and
        staging clear; the block stops and firmware must send SCHEDULE and
-       CONTROL again. The state table keeps its contents, and every slot's
-       active segment set returns to A. A result packet cut short is closed
-       by an error beat with ``tlast``.
+       CONTROL again. The state table keeps its contents, and so does the
+       register of active segment sets, which only the combined reset clears.
+       A result packet cut short is closed by an error beat with ``tlast``.
 
-An input packet cut by a reset of its domain is discarded up to and including
+An input packet cut by a reset that closes its port (the domain's own, or the
+core's for the sample and replica streams) is discarded up to and including
 its ``tlast``. A reset between packets loses nothing.
 
 Memories
@@ -452,6 +469,11 @@ which overwrite.
 The state table has one write enable and no bit mask, so every entry has
 exactly one writer: the configuration writes segments and gains, and the
 loops write loop state.
+
+For the static drop analysis each core-clock macro draws 3 mW and each other
+macro 1 mW. The analysis keys macro power by LEF cell, and ``fakeram_256x64``
+serves both the core-clock replica buffers and the div2 accumulation banks, so
+all four carry 3 mW. That overstates the drop, never understates it.
 
 Floorplan
 ---------

@@ -230,8 +230,10 @@ module prp_config (
     end
 
     // SEGMENT SET
+    // The table survives a reset of this domain alone, so the set that
+    // matches its contents does too; only the combined reset clears it.
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst_all) begin
             active_set <= 8'd0;
         end else if ((state == S_FLIP) & ~slot_evaluated) begin
             active_set[slot_q] <= ~active_set[slot_q];
