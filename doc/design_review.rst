@@ -1,0 +1,222 @@
+Doubs-PRP design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported the faults they could show,
+and a second review of the plan added six more cases (the last six rows). The
+table keeps each fault with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The kit's models of ``fakeram_256x128`` and ``fakeram_256x64`` OR a
+       write into the old word. Once the ring wraps, every ring word reads
+       old OR new, a replica buffer is corrupted at its second fill, and an
+       accumulation entry of 5 plus 3 is stored as 13.
+     - high
+     - The testbench and the sign-off simulations use our own models of the
+       three macro types, which overwrite and give undefined read data after
+       a cycle without a read. The kit's models and its empty
+       ``fakeram7_64x256`` are not compiled (Doubs-PRP specification,
+       Memories).
+     - workload (wraps the ring, refills both replica buffers and adds two
+       occasions into one report)
+   * - ``rst_core_n`` falls and the ring writer is reset by the third core
+       edge, but ``smp_tready`` is a div2 register that still takes a DFE
+       beat at the next div2 edge, and the beat is lost. ``cfg_tready`` does
+       the same on the div4 edge where the div4 reset first acts.
+     - high
+     - A reset sequencer in each domain closes the ready of the ports that
+       feed the domain before the logic reset, and reopens them after the
+       logic has left reset. The minimum reset lengths include both counts
+       (Doubs-PRP specification, Resets).
+     - reset_core, reset_div2 and reset_div4 (a beat offered in every cycle,
+       no handshake while the logic behind the port is in reset, an access in
+       the first cycle after release), reset_min
+   * - At power-up, or after ``rst_core_n`` alone with no occasion scheduled,
+       the activity enable is low and the gated branches give the resampler,
+       lanes, ``prp_accum``, predictor and loops no edge during reset. A ring
+       reader request flop that powers up at 1 then holds ``smp_tready`` low
+       through idle.
+     - high
+     - Every reset in progress joins the activity enable, so the gated
+       branches run through the reset. The minimum lengths include the first
+       gated edge (Doubs-PRP specification, Clocks and Resets).
+     - reset_core, and planned: the four-state power-up simulation with no
+       occasion scheduled
+   * - The phase counter has no reset and is unknown until the strobe, and a
+       strobe after the resets leaves the divided domains unknown. At scan
+       exit the flops hold pattern data while the root mux changes clocks and
+       the gates' test enables release together.
+     - medium
+     - Power-up and scan exit follow one sequence. All three resets are
+       asserted, the clocks stay quiet while ``test_mode`` changes,
+       ``div_strobe`` is pulsed, and the resets are then held for their
+       minimum length counted from the strobe (Doubs-PRP specification,
+       Resets).
+     - planned: the zero-delay netlist simulation through reset, divider
+       sync, scan exit and idle stops, and the four-state power-up
+       simulation
+   * - With the absolute sample counter in the div2 domain, ``rst_div2_n``
+       alone after one second clears it from 1.23e8 to 0 and the schedule
+       stalls. A core reset alone closes ``smp_tready``, and the beats the DFE
+       drops meanwhile are not counted, which shifts later windows with no
+       flag.
+     - medium
+     - The counter is cleared only by the combined reset (Doubs-PRP
+       specification, Resets). A refused sample beat or a cleared counter
+       sets the time-base-lost flag, which the result headers carry
+       (Doubs-PRP interface, Flags).
+     - reset_div2 and reset_core in mid-traffic, reset_min
+   * - ``symbol_cycles`` as first defined spanned one symbol and
+       ``switch_cycles`` only the gaps inside it. A sequencer that staged
+       slot 0 only after the previous report took 10,460 cycles a symbol
+       against 8,919 of samples, fell 190 samples behind a symbol, and still
+       met both goals.
+     - medium
+     - ``symbol_cycles`` is measured start to start between consecutive
+       symbols less the waits for samples, and ``switch_cycles`` includes the
+       switch into the next symbol. Both come from the stamps and wait counts
+       of the result packets (Doubs-PRP interface, Result packets), and a run
+       in which a satellite is skipped fails.
+     - workload (both figures against 8,928 and 24 cycles, no satellite
+       skipped)
+   * - The plan's own figures (56,000 logic cells at 64 lags, 330 a lane)
+       with 1,112 SRAM hold buffers, about 600 tree buffers and 3% repair put
+       52,000 placed cells at 33 to 42 lags. The schedule, banks and report
+       had been worked only at 64.
+     - high
+     - ``LAGS`` is set from the first synthesis's cell count, unit by unit,
+       to come nearest 52,000 placed cells, and the dump, report and bank
+       figures are derived for any ``LAGS`` (Doubs-PRP specification,
+       Budgets). If 32 lags still overshoot, the planned size is corrected
+       and no function is cut.
+     - planned: the first-synthesis cell count and the LAGS decision in runs/
+   * - The macros need 50 ps of input hold. A DFFHQNx1 at FF gives about 52
+       to 56 ps clock to output into 5 fF. With 10 ps uncertainty and OCV,
+       each of the 1,112 macro input pins misses hold by 5 to 15 ps, and the
+       plan's five buffers a macro was wrong.
+     - medium
+     - The macros' clock pins are clocked about 25 ps early, within the 80 ps
+       skew limit, and a pin still short gets one buffer, which the cell
+       estimate includes (Doubs-PRP specification, Clocks).
+     - the sign-off timing checks, and planned: the hold report at FF on
+       SRAM pins after the clock tree and the skew script
+   * - ``fakeram7_64x256`` has one write enable and no bit mask. If loop
+       state shared an entry with segment fields, a configuration write
+       landing between a loop's read and its write-back would be lost.
+     - medium
+     - Each 256-bit entry of the state table has one writer. Configuration
+       writes segments and gains, and the loops write loop state (Doubs-PRP
+       interface, State table entries).
+     - segments (new segments for a slot while its loop updates)
+   * - ``prp_report`` runs on the free div4 branch but reads the accumulation
+       banks on the gated div2 branch. With that gate following only whether
+       an occasion is scheduled, the last report (about 2,100 core cycles,
+       longer under back-pressure) would read a stopped macro.
+     - medium
+     - The report's busy flag is part of the activity enable (Doubs-PRP
+       specification, Clocks).
+     - backpressure (a report held by ``res_tready`` over a stop, then a
+       restart)
+   * - The requirement gives 3 mW to core-clock macros and 1 mW to the
+       others, but the drop analysis takes macro power by LEF cell, and
+       ``fakeram_256x64`` serves both the core-clock replica buffers and the
+       div2 accumulation banks.
+     - low
+     - No change. Every ``fakeram_256x64`` carries 3 mW, 4 mW above the
+       requirement in all, which makes the drop check stricter than the
+       requirement.
+     - the sign-off ir check
+   * - ``prp_loops`` runs on the gated div4 branch, but the activity enable
+       took only the sequencer, ``prp_accum``, the report and the resets.
+       After an occasion followed by a gap, the loops start on the last
+       slot's residual once those flags have dropped, their clock stops
+       before the loop state is written, and a report waiting on that state
+       does not start.
+     - high
+     - The busy flags of the loops and the predictor and the arbiter's
+       pending table requests join the activity enable. Each unit's busy
+       stays high until the busy of the unit it hands work to has been seen,
+       and the enable cannot drop between units (Doubs-PRP specification,
+       Clocks).
+     - errors (one occasion every second symbol, loops on), workload (an
+       idle stop after the loop updates), and planned: the zero-delay
+       netlist simulation through reset, divider sync, scan exit and idle
+       stops
+   * - The plan did not fix the core edge on which the divided clocks rise
+       after ``div_strobe``. If the DFE's divider rises on even core edges and
+       ours on odd ones, a beat launched at 2 ns arrives at 2.8 ns and is
+       captured at 3 ns, with 0.2 ns left of the 1.2 ns the constraints
+       allow, and a bench that takes its port clocks from the block passes.
+     - high
+     - Both divided clocks rise together on the fourth core edge after the
+       last edge at which the strobe is sampled high, and on every fourth
+       edge after that (Doubs-PRP specification, Clocks). The testbench
+       drives its port clocks from its own divider built to that rule.
+     - strobe (in and out of phase, port outputs checked against the bench's
+       divided edges), and planned: the zero-delay netlist simulation
+       through reset, divider sync, scan exit and idle stops
+   * - Replica packets carried no symbol number. If the replica of symbol 10
+       arrives three symbols late, the sequencer either correlates symbol 10
+       with the replica of symbol 8 or waits until its window is overwritten,
+       and replica 10 is then taken for the next symbol, misaligning every
+       later one with no flag.
+     - high
+     - Each replica packet carries its symbol number in the header. The
+       sequencer uses a buffer only for the symbol of that number and frees
+       older ones, and a symbol without its replica when its first slot's
+       window is ready is skipped and flagged replica missing (Doubs-PRP
+       interface, Replica packets).
+     - errors (a symbol without its replica, then a packet with a bad header
+       ahead of the good one)
+   * - ``rst_div4_n`` alone falls after three beats of a SEGMENTS packet. The
+       controller holds beat 4 valid, and after release the parser would take
+       that coefficient as a header. The same reset cuts a result packet
+       short without ``res_tlast``, and the receiver joins it to the next one.
+     - high
+     - Each stream keeps a packet-open bit that only the combined reset
+       clears. After a single reset the rest of a cut input packet is
+       discarded up to its ``tlast``, and a cut result packet is closed by one
+       beat of type 0xEE with ``res_tlast`` (Doubs-PRP specification, Resets,
+       and Doubs-PRP interface, Result packets).
+     - reset_div4 (a configuration packet and a result packet cut together),
+       reset_div2 (a replica packet cut), reset_min
+   * - Slot 3 tracks satellite A with a loop delay correction of 20 samples
+       when firmware gives it to satellite B with new segments and gains.
+       Configuration cannot write loop state and the table survives resets,
+       so B starts with A's corrections, its peak 20 lags from the prompt,
+       and its loops may not pull in.
+     - high
+     - The gains entry carries a start number that the loops copy into the
+       loop state. The predictor and the loops read the loop state as zero
+       while the two numbers differ, and a reused slot starts from its
+       segments alone (Doubs-PRP interface, State table entries).
+     - segments (slot 3 reused with a new start number)
+   * - A SEGMENTS packet replaces a slot's delay and phase entries while the
+       predictor is evaluating that slot. The predictor can read the old
+       delay entry and the new phase entry, and that symbol is added with an
+       arbitrary phase and no flag.
+     - medium
+     - Each slot has two segment sets. A SEGMENTS packet writes the inactive
+       set, which becomes active after the packet's ``tlast`` and only
+       between evaluations of that slot (Doubs-PRP interface, Configuration
+       packets).
+     - segments (slot 2 refitted while it tracks)
+
+Risks
+-----
+
+Two risks were noted that are not faults of the plan:
+
+* The ``clk_core`` pin is on the south side and core sinks lie up to about
+  260 um from it. Meeting 350 ps of insertion delay needs strong buffers and
+  clock wires on the upper layers.
+* Idle power was estimated at about 12 to 13% of full load against the 15%
+  limit, with a small free branch. The free-running logic must stay small and
+  on RVT cells.
