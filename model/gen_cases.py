@@ -541,7 +541,7 @@ def write_info(case, model, folder, total, end):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test-vector folders of the block.")
-    parser.add_argument("--lags", type=int, default=48)
+    parser.add_argument("--lags", type=int, default=32)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("cases", nargs="*", default=list(BUILDERS))
     arguments = parser.parse_args()

@@ -1,6 +1,6 @@
 // Doubs-PRP, the NTN positioning reference processor.
 module doubs_prp #(
-    parameter LAGS = 48
+    parameter LAGS = 32
 ) (
     // CLOCK, STROBE AND RESETS
     input  wire        clk_core,

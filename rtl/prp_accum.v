@@ -1,6 +1,6 @@
 // Coherent accumulation of the correlator's lag sums into the two accumulation banks.
 module prp_accum #(
-    parameter LAGS = 48
+    parameter LAGS = 32
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -1,6 +1,6 @@
 // Lag correlator of derotated samples against the sign replica, with a shadow chain for the sums.
 module prp_correlator #(
-    parameter LAGS = 48
+    parameter LAGS = 32
 ) (
     input  wire              clk,
     input  wire              rst,

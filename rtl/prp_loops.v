@@ -1,6 +1,6 @@
 // Early-late delay and phase discriminators with second-order loop filters, one slot per occasion event.
 module prp_loops #(
-    parameter LAGS = 48
+    parameter LAGS = 32
 ) (
     input  wire         clk,
     input  wire         rst,

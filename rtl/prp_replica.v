@@ -1,6 +1,6 @@
 // Replica path: stream port, two ping-pong replica buffers and the reader of the lag replica.
 module prp_replica #(
-    parameter LAGS = 48
+    parameter LAGS = 32
 ) (
     input  wire              clk_div2,          // div2 free
     input  wire              rst_div2,

@@ -1,6 +1,6 @@
 // Replica reader that primes the correlator's delay line and feeds it one sample a cycle.
 module prp_replica_reader #(
-    parameter LAGS = 48
+    parameter LAGS = 32
 ) (
     input  wire              clk,
     input  wire              rst,

@@ -1,6 +1,6 @@
 // Result packet assembly from report tokens, bank entries and stamps.
 module prp_report #(
-    parameter LAGS = 48
+    parameter LAGS = 32
 ) (
     input  wire         clk,
     input  wire         rst,

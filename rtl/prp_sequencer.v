@@ -152,10 +152,15 @@ module prp_sequencer #(
     reg         drop_valid;
     reg  [15:0] drop_sym;
     reg  [2:0]  drop_flags;
-    wire        dropped;
+    reg         dropped;
     wire        dump_pending;
 
-    assign dropped = drop_valid & ~stage_first_in_symbol & (stage_sym == drop_sym);
+    // Registered, because the staged slot and the drop record are both
+    // stable for several cycles before the slot is checked.
+    always @(posedge clk) begin
+        dropped <= drop_valid & ~stage_first_in_symbol & (stage_sym == drop_sym);
+    end
+
     assign dump_pending = inflight & ~lost;
 
     // SLOT DECISION
