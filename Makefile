@@ -6,7 +6,7 @@ LAGS         ?= 32
 PYTHON       ?= python3
 CONFIG       := signoff/doubs_prp.toml
 
-.PHONY: all vectors model-test bench mutants early ci signoff clean picture
+.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture
 
 all: place
 
@@ -42,3 +42,7 @@ picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RESOLUTION=0.25 \
 	PICTURE_FILE=$(realpath $(REPORTS_DIR))/$(PICTURE_STAGE).png \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# Small copy of the picture for the README (generated; committed)
+readme-picture: picture
+	convert $(REPORTS_DIR)/$(PICTURE_STAGE).png -resize 640x doc/images/doubs_prp_place.png

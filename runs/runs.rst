@@ -1,0 +1,44 @@
+Runs
+====
+
+One line for each run of the layout flow that decided something. Setup and
+hold slack are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainties. Before the clock tree the clocks are ideal and
+wires are estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - LAGS
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - 87c680c
+     - placement
+     - 48
+     - -121.9
+     - -2,356
+     - not read
+     - not routed
+     - not routed
+     - 9,412 (synthesis)
+     - `First synthesis and the choice of LAGS <r01_first_synthesis.rst>`_
+   * - 2
+     - 81d40b6
+     - placement
+     - 32
+     - -2.6
+     - -2.6
+     - +3.5
+     - not routed
+     - not routed
+     - 8,257 (synthesis), 9,507 placed
+     - `Placement at LAGS 32 <r02_placement_lags32.rst>`_
