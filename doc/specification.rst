@@ -276,9 +276,11 @@ slot's entries before that slot's next accumulation, at least a symbol later,
 unless the result stream holds it back; a report overtaken that way is
 flagged.
 
-Accumulation banks. Entry ``slot * LAGS + lag`` of the 512 (bank ``e[8]``,
-row ``e[7:0]``). Up to 64 lags all eight slots fit; above 64 lags only slots 0
-to 4 are accumulated.
+Accumulation banks. Entry ``e = slot * S + lag`` of the 512 (bank ``e[8]``,
+row ``e[7:0]``), where the stride ``S`` is 64 up to 64 lags and ``LAGS``
+above. Up to 64 lags all eight slots fit, slots 0 to 3 in bank 0 and 4 to 7
+in bank 1, so the report of one half can read while the other half drains;
+above 64 lags only slots 0 to 4 are accumulated.
 
 Lags. ``LAGS`` sets the size of the block, at about 380 cells a lane. It is
 set from the first synthesis's cell count, unit by unit, to come nearest the
@@ -452,7 +454,7 @@ Memories
    * - 2 accumulation banks
      - fakeram_256x64
      - div2 gated
-     - 512 entries of 32-bit I and Q sums
+     - 512 entries of 32-bit I and Q sums, slots 0 to 3 in bank 0
    * - 1 state table
      - fakeram7_64x256
      - div4 free

@@ -41,6 +41,9 @@ module prp_accum #(
 );
 
     localparam [3:0] SLOTS = (LAGS > 64) ? 4'd5 : 4'd8;
+    // Slots stand 64 entries apart up to 64 lags, so slots 4 to 7 use the
+    // second bank; above 64 lags they are packed.
+    localparam STRIDE = (LAGS > 64) ? LAGS : 64;
     localparam [1:0] IDLE = 2'd0;
     localparam [1:0] RUN = 2'd1;
     localparam [1:0] POST = 2'd2;
@@ -195,7 +198,7 @@ module prp_accum #(
             job_slot <= record_slot;
             job_sym <= start_drain ? shadow_sym : skip_sym;
             job_flags <= record_flags;
-            issue_entry <= record_slot * LAGS;
+            issue_entry <= record_slot * STRIDE;
             issue_phase <= 1'b0;
             // A skip that starts no period writes nothing and drains nothing.
             if (start_drain | (record_first & record_accumulates)) begin

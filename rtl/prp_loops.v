@@ -40,6 +40,7 @@ module prp_loops #(
 );
 
     localparam CENTER = LAGS / 2;
+    localparam STRIDE = (LAGS > 64) ? LAGS : 64;   // entries from one slot to the next
 
     localparam ST_IDLE    = 5'd0;
     localparam ST_GAINS   = 5'd1;
@@ -135,7 +136,7 @@ module prp_loops #(
 
     // Above 64 lags only the slots whose lags fit 512 entries are accumulated.
     assign slot_fits = ({6'd0, slot} * LAGS + LAGS) <= 512;
-    assign entry_base = slot * LAGS + CENTER - 1;
+    assign entry_base = slot * STRIDE + CENTER - 1;
 
     // TABLE ACCESS
     assign table_state = (state == ST_GAINS) | (state == ST_LOOP) | (state == ST_WRITE);

@@ -46,7 +46,7 @@ module prp_report #(
     localparam S_HEAD2 = 3'd3;
     localparam S_LANE  = 3'd4;
 
-    localparam [8:0] LAGS_WIDE = LAGS;
+    localparam [8:0] STRIDE = (LAGS > 64) ? LAGS : 64;   // entries from one slot to the next
     localparam [6:0] LAST_LANE = LAGS - 1;
 
     reg  [2:0]  state;
@@ -209,7 +209,7 @@ module prp_report #(
         if (rst_all) begin
             rp_addr <= 9'd0;
         end else if (start) begin
-            rp_addr <= {6'd0, pick_slot} * LAGS_WIDE;
+            rp_addr <= {6'd0, pick_slot} * STRIDE;
         end else if (lane_push) begin
             rp_addr <= rp_addr + 9'd1;
         end
