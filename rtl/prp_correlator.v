@@ -5,25 +5,25 @@ module prp_correlator #(
     input  wire              clk,
     input  wire              rst,
 
-    // satellite switch
+    // SATELLITE SWITCH
     input  wire [15:0]       dump_info,
     input  wire [15:0]       dump_sym,
 
-    // derotated samples
+    // DEROTATED SAMPLES
     input  wire              dr_valid,
     input  wire              dr_first,
     input  wire              dr_last,
     input  wire [14:0]       dr_i,
     input  wire [14:0]       dr_q,
 
-    // replica delay line
+    // REPLICA DELAY LINE
     input  wire              line_load,
     input  wire [2*LAGS-1:0] line_prime,
     input  wire [1:0]        line_in,
     output wire              line_shift,
     output wire              line_last,
 
-    // shadow chain to the accumulation
+    // SHADOW CHAIN TO THE ACCUMULATION
     input  wire              div2_tick,
     input  wire              shadow_shift,
     input  wire              shadow_done,

@@ -11,7 +11,7 @@ module prp_replica #(
     input  wire              rst_core,
     input  wire              hold_core,
 
-    // replica stream
+    // REPLICA STREAM
     input  wire [31:0]       rep_tdata,
     input  wire              rep_tvalid,
     input  wire              rep_tlast,
@@ -22,18 +22,18 @@ module prp_replica #(
     output wire              rep_bad_packet,
     output wire              rep_reset_cut,
 
-    // buffer status to the sequencer
+    // BUFFER STATUS TO THE SEQUENCER
     output reg  [1:0]        buf_full,
     output reg  [15:0]       buf_sym0,
     output reg  [15:0]       buf_sym1,
     input  wire [1:0]        buf_release,
 
-    // satellite switch
+    // SATELLITE SWITCH
     input  wire              sw_load,
     input  wire [2:0]        sw_slot,
     input  wire              sw_buffer,
 
-    // correlator delay line
+    // CORRELATOR DELAY LINE
     input  wire              line_shift,
     input  wire              line_last,
     output wire              line_load,

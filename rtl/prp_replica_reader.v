@@ -5,19 +5,19 @@ module prp_replica_reader #(
     input  wire              clk,
     input  wire              rst,
 
-    // satellite switch
+    // SATELLITE SWITCH
     input  wire              sw_load,
     input  wire [2:0]        sw_slot,
     input  wire              sw_buffer,
 
-    // correlator delay line
+    // CORRELATOR DELAY LINE
     input  wire              line_shift,
     input  wire              line_last,
     output wire              line_load,
     output wire [2*LAGS-1:0] line_prime,
     output wire [1:0]        line_in,
 
-    // buffer reads
+    // BUFFER READS
     output reg               read_enable,
     output reg               read_buffer,
     output reg  [7:0]        read_address,

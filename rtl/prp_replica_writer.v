@@ -6,17 +6,17 @@ module prp_replica_writer (
     input  wire        hold_div2,
     input  wire        hold_core,
 
-    // replica stream
+    // REPLICA STREAM
     input  wire [31:0] rep_tdata,
     input  wire        rep_tvalid,
     input  wire        rep_tlast,
     output reg         rep_tready,
 
-    // buffer status from the core side
+    // BUFFER STATUS FROM THE CORE SIDE
     input  wire [1:0]  buffer_full,
     input  wire [1:0]  reader_busy,
 
-    // commands to the core side
+    // COMMANDS TO THE CORE SIDE
     output reg         command_req,     // toggle
     input  wire        command_ack,     // toggle
     output reg         command_commit,
@@ -24,7 +24,7 @@ module prp_replica_writer (
     output reg  [7:0]  command_address,
     output reg  [63:0] command_data,
 
-    // sticky flags
+    // STICKY FLAGS
     input  wire        flags_clear_req, // toggle
     output reg         bad_packet,
     output reg         reset_cut
