@@ -286,6 +286,38 @@ def build_smoke(lags):
     return case
 
 
+def build_late_start(lags):
+    satellites = make_satellites(2, 51)
+    case = Case("late_start", lags, grid_start=220, base_symbol=0x3000, satellites=satellites, seed=52)
+    slots = {0: satellites[0], 1: satellites[1]}
+    configure_slots(case, 0, slots, ref_index=1, loops={0}, errors={0: (0.2, -0.02)})
+    case.schedule(0, 0, 0x03, 1, 1, 1)
+    for index in range(3):
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index)
+
+    # The run starts once both windows of the first symbol are in the ring,
+    # so the first switch follows the first evaluation at once. A run from
+    # sample 0 gives the windows.
+    case.send(0, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    dry = case.dry_run(8 * prp.SYMBOL_LENGTH)
+    windows = [entry["prediction"]["start_int"] + prp.WINDOW_AHEAD + prp.READY_LAG for entry in dry.slot_log
+               if entry["symbol"] == case.symbol_number(0)]
+    late = max(windows) + 2 * prp.HAZARD_MARGIN
+    case.cfg = case.cfg[:-1]
+    case.send(late, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    dry = case.dry_run(8 * prp.SYMBOL_LENGTH)
+    case.send(stop_point(dry, case, 1, 2, final=True), prp.control_packet(0), "CONTROL stop")
+    case.rep = [packet for packet in case.rep if packet[2] != "symbol %d" % case.symbol_number(2)]
+    case.notes.append("Two satellites in slots 0 and 1 over symbols %d and %d, one report a symbol. The run "
+                      "starts after both windows of symbol %d are in the ring, so the first switch waits only "
+                      "for the predictor. The segments refer to symbol %d, so symbol %d evaluates them one "
+                      "symbol back." % (case.symbol_number(0), case.symbol_number(1), case.symbol_number(0),
+                                        case.symbol_number(1), case.symbol_number(0)))
+    return case
+
+
 def build_workload(lags):
     count = 8 if lags <= 64 else 5
     satellites = make_satellites(count, 21)
@@ -457,7 +489,8 @@ def build_errors(lags):
     return case
 
 
-BUILDERS = {"smoke": build_smoke, "workload": build_workload, "segments": build_segments, "errors": build_errors}
+BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload,
+            "segments": build_segments, "errors": build_errors}
 
 
 # OUTPUT

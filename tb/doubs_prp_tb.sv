@@ -483,6 +483,13 @@ module doubs_prp_tb;
   int cfg_repeat_packet = 0;
   int cfg_headers = 0;
   logic control_stop_sent = 1'b0;
+  logic control_run_sent = 1'b0;
+
+  // A repeated packet can end in a beat that reads as a CONTROL header with
+  // run and clear set, held back until the reset that cuts the packet.
+  logic cfg_repeating = 1'b0;
+  logic cfg_tail_control = 1'b0;
+  logic cfg_tail_hold = 1'b0;
 
   function automatic logic [63:0] cfg_beat_data(input int packet, input int beat);
     logic [63:0] data;
@@ -493,6 +500,9 @@ module doubs_prp_tb;
     // a configuration sent again after a reset keeps the flags that the reset set
     if (cfg_resending && beat == cfg_start[packet] && data[63:56] == TYPE_CONTROL) begin
       data[1] = 1'b0;
+    end
+    if (cfg_repeating && cfg_tail_control && cfg_mem[beat][64]) begin
+      data = {TYPE_CONTROL, 54'd0, 2'b11};
     end
     return data;
   endfunction
@@ -508,6 +518,9 @@ module doubs_prp_tb;
         cfg_headers = cfg_headers + 1;
         if (cfg_tdata[63:56] == TYPE_CONTROL && !cfg_tdata[0]) begin
           control_stop_sent = 1'b1;
+        end
+        if (cfg_tdata[63:56] == TYPE_CONTROL && cfg_tdata[0]) begin
+          control_run_sent = 1'b1;
         end
         if (cfg_tdata[63:56] == TYPE_CONTROL && cfg_tdata[1]) begin
           flags_required = 8'h00;
@@ -525,8 +538,10 @@ module doubs_prp_tb;
       start = 1'b0;
       if (!cfg_active && cfg_run) begin
         cfg_resending = 1'b0;
+        cfg_repeating = 1'b0;
         if (cfg_repeat_request) begin
           cfg_repeat_request = 1'b0;
+          cfg_repeating = 1'b1;
           cfg_packet = cfg_repeat_packet;
           start = 1'b1;
         end else if (cfg_resend_next < cfg_resend_end) begin
@@ -544,7 +559,9 @@ module doubs_prp_tb;
           cfg_beat = cfg_start[cfg_packet];
         end
       end
-      if (cfg_active) begin
+      if (cfg_active && cfg_repeating && cfg_tail_hold && cfg_mem[cfg_beat][64]) begin
+        cfg_tvalid <= 1'b0;
+      end else if (cfg_active) begin
         cfg_tvalid <= 1'b1;
         cfg_tdata <= cfg_beat_data(cfg_packet, cfg_beat);
         cfg_tlast <= cfg_mem[cfg_beat][64];
@@ -1041,6 +1058,18 @@ module doubs_prp_tb;
     if (domain == DIV4) begin
       // cut a result packet and a configuration packet together
       while (res_position < 4) @(negedge clk_core);
+      // The rest of a cut packet is dropped up to its tlast, so the block
+      // must not obey its last beat although it reads as a CONTROL header
+      // with run and clear set. Obeying it would clear the reset flag and
+      // turn away the SCHEDULE sent again.
+      cfg_tail_control = 1'b1;
+      cfg_tail_hold = 1'b1;
+      fork
+        begin
+          wait (in_reset[DIV4]);
+          cfg_tail_hold = 1'b0;
+        end
+      join_none
       open_segments_packet(opened);
       if (!opened) begin
         fail("no segments packet sent before the reset point");
@@ -1147,6 +1176,18 @@ module doubs_prp_tb;
     note($sformatf("strobe sampled %0d core edges after a common rise, held %0d cycles", offset, cycles));
   endtask
 
+  // Every divided period is stretched to eight core cycles, with the strobe
+  // sampled high on the four core edges after each divided rise.
+  task automatic stretch_divided(input int periods);
+    for (int p = 0; p < periods; p++) begin
+      @(posedge clk_div4);
+      @(negedge clk_core);
+      div_strobe = 1'b1;
+      wait_core(4);
+      div_strobe = 1'b0;
+    end
+  endtask
+
   task automatic run_strobes();
     longint step;
     step = smp_total / 10;
@@ -1158,6 +1199,14 @@ module doubs_prp_tb;
     strobe_at(0, 1);
     wait_samples(4 * step);
     strobe_at(2, 1);
+
+    // The late_start case starts its run with the first windows in the ring,
+    // so the core takes the first staged slot a few core cycles after it is
+    // offered. The staged parameters must hold from the offer on, even when
+    // no divided edge follows in time.
+    wait (control_run_sent);
+    stretch_divided(200);
+    note("divided periods stretched for 200 periods after the run started");
     wait_samples(5 * step);
     strobe_at(3, 1);
     wait_samples(6 * step);
@@ -1251,7 +1300,8 @@ module doubs_prp_tb;
     end
     void'($urandom(seed));
     case (run_name)
-      "smoke", "strobe", "powerup": play_name = "smoke";
+      "smoke", "powerup": play_name = "smoke";
+      "strobe": play_name = "late_start";
       "segments": play_name = "segments";
       "errors": play_name = "errors";
       default: play_name = "workload";
