@@ -36,6 +36,38 @@ ci: model-test bench mutants place check-floorplan equivalence early
 clean: flow-clean
 	rm -rf build/signoff
 
+# OWN CHECKS
+# Scan shift through every chain of the placed netlist; the four-state
+# power-up run and the clock sequence (scan exit, divider, idle stop and
+# restart), each on the RTL and on the placed netlist.
+SIM_DIR        ?= $(BUILD_DIR)/sim
+PLACED_NETLIST := $(RESULTS_DIR)/3_place.v
+SCAN_REPORT    := $(REPORTS_DIR)/scan_chains.rpt
+SIM_SEED       ?= 1
+export SIM_SEED
+export SIM_THREADS = $(THREADS)
+
+.PHONY: check-scan check-xprop check-xprop-rtl check-xprop-netlist check-clocks check-clocks-rtl check-clocks-netlist
+
+check-scan: $(PLACE_DB)
+	sh tools/check_scan.sh $(PLACED_NETLIST) $(SCAN_REPORT) $(SIM_DIR)/scan
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	sh tools/check_sim.sh xprop_tb rtl $(SIM_DIR)/xprop_rtl $(RTL_FILES)
+
+check-xprop-netlist: $(PLACE_DB)
+	sh tools/check_sim.sh xprop_tb netlist $(SIM_DIR)/xprop_place $(PLACED_NETLIST)
+
+check-clocks: check-clocks-rtl check-clocks-netlist
+
+check-clocks-rtl:
+	sh tools/check_sim.sh clock_sequence_tb rtl $(SIM_DIR)/clocks_rtl $(RTL_FILES)
+
+check-clocks-netlist: $(PLACE_DB)
+	sh tools/check_sim.sh clock_sequence_tb netlist $(SIM_DIR)/clocks_place $(PLACED_NETLIST)
+
 # LAYOUT PICTURE
 PICTURE_STAGE ?= 3_place
 picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def

@@ -141,6 +141,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr end -1
     }
 
+    # A chain ends on a flop with a synchronous reset, so that scan_out is
+    # known once the resets have acted in the functional mode. Synthesis
+    # names such flops after their cell type ($_SDFF...).
+    set tail -1
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index] getName]
+        if {[string match {*$_SDFF*} $name] && ![string match *.stage1* $name]} {
+            set tail $index
+            break
+        }
+    }
+    if {$tail < 0} {
+        error "scan: chain $chain has no flop with a synchronous reset to end on"
+    }
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $order {
         [$inst findITerm SE] connect $scan_enable
