@@ -4,8 +4,21 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 # LIBRARIES
-foreach liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty $liberty
+# From the clock tree on, a stage sets both_corners and is timed and repaired
+# at the slow and the fast corner together. The macros have one view, which
+# serves both.
+if {[info exists both_corners]} {
+    define_corners slow fast
+    foreach liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+        read_liberty -corner slow $liberty
+    }
+    foreach liberty [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+        read_liberty -corner fast $liberty
+    }
+} else {
+    foreach liberty [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+        read_liberty $liberty
+    }
 }
 
 # DESIGN

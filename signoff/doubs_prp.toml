@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/doubs_prp/synth/doubs_prp.v"
+synth = "build/doubs_prp/results/1_synth.v"
 def = "build/doubs_prp/route/doubs_prp.def"
 gds = "build/doubs_prp/route/doubs_prp.gds"
 
