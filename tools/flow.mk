@@ -1,6 +1,8 @@
 # TOOLS
 SYNTHESIS_TOOL ?= gatesyn
 LAYOUT_TOOL    ?= laypnr
+SIMULATOR      ?= poppy
+export SIMULATOR
 
 define run_synthesis
 	SYNTH_DIR=$(RESULTS_DIR) SYNTH_REPORTS=$(REPORTS_DIR) \
@@ -15,3 +17,21 @@ define run_layout
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
+
+# EQUIVALENCE
+# The placed netlist, with scan flops and chains, against the RTL. PLACE_DB
+# is set after this file is read, hence the second expansion.
+EQUIVALENCE_TOOL    ?= tools/equivalence.sh
+EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_place.v
+EQUIVALENCE_DIR     ?= $(BUILD_DIR)/equivalence
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL    ?= 600
+export EQUIVALENCE_THREADS EQUIVALENCE_WALL
+
+.PHONY: equivalence
+.SECONDEXPANSION:
+equivalence: $$(PLACE_DB)
+	@mkdir -p $(LOG_DIR)
+	$(EQUIVALENCE_TOOL) $(EQUIVALENCE_NETLIST) $(RESULTS_DIR)/1_synth_stages $(EQUIVALENCE_DIR) \
+	  > $(LOG_DIR)/equivalence.log 2>&1 || { tail -20 $(LOG_DIR)/equivalence.log; exit 1; }
+	@grep -h 'Verdict:' $(LOG_DIR)/equivalence.log | tail -1

@@ -47,7 +47,8 @@ read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 # estimate meets the clock.
 set_timing_derate -late 1.10
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $results/1_synth_stages
 write_netlist -flat -paths $results/1_synth.v
 
 # REPORTS

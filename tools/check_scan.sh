@@ -1,0 +1,33 @@
+#!/bin/sh
+# Shift a random pattern through every scan chain of a netlist and compare
+# what leaves each chain after its length, with the lengths from the scan
+# report. Usage: check_scan.sh NETLIST SCAN_REPORT WORK_DIR
+set -eu
+
+netlist=$1
+report=$2
+work=$3
+simulator=${SIMULATOR:-poppy}
+seed=${SIM_SEED:-1}
+threads=${SIM_THREADS:-4}
+models=${CELL_MODEL_DIR:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
+
+mkdir -p "$work"
+python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
+chains=$(python3 scripts/scan_lengths.py "$report" "$netlist")
+
+cat > "$work/scan.f" <<FILES
+-nospecify
+tb/scan_shift_tb.sv
+$netlist
+tb/models/fakeram_256x128.v
+tb/models/fakeram_256x64.v
+tb/models/fakeram7_64x256.v
+-v $work/asap7_cells.v
+FILES
+
+# The simulator exits 1 on the testbench's error; a missing PASS line fails too.
+$simulator sim -f "$work/scan.f" --top scan_shift_tb --seed "$seed" --threads "$threads" $chains \
+    > "$work/scan.log" 2>&1 || { grep -E '^(scan:|ERROR)' "$work/scan.log" | tail -20; exit 1; }
+grep '^scan:' "$work/scan.log"
+grep -q '^scan: PASS' "$work/scan.log"
