@@ -69,12 +69,14 @@ check-clocks-netlist: $(PLACE_DB)
 	sh tools/check_sim.sh clock_sequence_tb netlist $(SIM_DIR)/clocks_place $(PLACED_NETLIST)
 
 # LAYOUT PICTURE
-PICTURE_STAGE ?= 3_place
-picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
+# The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.
+PICTURE_DEF  ?= $(ROUTE_DIR)/$(DESIGN).def
+PICTURE_NAME ?= route
+picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RESOLUTION=0.25 \
-	PICTURE_FILE=$(realpath $(REPORTS_DIR))/$(PICTURE_STAGE).png \
+	PICTURE_FILE=$(realpath $(REPORTS_DIR))/$(PICTURE_NAME).png \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # Small copy of the picture for the README (generated; committed)
 readme-picture: picture
-	convert $(REPORTS_DIR)/$(PICTURE_STAGE).png -resize 640x doc/images/doubs_prp_place.png
+	convert $(REPORTS_DIR)/$(PICTURE_NAME).png -resize 640x doc/images/doubs_prp_layout.png

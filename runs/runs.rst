@@ -42,3 +42,14 @@ wires are estimated from placement.
      - not routed
      - 8,257 (synthesis), 9,507 placed
      - `Placement at LAGS 32 <r02_placement_lags32.rst>`_
+   * - 3
+     - d41ae8c
+     - GDS
+     - 32
+     - +16.8 (SS), +315.0 (FF)
+     - 0
+     - +32.3 (SS), +13.1 (FF)
+     - 0
+     - 0 (router)
+     - 9,721 logic, 57.0% utilization
+     - `Clock tree, routing and GDS <r03_route.rst>`_
