@@ -53,3 +53,14 @@ wires are estimated from placement.
      - 0 (router)
      - 9,721 logic, 57.0% utilization
      - `Clock tree, routing and GDS <r03_route.rst>`_
+   * - 3 (sign-off)
+     - d41ae8c
+     - sign-off, all checks
+     - 32
+     - +22.7 (SS)
+     - 0
+     - +13.1 (FF func), +6.9 (FF shift)
+     - 0
+     - 0
+     - 9,721 logic
+     - `First full sign-off run <s01_signoff.rst>`_

@@ -8,46 +8,50 @@ occasions, and closes second-order delay and phase loops on the residual. It
 is one flat ASAP7 block with nine SRAM macros and a 1.0 GHz core clock, taken
 from RTL towards signed-off GDS for chip integration.
 
-![Placed layout, run 2](doc/images/doubs_prp_place.png)
+![Routed layout, run 3](doc/images/doubs_prp_layout.png)
 
-The design is **not signed off**. It is placed; the clock tree, routing, GDS
-and the full sign-off run are the next work.
+The design is **not signed off**. It is routed to GDS, and the first full
+sign-off run passes 27 checks; the mutation bar (24 of 30 caught, 26 needed)
+stays open, and the run record is written by the final run.
 
 ## Targets and results
 
-Figures come from commit 81d40b6 (runs in `runs/`), the bench figures from
-commit 7fd4edc, `LAGS = 32`.
+Layout figures come from run 3 and its sign-off run (commit d41ae8c, records
+in `runs/`), bench figures from commit 766f589; `LAGS = 32`. SS is 0.63 V and
+100 C. The SRAM views are typical only, so figures that rest on them are
+estimates.
 
 | target (specification) | result | source | status |
 |---|---|---|---|
-| core clock 1.0 GHz at SS with 3% uncertainty and 5% OCV | WNS -2.6 ps at placement, ideal clocks | run 2 | open (no clock tree yet) |
-| divided clocks 500 and 250 MHz, port budgets | constrained; early sign-off passes | run 2, `make early` | open (not timed after the tree) |
-| hold, 10 ps uncertainty, SS and FF | +3.5 ps at SS, ideal clocks; FF not run | run 2 | open |
-| symbol budget 8,928 core cycles | 8,264 | bench, workload run | met on RTL |
-| satellite switch 24 cycles | 9 | bench, workload run | met on RTL |
-| insertion delay 350 ps (core), 420 ps (divided) | no tree yet | | open |
-| skew 80 ps in each domain and across crossings | no tree yet | | open |
-| idle power at most 15% of full load | not measured | | open |
-| SLVT at most 32% of cells | 6.1% | run 2 placed netlist | met so far |
-| 53% starting utilization, 3:2, long side north | 228.366 x 152.280 um core at 53.0% | run 2 | met, not yet frozen |
-| pins: DFE west, streams north, clock and test south | as specified | floorplan check, run 2 | met |
-| signals on M1 to M7 | routing layers set to M7 | floorplan check | open (not routed) |
-| static IR drop 3% a rail | not run | | open |
-| about 52,000 placed cells | 58,032 at the lowest accepted `LAGS` (32) | run 2, record r01 | planned size corrected |
+| core clock 1.0 GHz, 3% uncertainty, 5% OCV, setup at SS | +22.7 ps | sign-off run 1 | met |
+| hold, 10 ps uncertainty, SS and FF, both modes | +13.1 ps (FF func), +6.9 ps (FF shift) | sign-off run 1 | met |
+| DFE and stream port budgets, strobe 500 ps | all ports constrained, port skew 11.9 ps | sign-off run 1 | met |
+| symbol budget 8,928 core cycles | 8,264 | bench, workload run | met |
+| satellite switch 24 cycles | 9 | bench, workload run | met |
+| insertion delay 350 ps (core), 420 ps (divided) | 272 ps core, 258 ps div2, 253 ps div4 (largest, SS) | run 3 clock report | met |
+| skew 80 ps in each domain and across crossings | 33.7 ps in a domain, 32.7 ps across (SS) | run 3 clock report | met |
+| idle power at most 15% of full load | not yet measured by the own check | | open |
+| SLVT at most 32% of cells | 3.4% | run 3 | met |
+| 53% starting utilization, 3:2, long side north | 228.474 x 152.280 um core at 53%, 57% after routing | run 3 | met, not yet frozen |
+| pins: DFE west, streams north, clock and test south | as specified | floorplan check | met |
+| signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | sign-off routing check | met |
+| static IR drop 3% a rail | 1.58% (11.1 mV) | sign-off run 1 | met |
+| about 52,000 placed cells | 61,550 at the lowest accepted `LAGS` (32) | run 3, record r01 | planned size corrected |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (`doc/`), the
-bit-accurate reference model (`model/`), the RTL of every unit (`rtl/`), the
-self-checking testbench with twelve runs that all pass (`tb/`), constraints
-for both modes (`constraints/`), and the flow through placement with scan
-chains stitched (`flow/`).
+bit-accurate reference model (`model/`), the RTL (`rtl/`), the testbench with
+twelve runs that pass (`tb/`), constraints for both modes (`constraints/`),
+the flow from synthesis to GDS (`flow/`), equivalence of the placed netlist,
+and the own scan shift, four-state power-up and clock-sequence simulations.
 
-Open, in order: mutants (24 of 30 caught at 48 lags, below the bar; better
-tests are being written), equivalence of the placed netlist, the clock tree,
-routing, GDS and the full sign-off run in both modes, the project's own checks
-(scan shift simulation, four-state power-up simulation, skew and insertion
-delay by domain, idle power, SLVT share, outline), and coverage in CI.
+Open: the mutation bar (survivors and reasons in `signoff/pending`), the run
+record of the final sign-off run, the own checks of insertion delay and skew,
+idle power and SLVT share as pass/fail scripts under `make signoff`, the
+hand-off views (LEF, Liberty, SPEF), and the RTL freeze with the outline
+fixed. Flat timing across a hierarchy does not apply: the block is one flat
+level.
 
 ## Building and testing
 
@@ -61,8 +65,9 @@ numpy for the model.
 | `bash .ci/run` | the landing check: `make ci` |
 | `make ci` | model self-checks, `signoff run --only lock,design,bench`, mutants and coverage, synthesis and placement with their checks, the floorplan and scan check, equivalence of the placed netlist, and `signoff run --early` on the placed DEF |
 | `make vectors` | writes the test vectors in `tests/cases/` from the model |
-| `make place` | synthesis, floorplan, power grid, scan and placement under `build/` |
-| `make picture` | the layout picture of the last stage |
+| `make place`, `make route`, `make gds` | synthesis to placement, clock tree and routing, GDS, under `build/` |
+| `make check-scan`, `check-xprop`, `check-clocks` | the own simulations: scan shift through every chain, four-state power-up, clock sequence |
+| `make picture` | the picture of the routed layout |
 
 `build/` may be a link to a folder outside the checkout; stages are redone
 when the content of their inputs changes.
@@ -77,7 +82,7 @@ when the content of their inputs changes.
 | `model/` | reference model and test-vector generator |
 | `tests/cases/` | generated test vectors |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, grid and placement scripts |
+| `flow/` | floorplan, grid, placement, clock tree, routing and GDS scripts |
 | `tools/` | synthesis script and tool calls |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table of runs and a record of each run that decided something |
