@@ -47,8 +47,8 @@ table keeps each fault with its fix and the test or run that covers it.
      - Every reset in progress joins the activity enable, so the gated
        branches run through the reset. The minimum lengths include the first
        gated edge (Doubs-PRP specification, Clocks and Resets).
-     - reset_core, and planned: the four-state power-up simulation with no
-       occasion scheduled
+     - reset_core, and the four-state power-up simulation with no occasion
+       scheduled (``make check-xprop``, RTL and placed netlist)
    * - The phase counter has no reset and is unknown until the strobe, and a
        strobe after the resets leaves the divided domains unknown. At scan
        exit the flops hold pattern data while the root mux changes clocks and
@@ -59,9 +59,9 @@ table keeps each fault with its fix and the test or run that covers it.
        ``div_strobe`` is pulsed, and the resets are then held for their
        minimum length counted from the strobe (Doubs-PRP specification,
        Resets).
-     - planned: the zero-delay netlist simulation through reset, divider
-       sync, scan exit and idle stops, and the four-state power-up
-       simulation
+     - powerup, the zero-delay netlist simulation through scan exit, divider
+       sync, resets and idle stops (``make check-clocks``), and the
+       four-state power-up simulation (``make check-xprop``)
    * - With the absolute sample counter in the div2 domain, ``rst_div2_n``
        alone after one second clears it from 1.23e8 to 0 and the schedule
        stalls. A core reset alone closes ``smp_tready``, and the beats the DFE
@@ -96,7 +96,8 @@ table keeps each fault with its fix and the test or run that covers it.
        figures are derived for any ``LAGS`` (Doubs-PRP specification,
        Budgets). If 32 lags still overshoot, the planned size is corrected
        and no function is cut.
-     - planned: the first-synthesis cell count and the LAGS decision in runs/
+     - the first-synthesis cell count and the LAGS decision (run record
+       "First synthesis and the choice of LAGS")
    * - The macros need 50 ps of input hold. A DFFHQNx1 at FF gives about 52
        to 56 ps clock to output into 5 fF. With 10 ps uncertainty and OCV,
        each of the 1,112 macro input pins misses hold by 5 to 15 ps, and the
@@ -105,8 +106,9 @@ table keeps each fault with its fix and the test or run that covers it.
      - The macros' clock pins are clocked about 25 ps early, within the 80 ps
        skew limit, and a pin still short gets one buffer, which the cell
        estimate includes (Doubs-PRP specification, Clocks).
-     - the sign-off timing checks, and planned: the hold report at FF on
-       SRAM pins after the clock tree and the skew script
+     - the sign-off timing checks (hold met at FF at every macro pin), the
+       clock report of the routed run with each SRAM's lead (run record
+       "Clock tree, routing and GDS"), and planned: the own skew check
    * - ``fakeram7_64x256`` has one write enable and no bit mask. If loop
        state shared an entry with segment fields, a configuration write
        landing between a loop's read and its write-back would be lost.
@@ -146,9 +148,8 @@ table keeps each fault with its fix and the test or run that covers it.
        and the enable cannot drop between units (Doubs-PRP specification,
        Clocks).
      - errors (one occasion every second symbol, loops on), workload (an
-       idle stop after the loop updates), and planned: the zero-delay
-       netlist simulation through reset, divider sync, scan exit and idle
-       stops
+       idle stop after the loop updates), and the clock-sequence simulation
+       of idle stops and restarts (``make check-clocks``)
    * - The plan did not fix the core edge on which the divided clocks rise
        after ``div_strobe``. If the DFE's divider rises on even core edges and
        ours on odd ones, a beat launched at 2 ns arrives at 2.8 ns and is
@@ -160,8 +161,8 @@ table keeps each fault with its fix and the test or run that covers it.
        edge after that (Doubs-PRP specification, Clocks). The testbench
        drives its port clocks from its own divider built to that rule.
      - strobe (in and out of phase, port outputs checked against the bench's
-       divided edges), and planned: the zero-delay netlist simulation
-       through reset, divider sync, scan exit and idle stops
+       divided edges), and the zero-delay netlist simulation of each divided
+       rise on its core edge (``make check-clocks``)
    * - Replica packets carried no symbol number. If the replica of symbol 10
        arrives three symbols late, the sequencer either correlates symbol 10
        with the replica of symbol 8 or waits until its window is overwritten,
