@@ -5,6 +5,7 @@ module prp_accum #(
     input  wire        clk,
     input  wire        rst,
     input  wire        rst_all,
+    input  wire        test_mode,
 
     // SHADOW FROM THE CORRELATOR
     input  wire        shadow_valid,
@@ -348,6 +349,7 @@ module prp_accum #(
 
     prp_sram_256x64 u_bank0 (
         .clk        (clk),
+        .test_mode  (test_mode),
         .enable     (bank_enable[0]),
         .write      (bank_write[0]),
         .address    (bank_address0),
@@ -357,6 +359,7 @@ module prp_accum #(
 
     prp_sram_256x64 u_bank1 (
         .clk        (clk),
+        .test_mode  (test_mode),
         .enable     (bank_enable[1]),
         .write      (bank_write[1]),
         .address    (bank_address1),

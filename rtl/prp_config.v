@@ -3,6 +3,7 @@ module prp_config (
     input  wire         clk,
     input  wire         rst,
     input  wire         rst_all,
+    input  wire         test_mode,
     input  wire         hold,
 
     // CONFIGURATION STREAM
@@ -361,6 +362,7 @@ module prp_config (
     // STATE TABLE
     prp_sram_64x256 u_table (
         .clk        (clk),
+        .test_mode  (test_mode),
         .enable     (enable_q),
         .write      (write_q),
         .address    (address_q),

@@ -5,6 +5,7 @@ module prp_replica #(
     input  wire              clk_div2,          // div2 free
     input  wire              rst_div2,
     input  wire              rst_all_div2,
+    input  wire              test_mode,
     input  wire              hold_div2,
     input  wire              clk_core_free,
     input  wire              clk_core_gated,
@@ -149,6 +150,7 @@ module prp_replica #(
 
     prp_sram_256x64 u_buffer0 (
         .clk        (clk_core_free),
+        .test_mode  (test_mode),
         .enable     (write0 | read0),
         .write      (write0),
         .address    (write0 ? write_address : read_address),
@@ -158,6 +160,7 @@ module prp_replica #(
 
     prp_sram_256x64 u_buffer1 (
         .clk        (clk_core_free),
+        .test_mode  (test_mode),
         .enable     (write1 | read1),
         .write      (write1),
         .address    (write1 ? write_address : read_address),

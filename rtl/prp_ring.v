@@ -4,6 +4,7 @@ module prp_ring (
     input  wire         clk_gated,
     input  wire         rst,
     input  wire         rst_all,
+    input  wire         test_mode,
 
     // WORDS FROM THE SAMPLE PORT
     input  wire         word_req,
@@ -223,6 +224,7 @@ module prp_ring (
 
     prp_sram_256x128 u_bank0 (
         .clk        (clk_free),
+        .test_mode  (test_mode),
         .enable     (bank_enable[0]),
         .write      (bank_write[0]),
         .address    (bank_address0),
@@ -232,6 +234,7 @@ module prp_ring (
 
     prp_sram_256x128 u_bank1 (
         .clk        (clk_free),
+        .test_mode  (test_mode),
         .enable     (bank_enable[1]),
         .write      (bank_write[1]),
         .address    (bank_address1),
@@ -241,6 +244,7 @@ module prp_ring (
 
     prp_sram_256x128 u_bank2 (
         .clk        (clk_free),
+        .test_mode  (test_mode),
         .enable     (bank_enable[2]),
         .write      (bank_write[2]),
         .address    (bank_address2),
@@ -250,6 +254,7 @@ module prp_ring (
 
     prp_sram_256x128 u_bank3 (
         .clk        (clk_free),
+        .test_mode  (test_mode),
         .enable     (bank_enable[3]),
         .write      (bank_write[3]),
         .address    (bank_address3),

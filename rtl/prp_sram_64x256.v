@@ -1,6 +1,7 @@
 // Single-port SRAM wrapper that registers what the macro reads.
 module prp_sram_64x256 (
     input  wire         clk,
+    input  wire         test_mode,
     input  wire         enable,
     input  wire         write,
     input  wire [5:0]  address,
@@ -21,15 +22,24 @@ module prp_sram_64x256 (
     );
 
     // The macro's output is undefined after a cycle without a read, so only
-    // the cycle after a read is captured.
+    // the cycle after a read is captured. The capture register has its own
+    // clock gate, since most of these macros sit on free-running branches
+    // and their read registers would otherwise toggle through idle.
+    wire capture_clk;
+
     always @(posedge clk) begin
         read_done <= enable & ~write;
     end
 
-    always @(posedge clk) begin
-        if (read_done) begin
-            read_data <= macro_data;
-        end
+    prp_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        read_data <= macro_data;
     end
 
 endmodule
