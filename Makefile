@@ -68,6 +68,72 @@ check-clocks-rtl:
 check-clocks-netlist: $(PLACE_DB)
 	sh tools/check_sim.sh clock_sequence_tb netlist $(SIM_DIR)/clocks_place $(PLACED_NETLIST)
 
+# Clock trees of the routed database, each corner in its own session, then
+# the limits and the crossing report from both corners.
+CROSSING_REPORT := $(REPORTS_DIR)/crossings.rpt
+SDC_FILES       := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+.PHONY: check-clock-tree clock-tree-slow clock-tree-fast check-idle-power check-slvt
+
+clock-tree-slow: export CLOCK_LIB_FILES = $(LIB_FILES) $(MACRO_LIB_FILES)
+clock-tree-fast: export CLOCK_LIB_FILES = $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
+clock-tree-slow clock-tree-fast: export CLOCK_CORNER = $(subst clock-tree-,,$@)
+clock-tree-slow clock-tree-fast: export CLOCK_TREE_REPORT = $(REPORTS_DIR)/$(subst -,_,$@).rpt
+clock-tree-slow clock-tree-fast: export CHECK_DB = $(ROUTE_DB)
+clock-tree-slow clock-tree-fast: $(ROUTE_DB)
+	$(call run_layout,scripts/clock_tree_corner.tcl,$(LOG_DIR)/$(subst -,_,$@).log)
+
+check-clock-tree: clock-tree-slow clock-tree-fast
+	$(PYTHON) scripts/check_clock_tree.py --corner $(REPORTS_DIR)/clock_tree_slow.rpt \
+	  --corner $(REPORTS_DIR)/clock_tree_fast.rpt $(addprefix --sdc ,$(SDC_FILES)) --output $(CROSSING_REPORT)
+
+# Standard-cell power at the typical corner, from a netlist simulation of the
+# workload run over a busy and an idle window (ns from the start of the run).
+# The busy window is one symbol period (8,928 core cycles) in the first
+# stretch of back-to-back symbols. The idle window lies between the stop
+# after symbol 0 and the restart, while the activity enable is low.
+POWER_DIR      ?= $(BUILD_DIR)/power
+POWER_BUSY_NS  ?= 40000 48928
+POWER_IDLE_NS  ?= 65500 66600
+POWER_REPORT   := $(REPORTS_DIR)/idle_power.rpt
+ROUTE_NETLIST  := $(ROUTE_DIR)/$(DESIGN).v
+ACTIVITY_BENCH := tb/power_activity_tb.sv tb/doubs_prp_tb.sv
+
+$(POWER_DIR)/busy.vcd: $(ROUTE_DB) $(ACTIVITY_BENCH)
+	sh tools/power_activity.sh busy $(ROUTE_NETLIST) $(POWER_BUSY_NS) $@
+
+$(POWER_DIR)/idle.vcd: $(ROUTE_DB) $(ACTIVITY_BENCH)
+	sh tools/power_activity.sh idle $(ROUTE_NETLIST) $(POWER_IDLE_NS) $@
+
+check-idle-power: export POWER_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES)) $(MACRO_LIB_FILES)
+check-idle-power: export POWER_BUSY_VCD = $(POWER_DIR)/busy.vcd
+check-idle-power: export POWER_IDLE_VCD = $(POWER_DIR)/idle.vcd
+check-idle-power: export POWER_SCOPE = power_activity_tb/bench/dut
+check-idle-power: export POWER_REPORT := $(POWER_REPORT)
+check-idle-power: export CHECK_DB = $(ROUTE_DB)
+check-idle-power: $(POWER_DIR)/busy.vcd $(POWER_DIR)/idle.vcd
+	$(call run_layout,scripts/check_idle_power.tcl,$(LOG_DIR)/check_idle_power.log)
+	@grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_idle_power.log
+
+check-slvt: $(ROUTE_DB)
+	$(PYTHON) scripts/check_slvt.py $(ROUTE_NETLIST)
+
+# SIGN-OFF
+# The full run of the sign-off command, then every own check. All of them
+# run, so that one report shows every miss. The sign-off run stays on a line
+# of its own without $(MAKE), so that make -n only prints it.
+OWN_CHECKS     := check-scan check-xprop check-clocks check-clock-tree check-idle-power check-slvt check-floorplan
+SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
+
+signoff:
+	@mkdir -p $(BUILD_DIR) && rm -f $(SIGNOFF_MISSES)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || echo "sign-off run" >> $(SIGNOFF_MISSES)
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_MISSES); \
+	done
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
+	@echo "PASS signoff: the sign-off run and every own check"
+
 # LAYOUT PICTURE
 # The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.
 PICTURE_DEF  ?= $(ROUTE_DIR)/$(DESIGN).def

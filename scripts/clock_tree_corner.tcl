@@ -1,0 +1,106 @@
+# CORNER
+set corner $::env(CLOCK_CORNER)
+set report_file $::env(CLOCK_TREE_REPORT)
+define_corners $corner
+foreach liberty $::env(CLOCK_LIB_FILES) {
+    read_liberty -corner $corner $liberty
+}
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(FLOW_DIR)/clock_report.tcl
+
+# LATENCY OF EVERY SINK
+# Registers and macros both count as sinks of their domain, so the SRAM
+# clock pins, which are clocked early on purpose, widen the skew figure.
+set clocks {clk_core clk_div2 clk_div4}
+set out [open $report_file w]
+puts $out "CORNER $corner"
+foreach clock $clocks {
+    set registers [clock_pin_latencies $clock $corner registers]
+    set macros [clock_pin_latencies $clock $corner macros]
+    set sinks($clock) [dict merge $registers $macros]
+    if {[dict size $registers] == 0} {
+        puts "clock tree: no register of $clock has a propagated arrival at $corner"
+        exit 1
+    }
+    foreach {kind found} [list registers $registers all $sinks($clock)] {
+        lassign [latency_summary $found] count low average high
+        puts $out [format "DOMAIN %-9s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $clock $kind $count $low $average \
+            $high [expr {$high - $low}]]
+    }
+    set earliest($clock) [tcl::mathfunc::min {*}[dict values $sinks($clock)]]
+    set latest($clock) [tcl::mathfunc::max {*}[dict values $sinks($clock)]]
+}
+
+# A sink whose clock net has no wire was not routed, so its latency would
+# come without the tree's parasitics.
+set block [ord::get_db_block]
+set unrouted {}
+foreach clock $clocks {
+    foreach pin [dict keys $sinks($clock)] {
+        set inst [$block findInst [file dirname $pin]]
+        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $pin]] getNet]}]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            lappend unrouted $pin
+        }
+    }
+}
+if {[llength $unrouted] > 0} {
+    puts "clock tree: [llength $unrouted] sinks on unrouted clock nets at $corner, first [lindex $unrouted 0]"
+    exit 1
+}
+
+# Clock pins by domain, and latency by instance, since a path starts at the
+# launching register's output.
+foreach clock $clocks {
+    set sink_pins($clock) {}
+    set instance_latency($clock) {}
+    dict for {pin latency} $sinks($clock) {
+        dict set instance_latency($clock) [file dirname $pin] $latency
+    }
+}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    foreach clock $clocks {
+        if {[dict exists $sinks($clock) $name]} {
+            lappend sink_pins($clock) $pin
+        }
+    }
+}
+
+# CROSSINGS
+# For each direction, the bound is the widest latency difference between any
+# sink of one domain and any of the other. The path figures are the capture
+# minus the launch latency on the worst setup path from a sink of the launch
+# domain to each endpoint.
+foreach launch $clocks {
+    foreach capture $clocks {
+        if {$launch eq $capture} {
+            continue
+        }
+        set bound [expr {max($latest($launch) - $earliest($capture), $latest($capture) - $earliest($launch))}]
+        set differences {}
+        foreach path_end [find_timing_paths -from $sink_pins($launch) -to [get_clocks $capture] \
+                -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+            set start [get_full_name [[get_property $path_end startpoint] instance]]
+            set end [get_full_name [get_property $path_end endpoint_clock_pin]]
+            if {[dict exists $instance_latency($launch) $start] && [dict exists $sinks($capture) $end]} {
+                lappend differences [expr {[dict get $sinks($capture) $end] - [dict get $instance_latency($launch) $start]}]
+            }
+        }
+        if {[llength $differences] > 0} {
+            set low [tcl::mathfunc::min {*}$differences]
+            set high [tcl::mathfunc::max {*}$differences]
+        } else {
+            set low 0.0
+            set high 0.0
+        }
+        puts $out [format "CROSSING %-9s %-9s %8.1f %6d %8.1f %8.1f" $launch $capture $bound \
+            [llength $differences] $low $high]
+    }
+}
+puts $out "END"
+close $out
