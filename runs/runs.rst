@@ -64,3 +64,25 @@ wires are estimated from placement.
      - 0
      - 9,721 logic
      - `First full sign-off run <s01_signoff.rst>`_
+   * - 4
+     - 705ea29
+     - GDS
+     - 32
+     - +24.6 (SS), +311.2 (FF)
+     - 0
+     - +31.1 (SS), +13.7 (FF)
+     - 0
+     - 0 (router)
+     - 9,587 logic, 57.3% utilization
+     - `Idle power, the last RTL change and RTL freeze <r04_idle_power_freeze.rst>`_
+   * - 4 (sign-off)
+     - 459b9f2
+     - sign-off, all checks, recorded
+     - 32
+     - +33.7 (SS)
+     - 0
+     - +13.0 (FF func and shift)
+     - 0
+     - 0
+     - 9,587 logic
+     - `Sign-off run on the frozen RTL <s02_signoff.rst>`_

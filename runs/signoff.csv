@@ -1,0 +1,16 @@
+name,figure,value
+doubs_prp,bench_switch_cycles,9
+doubs_prp,bench_symbol_cycles,8264
+doubs_prp,cell_area_um2,9586.63
+doubs_prp,core_area_um2,34410.7
+doubs_prp,die_area_um2,36065.1
+doubs_prp,excepted_endpoints,12
+doubs_prp,exceptions,8
+doubs_prp,hold_slack_ns,0.013022
+doubs_prp,max_delays_ns,1
+doubs_prp,period_ns,1
+doubs_prp,power_mw,68.7341
+doubs_prp,setup_slack_ns,0.033662
+doubs_prp,synth_cells,54035
+doubs_prp,timed_endpoints,55038
+doubs_prp,wire_length_um,342587

@@ -8,50 +8,55 @@ occasions, and closes second-order delay and phase loops on the residual. It
 is one flat ASAP7 block with nine SRAM macros and a 1.0 GHz core clock, taken
 from RTL towards signed-off GDS for chip integration.
 
-![Routed layout, run 3](doc/images/doubs_prp_layout.png)
+![Routed layout, run 4](doc/images/doubs_prp_layout.png)
 
-The design is **not signed off**. It is routed to GDS, and the first full
-sign-off run passes 27 checks; the mutation bar (24 of 30 caught, 26 needed)
-stays open, and the run record is written by the final run.
+The design is **not signed off**. The RTL is frozen and the block is routed
+to GDS; the sign-off run on it passes 27 checks and leaves one open, the
+mutation bar (23 of 30 caught, 26 needed), whose survivors and reasons stand
+in `signoff/pending`. Every own check passes.
 
 ## Targets and results
 
-Layout figures come from run 3 and its sign-off run (commit d41ae8c, records
-in `runs/`), bench figures from commit 766f589; `LAGS = 32`. SS is 0.63 V and
-100 C. The SRAM views are typical only, so figures that rest on them are
-estimates.
+Figures come from run 4 and its recorded sign-off run (RTL of commit
+705ea29, configuration of commit 459b9f2; records in `runs/`), `LAGS = 32`.
+SS is 0.63 V and 100 C. The SRAM views are typical only, so figures that rest
+on them are estimates.
 
 | target (specification) | result | source | status |
 |---|---|---|---|
-| core clock 1.0 GHz, 3% uncertainty, 5% OCV, setup at SS | +22.7 ps | sign-off run 1 | met |
-| hold, 10 ps uncertainty, SS and FF, both modes | +13.1 ps (FF func), +6.9 ps (FF shift) | sign-off run 1 | met |
-| DFE and stream port budgets, strobe 500 ps | all ports constrained, port skew 11.9 ps | sign-off run 1 | met |
+| core clock 1.0 GHz, 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | sign-off run 2 | met |
+| hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | sign-off run 2 | met |
+| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | sign-off run 2 | met |
 | symbol budget 8,928 core cycles | 8,264 | bench, workload run | met |
 | satellite switch 24 cycles | 9 | bench, workload run | met |
-| insertion delay 350 ps (core), 420 ps (divided) | 272 ps core, 258 ps div2, 253 ps div4 (largest, SS) | run 3 clock report | met |
-| skew 80 ps in each domain and across crossings | 33.7 ps in a domain, 32.7 ps across (SS) | run 3 clock report | met |
-| idle power at most 15% of full load | not yet measured by the own check | | open |
-| SLVT at most 32% of cells | 3.4% | run 3 | met |
-| 53% starting utilization, 3:2, long side north | 228.474 x 152.280 um core at 53%, 57% after routing | run 3 | met, not yet frozen |
-| pins: DFE west, streams north, clock and test south | as specified | floorplan check | met |
+| insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | `make check-clock-tree`, run 4 | met |
+| skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | `make check-clock-tree`, run 4 | met |
+| idle power at most 15% of full load | 12.5% (3.48 of 27.74 mW) | `make check-idle-power`, run 4 | met |
+| SLVT at most 32% of cells | 5.0% | `make check-slvt`, run 4 | met |
+| 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | run 4, fixed at RTL freeze | met |
+| pins: DFE west, streams north, clock and test south | as specified | `make check-floorplan` | met |
 | signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | sign-off routing check | met |
-| static IR drop 3% a rail | 1.58% (11.1 mV) | sign-off run 1 | met |
-| about 52,000 placed cells | 61,550 at the lowest accepted `LAGS` (32) | run 3, record r01 | planned size corrected |
+| static IR drop 3% a rail | 1.50% (10.5 mV) | sign-off run 2 | met |
+| about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | run 4, record r01 | planned size corrected |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (`doc/`), the
-bit-accurate reference model (`model/`), the RTL (`rtl/`), the testbench with
-twelve runs that pass (`tb/`), constraints for both modes (`constraints/`),
-the flow from synthesis to GDS (`flow/`), equivalence of the placed netlist,
-and the own scan shift, four-state power-up and clock-sequence simulations.
+Closed: the specification, interface, review table and integration notes
+(`doc/`), the bit-accurate reference model (`model/`), the RTL (`rtl/`,
+frozen at commit 705ea29 with the outline above), the testbench with twelve
+runs that pass (`tb/`), constraints for both modes (`constraints/`), the flow
+from synthesis to GDS and the hand-off views (`flow/`, `make views`),
+equivalence of the placed netlist, and the own checks run by `make signoff`.
+The block is one flat level, so flat timing across a hierarchy does not
+apply.
 
-Open: the mutation bar (survivors and reasons in `signoff/pending`), the run
-record of the final sign-off run, the own checks of insertion delay and skew,
-idle power and SLVT share as pass/fail scripts under `make signoff`, the
-hand-off views (LEF, Liberty, SPEF), and the RTL freeze with the outline
-fixed. Flat timing across a hierarchy does not apply: the block is one flat
-level.
+Open: the mutation bar. Of the seven survivors over all modules, three change
+nothing that legal inputs bring to a port, two change only the clock-gating
+enable or bits far below any output, and two make a wrapper capture in cycles
+whose data no reader takes; none could be caught by a test at the ports.
+The SRAM clock pins are early by 8 to 45 ps rather than about 25 ps, and the
+accumulation banks' by about -6 ps, since they hang on their gate's own net;
+hold is met at every macro pin.
 
 ## Building and testing
 
@@ -67,6 +72,9 @@ numpy for the model.
 | `make vectors` | writes the test vectors in `tests/cases/` from the model |
 | `make place`, `make route`, `make gds` | synthesis to placement, clock tree and routing, GDS, under `build/` |
 | `make check-scan`, `check-xprop`, `check-clocks` | the own simulations: scan shift through every chain, four-state power-up, clock sequence |
+| `make check-clock-tree`, `check-idle-power`, `check-slvt` | clock trees and crossings at SS and FF, idle against busy power, SLVT share |
+| `make views` | hand-off views: LEF, Liberty at SS and FF, SPEF, netlist, GDS, SDC, pin order |
+| `make signoff` | the sign-off command on the whole block, then every own check |
 | `make picture` | the picture of the routed layout |
 
 `build/` may be a link to a folder outside the checkout; stages are redone
@@ -76,7 +84,7 @@ when the content of their inputs changes.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, design review table, integration notes |
 | `rtl/` | one module a file; top `doubs_prp` |
 | `tb/` | testbench and the SRAM models that overwrite |
 | `model/` | reference model and test-vector generator |
