@@ -125,9 +125,12 @@ check-slvt: $(ROUTE_DB)
 OWN_CHECKS     := check-scan check-xprop check-clocks check-clock-tree check-idle-power check-slvt check-floorplan
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
-signoff:
-	@mkdir -p $(BUILD_DIR) && rm -f $(SIGNOFF_MISSES)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || echo "sign-off run" >> $(SIGNOFF_MISSES)
+# Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
+signoff: gds views
+	@mkdir -p $(BUILD_DIR) $(LOG_DIR) && rm -f $(SIGNOFF_MISSES)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) | tee $(LOG_DIR)/signoff.log
+	@tail -1 $(LOG_DIR)/signoff.log | grep -q '^SIGNOFF PASS' \
+	  || echo "sign-off verdict: $$(tail -1 $(LOG_DIR)/signoff.log | cut -c1-40)" >> $(SIGNOFF_MISSES)
 	@for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_MISSES); \
 	done
