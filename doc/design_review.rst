@@ -23,7 +23,7 @@ table keeps each fault with its fix and the test or run that covers it.
        three macro types, which overwrite and give undefined read data after
        a cycle without a read. The kit's models and its empty
        ``fakeram7_64x256`` are not compiled (Doubs-PRP specification,
-       Memories).
+       section Memories).
      - workload (wraps the ring, refills both replica buffers and adds two
        occasions into one report)
    * - ``rst_core_n`` falls and the ring writer is reset by the third core
@@ -34,7 +34,7 @@ table keeps each fault with its fix and the test or run that covers it.
      - A reset sequencer in each domain closes the ready of the ports that
        feed the domain before the logic reset, and reopens them after the
        logic has left reset. The minimum reset lengths include both counts
-       (Doubs-PRP specification, Resets).
+       (Doubs-PRP specification, section Resets).
      - reset_core, reset_div2 and reset_div4 (a beat offered in every cycle,
        no handshake while the logic behind the port is in reset, an access in
        the first cycle after release), reset_min
@@ -46,7 +46,7 @@ table keeps each fault with its fix and the test or run that covers it.
      - high
      - Every reset in progress joins the activity enable, so the gated
        branches run through the reset. The minimum lengths include the first
-       gated edge (Doubs-PRP specification, Clocks and Resets).
+       gated edge (Doubs-PRP specification, sections Clocks and Resets).
      - reset_core, and the four-state power-up simulation with no occasion
        scheduled (``make check-xprop``, RTL and placed netlist)
    * - The phase counter has no reset and is unknown until the strobe, and a
@@ -58,7 +58,7 @@ table keeps each fault with its fix and the test or run that covers it.
        asserted, the clocks stay quiet while ``test_mode`` changes,
        ``div_strobe`` is pulsed, and the resets are then held for their
        minimum length counted from the strobe (Doubs-PRP specification,
-       Resets).
+       section Resets).
      - powerup, the zero-delay netlist simulation through scan exit, divider
        sync, resets and idle stops (``make check-clocks``), and the
        four-state power-up simulation (``make check-xprop``)
@@ -69,9 +69,9 @@ table keeps each fault with its fix and the test or run that covers it.
        flag.
      - medium
      - The counter is cleared only by the combined reset (Doubs-PRP
-       specification, Resets). A refused sample beat or a cleared counter
-       sets the time-base-lost flag, which the result headers carry
-       (Doubs-PRP interface, Flags).
+       specification, section Resets). A refused sample beat or a cleared
+       counter sets the time-base-lost flag, which the result headers carry
+       (Doubs-PRP interface, section Flags).
      - reset_div2 and reset_core in mid-traffic, reset_min
    * - ``symbol_cycles`` as first defined spanned one symbol and
        ``switch_cycles`` only the gaps inside it. A sequencer that staged
@@ -79,10 +79,10 @@ table keeps each fault with its fix and the test or run that covers it.
        against 8,919 of samples, fell 190 samples behind a symbol, and still
        met both goals.
      - medium
-     - ``symbol_cycles`` is measured start to start between consecutive
-       symbols less the waits for samples, and ``switch_cycles`` includes the
-       switch into the next symbol. Both come from the stamps and wait counts
-       of the result packets (Doubs-PRP interface, Result packets), and a run
+     - ``symbol_cycles`` is measured start to start between consecutive symbols
+       less the waits for samples, and ``switch_cycles`` includes the switch
+       into the next symbol. Both come from the stamps and wait counts of the
+       result packets (Doubs-PRP interface, section Result packets), and a run
        in which a satellite is skipped fails.
      - workload (both figures against 8,928 and 24 cycles, no satellite
        skipped)
@@ -91,11 +91,11 @@ table keeps each fault with its fix and the test or run that covers it.
        52,000 placed cells at 33 to 42 lags. The schedule, banks and report
        had been worked only at 64.
      - high
-     - ``LAGS`` is set from the first synthesis's cell count, unit by unit,
-       to come nearest 52,000 placed cells, and the dump, report and bank
-       figures are derived for any ``LAGS`` (Doubs-PRP specification,
-       Budgets). If 32 lags still overshoot, the planned size is corrected
-       and no function is cut.
+     - ``LAGS`` is set from the first synthesis's cell count, unit by unit, to
+       come nearest 52,000 placed cells, and the dump, report and bank figures
+       are derived for any ``LAGS`` (Doubs-PRP specification, section Budgets).
+       If 32 lags still overshoot, the planned size is corrected and no
+       function is cut.
      - the first-synthesis cell count and the LAGS decision (run record
        "First synthesis and the choice of LAGS")
    * - The macros need 50 ps of input hold. A DFFHQNx1 at FF gives about 52
@@ -105,17 +105,18 @@ table keeps each fault with its fix and the test or run that covers it.
      - medium
      - The macros' clock pins are clocked about 25 ps early, within the 80 ps
        skew limit, and a pin still short gets one buffer, which the cell
-       estimate includes (Doubs-PRP specification, Clocks).
+       estimate includes (Doubs-PRP specification, section Clocks).
      - the sign-off timing checks (hold met at FF at every macro pin), the
        clock report of the routed run with each SRAM's lead (run record
-       "Clock tree, routing and GDS"), and planned: the own skew check
+       "Clock tree, routing and GDS"), and our skew check (``make
+       check-clock-tree``)
    * - ``fakeram7_64x256`` has one write enable and no bit mask. If loop
        state shared an entry with segment fields, a configuration write
        landing between a loop's read and its write-back would be lost.
      - medium
      - Each 256-bit entry of the state table has one writer. Configuration
        writes segments and gains, and the loops write loop state (Doubs-PRP
-       interface, State table entries).
+       interface, section State table entries).
      - segments (new segments for a slot while its loop updates)
    * - ``prp_report`` runs on the free div4 branch but reads the accumulation
        banks on the gated div2 branch. With that gate following only whether
@@ -123,18 +124,18 @@ table keeps each fault with its fix and the test or run that covers it.
        longer under back-pressure) would read a stopped macro.
      - medium
      - The report's busy flag is part of the activity enable (Doubs-PRP
-       specification, Clocks).
+       specification, section Clocks).
      - backpressure (a report held by ``res_tready`` over a stop, then a
        restart)
-   * - The requirement gives 3 mW to core-clock macros and 1 mW to the
+   * - The specification gives 3 mW to core-clock macros and 1 mW to the
        others, but the drop analysis takes macro power by LEF cell, and
        ``fakeram_256x64`` serves both the core-clock replica buffers and the
        div2 accumulation banks.
      - low
      - No change. Every ``fakeram_256x64`` carries 3 mW, 4 mW above the
-       requirement in all, which makes the drop check stricter than the
-       requirement.
-     - the sign-off ir check
+       specification's figures in all, which makes the drop check stricter
+       than required.
+     - the sign-off IR-drop check
    * - ``prp_loops`` runs on the gated div4 branch, but the activity enable
        took only the sequencer, ``prp_accum``, the report and the resets.
        After an occasion followed by a gap, the loops start on the last
@@ -146,7 +147,7 @@ table keeps each fault with its fix and the test or run that covers it.
        pending table requests join the activity enable. Each unit's busy
        stays high until the busy of the unit it hands work to has been seen,
        and the enable cannot drop between units (Doubs-PRP specification,
-       Clocks).
+       section Clocks).
      - errors (one occasion every second symbol, loops on), workload (an
        idle stop after the loop updates), and the clock-sequence simulation
        of idle stops and restarts (``make check-clocks``)
@@ -154,15 +155,16 @@ table keeps each fault with its fix and the test or run that covers it.
        after ``div_strobe``. If the DFE's divider rises on even core edges and
        ours on odd ones, a beat launched at 2 ns arrives at 2.8 ns and is
        captured at 3 ns, with 0.2 ns left of the 1.2 ns the constraints
-       allow, and a bench that takes its port clocks from the block passes.
+       allow, and a testbench that takes its port clocks from the block
+       passes.
      - high
      - Both divided clocks rise together on the fourth core edge after the
        last edge at which the strobe is sampled high, and on every fourth
-       edge after that (Doubs-PRP specification, Clocks). The testbench
+       edge after that (Doubs-PRP specification, section Clocks). The testbench
        drives its port clocks from its own divider built to that rule.
-     - strobe (in and out of phase, port outputs checked against the bench's
-       divided edges), and the zero-delay netlist simulation of each divided
-       rise on its core edge (``make check-clocks``)
+     - strobe (in and out of phase, port outputs checked against the
+       testbench's divided edges), and the zero-delay netlist simulation of
+       each divided rise on its core edge (``make check-clocks``)
    * - Replica packets carried no symbol number. If the replica of symbol 10
        arrives three symbols late, the sequencer either correlates symbol 10
        with the replica of symbol 8 or waits until its window is overwritten,
@@ -173,7 +175,7 @@ table keeps each fault with its fix and the test or run that covers it.
        sequencer uses a buffer only for the symbol of that number and frees
        older ones, and a symbol without its replica when its first slot's
        window is ready is skipped and flagged replica missing (Doubs-PRP
-       interface, Replica packets).
+       interface, section Replica packets).
      - errors (a symbol without its replica, then a packet with a bad header
        ahead of the good one)
    * - ``rst_div4_n`` alone falls after three beats of a SEGMENTS packet. The
@@ -181,11 +183,11 @@ table keeps each fault with its fix and the test or run that covers it.
        that coefficient as a header. The same reset cuts a result packet
        short without ``res_tlast``, and the receiver joins it to the next one.
      - high
-     - Each stream keeps a packet-open bit that only the combined reset
-       clears. After a single reset the rest of a cut input packet is
-       discarded up to its ``tlast``, and a cut result packet is closed by one
-       beat of type 0xEE with ``res_tlast`` (Doubs-PRP specification, Resets,
-       and Doubs-PRP interface, Result packets).
+     - Each stream keeps a packet-open bit that only the combined reset clears.
+       After a single reset the rest of a cut input packet is discarded up to
+       its ``tlast``, and a cut result packet is closed by one beat of type
+       0xEE with ``res_tlast`` (Doubs-PRP specification, section Resets, and
+       Doubs-PRP interface, section Result packets).
      - reset_div4 (a configuration packet and a result packet cut together),
        reset_div2 (a replica packet cut), reset_min
    * - Slot 3 tracks satellite A with a loop delay correction of 20 samples
@@ -197,7 +199,7 @@ table keeps each fault with its fix and the test or run that covers it.
      - The gains entry carries a start number that the loops copy into the
        loop state. The predictor and the loops read the loop state as zero
        while the two numbers differ, and a reused slot starts from its
-       segments alone (Doubs-PRP interface, State table entries).
+       segments alone (Doubs-PRP interface, section State table entries).
      - segments (slot 3 reused with a new start number)
    * - A SEGMENTS packet replaces a slot's delay and phase entries while the
        predictor is evaluating that slot. The predictor can read the old
@@ -205,8 +207,8 @@ table keeps each fault with its fix and the test or run that covers it.
        arbitrary phase and no flag.
      - medium
      - Each slot has two segment sets. A SEGMENTS packet writes the inactive
-       set, which becomes active after the packet's ``tlast`` and only
-       between evaluations of that slot (Doubs-PRP interface, Configuration
+       set, which becomes active after the packet's ``tlast`` and only between
+       evaluations of that slot (Doubs-PRP interface, section Configuration
        packets).
      - segments (slot 2 refitted while it tracks)
 

@@ -2,11 +2,10 @@ Doubs-PRP integration notes
 ===========================
 
 Doubs-PRP is handed to the modem top level as one hard block on ASAP7. The
-die is 232.794 x 156.600 um with its origin at the lower-left corner, it holds
-nine SRAM macros and about 61,500 logic cells, and its core clock runs at
+die is 231.498 x 155.790 um with its origin at the lower-left corner, it holds
+nine SRAM macros and about 60,000 logic cells, and its core clock runs at
 1.0 GHz. Signals are routed on M2 to M7 inside the block, and the supply
-straps use M8 and M9. These notes give what the top needs to place, power,
-clock and time the block. The ports and their protocols are specified in the
+straps use M8 and M9. The ports and their protocols are specified in the
 Doubs-PRP interface document.
 
 Views
@@ -45,7 +44,7 @@ Views
        sign-off command's ``sdc.tcl``, which places the port delays at the
        mean clock arrival of the block's registers.
    * - ``doubs_prp_pins.csv``
-     - Pin order, see Pins below.
+     - Pin order (see Pins).
 
 Each corner's model and SPEF are written in a session of their own with only
 that corner's libraries loaded, because with both loaded the fast model can
@@ -80,24 +79,24 @@ Supply
    * - ``VDD``, ``VSS``
      - M8
      - 7 each, horizontal, 1.6 um wide, 21.6 um pitch, from x = 2.16 to
-       230.634 um
+       229.338 um
    * - ``VDD``, ``VSS``
      - M9
      - 11 each, vertical, 1.6 um wide, 21.6 um pitch, from y = 2.151 to
-       154.449 um
+       153.639 um
 
 The top's grid must land on these straps, since every other metal over the
 block is obstructed. There is one supply domain.
 
-For the static IR drop the block assumes 3 mW for each core-clock macro and
-1 mW for each other macro (Doubs-PRP specification, Memories). The analysis
-keys macro power by LEF cell, so all four ``fakeram_256x64`` (two replica
-buffers on the core clock, two accumulation banks on clk_div2) are taken at
-3 mW, which overstates the drop. The specification's 3% a rail is shared
-between the block and the top, because their drops add. Under these
-assumptions the sign-off run read 1.58% (11.1 mV) inside the block, so the
+For the static IR drop the block assumes 3 mW for each core-clock macro
+and 1 mW for each other macro (Doubs-PRP specification, section Memories).
+The analysis keys macro power by LEF cell, so all four ``fakeram_256x64`` (two
+replica buffers on the core clock, two accumulation banks on clk_div2) are
+taken at 3 mW, which overstates the drop. The specification's 3% a rail is
+shared between the block and the top, because their drops add. Under these
+assumptions the sign-off run read 1.50% (10.5 mV) inside the block, so the
 top's grid must keep its own drop at the block's pins within the remaining
-1.42%.
+1.50%.
 
 Clocks and strobe
 -----------------
@@ -126,12 +125,12 @@ Clocks and strobe
      - 10 ns
      - scan shift only, asynchronous to the others
 
-The divided clocks are not outputs. The ports on them are timed against
-that clock at the block's registers, so the neighbours must run dividers
-that keep the same phase. The rule is that both divided clocks rise together
-on the fourth ``clk_core`` edge after the last edge at which ``div_strobe`` is
-sampled high, and on every fourth edge after that, and ``clk_div2`` also rises
-two core edges after each of those (Doubs-PRP specification, Clocks). The DFE
+The divided clocks are not outputs. The ports on them are timed against that
+clock at the block's registers, so the neighbors must run dividers that keep
+the same phase. The rule is that both divided clocks rise together on the
+fourth ``clk_core`` edge after the last edge at which ``div_strobe`` is sampled
+high, and on every fourth edge after that, and ``clk_div2`` also rises two core
+edges after each of those (Doubs-PRP specification, section Clocks). The DFE
 divider (500 MHz) and the L1 fabric divider (250 MHz) must take their phase
 from the same strobe with the same count. A strobe in phase changes nothing,
 and one out of phase can only stretch a divided period.
@@ -139,12 +138,13 @@ and one out of phase can only stretch a divided period.
 ``div_strobe`` is sampled on ``clk_core`` and must arrive within 500 ps of the
 core edge (hold 0 ps). No functional reset touches the divider.
 
-The models give the block's clock insertion delay from the ``clk_core`` pin
-to its registers as minimum and maximum clock tree path, which the top's tree
-balances against. At the smallest input slew they read 188 to 271 ps at SS
-and 114 to 166 ps at FF (rising edge). The specification's limits inside the block are 350 ps on
-``clk_core`` and 420 ps on the divided clocks, and 80 ps of skew within each
-domain and across every crossing (Doubs-PRP specification, Clocks).
+The models give the block's clock insertion delay from the ``clk_core`` pin to
+its registers as minimum and maximum clock tree path, which the top's tree
+balances against. At the smallest input slew they read 188 to 271 ps at SS and
+114 to 166 ps at FF (rising edge). The specification's limits inside the block
+are 350 ps on ``clk_core`` and 420 ps on the divided clocks, and 80 ps of skew
+within each domain and across every crossing (Doubs-PRP specification, section
+Clocks).
 
 Resets and power-up
 -------------------
@@ -171,7 +171,7 @@ asserted for its minimum length with the clocks running:
      - 48 ns
 
 Power-up and scan exit follow one sequence (Doubs-PRP specification,
-Resets):
+section Resets):
 
 #. Assert all three resets.
 #. Keep the clocks quiet while ``test_mode`` changes.
@@ -179,11 +179,11 @@ Resets):
 #. Hold every reset for its minimum length, counted from the strobe.
 
 The absolute sample counter and the packet state of the streams are cleared
-only while all three domains are in reset at once. A reset of one domain
-alone is allowed in operation, and its effect at the ports is given in the
-Doubs-PRP specification, Resets. During any reset the ports that feed the
-domain hold their ready low. The DFE cannot wait, so a sample offered then is
-lost and flagged.
+only while all three domains are in reset at once. A reset of one domain alone
+is allowed in operation, and its effect at the ports is given in the Doubs-PRP
+specification, section Resets. During any reset the ports that feed the domain
+hold their ready low. The DFE cannot wait, so a sample offered then is lost and
+flagged.
 
 Port budgets
 ------------
@@ -252,7 +252,7 @@ Pins
 
 ``doubs_prp_pins.csv`` lists every signal pin with the columns ``pin``,
 ``direction``, ``side``, ``layer``, ``x`` and ``y``. The coordinates are the
-pin's centre in um from the die's lower-left corner, and the lines run side
+pin's center in um from the die's lower-left corner, and the lines run side
 by side (west, north, south), from south to north on the west side and from
 west to east on the others. The file is written from the routed database, so
 it always matches the LEF.
@@ -268,7 +268,7 @@ estimate:
 * the minimum period in both models, and every internal slack of paths into
   and out of the macros at SS and FF
 * the SRAM clock lead and the hold at the macro pins
-* the static IR drop of 1.58%
+* the static IR drop of 1.50%
 
 The port arcs of the models start and end at registers in the block and pass
 no macro.

@@ -2,7 +2,7 @@ Doubs-PRP interface
 ===================
 
 The block has four AXI4-Stream ports, a clock and strobe input, three reset
-inputs and the scan ports. It has no register port: everything firmware sets
+inputs and the scan ports. It has no register port. Everything firmware sets
 arrives as configuration packets, and everything it reads leaves as result
 packets. A beat transfers on a rising edge of the port's clock at which
 ``tvalid`` and ``tready`` are both high. Every input is registered at the
@@ -118,11 +118,11 @@ Ports
 The divided port clocks are not outputs. They rise together on the fourth
 ``clk_core`` edge after the last edge at which ``div_strobe`` is sampled high,
 and every fourth edge after that, and ``clk_div2`` also rises halfway between.
-The neighbours' dividers must follow the same rule (Doubs-PRP specification,
-Clocks).
+The neighbors' dividers must follow the same rule (Doubs-PRP specification,
+section Clocks).
 
 The sample stream carries 122.88 Msps, a beat on about one div2 cycle in
-four. The DFE cannot wait: a beat offered while ``smp_tready`` is low is lost,
+four. The DFE cannot wait. A beat offered while ``smp_tready`` is low is lost,
 and the block sets the time-base-lost flag. ``smp_tready`` is low only while
 the block's sample path or ring writer is in reset.
 
@@ -131,7 +131,7 @@ Configuration packets
 
 A packet is a header beat and the beats that its type fixes, with ``tlast``
 on the last. Header bits 63:56 give the type and bits 50:48 the slot where one
-is used; other header bits are zero. Data beats carry a 256-bit entry low bits
+is used. Other header bits are zero. Data beats carry a 256-bit entry low bits
 first.
 
 .. list-table::
@@ -144,7 +144,7 @@ first.
    * - 0x10
      - SEGMENTS
      - 8
-     - beats 1 to 4: delay segment entry; beats 5 to 8: phase segment entry
+     - delay segment entry in beats 1 to 4, phase segment entry in beats 5 to 8
    * - 0x20
      - GAINS
      - 4
@@ -152,8 +152,9 @@ first.
    * - 0x30
      - SCHEDULE
      - 2
-     - beat 1: ``first_abs`` in bits 47:0; beat 2: ``first_sym`` in 15:0,
-       ``sat_mask`` in 23:16, ``M`` in 27:24, ``P`` in 39:32, ``K`` in 47:40
+     - ``first_abs`` in bits 47:0 of beat 1, and ``first_sym`` in 15:0,
+       ``sat_mask`` in 23:16, ``M`` in 27:24, ``P`` in 39:32 and ``K`` in 47:40
+       of beat 2
    * - 0x40
      - CONTROL
      - 0
@@ -303,11 +304,11 @@ Replica packets
 ---------------
 
 Beat 0 is the header: 0xA5 in bits 31:24 and the symbol number in bits 15:0.
-Beats 1 to 512 carry the replica, sixteen samples a beat, slot 0 first:
-bits ``2i+1:2i`` of beat ``64*s + j + 1`` are sample ``16*j + i`` of slot ``s``,
-bit 0 the sign of ``rI`` and bit 1 the sign of ``rQ``. ``tlast`` is on beat 512.
-A packet with another header or length is discarded and sets the bad-packet
-flag.
+Beats 1 to 512 carry the replica, sixteen samples a beat, slot 0 first. Bits
+``2i+1:2i`` of beat ``64*s + j + 1`` are sample ``16*j + i`` of slot ``s``,
+with bit 0 the sign of ``rI`` and bit 1 the sign of ``rQ``. ``tlast`` is on
+beat 512. A packet with another header or length is discarded and sets the
+bad-packet flag.
 
 The replica port writes into a free ping-pong buffer and holds ``rep_tready``
 low while neither is free. A buffer becomes full at ``tlast`` and carries the
@@ -364,8 +365,8 @@ slot order, ``LAGS + 3`` beats with ``tlast`` on the last.
      - 31:0, 63:32
      - I and Q sums of lanes 0 to ``LAGS - 1``
 
-The stamps count core cycles from the end of the core reset. After a reset
-of the report's domain cut a packet short, one beat with 0xEE in bits 63:56,
+The stamps count core cycles from the end of the core reset. After a reset of
+the report's domain has cut a packet short, one beat with 0xEE in bits 63:56,
 zeros elsewhere and ``tlast`` closes it before the next packet.
 
 Flags
@@ -421,15 +422,16 @@ follows.
    * - ring bank port
      - ring writer, ring reader
      - The reader wins. The writer's two-word buffer waits, and a word reaches
-       the ring within a few cycles; ``written`` counts only committed words.
+       the ring within a few cycles. The count ``written`` includes only
+       committed words.
        A reader never reads a word the writer has not committed, because a
        slot starts only when its window is written.
    * - state table port
      - loops, predictor, configuration
      - Loops first, then the predictor, then configuration. Each entry has one
-       writer, so only a read and a write of the same entry can meet: the
-       predictor's read returns either the old or the new loop state, and the
-       predictor waits for a slot's loop update of the previous occasion
+       writer, so only a read and a write of the same entry can meet. The
+       predictor's read then returns either the old or the new loop state, and
+       the predictor waits for a slot's loop update of the previous occasion
        before evaluating it.
    * - segment sets
      - configuration, predictor
@@ -438,10 +440,10 @@ follows.
    * - accumulation banks
      - ``prp_accum``, loops, report
      - ``prp_accum`` first, then the loops, then the report. The report reads
-       a slot's entries after its period ends; if the next period writes them
+       a slot's entries after its period ends. If the next period writes them
        first, the report's packet still completes and the next period's
        packet for that slot carries the overrun flag.
    * - replica buffers
      - replica port, sequencer
-     - The port writes only a free buffer; the sequencer frees a buffer after
+     - The port writes only a free buffer. The sequencer frees a buffer after
        the symbol's last slot or when its symbol is older than the one due.

@@ -7,12 +7,12 @@ satellite's predicted delay and phase, correlates them against a sign replica
 at ``LAGS`` lags, and adds the lag sums coherently across PRS occasions.
 Second-order delay and phase loops close on the residual and write their state
 back beside the polynomial segments. The block is one flat level on ASAP7 with
-about 52,000 placed standard cells and nine SRAM macros, and its core clock
-runs at 1.0 GHz.
+nine SRAM macros and a 1.0 GHz core clock. It was planned at about 52,000
+placed standard cells; at 32 lags, the lowest accepted value, it holds about
+60,000 (section Budgets, Lags).
 
 The ports, packets, entries and flags are specified in the Doubs-PRP interface
-document. This document gives the function, the clocks and resets, the
-memories, the schedule and its budgets, and the floorplan.
+document.
 
 Function
 --------
@@ -48,7 +48,7 @@ For every symbol of the schedule and every active slot, in slot order:
    the report sends each slot's sums, loop state and flags on the result
    stream.
 
-The arithmetic of every step is exact and is given below. The reference model
+The arithmetic of every step is exact. The reference model
 (``model/prp_model.py``) implements the same definitions.
 
 Arithmetic
@@ -105,10 +105,11 @@ Resampler
 
 The position register ``pos`` (40 bits, unsigned 12.28) is loaded with
 ``position0`` and advanced by ``step`` after each output sample, mod 2^40.
-Output sample ``k`` interpolates at ``pos``: ``n = pos[39:28]`` is a ring index
-and ``mu = pos[27:16]`` is an unsigned 12-bit fraction. With ``x_m1``, ``x0``,
-``x1``, ``x2`` the samples at ring indices ``n-1`` to ``n+2`` (mod 4,096), each
-of I and Q is interpolated by the Catmull-Rom cubic in Farrow form::
+Output sample ``k`` interpolates at ``pos``, where ``n = pos[39:28]`` is a ring
+index and ``mu = pos[27:16]`` an unsigned 12-bit fraction. With ``x_m1``,
+``x0``, ``x1``, ``x2`` the samples at ring indices ``n-1`` to ``n+2``
+(mod 4,096), each of I and Q is interpolated by the Catmull-Rom cubic in
+Farrow form::
 
     c1 = x1 - x_m1
     c2 = 2*x_m1 - 5*x0 + 4*x1 - x2
@@ -175,7 +176,7 @@ Coherent add
 ~~~~~~~~~~~~
 
 For each lane the shadow is sign-extended to 32 bits. On the first symbol of a
-report period it is written into the slot's entry; on later symbols it is
+report period it is written into the slot's entry. On later symbols it is
 added, mod 2^32. A slot that was skipped leaves its entries as they are, or
 writes zeros when the skipped symbol is the first of the period.
 
@@ -253,14 +254,14 @@ block keeps pace with the samples.
 Ring. The ring holds 4,096 samples, 3.7 symbols, and wraps every 33,333 core
 cycles. The sequencer starts a slot only when the ring holds
 ``written >= start_int + 1032`` (the window plus the interpolator's three
-neighbours and a margin for a step above one) and skips it when
-``written > start_int + 4096 - 256``: while the slot is read, about 126 more
-samples arrive, and 256 leaves room for them. The spread of satellite delays
+neighbors and a margin for a step above one) and skips it when
+``written > start_int + 4096 - 256``. About 126 more samples arrive while the
+slot is read, and 256 leaves room for them. The spread of satellite delays
 must therefore stay under about 1,800 samples.
 
 Ring port. The reader needs a new 128-bit word about every four cycles and
-three words to prime a slot; the writer needs one word every 32.5 cycles. The
-reader has priority and the two-word write buffer holds the writer's words
+three words to prime a slot. The writer needs one word every 32.5 cycles. The
+reader has priority, and the two-word write buffer holds the writer's words
 meanwhile.
 
 Replica. A symbol's replica is 8 x 1,024 x 2 = 16,384 bits, one 256 x 64
@@ -273,19 +274,21 @@ next slot's 1,048.
 Report. A slot's packet is ``LAGS + 3`` beats, so a period's report of eight
 slots at 64 lags is 536 beats, 2,144 core cycles at 250 MHz. It reads each
 slot's entries before that slot's next accumulation, at least a symbol later,
-unless the result stream holds it back; a report overtaken that way is
+unless the result stream holds it back. A report overtaken that way is
 flagged.
 
 Accumulation banks. Entry ``e = slot * S + lag`` of the 512 (bank ``e[8]``,
 row ``e[7:0]``), where the stride ``S`` is 64 up to 64 lags and ``LAGS``
 above. Up to 64 lags all eight slots fit, slots 0 to 3 in bank 0 and 4 to 7
-in bank 1, so the report of one half can read while the other half drains;
-above 64 lags only slots 0 to 4 are accumulated.
+in bank 1, so the report can read one half while the other half is
+accumulated. Above 64 lags only slots 0 to 4 are accumulated.
 
-Lags. ``LAGS`` sets the size of the block, at about 380 cells a lane. It is
-set from the first synthesis's cell count, unit by unit, to come nearest the
-planned 52,000 placed cells, and the run records give the count and the
-choice. The figures above are given for any ``LAGS`` and worked at 64.
+Lags. ``LAGS`` sets the size of the block, at about 480 cells a lane after
+synthesis. It is set from the first synthesis's cell count, unit by unit, to
+come nearest the planned 52,000 placed cells. Even 32 lags, the lowest
+accepted value, gives about 60,000, so ``LAGS`` is 32 and the planned size is
+corrected; the run records give the count and the choice. The figures above
+are given for any ``LAGS`` and worked at 64.
 
 Crossings. At a switch about 200 bits of staged parameters move from div4
 registers into the core, and ring and replica words move from div2 registers
@@ -306,28 +309,28 @@ and a crossing sees only tree imbalance as skew.
      - branches and logic
    * - clk_core
      - 1 ns
-     - free: strobe and phase counter, ring banks and writer, replica buffers,
-       reset sequencer; gated: ring reader, resampler, derotator, correlator,
-       replica reader, sequencer
+     - Free: strobe and phase counter, ring banks and writer, replica buffers,
+       reset sequencer. Gated: ring reader, resampler, derotator, correlator,
+       replica reader, sequencer.
    * - clk_div2
      - 2 ns
-     - free: sample and replica ports; gated: ``prp_accum`` and the
-       accumulation banks
+     - Free: sample and replica ports. Gated: ``prp_accum`` and the
+       accumulation banks.
    * - clk_div4
      - 4 ns
-     - free: configuration, state table, report, staging; gated: predictor,
-       loops
+     - Free: configuration, state table, report, staging. Gated: predictor,
+       loops.
    * - scan_clk
      - 10 ns
-     - every branch, shift mode only
+     - Every branch, shift mode only.
 
 Divider. A 2-bit phase counter on the free core branch counts every core edge
-and is loaded with 1 on the edge after ``div_strobe`` is sampled high. The
-div2 gate passes the core pulse after a cycle with an odd count, the div4 gate
-the pulse after a count of 3, and both are held off while the sampled strobe
-is high. The divided clocks therefore rise together on the fourth core edge
-after the last edge at which the strobe is sampled high, and every fourth edge
-after that; clk_div2 also rises two edges after each of those. An out-of-phase
+and is loaded with 1 on the edge after ``div_strobe`` is sampled high. The div2
+gate passes the core pulse after a cycle with an odd count, the div4 gate the
+pulse after a count of 3, and both are held off while the sampled strobe is
+high. The divided clocks therefore rise together on the fourth core edge after
+the last edge at which the strobe is sampled high, and every fourth edge after
+that. ``clk_div2`` also rises two edges after each of those. An out-of-phase
 strobe can only stretch a divided period, and a strobe in phase changes
 nothing. No functional reset touches the counter.
 
@@ -364,8 +367,8 @@ two-flop synchronizer on the domain's free branch and a reset sequencer, and
 then resets the domain's logic synchronously.
 
 Sequencer. On assertion the sequencer first closes every port that feeds the
-domain (``hold``), then resets the logic; on release the logic leaves reset
-first and the ports reopen afterwards:
+domain (``hold``) and then resets the logic. On release the logic leaves reset
+first, and the ports reopen afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +386,7 @@ first and the ports reopen afterwards:
      - 2 div2 edges
      - 2 div2 edges
    * - div4
-     - configuration; result stream valid forced low
+     - configuration, with the result stream's valid forced low
      - 2 div4 edges
      - 2 div4 edges
 
@@ -391,20 +394,22 @@ A port's ready register closes on the first port edge after the hold, before
 the logic behind it is reset, so no port accepts a transfer while that logic
 is in reset.
 
-Minimum lengths. Each pin must stay asserted for its minimum length with the
-clocks running: 24 ns for ``rst_core_n`` and ``rst_div2_n``, and 48 ns for
-``rst_div4_n``. That covers two synchronizer edges, the close count, the first
-edge of the gated branch after the activity enable rises, and one more edge
-of the logic reset.
+Minimum lengths. With the clocks running, each pin must stay asserted for 24 ns
+(``rst_core_n`` and ``rst_div2_n``) or 48 ns (``rst_div4_n``). That covers two
+synchronizer edges, the close count, the first edge of the gated branch after
+the activity enable rises, and one more edge of the logic reset.
 
 Combined reset. The absolute sample counter and the packet-open bits of the
 streams are cleared only while all three domains are in reset at once.
 
-Power-up and scan exit. Both follow one sequence: all three resets asserted,
-the clocks quiet while ``test_mode`` changes, ``div_strobe`` pulsed, then the
-resets held for their minimum length counted from the strobe.
+Power-up and scan exit. Both follow one sequence:
 
-A reset of one domain alone:
+#. All three resets are asserted.
+#. The clocks stay quiet while ``test_mode`` changes.
+#. ``div_strobe`` is pulsed.
+#. The resets are held for their minimum length, counted from the strobe.
+
+A reset of one domain alone has these effects.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +428,7 @@ A reset of one domain alone:
        its sums are incomplete.
    * - div4
      - The configuration parser, schedule, predictor, loops, report and
-       staging clear; the block stops and firmware must send SCHEDULE and
+       staging clear. The block stops, and firmware must send SCHEDULE and
        CONTROL again. The state table keeps its contents, and so does the
        register of active segment sets, which only the combined reset clears.
        A result packet cut short is closed by an error beat with ``tlast``.
@@ -445,12 +450,12 @@ Memories
    * - 4 ring banks
      - fakeram_256x128
      - core free
-     - 4,096 samples, four to a word; sample ``a`` in word ``a[11:2]``, bank
-       ``a[11:10]``, row ``a[9:2]``
+     - 4,096 samples, four to a word. Sample ``a`` is in word ``a[11:2]``,
+       bank ``a[11:10]``, row ``a[9:2]``.
    * - 2 replica buffers
      - fakeram_256x64
      - core free
-     - one symbol each; slot ``s`` word ``j`` at row ``32*s + j``
+     - one symbol each, with word ``j`` of slot ``s`` at row ``32*s + j``
    * - 2 accumulation banks
      - fakeram_256x64
      - div2 gated
@@ -469,7 +474,7 @@ so the testbench and the sign-off simulations use the project's own models,
 which overwrite.
 
 The state table has one write enable and no bit mask, so every entry has
-exactly one writer: the configuration writes segments and gains, and the
+exactly one writer. The configuration writes segments and gains, and the
 loops write loop state.
 
 For the static drop analysis each core-clock macro draws 3 mW and each other
@@ -490,17 +495,18 @@ a 3:2 rectangle with the long side north. The outline is fixed at RTL freeze.
   replica input logic between the macros and the west pins.
 * Middle: the window, resampler and derotator between the ring channels and
   the correlator.
-* East and centre: the correlator lanes as a compact array. The pre-sum
+* East and center: the correlator lanes as a compact array. The pre-sum
   registers are replicated once for each quarter of the lanes, so no net fans
   out to all of them.
 * North: the accumulation bank pair and the state table under the stream
   pins, with configuration, predictor, loops and report beside them. The div4
   staging registers sit beside the core sequencer.
-* South centre: the clock unit by the ``clk_core`` pin. The six root gates are
+* South center: the clock unit by the ``clk_core`` pin. The six root gates are
   placed together and each drives its own tree.
 
-Pins: the sample and replica streams on the west side, the configuration and
-result streams on the north side, and the clock, strobe, resets and test pins
-on the south side. Signals are routed on M1 to M7. The grid has M1 and M2
+Pins. The sample and replica streams are on the west side, the configuration
+and result streams on the north side, and the clock, strobe, resets and test
+pins on the south side. Signals may use M1 to M7, and the flow routes them on M2 to M7, leaving M1 to
+the cells' pins. The grid has M1 and M2
 rails, M5 and M6 straps over the macros' M4 rails, and M8 and M9 for the
 supply pins.

@@ -67,7 +67,7 @@ planned 52,000 placed cells:
      -
 
 A lane costs about 480 cells in the netlist (23,833 against 16,100 for 16
-lanes), more than the plan's 330: the two 26-bit accumulators are built in
+lanes), more than the plan's 330. The two 26-bit accumulators are built in
 segments of at most ten bits to meet 1 GHz, and the kit's flops give only an
 inverted output. The units that do not scale came out at about 40,000 cells
 instead of the plan's 35,000, mostly the ring's four-word window, the
@@ -77,7 +77,7 @@ Decision. Even at the lowest accepted value, 32 lags, the block holds 56,448
 cells after synthesis and 58,032 placed standard cells (run 2), so ``LAGS`` is
 set to 32 and the planned size is corrected to about 58,000 placed cells. No
 function was cut. The test vectors were generated again for 32 lags and all
-twelve bench runs pass.
+twelve testbench runs pass.
 
 The first placement at 48 lags missed the core clock by 121.9 ps. Its worst
 paths ran from the div4 staging register of the symbol number through the
@@ -89,4 +89,4 @@ sequencer's drop compare into its wait counter in one core cycle::
       -121.85   slack (VIOLATED)
 
 Both sides of that compare are stable for several cycles before a slot is
-checked, so the compare became a register (commit 7fd4edc).
+checked, so the compare result is now registered (commit 7fd4edc).

@@ -1,9 +1,9 @@
 Placement at LAGS 32
 ====================
 
-Synthesis, floorplan, power grid, scan swap and stitching, and placement of
-the block at ``LAGS = 32`` (commit 81d40b6, eight threads, about two minutes
-in all).
+We ran synthesis, floorplan, power grid, scan swap and stitching, and
+placement of the block at ``LAGS = 32`` (commit 81d40b6, eight threads, about
+two minutes in all).
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,9 @@ sequencer's "older replica" flags::
 
 That is within the 5% of the period that the placement stage allows, so the
 flow goes on to the clock tree. The placement check found the three reset
-synchronizers' first stages without a clocked arrival; they are bounded by
-``set_max_delay`` from their pins, which the check now accepts, and it was
-seen to fail with that bound removed. ``signoff run --early`` on the placed
+synchronizers' first stages without a clocked arrival. They are bounded by
+``set_max_delay`` from their pins, which the check now accepts, and the check
+was seen to fail with that bound removed. ``signoff run --early`` on the placed
 DEF passed lock, placement (taps), sdc, constrained and exceptions.
 
 Not run here: the clock tree, routing, extraction and the fast corner.

@@ -1,12 +1,12 @@
 Clock tree, routing and GDS
 ===========================
 
-The first pass from placement to GDS (commit d41ae8c, eight threads: clock
-tree 27 s, routing 24 s, GDS about a minute). Both corners were loaded for
-repair, each with its own RC.
+This was the first pass from placement to GDS (commit d41ae8c, eight
+threads). The clock tree took 27 s, routing 24 s and GDS about a minute. Both
+corners were loaded for repair, each with its own RC.
 
-Clock tree. One tree from ``clk_core`` through the six root gates, built
-from BUFx12 with a skew bound of 40 ps and no copies of the root gates, since
+Clock tree. We built one tree of BUFx12 from ``clk_core`` through the six
+root gates, with a skew bound of 40 ps and no copies of the root gates, since
 a copied gate would carry no generated clock. The SRAM clock pins were taken
 off before the tree and each hung afterwards on a buffer of its own, on the
 tree net closest to 25 ps ahead of its domain's registers. Latency of the
@@ -49,11 +49,11 @@ and cannot be earlier there. Hold at the macros was met anyway, with
 1,207 hold buffers at the tree and 743 at global route, most of them on the
 scan shift paths.
 
-Routing. Signals on M2 to M7, clock trunks on M5 to M7. The first global
-route overflowed 9,334 tracks on 3,313 edges, and rip-up cleared it to none;
-the tightest spot is at ring bank 2's pin edge. Detailed routing ended with
-no DRC marker and no antenna violation (the kit's LEFs carry no antenna
-rules).
+Routing. Signals were routed on M2 to M7 and clock trunks on M5 to M7. The
+first global route overflowed 9,334 tracks on 3,313 edges, and rip-up cleared
+it to none. The tightest spot is at ring bank 2's pin edge. Detailed routing
+ended with no DRC marker and no antenna violation (the kit's LEFs carry no
+antenna rules).
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,9 @@ The routed block holds 61,550 logic cells, 4,738 taps, 9 macros and 85,993
 fill and decap cells, at 57.0% utilization from 53% at the floorplan. SLVT
 cells are 3.4% of the logic. The macros' timing views are typical only, so
 every figure that rests on them is an estimate.
+
+The core is 228.474 x 152.280 um, sized again at 53% from this run's netlist,
+which followed the change of the accumulation bank layout.
 
 Not run here: the sign-off command's extraction and timing, DRC and LVS
 decks. The threaded tree builder chose different taps from run to run, so the

@@ -1,7 +1,7 @@
 Idle power, the last RTL change and RTL freeze
 ==============================================
 
-The own idle-power check (standard cells in an idle window of the workload
+Our own idle-power check (standard cells in an idle window of the workload
 against a busy one, from a zero-delay simulation of the routed netlist of
 run 3 at the typical corner) failed:
 
@@ -26,14 +26,14 @@ run 3 at the typical corner) failed:
 
 That is 16.0% against the specification's 15%. Power by unit in the idle
 window, macros left out, put 1.29 mW in ``prp_ring`` and 0.52 mW in
-``prp_replica``; within them the SRAM wrappers' read registers drew 0.70 mW
+``prp_replica``. Within them the SRAM wrappers' read registers drew 0.70 mW
 (ring banks), 0.19 mW (replica buffers) and 0.11 mW (state table), about
 1.0 mW in all, because they sit on free-running branches and were clocked on
 every edge.
 
 Fix (commit 705ea29). Each wrapper now clocks its read register through a
 clock gate of its own, enabled by the read-done flag, with ``test_mode`` as
-the test enable so that the register still shifts. The bench, the own
+the test enable so that the register still shifts. The testbench, our own
 simulations and the flow were run again (run 4):
 
 .. list-table::

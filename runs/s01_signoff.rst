@@ -1,8 +1,9 @@
 First full sign-off run
 =======================
 
-``signoff run signoff/doubs_prp.toml`` on the layout of run 3 (commit d41ae8c,
-eight cores, 20 minutes), both modes and every check. The summary as printed::
+We ran ``signoff run signoff/doubs_prp.toml`` on the layout of run 3 (commit
+d41ae8c, eight cores, 20 minutes) in both modes and with every check. It
+printed this summary::
 
     PASS  placement    4 of 4     PASS  size         2 of 2
     PASS  grid         7 of 7     PASS  structure    6 of 6
@@ -29,8 +30,9 @@ Two items stand between this run and a sign-off:
 * record: ``runs/signoff.csv`` did not exist yet. It is written by a run with
   ``--record`` on the final layout.
 
-Main figures (SS is 0.63 V and 100 C, FF the fast corner; the macros' views
-are typical only, so every figure that rests on them is an estimate):
+The main figures are below. SS is 0.63 V and 100 C, and FF is the fast
+corner. The macros' views are typical only, so every figure that rests on them
+is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -56,14 +58,14 @@ are typical only, so every figure that rests on them is an estimate):
    * - core
      - 228.474 x 152.280 um, 57.0% utilization
    * - DRC
-     - 0 violations; 38,383 markers in the 12 rules that stock blocks break
-       too, which are not judged
+     - 0 violations, and 38,383 markers in the 12 rules that stock blocks
+       also break, which are not judged
    * - coverage
      - 99.1% of lines, 97.6% of branches
    * - bench
      - symbol_cycles 8,264, switch_cycles 9
 
-The crossing check searched the functional mode only; shift mode only
-shifts the chains. The DRC deck ran on 77 of the die's 384 windows, as the
+The crossing check searched the functional mode only, because the shift mode
+only shifts the chains. The DRC deck ran on 77 of the die's 384 windows, as the
 command draws them. LVS traced the GDS's metal and vias to the cells' pins,
 since ASAP7 has no LVS deck, and took the macros as their LEF pins.

@@ -1,10 +1,10 @@
 Sign-off run on the frozen RTL
 ==============================
 
-``signoff run signoff/doubs_prp.toml --record`` on the layout of run 4 (RTL
-of commit 705ea29, configuration of commit 459b9f2, six cores, 25 minutes),
-both modes and every check. The figures went into ``runs/signoff.csv``. The
-summary as printed::
+We ran ``signoff run signoff/doubs_prp.toml --record`` on the layout of run 4
+(RTL of commit 705ea29, configuration of commit 459b9f2, six cores,
+25 minutes) in both modes and with every check. The figures went into
+``runs/signoff.csv``. It printed this summary::
 
     PASS  lock         2 of 2     PASS  placement    4 of 4
     PASS  structure    6 of 6     PASS  size         2 of 2
@@ -25,7 +25,7 @@ summary as printed::
 
 The one open item is the mutation bar: 23 of 30 caught over all modules
 (26 needed), 19 of 20 in control logic. A new survivor (18) holds a replica
-buffer's new capture gate open; like survivor 1 it makes a wrapper capture in
+buffer's new capture gate open. Like survivor 1, it makes a wrapper capture in
 cycles whose data no reader takes. The survivors and their reasons stand in
 ``signoff/pending``.
 
@@ -53,11 +53,12 @@ cycles whose data no reader takes. The survivors and their reasons stand in
    * - core
      - 227.178 x 151.470 um, 57.3% utilization
    * - DRC
-     - 0 violations; 37,476 markers in the rules that stock blocks break too
+     - 0 violations, and 37,476 markers in the rules that stock blocks also
+       break
    * - coverage
      - 99.1% of lines, 97.6% of branches
 
-The own checks on the same layout (``make signoff`` runs them after the
+Our own checks on the same layout (``make signoff`` runs them after the
 command) all pass: scan shift through the eight chains, four-state power-up
 on the RTL and the placed netlist, clock sequence, clock trees and crossings
 (insertion at most 270.7 ps at SS, skew at most 29.5 ps among the registers

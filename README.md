@@ -11,14 +11,14 @@ from RTL towards signed-off GDS for chip integration.
 ![Routed layout, run 4](doc/images/doubs_prp_layout.png)
 
 The design is **not signed off**. The RTL is frozen and the block is routed
-to GDS; the sign-off run on it passes 27 checks and leaves one open, the
-mutation bar (23 of 30 caught, 26 needed), whose survivors and reasons stand
-in `signoff/pending`. Every own check passes.
+to GDS. The sign-off run on it passes 27 checks and leaves one open, the
+mutation bar (23 of 30 caught, 26 needed), whose survivors and reasons are
+listed in `signoff/pending`. All of our own checks pass.
 
 ## Targets and results
 
 Figures come from run 4 and its recorded sign-off run (RTL of commit
-705ea29, configuration of commit 459b9f2; records in `runs/`), `LAGS = 32`.
+705ea29, configuration of commit 459b9f2, records in `runs/`), with `LAGS = 32`.
 SS is 0.63 V and 100 C. The SRAM views are typical only, so figures that rest
 on them are estimates.
 
@@ -27,8 +27,8 @@ on them are estimates.
 | core clock 1.0 GHz, 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | sign-off run 2 | met |
 | hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | sign-off run 2 | met |
 | DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | sign-off run 2 | met |
-| symbol budget 8,928 core cycles | 8,264 | bench, workload run | met |
-| satellite switch 24 cycles | 9 | bench, workload run | met |
+| symbol budget 8,928 core cycles | 8,264 | testbench, workload run | met |
+| satellite switch 24 cycles | 9 | testbench, workload run | met |
 | insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | `make check-clock-tree`, run 4 | met |
 | skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | `make check-clock-tree`, run 4 | met |
 | idle power at most 15% of full load | 12.5% (3.48 of 27.74 mW) | `make check-idle-power`, run 4 | met |
@@ -46,17 +46,17 @@ Closed: the specification, interface, review table and integration notes
 frozen at commit 705ea29 with the outline above), the testbench with twelve
 runs that pass (`tb/`), constraints for both modes (`constraints/`), the flow
 from synthesis to GDS and the hand-off views (`flow/`, `make views`),
-equivalence of the placed netlist, and the own checks run by `make signoff`.
-The block is one flat level, so flat timing across a hierarchy does not
+equivalence of the placed netlist, and our own checks, which `make signoff`
+runs. The block is one flat level, so flat timing across a hierarchy does not
 apply.
 
 Open: the mutation bar. Of the seven survivors over all modules, three change
 nothing that legal inputs bring to a port, two change only the clock-gating
 enable or bits far below any output, and two make a wrapper capture in cycles
-whose data no reader takes; none could be caught by a test at the ports.
+whose data no reader takes. None could be caught by a test at the ports.
 The SRAM clock pins are early by 8 to 45 ps rather than about 25 ps, and the
-accumulation banks' by about -6 ps, since they hang on their gate's own net;
-hold is met at every macro pin.
+accumulation banks' by about -6 ps, since they hang on their gate's own net.
+Hold is met at every macro pin.
 
 ## Building and testing
 
@@ -71,13 +71,13 @@ numpy for the model.
 | `make ci` | model self-checks, `signoff run --only lock,design,bench`, mutants and coverage, synthesis and placement with their checks, the floorplan and scan check, equivalence of the placed netlist, and `signoff run --early` on the placed DEF |
 | `make vectors` | writes the test vectors in `tests/cases/` from the model |
 | `make place`, `make route`, `make gds` | synthesis to placement, clock tree and routing, GDS, under `build/` |
-| `make check-scan`, `check-xprop`, `check-clocks` | the own simulations: scan shift through every chain, four-state power-up, clock sequence |
+| `make check-scan`, `check-xprop`, `check-clocks` | our own simulations: scan shift through every chain, four-state power-up, clock sequence |
 | `make check-clock-tree`, `check-idle-power`, `check-slvt` | clock trees and crossings at SS and FF, idle against busy power, SLVT share |
 | `make views` | hand-off views: LEF, Liberty at SS and FF, SPEF, netlist, GDS, SDC, pin order |
-| `make signoff` | the sign-off command on the whole block, then every own check |
+| `make signoff` | the sign-off command on the whole block, then each of our own checks |
 | `make picture` | the picture of the routed layout |
 
-`build/` may be a link to a folder outside the checkout; stages are redone
+`build/` may be a link to a folder outside the checkout. Stages are redone
 when the content of their inputs changes.
 
 ## Layout of the repository
@@ -85,7 +85,7 @@ when the content of their inputs changes.
 | folder | content |
 |---|---|
 | `doc/` | specification, interface, design review table, integration notes |
-| `rtl/` | one module a file; top `doubs_prp` |
+| `rtl/` | one module a file, top module `doubs_prp` |
 | `tb/` | testbench and the SRAM models that overwrite |
 | `model/` | reference model and test-vector generator |
 | `tests/cases/` | generated test vectors |
