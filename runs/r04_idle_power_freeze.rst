@@ -55,7 +55,13 @@ simulations and the flow were run again (run 4):
      - 1.33
      - 3.48
 
-Idle is now 12.5% of full load, and the check passes. Setup slack at SS went
+Idle is now 12.5% of full load, and the check passes. With each wrapper's
+read register on a gated sub-branch beside its macro, the SRAM clock pins
+now lead their domain's register mean by 20.6 to 29.6 ps at SS after
+routing (ring banks 26.4 to 29.6, replica buffers 27.1 and 27.5, state table
+25.2, accumulation banks 20.6 and 20.7), where run 3 had 8 to 45 ps and the
+accumulation banks -6 ps. Three further runs of this layout at four and two
+threads gave identical trees and routing. Setup slack at SS went
 from +16.8 to +24.6 ps in the flow's own report after routing.
 
 RTL freeze. No other run calls for an RTL change, so the RTL is frozen at

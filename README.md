@@ -54,9 +54,8 @@ Open: the mutation bar. Of the seven survivors over all modules, three change
 nothing that legal inputs bring to a port, two change only the clock-gating
 enable or bits far below any output, and two make a wrapper capture in cycles
 whose data no reader takes. None could be caught by a test at the ports.
-The SRAM clock pins are early by 8 to 45 ps rather than about 25 ps, and the
-accumulation banks' by about -6 ps, since they hang on their gate's own net.
-Hold is met at every macro pin.
+The SRAM clock pins lead their domain's registers by 20.6 to 29.6 ps at SS
+in run 4 (about 25 ps, as planned), and hold is met at every macro pin.
 
 ## Building and testing
 
