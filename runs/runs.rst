@@ -86,3 +86,14 @@ wires are estimated from placement.
      - 0
      - 9,587 logic
      - `Sign-off run on the frozen RTL <s02_signoff.rst>`_
+   * - 5 (clean make signoff)
+     - 62e9e94
+     - sign-off and own checks, from an empty build folder
+     - 32
+     - +33.7 (SS)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 9,587 logic
+     - `make signoff from a clean checkout <s03_clean_signoff.rst>`_
