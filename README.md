@@ -47,8 +47,9 @@ frozen at commit 705ea29 with the outline above), the testbench with twelve
 runs that pass (`tb/`), constraints for both modes (`constraints/`), the flow
 from synthesis to GDS and the hand-off views (`flow/`, `make views`),
 equivalence of the placed netlist, and our own checks, which `make signoff`
-runs. The block is one flat level, so flat timing across a hierarchy does not
-apply.
+runs. A `make signoff` from a clean checkout rebuilt the block and gave the same
+verdict and figures (run record "make signoff from a clean checkout"). The
+block is one flat level, so flat timing across a hierarchy does not apply.
 
 Open: the mutation bar. Of the seven survivors over all modules, three change
 nothing that legal inputs bring to a port, two change only the clock-gating
