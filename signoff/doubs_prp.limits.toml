@@ -83,3 +83,11 @@ max = 8928
 [[goal]]
 figure = "bench_switch_cycles"
 max = 24
+
+# OUTLINE (fixed at RTL freeze)
+# The frozen netlist at 53% starting utilization gives a 3:2 core of
+# 227.178 x 151.470 um, long side north, and a die of 231.498 x 155.790 um.
+[[goal]]
+figure = "die_area_um2"
+min = 36060
+max = 36070
