@@ -420,7 +420,13 @@ A reset of one domain alone has these effects.
      - The ring reader, datapath, correlator, replica reader and sequencer
        clear, and the symbol in progress is abandoned. The sample and replica
        ports close, so samples offered meanwhile are refused and the
-       time-base-lost flag is set.
+       time-base-lost flag is set. A reset that falls into the transfer of a
+       slot's lane sums to the accumulation banks (about 130 core cycles
+       after the slot's last sample) loses the transfer steps inside it. The
+       lane in transfer is then added once more for each lost step, the
+       following lanes move up by as many places, and the last lanes are not
+       added. The loops update from these sums, and the period carries the
+       reset flag.
    * - div2
      - The sample and replica ports and ``prp_accum`` clear. The counter is
        kept. The time-base-lost flag is set if a sample was refused, and the

@@ -266,12 +266,20 @@ def configure_slots(case, at, slots, ref_index, loops, start=1, errors=None):
                   "GAINS slot %d (start %d, loop %s)" % (slot, start, "on" if slot in loops else "off"))
 
 
+# A satellite with no Doppler whose phase lies just below a step of the sine
+# table, so an error of a few units in the frequency rate moves the table
+# index on the second half of every symbol.
+STATIC_PHASE = (181 * 2 ** 30 - 1000) / 2 ** 40
+
+
 def build_smoke(lags):
     satellites = make_satellites(2, 11)
+    satellites.append(Satellite(name="satellite 2", seed=1102, amplitude=1000.0, delay=(37.25, 0.0, 0.0),
+                                phase=(STATIC_PHASE, 0.0, 0.0)))
     case = Case("smoke", lags, grid_start=240, base_symbol=0x0100, satellites=satellites, seed=12)
-    slots = {0: satellites[0], 1: satellites[1]}
+    slots = {0: satellites[0], 1: satellites[1], 2: satellites[2]}
     configure_slots(case, 0, slots, ref_index=1, loops={0}, errors={0: (0.3, 0.03)})
-    case.schedule(0, 0, 0x03, 1, 1, 1)
+    case.schedule(0, 0, 0x07, 1, 1, 1)
     case.send(0, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
     for index in range(3):
         for slot, satellite in slots.items():
@@ -280,9 +288,11 @@ def build_smoke(lags):
     dry = case.dry_run(8 * prp.SYMBOL_LENGTH)
     case.send(stop_point(dry, case, 1, 2, final=True), prp.control_packet(0), "CONTROL stop")
     case.rep = [packet for packet in case.rep if packet[2] != "symbol %d" % case.symbol_number(2)]
-    case.notes.append("Two satellites in slots 0 and 1 over symbols %d and %d, one report a symbol. "
+    case.notes.append("Three satellites in slots 0 to 2 over symbols %d and %d, one report a symbol. "
                       "Slot 0 starts with a delay error of 0.3 samples and a phase error of 0.03 turns "
-                      "and runs its loops." % (case.symbol_number(0), case.symbol_number(1)))
+                      "and runs its loops. Slot 2 has no Doppler and a phase 1000 units of 2^-40 turn "
+                      "below a step of the sine table, with zero frequency and frequency rate."
+                      % (case.symbol_number(0), case.symbol_number(1)))
     return case
 
 

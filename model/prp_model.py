@@ -303,6 +303,14 @@ def correlate(d_i, d_q, bits_i, bits_q, lags):
     return wrap_array(acc_i, 26), wrap_array(acc_q, 26)
 
 
+# Lane sums as the accumulation receives them when a core reset falls into
+# their transfer: the lane in transfer is taken once more for each step lost
+# in the reset, and the last lanes are never taken.
+def cut_transfer(acc_i, acc_q, lane, lost):
+    order = np.concatenate((np.arange(lane + 1), np.full(lost, lane), np.arange(lane + 1, len(acc_i) - lost)))
+    return np.asarray(acc_i)[order], np.asarray(acc_q)[order]
+
+
 def wrap_array(values, bits):
     half = 1 << (bits - 1)
     return ((values + half) & mask(bits)) - half

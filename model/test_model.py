@@ -103,6 +103,15 @@ class CorrelatorTest(unittest.TestCase):
                 sum_q += imag
             self.assertEqual((int(acc_i[lane]), int(acc_q[lane])), (prp.signed(sum_i, 26), prp.signed(sum_q, 26)))
 
+    def test_cut_transfer_repeats_the_lane_in_transfer(self):
+        acc_i = np.arange(32) * 10
+        acc_q = -np.arange(32)
+        cut_i, cut_q = prp.cut_transfer(acc_i, acc_q, 6, 5)
+        self.assertEqual(list(cut_i[:7]), list(acc_i[:7]))
+        self.assertEqual(list(cut_i[7:12]), [60] * 5)
+        self.assertEqual(list(cut_q[12:]), list(acc_q[7:27]))
+        self.assertEqual(len(cut_i), 32)
+
     def test_noiseless_satellite_peaks_in_prompt(self):
         lags = 48
         satellite = gen_cases.Satellite("test", 7, 2000.0, (23.4, 1.5e-5, 2e-11), (0.2, 1.7e-4, 5e-11))
@@ -226,8 +235,8 @@ class CaseTest(unittest.TestCase):
         samples_i, samples_q = gen_cases.render(case.satellites, case.grid_start, length, case.seed)
         model = case.run(samples_i, samples_q, compute=True)
         self.assertEqual(model.hazards(), [])
-        self.assertEqual(len(model.results), 4 * (32 + 3))
-        self.assertEqual([entry["skip"] for entry in model.slot_log], [0, 0, 0, 0])
+        self.assertEqual(len(model.results), 6 * (32 + 3))
+        self.assertEqual([entry["skip"] for entry in model.slot_log], [0] * 6)
 
 
 if __name__ == "__main__":

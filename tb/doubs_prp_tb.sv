@@ -636,6 +636,75 @@ module doubs_prp_tb;
     expected_position = expected[64] ? 0 : expected_position + 1;
   endtask
 
+  // TRANSFER CUT BY A CORE RESET
+  // A core reset that falls into the transfer of a slot's lag sums to the
+  // accumulation banks loses the transfer steps inside it. The slot's sums
+  // of that period are then the expected lanes with the lane in transfer
+  // added once more for each lost step, and as many last lanes missing.
+  logic cut_armed = 1'b0;
+  logic cut_collect = 1'b0;
+  logic cut_checked = 1'b0;
+  logic [2:0] cut_slot = 3'd0;
+  logic [15:0] cut_symbol = 16'd0;
+  int cut_steps_max = 0;
+  logic [63:0] cut_lanes [128];
+
+  function automatic int expected_packet(input logic [2:0] slot, input logic [15:0] symbol);
+    for (int i = 0; i < res_total; i++) begin
+      if ((i == 0 || res_mem[i - 1][64]) && res_mem[i][63:56] == TYPE_RESULT
+          && res_mem[i][50:48] == slot && res_mem[i][31:16] == symbol) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_cut_transfer();
+    int header;
+    int first_miss;
+    int steps;
+    logic [63:0] expected_lane [128];
+    header = expected_packet(cut_slot, cut_symbol);
+    cut_checked = 1'b1;
+    if (header < 0) begin
+      fail($sformatf("transfer cut: the case has no result for slot %0d of symbol %0d", cut_slot, cut_symbol));
+      return;
+    end
+    for (int lane = 0; lane < lags; lane++) begin
+      expected_lane[lane] = res_mem[header + 3 + lane][63:0];
+    end
+    first_miss = lags;
+    for (int lane = lags - 1; lane >= 0; lane--) begin
+      if (cut_lanes[lane] != expected_lane[lane]) first_miss = lane;
+    end
+    if (first_miss == lags) begin
+      fail($sformatf("transfer cut: the core reset missed the transfer of slot %0d in symbol %0d, whose sums are complete",
+                     cut_slot, cut_symbol));
+      return;
+    end
+    steps = 0;
+    if (first_miss > 0) begin
+      while (first_miss + steps < lags && cut_lanes[first_miss + steps] == expected_lane[first_miss - 1]) begin
+        steps = steps + 1;
+      end
+    end
+    if (steps < 1 || steps > cut_steps_max) begin
+      fail($sformatf("transfer cut: slot %0d of symbol %0d, lane %0d reads %016h where lane %0d repeated (%016h) or its own sum (%016h) is expected, after %0d repeats (at most %0d steps are lost)",
+                     cut_slot, cut_symbol, first_miss, cut_lanes[first_miss], first_miss - 1,
+                     first_miss > 0 ? expected_lane[first_miss - 1] : 64'd0, expected_lane[first_miss], steps, cut_steps_max));
+      return;
+    end
+    for (int lane = first_miss + steps; lane < lags; lane++) begin
+      if (cut_lanes[lane] != expected_lane[lane - steps]) begin
+        fail($sformatf("transfer cut: slot %0d of symbol %0d, lane %0d reads %016h, expected lane %0d's sum %016h after %0d lost steps",
+                       cut_slot, cut_symbol, lane, cut_lanes[lane], lane - steps, expected_lane[lane - steps], steps));
+        return;
+      end
+    end
+    note($sformatf("transfer cut: slot %0d of symbol %0d lost %0d transfer steps at lane %0d, as specified",
+                   cut_slot, cut_symbol, steps, first_miss - 1));
+  endtask
+
   task automatic take_result_beat(input logic last, input logic [63:0] data);
     longint stamp_now;
     if (res_position == 0 && expect_cut_beat) begin
@@ -661,6 +730,10 @@ module doubs_prp_tb;
       if (!compare_on) begin
         check_header_structure(data);
       end
+      cut_collect = cut_armed && data[63:56] == TYPE_RESULT && data[50:48] == cut_slot && data[31:16] == cut_symbol;
+    end
+    if (cut_collect && res_position >= 3 && res_position < lags + 3) begin
+      cut_lanes[res_position - 3] = data;
     end
     if (res_position == 1) begin
       stamp_first = data[63:32];
@@ -685,6 +758,11 @@ module doubs_prp_tb;
       fail($sformatf("result beat %0d: no tlast on beat %0d of the packet (LAGS %0d)", res_beats, res_position, lags));
     end
     res_beats = res_beats + 1;
+    if (last && cut_collect) begin
+      cut_collect = 1'b0;
+      cut_armed = 1'b0;
+      check_cut_transfer();
+    end
     if (last) begin
       res_position = 0;
       res_packets = res_packets + 1;
@@ -1042,6 +1120,65 @@ module doubs_prp_tb;
     cfg_resend_end = cfg_next;
   endtask
 
+  // CORE RESET INTO A TRANSFER
+  // The slot's last correlated sample in a coming symbol is predicted from
+  // its stamps in the two symbols before, since every symbol takes the same
+  // core cycles. The reset is asserted 40 core cycles after it, inside the
+  // transfer of the slot's 32 lane sums, which takes about 130.
+  localparam int CUT_SLOT = 3;
+  localparam longint CUT_DELAY = 40;
+
+  task automatic run_transfer_cut();
+    int previous;
+    int latest;
+    longint period;
+    longint target;
+    logic [15:0] symbol;
+    logic reached;
+    previous = -1;
+    latest = -1;
+    while (previous < 0) begin
+      wait_result_packets(res_packets + 1, 400000, reached);
+      if (!reached) begin
+        fail("transfer cut: no result packets to time the reset from");
+        return;
+      end
+      for (int record = 0; record < records; record++) begin
+        if (record_slot[record] == CUT_SLOT && record_flags[record][1:0] == 2'b00) begin
+          if (latest >= 0 && record_symbol[record] == record_symbol[latest] + 16'd1) previous = latest;
+          latest = record;
+        end
+      end
+      if (previous >= 0 && record_symbol[latest] != record_symbol[previous] + 16'd1) previous = -1;
+    end
+    period = longint'(record_last[latest]) - longint'(record_last[previous]);
+    target = release_edge[CORE] + longint'(record_last[latest]) + period + CUT_DELAY;
+    symbol = record_symbol[latest] + 16'd1;
+    while (target < core_edges + 16) begin
+      target = target + period;
+      symbol = symbol + 16'd1;
+    end
+    cut_slot = CUT_SLOT;
+    cut_symbol = symbol;
+    cut_steps_max = MIN_RESET_CORE_NS / 2 + 2;
+    cut_checked = 1'b0;
+    cut_armed = 1'b1;
+    note($sformatf("transfer cut: symbols take %0d core cycles, reset due at core edge %0d in the transfer of slot %0d, symbol %0d",
+                   period, target, cut_slot, cut_symbol));
+    while (core_edges < target) @(negedge clk_core);
+    compare_on = 1'b0;
+    flags_forbidden = 8'h10 & ~header_flags;
+    flags_check_from = 64'h7fff_ffff_ffff_ffff;
+    smp_burst = 1'b1;
+    pulse_resets(3'b001, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, 0);
+    check_reopen(3'b001);
+    smp_burst = 1'b0;
+    wait (cut_checked || core_edges > target + 4 * period);
+    if (!cut_checked) begin
+      fail($sformatf("transfer cut: no result for slot %0d of symbol %0d", cut_slot, cut_symbol));
+    end
+  endtask
+
   // SINGLE RESET IN MID-TRAFFIC
   task automatic run_single_reset(input int domain);
     logic reached;
@@ -1353,7 +1490,10 @@ module doubs_prp_tb;
         run_strobes();
         finish_compared_play();
       end
-      "reset_core": run_single_reset(CORE);
+      "reset_core": begin
+        run_transfer_cut();
+        run_single_reset(CORE);
+      end
       "reset_div2": run_single_reset(DIV2);
       "reset_div4": run_single_reset(DIV4);
       "reset_min": run_minimum_resets();
