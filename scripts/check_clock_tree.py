@@ -8,6 +8,7 @@ CLOCKS = ("clk_core", "clk_div2", "clk_div4")
 INSERTION_LIMIT_PS = {"clk_core": 350.0, "clk_div2": 420.0, "clk_div4": 420.0}
 SKEW_LIMIT_PS = 80.0
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+DIRECTIONS = [(launch, capture) for launch in CLOCKS for capture in CLOCKS if launch != capture]
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay",
               "set_clock_groups", "set_disable_timing")
 
@@ -19,6 +20,7 @@ def read_corner(path):
     corner = None
     domains = {}
     crossings = {}
+    worst = {}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
@@ -32,9 +34,16 @@ def read_corner(path):
                 low, mean, high, skew = (float(value) for value in fields[4:])
                 domains[(fields[1], fields[2])] = (count, low, mean, high, skew)
             elif fields[0] == "CROSSING" and len(fields) == 7:
-                paths = int(fields[4])
-                bound, low, high = float(fields[3]), float(fields[5]), float(fields[6])
+                bound, paths = float(fields[3]), int(fields[4])
+                if paths == 0 and fields[5:] == ["none", "none"]:
+                    low = high = None
+                else:
+                    low, high = float(fields[5]), float(fields[6])
                 crossings[(fields[1], fields[2])] = (bound, paths, low, high)
+            elif fields[0] == "WORST" and len(fields) == 5 and fields[4] == "none":
+                worst[(fields[1], fields[2], fields[3])] = None
+            elif fields[0] == "WORST" and len(fields) == 7 and fields[3] in ("setup", "hold"):
+                worst[(fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5], fields[6])
             elif fields[0] == "END" and len(fields) == 1:
                 ended = True
             else:
@@ -43,12 +52,13 @@ def read_corner(path):
             sys.exit(f"clock tree: {path}:{number} not understood: {line}")
     wanted_domains = {(clock, kind) for clock in CLOCKS for kind in ("registers", "all")}
     wanted_crossings = {(launch, capture) for launch in CLOCKS for capture in CLOCKS if launch != capture}
+    wanted_worst = {(launch, capture, check) for launch, capture in wanted_crossings for check in ("setup", "hold")}
     if corner not in CORNER_NAMES or not ended or set(domains) != wanted_domains \
-            or set(crossings) != wanted_crossings:
+            or set(crossings) != wanted_crossings or set(worst) != wanted_worst:
         sys.exit(f"clock tree: {path} is incomplete")
     if any(domains[(clock, "all")][0] == 0 for clock in CLOCKS):
         sys.exit(f"clock tree: {path} has a domain without sinks")
-    return corner, domains, crossings
+    return corner, domains, crossings, worst
 
 
 def read_exceptions(path):
@@ -57,8 +67,15 @@ def read_exceptions(path):
         sys.exit(f"clock tree: {path} is missing")
     found = []
     comment = []
+    command_text = ""
     for number, line in enumerate(path.read_text().splitlines(), 1):
         text = line.strip()
+        if command_text:
+            command_text = command_text[:-1].rstrip() + " " + text
+            if not text.endswith("\\"):
+                found[-1] = found[-1][:2] + (command_text,) + found[-1][3:]
+                command_text = ""
+            continue
         if text.startswith("#"):
             words = text.lstrip("#").strip()
             # section labels are in capitals, with a note in parentheses
@@ -69,9 +86,23 @@ def read_exceptions(path):
         command = text.split()[0] if text else ""
         if command in EXCEPTIONS:
             found.append((number, command, text, " ".join(comment)))
+            if text.endswith("\\"):
+                command_text = text
         if not text or command in EXCEPTIONS or not text.endswith("\\"):
             comment = []
     return found
+
+
+def kind_of(command, text):
+    if command == "set_max_delay" and re.search(r"get_ports\s+\{?rst_", text):
+        return "reset bound"
+    if command == "set_false_path":
+        return "false path, hold only" if "-hold" in text else "false path"
+    if command == "set_max_delay":
+        return "max delay"
+    if command == "set_multicycle_path":
+        return "multicycle"
+    return command
 
 
 def clocks_named(text):
@@ -103,8 +134,8 @@ def main():
 
     corners = {}
     for path in args.corner:
-        corner, domains, crossings = read_corner(path)
-        corners[corner] = (domains, crossings)
+        corner, domains, crossings, worst = read_corner(path)
+        corners[corner] = (domains, crossings, worst)
     if set(corners) != set(CORNER_NAMES):
         sys.exit("clock tree: both the slow and the fast corner report are needed")
 
@@ -134,25 +165,46 @@ def main():
     lines.append("Skew across each crossing, by direction")
     lines.append("The bound is the widest latency difference between any sink of the two domains.")
     lines.append("Path skew is the capture minus the launch latency on the worst setup path to each")
-    lines.append("endpoint of the direction; timed paths counts those endpoints.")
+    lines.append("endpoint of the direction; timed paths counts those endpoints. Paths to and from")
+    lines.append("ports are not crossings and are left out.")
     lines.append(f"{'corner':<7}{'launch > capture':<22}{'bound':>8}{'timed paths':>13}"
                  f"{'path skew min':>15}{'max':>8}")
     for corner in CORNER_NAMES:
         crossings = corners[corner][1]
-        for launch in CLOCKS:
-            for capture in CLOCKS:
-                if launch == capture:
+        for launch, capture in DIRECTIONS:
+            bound, paths, low, high = crossings[(launch, capture)]
+            direction = f"{launch} > {capture}"
+            if paths == 0:
+                lines.append(f"{CORNER_NAMES[corner]:<7}{direction:<22}{bound:>8.1f}   no timed path")
+            else:
+                lines.append(f"{CORNER_NAMES[corner]:<7}{direction:<22}{bound:>8.1f}{paths:>13}"
+                             f"{low:>15.1f}{high:>8.1f}")
+            if bound > SKEW_LIMIT_PS:
+                failures.append(f"{CORNER_NAMES[corner]} {direction}: skew {bound:.1f} ps, "
+                                f"limit {SKEW_LIMIT_PS:.0f} ps")
+    lines.append("")
+
+    # WORST PATHS BY DIRECTION
+    lines.append("Worst setup and hold path of each direction, register to register")
+    lines.append(f"{'corner':<7}{'launch > capture':<22}{'check':<7}{'slack':>8}  start point, end point")
+    for corner in CORNER_NAMES:
+        worst = corners[corner][2]
+        for launch, capture in DIRECTIONS:
+            direction = f"{launch} > {capture}"
+            for check in ("setup", "hold"):
+                path = worst[(launch, capture, check)]
+                if path is None:
+                    lines.append(f"{CORNER_NAMES[corner]:<7}{direction:<22}{check:<7}{'':>8}  no timed path")
                     continue
-                bound, paths, low, high = crossings[(launch, capture)]
-                direction = f"{launch} > {capture}"
-                lines.append(f"{CORNER_NAMES[corner]:<7}{direction:<22}{bound:>8.1f}{paths:>13}{low:>15.1f}{high:>8.1f}")
-                if bound > SKEW_LIMIT_PS:
-                    failures.append(f"{CORNER_NAMES[corner]} {direction}: skew {bound:.1f} ps, "
-                                    f"limit {SKEW_LIMIT_PS:.0f} ps")
+                slack, start, end = path
+                lines.append(f"{CORNER_NAMES[corner]:<7}{direction:<22}{check:<7}{slack:>+8.1f}  {start}")
+                lines.append(f"{'':<36}{'':>8}  {end}")
+                if slack < 0:
+                    failures.append(f"{CORNER_NAMES[corner]} {direction}: {check} slack {slack:.1f} ps")
     lines.append("")
 
     # EXCEPTIONS
-    lines.append("Timing exceptions")
+    lines.append("Timing exceptions of both modes, as written in the constraints")
     between = 0
     for sdc in args.sdc:
         exceptions = read_exceptions(sdc)
@@ -160,7 +212,7 @@ def main():
         for number, command, text, reason in exceptions:
             scope, crosses = scope_of(command, text)
             between += crosses
-            lines.append(f"  line {number}: {text}")
+            lines.append(f"  {kind_of(command, text)}, line {number}: {text}")
             lines.append(f"    scope: {scope}")
             lines.append(f"    reason: {reason or '(none written)'}")
             if not reason:
@@ -182,7 +234,7 @@ def main():
     for failure in failures:
         print(f"FAIL clock tree: {failure}")
     for corner in CORNER_NAMES:
-        domains, crossings = corners[corner]
+        domains, crossings, _ = corners[corner]
         figures = ", ".join(f"{clock} {domains[(clock, 'all')][3]:.1f}/{domains[(clock, 'all')][4]:.1f}"
                             for clock in CLOCKS)
         worst = max(bound for bound, _, _, _ in crossings.values())

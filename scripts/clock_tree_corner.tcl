@@ -75,7 +75,13 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 # For each direction, the bound is the widest latency difference between any
 # sink of one domain and any of the other. The path figures are the capture
 # minus the launch latency on the worst setup path from a sink of the launch
-# domain to each endpoint.
+# domain to each endpoint. Paths to or from ports are left out, since they
+# cross no boundary inside the block.
+proc path_line {path_end} {
+    return [format "%.1f %s %s" [get_property $path_end slack] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
 foreach launch $clocks {
     foreach capture $clocks {
         if {$launch eq $capture} {
@@ -83,23 +89,47 @@ foreach launch $clocks {
         }
         set bound [expr {max($latest($launch) - $earliest($capture), $latest($capture) - $earliest($launch))}]
         set differences {}
+        set worst_setup {}
         foreach path_end [find_timing_paths -from $sink_pins($launch) -to [get_clocks $capture] \
-                -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+                -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+            if {[[get_property $path_end endpoint] is_top_level_port]} {
+                continue
+            }
             set start [get_full_name [[get_property $path_end startpoint] instance]]
             set end [get_full_name [get_property $path_end endpoint_clock_pin]]
             if {[dict exists $instance_latency($launch) $start] && [dict exists $sinks($capture) $end]} {
                 lappend differences [expr {[dict get $sinks($capture) $end] - [dict get $instance_latency($launch) $start]}]
+                if {$worst_setup eq ""} {
+                    set worst_setup [path_line $path_end]
+                }
             }
         }
-        if {[llength $differences] > 0} {
-            set low [tcl::mathfunc::min {*}$differences]
-            set high [tcl::mathfunc::max {*}$differences]
-        } else {
-            set low 0.0
-            set high 0.0
+        set worst_hold {}
+        foreach path_end [find_timing_paths -from $sink_pins($launch) -to [get_clocks $capture] \
+                -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+            if {[[get_property $path_end endpoint] is_top_level_port]} {
+                continue
+            }
+            set end [get_full_name [get_property $path_end endpoint_clock_pin]]
+            if {[dict exists $sinks($capture) $end]} {
+                set worst_hold [path_line $path_end]
+                break
+            }
         }
-        puts $out [format "CROSSING %-9s %-9s %8.1f %6d %8.1f %8.1f" $launch $capture $bound \
-            [llength $differences] $low $high]
+
+        # A direction without a timed path says so in place of its figures.
+        if {[llength $differences] > 0} {
+            puts $out [format "CROSSING %-9s %-9s %8.1f %6d %8.1f %8.1f" $launch $capture $bound \
+                [llength $differences] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+        } else {
+            puts $out [format "CROSSING %-9s %-9s %8.1f %6d %8s %8s" $launch $capture $bound 0 none none]
+        }
+        foreach {check path} [list setup $worst_setup hold $worst_hold] {
+            if {$path eq ""} {
+                set path none
+            }
+            puts $out "WORST $launch $capture $check $path"
+        }
     }
 }
 puts $out "END"
