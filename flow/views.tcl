@@ -65,10 +65,10 @@ if {$corner eq ""} {
     close $csv
     puts "pin order: [llength $pins] signal pins"
 
-    # GDS AND CONSTRAINTS
+    # DATABASE, DEF AND GDS
+    file copy -force $::env(ROUTE_DB) $views/$design.odb
+    file copy -force [file rootname $::env(ROUTE_DB)].def $views/$design.def
     file copy -force $::env(GDS_FILE) $views/$design.gds
-    file copy -force $::env(SDC_FILE) $views/${design}_func.sdc
-    file copy -force $::env(SHIFT_SDC_FILE) $views/${design}_shift.sdc
 } else {
     # CONSTRAINTS
     # A copy of the functional constraints without set_driving_cell, since

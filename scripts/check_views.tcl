@@ -77,6 +77,11 @@ set unlisted [lmap name [dict keys $lef_pins] {expr {$name in $listed ? [continu
 verdict [expr {[llength $unlisted] == 0 && [llength $listed] == [dict size $lef_pins]}] "pin order" \
     "[llength $listed] lines; unlisted: [join $unlisted { }]"
 
+# FILES
+set absent [lmap name $::env(CHECK_FILES) {expr {[file exists $name] && [file size $name] > 0 ? [continue] : $name}}]
+verdict [expr {[llength $absent] == 0}] "hand-off files" \
+    "[llength $::env(CHECK_FILES)] files; empty or missing: [join $absent { }]"
+
 if {$failures > 0} {
     puts "views: $failures checks failed"
     exit 1
