@@ -11,9 +11,8 @@ Doubs-PRP interface document.
 Views
 -----
 
-``make views`` writes every view from the routed database into
-``build/doubs_prp/views/``. The routed database and DEF stay in
-``build/doubs_prp/route/``.
+``make views`` writes every file that the top level receives from the routed
+database into ``build/doubs_prp/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +20,8 @@ Views
 
    * - file
      - content
+   * - ``doubs_prp.odb``, ``doubs_prp.def``
+     - Copies of the routed database and its DEF.
    * - ``doubs_prp.lef``
      - Abstract, class BLOCK. Signal pins keep their own shapes on M4 and M5,
        VDD and VSS their straps on M8 and M9. Every layer that the block
@@ -40,11 +41,17 @@ Views
      - Copy of the routed GDS. The SRAM macros are empty cells, as the kit
        has no layout for them.
    * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
-     - Constraints of the functional and the scan shift mode. Both source the
-       sign-off command's ``sdc.tcl``, which places the port delays at the
-       mean clock arrival of the block's registers.
+     - Constraints of the functional and the scan shift mode, for flat
+       timing with the netlist. They stand alone (see Constraints).
    * - ``doubs_prp_pins.csv``
      - Pin order (see Pins).
+   * - ``crossings.rpt``
+     - Crossing report at SS and FF: latency and skew of each domain, skew
+       and the worst setup and hold path of each direction between the
+       functional clocks, and every timing exception with its reason.
+   * - ``netlist_sequence.rpt``
+     - Report of the zero-delay netlist simulation through reset, divider
+       sync, scan exit and the idle stops and restarts.
 
 Each corner's model and SPEF are written in a session of their own with only
 that corner's libraries loaded, because with both loaded the fast model can
@@ -63,9 +70,48 @@ Note the following when using the views:
   wires and differ only in node numbering. Corners differ by their Liberty.
 * Scan shift has no timing model. The shift mode is timed flat with the
   netlist, the SPEF and ``doubs_prp_shift.sdc``.
-* ``make views`` ends with a check in OpenROAD: the LEF and both Liberty
-  files load, each Liberty cell has exactly the LEF's 227 signal pins with
-  the same directions, and the pin order lists them all.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints place each port budget at the mean clock arrival
+of the block's registers, through a procedure of the sign-off installation.
+The hand-off files are generated from them by ``flow/handoff_sdc.tcl``, in a
+session on the routed database with both corners and extracted wires, and
+say so in their first line. Each budget keeps its number and names its clock
+and the rising edge at one register's clock pin, the register nearest the
+mean arrival at both corners, for example::
+
+    set_input_delay -clock clk_div2 -reference_pin [get_pins {u_accum.lane_q[24]$_DFFE_PP_/CLK}] -max 800 ...
+
+A comment above each group gives that pin's latency at SS and FF. We keep
+the reference pin in place of a single absolute number because the latency
+differs by about 100 ps between the corners, and one number would be right
+at one corner only. The files source nothing and call no procedure. The
+clocks are always propagated, since the block is routed.
+
+``make views`` ends with these checks, and fails if any of them fails:
+
+* ``check-views``: the LEF and both Liberty files load in OpenROAD, each
+  Liberty cell has exactly the LEF's 227 signal pins with the same
+  directions, the pin order lists them all, and every file above is there.
+* ``check-handoff-sdc``: each hand-off SDC is read with the hand-off netlist
+  in OpenSTA, in a private mount where the sign-off installation cannot be
+  seen. It fails on a read error, an object that matches nothing, or a port
+  without a timed path. In each mode 223 ports are timed, the mode's clock
+  port is a clock, the other mode's clock port only reaches the root clock
+  mux, and ``test_mode`` and ``scan_en`` are constant.
+* ``check-top-timing``: the port timing at the top level (see Port timing at
+  the top).
+
+Note that OpenSTA takes any constant on a clock gate's enable or test enable
+as stopping the gate's clock. In flat timing with these files, ``test_mode``
+is constant on every gate's test enable and the free core gate's enable is
+tied high, so OpenSTA leaves the free branch unclocked in the functional mode
+(2,810 unconstrained endpoints) and every branch in the shift mode. The
+hand-off check cuts those pins in its own session, and a top that times the
+block flat in OpenSTA must do the same. The router's own timer passes the
+clock through the gates.
 
 Supply
 ------
@@ -140,8 +186,8 @@ core edge (hold 0 ps). No functional reset touches the divider.
 
 The models give the block's clock insertion delay from the ``clk_core`` pin to
 its registers as minimum and maximum clock tree path, which the top's tree
-balances against. At the smallest input slew they read 188 to 271 ps at SS and
-114 to 166 ps at FF (rising edge). The specification's limits inside the block
+balances against. At the smallest input slew they read 205.5 to 269.2 ps at
+SS and 123.1 to 163.8 ps at FF (rising edge). The specification's limits inside the block
 are 350 ps on ``clk_core`` and 420 ps on the divided clocks, and 80 ps of skew
 within each domain and across every crossing (Doubs-PRP specification, section
 Clocks).
@@ -225,6 +271,69 @@ uncertainty is 3% of the period for setup and 10 ps for hold.
 ``test_mode`` is static and, like ``scan_en``, 0 in the functional mode.
 Every input is registered at the boundary and every output comes from a
 register.
+
+Port timing at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every arc of the timing models is on ``clk_core``, while the DFE ports and
+the L1 streams are launched and captured by the block's registers on
+``clk_div2`` and ``clk_div4``. These registers see only the core edges on
+which their divided clock rises, so the top must time the ports as follows:
+
+* A port on ``clk_div2`` is captured on the second ``clk_core`` edge after
+  its launch edge, and a port on ``clk_div4`` on the fourth. Hold is checked
+  on the launch edge itself.
+* The top therefore sets a multicycle between the neighbor's divided clock
+  and ``clk_core``. Into the block this is ``-setup -end 2`` and
+  ``-hold -end 1`` for the DFE ports, and ``-setup -end 4`` and
+  ``-hold -end 3`` for the streams. Out of the block it is ``-start`` with
+  the same numbers. Without them the top times a 1 ns path that does not
+  exist and checks hold against the wrong edge.
+* The multicycles are valid only while the neighbors' dividers keep the
+  block's phase, which the strobe rule under Clocks and strobe ensures.
+* The port delays are the budgets in the table above, counted from the
+  neighbor's divided clock. The top's tree delivers that clock to the
+  neighbor's registers at the model's clock insertion delay after the
+  block's pin, so that it matches the edge at the block's registers.
+* ``clk_core`` must be a propagated clock at the model. On an ideal clock
+  OpenSTA takes the block's registers as clocked at the pin and drops the
+  model's clock tree path, which moves every port slack by about the
+  insertion delay (output hold then misses by up to 138 ps at SS).
+
+``make check-top-timing`` does this in OpenSTA with a small top level
+(``tests/cases/top_timing/``) that connects the four port groups of the
+block to top ports, with the neighbors' clocks as virtual clocks whose
+latency spans the model's minimum and maximum clock tree path. It reports
+the worst setup and hold path into and out of each group at SS and FF, and
+fails on a negative slack or a port without a timed path. The worst slacks
+of the last run were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup, SS (ps)
+     - hold, SS (ps)
+     - hold, FF (ps)
+   * - ``smp_*``
+     - +773.4 in, +809.9 out
+     - +58.4 in, +85.6 out
+     - +14.0 in, +30.8 out
+   * - ``rep_*``
+     - +795.4 in, +804.8 out
+     - +72.0 in, +95.7 out
+     - +19.4 in, +34.2 out
+   * - ``cfg_*``
+     - +1,562.5 in, +1,727.8 out
+     - +53.4 in, +191.0 out
+     - +7.8 in, +96.2 out
+   * - ``res_*``
+     - +1,461.9 in, +1,703.1 out
+     - +36.2 in, +67.3 out
+     - +8.6 in, +24.6 out
+
+The hold figures are below the block's own because the neighbors' clocks
+take the whole spread between the minimum and the maximum clock tree path.
 
 Pins
 ----
