@@ -92,11 +92,17 @@ foreach {group count} {ring_banks 4 replica_buffers 2 accum_banks 2 state_table 
     }
 }
 
-set ring_width 16.72
-set ring_height 84.0
-set buffer_width 16.72
-set buffer_height 42.0
-set table_height 46.8
+# Sizes in um from the masters of the placed macros
+proc macro_size {block inst_name} {
+    set master [[$block findInst $inst_name] getMaster]
+    set dbu [$block getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [macro_size $block [lindex $ring_banks 0]] ring_width ring_height
+lassign [macro_size $block [lindex $replica_buffers 0]] buffer_width buffer_height
+lassign [macro_size $block [lindex $state_table 0]] table_width table_height
+puts [format "macros: ring %.3f x %.3f, buffer %.3f x %.3f, table %.3f x %.3f um" \
+    $ring_width $ring_height $buffer_width $buffer_height $table_width $table_height]
 
 # Every macro has its pins on its west edge in R0, so MY turns them east.
 # A pair MY, R0 faces one shared channel of this width, which carries the
