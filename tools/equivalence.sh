@@ -14,7 +14,7 @@ mkdir -p "$3"
 work=$(realpath -e "$3")
 inputs=$work/in
 scan_out=${SCAN_OUT_PORT:-scan_out}
-rm -rf "$inputs" "$work"/eqcheck.work.*
+rm -rf "$inputs" "$work"/eqcheck.work.* "$work/report.json"
 mkdir -p "$inputs"
 
 libraries=()
@@ -65,8 +65,11 @@ cp -r "$stages" "$inputs/stages"
 # pulses on clocks and resets and the crossings are not judged here; the
 # timing and crossing reports cover them. scan_en is held low, so the scan
 # muxes of the swapped flops pass their functional data.
-# Registers are free, not paired, because synthesis drops register bits that
-# nothing reads, and those have no partner.
+# Registers are free. Paired, the 36 low bits of the resampler's products
+# that synthesis dropped have no partner but still feed the reference's sums,
+# so the points behind them stay open. The kit's flops also store the
+# complement of the RTL's registers. equivalence_paired.sh pairs the layout's
+# registers with the synthesized netlist instead.
 library_list=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -90,4 +93,8 @@ EOF
 
 # CHECK
 cd "$work"
-exec eqcheck --config job.yaml
+start=$(date +%s)
+status=0
+eqcheck --config job.yaml || status=$?
+echo "equivalence: exit $status after $(( $(date +%s) - start )) s"
+exit $status

@@ -35,3 +35,25 @@ equivalence: $$(PLACE_DB)
 	$(EQUIVALENCE_TOOL) $(EQUIVALENCE_NETLIST) $(RESULTS_DIR)/1_synth_stages $(EQUIVALENCE_DIR) \
 	  > $(LOG_DIR)/equivalence.log 2>&1 || { tail -20 $(LOG_DIR)/equivalence.log; exit 1; }
 	@grep -h 'Verdict:' $(LOG_DIR)/equivalence.log | tail -1
+
+# EQUIVALENCE OF THE ROUTED NETLIST
+# The hand-off netlist twice: against the synthesized netlist with registers
+# paired, which fails fast on a wrong gate, then against the RTL with
+# registers free.
+EQUIVALENCE_ROUTE_NETLIST ?= $(ROUTE_DIR)/$(DESIGN).v
+EQUIVALENCE_ROUTE_DIR     ?= $(BUILD_DIR)/equivalence_route
+EQUIVALENCE_ROUTE_WALL    ?= 300
+
+.PHONY: equivalence-route
+equivalence-route: $$(ROUTE_DB)
+	@mkdir -p $(LOG_DIR)
+	EQUIVALENCE_WALL=$(EQUIVALENCE_ROUTE_WALL) tools/equivalence_paired.sh $(NETLIST) $(EQUIVALENCE_ROUTE_NETLIST) \
+	  $(EQUIVALENCE_ROUTE_DIR)/paired > $(LOG_DIR)/equivalence_route_paired.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/equivalence_route_paired.log; exit 1; }
+	@grep -q 'Verdict: EQUIVALENT (exit 0):.* register by register' $(LOG_DIR)/equivalence_route_paired.log \
+	  || { echo "equivalence-route: no register-by-register verdict in $(LOG_DIR)/equivalence_route_paired.log"; exit 1; }
+	@grep -h -e 'Verdict:' -e '^equivalence:' -e '"paired"' $(LOG_DIR)/equivalence_route_paired.log
+	EQUIVALENCE_WALL=$(EQUIVALENCE_ROUTE_WALL) $(EQUIVALENCE_TOOL) $(EQUIVALENCE_ROUTE_NETLIST) $(RESULTS_DIR)/1_synth_stages \
+	  $(EQUIVALENCE_ROUTE_DIR)/rtl > $(LOG_DIR)/equivalence_route_rtl.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/equivalence_route_rtl.log; exit 1; }
+	@grep -h -e 'Verdict:' -e '^equivalence:' $(LOG_DIR)/equivalence_route_rtl.log
