@@ -119,10 +119,12 @@ check-slvt: $(ROUTE_DB)
 	$(PYTHON) scripts/check_slvt.py $(ROUTE_NETLIST)
 
 # SIGN-OFF
-# The full run of the sign-off command, then every own check. All of them
-# run, so that one report shows every miss. The sign-off run stays on a line
-# of its own without $(MAKE), so that make -n only prints it.
-OWN_CHECKS     := check-scan check-xprop check-clocks check-clock-tree check-idle-power check-slvt check-floorplan
+# The full run of the sign-off command, then every own check, among them the
+# equivalence of the routed netlist that is handed off. All of them run, so
+# that one report shows every miss. The sign-off run stays on a line of its
+# own without $(MAKE), so that make -n only prints it.
+OWN_CHECKS     := check-scan check-xprop check-clocks check-clock-tree check-idle-power check-slvt check-floorplan \
+                  equivalence-route
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
 # Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
