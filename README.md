@@ -47,7 +47,9 @@ frozen at commit 705ea29 with the outline above), the testbench with twelve
 runs that pass (`tb/`), constraints for both modes (`constraints/`), the flow
 from synthesis to GDS and the hand-off views (`flow/`, `make views`),
 equivalence of the placed netlist, and our own checks, which `make signoff`
-runs. A `make signoff` from a clean checkout rebuilt the block and gave the same
+runs. Among these, the routed netlist that is handed off is proved equal to
+the synthesized netlist with every register paired, and to the RTL.
+A `make signoff` from a clean checkout rebuilt the block and gave the same
 verdict and figures (run record "make signoff from a clean checkout"). The
 block is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -73,6 +75,7 @@ numpy for the model.
 | `make place`, `make route`, `make gds` | synthesis to placement, clock tree and routing, GDS, under `build/` |
 | `make check-scan`, `check-xprop`, `check-clocks` | our own simulations: scan shift through every chain, four-state power-up, clock sequence |
 | `make check-clock-tree`, `check-idle-power`, `check-slvt` | clock trees and crossings at SS and FF, idle against busy power, SLVT share |
+| `make equivalence-route` | equivalence of the routed netlist: to the synthesized netlist register by register, then to the RTL |
 | `make views` | hand-off views: LEF, Liberty at SS and FF, SPEF, netlist, GDS, SDC, pin order |
 | `make signoff` | the sign-off command on the whole block, then each of our own checks |
 | `make picture` | the picture of the routed layout |
