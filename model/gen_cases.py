@@ -149,6 +149,11 @@ class Case:
         self.notes = []
         self.assignment = {}
         self.stream_limit = None
+        self.preamble = []
+        self.event_points = []
+        self.followups = []
+        self.covers_followups = False
+        self.result_beats = 0
 
     def symbol_start(self, index):
         return self.grid_start + index * prp.SYMBOL_LENGTH
@@ -184,7 +189,10 @@ class Case:
         rep = sorted(self.rep, key=lambda packet: packet[0])
         self.cfg = cfg
         self.rep = rep
-        model.simulate([(at, beats) for at, beats, _ in cfg], [(at, beats) for at, beats, _ in rep])
+        # The preamble stands for entries that the table already holds, so it
+        # reaches the model at time 0 and is not written out.
+        sent = [(0, beats) for _, beats, _ in self.preamble] + [(at, beats) for at, beats, _ in cfg]
+        model.simulate(sent, [(at, beats) for at, beats, _ in rep])
         return model
 
     def dry_run(self, length):
@@ -363,6 +371,151 @@ def build_workload(lags):
     return case
 
 
+
+# PLAYS AFTER A RESET
+# After a reset of one domain firmware stops the block, clears the flags,
+# gives every slot a new start number and sends a new schedule. Each play
+# below is that restart, modelled as a block whose table holds the parent
+# case's segments and whose loop state reads as zero.
+def packet_kind(beats):
+    return (beats[0][0] >> 56) & 0xFF
+
+
+def follow_up(parent, name):
+    case = Case(name, parent.lags, parent.grid_start, parent.base_symbol, parent.satellites, parent.seed)
+    case.preamble = [packet for packet in parent.cfg if packet_kind(packet[1]) == prp.SEGMENTS]
+    return case
+
+
+def slot_midpoint(model, symbol, slot):
+    for entry in model.slot_log:
+        if entry["symbol"] == symbol and entry["slot"] == slot:
+            return (entry["start"] + entry["end"]) / 2.0
+    raise prp.ModelError("slot %d of symbol %d was never processed" % (slot, symbol))
+
+
+def restart_play(parent, case, at, first_index, last_index, start, final, first_replica=None):
+    gains = {}
+    sat_mask = 0
+    for _, beats, _ in parent.cfg:
+        if packet_kind(beats) == prp.GAINS:
+            gains[(beats[0][0] >> 48) & 0x7] = sum(data << (64 * i) for i, (data, _) in enumerate(beats[1:]))
+        if packet_kind(beats) == prp.SCHEDULE:
+            sat_mask = (beats[2][0] >> 16) & 0xFF
+    slots = parent.assignment[0]
+
+    case.send(at, prp.control_packet(0, clear=1), "CONTROL clear flags")
+    for slot in sorted(gains):
+        entry = (gains[slot] & ~prp.mask(8)) | start
+        enable = prp.unpack_entry(prp.GAINS_FIELDS, entry)["enable"]
+        case.send(at, prp.gains_packet(slot, entry),
+                  "GAINS slot %d (start %d, loop %s)" % (slot, start, "on" if enable else "off"))
+    case.schedule(at, first_index, sat_mask, 1, 1, 1)
+    case.send(at, prp.control_packet(1), "CONTROL run")
+    for index in range(first_index if first_replica is None else first_replica, last_index + 1):
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index, at=max(at, case.symbol_start(index) - prp.SYMBOL_LENGTH))
+
+    length = case.symbol_start(last_index + 4)
+    dry = case.dry_run(length)
+    case.send(stop_point(dry, case, last_index, last_index + 1, final=final), prp.control_packet(0),
+              "CONTROL stop after symbol %d" % case.symbol_number(last_index))
+    return case.dry_run(length)
+
+
+def build_recovery(workload):
+    case = follow_up(workload, "recovery")
+    first_index = 7
+    restart = case.symbol_start(first_index) - 250
+    case.send(0, prp.control_packet(0), "CONTROL stop, sent when the testbench ends the interrupted play")
+    restart_play(workload, case, restart, first_index, 10, start=2, final=True, first_replica=first_index + 1)
+    case.notes.append(
+        "Restart of the workload's samples after a reset of one domain. The testbench stops the interrupted "
+        "play, waits until the occasion in progress has been reported, then sends the rest: the flags "
+        "cleared, every slot's gains with start number 2, a schedule from symbol %d to %d (M=1, P=1, K=1) "
+        "and the run. The testbench lowers first_abs by the sample beats that the block did not count and "
+        "moves the start numbers clear of any it has sent. The table holds the workload's segments, so the "
+        "loops start from zero. Symbol %d has no replica packet. Its slots are skipped and flagged replica "
+        "missing, and it frees any buffer that still holds a replica sent before the stop."
+        % (case.symbol_number(first_index), case.symbol_number(10), case.symbol_number(first_index)))
+    return case
+
+
+def build_workload_and_recovery(lags):
+    case = build_workload(lags)
+    case.followups.append(build_recovery(case))
+    return case
+
+
+def build_sequence(lags):
+    satellites = make_satellites(3, 61)
+    case = Case("sequence", lags, grid_start=120, base_symbol=0x4000, satellites=satellites, seed=62)
+    slots = {0: satellites[0], 1: satellites[1], 2: satellites[2]}
+    configure_slots(case, 0, slots, ref_index=4, loops={0, 1}, errors={0: (0.3, 0.03), 1: (-0.2, -0.02)})
+    case.schedule(0, 0, 0x07, 1, 1, 1)
+    case.send(0, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    for index in (0, 1):
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index)
+    length = case.symbol_start(6)
+    dry = case.dry_run(length)
+    case.send(stop_point(dry, case, 1, 2), prp.control_packet(0), "CONTROL stop after symbol %d" % case.symbol_number(1))
+    dry = case.dry_run(length)
+    case.event_points = [slot_midpoint(dry, case.symbol_number(0), 1), slot_midpoint(dry, case.symbol_number(1), 1)]
+
+    # Each play ends with the reset of one domain at its last event point.
+    # The next play starts its run 200 samples into its first symbol, well
+    # before that symbol's first window is complete.
+    core = follow_up(case, "sequence_core")
+    reset_at = dry.end_time + 150
+    restart = core.symbol_start(3) + 200
+    case.event_points.append(reset_at)
+    core_dry = restart_play(case, core, restart, 3, 4, start=2, final=False)
+
+    # div2 reset in slot 1 of symbol 4, after the stop
+    div2 = follow_up(case, "sequence_div2")
+    reset_at = slot_midpoint(core_dry, core.symbol_number(4), 1)
+    if reset_at < core.cfg[-1][0] + prp.HAZARD_MARGIN:
+        raise prp.ModelError("sequence: the div2 reset comes before the stop")
+    restart = div2.symbol_start(6) + 200
+    if restart < core_dry.end_time + 4 * prp.HAZARD_MARGIN:
+        raise prp.ModelError("sequence: symbol 4 is still reported at the restart")
+    core.event_points = [reset_at]
+    div2_dry = restart_play(case, div2, restart, 6, 7, start=3, final=False)
+
+    # div4 reset in slot 1 of symbol 7, which stops the block
+    div4 = follow_up(case, "sequence_div4")
+    reset_at = slot_midpoint(div2_dry, div2.symbol_number(7), 1)
+    if reset_at < div2.cfg[-1][0] + prp.HAZARD_MARGIN:
+        raise prp.ModelError("sequence: the div4 reset comes before the stop")
+    div2.event_points = [reset_at]
+    # The slot in progress at a div4 reset is still processed and reported.
+    restart_play(case, div4, max(div4.symbol_start(8) + 200, reset_at + 500), 8, 8, start=4, final=True)
+
+    case.notes.append(
+        "Three satellites in slots 0 to 2, loops on slots 0 and 1, symbols %d and %d (M=1, P=1, K=1), then a "
+        "stop. The event points are a strobe in phase and one out of phase, in the middle of slot 1 of each "
+        "symbol, and a reset of the core domain while the block is idle. Three restarts follow on the same "
+        "samples: sequence_core, which ends with a reset of the div2 domain in symbol %d after its stop, "
+        "sequence_div2, which ends with a reset of the div4 domain in symbol %d, and sequence_div4."
+        % (case.symbol_number(0), case.symbol_number(1), case.symbol_number(4), case.symbol_number(7)))
+
+    for number, (followup, domain, played) in enumerate(((core, "core", (3, 4)), (div2, "div2", (6, 7)),
+                                                         (div4, "div4", (8, 8)))):
+        followup.notes.append(
+            "Restart of the sequence case's samples after a reset of the %s domain. The flags are cleared, "
+            "every slot's gains get start number %d, and a schedule runs symbols %d to %d (M=1, P=1, K=1) "
+            "before a stop." % (domain, 2 + number, followup.symbol_number(played[0]),
+                                followup.symbol_number(played[1])))
+        if followup.event_points:
+            followup.notes.append("The event point is the reset that ends the play.")
+    case.followups = [core, div2, div4]
+    case.covers_followups = True
+    return case
+
+
 def build_segments(lags):
     satellites = make_satellites(5, 31)
     case = Case("segments", lags, grid_start=260, base_symbol=0x2000, satellites=satellites, seed=32)
@@ -489,8 +642,8 @@ def build_errors(lags):
     return case
 
 
-BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload,
-            "segments": build_segments, "errors": build_errors}
+BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload_and_recovery,
+            "segments": build_segments, "errors": build_errors, "sequence": build_sequence}
 
 
 # OUTPUT
@@ -503,19 +656,38 @@ def write_lines(path, lines):
 
 def finish(case, folder):
     rough = case.dry_run(20 * prp.SYMBOL_LENGTH)
-    length = int(rough.end_time) + 400
+    reach = rough.end_time
+    if case.covers_followups:
+        reach = max([reach] + [followup.dry_run(20 * prp.SYMBOL_LENGTH).end_time for followup in case.followups])
+    length = int(reach) + 400
     samples_i, samples_q = render(case.satellites, case.grid_start, length, case.seed)
     model = case.run(samples_i, samples_q, compute=True)
-    hazards = model.hazards()
-    if hazards:
-        raise prp.ModelError("%s: %s" % (case.name, "; ".join(hazards)))
+    plays = [(case, model)] + [(followup, followup.run(samples_i, samples_q, compute=True))
+                               for followup in case.followups]
+    for play, play_model in plays:
+        hazards = play_model.hazards()
+        if hazards:
+            raise prp.ModelError("%s: %s" % (play.name, "; ".join(hazards)))
     total = int(math.ceil(model.end_time)) + 100
     end = total
+    if case.covers_followups:
+        total = max(int(math.ceil(play_model.end_time)) + 100 for _, play_model in plays)
     if total > length:
         raise prp.ModelError("%s: stream too short" % case.name)
-    if case.stream_limit is not None and total > case.stream_limit - prp.HAZARD_MARGIN:
-        raise prp.ModelError("%s: the stream reaches the occasion after the stop" % case.name)
+    for play, play_model in plays:
+        if play_model.end_time + 100 > total:
+            raise prp.ModelError("%s: the stream ends before the last report" % play.name)
+        if play.stream_limit is not None and total > play.stream_limit - prp.HAZARD_MARGIN:
+            raise prp.ModelError("%s: the stream reaches the occasion after the stop" % play.name)
 
+    write_case(case, model, folder, total, end, samples_i, samples_q)
+    for followup, followup_model in plays[1:]:
+        write_case(followup, followup_model, os.path.join(os.path.dirname(folder), followup.name), total,
+                   int(math.ceil(followup_model.end_time)) + 100, None, None)
+    return model, total
+
+
+def write_case(case, model, folder, total, end, samples_i, samples_q):
     os.makedirs(folder, exist_ok=True)
     cfg_beats = [beat for _, beats, _ in case.cfg for beat in beats]
     rep_beats = [beat for _, beats, _ in case.rep for beat in beats]
@@ -523,13 +695,15 @@ def finish(case, folder):
     write_lines(os.path.join(folder, "cfg_at.hex"), ["%012x" % at for at, _, _ in case.cfg])
     write_lines(os.path.join(folder, "rep.hex"), ["%09x" % ((int(last) << 32) | data) for data, last in rep_beats])
     write_lines(os.path.join(folder, "rep_at.hex"), ["%012x" % at for at, _, _ in case.rep])
-    write_lines(os.path.join(folder, "smp.hex"),
-                ["%04x%04x" % (q & 0xFFFF, i & 0xFFFF) for i, q in zip(samples_i[:total], samples_q[:total])])
+    # A play after a reset runs on its parent's samples, so it has no sample file.
+    if samples_i is not None:
+        write_lines(os.path.join(folder, "smp.hex"),
+                    ["%04x%04x" % (q & 0xFFFF, i & 0xFFFF) for i, q in zip(samples_i[:total], samples_q[:total])])
     write_lines(os.path.join(folder, "res.hex"), prp.result_lines(model.results))
-    write_lines(os.path.join(folder, "params.hex"),
-                ["%012x" % value for value in (total, len(model.results), case.lags, end)])
+    case.result_beats = len(model.results)
+    values = [total, len(model.results), case.lags, end] + [int(math.ceil(point)) for point in case.event_points]
+    write_lines(os.path.join(folder, "params.hex"), ["%012x" % value for value in values])
     write_info(case, model, folder, total, end)
-    return model, total
 
 
 def write_info(case, model, folder, total, end):
@@ -540,6 +714,14 @@ def write_info(case, model, folder, total, end):
               % (total, end, len(case.cfg), sum(len(b) for _, b, _ in case.cfg), len(case.rep),
                  sum(len(b) for _, b, _ in case.rep), len(model.report_log), len(model.results)),
               "In the nominal timing the last result beat leaves near sample %d." % int(model.end_time), ""]
+    if case.preamble:
+        lines.append("The model starts with the segments of %d slots in the table, as the parent case wrote them."
+                     % len(case.preamble))
+    if case.event_points:
+        lines.append("Event points (samples, from params.hex entry 4 on): %s."
+                     % ", ".join("%d" % math.ceil(point) for point in case.event_points))
+    if case.preamble or case.event_points:
+        lines.append("")
     lines.append("Configuration packets (send point in samples):")
     for at, _, note in case.cfg:
         lines.append("  %6d  %s" % (at, note))
@@ -584,6 +766,10 @@ def main():
         print("%-9s samples %6d  cfg beats %4d  rep beats %5d  result beats %5d"
               % (name, total, sum(len(b) for _, b, _ in case.cfg), sum(len(b) for _, b, _ in case.rep),
                  len(model.results)))
+        for followup in case.followups:
+            print("  %-13s cfg beats %4d  rep beats %5d  result beats %5d"
+                  % (followup.name, sum(len(b) for _, b, _ in followup.cfg),
+                     sum(len(b) for _, b, _ in followup.rep), followup.result_beats))
 
 
 if __name__ == "__main__":
