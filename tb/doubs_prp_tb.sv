@@ -26,8 +26,16 @@ module doubs_prp_tb;
   localparam longint REOPEN_SMP_EDGES = 16;
   localparam longint REOPEN_CFG_EDGES = 24;
 
+  localparam longint SYMBOL_SAMPLES = 1096;
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  // Length of a replica packet offered just before a reset, so that the
+  // reset cuts it and its remaining beats wait at the closed port
+  localparam int PROBE_BEATS = 64;
+
   localparam logic [7:0] TYPE_SEGMENTS = 8'h10;
   localparam logic [7:0] TYPE_GAINS = 8'h20;
+  localparam logic [7:0] TYPE_SCHEDULE = 8'h30;
   localparam logic [7:0] TYPE_CONTROL = 8'h40;
   localparam logic [7:0] TYPE_RESULT = 8'hC0;
   localparam logic [7:0] TYPE_CUT = 8'hEE;
@@ -117,8 +125,18 @@ module doubs_prp_tb;
     $display("run=%s t=%0.1f ns: %s", run_name, $realtime, message);
   endtask
 
+  // Lines for the script that reports the netlist simulation's events
+  task automatic sequence_event(input string message);
+    if (run_name == "sequence" && !run_finished) begin
+      $display("sequence: %s", message);
+    end
+  endtask
+
   task automatic finish_run();
     if (!run_finished) begin
+      if (run_name == "sequence") begin
+        $display("sequence: %s", error_count == 0 ? "PASS" : "FAIL");
+      end
       run_finished = 1'b1;
       if (error_count == 0) begin
         $display("BENCH PASS");
@@ -142,6 +160,9 @@ module doubs_prp_tb;
   logic div4_edge = 1'b0;
   longint core_edges = 0;
   longint strobe_edge = -1;
+  logic core_quiet = 1'b0;
+  longint div2_transfer_edge = -1;
+  longint div4_transfer_edge = -1;
   longint monitor_start_edge = 64'h7fff_ffff_ffff_ffff;
 
   // Mirror of the reset synchronizers and sequencers, in each domain's edges.
@@ -155,7 +176,15 @@ module doubs_prp_tb;
   longint release_edge [3] = '{0, 0, 0};
   longint smp_grace_until = 0;
   longint smp_first_accept = 0;
+  longint rep_first_accept = 0;
   longint cfg_first_accept = 0;
+
+  // The block counts the sample beats it takes from the last combined reset
+  // on, so a refused beat or a combined reset moves its count away from the
+  // absolute sample index. Every SCHEDULE sent takes the difference off
+  // first_abs.
+  longint block_count = 0;
+  longint time_offset = 0;
 
   task automatic mirror_step(input int domain, input logic pin_n);
     logic held;
@@ -174,6 +203,7 @@ module doubs_prp_tb;
       if (domain != DIV4) begin
         smp_grace_until = core_edges + REOPEN_SMP_EDGES;
         smp_first_accept = 0;
+        rep_first_accept = 0;
       end else begin
         cfg_first_accept = 0;
       end
@@ -186,26 +216,38 @@ module doubs_prp_tb;
     end
     forever begin
       #(period_ns / 2.0);
-      clk_core = 1'b1;
-      clk_div2 = pass_div2;
-      clk_div4 = pass_div4;
-      div2_edge = pass_div2;
-      div4_edge = pass_div4;
-      core_edges = core_edges + 1;
-      mirror_step(CORE, rst_core_n);
-      if (pass_div2) begin
-        mirror_step(DIV2, rst_div2_n);
-      end
-      if (pass_div4) begin
-        mirror_step(DIV4, rst_div4_n);
-      end
-      divider_phase = strobe_q ? 2'd1 : divider_phase + 2'd1;
-      if (strobe_q) begin
-        divider_synced = 1'b1;
-      end
-      strobe_q = div_strobe;
-      if (div_strobe) begin
-        strobe_edge = core_edges;
+      if (!core_quiet) begin
+        clk_core = 1'b1;
+        clk_div2 = pass_div2;
+        clk_div4 = pass_div4;
+        div2_edge = pass_div2;
+        div4_edge = pass_div4;
+        core_edges = core_edges + 1;
+
+        // port handshakes still show the values from before this edge
+        if (pass_div2 && (smp_tvalid && smp_tready || rep_tvalid && rep_tready)) begin
+          div2_transfer_edge = core_edges;
+        end
+        if (pass_div4 && (cfg_tvalid && cfg_tready || res_tvalid && res_tready)) begin
+          div4_transfer_edge = core_edges;
+        end
+
+        mirror_step(CORE, rst_core_n);
+        if (pass_div2) begin
+          mirror_step(DIV2, rst_div2_n);
+          if (in_reset == 3'b111) block_count = 0;
+        end
+        if (pass_div4) begin
+          mirror_step(DIV4, rst_div4_n);
+        end
+        divider_phase = strobe_q ? 2'd1 : divider_phase + 2'd1;
+        if (strobe_q) begin
+          divider_synced = 1'b1;
+        end
+        strobe_q = div_strobe;
+        if (div_strobe) begin
+          strobe_edge = core_edges;
+        end
       end
       #(period_ns / 2.0);
       clk_core = 1'b0;
@@ -260,6 +302,34 @@ module doubs_prp_tb;
   endtask
 
   task automatic load_case(input string name);
+    load_play(name, 1'b1);
+  endtask
+
+  // A play after a reset continues the sample stream of the case before it,
+  // so only its packets and results are loaded.
+  task automatic load_followup(input string name);
+    longint stream;
+    stream = smp_total;
+    load_play(name, 1'b0);
+    if (smp_total != stream) begin
+      fail($sformatf("case %s belongs to a stream of %0d samples, not %0d", name, smp_total, stream));
+      finish_run();
+    end
+    cfg_next = 0;
+    cfg_active = 1'b0;
+    cfg_resend_next = 0;
+    cfg_resend_end = 0;
+    rep_next = 0;
+    rep_active = 1'b0;
+    expected_index = 0;
+    expected_position = 0;
+  endtask
+
+  function automatic longint event_point(input int number);
+    return longint'(params[4 + number]);
+  endfunction
+
+  task automatic load_play(input string name, input logic with_samples);
     string folder;
     logic present;
     int beat;
@@ -284,8 +354,10 @@ module doubs_prp_tb;
 
     read_case_file("params.hex", present);
     if (present) $readmemh({folder, "params.hex"}, params);
-    read_case_file("smp.hex", present);
-    if (present) $readmemh({folder, "smp.hex"}, smp_mem);
+    if (with_samples) begin
+      read_case_file("smp.hex", present);
+      if (present) $readmemh({folder, "smp.hex"}, smp_mem);
+    end
     read_case_file("rep.hex", present);
     if (present) $readmemh({folder, "rep.hex"}, rep_mem);
     read_case_file("rep_at.hex", present);
@@ -384,6 +456,7 @@ module doubs_prp_tb;
   longint smp_next = 0;
   longint samples_sent = 0;
   longint smp_dropped = 0;
+  longint smp_beat_index = 0;
   int dfe_phase = 0;
 
   always @(posedge clk_div2) begin : sample_driver
@@ -394,6 +467,8 @@ module doubs_prp_tb;
     accepted = smp_tvalid && smp_tready;
     if (accepted) begin
       sent = sent + 1;
+      time_offset = smp_beat_index - block_count;
+      block_count = block_count + 1;
       if (smp_first_accept == 0) smp_first_accept = core_edges;
       if (core_edges > monitor_start_edge && (forbid[CORE] || forbid[DIV2])) begin
         fail($sformatf("sample beat %0d accepted while core or div2 logic is in reset", smp_next - 1));
@@ -414,7 +489,7 @@ module doubs_prp_tb;
       smp_tvalid <= 1'b0;
     end else if (smp_tvalid && !accepted) begin
       // the DFE cannot wait, so a sample that falls due behind a refused beat is lost
-      if (due && !smp_burst && smp_next < smp_total) begin
+      if (due && smp_next < smp_total) begin
         smp_next = smp_next + 1;
         smp_dropped = smp_dropped + 1;
         sent = sent + 1;
@@ -422,6 +497,7 @@ module doubs_prp_tb;
     end else if (smp_next < smp_total && (due || smp_burst)) begin
       smp_tvalid <= 1'b1;
       smp_tdata <= smp_mem[smp_next[16:0]];
+      smp_beat_index = smp_next;
       smp_next = smp_next + 1;
     end else begin
       smp_tvalid <= 1'b0;
@@ -440,30 +516,43 @@ module doubs_prp_tb;
   int rep_beat = 0;
   int rep_beat_in_packet = 0;
 
+  // A probe is the start of the case's first replica packet, cut short
+  // with tlast on its 64th beat. A pause holds the next beat back.
+  logic rep_probe_request = 1'b0;
+  logic rep_probe_whole = 1'b0;
+  logic rep_probing = 1'b0;
+  logic rep_pause = 1'b0;
+
   always @(posedge clk_div2) begin : replica_driver
     if (rep_tvalid && rep_tready) begin
+      if (rep_first_accept == 0) rep_first_accept = core_edges;
       if (core_edges > monitor_start_edge && (forbid[CORE] || forbid[DIV2])) begin
         fail($sformatf("replica beat %0d accepted while core or div2 logic is in reset", rep_beat));
       end
       if (rep_tlast) begin
         rep_active = 1'b0;
+        rep_probing = 1'b0;
       end
       rep_beat = rep_beat + 1;
       rep_beat_in_packet = rep_beat_in_packet + 1;
     end
     if (!rep_tvalid || rep_tready) begin
-      if (rep_active) begin
-        rep_tvalid <= 1'b1;
-        rep_tdata <= rep_mem[rep_beat][31:0];
-        rep_tlast <= rep_mem[rep_beat][32];
-      end else if (rep_run && rep_next < rep_packets && samples_sent >= longint'(rep_at[rep_next])) begin
+      if (!rep_active && rep_probe_request) begin
+        rep_probe_request = 1'b0;
+        rep_probing = 1'b1;
+        rep_active = 1'b1;
+        rep_beat = rep_start[0];
+        rep_beat_in_packet = 0;
+      end else if (!rep_active && rep_run && rep_next < rep_packets && samples_sent >= longint'(rep_at[rep_next])) begin
         rep_active = 1'b1;
         rep_beat = rep_start[rep_next];
         rep_beat_in_packet = 0;
         rep_next = rep_next + 1;
+      end
+      if (rep_active && !rep_pause) begin
         rep_tvalid <= 1'b1;
         rep_tdata <= rep_mem[rep_beat][31:0];
-        rep_tlast <= rep_mem[rep_beat][32];
+        rep_tlast <= rep_probing && !rep_probe_whole ? rep_beat_in_packet == PROBE_BEATS - 1 : rep_mem[rep_beat][32];
       end else begin
         rep_tvalid <= 1'b0;
       end
@@ -484,6 +573,9 @@ module doubs_prp_tb;
   int cfg_headers = 0;
   logic control_stop_sent = 1'b0;
   logic control_run_sent = 1'b0;
+  logic cfg_pause = 1'b0;
+  logic cfg_resend_schedule_only = 1'b0;
+  longint schedule_advance = 0;
 
   // A repeated packet can end in a beat that reads as a CONTROL header with
   // run and clear set, held back until the reset that cuts the packet.
@@ -498,11 +590,23 @@ module doubs_prp_tb;
       data[7:0] = data[7:0] + gains_start_offset;
     end
     // a configuration sent again after a reset keeps the flags that the reset set
-    if (cfg_resending && beat == cfg_start[packet] && data[63:56] == TYPE_CONTROL) begin
+    if ((cfg_resending || cfg_repeating) && beat == cfg_start[packet] && data[63:56] == TYPE_CONTROL) begin
       data[1] = 1'b0;
     end
     if (cfg_repeating && cfg_tail_control && cfg_mem[beat][64]) begin
       data = {TYPE_CONTROL, 54'd0, 2'b11};
+    end
+    // A schedule that would start before the block's count began, after a
+    // combined reset, starts that many whole symbols later.
+    if (cfg_mem[cfg_start[packet]][63:56] == TYPE_SCHEDULE && beat == cfg_start[packet] + 1) begin
+      schedule_advance = 0;
+      while (longint'(data[47:0]) + schedule_advance * SYMBOL_SAMPLES < time_offset) begin
+        schedule_advance = schedule_advance + 1;
+      end
+      data[47:0] = data[47:0] + 48'(schedule_advance * SYMBOL_SAMPLES - time_offset);
+    end
+    if (cfg_mem[cfg_start[packet]][63:56] == TYPE_SCHEDULE && beat == cfg_start[packet] + 2) begin
+      data[15:0] = data[15:0] + 16'(schedule_advance);
     end
     return data;
   endfunction
@@ -518,9 +622,16 @@ module doubs_prp_tb;
         cfg_headers = cfg_headers + 1;
         if (cfg_tdata[63:56] == TYPE_CONTROL && !cfg_tdata[0]) begin
           control_stop_sent = 1'b1;
+          sequence_event($sformatf("CONTROL %s taken at core edge %0d", cfg_tdata[1] ? "clear flags (run clear)" : "stop",
+                                   core_edges));
         end
         if (cfg_tdata[63:56] == TYPE_CONTROL && cfg_tdata[0]) begin
           control_run_sent = 1'b1;
+          sequence_event($sformatf("CONTROL run taken at core edge %0d, restart of case %s", core_edges, case_name));
+        end
+        if (cfg_tdata[63:56] == TYPE_SCHEDULE) begin
+          sequence_event($sformatf("SCHEDULE taken at core edge %0d, first_abs moved back by %0d samples",
+                                   core_edges, time_offset));
         end
         if (cfg_tdata[63:56] == TYPE_CONTROL && cfg_tdata[1]) begin
           flags_required = 8'h00;
@@ -545,10 +656,17 @@ module doubs_prp_tb;
           cfg_packet = cfg_repeat_packet;
           start = 1'b1;
         end else if (cfg_resend_next < cfg_resend_end) begin
-          cfg_packet = cfg_resend_next;
-          cfg_resend_next = cfg_resend_next + 1;
-          cfg_resending = 1'b1;
-          start = 1'b1;
+          while (cfg_resend_schedule_only && cfg_resend_next < cfg_resend_end &&
+                 cfg_mem[cfg_start[cfg_resend_next]][63:56] != TYPE_SCHEDULE &&
+                 cfg_mem[cfg_start[cfg_resend_next]][63:56] != TYPE_CONTROL) begin
+            cfg_resend_next = cfg_resend_next + 1;
+          end
+          if (cfg_resend_next < cfg_resend_end) begin
+            cfg_packet = cfg_resend_next;
+            cfg_resend_next = cfg_resend_next + 1;
+            cfg_resending = 1'b1;
+            start = 1'b1;
+          end
         end else if (cfg_next < cfg_packets && samples_sent >= longint'(cfg_at[cfg_next])) begin
           cfg_packet = cfg_next;
           cfg_next = cfg_next + 1;
@@ -559,7 +677,7 @@ module doubs_prp_tb;
           cfg_beat = cfg_start[cfg_packet];
         end
       end
-      if (cfg_active && cfg_repeating && cfg_tail_hold && cfg_mem[cfg_beat][64]) begin
+      if (cfg_active && (cfg_pause || cfg_repeating && cfg_tail_hold && cfg_mem[cfg_beat][64])) begin
         cfg_tvalid <= 1'b0;
       end else if (cfg_active) begin
         cfg_tvalid <= 1'b1;
@@ -861,9 +979,18 @@ module doubs_prp_tb;
       if (in_reset == 3'b111 && monitor_start_edge > core_edges) begin
         monitor_start_edge = core_edges;
       end
-      if (real'(core_edges - sampled) * period_ns >= real'(core_ns)) rst_core_n = 1'b1;
-      if (real'(core_edges - sampled) * period_ns >= real'(div2_ns)) rst_div2_n = 1'b1;
-      if (real'(core_edges - sampled) * period_ns >= real'(div4_ns)) rst_div4_n = 1'b1;
+      if (real'(core_edges - sampled) * period_ns >= real'(core_ns) && !rst_core_n) begin
+        rst_core_n = 1'b1;
+        sequence_event($sformatf("power-up: rst_core_n released after core edge %0d", core_edges));
+      end
+      if (real'(core_edges - sampled) * period_ns >= real'(div2_ns) && !rst_div2_n) begin
+        rst_div2_n = 1'b1;
+        sequence_event($sformatf("power-up: rst_div2_n released after core edge %0d", core_edges));
+      end
+      if (real'(core_edges - sampled) * period_ns >= real'(div4_ns) && !rst_div4_n) begin
+        rst_div4_n = 1'b1;
+        sequence_event($sformatf("power-up: rst_div4_n released after core edge %0d", core_edges));
+      end
     end
     if (monitor_start_edge > core_edges) begin
       fail("the mirrored resets of the three domains never overlapped during power-up");
@@ -935,6 +1062,19 @@ module doubs_prp_tb;
   // handshake completes while the mirrored reset behind a port is active.
   task automatic pulse_resets(input logic [2:0] mask, input int core_ns, input int div2_ns, input int div4_ns,
                               input int offset);
+    @(posedge clk_div4);
+    repeat (offset) @(posedge clk_core);
+    @(negedge clk_core);
+    note($sformatf("reset %b asserted after core edge %0d (%0d core edges after a div4 edge)", mask, core_edges, offset));
+    hold_resets(mask, core_ns, div2_ns, div4_ns);
+  endtask
+
+  // Assert the resets in mask now, at a falling core edge, and release each
+  // after its length.
+  longint asserted_edge = 0;
+  longint released_edge [3] = '{0, 0, 0};
+
+  task automatic hold_resets(input logic [2:0] mask, input int core_ns, input int div2_ns, input int div4_ns);
     int core_cycles;
     int div2_cycles;
     int div4_cycles;
@@ -943,13 +1083,10 @@ module doubs_prp_tb;
     core_cycles = int'($ceil(real'(core_ns) / period_ns));
     div2_cycles = int'($ceil(real'(div2_ns) / period_ns));
     div4_cycles = int'($ceil(real'(div4_ns) / period_ns));
-    @(posedge clk_div4);
-    repeat (offset) @(posedge clk_core);
-    @(negedge clk_core);
     if (mask[CORE]) rst_core_n = 1'b0;
     if (mask[DIV2]) rst_div2_n = 1'b0;
     if (mask[DIV4]) rst_div4_n = 1'b0;
-    note($sformatf("reset %b asserted after core edge %0d (%0d core edges after a div4 edge)", mask, core_edges, offset));
+    asserted_edge = core_edges;
     longest = 0;
     if (mask[CORE] && core_cycles > longest) longest = core_cycles;
     if (mask[DIV2] && div2_cycles > longest) longest = div2_cycles;
@@ -968,6 +1105,9 @@ module doubs_prp_tb;
       if (mask[CORE] && t == core_cycles) rst_core_n = 1'b1;
       if (mask[DIV2] && t == div2_cycles) rst_div2_n = 1'b1;
       if (mask[DIV4] && t == div4_cycles) rst_div4_n = 1'b1;
+      if (t == core_cycles) released_edge[CORE] = core_edges;
+      if (t == div2_cycles) released_edge[DIV2] = core_edges;
+      if (t == div4_cycles) released_edge[DIV4] = core_edges;
     end
     if (mask[DIV4] && !div4_seen) begin
       fail("div4 reset released before its mirrored reset began");
@@ -981,29 +1121,38 @@ module doubs_prp_tb;
     longint smp_released;
     longint cfg_released;
     longint smp_first;
+    longint rep_first;
     longint cfg_first;
     logic smp_offered;
+    logic rep_offered;
     logic cfg_offered;
     smp_released = 0;
     if (mask[CORE]) smp_released = release_edge[CORE];
     if (mask[DIV2] && release_edge[DIV2] > smp_released) smp_released = release_edge[DIV2];
     cfg_released = release_edge[DIV4];
     smp_offered = smp_tvalid && (mask[CORE] || mask[DIV2]);
+    rep_offered = rep_tvalid && (mask[CORE] || mask[DIV2]);
     cfg_offered = cfg_tvalid && mask[DIV4];
     while (core_edges < smp_released + REOPEN_SMP_EDGES + 4 || core_edges < cfg_released + REOPEN_CFG_EDGES + 4) begin
       @(negedge clk_core);
     end
     smp_first = smp_first_accept;
+    rep_first = rep_first_accept;
     cfg_first = cfg_first_accept;
     if (smp_offered && (smp_first == 0 || smp_first > smp_released + REOPEN_SMP_EDGES)) begin
       fail($sformatf("sample port not reopened within %0d core edges after the reset ended at core edge %0d (first beat at %0d)",
                      REOPEN_SMP_EDGES, smp_released, smp_first));
+    end
+    if (rep_offered && (rep_first == 0 || rep_first > smp_released + REOPEN_SMP_EDGES)) begin
+      fail($sformatf("replica port not reopened within %0d core edges after the reset ended at core edge %0d (first beat at %0d)",
+                     REOPEN_SMP_EDGES, smp_released, rep_first));
     end
     if (cfg_offered && (cfg_first == 0 || cfg_first > cfg_released + REOPEN_CFG_EDGES)) begin
       fail($sformatf("configuration port not reopened within %0d core edges after the reset ended at core edge %0d (first beat at %0d)",
                      REOPEN_CFG_EDGES, cfg_released, cfg_first));
     end
     if (smp_offered) note($sformatf("first sample beat after the reset at +%0d core edges", smp_first - smp_released));
+    if (rep_offered) note($sformatf("first replica beat after the reset at +%0d core edges", rep_first - smp_released));
     if (cfg_offered) note($sformatf("first configuration beat after the reset at +%0d core edges", cfg_first - cfg_released));
   endtask
 
@@ -1103,42 +1252,267 @@ module doubs_prp_tb;
       resend_configuration();
     end
     finish_structural_play(8);
+    recovery_play();
+  endtask
+
+  // RECOVERY AFTER A RESET
+  // Firmware's restart after a reset of one domain: a stop, a wait until the
+  // occasion in progress has been reported, then the flags cleared, new start
+  // numbers, a schedule with first_abs moved back by the samples that the
+  // block did not count, and the run. The recovery case plays symbols of the
+  // same stream and is compared beat by beat. Its first symbol has no replica,
+  // which frees any buffer still holding a replica of a symbol that the
+  // stopped schedule did not reach.
+  task automatic wait_result_quiet(input int quiet, input longint timeout);
+    int beats;
+    longint last;
+    longint limit;
+    beats = res_beats;
+    last = core_edges;
+    limit = core_edges + timeout;
+    while (core_edges < last + quiet || res_position != 0) begin
+      @(negedge clk_core);
+      if (res_beats != beats) begin
+        beats = res_beats;
+        last = core_edges;
+      end
+      if (core_edges > limit) begin
+        fail($sformatf("result stream not quiet for %0d core cycles within %0d", quiet, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic recovery_play();
+    longint stop_sample;
+    rep_run = 1'b0;
+    cfg_run = 1'b0;
+    wait (!rep_active && !cfg_active);
+    load_followup("recovery");
+    cfg_run = 1'b1;
+    wait (cfg_next > 0 && !cfg_active);
+    cfg_run = 1'b0;
+    stop_sample = samples_sent;
+    note($sformatf("play stopped at sample %0d", stop_sample));
+
+    // M = 1, so the occasion in progress has been reported two symbols and
+    // 500 samples after the stop
+    wait_samples(stop_sample + 2 * SYMBOL_SAMPLES + 500);
+    wait_result_quiet(2000, 40000);
+    if (samples_sent >= longint'(cfg_at[1])) begin
+      fail($sformatf("block idle only at sample %0d, after the restart point %0d", samples_sent, cfg_at[1]));
+      return;
+    end
+    if (expect_cut_beat) begin
+      fail("a cut result packet was not closed before the restart");
+    end
+    choose_gains_offset();
+    note($sformatf("restart at sample %0d, start numbers moved by %0d, first_abs moved back by %0d",
+                   cfg_at[1], gains_start_offset, time_offset));
+    flags_required = 8'h00;
+    flags_forbidden = 8'h00;
+    compare_on = 1'b1;
+    cfg_run = 1'b1;
+    rep_run = 1'b1;
+    finish_compared_play();
   endtask
 
   // MINIMUM-LENGTH RESETS
-  // Each reset at its minimum length, alone and all together, at each of the
-  // four core phases of a div4 period, at seeded random points in traffic.
-  // The last event is a full reset, after which the case is played again and
-  // compared beat by beat.
+  // Every mask of one, two or three resets, each at its minimum length, is
+  // asserted at each core offset from a div4 edge that completes a
+  // configuration or result beat and from a div2 edge that completes a sample
+  // or replica beat. With exact minimum lengths each release falls on the
+  // same offset from a divided edge. The events come in a seeded order at
+  // seeded points in traffic. Every port behind a reset has a beat waiting
+  // when the reset ends: samples in every cycle, a replica probe and an open
+  // SEGMENTS packet.
+  task automatic wait_transfer_edge(input int clock);
+    longint limit;
+    limit = core_edges + 4000;
+    forever begin
+      @(negedge clk_core);
+      if (clock == DIV4 && div4_transfer_edge == core_edges) return;
+      if (clock == DIV2 && div2_transfer_edge == core_edges) return;
+      if (core_edges > limit) begin
+        fail($sformatf("no %s transfer within 4000 core cycles", clock == DIV4 ? "div4" : "div2"));
+        return;
+      end
+    end
+  endtask
+
+  // A third beat taken means that the header has left the port's two-beat
+  // buffer for the parser, so a core reset cuts the probe. A header still
+  // held there while both replica buffers are full is taken only after the
+  // reset, as a new packet, and the probe then runs to its full length.
+  task automatic start_probe(input logic [2:0] mask);
+    longint limit;
+    wait (!rep_active);
+    rep_probe_whole = 1'b0;
+    rep_probe_request = 1'b1;
+    limit = core_edges + 200;
+    while (!(rep_probing && rep_beat_in_packet >= 4) && core_edges < limit) @(negedge clk_core);
+    if (!rep_probing || rep_beat_in_packet == 0) begin
+      fail("the replica probe was not taken");
+    end
+    if (mask[CORE] && rep_beat_in_packet < 3) begin
+      rep_probe_whole = 1'b1;
+    end
+    rep_pause = 1'b1;
+  endtask
+
+  // A repeated CONTROL run changes nothing while the block runs, and one beat
+  // cannot be cut.
+  task automatic send_control_run();
+    int headers;
+    int packet;
+    packet = -1;
+    for (int p = 0; p < cfg_next; p++) begin
+      if (cfg_mem[cfg_start[p]][63:56] == TYPE_CONTROL && cfg_mem[cfg_start[p]][0]) packet = p;
+    end
+    if (packet < 0) begin
+      fail("no CONTROL run sent before the reset event");
+      return;
+    end
+    wait (!cfg_active);
+    headers = cfg_headers;
+    cfg_repeat_packet = packet;
+    cfg_repeat_request = 1'b1;
+    wait (cfg_headers > headers);
+  endtask
+
+  // The combined reset clears the packet-open bits, so the rest of a packet
+  // cut by it would arrive as a bad packet. The ports then get whole packets,
+  // offered while the reset is asserted: the configuration sent again, and
+  // the case's first replica packet. The configuration includes the segments,
+  // because the combined reset also clears the register of active sets.
+  task automatic combined_reset_event(input int number, input int clock, input int offset);
+    longint transfer;
+    logic replicas;
+    replicas = rep_run;
+    rep_run = 1'b0;
+    wait (!rep_active && !cfg_active);
+    smp_burst = 1'b1;
+    if (clock == DIV4) begin
+      send_control_run();
+    end
+    wait_transfer_edge(clock);
+    transfer = core_edges;
+    wait_core(offset);
+    fork
+      hold_resets(3'b111, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
+      begin
+        // offered once every port has closed
+        wait (in_reset == 3'b111);
+        @(negedge clk_core);
+        rep_probe_whole = 1'b1;
+        rep_probe_request = 1'b1;
+        cfg_resend_next = 0;
+        cfg_resend_end = cfg_next;
+      end
+    join
+    smp_burst = 1'b0;
+    print_event(number, 3'b111, clock, offset, transfer);
+    check_reopen(3'b111);
+    wait (cfg_resend_next >= cfg_resend_end && !cfg_active && !rep_active);
+    rep_probe_whole = 1'b0;
+    rep_run = replicas;
+  endtask
+
+  task automatic print_event(input int number, input logic [2:0] mask, input int clock, input int offset,
+                             input longint transfer);
+    string released;
+    released = "";
+    if (mask[CORE]) released = {released, $sformatf(" core %0d", released_edge[CORE])};
+    if (mask[DIV2]) released = {released, $sformatf(" div2 %0d", released_edge[DIV2])};
+    if (mask[DIV4]) released = {released, $sformatf(" div4 %0d", released_edge[DIV4])};
+    $display("reset_min event %0d: mask %b, offset %0d from a %s transfer at core edge %0d, asserted after core edge %0d, released after core edges%s",
+             number, mask, offset, clock == DIV4 ? "div4" : "div2", transfer, asserted_edge, released);
+  endtask
+
+  task automatic minimum_reset_event(input int number, input logic [2:0] mask, input int clock, input int offset);
+    logic opened;
+    logic probe;
+    logic open_cfg;
+    longint transfer;
+    if (mask == 3'b111) begin
+      combined_reset_event(number, clock, offset);
+      return;
+    end
+    probe = mask[CORE] || mask[DIV2];
+    open_cfg = mask[DIV4] || clock == DIV4;
+    if (open_cfg) begin
+      open_segments_packet(opened);
+      cfg_pause = 1'b1;
+      if (!opened) begin
+        fail("no segments packet sent before the reset event");
+      end
+    end
+    if (probe) begin
+      start_probe(mask);
+    end
+    smp_burst = probe;
+    cfg_pause = 1'b0;
+    rep_pause = 1'b0;
+
+    wait_transfer_edge(clock);
+    transfer = core_edges;
+    wait_core(offset);
+    hold_resets(mask, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
+    // The refused sample beat stays offered until the port reopens. More
+    // beats in every cycle would run the stream ahead of the DFE's rate.
+    smp_burst = 1'b0;
+    print_event(number, mask, clock, offset, transfer);
+    if (probe && !rep_probing) begin
+      fail("the replica probe ended before the reset closed the port");
+    end
+    check_reopen(mask);
+    wait (!cfg_active && !rep_active);
+    rep_probe_whole = 1'b0;
+    if (mask[DIV4]) begin
+      resend_schedule();
+    end
+  endtask
+
+  // After a div4 reset the table still holds segments and gains, so only
+  // the schedule and the run are sent again.
+  task automatic resend_schedule();
+    wait (!cfg_active);
+    cfg_resend_schedule_only = 1'b1;
+    cfg_resend_next = 0;
+    cfg_resend_end = cfg_next;
+    wait (cfg_resend_next >= cfg_resend_end && !cfg_active);
+    cfg_resend_schedule_only = 1'b0;
+  endtask
+
   task automatic run_minimum_resets();
     string replay_name;
-    logic reached;
-    logic opened;
+    int order [42];
+    int pick;
+    int swap;
     logic [2:0] mask;
-    wait_result_packets(1, 400000, reached);
-    if (!reached) begin
-      fail("no result packet before the first reset");
+    int clock;
+    int offset;
+    for (int e = 0; e < 42; e++) order[e] = e;
+    for (int e = 41; e > 0; e--) begin
+      pick = int'($urandom % (e + 1));
+      swap = order[e];
+      order[e] = order[pick];
+      order[pick] = swap;
     end
-    flags_forbidden = 8'h10 & ~header_flags;
+    // Real replica packets would keep both buffers full and the probes
+    // waiting, so only probes reach the replica port until the recovery.
+    flags_forbidden = 8'h10;
     compare_on = 1'b0;
-    for (int event_index = 0; event_index < 16; event_index++) begin
-      mask = event_index % 4 == 3 ? 3'b111 : 3'b001 << (event_index % 4);
-      wait_core(300 + int'($urandom % 2500));
-      if (mask[DIV4]) begin
-        open_segments_packet(opened);
-        if (!opened) begin
-          note("no segments packet open at the div4 reset");
-        end
-      end
-      smp_burst = mask[CORE] || mask[DIV2];
-      pulse_resets(mask, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, event_index / 4);
-      check_reopen(mask);
-      wait_core(32);
-      smp_burst = 1'b0;
-      if (mask[DIV4]) begin
-        resend_configuration();
-      end
+    wait_core(500 + int'($urandom % 2000));
+    rep_run = 1'b0;
+    for (int e = 0; e < 42; e++) begin
+      mask = 3'(order[e] / 6 + 1);
+      clock = order[e] % 6 < 4 ? DIV4 : DIV2;
+      offset = order[e] % 6 < 4 ? order[e] % 6 : order[e] % 6 - 4;
+      wait_core(20 + int'($urandom % 600));
+      minimum_reset_event(e, mask, clock, offset);
     end
+    recovery_play();
 
     // full reset, then a fresh play of the case from sample 0
     wait_core(1000);
@@ -1272,6 +1646,90 @@ module doubs_prp_tb;
     end
   endtask
 
+  // SEQUENCE
+  // Scan shift, scan exit into a power-up at the minimum lengths, a play
+  // with a strobe in phase and one out of phase, and three restarts, each
+  // after a reset of one domain and compared with its own case.
+  task automatic scan_shift(input int cycles);
+    core_quiet = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int shift = 0; shift < cycles; shift++) begin
+      scan_in = 8'($urandom);
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+    sequence_event($sformatf("scan shift of %0d cycles ends at %0.1f ns", cycles, $realtime));
+  endtask
+
+  task automatic scan_exit();
+    rst_core_n = 1'b0;
+    rst_div2_n = 1'b0;
+    rst_div4_n = 1'b0;
+    #(SCAN_PERIOD_NS);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    sequence_event($sformatf("scan exit: test_mode low at %0.1f ns with both clocks quiet, resets asserted", $realtime));
+    #(SCAN_PERIOD_NS);
+    core_quiet = 1'b0;
+    power_up(MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, 3 + int'($urandom % 9));
+    sequence_event($sformatf("power-up: strobe sampled at core edge %0d", strobe_edge));
+  endtask
+
+  task automatic sequence_restart(input int domain, input longint reset_at, input string next_name);
+    logic [2:0] mask;
+    longint play_end;
+    mask = 3'b000;
+    mask[domain] = 1'b1;
+    play_end = end_sample;
+    wait_samples(reset_at);
+    if (expected_index < res_total) begin
+      note($sformatf("results of case %s from beat %0d on are checked for structure only", case_name, expected_index));
+      compare_on = 1'b0;
+      flags_required = domain == DIV4 ? 8'h20 : 8'h08;
+      flags_check_from = core_edges + 64;
+    end
+    pulse_resets(mask, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, int'($urandom % 4));
+    sequence_event($sformatf("reset of the %s domain asserted after core edge %0d, released after core edge %0d",
+                             domain == CORE ? "core" : domain == DIV2 ? "div2" : "div4", asserted_edge,
+                             released_edge[domain]));
+    check_reopen(mask);
+
+    // The interrupted play ends, then the block is idle. After a div4 reset
+    // the slot in progress is still reported, so a quiet stretch longer than
+    // a slot follows the last beat.
+    wait (cfg_next >= cfg_packets && rep_next >= rep_packets && !cfg_active && !rep_active);
+    if (domain != DIV4) begin
+      wait_samples(play_end);
+    end
+    wait_result_quiet(2000, 40000);
+    sequence_event($sformatf("idle after case %s at core edge %0d", case_name, core_edges));
+    load_followup(next_name);
+    if (samples_sent >= longint'(cfg_at[0])) begin
+      fail($sformatf("case %s: idle only at sample %0d, after its restart point %0d", next_name, samples_sent, cfg_at[0]));
+    end
+    choose_gains_offset();
+    flags_required = 8'h00;
+    flags_forbidden = 8'h00;
+    compare_on = 1'b1;
+  endtask
+
+  task automatic run_sequence();
+    wait_samples(event_point(0));
+    strobe_at(0, 1);
+    sequence_event($sformatf("strobe in phase sampled at core edge %0d", strobe_edge));
+    wait_samples(event_point(1));
+    strobe_at(2, 1);
+    sequence_event($sformatf("strobe out of phase sampled at core edge %0d", strobe_edge));
+    sequence_restart(CORE, event_point(2), "sequence_core");
+    sequence_restart(DIV2, event_point(0), "sequence_div2");
+    sequence_restart(DIV4, event_point(0), "sequence_div4");
+    finish_compared_play();
+    sequence_event($sformatf("last result compared at core edge %0d", core_edges));
+  endtask
+
   // WATCHDOG
   longint watchdog_cycles = 0;
 
@@ -1304,6 +1762,7 @@ module doubs_prp_tb;
       "strobe": play_name = "late_start";
       "segments": play_name = "segments";
       "errors": play_name = "errors";
+      "sequence": play_name = "sequence";
       default: play_name = "workload";
     endcase
     void'($value$plusargs("case=%s", play_name));
@@ -1329,6 +1788,18 @@ module doubs_prp_tb;
       compare_on = 1'b1;
       smp_run = 1'b1;
       rep_run = 1'b1;
+    end else if (run_name == "sequence") begin
+      scan_shift(2048);
+      scan_exit();
+      wait_core(64);
+      compare_on = 1'b1;
+      start_play();
+    end else if (run_name == "reset_min") begin
+      // from whatever state the simulator starts in
+      power_up(MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS, 3 + int'($urandom % 9));
+      wait_core(64);
+      compare_on = 1'b1;
+      start_play();
     end else begin
       power_up(100, 100, 200, 8);
       wait_core(64);
@@ -1357,6 +1828,7 @@ module doubs_prp_tb;
       "reset_div2": run_single_reset(DIV2);
       "reset_div4": run_single_reset(DIV4);
       "reset_min": run_minimum_resets();
+      "sequence": run_sequence();
       default: fail($sformatf("unknown test %s", run_name));
     endcase
     finish_run();
