@@ -37,7 +37,10 @@ table keeps each fault with its fix and the test or run that covers it.
        (Doubs-PRP specification, section Resets).
      - reset_core, reset_div2 and reset_div4 (a beat offered in every cycle,
        no handshake while the logic behind the port is in reset, an access in
-       the first cycle after release), reset_min
+       the first cycle after release on the sample, replica and configuration
+       ports), reset_min (42 resets at their minimum lengths: alone, in pairs
+       and all three, asserted at each core offset from a div4 and a div2
+       transfer, with an access waiting on every port behind the reset)
    * - At power-up, or after ``rst_core_n`` alone with no occasion scheduled,
        the activity enable is low and the gated branches give the resampler,
        lanes, ``prp_accum``, predictor and loops no edge during reset. A ring
@@ -59,9 +62,13 @@ table keeps each fault with its fix and the test or run that covers it.
        ``div_strobe`` is pulsed, and the resets are then held for their
        minimum length counted from the strobe (Doubs-PRP specification,
        section Resets).
-     - powerup, the zero-delay netlist simulation through scan exit, divider
-       sync, resets and idle stops (``make check-clocks``), and the
-       four-state power-up simulation (``make check-xprop``)
+     - powerup, reset_min (power-up at the minimum lengths from the
+       simulator's start state), the sequence run of the main testbench
+       (``+test=sequence``: scan shift, scan exit, strobes in and out of
+       phase, idle stops and restarts, a reset of each domain), the zero-delay
+       netlist simulation through scan exit, divider sync, resets and idle
+       stops (``make check-clocks``), and the four-state power-up simulation
+       (``make check-xprop``)
    * - With the absolute sample counter in the div2 domain, ``rst_div2_n``
        alone after one second clears it from 1.23e8 to 0 and the schedule
        stalls. A core reset alone closes ``smp_tready``, and the beats the DFE
@@ -72,7 +79,11 @@ table keeps each fault with its fix and the test or run that covers it.
        specification, section Resets). A refused sample beat or a cleared
        counter sets the time-base-lost flag, which the result headers carry
        (Doubs-PRP interface, section Flags).
-     - reset_div2 and reset_core in mid-traffic, reset_min
+     - reset_core and reset_div2 in mid-traffic, each followed by a restart
+       whose ``first_abs`` is moved back by the refused beats and whose
+       results are compared with the model's, reset_min (the same after 42
+       resets, combined resets among them), and the sequence run of the main
+       testbench (``+test=sequence``)
    * - ``symbol_cycles`` as first defined spanned one symbol and
        ``switch_cycles`` only the gaps inside it. A sequencer that staged
        slot 0 only after the previous report took 10,460 cycles a symbol
@@ -189,7 +200,9 @@ table keeps each fault with its fix and the test or run that covers it.
        0xEE with ``res_tlast`` (Doubs-PRP specification, section Resets, and
        Doubs-PRP interface, section Result packets).
      - reset_div4 (a configuration packet and a result packet cut together),
-       reset_div2 (a replica packet cut), reset_min
+       reset_div2 (a replica packet cut), reset_min (configuration and replica
+       packets cut at every offset, whole packets offered across combined
+       resets), each followed by a compared restart
    * - Slot 3 tracks satellite A with a loop delay correction of 20 samples
        when firmware gives it to satellite B with new segments and gains.
        Configuration cannot write loop state and the table survives resets,

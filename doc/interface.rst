@@ -407,6 +407,45 @@ Flags
 Sticky flags are cleared by a CONTROL packet with bit 1 set, and by the
 combined reset except for time-base lost, which the combined reset sets.
 
+Resets
+------
+
+A reset of one domain alone closes the ports that feed the domain and loses
+the work in progress there (Doubs-PRP specification, section Resets). The
+block does not restart by itself. After such a reset firmware restarts it in
+this order:
+
+#. If the schedule still runs (after a core or div2 reset), send CONTROL with
+   ``run`` clear. The stop takes effect at the end of the occasion in
+   progress.
+#. Wait until that occasion has been reported. It began before the stop, so
+   its report has left at most M + 1 symbol periods, the largest satellite
+   delay and 160 samples after the stop (eight slots at 32 lags).
+#. Send CONTROL with bit 1 set, which clears the sticky flags.
+#. Send GAINS for every slot, with a start number that differs from the one
+   in the slot's loop state, so the loop state reads as zero.
+#. Send SCHEDULE with ``first_abs`` reduced by the number of sample beats that
+   the DFE offered while ``smp_tready`` was low. The block counts only the
+   beats it takes, and the time-base-lost flag says that some were refused.
+#. Send CONTROL with ``run`` set.
+
+The segments need not be sent again, because the state table and the
+register of active segment sets are kept. Replicas sent for symbols that the
+stopped schedule did not reach stay in their buffers until the first symbol of
+the new schedule is due. If both buffers are held that way, the replica of that
+symbol cannot be written in time and its slots are reported replica missing.
+Firmware therefore sends no replica beyond the stop, or starts the new
+schedule one symbol before its first replica.
+
+The results of the new schedule are then exactly those of a block that holds
+the same segments and gains and starts from zero loop state on the same
+samples and replicas. Nothing of the reset remains in them, and their stamps
+count from the end of the last core reset.
+
+After the combined reset firmware configures the block as at power-up,
+segments included, since that reset also clears the register of active
+segment sets and the sample counter.
+
 Shared resources
 ----------------
 

@@ -435,7 +435,9 @@ A reset of one domain alone has these effects.
 
 An input packet cut by a reset that closes its port (the domain's own, or the
 core's for the sample and replica streams) is discarded up to and including
-its ``tlast``. A reset between packets loses nothing.
+its ``tlast``. A reset between packets loses nothing. What firmware does after a reset
+of one domain, and what the block then delivers, is given in the Doubs-PRP
+interface, section Resets.
 
 Memories
 --------
