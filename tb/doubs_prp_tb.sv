@@ -622,8 +622,11 @@ module doubs_prp_tb;
         cfg_headers = cfg_headers + 1;
         if (cfg_tdata[63:56] == TYPE_CONTROL && !cfg_tdata[0]) begin
           control_stop_sent = 1'b1;
-          sequence_event($sformatf("CONTROL %s taken at core edge %0d", cfg_tdata[1] ? "clear flags (run clear)" : "stop",
-                                   core_edges));
+          if (cfg_tdata[1]) begin
+            sequence_event($sformatf("CONTROL clear flags, run clear, taken at core edge %0d", core_edges));
+          end else begin
+            sequence_event($sformatf("CONTROL stop taken at core edge %0d", core_edges));
+          end
         end
         if (cfg_tdata[63:56] == TYPE_CONTROL && cfg_tdata[0]) begin
           control_run_sent = 1'b1;
