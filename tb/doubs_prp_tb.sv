@@ -1273,37 +1273,32 @@ module doubs_prp_tb;
   endtask
 
   // CORE RESET INTO A TRANSFER
-  // The slot's last correlated sample in a coming symbol is predicted from
-  // its stamps in the two symbols before, since every symbol takes the same
-  // core cycles. The reset is asserted 40 core cycles after it, inside the
+  // A slot's last correlated sample comes one symbol of DFE samples (1,096)
+  // after the last one of the symbol before, since the slots follow the
+  // sample stream. The reset is asserted 40 core cycles after it, inside the
   // transfer of the slot's 32 lane sums, which takes about 130.
   localparam int CUT_SLOT = 3;
   localparam longint CUT_DELAY = 40;
+  localparam longint SYMBOL_CORE_CYCLES = (64'd1096 * 2 * DFE_WRAP + DFE_STEP / 2) / DFE_STEP;
 
   task automatic run_transfer_cut();
-    int previous;
     int latest;
     longint period;
     longint target;
     logic [15:0] symbol;
     logic reached;
-    previous = -1;
     latest = -1;
-    while (previous < 0) begin
+    while (latest < 0) begin
       wait_result_packets(res_packets + 1, 400000, reached);
       if (!reached) begin
         fail("transfer cut: no result packets to time the reset from");
         return;
       end
       for (int record = 0; record < records; record++) begin
-        if (record_slot[record] == CUT_SLOT && record_flags[record][1:0] == 2'b00) begin
-          if (latest >= 0 && record_symbol[record] == record_symbol[latest] + 16'd1) previous = latest;
-          latest = record;
-        end
+        if (record_slot[record] == CUT_SLOT && record_flags[record][1:0] == 2'b00) latest = record;
       end
-      if (previous >= 0 && record_symbol[latest] != record_symbol[previous] + 16'd1) previous = -1;
     end
-    period = longint'(record_last[latest]) - longint'(record_last[previous]);
+    period = SYMBOL_CORE_CYCLES;
     target = release_edge[CORE] + longint'(record_last[latest]) + period + CUT_DELAY;
     symbol = record_symbol[latest] + 16'd1;
     while (target < core_edges + 16) begin
