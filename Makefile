@@ -118,11 +118,25 @@ check-idle-power: $(POWER_DIR)/busy.vcd $(POWER_DIR)/idle.vcd
 check-slvt: $(ROUTE_DB)
 	$(PYTHON) scripts/check_slvt.py $(ROUTE_NETLIST)
 
+# Clock and reset sequence of the testbench on the routed netlist, with a
+# monitor of every root clock gate. The report is one of the hand-off
+# reports. The RTL run is the quick check of the same bench.
+SEQUENCE_REPORT := $(REPORTS_DIR)/netlist_sequence.rpt
+
+.PHONY: check-sequence check-sequence-rtl
+
+check-sequence: $(ROUTE_DB)
+	sh tools/check_sequence.sh netlist $(SIM_DIR)/sequence_route $(SEQUENCE_REPORT) $(ROUTE_NETLIST)
+
+check-sequence-rtl:
+	sh tools/check_sequence.sh rtl $(SIM_DIR)/sequence_rtl $(SIM_DIR)/sequence_rtl/sequence_rtl.rpt $(RTL_FILES)
+
 # SIGN-OFF
 # The full run of the sign-off command, then every own check. All of them
 # run, so that one report shows every miss. The sign-off run stays on a line
 # of its own without $(MAKE), so that make -n only prints it.
-OWN_CHECKS     := check-scan check-xprop check-clocks check-clock-tree check-idle-power check-slvt check-floorplan
+OWN_CHECKS     := check-scan check-xprop check-clocks check-sequence check-clock-tree check-idle-power check-slvt \
+                  check-floorplan
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
 # Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
