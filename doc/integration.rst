@@ -257,6 +257,26 @@ by side (west, north, south), from south to north on the west side and from
 west to east on the others. The file is written from the routed database, so
 it always matches the LEF.
 
+Hand-off reports
+----------------
+
+``make check-sequence`` writes ``build/doubs_prp/reports/netlist_sequence.rpt``
+from a zero-delay simulation of the routed netlist with the kit's cell
+models. The testbench runs its sequence test, in which scan shift and scan
+exit, the power-up resets at their minimum length, strobes in and out of
+phase, occasions that stop and restart, and a reset of each domain alone
+follow each other within 100,000 core cycles. Flops without a reset start
+from random values. A monitor watches the outputs of the six root clock
+gates all through the run. After a strobe, every divided rise must fall on
+the core edge that the divider rule gives, and no divided rise may fall
+elsewhere. Before the first strobe after power-up or scan exit the phase is
+free, and the divided rises need only keep a steady count. An idle-gated
+branch may rise only with its free branch, and in
+shift mode every branch must rise on each ``scan_clk`` edge. The report
+gives the rises checked on each branch, every idle stop and restart, strobe,
+scan exit and reset pulse with its core edge, the test's own events, and the
+verdict.
+
 Estimates
 ---------
 

@@ -72,6 +72,7 @@ module netlist_sequence_tb;
   logic edge_open = 1'b0;
   logic edge_on_scan = 1'b0;
   logic edge_synced = 1'b0;
+  longint edge_strobe = -1;
   longint edge_number = 0;
   realtime edge_time = 0.0;
   logic [0:5] risen = '0;
@@ -135,9 +136,12 @@ module netlist_sequence_tb;
     // free branches: on the divider's edges only
     for (int branch = 0; branch < 6; branch += 2) begin
       if (known[branch] && risen[branch] != due[branch]) begin
-        miss(edge_number, $sformatf("%s %s, due %s (%0d core edges after the strobe at %0d)", branch_names[branch],
+        miss(edge_number, $sformatf("%s %s, due %s (%s)", branch_names[branch],
                                     risen[branch] ? "rose" : "did not rise", due[branch] ? "a rise" : "none",
-                                    edge_number - last_strobe, last_strobe));
+                                    edge_synced ? $sformatf("%0d core edges after the strobe at %0d",
+                                                            edge_number - edge_strobe, edge_strobe)
+                                                : $sformatf("free phase from the rise at %0d",
+                                                            free_reference[branch])));
       end
       if (!known[branch] && risen[branch] && free_reference[branch] < 0) begin
         free_reference[branch] = edge_number;
@@ -343,6 +347,7 @@ module netlist_sequence_tb;
       edge_number = core_edges;
       edge_time = $realtime;
       edge_synced = synced;
+      edge_strobe = last_strobe;
       known = 6'b100000;
       due = 6'b100000;
       if (synced) begin
@@ -379,14 +384,14 @@ module netlist_sequence_tb;
   // divider phase free, so the phase is taken again after the exit.
   logic shift_mode = 1'b0;
   string shift_lines [$];
-  realtime last_clock_rise = 0.0;
+  realtime last_clock_rise = -1.0;
   realtime mode_change_time = 0.0;
-  real quiet_before = 0.0;
+  string quiet_before = "";
   string mode_change_line = "";
 
   always @(posedge bench.clk_core or posedge bench.scan_clk) begin
     if (mode_change_line != "") begin
-      shift_lines.push_back($sformatf("%s, clocks quiet %0.1f ns before and %0.1f ns after", mode_change_line,
+      shift_lines.push_back($sformatf("%s, clocks quiet %s before and %0.1f ns after", mode_change_line,
                                       quiet_before, $realtime - mode_change_time));
       mode_change_line = "";
     end
@@ -408,7 +413,7 @@ module netlist_sequence_tb;
     end
     close_strobe();
     mode_change_time = $realtime;
-    quiet_before = $realtime - last_clock_rise;
+    quiet_before = last_clock_rise < 0.0 ? "from time 0" : $sformatf("%0.1f ns", $realtime - last_clock_rise);
     if (mode) begin
       mode_change_line = $sformatf("  test_mode rose at %0.1f ns", $realtime);
       synced = 1'b0;
