@@ -420,7 +420,11 @@ module netlist_sequence_tb;
       last_strobe = -1;
       free_reference = '{default: -1};
       last_rise = '{default: -1};
-      for (int branch = 1; branch < 6; branch += 2) running[branch] = 1;
+      // every branch runs in shift mode, so a stopped one restarts here
+      for (int branch = 1; branch < 6; branch += 2) begin
+        if (running[branch] == 0) restart_edges[branch].push_back(core_edges);
+        running[branch] = 1;
+      end
       sequence_open = 1'b0;
     end else begin
       mode_change_line = $sformatf("  test_mode fell at %0.1f ns after %0d scan_clk edges", $realtime, scan_edges);
@@ -455,7 +459,9 @@ module netlist_sequence_tb;
       if (rises_scan[branch] == 0) missing = {missing, " ", branch_names[branch], " shift edges,"};
     end
     for (int branch = 1; branch < 6; branch += 2) begin
-      if (stop_edges[branch].size() == 0 || restart_edges[branch].size() == 0) missing = {missing, " ", branch_names[branch], " stop and restart,"};
+      if (stop_edges[branch].size() == 0 || restart_edges[branch].size() == 0) begin
+        missing = {missing, " ", branch_names[branch], " stop and restart,"};
+      end
     end
     for (int domain = 0; domain < 3; domain++) begin
       if (resets_alone[domain] == 0) missing = {missing, " reset of ", domain_names[domain], " alone,"};
@@ -467,10 +473,12 @@ module netlist_sequence_tb;
     if (misses == 0 && bench_passed && missing == "") begin
       verdict = "PASS";
     end else begin
-      verdict = $sformatf("FAIL (%0d monitor misses, bench %s%s%s)", misses,
-                          bench_passed ? "passed" : bench.run_finished ? "failed" : "did not finish",
-                          missing == "" ? "" : ", not covered:", missing.len() > 0 ? missing.substr(0, missing.len() - 2)
-                                                                              : "");
+      verdict = $sformatf("FAIL (%0d monitor misses, bench %s", misses,
+                          bench_passed ? "passed" : bench.run_finished ? "failed" : "did not finish");
+      if (missing != "") begin
+        verdict = {verdict, ", not covered:", missing.substr(0, missing.len() - 2)};
+      end
+      verdict = {verdict, ")"};
     end
 
     file = $fopen(REPORT_FILE, "w");
