@@ -11,6 +11,7 @@ report=$3
 shift 3
 simulator=${SIMULATOR:-poppy}
 seed=${SIM_SEED:-1}
+starts=${SEQUENCE_STARTS:-1 2 3 4}
 threads=${SIM_THREADS:-4}
 limit=${SEQUENCE_TIMEOUT:-600}
 test=${SEQUENCE_TEST:-sequence}
@@ -35,51 +36,80 @@ python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
     echo -v "$work/asap7_cells.v"
 } > "$work/files.f"
 
-# Flops without a reset start from random values, as in silicon, and the
-# variables of the bench and the RTL from 0. From X the phase counter and
-# the activity enable of the netlist would stay unknown.
-log=$work/netlist_sequence.log
+# START STATES
+# Flops and latches without a reset start from random values, as in silicon,
+# and the variables of the bench and the RTL from 0. From X the phase counter
+# and the activity enable of the netlist would stay unknown. The same test
+# runs from several start states, and the report is that of the first.
 rm -f "$report"
-start=$(date +%s)
-status=0
-timeout --kill-after=30 "$limit" \
-    $simulator sim -f "$work/files.f" --top netlist_sequence_tb --seed "$seed" --threads "$threads" \
-    -initreg "random:$seed" --x-initial 0 -G REPORT_FILE="\"$report\"" \
-    +test="$test" +seed="$seed" $plusargs > "$log" 2>&1 || status=$?
-seconds=$(( $(date +%s) - start ))
-
-# VERDICT
-# Every cause of a failure is listed, so one run shows them all.
 causes=""
-case $status in
-    0) ;;
-    124|137) causes="$causes; time-out after $limit s" ;;
-    *) causes="$causes; the simulator exited with $status" ;;
-esac
-if [ ! -s "$report" ]; then
-    causes="$causes; no report written"
-    echo "Clock and reset sequence: no report from the run" > "$report"
-else
-    grep -q '^Monitor verdict: PASS$' "$report" || causes="$causes; the monitor's verdict is not PASS"
-    cycles=$(sed -n -E 's/^Run length: ([0-9]+) core cycles.*/\1/p' "$report")
-    if [ -z "$cycles" ]; then
-        causes="$causes; run length not reported"
-    elif [ "$cycles" -gt 100000 ]; then
-        causes="$causes; $cycles core cycles, over 100000"
-    fi
-fi
-grep -q '^BENCH PASS$' "$log" || causes="$causes; no BENCH PASS from the testbench"
-if grep -q '^ERROR' "$log"; then
-    causes="$causes; $(grep -c '^ERROR' "$log") testbench errors"
-fi
+others=""
+begin=$(date +%s)
+for state in $starts; do
+    log=$work/start_$state.log
+    part=$work/start_$state.rpt
+    rm -f "$part"
+    status=0
+    timeout --kill-after=30 "$limit" \
+        $simulator sim -f "$work/files.f" --top netlist_sequence_tb --seed "$seed" --threads "$threads" \
+        -initreg "random:$state" --x-initial 0 -G REPORT_FILE="\"$part\"" \
+        +test="$test" +seed="$seed" $plusargs > "$log" 2>&1 || status=$?
 
-events=$(grep '^sequence: ' "$log" | sed 's/^sequence: /  /' || true)
+    # Every cause of a failure is listed, so one run shows them all.
+    found=""
+    case $status in
+        0) ;;
+        124|137) found="$found; time-out after $limit s" ;;
+        *) found="$found; the simulator exited with $status" ;;
+    esac
+    cycles=""
+    misses=""
+    if [ ! -s "$part" ]; then
+        found="$found; no report written"
+    else
+        grep -q '^Monitor verdict: PASS$' "$part" || found="$found; the monitor's verdict is not PASS"
+        cycles=$(sed -n -E 's/^Run length: ([0-9]+) core cycles.*/\1/p' "$part")
+        misses=$(sed -n -E 's/^Monitor misses: ([0-9]+)$/\1/p' "$part")
+        if [ -z "$cycles" ]; then
+            found="$found; run length not reported"
+        elif [ "$cycles" -gt 100000 ]; then
+            found="$found; $cycles core cycles, over 100000"
+        fi
+    fi
+    grep -q '^BENCH PASS$' "$log" || found="$found; no BENCH PASS from the testbench"
+    if grep -q '^ERROR' "$log"; then
+        found="$found; testbench error lines: $(grep -c '^ERROR' "$log")"
+    fi
+    grep -E '^(ERROR|monitor: (MISS|[0-9]))' "$log" | tail -20 | sed "s/^/start state $state: /" || true
+
+    result=PASS
+    if [ -n "$found" ]; then
+        result=FAIL
+        causes="$causes; start state $state:${found#;}"
+    fi
+    if [ ! -e "$report" ]; then
+        if [ -s "$part" ]; then
+            cp "$part" "$report"
+        else
+            echo "Clock and reset sequence: no report from the run" > "$report"
+        fi
+        first_log=$log
+    fi
+    others="$others
+  start state $state: $result, ${cycles:-unknown} core cycles, ${misses:-unknown} monitor misses"
+done
+seconds=$(( $(date +%s) - begin ))
+
+# REPORT
+events=$(grep '^sequence: ' "$first_log" | sed 's/^sequence: /  /' || true)
 {
     echo
     echo "Scenario events"
     echo "${events:-  none printed}"
     echo
-    echo "Run time: $seconds s with $threads threads"
+    echo "Start states (the flops' random start, seed of the test $seed)$others"
+    echo
+    echo "Run time: $seconds s for all start states, $threads threads"
     if [ -z "$causes" ]; then
         echo "Verdict: PASS"
     else
@@ -87,6 +117,5 @@ events=$(grep '^sequence: ' "$log" | sed 's/^sequence: /  /' || true)
     fi
 } >> "$report"
 
-grep -E '^(ERROR|monitor: (MISS|[0-9]))' "$log" | tail -20 || true
 tail -1 "$report"
 [ -z "$causes" ]
