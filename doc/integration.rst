@@ -265,8 +265,8 @@ from a zero-delay simulation of the routed netlist with the kit's cell
 models. The testbench runs its sequence test, in which scan shift and scan
 exit, the power-up resets at their minimum length, strobes in and out of
 phase, occasions that stop and restart, and a reset of each domain alone
-follow each other within 100,000 core cycles. Flops without a reset start
-from random values. A monitor watches the outputs of the six root clock
+follow each other within 100,000 core cycles. The run is repeated from four
+random start states of the flops. A monitor watches the outputs of the six root clock
 gates all through the run. After a strobe, every divided rise must fall on
 the core edge that the divider rule gives, and no divided rise may fall
 elsewhere. Before the first strobe after power-up or scan exit the phase is
