@@ -516,13 +516,21 @@ module netlist_sequence_tb;
                 resets_alone[2]);
       foreach (reset_lines[line]) $fdisplay(file, "%s", reset_lines[line]);
       $fdisplay(file, "");
-      $fdisplay(file, "Idle stops and restarts (core edge of the first missed rise and of the first rise again)");
+      $fdisplay(file, "Idle stops and restarts, as core edges: first rise missed to first rise again");
       for (int branch = 1; branch < 6; branch += 2) begin
+        string line;
+        line = $sformatf("  %s", branch_names[branch]);
         foreach (stop_edges[branch][index]) begin
-          $fdisplay(file, "  %s stop %s restart %s", pad(branch_names[branch], 10),
-                    pad($sformatf("%0d", stop_edges[branch][index]), 8),
-                    index < restart_edges[branch].size() ? $sformatf("%0d", restart_edges[branch][index]) : "-");
+          if (index % 8 == 0 && index > 0) begin
+            $fdisplay(file, "%s", line);
+            line = "           ";
+          end
+          line = {line, $sformatf(" %0d-%s", stop_edges[branch][index],
+                                  index < restart_edges[branch].size() ? $sformatf("%0d", restart_edges[branch][index])
+                                                                       : "end")};
+          if (index + 1 < stop_edges[branch].size()) line = {line, ","};
         end
+        $fdisplay(file, "%s", line);
       end
       $fdisplay(file, "");
       $fdisplay(file, "Monitor misses: %0d", misses);
