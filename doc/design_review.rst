@@ -59,9 +59,10 @@ table keeps each fault with its fix and the test or run that covers it.
        ``div_strobe`` is pulsed, and the resets are then held for their
        minimum length counted from the strobe (Doubs-PRP specification,
        section Resets).
-     - powerup, the zero-delay netlist simulation through scan exit, divider
-       sync, resets and idle stops (``make check-clocks``), and the
-       four-state power-up simulation (``make check-xprop``)
+     - powerup, the zero-delay netlist simulations through scan exit, divider
+       sync, resets and idle stops (``make check-clocks`` and
+       ``make check-sequence``), and the four-state power-up simulation
+       (``make check-xprop``)
    * - With the absolute sample counter in the div2 domain, ``rst_div2_n``
        alone after one second clears it from 1.23e8 to 0 and the schedule
        stalls. A core reset alone closes ``smp_tready``, and the beats the DFE
@@ -150,7 +151,8 @@ table keeps each fault with its fix and the test or run that covers it.
        section Clocks).
      - errors (one occasion every second symbol, loops on), workload (an
        idle stop after the loop updates), and the clock-sequence simulation
-       of idle stops and restarts (``make check-clocks``)
+       of idle stops and restarts (``make check-clocks`` and
+       ``make check-sequence``)
    * - The plan did not fix the core edge on which the divided clocks rise
        after ``div_strobe``. If the DFE's divider rises on even core edges and
        ours on odd ones, a beat launched at 2 ns arrives at 2.8 ns and is
@@ -164,7 +166,8 @@ table keeps each fault with its fix and the test or run that covers it.
        drives its port clocks from its own divider built to that rule.
      - strobe (in and out of phase, port outputs checked against the
        testbench's divided edges), and the zero-delay netlist simulation of
-       each divided rise on its core edge (``make check-clocks``)
+       each divided rise on its core edge (``make check-clocks`` and
+       ``make check-sequence``)
    * - Replica packets carried no symbol number. If the replica of symbol 10
        arrives three symbols late, the sequencer either correlates symbol 10
        with the replica of symbol 8 or waits until its window is overwritten,

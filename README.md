@@ -72,6 +72,7 @@ numpy for the model.
 | `make vectors` | writes the test vectors in `tests/cases/` from the model |
 | `make place`, `make route`, `make gds` | synthesis to placement, clock tree and routing, GDS, under `build/` |
 | `make check-scan`, `check-xprop`, `check-clocks` | our own simulations: scan shift through every chain, four-state power-up, clock sequence |
+| `make check-sequence`, `check-sequence-rtl` | the clock and reset sequence test on the routed netlist under a monitor of the root clock gates (a hand-off report), and the same on the RTL |
 | `make check-clock-tree`, `check-idle-power`, `check-slvt` | clock trees and crossings at SS and FF, idle against busy power, SLVT share |
 | `make views` | hand-off views: LEF, Liberty at SS and FF, SPEF, netlist, GDS, SDC, pin order |
 | `make signoff` | the sign-off command on the whole block, then each of our own checks |
