@@ -1,0 +1,121 @@
+#!/bin/sh
+# Run the clock and reset sequence of the testbench under the monitor of
+# tb/netlist_sequence_tb.sv, on the RTL or on a netlist, with the kit's cell
+# models and zero delay. Usage:
+# check_sequence.sh rtl|netlist WORK_DIR REPORT FILE...
+set -eu
+
+kind=$1
+work=$2
+report=$3
+shift 3
+simulator=${SIMULATOR:-poppy}
+seed=${SIM_SEED:-1}
+starts=${SEQUENCE_STARTS:-1 2 3 4}
+threads=${SIM_THREADS:-4}
+limit=${SEQUENCE_TIMEOUT:-600}
+test=${SEQUENCE_TEST:-sequence}
+plusargs=${SEQUENCE_PLUSARGS:-}
+models=${CELL_MODEL_DIR:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
+
+mkdir -p "$work" "$(dirname "$report")"
+python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
+{
+    if [ "$kind" = netlist ]; then
+        echo -nospecify
+        echo +define+NETLIST
+    fi
+    echo tb/netlist_sequence_tb.sv
+    echo tb/doubs_prp_tb.sv
+    for file in "$@"; do
+        echo "$file"
+    done
+    echo tb/models/fakeram_256x128.v
+    echo tb/models/fakeram_256x64.v
+    echo tb/models/fakeram7_64x256.v
+    echo -v "$work/asap7_cells.v"
+} > "$work/files.f"
+
+# START STATES
+# Flops and latches without a reset start from random values, as in silicon,
+# and the variables of the bench and the RTL from 0. From X the phase counter
+# and the activity enable of the netlist would stay unknown. The same test
+# runs from several start states, and the report is that of the first.
+rm -f "$report"
+causes=""
+others=""
+begin=$(date +%s)
+for state in $starts; do
+    log=$work/start_$state.log
+    part=$work/start_$state.rpt
+    rm -f "$part"
+    status=0
+    timeout --kill-after=30 "$limit" \
+        $simulator sim -f "$work/files.f" --top netlist_sequence_tb --seed "$seed" --threads "$threads" \
+        -initreg "random:$state" --x-initial 0 -G REPORT_FILE="\"$part\"" \
+        +test="$test" +seed="$seed" $plusargs > "$log" 2>&1 || status=$?
+
+    # Every cause of a failure is listed, so one run shows them all.
+    found=""
+    case $status in
+        0) ;;
+        124|137) found="$found; time-out after $limit s" ;;
+        *) found="$found; the simulator exited with $status" ;;
+    esac
+    cycles=""
+    misses=""
+    if [ ! -s "$part" ]; then
+        found="$found; no report written"
+    else
+        grep -q '^Monitor verdict: PASS$' "$part" || found="$found; the monitor's verdict is not PASS"
+        cycles=$(sed -n -E 's/^Run length: ([0-9]+) core cycles.*/\1/p' "$part")
+        misses=$(sed -n -E 's/^Monitor misses: ([0-9]+)$/\1/p' "$part")
+        if [ -z "$cycles" ]; then
+            found="$found; run length not reported"
+        elif [ "$cycles" -gt 100000 ]; then
+            found="$found; $cycles core cycles, over 100000"
+        fi
+    fi
+    grep -q '^BENCH PASS$' "$log" || found="$found; no BENCH PASS from the testbench"
+    if grep -q '^ERROR' "$log"; then
+        found="$found; testbench error lines: $(grep -c '^ERROR' "$log")"
+    fi
+    grep -E '^(ERROR|monitor: (MISS|[0-9]))' "$log" | tail -20 | sed "s/^/start state $state: /" || true
+
+    result=PASS
+    if [ -n "$found" ]; then
+        result=FAIL
+        causes="$causes; start state $state:${found#;}"
+    fi
+    if [ ! -e "$report" ]; then
+        if [ -s "$part" ]; then
+            cp "$part" "$report"
+        else
+            echo "Clock and reset sequence: no report from the run" > "$report"
+        fi
+        first_log=$log
+    fi
+    others="$others
+  start state $state: $result, ${cycles:-unknown} core cycles, ${misses:-unknown} monitor misses"
+done
+seconds=$(( $(date +%s) - begin ))
+
+# REPORT
+events=$(grep '^sequence: ' "$first_log" | sed 's/^sequence: /  /' || true)
+{
+    echo
+    echo "Scenario events"
+    echo "${events:-  none printed}"
+    echo
+    echo "Start states (the flops' random start, seed of the test $seed)$others"
+    echo
+    echo "Run time: $seconds s for all start states, $threads threads"
+    if [ -z "$causes" ]; then
+        echo "Verdict: PASS"
+    else
+        echo "Verdict: FAIL:${causes#;}"
+    fi
+} >> "$report"
+
+tail -1 "$report"
+[ -z "$causes" ]
