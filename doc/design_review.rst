@@ -82,7 +82,9 @@ table keeps each fault with its fix and the test or run that covers it.
        (Doubs-PRP interface, section Flags).
      - reset_core and reset_div2 in mid-traffic, each followed by a restart
        whose ``first_abs`` is moved back by the refused beats and whose
-       results are compared with the model's, reset_min (the same after 42
+       results are compared with the model's (reset_core also times one core
+       reset into a slot's lane-sum transfer and checks that period's sums
+       for the lost transfer steps), reset_min (the same after 42
        resets, combined resets among them), and the sequence run of the main
        testbench (``+test=sequence``)
    * - ``symbol_cycles`` as first defined spanned one symbol and
