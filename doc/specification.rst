@@ -438,6 +438,9 @@ A reset of one domain alone has these effects.
        CONTROL again. The state table keeps its contents, and so does the
        register of active segment sets, which only the combined reset clears.
        A result packet cut short is closed by an error beat with ``tlast``.
+       The slot that the core is processing when the reset begins is still
+       correlated and accumulated, and its result is reported with the reset
+       flag.
 
 An input packet cut by a reset that closes its port (the domain's own, or the
 core's for the sample and replica streams) is discarded up to and including
