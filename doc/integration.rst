@@ -405,7 +405,7 @@ no macro.
 Status
 ------
 
-The block is not signed off, and the README gives its state against each
-target. Note that the views come from the flow's own extraction and timing,
-not from the sign-off command's, and that they will be written again from
-the final routed database.
+Release 1.0 is not signed off, and the README gives its state against each
+target. The views of the release are those that ``make views`` writes from
+the routed database of commit 2a1a491. Note that they come from the flow's
+own extraction and timing, not from the sign-off command's.

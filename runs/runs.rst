@@ -97,3 +97,14 @@ wires are estimated from placement.
      - 0
      - 9,587 logic
      - `make signoff from a clean checkout <s03_clean_signoff.rst>`_
+   * - 6 (release 1.0)
+     - 2a1a491
+     - sign-off, release run and own checks, from an empty build folder
+     - 32
+     - +33.7 (SS)
+     - 0
+     - +13.0 (FF func and shift)
+     - 0
+     - 0
+     - 9,587 logic
+     - `Closure of the mutation bar, reset evidence and release 1.0 <s04_release.rst>`_
