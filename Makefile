@@ -153,6 +153,31 @@ signoff: gds views
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 	@echo "PASS signoff: the sign-off run and every own check"
 
+# ECO FOR RELEASE 1.1
+# Release 1.0's RTL and benches stay as they are, so the targets above still
+# rebuild its routed database. The change is a patch, applied to a copy whose
+# design file names the patched sources.
+ECO_PATCH   := eco/replica_cut.patch
+ECO_SRC     := build/eco/src
+ECO_CONFIG  := signoff/doubs_prp_eco.toml
+ECO_SOURCES := design.json $(wildcard rtl/*.v tb/*.sv)
+
+.PHONY: eco-src eco-bench
+
+build/eco/hash/src.hash: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO_SOURCES),)
+
+$(ECO_SRC)/design.json: build/eco/hash/src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/doubs|"$(ECO_SRC)/tb/doubs|' design.json > $@
+
+eco-src: $(ECO_SRC)/design.json
+
+eco-bench: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
+
 # LAYOUT PICTURE
 # The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.
 PICTURE_DEF  ?= $(ROUTE_DIR)/$(DESIGN).def
