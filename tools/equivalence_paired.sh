@@ -65,6 +65,8 @@ control_rule: off
 constants: {scan_en: 0}
 threads: ${EQUIVALENCE_THREADS:-4}
 budget_wall_s: ${EQUIVALENCE_WALL:-300}
+max_reported_differences: ${EQUIVALENCE_MAX_DIFFERENCES:-16}
+${EQUIVALENCE_SEARCH:+search: $EQUIVALENCE_SEARCH}
 report_json: report.json
 log_file: eqcheck.log
 EOF

@@ -18,6 +18,16 @@ define run_layout
 	  || { tail -20 $(2); exit 1; }
 endef
 
+# ECO COMPARISON
+# The new synthesized netlist $(1) against the start's routed netlist $(2),
+# in folder $(3); the points that differ go to $(4).
+define run_eco_compare
+	@mkdir -p $(3)
+	bash tools/eco_compare.sh $(1) $(2) $(3) $(4) > $(3)/compare.log 2>&1 \
+	  || { tail -20 $(3)/compare.log; exit 1; }
+	@tail -1 $(3)/compare.log
+endef
+
 # EQUIVALENCE
 # The placed netlist, with scan flops and chains, against the RTL. PLACE_DB
 # is set after this file is read, hence the second expansion.
