@@ -31,7 +31,7 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench mutants place check-floorplan equivalence early
+ci: model-test bench eco-bench mutants place check-floorplan equivalence early
 
 clean: flow-clean
 	rm -rf build/signoff
@@ -41,7 +41,7 @@ clean: flow-clean
 # power-up run and the clock sequence (scan exit, divider, idle stop and
 # restart), each on the RTL and on the placed netlist.
 SIM_DIR        ?= $(BUILD_DIR)/sim
-PLACED_NETLIST := $(RESULTS_DIR)/3_place.v
+PLACED_NETLIST := $(if $(ECO_START_DB),$(ROUTE_DIR)/$(DESIGN).v,$(RESULTS_DIR)/3_place.v)
 SCAN_REPORT    := $(REPORTS_DIR)/scan_chains.rpt
 SIM_SEED       ?= 1
 export SIM_SEED
@@ -141,17 +141,28 @@ OWN_CHECKS     := check-scan check-xprop check-clocks check-sequence check-clock
                   check-floorplan equivalence-route
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
-# Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
-signoff: gds views
-	@mkdir -p $(BUILD_DIR) $(LOG_DIR) && rm -f $(SIGNOFF_MISSES)
+# Release 1.0 and the ECO of release 1.1 are both built, and each gets the
+# sign-off command with its own configuration and every own check on its own
+# database. Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a
+# miss here.
+ECO_LOG_DIR  = $(ECO_BUILD_DIR)/logs
+
+signoff: gds views eco-views
+	@mkdir -p $(BUILD_DIR) $(LOG_DIR) $(ECO_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) | tee $(LOG_DIR)/signoff.log
 	@tail -1 $(LOG_DIR)/signoff.log | grep -q '^SIGNOFF PASS' \
-	  || echo "sign-off verdict: $$(tail -1 $(LOG_DIR)/signoff.log | cut -c1-40)" >> $(SIGNOFF_MISSES)
+	  || echo "1.0 sign-off verdict: $$(tail -1 $(LOG_DIR)/signoff.log | cut -c1-40)" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) | tee $(ECO_LOG_DIR)/signoff.log
+	@tail -1 $(ECO_LOG_DIR)/signoff.log | grep -q '^SIGNOFF PASS' \
+	  || echo "1.1 sign-off verdict: $$(tail -1 $(ECO_LOG_DIR)/signoff.log | cut -c1-40)" >> $(SIGNOFF_MISSES)
 	@for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_MISSES); \
+	  $(MAKE) --no-print-directory $$check || echo "1.0 $$check" >> $(SIGNOFF_MISSES); \
+	done
+	@for check in $(OWN_CHECKS); do \
+	  $(ECO_MAKE) $$check || echo "1.1 $$check" >> $(SIGNOFF_MISSES); \
 	done
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "PASS signoff: the sign-off run and every own check"
+	@echo "PASS signoff: both sign-off runs and every own check on both databases"
 
 # ECO FOR RELEASE 1.1
 # Release 1.0's RTL and benches stay as they are, so the targets above still
@@ -174,6 +185,31 @@ $(ECO_SRC)/design.json: build/eco/hash/src.hash
 	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/doubs|"$(ECO_SRC)/tb/doubs|' design.json > $@
 
 eco-src: $(ECO_SRC)/design.json
+
+# The ECO's own build folder, where the same stage targets run in ECO mode:
+# synthesis as for release 1.0, then the ECO stage on 1.0's routed database
+# in place of placement, clock tree and routing.
+ECO_BUILD_DIR := build/$(DESIGN)_eco
+ECO_DIRS      := BUILD_DIR=$(ECO_BUILD_DIR) RESULTS_DIR=$(ECO_BUILD_DIR)/results LOG_DIR=$(ECO_BUILD_DIR)/logs \
+                 REPORTS_DIR=$(ECO_BUILD_DIR)/reports HASH_DIR=$(ECO_BUILD_DIR)/hash ROUTE_DIR=$(ECO_BUILD_DIR)/route \
+                 VIEWS_DIR=$(ECO_BUILD_DIR)/views
+ECO_MAKE       = $(MAKE) --no-print-directory $(ECO_DIRS) ECO_START_DB=$(ROUTE_DB) \
+                 RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+                 CONFIG=$(ECO_CONFIG)
+
+.PHONY: eco-synth eco eco-views eco-equivalence
+
+eco-synth: $(ECO_SRC)/design.json
+	$(ECO_MAKE) synth
+
+eco: $(ECO_SRC)/design.json $(GDS_FILE)
+	$(ECO_MAKE) route gds
+
+eco-views: eco views
+	$(ECO_MAKE) views
+
+eco-equivalence: eco
+	$(ECO_MAKE) equivalence-route
 
 eco-bench: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)

@@ -2,6 +2,50 @@ include = "signoff/doubs_prp.limits.toml"
 design = "build/eco/src/design.json"
 patience = 3
 
+[files]
+synth = "build/doubs_prp_eco/results/1_synth.v"
+def = "build/doubs_prp_eco/route/doubs_prp.def"
+gds = "build/doubs_prp_eco/route/doubs_prp.gds"
+
+# THE START
+# Release 1.0's routed database, which the top level already holds: its
+# ports, pins and their order, outline, clock trees and every placed cell
+# stay as they are.
+[frozen]
+start = "build/doubs_prp/route/doubs_prp.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_replica._2837_", "u_replica._3594_", "u_replica._3605_", "u_replica._3905_", "u_replica._3906_",
+          "u_replica._3907_", "u_replica._3958_", "u_replica._4115_", "u_replica._4116_", "u_replica._4117_",
+          "u_replica._4119_"]
+reason = "release 1.1 is a functional ECO on release 1.0's routed database; the eleven gates listed computed the replica writer's old consume, next-state and skid-enable terms, which the ECO replaces, and drive nothing after it (build/doubs_prp_eco/reports/eco_diff.rpt lists them)"
+
+# ECO TARGETS
+# The bounds are those of the patch that the comparison gives: five nets of
+# the replica writer take new functions, built from 16 gates of the new
+# netlist, and 11 gates of the start are left driving nothing. No start cell
+# moves or changes size. The nets rerouted are the 61 whose pins changed (16
+# new, 11 that go with the removed gates, 34 that gained or lost a pin) and
+# one neighbour that the detailed router moved aside.
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 62
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doubs_prp_func.sdc"]
