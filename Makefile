@@ -6,7 +6,7 @@ LAGS         ?= 32
 PYTHON       ?= python3
 CONFIG       := signoff/doubs_prp.toml
 
-.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture
+.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture
 
 all: place
 
@@ -218,11 +218,26 @@ eco-bench: $(ECO_SRC)/design.json
 # The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.
 PICTURE_DEF  ?= $(ROUTE_DIR)/$(DESIGN).def
 PICTURE_NAME ?= route
+PICTURE_RESOLUTION ?= 0.25
+PICTURE_MARK ?=
+PICTURE_AREA ?=
+export PICTURE_MARK PICTURE_AREA
 picture: $(PICTURE_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	PICTURE_FILE=$(realpath $(REPORTS_DIR))/$(PICTURE_NAME).png \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # Small copy of the picture for the README (generated; committed)
 readme-picture: picture
 	convert $(REPORTS_DIR)/$(PICTURE_NAME).png -resize 640x doc/images/doubs_prp_layout.png
+
+# Pictures of the ECO database with its new cells marked: the whole block,
+# and the window around the replica port where the new cells lie (um).
+ECO_PICTURE_AREA ?= 15 100 60 140
+eco-picture: eco
+	$(ECO_MAKE) picture PICTURE_NAME=eco PICTURE_MARK='eco_*'
+	$(ECO_MAKE) picture PICTURE_NAME=eco_detail PICTURE_MARK='eco_*' PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+	  PICTURE_RESOLUTION=0.04
+	convert $(ECO_BUILD_DIR)/reports/eco.png -resize 640x doc/images/doubs_prp_eco_layout.png
+	convert $(ECO_BUILD_DIR)/reports/eco_detail.png -resize 640x doc/images/doubs_prp_eco_detail.png
+

@@ -15,7 +15,7 @@
      assign issue_commit = (state == COMMIT) & channel_idle & ~hold_core;
  
 -    assign cut_now = hold_core & ((state == DATA) | (state == COMMIT));
-+    assign cut_now = hold_core & ((state == DATA) | (state == COMMIT) | ((state == IDLE) & main_valid));
++    assign cut_now = hold_core & ((state != IDLE) | main_valid);
  
      assign bad_now = consume & ~discarding
                     & (((state == IDLE) & (main_last | ~header_good))

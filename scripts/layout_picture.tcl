@@ -23,4 +23,43 @@ foreach control $hidden {
 }
 lappend options -display_option [list "Nets/Clock" true]
 
+# MARKED CELLS
+# PICTURE_MARK names the cells to mark, such as the cells of an ECO, and
+# PICTURE_AREA (um) picks a window. The image viewer's selection is not
+# available in batch mode, so the marks are drawn over the saved image: a
+# red box around each cell, scaled from the window to the image size.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    set area $::env(PICTURE_AREA)
+    lappend options -area $area
+} else {
+    set die [$block getDieArea]
+    set area [list 0.0 0.0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+}
+
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)
+
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+    lassign [exec identify -format "%w %h" $::env(PICTURE_FILE)] width height
+    lassign $area x_low y_low x_high y_high
+    set scale_x [expr {$width / ($x_high - $x_low)}]
+    set scale_y [expr {$height / ($y_high - $y_low)}]
+    set draws {}
+    foreach inst [$block getInsts] {
+        if {![string match $::env(PICTURE_MARK) [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set left [expr {round(([$box xMin] / double($dbu) - $x_low) * $scale_x) - 2}]
+        set right [expr {round(([$box xMax] / double($dbu) - $x_low) * $scale_x) + 2}]
+        set top [expr {round(($y_high - [$box yMax] / double($dbu)) * $scale_y) - 2}]
+        set bottom [expr {round(($y_high - [$box yMin] / double($dbu)) * $scale_y) + 2}]
+        lappend draws -draw "rectangle $left,$top $right,$bottom"
+    }
+    puts "picture: [expr {[llength $draws] / 2}] cells marked"
+    if {[llength $draws] == 0} {
+        error "picture: no cell matches $::env(PICTURE_MARK)"
+    }
+    exec convert $::env(PICTURE_FILE) -fill none -stroke red -strokewidth 3 {*}$draws $::env(PICTURE_FILE)
+}
