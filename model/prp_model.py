@@ -200,6 +200,51 @@ def parse_replica_packet(beats):
     return symbol, bits_i, bits_q
 
 
+# REPLICA PORT AT A CORE RESET
+# The point of a core reset is given by two counts of replica beats taken at
+# the port: those taken up to the div2 edge on which the core's hold first
+# reaches the port, the last edge on which rep_tready can be high, and those
+# taken up to three div2 edges before it. A packet whose tlast falls within
+# the second count had its buffer committed before the hold. Every other
+# packet with its header within the first count is cut, a header still
+# waiting for a buffer included.
+def replica_cut(packets, closed, committed):
+    if committed > closed:
+        raise ModelError("more beats committed than taken")
+    cut = []
+    start = 0
+    for number, beats in enumerate(packets):
+        if start >= closed:
+            return cut, number
+        end = start + len(beats)
+        if end > committed:
+            cut.append(number)
+        start = end
+    return cut, len(packets)
+
+
+# The packets written after the reset, as (number, buffer, symbol), the
+# packet whose header then waits while nothing frees a buffer, and the
+# sticky flags that the replica port sets. The reset empties both buffers,
+# so buffer 0 is filled first. A div2 reset at the same time gives the same
+# outcome.
+def replica_core_reset(packets, closed, committed):
+    cut, first = replica_cut(packets, closed, committed)
+    flags = FLAG_RESET if cut else 0
+    written = []
+    waiting = None
+    for number in range(first, len(packets)):
+        if len(written) == 2:
+            waiting = number
+            break
+        parsed = parse_replica_packet(packets[number])
+        if parsed is None:
+            flags |= FLAG_BAD_PACKET
+        else:
+            written.append((number, len(written), parsed[0]))
+    return written, waiting, flags
+
+
 # PREDICTOR
 def predict(delay_entry, phase_entry, gains_entry, loop_entry, symbol, symbol_start):
     delay = unpack_entry(DELAY_FIELDS, delay_entry)
@@ -451,6 +496,8 @@ class PrpModel:
         self.buffers = [None, None]
         self.buffer_reserved = [False, False]
         self.symbol_buffer = None
+        self.rep_epoch = 0
+        self.rep_dropped = set()
 
         self.events = []
         self.sequence = 0
@@ -468,9 +515,11 @@ class PrpModel:
         self.report_log = []
         self.cfg_log = []
         self.rep_log = []
+        self.reset_log = []
         self.eval_windows = []
         self.loop_windows = []
         self.boundary_windows = []
+        self.start_windows = []
         self.replica_needs = []
         self.inline_hazards = []
         self.end_time = 0.0
@@ -480,7 +529,7 @@ class PrpModel:
         heapq.heappush(self.events, (time, self.sequence, action, arguments))
         self.sequence += 1
 
-    def simulate(self, cfg_packets, rep_packets):
+    def simulate(self, cfg_packets, rep_packets, resets=()):
         self.cfg_packets = cfg_packets
         self.rep_packets = rep_packets
         self.cfg_next = 0
@@ -490,6 +539,8 @@ class PrpModel:
             self.post(cfg_packets[0][0], self.cfg_send)
         if rep_packets:
             self.post(rep_packets[0][0], self.rep_try)
+        for at, closed, committed in resets:
+            self.post(at, self.core_reset, closed, committed)
         while self.events:
             time, _, action, arguments = heapq.heappop(self.events)
             self.now = time
@@ -577,11 +628,13 @@ class PrpModel:
                 self.buffer_reserved[buffer] = True
                 self.rep_busy = True
                 done = self.now + len(beats) * REP_BEAT_SAMPLES
-                self.post(done, self.rep_done, self.rep_next, buffer, self.now)
+                self.post(done, self.rep_done, self.rep_next, buffer, self.now, self.rep_epoch)
                 self.rep_next += 1
                 return
 
-    def rep_done(self, number, buffer, began):
+    def rep_done(self, number, buffer, began, epoch):
+        if epoch != self.rep_epoch:
+            return
         at, beats = self.rep_packets[number]
         self.buffer_reserved[buffer] = False
         self.rep_busy = False
@@ -600,6 +653,37 @@ class PrpModel:
         self.buffers[buffer] = None
         self.post(self.now, self.rep_try)
 
+    # CORE RESET
+    # Modelled only while the block is stopped and idle. The nominal timing
+    # must agree with the counts: packets before the cut complete, cut ones
+    # in transfer or waiting, and none after them begun.
+    def core_reset(self, closed, committed):
+        if self.running or self.now < self.core_free or self.report_busy or self.report_order:
+            raise ModelError("core reset at sample %.1f while the block is not stopped and idle" % self.now)
+        cut, first = replica_cut([beats for _, beats in self.rep_packets], closed, committed)
+        written = {record["number"] for record in self.rep_log}
+        for number in set(range(first)) - self.rep_dropped:
+            if (number in cut) == (number in written):
+                raise ModelError("core reset at sample %.1f: replica packet %d is %s in the nominal timing"
+                                 % (self.now, number, "written" if number in written else "not written"))
+        if self.rep_next > first:
+            raise ModelError("core reset at sample %.1f: replica packet %d has begun" % (self.now, first))
+        self.rep_dropped.update(cut)
+        self.reset_log.append({"time": self.now, "cut": cut, "first": first,
+                               "full": sum(content is not None for content in self.buffers)})
+
+        # The DFE cannot wait, so the closed sample port loses beats.
+        self.sticky |= FLAG_TIMEBASE_LOST
+        if cut:
+            self.sticky |= FLAG_RESET
+        self.buffers = [None, None]
+        self.buffer_reserved = [False, False]
+        self.rep_epoch += 1
+        self.rep_busy = False
+        self.rep_next = first
+        if first < len(self.rep_packets):
+            self.post(max(self.now, self.rep_packets[first][0]), self.rep_try)
+
     # PREDICTOR
     def evaluate(self):
         if self.held_item is not None:
@@ -613,8 +697,14 @@ class PrpModel:
             return
         earliest = self.starts[-2]
         latest = self.now + EVAL_SAMPLES
+        # A stop ends the run only between occasions, so the start of a run
+        # is no boundary that a packet could race.
         if item.first_of_occasion:
-            self.boundary_windows.append((earliest, latest, item.symbol, self.run_time))
+            window = (earliest, latest, item.symbol, self.run_time)
+            if item.occasion == 0:
+                self.start_windows.append(window)
+            else:
+                self.boundary_windows.append(window)
             if item.occasion > 0 and not self.run_flag:
                 self.running = False
                 return

@@ -228,6 +228,69 @@ class PacketTest(unittest.TestCase):
         self.assertIsNone(prp.parse_replica_packet(beats[:-1]))
 
 
+class ReplicaCutTest(unittest.TestCase):
+    def setUp(self):
+        rng = np.random.default_rng(6)
+        bits = [rng.integers(0, 2, prp.USEFUL_LENGTH) for _ in range(prp.SLOTS)]
+        self.packets = [prp.replica_packet(symbol, bits, bits) for symbol in (10, 11, 12, 13, 14, 15)]
+        self.start = [prp.REPLICA_BEATS * number for number in range(len(self.packets))]
+
+    def outcome(self, closed, committed):
+        written, waiting, flags = prp.replica_core_reset(self.packets, closed, committed)
+        return [(number, buffer) for number, buffer, _ in written], waiting, flags
+
+    def test_between_packets_cuts_nothing(self):
+        a = self.start[1]
+        self.assertEqual(self.outcome(a, a), ([(1, 0), (2, 1)], 3, 0))
+
+    def test_waiting_header_is_cut(self):
+        a = self.start[1]
+        self.assertEqual(self.outcome(a + 2, a + 2), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+        self.assertEqual(self.outcome(a + 2, a), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+        self.assertEqual(self.outcome(a + 1, a + 1), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+
+    def test_packet_in_transfer_is_cut(self):
+        a = self.start[1]
+        for beat in (1, 300, 512):
+            closed = a + min(beat + 2, prp.REPLICA_BEATS)
+            self.assertEqual(self.outcome(closed, a + beat - 1), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+
+    def test_commit_decides(self):
+        b = self.start[2]
+        self.assertEqual(self.outcome(b, b - 1), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+        self.assertEqual(self.outcome(b, b), ([(2, 0), (3, 1)], 4, 0))
+
+    def test_next_header_with_last_beat_is_cut_too(self):
+        b = self.start[2]
+        cut, first = prp.replica_cut(self.packets, b + 1, b - 2)
+        self.assertEqual((cut, first), ([1, 2], 3))
+        self.assertEqual(self.outcome(b + 1, b - 2), ([(3, 0), (4, 1)], 5, prp.FLAG_RESET))
+
+    def test_bad_packet_after_the_reset(self):
+        self.packets[2] = self.packets[2][:-1]
+        self.packets[2][-1] = (self.packets[2][-1][0], True)
+        a = self.start[1]
+        self.assertEqual(self.outcome(a + 2, a + 2), ([(3, 0), (4, 1)], 5, prp.FLAG_RESET | prp.FLAG_BAD_PACKET))
+
+    def test_model_drops_the_cut_packet(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        replicas = [(0, packet) for packet in self.packets[:5]]
+        closed = self.start[2] + 2
+        model.simulate([(0, prp.control_packet(0, clear=1))], replicas, [(400, closed, closed)])
+        self.assertEqual(model.reset_log[0]["cut"], [2])
+        self.assertEqual(model.reset_log[0]["full"], 2)
+        self.assertEqual([content[0] for content in model.buffers], [13, 14])
+        self.assertEqual(model.sticky, prp.FLAG_TIMEBASE_LOST | prp.FLAG_RESET)
+
+    def test_model_checks_the_nominal_timing(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        replicas = [(0, packet) for packet in self.packets[:3]]
+        with self.assertRaises(prp.ModelError):
+            model.simulate([], replicas, [(400, self.start[0] + 2, self.start[0])])
+
+
 class CaseTest(unittest.TestCase):
     def test_smoke_case_is_free_of_hazards(self):
         case = gen_cases.build_smoke(32)
