@@ -154,6 +154,8 @@ class Case:
         self.followups = []
         self.covers_followups = False
         self.result_beats = 0
+        self.resets = []
+        self.cut_rounds = []
 
     def symbol_start(self, index):
         return self.grid_start + index * prp.SYMBOL_LENGTH
@@ -192,7 +194,7 @@ class Case:
         # The preamble stands for entries that the table already holds, so it
         # reaches the model at time 0 and is not written out.
         sent = [(0, beats) for _, beats, _ in self.preamble] + [(at, beats) for at, beats, _ in cfg]
-        model.simulate(sent, [(at, beats) for at, beats, _ in rep])
+        model.simulate(sent, [(at, beats) for at, beats, _ in rep], self.resets)
         return model
 
     def dry_run(self, length):
@@ -652,8 +654,120 @@ def build_errors(lags):
     return case
 
 
+# REPLICA PACKETS CUT BY A CORE RESET
+# Each round runs with the block stopped. The flags are cleared, filler
+# packets bring the buffers to the round's state, and the testbench resets
+# the core at the round's point in the held packet. Three packets follow.
+# Two fill the emptied buffers and the third waits at the port, until the
+# round's schedule frees the first two (older symbols) at its only symbol,
+# the held packet's. That symbol is reported replica missing when the packet
+# was cut. The third packet has a newer symbol and stays in its buffer, so
+# the next round starts with one buffer full.
+REPLICA_BETWEEN = 0
+REPLICA_HEADER_WAITING = 1
+REPLICA_HEADER_TAKEN = 2
+REPLICA_DATA = 3
+REPLICA_LAST_WAITING = 4
+REPLICA_COMMIT = 5
+
+# name, place, beat of the held packet in the port register when the hold
+# reaches the port, buffers full before the held packet, div2 reset as well
+REPLICA_ROUNDS = (
+    ("between packets", REPLICA_BETWEEN, 0, 0, False),
+    ("header waiting, both buffers full", REPLICA_HEADER_WAITING, 0, 2, False),
+    ("header waiting, one buffer free", REPLICA_HEADER_WAITING, 0, 1, False),
+    ("header taken, the rest held at the source", REPLICA_HEADER_TAKEN, 0, 1, False),
+    ("first div2 cycle after the header is taken", REPLICA_DATA, 1, 1, False),
+    ("mid-packet", REPLICA_DATA, 300, 1, False),
+    ("last beat in the port register", REPLICA_LAST_WAITING, 512, 1, False),
+    ("last beat taken, buffer not committed", REPLICA_COMMIT, 513, 1, False),
+    ("header waiting, both buffers full", REPLICA_HEADER_WAITING, 0, 2, True),
+)
+REPLICA_PACKET_SAMPLES = prp.REPLICA_BEATS * prp.REP_BEAT_SAMPLES
+RUN_LEAD = 120
+
+
+# Beats of the held packet taken at the port up to the edge on which the hold
+# reaches it, and up to three div2 edges before, with the beats flowing one
+# a div2 cycle. A header at a full port has its next beat in the skid
+# register, and a header taken alone has the rest held at the source.
+def cut_counts(place, beat, full):
+    if place == REPLICA_BETWEEN:
+        return 0, 0
+    if place == REPLICA_HEADER_TAKEN:
+        return 1, 1
+    if place == REPLICA_HEADER_WAITING and full == 2:
+        return 2, 2
+    return min(beat + 2, prp.REPLICA_BEATS), max(beat - 1, 0)
+
+
+def window_time(case, index):
+    start = case.symbol_start(index)
+    delay = max(trajectory(satellite, start)["delay"] for satellite in case.satellites)
+    return start + prp.PREFIX_LENGTH + delay + prp.WINDOW_AHEAD + prp.READY_LAG + 2
+
+
+def build_replica_cut(lags):
+    satellites = make_satellites(2, 71)
+    case = Case("replica_cut", lags, grid_start=150, base_symbol=0x6000, satellites=satellites, seed=72)
+    slots = {0: satellites[0], 1: satellites[1]}
+    configure_slots(case, 0, slots, ref_index=8, loops=set())
+
+    time = 300.0
+    index = 0
+    leftover = 0
+    for number, (name, place, beat, full, div2) in enumerate(REPLICA_ROUNDS):
+        clear = len(case.cfg)
+        case.send(time, prp.control_packet(0, clear=1), "CONTROL clear flags, round %d" % number)
+        fillers = max(0, full - leftover)
+        begin = time + fillers * REPLICA_PACKET_SAMPLES
+        ready = begin + 3 * REPLICA_PACKET_SAMPLES + 150
+        index += 1
+        while window_time(case, index) - RUN_LEAD < ready:
+            index += 1
+        run_at = window_time(case, index) - RUN_LEAD
+
+        for filler in range(fillers):
+            case.replica(index - 258 - filler, at=time, note="round %d: filler" % number)
+        held = len(case.rep)
+        if place == REPLICA_BETWEEN:
+            reset_at = begin + prp.HAZARD_MARGIN
+        else:
+            for slot, satellite in slots.items():
+                case.assign(index, slot, satellite)
+            case.replica(index, at=time, note="round %d: held packet, symbol %d" % (number, case.symbol_number(index)))
+            reset_at = begin + (prp.HAZARD_MARGIN if full == 2 else 20)
+        case.replica(index - 257, at=reset_at + 10, note="round %d: older symbol" % number)
+        case.replica(index - 256, at=reset_at + 10, note="round %d: older symbol" % number)
+        case.replica(index + 256, at=reset_at + 10, note="round %d: newer symbol" % number)
+
+        start = sum(len(beats) for _, beats, _ in case.rep[:held])
+        closed, committed = cut_counts(place, beat, full)
+        case.resets.append((reset_at, start + closed, start + committed))
+        case.cut_rounds.append({"name": name, "place": place, "beat": beat, "full": full, "div2": div2,
+                                "held": held, "closed": start + closed, "committed": start + committed,
+                                "clear": clear})
+
+        case.schedule(run_at, index, 0x03, 1, 1, 1)
+        case.send(run_at, prp.control_packet(1), "CONTROL run, round %d" % number)
+        case.send(run_at, prp.control_packet(0), "CONTROL stop, round %d" % number)
+        time = window_time(case, index) + 300
+        leftover = 1
+
+    case.notes.append(
+        "Replica packets cut by a core reset, in %d rounds played with the block stopped and slots 0 and 1 "
+        "configured with their loops off. Each round clears the flags, sends fillers until the buffers hold "
+        "the round's count, and then the held packet, at whose point the testbench resets the core. Three "
+        "packets follow: two of older symbols, which fill the emptied buffers, and one of a newer symbol, whose "
+        "header then waits at the port. The round's schedule covers the held packet's symbol alone, with "
+        "its windows already due, and frees the two older buffers. The symbol is reported replica missing "
+        "with the reset flag when the held packet was cut." % len(REPLICA_ROUNDS))
+    return case
+
+
 BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload_and_recovery,
-            "segments": build_segments, "errors": build_errors, "sequence": build_sequence}
+            "segments": build_segments, "errors": build_errors, "sequence": build_sequence,
+            "replica_cut": build_replica_cut}
 
 
 # OUTPUT
@@ -713,7 +827,39 @@ def write_case(case, model, folder, total, end, samples_i, samples_q):
     case.result_beats = len(model.results)
     values = [total, len(model.results), case.lags, end] + [int(math.ceil(point)) for point in case.event_points]
     write_lines(os.path.join(folder, "params.hex"), ["%012x" % value for value in values])
+    if case.cut_rounds:
+        write_lines(os.path.join(folder, "cuts.hex"), cut_rows(case, model))
     write_info(case, model, folder, total, end)
+
+
+# One line a round: place, div2 reset, buffers full before the held packet,
+# held packet, its beat in the port register at the hold, beats taken at the
+# hold and three div2 edges before, packet whose header then waits, CONTROL
+# that clears the flags, result beats before the round.
+def cut_rows(case, model):
+    packets = [beats for _, beats, _ in case.rep]
+    rows = []
+    for number, (cut_round, reset) in enumerate(zip(case.cut_rounds, model.reset_log)):
+        closed = cut_round["closed"]
+        committed = cut_round["committed"]
+        held = cut_round["held"]
+        cut, first = prp.replica_cut(packets, closed, committed)
+        written, waiting, _ = prp.replica_core_reset(packets, closed, committed)
+        between = cut_round["place"] == REPLICA_BETWEEN
+        if cut != ([] if between else [held]) or first != (held if between else held + 1) or waiting is None:
+            raise prp.ModelError("round %d: the reset point does not cut the held packet alone" % number)
+        if reset["full"] != cut_round["full"]:
+            raise prp.ModelError("round %d: %d buffers full at the reset, not %d" % (number, reset["full"], cut_round["full"]))
+        taken = [record["number"] for record in model.rep_log if record["began"] >= reset["time"]]
+        if taken[:2] != [packet for packet, _, _ in written]:
+            raise prp.ModelError("round %d: the model writes packets %s after the reset" % (number, taken[:2]))
+        results = sum(case.lags + 3 for report in model.report_log if report["start"] < reset["time"])
+        fields = [cut_round["place"], int(cut_round["div2"]), cut_round["full"], held, cut_round["beat"], closed,
+                  committed, waiting, cut_round["clear"], results]
+        rows.append(" ".join("%04x" % field for field in fields))
+        cut_round["waiting"] = waiting
+        cut_round["written"] = written
+    return rows
 
 
 def write_info(case, model, folder, total, end):
@@ -731,6 +877,16 @@ def write_info(case, model, folder, total, end):
         lines.append("Event points (samples, from params.hex entry 4 on): %s."
                      % ", ".join("%d" % math.ceil(point) for point in case.event_points))
     if case.preamble or case.event_points:
+        lines.append("")
+    if case.cut_rounds:
+        lines.append("Rounds (held packet, beats taken at the hold and three div2 edges before, packets written "
+                     "after the reset with their buffers, packet whose header then waits):")
+        for number, cut_round in enumerate(case.cut_rounds):
+            lines.append("  %d  %s%s: packet %d, beats %d and %d, written %s, waiting %d"
+                         % (number, cut_round["name"], " (div2 reset as well)" if cut_round["div2"] else "",
+                            cut_round["held"], cut_round["closed"], cut_round["committed"],
+                            ", ".join("%d in %d" % (packet, buffer) for packet, buffer, _ in cut_round["written"]),
+                            cut_round["waiting"]))
         lines.append("")
     lines.append("Configuration packets (send point in samples):")
     for at, _, note in case.cfg:

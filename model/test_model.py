@@ -290,6 +290,16 @@ class ReplicaCutTest(unittest.TestCase):
         with self.assertRaises(prp.ModelError):
             model.simulate([], replicas, [(400, self.start[0] + 2, self.start[0])])
 
+    def test_replica_cut_case(self):
+        case = gen_cases.build_replica_cut(32)
+        model = case.dry_run(20 * prp.SYMBOL_LENGTH)
+        self.assertEqual(model.hazards(), [])
+        gen_cases.cut_rows(case, model)
+        flags = [report["flags"] for report in model.report_log]
+        expected = [prp.FLAG_REPLICA_MISSING | prp.FLAG_TIMEBASE_LOST] * 2
+        expected += [prp.FLAG_REPLICA_MISSING | prp.FLAG_TIMEBASE_LOST | prp.FLAG_RESET] * (2 * len(case.cut_rounds) - 2)
+        self.assertEqual(flags, expected)
+
 
 class CaseTest(unittest.TestCase):
     def test_smoke_case_is_free_of_hazards(self):
