@@ -28,3 +28,273 @@
                              state <= DISCARD;
                          end else begin
                              state <= DATA;
+--- a/tb/doubs_prp_tb.sv
++++ b/tb/doubs_prp_tb.sv
+@@ -523,6 +523,11 @@
+   logic rep_probing = 1'b0;
+   logic rep_pause = 1'b0;
+ 
++  // A held packet is not begun until it is released. The history keeps the
++  // count of beats taken after each of the last div2 edges.
++  int rep_hold = -1;
++  int rep_taken_after [16];
++
+   always @(posedge clk_div2) begin : replica_driver
+     if (rep_tvalid && rep_tready) begin
+       if (rep_first_accept == 0) rep_first_accept = core_edges;
+@@ -536,6 +541,7 @@
+       rep_beat = rep_beat + 1;
+       rep_beat_in_packet = rep_beat_in_packet + 1;
+     end
++    rep_taken_after[core_edges % 16] = rep_beat;
+     if (!rep_tvalid || rep_tready) begin
+       if (!rep_active && rep_probe_request) begin
+         rep_probe_request = 1'b0;
+@@ -543,7 +549,8 @@
+         rep_active = 1'b1;
+         rep_beat = rep_start[0];
+         rep_beat_in_packet = 0;
+-      end else if (!rep_active && rep_run && rep_next < rep_packets && samples_sent >= longint'(rep_at[rep_next])) begin
++      end else if (!rep_active && rep_run && rep_next < rep_packets && rep_next != rep_hold
++                   && samples_sent >= longint'(rep_at[rep_next])) begin
+         rep_active = 1'b1;
+         rep_beat = rep_start[rep_next];
+         rep_beat_in_packet = 0;
+@@ -1475,10 +1482,9 @@
+     end
+   endtask
+ 
+-  // A third beat taken means that the header has left the port's two-beat
+-  // buffer for the parser, so a core reset cuts the probe. A header still
+-  // held there while both replica buffers are full is taken only after the
+-  // reset, as a new packet, and the probe then runs to its full length.
++  // A reset cuts the probe wherever it stands, also when its header still
++  // waits in the port's input register because both replica buffers are
++  // full.
+   task automatic start_probe(input logic [2:0] mask);
+     longint limit;
+     wait (!rep_active);
+@@ -1489,9 +1495,6 @@
+     if (!rep_probing || rep_beat_in_packet == 0) begin
+       fail("the replica probe was not taken");
+     end
+-    if (mask[CORE] && rep_beat_in_packet < 3) begin
+-      rep_probe_whole = 1'b1;
+-    end
+     rep_pause = 1'b1;
+   endtask
+ 
+@@ -1671,6 +1674,205 @@
+     finish_compared_play();
+   endtask
+ 
++  // REPLICA PACKETS CUT BY A CORE RESET
++  // The rounds of the replica_cut case, played with the block stopped. Each
++  // resets the core where the case puts the hold in its held packet, checks
++  // rep_tready up to the first beat after the reset, and then expects the
++  // port to hold the header that the model names, two packets later. The
++  // compared results carry the reset flag.
++  localparam int CUT_BETWEEN = 0;
++  localparam int CUT_HEADER_WAITING = 1;
++  localparam int CUT_HEADER_TAKEN = 2;
++  localparam int CUT_FIELDS = 10;
++  localparam int CUT_ROUNDS = 16;
++
++  logic [15:0] cut_table [CUT_FIELDS * CUT_ROUNDS];
++  longint div2_reference = 0;
++
++  function automatic longint next_div2_edge(input longint edge_number);
++    return edge_number + ((edge_number - div2_reference) & 64'd1);
++  endfunction
++
++  // The core's hold rises on the third core edge after rst_core_n falls and
++  // drops on the sixth after it rises. The port's div2 registers see it on
++  // the next div2 edge, one or two core edges later, and a beat can still
++  // transfer on the edge that closes the port. A div2 reset released with
++  // the core's keeps the port closed up to the sixth div2 edge after
++  // rst_div2_n rises.
++  task automatic watch_replica_ready(input int round, input longint close_edge, input logic with_div2);
++    longint open_edge;
++    open_edge = 0;
++    forever begin
++      @(posedge clk_div2);
++      if (open_edge == 0 && rst_core_n) begin
++        open_edge = next_div2_edge(released_edge[CORE] + (with_div2 ? 11 : 7));
++      end
++      if (core_edges > close_edge && (open_edge == 0 || core_edges <= open_edge) && rep_tready) begin
++        fail($sformatf("replica cut round %0d: rep_tready high on core edge %0d, while the port must stay closed from core edge %0d",
++                       round, core_edges, close_edge));
++        return;
++      end
++      if (open_edge != 0 && core_edges > open_edge) begin
++        if (!rep_tready || !rep_tvalid) begin
++          fail($sformatf("replica cut round %0d: no beat taken on core edge %0d, the first div2 edge after the port reopens (rep_tvalid %0b, rep_tready %0b)",
++                         round, core_edges, rep_tvalid, rep_tready));
++        end
++        return;
++      end
++    end
++  endtask
++
++  task automatic replica_cut_round(input int round);
++    int place;
++    logic with_div2;
++    int full;
++    int held;
++    int beat;
++    int closed;
++    int committed;
++    int waiting;
++    int clear;
++    int results;
++    int next;
++    int stalled;
++    longint limit;
++    longint offered;
++    longint fall;
++    longint close_edge;
++    logic [2:0] mask;
++    place = int'(cut_table[CUT_FIELDS * round]);
++    with_div2 = cut_table[CUT_FIELDS * round + 1] != 16'd0;
++    full = int'(cut_table[CUT_FIELDS * round + 2]);
++    held = int'(cut_table[CUT_FIELDS * round + 3]);
++    beat = int'(cut_table[CUT_FIELDS * round + 4]);
++    closed = int'(cut_table[CUT_FIELDS * round + 5]);
++    committed = int'(cut_table[CUT_FIELDS * round + 6]);
++    waiting = int'(cut_table[CUT_FIELDS * round + 7]);
++    clear = int'(cut_table[CUT_FIELDS * round + 8]);
++    results = int'(cut_table[CUT_FIELDS * round + 9]);
++    mask = with_div2 ? 3'b011 : 3'b001;
++    next = place == CUT_BETWEEN ? held : held + 1;
++
++    // flags cleared, the round before reported, fillers taken
++    rep_hold = held;
++    limit = core_edges + 40000;
++    while (!(cfg_next > clear && !cfg_active && expected_index >= results && res_position == 0
++             && rep_next == held && !rep_active && samples_sent >= longint'(rep_at[next])) && core_edges < limit) begin
++      @(negedge clk_core);
++    end
++    if (core_edges >= limit) begin
++      fail($sformatf("replica cut round %0d: the block is not idle with packet %0d held back", round, held));
++      return;
++    end
++    wait_core(32);
++
++    // RESET POINT
++    // Even rounds assert the reset after a div2 edge, so that the hold
++    // reaches the port one core edge after it rises, and odd rounds after a
++    // core edge between, so that it arrives two edges late.
++    if (place == CUT_BETWEEN) begin
++      do @(negedge clk_core); while (div2_edge != (round % 2 == 0));
++      fall = core_edges;
++    end else if (place == CUT_HEADER_WAITING && full == 2) begin
++      // the header and one more beat are taken, then the port stalls
++      rep_hold = next;
++      stalled = 0;
++      limit = core_edges + 2000;
++      while (stalled < 16 && core_edges < limit) begin
++        @(negedge clk_core);
++        stalled = rep_tvalid && !rep_tready && rep_beat_in_packet == 2 && rep_next == held + 1 ? stalled + 1 : 0;
++      end
++      if (stalled < 16) begin
++        fail($sformatf("replica cut round %0d: the header of packet %0d does not wait at a full port", round, held));
++      end
++      do @(negedge clk_core); while (div2_edge != (round % 2 == 0));
++      fall = core_edges;
++    end else begin
++      // The header is offered on the div2 edge after the release and taken
++      // on the next. Beat b is then in the input register on the div2 edge
++      // 2b + 2 core edges after the header's, which the hold must reach.
++      do @(negedge clk_core); while (!div2_edge);
++      offered = core_edges + 2;
++      rep_hold = next;
++      if (place == CUT_HEADER_TAKEN) begin
++        wait_core(2);
++        rep_pause = 1'b1;
++        fall = offered + 10 + round % 2;
++      end else begin
++        fall = offered + 2 * beat - round % 2;
++      end
++      while (core_edges < fall) @(negedge clk_core);
++    end
++    div2_reference = core_edges - (div2_edge ? 0 : 1);
++    close_edge = next_div2_edge(fall + 4);
++    note($sformatf("replica cut round %0d: reset %b asserted after core edge %0d, the port closes on core edge %0d",
++                   round, mask, fall, close_edge));
++
++    fork
++      hold_resets(mask, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
++      watch_replica_ready(round, close_edge, with_div2);
++      begin
++        while (core_edges < close_edge + 1) @(negedge clk_core);
++        if (rep_taken_after[close_edge % 16] != closed || rep_taken_after[(close_edge - 6) % 16] != committed) begin
++          fail($sformatf("replica cut round %0d: %0d and %0d beats taken by the port's closing and three div2 edges before, the case expects %0d and %0d",
++                         round, rep_taken_after[close_edge % 16], rep_taken_after[(close_edge - 6) % 16], closed, committed));
++        end
++        rep_hold = -1;
++        rep_pause = 1'b0;
++      end
++    join
++
++    // whole packets pass, then the port holds a header
++    stalled = 0;
++    limit = core_edges + 8000;
++    while (stalled < 64 && core_edges < limit) begin
++      @(negedge clk_core);
++      stalled = rep_tvalid && !rep_tready ? stalled + 1 : 0;
++    end
++    if (stalled < 64) begin
++      fail($sformatf("replica cut round %0d: the port does not stall after the reset, at beat %0d of packet %0d, where the model holds the header of packet %0d",
++                     round, rep_beat_in_packet, rep_next - 1, waiting));
++    end else if (rep_next != waiting + 1 || rep_beat_in_packet != 2) begin
++      fail($sformatf("replica cut round %0d: the port stalls after the reset with %0d beats of packet %0d taken, where the model writes packets %0d and %0d and holds the header of packet %0d",
++                     round, rep_beat_in_packet, rep_next - 1, waiting - 2, waiting - 1, waiting));
++    end else begin
++      note($sformatf("replica cut round %0d: the port holds the header of packet %0d, as the model says", round, waiting));
++    end
++  endtask
++
++  task automatic run_replica_cuts();
++    logic present;
++    int rounds;
++    smp_run = 1'b0;
++    rep_run = 1'b0;
++    cfg_run = 1'b0;
++    wait (!cfg_active && !rep_active && !smp_tvalid);
++    load_case("replica_cut");
++    for (int i = 0; i < CUT_FIELDS * CUT_ROUNDS; i++) begin
++      cut_table[i] = '1;
++    end
++    read_case_file("cuts.hex", present);
++    if (present) $readmemh({"tests/cases/", case_name, "/cuts.hex"}, cut_table);
++    rounds = 0;
++    while (rounds < CUT_ROUNDS && cut_table[CUT_FIELDS * rounds] != 16'hffff) begin
++      rounds = rounds + 1;
++    end
++    if (rounds == 0) begin
++      fail("case replica_cut gives no rounds");
++      return;
++    end
++    choose_gains_offset();
++    flags_required = 8'h00;
++    flags_forbidden = 8'h00;
++    compare_on = 1'b1;
++    rep_beat = 0;
++    start_play();
++    for (int round = 0; round < rounds; round++) begin
++      replica_cut_round(round);
++    end
++    finish_compared_play();
++  endtask
++
+   // STROBE
+   // A strobe sampled on a common rising edge changes nothing; one sampled
+   // elsewhere only stretches divided periods. The port edge check and the
+@@ -1962,6 +2164,7 @@
+       "reset_core": begin
+         run_transfer_cut();
+         run_single_reset(CORE);
++        run_replica_cuts();
+       end
+       "reset_div2": run_single_reset(DIV2);
+       "reset_div4": run_single_reset(DIV4);
