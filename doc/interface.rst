@@ -311,8 +311,9 @@ beat 512. A packet with another header or length is discarded and sets the
 bad-packet flag.
 
 The replica port writes into a free ping-pong buffer and holds ``rep_tready``
-low while neither is free. A buffer becomes full at ``tlast`` and carries the
-packet's symbol number. The sequencer uses a buffer only for the symbol of
+low while neither is free. A header that finds no free buffer waits in the
+port's input register, which takes one more beat before ``rep_tready`` goes
+low. A buffer becomes full at ``tlast`` and carries the packet's symbol number. The sequencer uses a buffer only for the symbol of
 that number and frees buffers of older symbols. If no buffer matches when the
 symbol's first slot has its window, every slot of the symbol is skipped and
 flagged replica-missing.
@@ -430,12 +431,13 @@ this order:
 #. Send CONTROL with ``run`` set.
 
 The segments need not be sent again, because the state table and the
-register of active segment sets are kept. Replicas sent for symbols that the
-stopped schedule did not reach stay in their buffers until the first symbol of
-the new schedule is due. If both buffers are held that way, the replica of that
-symbol cannot be written in time and its slots are reported replica missing.
-Firmware therefore sends no replica beyond the stop, or starts the new
-schedule one symbol before its first replica.
+register of active segment sets are kept. After a div2 or div4 reset, replicas
+sent for symbols that the stopped schedule did not reach stay in their buffers
+until the first symbol of the new schedule is due. If both buffers are held
+that way, the replica of that symbol cannot be written in time and its slots
+are reported replica missing. Firmware therefore sends no replica beyond the
+stop, or starts the new schedule one symbol before its first replica. A core
+reset empties both buffers instead, so every replica taken before it is lost.
 
 The results of the new schedule are then exactly those of a block that holds
 the same segments and gains and starts from zero loop state on the same
@@ -445,6 +447,79 @@ count from the end of the last core reset.
 After the combined reset firmware configures the block as at power-up,
 segments included, since that reset also clears the register of active
 segment sets and the sample counter.
+
+Replica packets at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here the ``clk_core`` edges after a change of ``rst_core_n`` are counted from
+1, the first rising edge after it. The core's hold rises on edge 3 after
+``rst_core_n`` falls. The replica port sees it on the next ``clk_div2`` edge,
+edge 4 or 5, which we call H. A beat can still transfer on H, and
+``rep_tready`` is low after it.
+
+A packet is cut when its header has transferred on H or earlier and its
+``tlast`` did not transfer on H - 6 or earlier, three ``clk_div2`` edges before
+H. A header still waiting in the input register for a free buffer therefore
+belongs to a cut packet. A cut packet is discarded up to
+and including its ``tlast``, nothing of it is written, and the reset flag is
+set. The beats that the source still offers after the reset are taken at one
+a div2 cycle and dropped. A packet whose ``tlast`` transferred on H - 6 or
+earlier was written to its buffer before the hold, and is lost as the reset
+empties both buffers, without the flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 32 22
+
+   * - packet on edge H
+     - beats transferred
+     - outcome
+   * - between packets
+     - last ``tlast`` on H - 6 or earlier, no header since
+     - nothing cut, flag not set
+   * - header in the input register, both buffers full
+     - header and beat 1, earlier
+     - cut
+   * - header in the input register, a buffer free
+     - header on H - 2 or H
+     - cut
+   * - header taken, next beat not offered yet
+     - header only, on H - 4 or earlier
+     - cut
+   * - first div2 cycle after the header is taken
+     - header on H - 4, beat 1 on H - 2
+     - cut
+   * - mid-packet
+     - beats up to H
+     - cut
+   * - last beat in the input register
+     - ``tlast`` on H - 2 or H
+     - cut
+   * - last beat taken, buffer not written
+     - ``tlast`` on H - 4
+     - cut
+
+When a ``tlast`` and the next header both transfer between H - 4 and H, both
+packets are cut.
+
+``rep_tready`` stays low until the hold drops on edge 6 after ``rst_core_n``
+rises. It is high after the next ``clk_div2`` edge, edge 7 or 8, so the first
+beat after the reset transfers on edge 9 or 10. From there the rest of a cut
+packet is dropped. The first packet whose header transfers after that is
+written into buffer 0 and the next into buffer 1. The header of a third waits
+in the input register, and ``rep_tready`` is low after its second beat, until
+the sequencer frees a buffer.
+
+The sample port is closed for about as long, and the DFE offers beats
+meanwhile, so the time-base-lost flag is set as well. A core reset sets the reset flag whatever the replica port holds
+while the schedule runs or a configuration or result packet is open.
+
+A div2 reset asserted together with the core reset gives the same outcome. The
+core's hold closes the port first. The div2 reset then clears the input
+register, and the parser discards the rest of a packet that the port has
+opened. ``rep_tready`` stays low until after the sixth ``clk_div2`` edge that
+follows the rise of ``rst_div2_n`` (``clk_core`` edge 11 or 12 when both pins
+rise together), and the first beat transfers on the next ``clk_div2`` edge.
 
 Shared resources
 ----------------
