@@ -418,7 +418,8 @@ A reset of one domain alone has these effects.
      - effect
    * - core
      - The ring reader, datapath, correlator, replica reader and sequencer
-       clear, and the symbol in progress is abandoned. The sample and replica
+       clear, both replica buffers are emptied, and the symbol in progress is
+       abandoned. The sample and replica
        ports close, so samples offered meanwhile are refused and the
        time-base-lost flag is set. A reset that falls into the transfer of a
        slot's lane sums to the accumulation banks (about 130 core cycles
@@ -444,9 +445,11 @@ A reset of one domain alone has these effects.
 
 An input packet cut by a reset that closes its port (the domain's own, or the
 core's for the sample and replica streams) is discarded up to and including
-its ``tlast``. A reset between packets loses nothing. What firmware does after a reset
-of one domain, and what the block then delivers, is given in the Doubs-PRP
-interface, section Resets.
+its ``tlast``. A replica header that still waits for a free buffer when the
+core reset begins belongs to a cut packet. A reset between packets discards
+nothing. What firmware does after a reset of one domain, and what the block
+then delivers, is given in the Doubs-PRP interface, section Resets, with the
+replica port's outcome at each point of a packet.
 
 Memories
 --------
