@@ -84,7 +84,7 @@
      rep_pause = 1'b1;
    endtask
  
-@@ -1671,6 +1674,205 @@
+@@ -1671,6 +1674,206 @@
      finish_compared_play();
    endtask
  
@@ -180,10 +180,11 @@
 +    end
 +    wait_core(32);
 +
-+    // RESET POINT
++    // reset point
 +    // Even rounds assert the reset after a div2 edge, so that the hold
-+    // reaches the port one core edge after it rises, and odd rounds after a
-+    // core edge between, so that it arrives two edges late.
++    // reaches the port one core edge after it rises. Odd rounds assert it
++    // after the core edge between two div2 edges, so that it arrives two
++    // core edges late.
 +    if (place == CUT_BETWEEN) begin
 +      do @(negedge clk_core); while (div2_edge != (round % 2 == 0));
 +      fall = core_edges;
@@ -290,7 +291,7 @@
    // STROBE
    // A strobe sampled on a common rising edge changes nothing; one sampled
    // elsewhere only stretches divided periods. The port edge check and the
-@@ -1962,6 +2164,7 @@
+@@ -1962,6 +2165,7 @@
        "reset_core": begin
          run_transfer_cut();
          run_single_reset(CORE);
