@@ -16,7 +16,7 @@ deliberate test bug: the release 1.0 replica writer, which takes a header cut by
      assign issue_write = consume & ~discarding & (state == DATA) & count[0];
      assign issue_commit = (state == COMMIT) & channel_idle & ~hold_core;
  
--    assign cut_now = hold_core & ((state == DATA) | (state == COMMIT) | ((state == IDLE) & main_valid));
+-    assign cut_now = hold_core & ((state != IDLE) | main_valid);
 +    assign cut_now = hold_core & ((state == DATA) | (state == COMMIT));
  
      assign bad_now = consume & ~discarding

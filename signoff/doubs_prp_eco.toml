@@ -104,3 +104,10 @@ scheme = "synchroniser"
 from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
 modes = ["func"]
 reason = "each domain's reset pin is asynchronous and enters a two-flop synchronizer on its own free branch"
+
+# RELEASE 1.0'S FAULT
+# The 1.0 writer, planted in the patched copy, takes a header cut by a core
+# reset as a new packet; the reset_core run must fail on it.
+[[fault]]
+patch = "eco/fault_1_0.patch"
+fails = "bench"
