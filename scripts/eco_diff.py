@@ -420,9 +420,12 @@ def main():
     with open(args.compare) as handle:
         comparison = json.load(handle)
     witnesses = comparison["patterns"]
-    if len(witnesses) * WITNESS_COPIES > PATTERN_BITS:
+    # Each witness goes in several times, and at least half the patterns
+    # stay free.
+    copies = min(WITNESS_COPIES, PATTERN_BITS // (2 * max(1, len(witnesses))))
+    if copies < 1:
         sys.exit(f"eco_diff: {len(witnesses)} witnesses do not fit in {PATTERN_BITS} patterns")
-    for copy in range(WITNESS_COPIES):
+    for copy in range(copies):
         for index, witness in enumerate(witnesses):
             for key, value in witness.items():
                 WITNESS_BITS[key].append((copy * len(witnesses) + index, value))
@@ -450,26 +453,30 @@ def main():
     def signature(runs, net):
         return tuple(run.value(net) for run in runs)
 
-    # The comparison decides which endpoints changed. The simulation must see
-    # each of them differ, its witness included, and no other.
-    changed = sorted(comparison["changed"])
-    unknown = [key for key in changed if key not in new_points]
+    # The comparison counts the endpoints that changed and lists some. The
+    # simulation must see each listed one differ, with its witness, and a
+    # difference that it sees is a fact, so the endpoints that it sees must
+    # reach the count exactly.
+    listed = sorted(comparison["changed"])
+    unknown = [key for key in listed if key not in new_points]
     if unknown:
         sys.exit(f"eco_diff: the comparison names endpoints that the netlists lack: {unknown[:5]}")
-    simulated = []
+    changed = []
     for key in sorted(new_points):
         new_net = new_points[key][2]
         start_net = start_points[key][2]
         if signature(new_runs, new_net) != signature(start_runs, start_net):
-            simulated.append(key)
+            changed.append(key)
     report.append(f"endpoints compared: {len(new_points)}")
-    report.append(f"endpoints changed: {len(changed)} (by the comparison), {len(simulated)} seen in simulation")
+    report.append(f"endpoints changed: {comparison['count']} (by the comparison, {len(listed)} of them listed), "
+                  f"{len(changed)} seen in simulation")
     for key in changed:
         report.append(f"  changed {key}")
-    if set(simulated) != set(changed):
-        extra = sorted(set(simulated) - set(changed))[:5]
-        missed = sorted(set(changed) - set(simulated))[:5]
-        sys.exit(f"eco_diff: simulation and comparison disagree: only simulated {extra}, not simulated {missed}")
+    missed = sorted(set(listed) - set(changed))
+    if missed:
+        sys.exit(f"eco_diff: the simulation does not see listed differences such as {missed[:5]}")
+    if len(changed) != comparison["count"]:
+        sys.exit(f"eco_diff: {len(changed)} endpoints differ in simulation, {comparison['count']} in the comparison")
 
     # NETS OF THE START BY VALUE
     # Every net of the start is simulated, so a new cone can end on any of
