@@ -559,5 +559,6 @@ follows.
        packet for that slot carries the overrun flag.
    * - replica buffers
      - replica port, sequencer
-     - The port writes only a free buffer. The sequencer frees a buffer after
-       the symbol's last slot or when its symbol is older than the one due.
+     - The port writes only a free buffer. The sequencer frees a buffer when
+       the first slot of a newer symbol is due, so the buffer of the last
+       symbol before a stop stays full until the next schedule starts.

@@ -776,8 +776,6 @@ class PrpModel:
                               "earliest": earliest, "start": start_time, "end": end, "skip": skip,
                               "prediction": prediction, "shadow": shadow})
 
-        if item.last_in_symbol and self.symbol_buffer is not None:
-            self.post(end, self.release_buffer, self.symbol_buffer)
         drain = self.lags * 4 / CORE_CYCLES_PER_SAMPLE if shadow is not None else 2
         self.post(end + drain, self.accumulate, item, shadow, skip)
         self.post(start_time, self.evaluate)
