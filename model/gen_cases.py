@@ -169,7 +169,7 @@ class Case:
     def assign(self, index, slot, satellite):
         self.assignment.setdefault(index, {})[slot] = satellite
 
-    def replica(self, index, at=None, header=prp.REPLICA_HEADER, note=None):
+    def replica(self, index, at=None, header=prp.REPLICA_HEADER, note=None, length=prp.REPLICA_BEATS):
         bits_i = [None] * prp.SLOTS
         bits_q = [None] * prp.SLOTS
         for slot, satellite in self.assignment.get(index, {}).items():
@@ -177,6 +177,9 @@ class Case:
         if at is None:
             at = max(0, self.symbol_start(index) - prp.SYMBOL_LENGTH)
         beats = prp.replica_packet(self.symbol_number(index), bits_i, bits_q, header)
+        if length != len(beats):
+            words = [data for data, _ in beats][:length]
+            beats = prp.packet_beats(words + [0] * (length - len(words)))
         self.rep.append((int(math.ceil(at)), beats, note or "symbol %d" % self.symbol_number(index)))
 
     def schedule(self, at, first_index, sat_mask, m_sym, p_sym, k_occ):
@@ -654,7 +657,7 @@ def build_errors(lags):
     return case
 
 
-# REPLICA PACKETS CUT BY A CORE RESET
+# REPLICA PACKETS AT A RESET
 # Each round runs with the block stopped. The flags are cleared, filler
 # packets bring the buffers to the round's state, and the testbench resets
 # the core at the round's point in the held packet. Three packets follow.
@@ -663,12 +666,34 @@ def build_errors(lags):
 # the held packet's. That symbol is reported replica missing when the packet
 # was cut. The third packet has a newer symbol and stays in its buffer, so
 # the next round starts with one buffer full.
+#
+# A div2 reset alone keeps the buffers, and its held packet finishes and is
+# correlated. The round before leaves an older symbol in place of the newer
+# one, which the div2 round's symbol frees. A newer packet alone follows the
+# reset and waits until then. The buffer of the correlated symbol stays full
+# until a newer symbol is due, so the next round starts with both full.
 REPLICA_BETWEEN = 0
 REPLICA_HEADER_WAITING = 1
 REPLICA_HEADER_TAKEN = 2
 REPLICA_DATA = 3
 REPLICA_LAST_WAITING = 4
 REPLICA_COMMIT = 5
+REPLICA_BACK_TO_BACK = 6
+
+# resets, as the testbench reads them
+RESET_CORE = 0
+RESET_CORE_DIV2 = 1
+RESET_DIV2 = 2
+RESET_NOTES = {RESET_CORE: "", RESET_CORE_DIV2: " (div2 reset as well)", RESET_DIV2: " (div2 reset alone)"}
+
+# held packets
+HELD_GOOD = "good"
+HELD_BAD_HEADER = "header 0x00"
+HELD_ONE_BEAT = "one beat"
+HELD_SHORT = "ten beats"
+HELD_OVERLONG = "531 beats"
+HELD_TWO = "two good packets back to back"
+HELD_LENGTHS = {HELD_ONE_BEAT: 1, HELD_SHORT: 10, HELD_OVERLONG: 531}
 
 # name, place, beat of the held packet in the port register when the hold
 # reaches the port, buffers full before the held packet, div2 reset as well
@@ -683,22 +708,55 @@ REPLICA_ROUNDS = (
     ("last beat taken, buffer not committed", REPLICA_COMMIT, 513, 1, False),
     ("header waiting, both buffers full", REPLICA_HEADER_WAITING, 0, 2, True),
 )
+
+# name, held packet, place, beat that transfers two div2 edges before the
+# port's closing edge, buffers full before the held packet, reset
+REPLICA_FLAG_ROUNDS = (
+    ("bad packet dropped at the hold", HELD_BAD_HEADER, REPLICA_DATA, 100, 1, RESET_CORE),
+    ("bad header taken on H - 4", HELD_BAD_HEADER, REPLICA_DATA, 1, 1, RESET_CORE_DIV2),
+    ("overlong packet dropped at the hold", HELD_OVERLONG, REPLICA_DATA, 520, 1, RESET_CORE),
+    ("beat 512 without tlast on H - 4", HELD_OVERLONG, REPLICA_DATA, 513, 1, RESET_CORE_DIV2),
+    ("one-beat packet on H - 4", HELD_ONE_BEAT, REPLICA_DATA, 1, 1, RESET_CORE),
+    ("one-beat packet on H - 2", HELD_ONE_BEAT, REPLICA_DATA, 0, 1, RESET_CORE),
+    ("short packet, tlast on H - 4", HELD_SHORT, REPLICA_DATA, 10, 1, RESET_CORE),
+    ("short packet, tlast on H - 2", HELD_SHORT, REPLICA_DATA, 9, 1, RESET_CORE),
+    ("overlong packet, tlast on H - 4", HELD_OVERLONG, REPLICA_DATA, 531, 1, RESET_CORE),
+    ("overlong packet, tlast on H - 2", HELD_OVERLONG, REPLICA_DATA, 530, 1, RESET_CORE),
+    ("bad header on H - 2", HELD_BAD_HEADER, REPLICA_DATA, 0, 1, RESET_CORE),
+    ("beat 512 without tlast on H - 2", HELD_OVERLONG, REPLICA_DATA, 512, 1, RESET_CORE),
+    ("header held behind the commit of the packet before", HELD_TWO, REPLICA_BACK_TO_BACK, 514, 1, RESET_CORE),
+    ("tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2),
+    ("header waiting, both buffers full", HELD_GOOD, REPLICA_HEADER_WAITING, 0, 2, RESET_CORE),
+    ("tlast on d4", HELD_GOOD, REPLICA_DATA, 511, 1, RESET_DIV2),
+)
 REPLICA_PACKET_SAMPLES = prp.REPLICA_BEATS * prp.REP_BEAT_SAMPLES
 RUN_LEAD = 120
 
+# A div2 reset loses the sample beats that the DFE offers while the port is
+# closed, so the window of a correlated symbol must start after them. The
+# testbench sends the held packet once the packets after it fall due, so
+# the reset comes about a packet's length after the nominal point. A
+# correlated symbol's report also comes later, and the next round with it.
+LOSS_MARGIN = 200
+CORRELATED_EXTRA = 500
 
-# Beats of the held packet taken at the port up to the edge on which the hold
-# reaches it, and up to three div2 edges before, with the beats flowing one
-# a div2 cycle. A header at a full port has its next beat in the skid
-# register, and a header taken alone has the rest held at the source.
-def cut_counts(place, beat, full):
+
+# Beats of the held packets taken at the port up to its closing edge, and up
+# to one, two and three div2 edges before, with the beats flowing one a div2
+# cycle. A header at a full port has its next beat in the skid register, a
+# header taken alone has the rest held at the source, and a header behind a
+# commit stops the port after its next beat.
+def cut_counts(place, beat, full, length):
     if place == REPLICA_BETWEEN:
-        return 0, 0
+        return 0, 0, 0, 0
     if place == REPLICA_HEADER_TAKEN:
-        return 1, 1
+        return 1, 1, 1, 1
     if place == REPLICA_HEADER_WAITING and full == 2:
-        return 2, 2
-    return min(beat + 2, prp.REPLICA_BEATS), max(beat - 1, 0)
+        return 2, 2, 2, 2
+    counts = [min(max(beat + 2 - edges, 0), length) for edges in range(4)]
+    if place == REPLICA_BACK_TO_BACK:
+        counts[0] = counts[1]
+    return tuple(counts)
 
 
 def window_time(case, index):
@@ -707,53 +765,106 @@ def window_time(case, index):
     return start + prp.PREFIX_LENGTH + delay + prp.WINDOW_AHEAD + prp.READY_LAG + 2
 
 
-def build_replica_cut(lags):
-    satellites = make_satellites(2, 71)
-    case = Case("replica_cut", lags, grid_start=150, base_symbol=0x6000, satellites=satellites, seed=72)
-    slots = {0: satellites[0], 1: satellites[1]}
-    configure_slots(case, 0, slots, ref_index=8, loops=set())
+def window_first(case, index):
+    start = case.symbol_start(index)
+    delay = min(trajectory(satellite, start)["delay"] for satellite in case.satellites)
+    return start + prp.PREFIX_LENGTH + delay - 4
 
+
+def held_packets(case, number, held, index, at):
+    if held == HELD_TWO:
+        for _ in range(2):
+            case.replica(index, at=at, note="round %d: held packet, symbol %d" % (number, case.symbol_number(index)))
+    elif held == HELD_BAD_HEADER:
+        case.replica(index, at=at, header=0x00, note="round %d: held packet, header 0x00" % number)
+    elif held == HELD_GOOD:
+        case.replica(index, at=at, note="round %d: held packet, symbol %d" % (number, case.symbol_number(index)))
+    else:
+        case.replica(index, at=at, length=HELD_LENGTHS[held],
+                     note="round %d: held packet of %s, symbol %d" % (number, held, case.symbol_number(index)))
+
+
+def play_rounds(case, slots, rounds, lead=0):
     time = 300.0
     index = 0
     leftover = 0
-    for number, (name, place, beat, full, div2) in enumerate(REPLICA_ROUNDS):
+    for number, (name, held_kind, place, beat, full, reset) in enumerate(rounds):
         clear = len(case.cfg)
         case.send(time, prp.control_packet(0, clear=1), "CONTROL clear flags, round %d" % number)
         fillers = max(0, full - leftover)
-        begin = time + fillers * REPLICA_PACKET_SAMPLES
-        ready = begin + 3 * REPLICA_PACKET_SAMPLES + 150
+        begin = time + max(fillers * REPLICA_PACKET_SAMPLES, lead)
+
+        # The held packets are built once more on their own, so that the
+        # reset point can be set from the model's verdict on them.
+        domain = prp.DIV2 if reset == RESET_DIV2 else prp.CORE
+        trial = Case(case.name, case.lags, case.grid_start, case.base_symbol, case.satellites, case.seed)
+        if held_kind is not None:
+            held_packets(trial, number, held_kind, 0, time)
+        packets = [beats for _, beats, _ in trial.rep]
+        taken = cut_counts(place, beat, full, sum(len(beats) for beats in packets))
+        cut, first, _ = prp.replica_cut(packets, taken, domain)
+        finished = [packet for packet in range(first) if packet not in cut]
+        written = [packet for packet in finished if prp.parse_replica_packet(packets[packet]) is not None]
+
+        # The nominal reset point lies inside the first cut packet, or after
+        # the packets that the reset lets finish.
+        if held_kind is None or (place == REPLICA_HEADER_WAITING and full == 2):
+            reset_at = begin + prp.HAZARD_MARGIN
+        elif finished:
+            reset_at = begin + sum(len(packets[packet]) for packet in finished) * prp.REP_BEAT_SAMPLES + 10
+        else:
+            reset_at = begin + min(20, len(packets[0]) * prp.REP_BEAT_SAMPLES / 2)
+        ready = max(begin + 3 * REPLICA_PACKET_SAMPLES + 150, reset_at + 3 * REPLICA_PACKET_SAMPLES + 110)
         index += 1
         while window_time(case, index) - RUN_LEAD < ready:
             index += 1
+        if domain == prp.DIV2:
+            while window_first(case, index) < reset_at + REPLICA_PACKET_SAMPLES + LOSS_MARGIN:
+                index += 1
         run_at = window_time(case, index) - RUN_LEAD
 
         for filler in range(fillers):
             case.replica(index - 258 - filler, at=time, note="round %d: filler" % number)
         held = len(case.rep)
-        if place == REPLICA_BETWEEN:
-            reset_at = begin + prp.HAZARD_MARGIN
-        else:
+        if held_kind is not None:
             for slot, satellite in slots.items():
                 case.assign(index, slot, satellite)
-            case.replica(index, at=time, note="round %d: held packet, symbol %d" % (number, case.symbol_number(index)))
-            reset_at = begin + (prp.HAZARD_MARGIN if full == 2 else 20)
-        case.replica(index - 257, at=reset_at + 10, note="round %d: older symbol" % number)
-        case.replica(index - 256, at=reset_at + 10, note="round %d: older symbol" % number)
-        case.replica(index + 256, at=reset_at + 10, note="round %d: newer symbol" % number)
+            held_packets(case, number, held_kind, index, time + lead)
+        if domain == prp.CORE:
+            case.replica(index - 257, at=reset_at + 10, note="round %d: older symbol" % number)
+            case.replica(index - 256, at=reset_at + 10, note="round %d: older symbol" % number)
+        if number + 1 < len(rounds) and rounds[number + 1][5] == RESET_DIV2:
+            case.replica(index - 255, at=reset_at + 10, note="round %d: older symbol, kept" % number)
+        else:
+            case.replica(index + 256, at=reset_at + 10, note="round %d: newer symbol" % number)
 
         start = sum(len(beats) for _, beats, _ in case.rep[:held])
-        closed, committed = cut_counts(place, beat, full)
-        case.resets.append((reset_at, start + closed, start + committed))
-        case.cut_rounds.append({"name": name, "place": place, "beat": beat, "full": full, "div2": div2,
-                                "held": held, "closed": start + closed, "committed": start + committed,
-                                "clear": clear})
+        taken = tuple(start + count for count in taken)
+        case.resets.append((reset_at, domain, taken))
+        case.cut_rounds.append({"name": name, "place": place, "beat": beat, "full": full, "reset": reset,
+                                "domain": domain, "held": held, "taken": taken, "closed": taken[0],
+                                "committed": taken[3], "cut": [held + packet for packet in cut],
+                                "first": held + first, "written_before": len(written), "clear": clear})
 
         case.schedule(run_at, index, 0x03, 1, 1, 1)
         case.send(run_at, prp.control_packet(1), "CONTROL run, round %d" % number)
         case.send(run_at, prp.control_packet(0), "CONTROL stop, round %d" % number)
         time = window_time(case, index) + 300
-        leftover = 1
+        if domain == prp.DIV2 and written:
+            time += CORRELATED_EXTRA
+            leftover += 1
+        else:
+            leftover = 1
 
+
+def build_replica_cut(lags):
+    satellites = make_satellites(2, 71)
+    case = Case("replica_cut", lags, grid_start=150, base_symbol=0x6000, satellites=satellites, seed=72)
+    slots = {0: satellites[0], 1: satellites[1]}
+    configure_slots(case, 0, slots, ref_index=8, loops=set())
+    rounds = [(name, None if place == REPLICA_BETWEEN else HELD_GOOD, place, beat, full,
+               RESET_CORE_DIV2 if div2 else RESET_CORE) for name, place, beat, full, div2 in REPLICA_ROUNDS]
+    play_rounds(case, slots, rounds)
     case.notes.append(
         "Replica packets cut by a core reset, in %d rounds played with the block stopped and slots 0 and 1 "
         "configured with their loops off. Each round clears the flags, sends fillers until the buffers hold "
@@ -765,9 +876,29 @@ def build_replica_cut(lags):
     return case
 
 
+def build_replica_flags(lags):
+    satellites = make_satellites(2, 81)
+    case = Case("replica_flags", lags, grid_start=170, base_symbol=0x5000, satellites=satellites, seed=82)
+    slots = {0: satellites[0], 1: satellites[1]}
+    configure_slots(case, 0, slots, ref_index=9, loops=set())
+
+    # A held packet of a few beats is cut within a sample of its start, so
+    # it is sent once the CONTROL that clears the flags has taken effect.
+    play_rounds(case, slots, REPLICA_FLAG_ROUNDS, lead=10)
+    case.notes.append(
+        "Flags and buffers of the replica port at a reset, in %d rounds played like those of the replica_cut "
+        "case: bad packets cut by a core reset or finished just before it, a header held behind the commit of "
+        "the packet before, and a div2 reset alone at the last beat of a good packet. H is the div2 edge on "
+        "which the core's hold reaches the port, and d3 and d4 are the third and fourth div2 edges after "
+        "rst_div2_n falls. The round's symbol is reported replica missing unless a div2 reset lets its held "
+        "packet finish. The packet is then correlated, and the next round starts with both buffers full."
+        % len(REPLICA_FLAG_ROUNDS))
+    return case
+
+
 BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload_and_recovery,
             "segments": build_segments, "errors": build_errors, "sequence": build_sequence,
-            "replica_cut": build_replica_cut}
+            "replica_cut": build_replica_cut, "replica_flags": build_replica_flags}
 
 
 # OUTPUT
@@ -779,10 +910,10 @@ def write_lines(path, lines):
 
 
 def finish(case, folder):
-    rough = case.dry_run(20 * prp.SYMBOL_LENGTH)
+    rough = case.dry_run(32 * prp.SYMBOL_LENGTH)
     reach = rough.end_time
     if case.covers_followups:
-        reach = max([reach] + [followup.dry_run(20 * prp.SYMBOL_LENGTH).end_time for followup in case.followups])
+        reach = max([reach] + [followup.dry_run(32 * prp.SYMBOL_LENGTH).end_time for followup in case.followups])
     length = int(reach) + 400
     samples_i, samples_q = render(case.satellites, case.grid_start, length, case.seed)
     model = case.run(samples_i, samples_q, compute=True)
@@ -832,30 +963,31 @@ def write_case(case, model, folder, total, end, samples_i, samples_q):
     write_info(case, model, folder, total, end)
 
 
-# One line a round: place, div2 reset, buffers full before the held packet,
-# held packet, its beat in the port register at the hold, beats taken at the
-# hold and three div2 edges before, packet whose header then waits, CONTROL
-# that clears the flags, result beats before the round.
+# One line a round: place, reset (0 core, 1 core and div2, 2 div2 alone),
+# buffers full before the held packet, held packet, its beat two div2 edges
+# before the port's closing edge, beats taken at that edge and three div2
+# edges before, packet whose header then waits, CONTROL that clears the
+# flags, result beats before the round.
 def cut_rows(case, model):
     packets = [beats for _, beats, _ in case.rep]
     rows = []
     for number, (cut_round, reset) in enumerate(zip(case.cut_rounds, model.reset_log)):
-        closed = cut_round["closed"]
-        committed = cut_round["committed"]
-        held = cut_round["held"]
-        cut, first = prp.replica_cut(packets, closed, committed)
-        written, waiting, _ = prp.replica_core_reset(packets, closed, committed)
-        between = cut_round["place"] == REPLICA_BETWEEN
-        if cut != ([] if between else [held]) or first != (held if between else held + 1) or waiting is None:
-            raise prp.ModelError("round %d: the reset point does not cut the held packet alone" % number)
-        if reset["full"] != cut_round["full"]:
-            raise prp.ModelError("round %d: %d buffers full at the reset, not %d" % (number, reset["full"], cut_round["full"]))
-        taken = [record["number"] for record in model.rep_log if record["began"] >= reset["time"]]
-        if taken[:2] != [packet for packet, _, _ in written]:
-            raise prp.ModelError("round %d: the model writes packets %s after the reset" % (number, taken[:2]))
+        taken = cut_round["taken"]
+        domain = cut_round["domain"]
+        cut, first, _ = prp.replica_cut(packets, taken, domain)
+        written, waiting, _ = prp.replica_reset(packets, taken, domain, reset["free"])
+        if cut != cut_round["cut"] or first != cut_round["first"] or waiting is None:
+            raise prp.ModelError("round %d: the reset point does not cut the round's packets as planned" % number)
+        full = cut_round["full"] + cut_round["written_before"]
+        if reset["full"] != full:
+            raise prp.ModelError("round %d: %d buffers full at the reset, not %d" % (number, reset["full"], full))
+        taken_after = [record["number"] for record in model.rep_log if record["began"] >= reset["time"]]
+        if taken_after[:len(written)] != [packet for packet, _, _ in written]:
+            raise prp.ModelError("round %d: the model writes packets %s after the reset"
+                                 % (number, taken_after[:len(written)]))
         results = sum(case.lags + 3 for report in model.report_log if report["start"] < reset["time"])
-        fields = [cut_round["place"], int(cut_round["div2"]), cut_round["full"], held, cut_round["beat"], closed,
-                  committed, waiting, cut_round["clear"], results]
+        fields = [cut_round["place"], cut_round["reset"], cut_round["full"], cut_round["held"], cut_round["beat"],
+                  taken[0], taken[3], waiting, cut_round["clear"], results]
         rows.append(" ".join("%04x" % field for field in fields))
         cut_round["waiting"] = waiting
         cut_round["written"] = written
@@ -879,13 +1011,17 @@ def write_info(case, model, folder, total, end):
     if case.preamble or case.event_points:
         lines.append("")
     if case.cut_rounds:
-        lines.append("Rounds (held packet, beats taken at the hold and three div2 edges before, packets written "
-                     "after the reset with their buffers, packet whose header then waits):")
+        closing = "the hold"
+        if any(cut_round["reset"] == RESET_DIV2 for cut_round in case.cut_rounds):
+            closing = "the port's closing edge"
+        lines.append("Rounds (held packet, beats taken at %s and three div2 edges before, packets written "
+                     "after the reset with their buffers, packet whose header then waits):" % closing)
         for number, cut_round in enumerate(case.cut_rounds):
             lines.append("  %d  %s%s: packet %d, beats %d and %d, written %s, waiting %d"
-                         % (number, cut_round["name"], " (div2 reset as well)" if cut_round["div2"] else "",
+                         % (number, cut_round["name"], RESET_NOTES[cut_round["reset"]],
                             cut_round["held"], cut_round["closed"], cut_round["committed"],
-                            ", ".join("%d in %d" % (packet, buffer) for packet, buffer, _ in cut_round["written"]),
+                            ", ".join("%d in %d" % (packet, buffer) for packet, buffer, _ in cut_round["written"])
+                            or "none",
                             cut_round["waiting"]))
         lines.append("")
     lines.append("Configuration packets (send point in samples):")

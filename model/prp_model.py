@@ -200,48 +200,92 @@ def parse_replica_packet(beats):
     return symbol, bits_i, bits_q
 
 
-# REPLICA PORT AT A CORE RESET
-# The point of a core reset is given by two counts of replica beats taken at
-# the port: those taken up to the div2 edge on which the core's hold first
-# reaches the port, the last edge on which rep_tready can be high, and those
-# taken up to three div2 edges before it. A packet whose tlast falls within
-# the second count had its buffer committed before the hold. Every other
-# packet with its header within the first count is cut, a header still
-# waiting for a buffer included.
-def replica_cut(packets, closed, committed):
-    if committed > closed:
-        raise ModelError("more beats committed than taken")
+# REPLICA PORT AT A RESET
+# The point of a reset is given by four counts of replica beats taken at the
+# port: up to its closing edge, the last div2 edge on which a beat can
+# transfer, and up to one, two and three div2 edges before it. For a core
+# reset the closing edge is the first div2 edge that sees the core's hold,
+# for a div2 reset alone the fourth div2 edge after rst_div2_n falls. A
+# core reset at the same time as a div2 reset is modelled as a core reset.
+CORE = "core"
+DIV2 = "div2"
+
+
+# Position of the beat at which the port finds a replica packet bad, or
+# None for a good packet. The header shows a wrong type and a one-beat
+# packet, the beat with an early tlast a short packet, and beat 512 without
+# tlast an overlong one.
+def replica_defect(beats):
+    if (beats[0][0] >> 24) & 0xFF != REPLICA_HEADER or len(beats) == 1:
+        return 0
+    if len(beats) < REPLICA_BEATS:
+        return len(beats) - 1
+    if len(beats) > REPLICA_BEATS:
+        return REPLICA_BEATS - 1
+    return None
+
+
+# The packets that the reset cuts, the first packet whose header comes after
+# the closing edge, and the sticky flags that the cut sets.
+#
+# At a core reset a good packet is finished when its tlast came three div2
+# edges before the closing edge, since the commit takes two more edges after
+# the last write, and a bad packet when its tlast came two edges before. Any
+# other packet with its header taken by the closing edge is cut, a header
+# still waiting for a buffer included. A cut packet sets the reset flag, and
+# the bad-packet flag when its header is bad or the beat that shows its
+# length error came two edges before the closing edge or earlier.
+#
+# A div2 reset alone finishes every packet whose tlast came by the closing
+# edge, and the writer enters its reset two div2 edges later. A commit still
+# due then is sent, and its packet sets the reset flag as well.
+def replica_cut(packets, taken, domain=CORE):
+    closing, one_before, two_before, three_before = taken
+    if not closing >= one_before >= two_before >= three_before >= 0:
+        raise ModelError("beat counts %r do not grow towards the closing edge" % (taken,))
     cut = []
+    flags = 0
     start = 0
     for number, beats in enumerate(packets):
-        if start >= closed:
-            return cut, number
+        if start >= closing:
+            return cut, number, flags
         end = start + len(beats)
-        if end > committed:
+        defect = replica_defect(beats)
+        if domain == CORE:
+            finished = end <= (three_before if defect is None else two_before)
+            seen = defect is not None and (defect == 0 or start + defect < two_before)
+        else:
+            finished = end <= closing
+            seen = defect is not None and start + defect < closing
+            if finished and defect is None and end > one_before:
+                flags |= FLAG_RESET
+        if not finished:
             cut.append(number)
+            flags |= FLAG_RESET
+            if seen:
+                flags |= FLAG_BAD_PACKET
         start = end
-    return cut, len(packets)
+    return cut, len(packets), flags
 
 
 # The packets written after the reset, as (number, buffer, symbol), the
 # packet whose header then waits while nothing frees a buffer, and the
-# sticky flags that the replica port sets. The reset empties both buffers,
-# so buffer 0 is filled first. A div2 reset at the same time gives the same
-# outcome.
-def replica_core_reset(packets, closed, committed):
-    cut, first = replica_cut(packets, closed, committed)
-    flags = FLAG_RESET if cut else 0
+# sticky flags that the replica port sets. A core reset empties both
+# buffers, so buffer 0 is filled first. After a div2 reset alone only the
+# buffers that were free take packets.
+def replica_reset(packets, taken, domain=CORE, free=(0, 1)):
+    cut, first, flags = replica_cut(packets, taken, domain)
     written = []
     waiting = None
     for number in range(first, len(packets)):
-        if len(written) == 2:
+        if len(written) == len(free):
             waiting = number
             break
         parsed = parse_replica_packet(packets[number])
         if parsed is None:
             flags |= FLAG_BAD_PACKET
         else:
-            written.append((number, len(written), parsed[0]))
+            written.append((number, free[len(written)], parsed[0]))
     return written, waiting, flags
 
 
@@ -539,8 +583,8 @@ class PrpModel:
             self.post(cfg_packets[0][0], self.cfg_send)
         if rep_packets:
             self.post(rep_packets[0][0], self.rep_try)
-        for at, closed, committed in resets:
-            self.post(at, self.core_reset, closed, committed)
+        for at, domain, taken in resets:
+            self.post(at, self.domain_reset, domain, taken)
         while self.events:
             time, _, action, arguments = heapq.heappop(self.events)
             self.now = time
@@ -653,30 +697,31 @@ class PrpModel:
         self.buffers[buffer] = None
         self.post(self.now, self.rep_try)
 
-    # CORE RESET
+    # RESET OF ONE DOMAIN
     # Modelled only while the block is stopped and idle. The nominal timing
     # must agree with the counts: packets before the cut complete, cut ones
     # in transfer or waiting, and none after them begun.
-    def core_reset(self, closed, committed):
+    def domain_reset(self, domain, taken):
         if self.running or self.now < self.core_free or self.report_busy or self.report_order:
-            raise ModelError("core reset at sample %.1f while the block is not stopped and idle" % self.now)
-        cut, first = replica_cut([beats for _, beats in self.rep_packets], closed, committed)
+            raise ModelError("%s reset at sample %.1f while the block is not stopped and idle" % (domain, self.now))
+        cut, first, flags = replica_cut([beats for _, beats in self.rep_packets], taken, domain)
         written = {record["number"] for record in self.rep_log}
         for number in set(range(first)) - self.rep_dropped:
             if (number in cut) == (number in written):
-                raise ModelError("core reset at sample %.1f: replica packet %d is %s in the nominal timing"
-                                 % (self.now, number, "written" if number in written else "not written"))
+                raise ModelError("%s reset at sample %.1f: replica packet %d is %s in the nominal timing"
+                                 % (domain, self.now, number, "written" if number in written else "not written"))
         if self.rep_next > first:
-            raise ModelError("core reset at sample %.1f: replica packet %d has begun" % (self.now, first))
+            raise ModelError("%s reset at sample %.1f: replica packet %d has begun" % (domain, self.now, first))
         self.rep_dropped.update(cut)
-        self.reset_log.append({"time": self.now, "cut": cut, "first": first,
-                               "full": sum(content is not None for content in self.buffers)})
+        full = sum(content is not None for content in self.buffers)
 
-        # The DFE cannot wait, so the closed sample port loses beats.
-        self.sticky |= FLAG_TIMEBASE_LOST
-        if cut:
-            self.sticky |= FLAG_RESET
-        self.buffers = [None, None]
+        # The DFE cannot wait, so the closed sample port loses beats. Only
+        # the core reset empties the buffers.
+        self.sticky |= FLAG_TIMEBASE_LOST | flags
+        if domain == CORE:
+            self.buffers = [None, None]
+        self.reset_log.append({"time": self.now, "domain": domain, "cut": cut, "first": first, "full": full,
+                               "free": tuple(buffer for buffer in (0, 1) if self.buffers[buffer] is None)})
         self.buffer_reserved = [False, False]
         self.rep_epoch += 1
         self.rep_busy = False

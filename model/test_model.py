@@ -235,60 +235,130 @@ class ReplicaCutTest(unittest.TestCase):
         self.packets = [prp.replica_packet(symbol, bits, bits) for symbol in (10, 11, 12, 13, 14, 15)]
         self.start = [prp.REPLICA_BEATS * number for number in range(len(self.packets))]
 
-    def outcome(self, closed, committed):
-        written, waiting, flags = prp.replica_core_reset(self.packets, closed, committed)
+    def reshape(self, number, length=None, header=None):
+        words = [data for data, _ in self.packets[number]]
+        if header is not None:
+            words[0] = (header << 24) | (words[0] & 0xFFFF)
+        if length is not None:
+            words = (words + [0] * length)[:length]
+        self.packets[number] = prp.packet_beats(words)
+        self.start = [sum(len(beats) for beats in self.packets[:number]) for number in range(len(self.packets))]
+
+    # Counts at the closing edge and one, two and three div2 edges before,
+    # with beat `beat` of the packet that starts at `start` in the port
+    # register at the closing edge and the beats flowing up to `end`.
+    def flowing(self, start, beat, end):
+        return tuple(max(start, min(start + beat + 2 - edges, end)) for edges in range(4))
+
+    def outcome(self, taken, domain=prp.CORE, free=(0, 1)):
+        written, waiting, flags = prp.replica_reset(self.packets, taken, domain, free)
         return [(number, buffer) for number, buffer, _ in written], waiting, flags
 
     def test_between_packets_cuts_nothing(self):
         a = self.start[1]
-        self.assertEqual(self.outcome(a, a), ([(1, 0), (2, 1)], 3, 0))
+        self.assertEqual(self.outcome((a, a, a, a)), ([(1, 0), (2, 1)], 3, 0))
 
     def test_waiting_header_is_cut(self):
         a = self.start[1]
-        self.assertEqual(self.outcome(a + 2, a + 2), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
-        self.assertEqual(self.outcome(a + 2, a), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
-        self.assertEqual(self.outcome(a + 1, a + 1), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+        self.assertEqual(self.outcome((a + 2,) * 4), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+        self.assertEqual(self.outcome((a + 2, a + 1, a, a)), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+        self.assertEqual(self.outcome((a + 1,) * 4), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
 
     def test_packet_in_transfer_is_cut(self):
         a = self.start[1]
         for beat in (1, 300, 512):
-            closed = a + min(beat + 2, prp.REPLICA_BEATS)
-            self.assertEqual(self.outcome(closed, a + beat - 1), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+            taken = self.flowing(a, beat, self.start[2])
+            self.assertEqual(self.outcome(taken), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
 
     def test_commit_decides(self):
         b = self.start[2]
-        self.assertEqual(self.outcome(b, b - 1), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
-        self.assertEqual(self.outcome(b, b), ([(2, 0), (3, 1)], 4, 0))
+        self.assertEqual(self.outcome((b, b, b, b - 1)), ([(2, 0), (3, 1)], 4, prp.FLAG_RESET))
+        self.assertEqual(self.outcome((b, b, b, b)), ([(2, 0), (3, 1)], 4, 0))
 
     def test_next_header_with_last_beat_is_cut_too(self):
         b = self.start[2]
-        cut, first = prp.replica_cut(self.packets, b + 1, b - 2)
-        self.assertEqual((cut, first), ([1, 2], 3))
-        self.assertEqual(self.outcome(b + 1, b - 2), ([(3, 0), (4, 1)], 5, prp.FLAG_RESET))
+        cut, first, flags = prp.replica_cut(self.packets, (b + 1, b, b - 1, b - 2))
+        self.assertEqual((cut, first, flags), ([1, 2], 3, prp.FLAG_RESET))
+        self.assertEqual(self.outcome((b + 1, b, b - 1, b - 2)), ([(3, 0), (4, 1)], 5, prp.FLAG_RESET))
+
+    def test_header_behind_a_commit_is_cut(self):
+        b = self.start[2]
+        self.assertEqual(prp.replica_cut(self.packets, (b + 2, b + 2, b + 1, b)), ([2], 3, prp.FLAG_RESET))
 
     def test_bad_packet_after_the_reset(self):
-        self.packets[2] = self.packets[2][:-1]
-        self.packets[2][-1] = (self.packets[2][-1][0], True)
+        self.reshape(2, length=prp.REPLICA_BEATS - 1)
         a = self.start[1]
-        self.assertEqual(self.outcome(a + 2, a + 2), ([(3, 0), (4, 1)], 5, prp.FLAG_RESET | prp.FLAG_BAD_PACKET))
+        self.assertEqual(self.outcome((a + 2,) * 4), ([(3, 0), (4, 1)], 5, prp.FLAG_RESET | prp.FLAG_BAD_PACKET))
+
+    def test_bad_packet_being_dropped_is_cut(self):
+        both = prp.FLAG_RESET | prp.FLAG_BAD_PACKET
+        self.reshape(1, header=0x00)
+        a = self.start[1]
+        for beat in (1, 100):
+            self.assertEqual(prp.replica_cut(self.packets, self.flowing(a, beat, self.start[2])), ([1], 2, both))
+        self.reshape(1, length=531, header=prp.REPLICA_HEADER)
+        a = self.start[1]
+        for beat in (513, 520, 530):
+            self.assertEqual(prp.replica_cut(self.packets, self.flowing(a, beat, self.start[2])), ([1], 2, both))
+
+    def test_packet_without_commit_ends_two_edges_later(self):
+        for length in (1, 10, 531):
+            self.setUp()
+            self.reshape(1, length=length)
+            a = self.start[1]
+            end = self.start[2]
+            self.assertEqual(prp.replica_cut(self.packets, self.flowing(a, length, end)), ([], 2, 0))
+            cut, first, flags = prp.replica_cut(self.packets, self.flowing(a, length - 1, end))
+            self.assertEqual((cut, first, flags & prp.FLAG_RESET), ([1], 2, prp.FLAG_RESET))
+
+    def test_cut_hides_a_length_error_seen_late(self):
+        cases = ((1, None, 0, True), (prp.REPLICA_BEATS, 0x00, 0, True), (10, None, 9, False),
+                 (531, None, 512, False), (531, None, 513, True))
+        for length, header, beat, reported in cases:
+            self.setUp()
+            self.reshape(1, length=length, header=header)
+            a = self.start[1]
+            cut, _, flags = prp.replica_cut(self.packets, self.flowing(a, beat, self.start[2]))
+            self.assertEqual(cut, [1])
+            self.assertEqual(flags, prp.FLAG_RESET | (prp.FLAG_BAD_PACKET if reported else 0))
+
+    def test_div2_reset_alone(self):
+        b = self.start[2]
+        self.assertEqual(self.outcome((b, b, b - 1, b - 2), prp.DIV2, ()), ([], 2, 0))
+        self.assertEqual(self.outcome((b, b - 1, b - 2, b - 3), prp.DIV2, ()), ([], 2, prp.FLAG_RESET))
+        self.assertEqual(self.outcome((b - 1, b - 2, b - 3, b - 4), prp.DIV2, (0,)), ([(2, 0)], 3, prp.FLAG_RESET))
+        self.reshape(1, length=10)
+        b = self.start[2]
+        self.assertEqual(prp.replica_cut(self.packets, (b, b - 1, b - 2, b - 3), prp.DIV2), ([], 2, 0))
 
     def test_model_drops_the_cut_packet(self):
         zeros = np.zeros(10, dtype=np.int64)
         model = prp.PrpModel(32, zeros, zeros)
         replicas = [(0, packet) for packet in self.packets[:5]]
         closed = self.start[2] + 2
-        model.simulate([(0, prp.control_packet(0, clear=1))], replicas, [(400, closed, closed)])
+        model.simulate([(0, prp.control_packet(0, clear=1))], replicas, [(400, prp.CORE, (closed,) * 4)])
         self.assertEqual(model.reset_log[0]["cut"], [2])
         self.assertEqual(model.reset_log[0]["full"], 2)
         self.assertEqual([content[0] for content in model.buffers], [13, 14])
+        self.assertEqual(model.sticky, prp.FLAG_TIMEBASE_LOST | prp.FLAG_RESET)
+
+    def test_model_keeps_the_buffers_at_a_div2_reset(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        replicas = [(0, packet) for packet in self.packets[:3]]
+        b = self.start[2]
+        model.simulate([(0, prp.control_packet(0, clear=1))], replicas, [(300, prp.DIV2, (b, b - 1, b - 2, b - 3))])
+        self.assertEqual(model.reset_log[0]["free"], ())
+        self.assertEqual([content[0] for content in model.buffers], [10, 11])
         self.assertEqual(model.sticky, prp.FLAG_TIMEBASE_LOST | prp.FLAG_RESET)
 
     def test_model_checks_the_nominal_timing(self):
         zeros = np.zeros(10, dtype=np.int64)
         model = prp.PrpModel(32, zeros, zeros)
         replicas = [(0, packet) for packet in self.packets[:3]]
+        a = self.start[0]
         with self.assertRaises(prp.ModelError):
-            model.simulate([], replicas, [(400, self.start[0] + 2, self.start[0])])
+            model.simulate([], replicas, [(400, prp.CORE, (a + 2, a + 1, a, a))])
 
     def test_replica_cut_case(self):
         case = gen_cases.build_replica_cut(32)
@@ -299,6 +369,20 @@ class ReplicaCutTest(unittest.TestCase):
         expected = [prp.FLAG_REPLICA_MISSING | prp.FLAG_TIMEBASE_LOST] * 2
         expected += [prp.FLAG_REPLICA_MISSING | prp.FLAG_TIMEBASE_LOST | prp.FLAG_RESET] * (2 * len(case.cut_rounds) - 2)
         self.assertEqual(flags, expected)
+
+    def test_replica_flags_case(self):
+        case = gen_cases.build_replica_flags(32)
+        model = case.dry_run(32 * prp.SYMBOL_LENGTH)
+        self.assertEqual(model.hazards(), [])
+        gen_cases.cut_rows(case, model)
+        missing = prp.FLAG_REPLICA_MISSING | prp.FLAG_TIMEBASE_LOST
+        cut = missing | prp.FLAG_RESET
+        bad = missing | prp.FLAG_BAD_PACKET
+        expected = [cut | prp.FLAG_BAD_PACKET] * 4 + [bad, cut | prp.FLAG_BAD_PACKET, bad, cut, bad]
+        expected += [cut | prp.FLAG_BAD_PACKET] * 2 + [cut, cut, prp.FLAG_TIMEBASE_LOST, cut]
+        expected += [prp.FLAG_TIMEBASE_LOST | prp.FLAG_RESET]
+        flags = [report["flags"] for report in model.report_log]
+        self.assertEqual(flags, [flag for flag in expected for _ in range(2)])
 
 
 class CaseTest(unittest.TestCase):
