@@ -84,19 +84,20 @@
      rep_pause = 1'b1;
    endtask
  
-@@ -1671,6 +1674,206 @@
+@@ -1671,6 +1674,220 @@
      finish_compared_play();
    endtask
  
-+  // REPLICA PACKETS CUT BY A CORE RESET
-+  // The rounds of the replica_cut case, played with the block stopped. Each
-+  // resets the core where the case puts the hold in its held packet, checks
-+  // rep_tready up to the first beat after the reset, and then expects the
-+  // port to hold the header that the model names, two packets later. The
-+  // compared results carry the reset flag.
++  // REPLICA PACKETS AT A RESET
++  // The rounds of the replica_cut and replica_flags cases, played with the
++  // block stopped. Each resets the core, the div2 domain or both where the
++  // case puts the port's closing edge in its held packets, checks rep_tready
++  // up to the first beat after the reset, and then expects the port to hold
++  // the header that the model names. The compared results carry the flags.
 +  localparam int CUT_BETWEEN = 0;
 +  localparam int CUT_HEADER_WAITING = 1;
 +  localparam int CUT_HEADER_TAKEN = 2;
++  localparam int CUT_BACK_TO_BACK = 6;
 +  localparam int CUT_FIELDS = 10;
 +  localparam int CUT_ROUNDS = 16;
 +
@@ -110,16 +111,19 @@
 +  // The core's hold rises on the third core edge after rst_core_n falls and
 +  // drops on the sixth after it rises. The port's div2 registers see it on
 +  // the next div2 edge, one or two core edges later, and a beat can still
-+  // transfer on the edge that closes the port. A div2 reset released with
-+  // the core's keeps the port closed up to the sixth div2 edge after
-+  // rst_div2_n rises.
-+  task automatic watch_replica_ready(input int round, input longint close_edge, input logic with_div2);
++  // transfer on the edge that closes the port. A div2 reset closes the port
++  // after the fourth div2 edge once rst_div2_n falls and keeps it closed up
++  // to the sixth div2 edge after rst_div2_n rises.
++  task automatic watch_replica_ready(input int round, input longint close_edge, input logic [2:0] mask);
 +    longint open_edge;
++    longint core_open;
 +    open_edge = 0;
 +    forever begin
 +      @(posedge clk_div2);
-+      if (open_edge == 0 && rst_core_n) begin
-+        open_edge = next_div2_edge(released_edge[CORE] + (with_div2 ? 11 : 7));
++      if (open_edge == 0 && (rst_core_n || !mask[CORE]) && (rst_div2_n || !mask[DIV2])) begin
++        core_open = mask[CORE] ? released_edge[CORE] + 7 : 0;
++        open_edge = mask[DIV2] ? released_edge[DIV2] + 11 : 0;
++        open_edge = next_div2_edge(core_open > open_edge ? core_open : open_edge);
 +      end
 +      if (core_edges > close_edge && (open_edge == 0 || core_edges <= open_edge) && rep_tready) begin
 +        fail($sformatf("replica cut round %0d: rep_tready high on core edge %0d, while the port must stay closed from core edge %0d",
@@ -138,7 +142,8 @@
 +
 +  task automatic replica_cut_round(input int round);
 +    int place;
-+    logic with_div2;
++    int reset;
++    logic div2_alone;
 +    int full;
 +    int held;
 +    int beat;
@@ -155,7 +160,7 @@
 +    longint close_edge;
 +    logic [2:0] mask;
 +    place = int'(cut_table[CUT_FIELDS * round]);
-+    with_div2 = cut_table[CUT_FIELDS * round + 1] != 16'd0;
++    reset = int'(cut_table[CUT_FIELDS * round + 1]);
 +    full = int'(cut_table[CUT_FIELDS * round + 2]);
 +    held = int'(cut_table[CUT_FIELDS * round + 3]);
 +    beat = int'(cut_table[CUT_FIELDS * round + 4]);
@@ -164,8 +169,9 @@
 +    waiting = int'(cut_table[CUT_FIELDS * round + 7]);
 +    clear = int'(cut_table[CUT_FIELDS * round + 8]);
 +    results = int'(cut_table[CUT_FIELDS * round + 9]);
-+    mask = with_div2 ? 3'b011 : 3'b001;
-+    next = place == CUT_BETWEEN ? held : held + 1;
++    div2_alone = reset == 2;
++    mask = div2_alone ? 3'b010 : reset == 1 ? 3'b011 : 3'b001;
++    next = place == CUT_BETWEEN ? held : place == CUT_BACK_TO_BACK ? held + 2 : held + 1;
 +
 +    // flags cleared, the round before reported, fillers taken
 +    rep_hold = held;
@@ -204,8 +210,10 @@
 +      fall = core_edges;
 +    end else begin
 +      // The header is offered on the div2 edge after the release and taken
-+      // on the next. Beat b is then in the input register on the div2 edge
-+      // 2b + 2 core edges after the header's, which the hold must reach.
++      // on the next. Beat b then transfers 2b + 2 core edges after the
++      // header is offered, two div2 edges before the port must close. A
++      // div2 reset alone closes the port four core edges later than the
++      // core's hold, so it falls that much earlier.
 +      do @(negedge clk_core); while (!div2_edge);
 +      offered = core_edges + 2;
 +      rep_hold = next;
@@ -213,19 +221,21 @@
 +        wait_core(2);
 +        rep_pause = 1'b1;
 +        fall = offered + 10 + round % 2;
++      end else if (div2_alone) begin
++        fall = offered + 2 * beat - 4 + round % 2;
 +      end else begin
 +        fall = offered + 2 * beat - round % 2;
 +      end
 +      while (core_edges < fall) @(negedge clk_core);
 +    end
 +    div2_reference = core_edges - (div2_edge ? 0 : 1);
-+    close_edge = next_div2_edge(fall + 4);
++    close_edge = next_div2_edge(fall + (div2_alone ? 7 : 4));
 +    note($sformatf("replica cut round %0d: reset %b asserted after core edge %0d, the port closes on core edge %0d",
 +                   round, mask, fall, close_edge));
 +
 +    fork
 +      hold_resets(mask, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
-+      watch_replica_ready(round, close_edge, with_div2);
++      watch_replica_ready(round, close_edge, mask);
 +      begin
 +        while (core_edges < close_edge + 1) @(negedge clk_core);
 +        if (rep_taken_after[close_edge % 16] != closed || rep_taken_after[(close_edge - 6) % 16] != committed) begin
@@ -255,14 +265,18 @@
 +    end
 +  endtask
 +
-+  task automatic run_replica_cuts();
++  // Each case's model starts with both buffers free, so a core reset empties
++  // them first.
++  task automatic run_replica_cuts(input string name);
 +    logic present;
 +    int rounds;
 +    smp_run = 1'b0;
 +    rep_run = 1'b0;
 +    cfg_run = 1'b0;
 +    wait (!cfg_active && !rep_active && !smp_tvalid);
-+    load_case("replica_cut");
++    hold_resets(3'b001, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
++    wait_core(64);
++    load_case(name);
 +    for (int i = 0; i < CUT_FIELDS * CUT_ROUNDS; i++) begin
 +      cut_table[i] = '1;
 +    end
@@ -273,7 +287,7 @@
 +      rounds = rounds + 1;
 +    end
 +    if (rounds == 0) begin
-+      fail("case replica_cut gives no rounds");
++      fail($sformatf("case %s gives no rounds", name));
 +      return;
 +    end
 +    choose_gains_offset();
@@ -291,11 +305,21 @@
    // STROBE
    // A strobe sampled on a common rising edge changes nothing; one sampled
    // elsewhere only stretches divided periods. The port edge check and the
-@@ -1962,6 +2165,7 @@
+@@ -1904,7 +2121,7 @@
+     note($sformatf("case %s, seed %0d, core period %0.3f ns", play_name, seed, period_ns));
+     load_case(play_name);
+     watchdog_cycles = 2 * longint'(real'(smp_total) * 8.2) + 200000;
+-    if (run_name == "reset_min") begin
++    if (run_name == "reset_min" || run_name == "reset_core") begin
+       watchdog_cycles = 2 * watchdog_cycles;
+     end
+ 
+@@ -1962,6 +2179,8 @@
        "reset_core": begin
          run_transfer_cut();
          run_single_reset(CORE);
-+        run_replica_cuts();
++        run_replica_cuts("replica_cut");
++        run_replica_cuts("replica_flags");
        end
        "reset_div2": run_single_reset(DIV2);
        "reset_div4": run_single_reset(DIV4);
