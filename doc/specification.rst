@@ -445,11 +445,18 @@ A reset of one domain alone has these effects.
 
 An input packet cut by a reset that closes its port (the domain's own, or the
 core's for the sample and replica streams) is discarded up to and including
-its ``tlast``. A replica header that still waits for a free buffer when the
-core reset begins belongs to a cut packet. A reset between packets discards
-nothing. What firmware does after a reset of one domain, and what the block
-then delivers, is given in the Doubs-PRP interface, section Resets, with the
-replica port's outcome at each point of a packet.
+its ``tlast`` and sets the reset flag. A reset between packets discards
+nothing. At a core reset a replica packet is cut unless the replica port has
+finished it before the core's hold reaches the port. A packet that is
+written is finished with the commit of its buffer, two div2 edges after its
+last write, and a bad packet, which ends without a commit, on the div2 edge
+after its ``tlast``. A replica header that still waits for a free buffer
+therefore belongs to a cut packet, and so does a bad packet that the port is
+already discarding. A div2 reset alone lets the port finish every packet
+whose ``tlast`` it has taken, and keeps the buffers. What firmware does after
+a reset of one domain, and what the block then delivers, is given in the
+Doubs-PRP interface, section Resets, with the replica port's outcome and
+flags at each point of a packet.
 
 Memories
 --------
