@@ -455,64 +455,113 @@ Here the ``clk_core`` edges after a change of ``rst_core_n`` are counted from
 1, the first rising edge after it. The core's hold rises on edge 3 after
 ``rst_core_n`` falls. The replica port sees it on the next ``clk_div2`` edge,
 edge 4 or 5, which we call H. A beat can still transfer on H, and
-``rep_tready`` is low after it.
+``rep_tready`` is low after it. H - 2, H - 4 and H - 6 are the ``clk_div2``
+edges one, two and three before H. The ``clk_core`` edge numbers in this
+section hold only while no ``div_strobe`` is sampled high during the reset. A
+strobe can stretch a ``clk_div2`` period, and the rules then still hold when
+counted in ``clk_div2`` edges.
 
-A packet is cut when its header has transferred on H or earlier and its
-``tlast`` did not transfer on H - 6 or earlier, three ``clk_div2`` edges before
-H. A header still waiting in the input register for a free buffer therefore
-belongs to a cut packet. A cut packet is discarded up to
-and including its ``tlast``, nothing of it is written, and the reset flag is
-set. The beats that the source still offers after the reset are taken at one
-a div2 cycle and dropped. A packet whose ``tlast`` transferred on H - 6 or
-earlier was written to its buffer before the hold, and is lost as the reset
-empties both buffers, without the flag.
+A packet is cut when its header has transferred on H or earlier and the port
+has not finished it before the hold. A good packet ends with the commit of
+its buffer, two ``clk_div2`` edges after its last write, so it is finished
+when its ``tlast`` transferred on H - 6 or earlier. A bad packet ends without
+a commit on the ``clk_div2`` edge after its ``tlast``, so it is finished when
+its ``tlast`` transferred on H - 4 or earlier. A header still waiting in the
+input register for a free buffer therefore belongs to a cut packet, and so
+does a bad packet that the port is already discarding at H. A cut packet is
+discarded up to and including its ``tlast``, nothing of it is written, and
+the reset flag is set. The beats that the source still offers after the
+reset are taken at one a div2 cycle and dropped. A good packet whose
+``tlast`` transferred on H - 6 or earlier was written to its buffer before
+the hold, and is lost as the reset empties both buffers, without the flag.
+
+A cut bad packet also sets the bad-packet flag when the port sees its defect
+before the hold or in the beat that the hold takes. A header other than 0xA5
+and a one-beat packet are always reported, also when the header waits in the
+input register at H. A length error (an early ``tlast``, or beat 512 without
+``tlast``) is reported only when that beat transferred on H - 4 or earlier. A
+length error in a later beat is hidden by the cut and not reported.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 32 22
+   :widths: 34 32 20 14
 
    * - packet on edge H
      - beats transferred
      - outcome
+     - flags
    * - between packets
      - last ``tlast`` on H - 6 or earlier, no header since
-     - nothing cut, flag not set
+     - nothing cut
+     - none
    * - header in the input register, both buffers full
      - header and beat 1, earlier
      - cut
+     - reset
    * - header in the input register, a buffer free
      - header on H - 2 or H
      - cut
+     - reset
+   * - header in the input register behind the commit of the packet before
+     - previous ``tlast`` on H - 6, header on H - 4, beat 1 on H - 2
+     - previous packet written and lost, this one cut
+     - reset
    * - header taken, next beat not offered yet
      - header only, on H - 4 or earlier
      - cut
+     - reset
    * - first div2 cycle after the header is taken
      - header on H - 4, beat 1 on H - 2
      - cut
+     - reset
    * - mid-packet
      - beats up to H
      - cut
+     - reset
    * - last beat in the input register
      - ``tlast`` on H - 2 or H
      - cut
+     - reset
    * - last beat taken, buffer not written
      - ``tlast`` on H - 4
      - cut
+     - reset
+   * - bad packet finished
+     - ``tlast`` on H - 4 or earlier
+     - nothing cut
+     - bad packet
+   * - bad packet being discarded
+     - bad header, or beat 512 without ``tlast``, on H - 4 or earlier, and
+       ``tlast`` later
+     - cut
+     - reset, bad packet
+   * - bad header or one-beat packet in the input register
+     - header on H - 2 or H
+     - cut
+     - reset, bad packet
+   * - length error in the input register
+     - early ``tlast``, or beat 512 without ``tlast``, on H - 2 or H
+     - cut
+     - reset
 
 When a ``tlast`` and the next header both transfer between H - 4 and H, both
 packets are cut.
 
-``rep_tready`` stays low until the hold drops on edge 6 after ``rst_core_n``
-rises. It is high after the next ``clk_div2`` edge, edge 7 or 8, so the first
-beat after the reset transfers on edge 9 or 10. From there the rest of a cut
-packet is dropped. The first packet whose header transfers after that is
-written into buffer 0 and the next into buffer 1. The header of a third waits
-in the input register, and ``rep_tready`` is low after its second beat, until
-the sequencer frees a buffer.
+The flags column gives the replica port's own flags, as seen with the
+schedule stopped and no configuration or result packet open. While the
+schedule runs or such a packet is open, a core reset sets the reset flag
+whatever the replica port holds. The sample port is closed for about as long
+as the replica port, and the DFE offers beats meanwhile, so the
+time-base-lost flag is set as well.
 
-The sample port is closed for about as long, and the DFE offers beats
-meanwhile, so the time-base-lost flag is set as well. A core reset sets the reset flag whatever the replica port holds
-while the schedule runs or a configuration or result packet is open.
+``rep_tready`` is low after H, or already after H - 2 when a header waits
+behind a commit. It stays low until the hold drops on edge 6 after
+``rst_core_n`` rises. It is high after the next ``clk_div2`` edge, edge 7 or
+8, so the first beat after the reset transfers on edge 9 or 10. From there
+the rest of a cut packet is dropped. The first packet whose header transfers
+after that is written into buffer 0 and the next into buffer 1. The header of
+a third waits in the input register, and ``rep_tready`` is low after its
+second beat, until the sequencer frees a buffer.
 
 A div2 reset asserted together with the core reset gives the same outcome. The
 core's hold closes the port first. The div2 reset then clears the input
@@ -520,6 +569,55 @@ register, and the parser discards the rest of a packet that the port has
 opened. ``rep_tready`` stays low until after the sixth ``clk_div2`` edge that
 follows the rise of ``rst_div2_n`` (``clk_core`` edge 11 or 12 when both pins
 rise together), and the first beat transfers on the next ``clk_div2`` edge.
+
+Replica packets at a div2 reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here d1, d2 and so on are the ``clk_div2`` edges after ``rst_div2_n`` falls.
+A beat can still transfer on d4, and ``rep_tready`` is low after it. The
+replica writer enters its reset on d6. A div2 reset alone keeps the contents
+of both buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - packet
+     - outcome
+     - flags
+   * - good packet, ``tlast`` on d3 or earlier
+     - written, buffer full
+     - none
+   * - good packet, ``tlast`` on d4
+     - written, buffer full
+     - reset
+   * - bad packet, ``tlast`` on d4 or earlier
+     - discarded
+     - bad packet
+   * - header on d4 or earlier, ``tlast`` later
+     - cut, its buffer does not become full
+     - reset, and bad packet for a defect that transferred on d4 or earlier
+
+A good packet whose ``tlast`` transferred on d4 is still in its commit step
+when the writer enters its reset. The commit is sent and the packet is
+written whole, yet the reset flag is set. We keep this behaviour, which
+release 1.0 has as well. The flag only errs on the safe side, since firmware
+restarts the block after every reset of one domain (section Resets).
+``rep_tready`` stays low until after the sixth ``clk_div2`` edge that follows
+the rise of ``rst_div2_n``.
+
+When ``rst_div2_n`` falls first and ``rst_core_n`` falls while the div2
+reset is still in progress, the outcome depends on the order in which the
+writer's reset and the core's hold reach the port:
+
+* H on d6 or earlier. The rules of the core reset apply, counted from H, and
+  no beat transfers after d4.
+* H after d6. The writer is already in its reset, so the div2 reset's outcome
+  applies. The core reset then empties both buffers, and a packet that the
+  div2 reset let finish is lost, with the reset flag when its ``tlast``
+  transferred on d4 and without it when it transferred earlier.
+
+``rep_tready`` then stays low until both holds have dropped.
 
 Shared resources
 ----------------
