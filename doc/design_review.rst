@@ -3,7 +3,9 @@ Doubs-PRP design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it and reported the faults they could show,
-and a second review of the plan added six more cases (the last six rows). The
+and a second review of the plan added six more cases (the six rows before the
+last seven). Release 1.1's change to the replica port at a core reset was
+reviewed in the same way, and its seven findings are the last seven rows. The
 table keeps each fault with its fix and the test or run that covers it.
 
 .. list-table::
@@ -229,6 +231,73 @@ table keeps each fault with its fix and the test or run that covers it.
        evaluations of that slot (Doubs-PRP interface, section Configuration
        packets).
      - segments (slot 2 refitted while it tracks)
+   * - A bad replica packet that the port is already discarding when the
+       core's hold reaches it (header 0x00, or an overlong packet past beat
+       512) is cut without the reset flag, while a div2 reset at the same time
+       sets the flag.
+     - medium
+     - The writer's cut term covers every state but idle, so a packet being
+       discarded at H is cut and flagged. The specification and the interface
+       count it as cut (Doubs-PRP interface, section Replica packets at a core
+       reset).
+     - reset_core, replica_flags rounds 0 and 2 (core reset alone) and 1 and
+       3 (with a div2 reset), flags compared with the model's
+   * - A one-beat, short or overlong replica packet whose ``tlast`` transfers
+       on H - 4 is finished before the hold, although the interface called
+       every packet with its ``tlast`` after H - 6 cut.
+     - medium
+     - No RTL change. A packet that ends without a commit is finished on the
+       div2 edge after its ``tlast``, so it is cut only when the ``tlast``
+       transfers on H - 2 or H. The specification, the interface and the
+       model now say so.
+     - reset_core, replica_flags rounds 4, 6 and 8 (``tlast`` on H - 4, not
+       cut) and 5, 7 and 9 (``tlast`` on H - 2, cut)
+   * - The documents gave no rule for the flags of a cut bad packet. A
+       one-beat packet or a header 0x00 waiting at H sets the bad-packet flag,
+       and a short packet with its ``tlast`` on H - 2 or an overlong packet
+       with beat 512 on H - 2 does not.
+     - medium
+     - No RTL change. A cut packet sets the reset flag. It sets the bad-packet
+       flag for a defect that the port sees before the hold or in the beat
+       that the hold takes (a bad header or a one-beat packet, also waiting
+       at H), and a length error hidden by the cut is not reported.
+     - reset_core, replica_flags rounds 5 and 10 (both flags) and 7 and 11
+       (reset flag only)
+   * - A div2 reset alone with the ``tlast`` of a good replica packet on d4,
+       the last edge at which the port accepts, writes the packet whole and
+       still sets the reset flag. Release 1.0 does the same.
+     - medium
+     - No RTL change. The flag errs on the safe side, since firmware restarts
+       after every reset of one domain, and the ECO is kept to the fault at a
+       core reset. The interface gives the outcome for the div2 reset alone
+       and for a div2 reset before and overlapping a core reset.
+     - reset_core, replica_flags rounds 13 (``tlast`` on d3, written, no
+       flag) and 15 (``tlast`` on d4, written, reset flag). No round covers a
+       div2 reset that a core reset overlaps.
+   * - A header taken on H - 4 behind the commit of the packet before, whose
+       ``tlast`` came on H - 6, waits in the input register at H but fits no
+       row of the interface's table, and ``rep_tready`` falls after H - 2.
+     - low
+     - A row for a header held behind a commit is added (Doubs-PRP interface,
+       section Replica packets at a core reset).
+     - reset_core, replica_flags round 12 (the packet before written and
+       lost, this one cut, reset flag)
+   * - The row between packets, flag not set, holds only while the schedule
+       is stopped, so a testbench built from the table fails while the
+       schedule runs.
+     - low
+     - The table's flags column is stated to be the replica port's own flags,
+       seen with the schedule stopped and no configuration or result packet
+       open.
+     - reset_core, every replica_cut and replica_flags round (played that
+       way)
+   * - A ``div_strobe`` sampled during a reset of one domain stretches a div2
+       period, so the ``clk_core`` edge numbers of H and of the reopening no
+       longer match the div2 edge counts.
+     - low
+     - The interface states that its ``clk_core`` edge numbers hold without a
+       strobe during the reset, and that its limits hold in div2 edges.
+     - none, no run samples a strobe during a reset of one domain
 
 Risks
 -----
