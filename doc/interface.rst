@@ -463,10 +463,11 @@ counted in ``clk_div2`` edges.
 
 A packet is cut when its header has transferred on H or earlier and the port
 has not finished it before the hold. A good packet ends with the commit of
-its buffer, two ``clk_div2`` edges after its last write, so it is finished
-when its ``tlast`` transferred on H - 6 or earlier. A bad packet ends without
-a commit on the ``clk_div2`` edge after its ``tlast``, so it is finished when
-its ``tlast`` transferred on H - 4 or earlier. A header still waiting in the
+its buffer, which the port sends on the second ``clk_div2`` edge after the
+``tlast`` and the hold blocks from H on. It is finished when its ``tlast``
+transferred on H - 6 or earlier. A bad packet ends without a commit on the
+``clk_div2`` edge after its ``tlast``, so it is finished when its ``tlast``
+transferred on H - 4 or earlier. A header still waiting in the
 input register for a free buffer therefore belongs to a cut packet, and so
 does a bad packet that the port is already discarding at H. A cut packet is
 discarded up to and including its ``tlast``, nothing of it is written, and

@@ -448,9 +448,9 @@ core's for the sample and replica streams) is discarded up to and including
 its ``tlast`` and sets the reset flag. A reset between packets discards
 nothing. At a core reset a replica packet is cut unless the replica port has
 finished it before the core's hold reaches the port. A packet that is
-written is finished with the commit of its buffer, two div2 edges after its
-last write, and a bad packet, which ends without a commit, on the div2 edge
-after its ``tlast``. A replica header that still waits for a free buffer
+written is finished with the commit of its buffer, on the second div2 edge
+after its ``tlast``, and a bad packet, which ends without a commit, on the
+first. A replica header that still waits for a free buffer
 therefore belongs to a cut packet, and so does a bad packet that the port is
 already discarding. A div2 reset alone lets the port finish every packet
 whose ``tlast`` it has taken, and keeps the buffers. What firmware does after

@@ -229,12 +229,14 @@ def replica_defect(beats):
 # the closing edge, and the sticky flags that the cut sets.
 #
 # At a core reset a good packet is finished when its tlast came three div2
-# edges before the closing edge, since the commit takes two more edges after
-# the last write, and a bad packet when its tlast came two edges before. Any
-# other packet with its header taken by the closing edge is cut, a header
-# still waiting for a buffer included. A cut packet sets the reset flag, and
-# the bad-packet flag when its header is bad or the beat that shows its
-# length error came two edges before the closing edge or earlier.
+# edges before the closing edge, since the port sends the commit two edges
+# after the tlast and the hold blocks it from the closing edge on. A bad
+# packet ends on the edge after its tlast, so it is finished when the tlast
+# came two edges before. Any other packet with its header taken by the
+# closing edge is cut, a header still waiting for a buffer included. A cut
+# packet sets the reset flag, and the bad-packet flag when its header is bad
+# or the beat that shows its length error came two edges before the closing
+# edge or earlier.
 #
 # A div2 reset alone finishes every packet whose tlast came by the closing
 # edge, and the writer enters its reset two div2 edges later. A commit still
