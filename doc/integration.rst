@@ -402,10 +402,49 @@ estimate:
 The port arcs of the models start and end at registers in the block and pass
 no macro.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the replica port's behavior at a core reset (Doubs-PRP
+interface, section Replica packets at a core reset) by a functional ECO on
+release 1.0's routed database. ``make eco-views`` writes its hand-off set into
+``build/doubs_prp_eco/views/``, with the same file names as release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.0
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte. Outline, pin shapes and order and the
+       supply straps are those of release 1.0.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - Unchanged, byte for byte, since the reference registers of the port
+       budgets and their latencies did not move.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - Changed inside the replica port only: 16 gates added and 11 removed,
+       no other cell moved or resized, and 65 nets routed again.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO database.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again. The area grows by 0.67 um2, and no arc moves by more
+       than 2.1 ps at SS or 0.9 ps at FF.
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO database. The worst core-to-div2 setup path
+       now ends at the replica port's input register, with 121.7 ps of slack
+       at SS.
+
+The top level takes release 1.1 by replacing the netlist, GDS, SPEF and
+Liberty of the block. Its floorplan, pin assignment, supply connection and
+constraints need no change.
+
 Status
 ------
 
-Release 1.0 is not signed off, and the README gives its state against each
-target. The views of the release are those that ``make views`` writes from
-the routed database of commit 2a1a491. Note that they come from the flow's
-own extraction and timing, not from the sign-off command's.
+Releases 1.0 and 1.1 are not signed off, and the README gives their state
+against each target. The views of release 1.0 are those that ``make views``
+writes from the routed database of commit 2a1a491, and those of release 1.1
+come from ``make eco-views``. Note that they come from the flow's own
+extraction and timing, not from the sign-off command's.

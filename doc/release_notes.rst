@@ -1,13 +1,65 @@
-Doubs-PRP release 1.0
-=====================
+Doubs-PRP release notes
+=======================
 
 Doubs-PRP is the NTN positioning reference processor of the modem. It keeps
 the last 4,096 DFE samples in a ring, resamples and derotates them along each
 satellite's predicted delay and phase, correlates them against a sign replica
 at 32 lags, adds the lag sums coherently across PRS occasions and closes
-second-order delay and phase loops on the residual. Release 1.0 is one flat
+second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
 clock and a die of 231.498 x 155.790 um.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes one fault of release 1.0. When a core reset began while a
+replica header waited in the port's input register, for example with both
+buffers full, release 1.0 took the header after the reset as the start of a
+new packet and wrote the rest of the cut packet into a buffer. Release 1.1
+drops such a packet up to its ``tlast`` and sets the reset flag, as for a
+packet cut anywhere else. The Doubs-PRP interface, section Replica packets at
+a core reset, gives the outcome at every point of a packet.
+
+The change is three lines of the replica writer, kept as a patch
+(``eco/replica_cut.patch``) that make applies to a copy of the frozen RTL and
+testbench, so that ``make`` still rebuilds release 1.0 exactly. It went to the
+layout as a functional ECO on release 1.0's routed database
+(``flow/eco.tcl``, ``make eco``). Five nets of the replica writer take new
+functions, built from 16 new gates, and 11 gates that drive nothing after the
+change are removed. No other cell of release 1.0 moved, changed size or was
+removed, and the ports, pins, outline, clock trees and supply grid are those
+of release 1.0. The ECO netlist is proved equal to the patched RTL's
+synthesized netlist register by register and to the patched RTL.
+
+An independent review of the change led to one more term in the flag logic
+(a bad packet already being dropped when the hold begins is also reported as
+cut) and to a fuller interface: packets that end without a commit, the flags
+of a cut bad packet, a header held behind a commit and a div2 reset alone.
+The review table gives each finding with its test. The interface's row on
+the replica buffers was also corrected to what the sequencer of both
+releases does: a used buffer is freed when the first slot of a newer symbol
+is due, not after its own symbol's last slot.
+
+The top level takes the new netlist, GDS, SPEF and Liberty (``make
+eco-views``). The LEF, the pin order and both constraint files are unchanged,
+byte for byte. The Doubs-PRP integration notes list the changes file by file.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Release 1.1 is **not signed off**, for the same single reason as release 1.0.
+FIGURES_1_1
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The mutation bar, in both configurations (``doubs_prp:mutants`` and
+  ``doubs_prp_eco:mutants`` in ``signoff/pending``).
+* The other known limitations of release 1.0 below, except the one that this
+  release fixes.
+
+Release 1.0
+-----------
 
 The release is built from commit 2a1a491. Its RTL is the one frozen at
 commit 705ea29. Everything after the freeze changed the tests, the documents,
@@ -17,7 +69,7 @@ block and its views, and the run records "Closure of the mutation bar, reset
 evidence and release 1.0" and "Hand-off reports and views" give its figures.
 
 What is handed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make views`` writes the hand-off set into ``build/doubs_prp/views/``: the
 routed database and DEF, GDS, netlist, SPEF and Liberty at SS and FF, the
@@ -27,7 +79,7 @@ Doubs-PRP integration notes list each file and say how the top level times
 the ports on the divided clocks.
 
 Sign-off state
---------------
+~~~~~~~~~~~~~~
 
 The block is **not signed off**. The sign-off command passes every check but
 one on the release build. The open check is the mutation bar.
@@ -48,7 +100,7 @@ Every target of the specification is met on the release build (see the
 README's table), and every check of our own passes in ``make signoff``.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The planned size of about 52,000 placed cells is exceeded. At the lowest
   accepted ``LAGS`` of 32 the block has 60,012 placed cells. No function was
@@ -61,7 +113,8 @@ Known limitations
   numbers as the interface describes.
 * If a replica header waits in the port's input register while both buffers
   are full and a core reset begins, the block takes that header after the
-  reset as the start of a new packet, although the packet was cut.
+  reset as the start of a new packet, although the packet was cut. Release
+  1.1 fixes this.
 * Equivalence of the hand-off netlist is proved in two steps. The routed
   netlist equals the synthesized one register by register, and equals the
   RTL with registers free. Synthesis drops 131 register bits that no output
@@ -71,6 +124,6 @@ Known limitations
   on random simulation.
 
 Listed misses
--------------
+~~~~~~~~~~~~~
 
 * ``doubs_prp:mutants``: 25 of 30 caught over all modules, 26 needed.

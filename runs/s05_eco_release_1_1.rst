@@ -1,0 +1,109 @@
+Release 1.1: functional ECO for a replica packet cut by a core reset
+=====================================================================
+
+Release 1.0 listed one known fault of the replica port. When a core reset
+began while a replica header waited in the port's input register, for
+example with both buffers full, the block took the header after the reset as
+the start of a new packet and wrote the rest of the cut packet. Release 1.1
+fixes it as a functional ECO on release 1.0's routed database. The RTL and
+testbench of release 1.0 stay as they are, so make still rebuilds that
+database, and the change is a patch that make applies to a copy.
+
+The fault on release 1.0
+------------------------
+
+The interface now gives the outcome at every point of a packet (Doubs-PRP
+interface, section Replica packets at a core reset). The reset_core run plays
+rounds of a core reset at each of those points after its recovery play, and
+compares the packets that the port then takes and the flags with the model.
+With the patched testbench against release 1.0's RTL, ``+test=reset_core
++seed=1`` fails in round 1, the header waiting with both buffers full::
+
+    ERROR run=reset_core t=140647.0 ns: replica cut round 1: the port stalls after the reset with 2 beats of packet 6 taken, where the model writes packets 5 and 6 and holds the header of packet 7
+    ERROR run=reset_core t=144657.5 ns: result beat 70 (packet 58, beat 0): expected tlast=0 data=c0002a0060020000, got tlast=0 data=c000080160020219 (compared bits ffffffffffff0000)
+
+Round 2 (one buffer free) fails there as well, and the other eleven runs pass
+on release 1.0. The ECO configuration plants release 1.0's writer in the
+patched copy as a fault (``eco/fault_1_0.patch``), and the sign-off
+command's faults check sees the same first line::
+
+    PASS  faults       1 of 1 items passed, 97 s
+            pass fault_1_0: caught by bench:run/test=reset_core,seed=1: BENCH FAIL, after: ERROR run=reset_core t=140647.0 ns: replica cut round 1: ...
+
+The patch
+---------
+
+The patch changes three lines of ``prp_replica_writer.v``. While the core's
+reset hold is high, the parser takes a header from the input register even
+with no buffer free and goes to discard, which drops the packet up to its
+``tlast``. The reset-cut flag is set whenever the hold finds the parser inside
+a packet or a beat in the input register. Release 1.0 already discarded a
+packet cut after its header was taken, so the smallest change was to let the
+hold take the waiting header into the same path. A counter or a second state
+was not needed.
+
+The first draft set the flag only in the idle, data and commit states. An
+independent review of the change found that a bad packet already being
+dropped when the hold began then got no reset flag, although a div2 reset at
+the same time set it. The flag term was widened to every state but idle,
+which is also the simpler expression. The review's other findings changed the
+interface and added rounds to the bench, and each is a row of the design
+review table with its test.
+
+The ECO stage
+-------------
+
+``make eco`` runs the stage in ``build/doubs_prp_eco`` from release 1.0's
+routed database:
+
+#. The patched copy is synthesized with the same script and settings as
+   release 1.0.
+#. A paired comparison of that netlist with release 1.0's routed netlist
+   decides every compare point. 88 register inputs of the replica writer
+   differ: the input and skid registers, the state, the symbol and buffer
+   choice and the reset-cut flag, since all of them depend on the writer's
+   consume term.
+#. ``scripts/eco_diff.py`` simulates both netlists bit-parallel from the same
+   register states, with the comparison's witnesses among the patterns, and
+   finds the 88 endpoints again. It then looks for nets of release 1.0 whose
+   loads can take a new value so that every endpoint behind them agrees. Five
+   nets qualify: a term of the input register's enable, the skid register's
+   enable, both next-state bits and the reset-cut flag's term. Their new values come from 16 gates of
+   the new netlist, and 11 gates of release 1.0 are left driving nothing. A
+   simulation of release 1.0's netlist with the edits made agrees with the
+   new netlist at all 13,257 endpoints.
+#. ``flow/eco.tcl`` reads the edit file, finds every object by name, makes
+   the edits and puts each new gate at the mean place of the cells it
+   connects to. The fill beside the new gates is taken out, the new gates are
+   legalized with every start cell locked, and only the nets that gained or
+   lost a pin lose their wires. Global route runs in incremental mode,
+   detailed route finishes with no violation, and the fill and supply
+   connection are redone. Repair would run only on a negative slack after the
+   edits, and none was needed.
+
+A first version of the difference copied each changed register's whole input
+cone from the new netlist. It was correct in simulation but added 112 gates
+and removed 161 (every data bit of the input and skid registers got its own
+new multiplexer), so it was replaced by the search for nets to replace. An
+early version also took the list of differing points from one search alone,
+which listed 43 of the 88 points in one clean run, and the ECO stage stopped
+there. The comparison now gives the count from a sweep that decides every
+point, and the simulation has to reach that count exactly. Fed a count of 89,
+or a listed point that does not differ (``command_req``), the script stops::
+
+    eco_diff: 88 endpoints differ in simulation, 89 in the comparison
+    eco_diff: the simulation does not see listed differences such as ['register u_replica.u_writer.command_req$_SDFFE_PP0P_']
+
+Results
+-------
+
+RESULTS_TABLE
+
+What was not done
+-----------------
+
+* The edits rest on simulation. The proof is the equivalence of the ECO
+  netlist with the patched synthesis (register by register) and with the
+  patched RTL, both in ``make signoff``.
+* The mutation bar of the ECO configuration is one short, as for release 1.0
+  (see ``signoff/pending``).
