@@ -14,3 +14,18 @@ doubs_prp,setup_slack_ns,0.033662
 doubs_prp,synth_cells,54035
 doubs_prp,timed_endpoints,55038
 doubs_prp,wire_length_um,342587
+doubs_prp_eco,bench_switch_cycles,9
+doubs_prp_eco,bench_symbol_cycles,8264
+doubs_prp_eco,cell_area_um2,9587.21
+doubs_prp_eco,core_area_um2,34410.7
+doubs_prp_eco,die_area_um2,36065.1
+doubs_prp_eco,excepted_endpoints,12
+doubs_prp_eco,exceptions,8
+doubs_prp_eco,hold_slack_ns,0.013022
+doubs_prp_eco,max_delays_ns,1
+doubs_prp_eco,period_ns,1
+doubs_prp_eco,power_mw,68.7342
+doubs_prp_eco,setup_slack_ns,0.033662
+doubs_prp_eco,synth_cells,54571
+doubs_prp_eco,timed_endpoints,55038
+doubs_prp_eco,wire_length_um,342790
