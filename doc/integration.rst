@@ -429,12 +429,12 @@ release 1.0's routed database. ``make eco-views`` writes its hand-off set into
    * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
      - Extracted again from the ECO database.
    * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
-     - Written again. The area grows by 0.67 um2, and no arc moves by more
+     - Written again. The area grows by 0.58 um2, and no arc moves by more
        than 2.1 ps at SS or 0.9 ps at FF.
    * - ``crossings.rpt``, ``netlist_sequence.rpt``
      - Written again from the ECO database. The worst core-to-div2 setup path
-       now ends at the replica port's input register, with 121.7 ps of slack
-       at SS.
+       now ends at the replica port's input register, with 127.7 ps of slack
+       at SS (301.9 ps in release 1.0).
 
 The top level takes release 1.1 by replacing the netlist, GDS, SPEF and
 Liberty of the block. Its floorplan, pin assignment, supply connection and

@@ -55,6 +55,19 @@ What stays open
 
 * The mutation bar, in both configurations (``doubs_prp:mutants`` and
   ``doubs_prp_eco:mutants`` in ``signoff/pending``).
+* A power-up hazard of the state table, found by the sign-off command's gate
+  simulation of release 1.1's synthesized netlist from one random start
+  (``doubs_prp_eco:gatesim``). The SRAM's content is undefined at power-up.
+  If a slot's loop-state entry happens to hold the start number that
+  firmware gives the slot in its first GAINS packet, the predictor takes
+  that content as the slot's loop state. The slot's results are then wrong,
+  and a prediction far from the ring's window stops the block. The chance is
+  about 1 in 256 for each slot at each power-up, and release 1.0 has the
+  same hazard. A restart with new start numbers, as the interface's section
+  Resets gives it after a core reset, should clear it, since the content
+  then no longer matches, but this was reasoned and not tested. The fix, a
+  per-slot bit that the combined reset clears and a loop-state write sets,
+  changes the function and is left to a later release.
 * The other known limitations of release 1.0 below, except the one that this
   release fixes.
 

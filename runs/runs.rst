@@ -108,3 +108,14 @@ wires are estimated from placement.
      - 0
      - 9,587 logic
      - `Closure of the mutation bar, reset evidence and release 1.0 <s04_release.rst>`_
+   * - 7 (release 1.1)
+     - d96f6a9
+     - ECO on run 6's routed database, sign-off of both configurations and own checks on both, from an empty build folder
+     - 32
+     - +33.7 (SS)
+     - 0
+     - +13.0 (FF func and shift)
+     - 0
+     - 0
+     - 9,587 logic (16 cells added, 11 removed)
+     - `Release 1.1: functional ECO for a replica packet cut by a core reset <s05_eco_release_1_1.rst>`_

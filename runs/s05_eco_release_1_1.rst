@@ -97,7 +97,102 @@ or a listed point that does not differ (``command_req``), the script stops::
 Results
 -------
 
-RESULTS_TABLE
+Figures of the sign-off command from the clean ``make signoff`` of commit
+d96f6a9, which built both databases from an empty build folder. Slack is
+the worst of each mode and corner with 5% OCV and the specification's
+uncertainties.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 (ECO)
+   * - setup, func, SS / FF (ps)
+     - +33.7 / +321.0
+     - +33.7 / +320.9
+   * - hold, func, SS / FF (ps)
+     - +29.6 / +13.0
+     - +29.6 / +13.0
+   * - setup, shift, SS / FF (ps)
+     - +928.9 / +958.1
+     - +928.9 / +958.1
+   * - hold, shift, SS / FF (ps)
+     - +29.6 / +13.0
+     - +29.6 / +13.0
+   * - placed cells, cell area
+     - 60,012, 9,586.6 um2
+     - 60,017, 9,587.2 um2
+   * - wire length
+     - 342,587 um
+     - 342,790 um
+   * - DRC violations, router violations
+     - 0, 0
+     - 0, 0
+   * - static IR drop
+     - 1.50% (10.5 mV)
+     - 1.50% (10.5 mV)
+   * - power on the workload
+     - 68.73 mW
+     - 68.73 mW
+   * - worst core-to-div2 setup path (crossing report, SS)
+     - +301.9 ps
+     - +127.7 ps, into the replica port's input register
+
+The ECO stage's own timing (flow extraction, both corners in one session)
+was +24.6 ps setup at SS and +13.7 ps hold at FF on release 1.0, +23.5 and
++13.5 ps after the edits with estimated wires, and +24.6 and +13.7 ps after
+detailed routing, so no repair ran.
+
+The sign-off command's frozen check against release 1.0's routed DEF::
+
+    PASS  frozen       7 of 7 items passed, 166 s
+            note: placement: frozen.except allows 11 changes
+    PASS  goals        9 of 9 items passed, 0 s
+    figures (report.json): cells_added 16, cells_removed 11, cells_resized 0, cells_moved 0, nets_rerouted 65
+
+The summary lines of both configurations::
+
+    SIGNOFF OPEN doubs_prp (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN doubs_prp_eco (not signed off): 29 passed; open: mutants, gatesim; not applicable: antenna, rebuilt, levels
+    OPEN  gatesim      19 of 24 items passed, 2478 s
+            fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR run=workload t=423875.5 ns: watchdog: run not finished after 423876 core cycles (samples sent 13651 of 13651, result beats 245, expected 2240)
+
+A power-up hazard found by the gate simulation
+----------------------------------------------
+
+The sign-off command simulates the bench on the synthesized and the final
+netlist from three random starts and from all ones. On release 1.1's
+synthesized netlist, the five runs that play the workload case fail from
+start 2. The workload run stops sending results after 245 beats, and the
+others fail on the same stall. Release 1.1's routed netlist passes from all
+four starts, as do release 1.0's netlists. In the workload run of the
+synthesized netlist from starts 1 to 10 and from all ones, only start 2
+fails. We traced it with a build of the
+command's own simulation model with monitors bound into the bench (bound
+modules keep the random start of the unmonitored run). Up to core cycle
+19,308 both starts run the same sequence of states. Then the sequencer waits
+in its window check for slot 7 of the second occasion, whose predicted start
+is sample 479,985 against 418 from start 4, and the window never comes. The
+predictor had read a nonzero delay correction for that slot. At power-up the
+state table's loop-state entry of slot 7 held 0x01 in its start-number field,
+the start number that the workload's GAINS give the slot, so the content was
+taken for the slot's loop state.
+
+The start-number check was planned to tell a new satellite from an earlier
+user of the slot. It cannot tell one from the SRAM's power-up content, which
+is undefined. Planting that start number in the entry at power-up makes the
+RTL workload run fail at result beat 245, slot 7's first result::
+
+    ERROR run=workload t=19813.5 ns: result beat 245 (packet 7, beat 0): expected tlast=0 data=c0070001fffb0000, got tlast=0 data=c0070100fffb0000 (compared bits ffffffffffff0000)
+
+The predictor and loops are the same in both releases, so release 1.0 has
+the same hazard, with a chance of about 1 in 256 for each slot at each
+power-up. The fix is a per-slot bit that the combined reset clears and a
+loop-state write sets, taken into the check. It changes the function and
+needs its own specification, tests and review, so it is left to a later
+release, and the miss stands in ``signoff/pending`` as
+``doubs_prp_eco:gatesim``.
 
 What was not done
 -----------------
@@ -107,3 +202,7 @@ What was not done
   patched RTL, both in ``make signoff``.
 * The mutation bar of the ECO configuration is one short, as for release 1.0
   (see ``signoff/pending``).
+* The power-up hazard above is not fixed, and no run of the bench plants
+  state-table content at power-up.
+* No run covers a div2 reset overlapped by a core reset, or a strobe during
+  a reset of one domain (see the review table).
