@@ -42,7 +42,9 @@ clean: flow-clean
 # restart), each on the RTL and on the placed netlist.
 SIM_DIR        ?= $(BUILD_DIR)/sim
 PLACED_NETLIST := $(if $(ECO_START_DB),$(ROUTE_DIR)/$(DESIGN).v,$(RESULTS_DIR)/3_place.v)
-SCAN_REPORT    := $(REPORTS_DIR)/scan_chains.rpt
+# The chains are stitched at placement, whose report gives their lengths. An
+# ECO adds no flop, so its database is checked against the start's report.
+SCAN_REPORT    := $(if $(ECO_START_DB),$(dir $(ECO_START_DB))../reports/scan_chains.rpt,$(REPORTS_DIR)/scan_chains.rpt)
 SIM_SEED       ?= 1
 export SIM_SEED
 export SIM_THREADS = $(THREADS)

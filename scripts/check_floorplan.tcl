@@ -45,11 +45,16 @@ set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] outline \
     [format "core %.2f x %.2f um, width over height %.3f" $core_width $core_height $aspect]
 
+# Fill and decap cells of a routed database take the free sites and are
+# not counted.
 set cell_area 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
     if {[$master isBlock]} {
