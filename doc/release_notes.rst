@@ -47,8 +47,25 @@ byte for byte. The Doubs-PRP integration notes list the changes file by file.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-Release 1.1 is **not signed off**, for the same single reason as release 1.0.
-FIGURES_1_1
+Release 1.1 is **not signed off**.
+The sign-off command passes 29 checks of the ECO configuration in the clean
+``make signoff`` of commit d96f6a9, among them the frozen check against
+release 1.0's routed database, the ECO's bounds on cells added, removed,
+moved and resized and on nets rerouted, timing at SS and FF in both modes
+(setup +33.7 ps, hold +13.0 ps, as in release 1.0), DRC and the IR drop
+(1.50%). Two checks stay open:
+
+* the mutation bar, 25 of 30 caught as in release 1.0, with the same five
+  survivors, none of them in the changed lines
+* the gate simulation of the synthesized netlist from one random start,
+  which showed the power-up hazard below. Every gate simulation of the
+  routed netlist that is handed off passes.
+
+Every own check of ``make signoff`` passes on both databases. Two of them,
+the scan flush and the floorplan check of the ECO database, needed a fix of
+their scripts after the clean run and were run again on the same build (run
+record "Release 1.1: functional ECO for a replica packet cut by a core
+reset").
 
 What stays open
 ~~~~~~~~~~~~~~~

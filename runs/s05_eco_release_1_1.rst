@@ -158,6 +158,27 @@ The summary lines of both configurations::
     OPEN  gatesim      19 of 24 items passed, 2478 s
             fail synth/test=workload: fails from seed2: BENCH FAIL, after: ERROR run=workload t=423875.5 ns: watchdog: run not finished after 423876 core cycles (samples sent 13651 of 13651, result beats 245, expected 2240)
 
+Own checks
+----------
+
+``make signoff`` ran every own check on both databases. On release 1.0 all
+passed. On release 1.1 all passed but two, whose scripts still assumed a
+placement stage of the same build:
+
+* ``check-scan`` read the chain report that placement writes, and the ECO
+  build has none. Since the ECO adds no flop, its netlist is now flushed
+  against the start's report.
+* ``check-floorplan`` counted the fill and decap cells of the routed
+  database in the utilization and reported 94.5%. They are now left out, and
+  the check gives 57.3% (56.1% on release 1.0's placed database, unchanged).
+
+After the fix (commit fc65351) both checks were run again on the same clean
+build, without rebuilding anything, and passed. The whole ``make signoff``
+was not run again for them. Idle power was 12.5% on both databases (3.48 of
+27.74 mW), SLVT 5.0% (3,013 of 60,017 cells on release 1.1), and the clock
+trees and crossings gave the same figures as release 1.0, since the ECO
+keeps the trees.
+
 A power-up hazard found by the gate simulation
 ----------------------------------------------
 

@@ -30,7 +30,7 @@ Figures come from one `make signoff` in a clean checkout of commit d96f6a9
 reset"). It built release 1.0 from the RTL frozen at commit 705ea29, with
 `LAGS = 32`, and then the ECO of release 1.1 on that routed database, and ran
 the sign-off command and every own check on both. Later commits change
-documents only. SS is 0.63 V and 100 C. The SRAM views are typical only, so
+documents and the scripts of two own checks (see Closed below). SS is 0.63 V and 100 C. The SRAM views are typical only, so
 figures that rest on them are estimates.
 
 | target (specification) | release 1.0 | release 1.1 (ECO) | status |
@@ -42,8 +42,8 @@ figures that rest on them are estimates.
 | satellite switch 24 cycles | 9 | 9 | met |
 | insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | met |
 | skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | met |
-| idle power at most 15% of full load | 12.5% (3.48 of 27.74 mW) | IDLE_11 | met |
-| SLVT at most 32% of cells | 5.0% | SLVT_11 | met |
+| idle power at most 15% of full load | 12.5% (3.48 of 27.74 mW) | 12.5% (3.48 of 27.74 mW) | met |
+| SLVT at most 32% of cells | 5.0% | 5.0% | met |
 | 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | met |
 | pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | met |
 | signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | the same | met |
@@ -82,8 +82,11 @@ Closed:
   power-up, strobes, idle stops and restarts and a reset of each domain
   (`make check-sequence`), and the scan shift through every chain
   (`make check-scan`)
-* every own check in `make signoff` on both databases, which passed in a
-  clean checkout
+* every own check in `make signoff` on both databases. In the clean run of
+  commit d96f6a9 all passed but two on the ECO database, the scan flush and
+  the floorplan check, whose scripts still assumed a placement stage (no
+  chain report, fill counted in the utilization). Both scripts were fixed at
+  commit fc65351, and both checks then passed on the same clean build.
 
 Open:
 
