@@ -19,16 +19,17 @@ compares the packets that the port then takes and the flags with the model.
 With the patched testbench against release 1.0's RTL, ``+test=reset_core
 +seed=1`` fails in round 1, the header waiting with both buffers full::
 
-    ERROR run=reset_core t=140647.0 ns: replica cut round 1: the port stalls after the reset with 2 beats of packet 6 taken, where the model writes packets 5 and 6 and holds the header of packet 7
-    ERROR run=reset_core t=144657.5 ns: result beat 70 (packet 58, beat 0): expected tlast=0 data=c0002a0060020000, got tlast=0 data=c000080160020219 (compared bits ffffffffffff0000)
+    ERROR run=reset_core t=140737.0 ns: replica cut round 1: the port stalls after the reset with 2 beats of packet 6 taken, where the model writes packets 5 and 6 and holds the header of packet 7
+    ERROR run=reset_core t=144749.5 ns: result beat 70 (packet 58, beat 0): expected tlast=0 data=c0002a0060020000, got tlast=0 data=c000080160020217 (compared bits ffffffffffff0000)
 
-Round 2 (one buffer free) fails there as well, and the other eleven runs pass
-on release 1.0. The ECO configuration plants release 1.0's writer in the
+Those are the first of its 12 errors with the final testbench, in our own
+Verilator run of the twelve runs against release 1.0's RTL. The other eleven
+runs pass there. The ECO configuration plants release 1.0's writer in the
 patched copy as a fault (``eco/fault_1_0.patch``), and the sign-off
-command's faults check sees the same first line::
+command's faults check in the clean run saw the same first line::
 
-    PASS  faults       1 of 1 items passed, 97 s
-            pass fault_1_0: caught by bench:run/test=reset_core,seed=1: BENCH FAIL, after: ERROR run=reset_core t=140647.0 ns: replica cut round 1: ...
+    PASS  faults       1 of 1 items passed, 40 s
+            pass fault_1_0: caught by bench:run/test=reset_core,seed=1: BENCH FAIL, after: ERROR run=reset_core t=140737.0 ns: replica cut round 1: ...
 
 The patch
 ---------
@@ -68,8 +69,9 @@ routed database:
    finds the 88 endpoints again. It then looks for nets of release 1.0 whose
    loads can take a new value so that every endpoint behind them agrees. Five
    nets qualify: a term of the input register's enable, the skid register's
-   enable, both next-state bits and the reset-cut flag's term. Their new values come from 16 gates of
-   the new netlist, and 11 gates of release 1.0 are left driving nothing. A
+   enable, both next-state bits and the reset-cut flag's term. Their new
+   values come from 16 gates of the new netlist, and 11 gates of release 1.0
+   are left driving nothing. A
    simulation of release 1.0's netlist with the edits made agrees with the
    new netlist at all 13,257 endpoints.
 #. ``flow/eco.tcl`` reads the edit file, finds every object by name, makes
