@@ -300,6 +300,17 @@ A slot is reused by writing its gains with a new start number. The loop state
 written under the old number then reads as zero, so the new satellite starts
 from its segments alone.
 
+The loop state of a slot counts only after the loops have written it since
+the last combined reset. Until that write it reads as zero, whatever the
+entry holds and whatever start number the gains carry. The table's content is
+undefined at power-up and no reset clears it, so this rule keeps the table's
+earlier content out of every result. The loops write a slot's loop state at
+the end of each occasion in which the slot's loop is enabled and the slot was
+correlated in the occasion's last symbol. A reset of one domain alone keeps
+the loop state, as it keeps the rest of the table. Releases 1.0 and 1.1 lack
+the rule and take any loop-state entry whose start number matches the gains as
+valid (Doubs-PRP release notes, release 1.2).
+
 Replica packets
 ---------------
 
@@ -446,7 +457,9 @@ count from the end of the last core reset.
 
 After the combined reset firmware configures the block as at power-up,
 segments included, since that reset also clears the register of active
-segment sets and the sample counter.
+segment sets and the sample counter. Every slot's loop state reads as zero
+after it, so firmware may give the slots the start numbers that they had
+before.
 
 Replica packets at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,7 +98,8 @@ symbol offset ``dn`` is ``sym - ref`` read as a signed 16-bit value.
 Schedule), and ``S + 72`` the first sample of its useful part. The delay and
 phase segments each use their own reference symbol. ``corr_d`` and ``corr_p``
 come from the slot's loop state, or are zero when the loop state's start
-number differs from the gains entry's.
+number differs from the gains entry's or the state has not been written since
+the combined reset (section Loops).
 
 Resampler
 ~~~~~~~~~
@@ -200,8 +201,13 @@ update, each sum using the new rate or frequency::
     corr_p = (corr_p + (e_p << g_p1) + freq_p) mod 2^40
 
 The state is taken as zero when its start number differs from the gains
-entry's, and is written back with the gains entry's start number. A slot
-skipped in the occasion's last symbol keeps its state.
+entry's, or when the loops have not written the slot's state since the last
+combined reset, and is written back with the gains entry's start number. A
+slot skipped in the occasion's last symbol keeps its state. One bit a slot in
+``prp_config`` (``loop_written``, on the free div4 branch) records the write.
+The combined reset clears the bits, and the table port sets a slot's bit on
+the edge that writes its loop-state entry. The predictor and the loops both
+read the bit together with the entry.
 
 Schedule
 --------
