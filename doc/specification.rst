@@ -509,6 +509,83 @@ macro 1 mW. The analysis keys macro power by LEF cell, and ``fakeram_256x64``
 serves both the core-clock replica buffers and the div2 accumulation banks, so
 all four carry 3 mW. That overstates the drop, never understates it.
 
+Content before the first write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro's content is undefined at power-up and no reset clears it. We call a
+word written once the block has written it since the last combined reset, and
+keep every read of an unwritten word away from the result beats, the flags,
+the stream handshakes and the sequencer's progress. A reset of one domain
+alone writes no macro and clears none, so the written words after it are the
+same as before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - macros
+     - reads that can come before the first write
+     - why their content stays out
+   * - ring banks
+     - After the combined reset, only the window of a slot that starts before
+       sample 1. The ready check compares ``written`` with
+       ``start_int + 1032`` mod 2^48, so a start below zero passes it, and the
+       reader then fetches ring words that the writer has not reached. A reset
+       of one domain alone adds no such read, because ``written`` and the
+       writer's buffer are cleared only by the combined reset.
+     - The reader fetches from the word of ``x[n-1]`` up to 15 samples beyond
+       it, and a slot starts only when ``written >= start_int + 1032``. With a
+       step below about 1.12 every fetched word therefore lies below
+       ``written``. Firmware must keep ``start_int`` at 1 or more for every
+       slot, which the block does not check.
+   * - replica buffers
+     - None. The reader reads only a buffer marked full, and the port marks a
+       buffer full with the commit of a good packet, which it sends after the
+       writes of all 256 rows. A core reset clears both marks, a packet cut by
+       any reset is never committed, and a div2 or div4 reset alone keeps the
+       marks with the rows they cover.
+     - A partly written buffer is never read, and the next good packet
+       rewrites every row before its commit.
+   * - accumulation banks
+     - None, except after a div2 reset that falls into the zero write of a
+       skipped first symbol. ``prp_accum`` reads an entry only to add a symbol
+       that is not the first of its period, and the first symbol writes all
+       ``LAGS`` entries of the slot, with its sums or with zeros. The loops and
+       the report read a slot's entries only after that write. Up to 64 lags,
+       entries ``LAGS`` to 63 of each slot are never written and never read.
+     - A div2 reset that cuts the zero write leaves the entries that it had
+       not reached as they were, and the later symbols of the period add to
+       them. That period is reported with the overrun and reset flags (section
+       Resets), and the loop state derived from it is discarded by the new
+       start numbers of the restart.
+   * - state table, segments and gains
+     - After the combined reset, only for a slot that ``sat_mask`` selects
+       without a SEGMENTS and a GAINS packet since that reset. The predictor
+       then reads set A, since the combined reset clears the register of
+       active sets, and the loops read the gains entry. A reset of one domain
+       alone keeps the table and that register, so it adds no such read.
+       Entries 6 and 7 of a slot are never read.
+     - Every slot in ``sat_mask`` must be configured after the combined reset
+       (Doubs-PRP interface, section Resets). The block does not check this.
+       An unwritten delay segment can place the window up to 2^47 samples
+       ahead, and the sequencer then waits for it and holds every later
+       slot.
+   * - state table, loop state
+     - After the combined reset, every slot's first occasion. The predictor
+       reads the entry in each evaluation, and the loops read it at the end of
+       each occasion before they write it. A reset of one domain alone keeps
+       the entries and their ``loop_written`` bits.
+     - The entry counts only after the loops have written it since the
+       combined reset (section Loops), so until then both readers take zero
+       whatever its start number.
+
+The loop-state rule of section Loops covers power-up and a combined reset
+without a power cycle alike, since in both cases no write since the reset has
+produced the entry. A reset of one domain alone clears neither the bits nor
+the table, so a slot's loop state from before it still counts under its start
+number, and firmware discards it with new start numbers when it restarts the
+block (Doubs-PRP interface, section Resets).
+
 Floorplan
 ---------
 
