@@ -13,15 +13,61 @@ fi
 # some of them: scripts/eco_diff.py finds the rest by simulation from the
 # witnesses and must reach the sweep's count.
 tools=$(dirname "$0")
+mkdir -p "$3"
+
+# Registers that only the new netlist has get a partner in a copy of the
+# start: a flop of the same cell on the clock net of a register that shares
+# the new one's clock, with its data tied low and its output unused. Every
+# register then pairs, the new registers' inputs count among the points that
+# differ, and the points that read them are compared in full.
+python3 - "$1" "$2" "$3/start.v" <<'PYTHON'
+import re
+import sys
+
+new_path, start_path, output = sys.argv[1:]
+flop = re.compile(r"^\s*((?:ASYNC_)?S?DF\w*_ASAP7_75t_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+
+
+def flops(path):
+    found = {}
+    for cell, name, body in flop.findall(open(path).read()):
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^)]*?)\s*\)", body))
+        found[name.lstrip("\\")] = (cell, pins)
+    return found
+
+
+new = flops(new_path)
+start = flops(start_path)
+if not new or not start:
+    sys.exit("eco_compare: no flip-flop found in one of the netlists")
+missing = sorted(set(start) - set(new))
+if missing:
+    sys.exit(f"eco_compare: registers of the start that the new netlist lacks, such as {missing[:3]}")
+added = sorted(set(new) - set(start))
+lines = []
+for name in added:
+    cell, pins = new[name]
+    peers = [other for other, (_, other_pins) in new.items()
+             if other in start and other_pins.get("CLK") == pins.get("CLK")]
+    if not peers:
+        sys.exit(f"eco_compare: no register of the start shares the clock of {name}")
+    clock = start[min(peers)][1]["CLK"]
+    lines.append(f"  {cell} \\{name}  (.CLK({clock}), .D(1'b0));")
+    print(f"eco_compare: new register {name}, partner clocked by {clock} as {min(peers)}")
+text = open(start_path).read()
+position = text.rindex("endmodule")
+open(output, "w").write(text[:position] + "\n".join(lines) + ("\n" if lines else "") + text[position:])
+PYTHON
+
 status=0
 EQUIVALENCE_MAX_DIFFERENCES=100000 EQUIVALENCE_SEARCH=points \
-    bash "$tools/equivalence_paired.sh" "$1" "$2" "$3/points" || status=$?
+    bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/points" || status=$?
 if [ $status -ne 2 ] && [ $status -ne 1 ]; then
     echo "eco_compare: eqcheck exit $status in the sweep" >&2
     exit 5
 fi
 status=0
-EQUIVALENCE_MAX_DIFFERENCES=100000 bash "$tools/equivalence_paired.sh" "$1" "$2" "$3/search" || status=$?
+EQUIVALENCE_MAX_DIFFERENCES=100000 bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/search" || status=$?
 if [ $status -ne 1 ]; then
     echo "eco_compare: eqcheck exit $status in the search; a change needs exit 1 (not equivalent)" >&2
     exit 5
