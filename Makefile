@@ -42,9 +42,10 @@ clean: flow-clean
 # restart), each on the RTL and on the placed netlist.
 SIM_DIR        ?= $(BUILD_DIR)/sim
 PLACED_NETLIST := $(if $(ECO_START_DB),$(ROUTE_DIR)/$(DESIGN).v,$(RESULTS_DIR)/3_place.v)
-# The chains are stitched at placement, whose report gives their lengths. An
-# ECO adds no flop, so its database is checked against the start's report.
-SCAN_REPORT    := $(if $(ECO_START_DB),$(dir $(ECO_START_DB))../reports/scan_chains.rpt,$(REPORTS_DIR)/scan_chains.rpt)
+# The chains are stitched at placement, whose report gives their lengths. The
+# ECO stage reads the chains back from its database and writes the same
+# report.
+SCAN_REPORT    := $(REPORTS_DIR)/scan_chains.rpt
 SIM_SEED       ?= 1
 export SIM_SEED
 export SIM_THREADS = $(THREADS)
@@ -215,6 +216,52 @@ eco-equivalence: eco
 
 eco-bench: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
+
+# ECO FOR RELEASE 1.2
+# The second change is applied after the first, to a copy of its own, and
+# starts from release 1.1's routed database. Its patch also carries the
+# bench's design file, for plusargs that only the new bench knows.
+ECO2_PATCH     := eco/loop_state.patch
+ECO2_SRC       := build/eco2/src
+ECO2_CONFIG    := signoff/doubs_prp_eco2.toml
+ECO2_BUILD_DIR := build/$(DESIGN)_eco2
+ECO2_START_DB  := $(ECO_BUILD_DIR)/route/$(DESIGN).odb
+
+.PHONY: eco2-src eco2-bench eco2-synth eco2 eco2-views eco2-equivalence
+
+build/eco2/hash/src.hash: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(ECO_SOURCES),)
+
+$(ECO2_SRC)/design.json: build/eco2/hash/src.hash
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb design.json $(ECO2_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH)
+	sed -i -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/doubs|"$(ECO2_SRC)/tb/doubs|' $@
+
+eco2-src: $(ECO2_SRC)/design.json
+
+ECO2_DIRS      := BUILD_DIR=$(ECO2_BUILD_DIR) RESULTS_DIR=$(ECO2_BUILD_DIR)/results LOG_DIR=$(ECO2_BUILD_DIR)/logs \
+                  REPORTS_DIR=$(ECO2_BUILD_DIR)/reports HASH_DIR=$(ECO2_BUILD_DIR)/hash ROUTE_DIR=$(ECO2_BUILD_DIR)/route \
+                  VIEWS_DIR=$(ECO2_BUILD_DIR)/views
+ECO2_MAKE       = $(MAKE) --no-print-directory $(ECO2_DIRS) ECO_START_DB=$(ECO2_START_DB) ECO_PREFIX=eco2 \
+                  RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+                  CONFIG=$(ECO2_CONFIG)
+
+eco2-synth: $(ECO2_SRC)/design.json
+	$(ECO2_MAKE) synth
+
+eco2: $(ECO2_SRC)/design.json eco
+	$(ECO2_MAKE) route gds
+
+eco2-views: eco2 views
+	$(ECO2_MAKE) views
+
+eco2-equivalence: eco2
+	$(ECO2_MAKE) equivalence-route
+
+eco2-bench: $(ECO2_SRC)/design.json
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench -j $(SIGNOFF_JOBS)
 
 # LAYOUT PICTURE
 # The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.

@@ -96,6 +96,29 @@ foreach cell $eco_new_cells {
     lappend new_insts $inst
 }
 
+# New registers keep their names from synthesis. Their clock and scan pins
+# are connected once they are placed.
+set new_registers {}
+foreach register $eco_new_registers {
+    lassign $register name master_name connections peers
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: register $name exists already"
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net_name} $connections {
+        [$inst findITerm $pin] connect [find_net $net_name]
+    }
+    foreach peer $peers {
+        find_inst $peer
+    }
+    lappend new_insts $inst
+    lappend new_registers [list $inst $peers]
+}
+
 # Nets left with no pin at all go.
 foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
@@ -198,6 +221,178 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+
+# CLOCK AND SCAN OF THE NEW REGISTERS
+# Each new register joins the leaf net of its nearest clock peer, a start
+# register on the same clock branch, so no tree cell is added or moved.
+proc distance {inst other} {
+    lassign [$inst getLocation] x y
+    lassign [$other getLocation] ox oy
+    return [expr {abs($x - $ox) + abs($y - $oy)}]
+}
+
+set clock_sinks {}
+foreach register $new_registers {
+    lassign $register inst peers
+    set nearest {}
+    foreach peer $peers {
+        set peer_inst [find_inst $peer]
+        set gap [distance $inst $peer_inst]
+        if {$nearest eq {} || $gap < [lindex $nearest 1]} {
+            set nearest [list $peer_inst $gap]
+        }
+    }
+    set peer_inst [lindex $nearest 0]
+    set clock_net [[$peer_inst findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm SE] connect [[$peer_inst findITerm SE] getNet]
+    lappend clock_sinks [list [$inst getName] [$clock_net getName] [$peer_inst getName]]
+}
+
+# The chains are read back from the layout: an SI pin's source is found by
+# walking back through the hold buffers to a flop's QN or a scan_in port.
+proc scan_source {net} {
+    for {set step 0} {$step < 50} {incr step} {
+        if {$net eq "NULL"} {
+            error "eco: a scan path ends on an unconnected pin"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "eco: scan net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            return [list flop $inst]
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "eco: scan path through [$inst getName] is not a buffer"
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    error "eco: scan path from [$net getName] is too long"
+}
+
+proc scan_chains {block {unstitched {}}} {
+    set next [dict create]
+    set heads [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]] || [$inst getName] in $unstitched} {
+            continue
+        }
+        set source [scan_source [[$inst findITerm SI] getNet]]
+        if {[lindex $source 0] eq "port"} {
+            if {![regexp {^scan_in\[(\d+)\]$} [lindex $source 1] -> chain]} {
+                error "eco: [$inst getName] is fed by [lindex $source 1]"
+            }
+            dict set heads $chain $inst
+        } else {
+            dict set next [[lindex $source 1] getName] $inst
+        }
+    }
+    set chains {}
+    for {set chain 0} {$chain < [dict size $heads]} {incr chain} {
+        set order {}
+        set inst [dict get $heads $chain]
+        while 1 {
+            lappend order $inst
+            if {![dict exists $next [$inst getName]]} {
+                break
+            }
+            set inst [dict get $next [$inst getName]]
+        }
+        lappend chains $order
+    }
+    return $chains
+}
+
+# Each new register goes into one of the shortest chains, so the lengths stay
+# within one of each other, between the two neighbours that add the least
+# wire. A neighbour on another clock branch costs as much as 50 um of wire,
+# because the chains are walked by branch and a hop between branches carries
+# their skew in the shift mode.
+set chains [scan_chains $block [lmap register $new_registers {[lindex $register 0] getName}]]
+set branch_penalty [expr {50 * $dbu}]
+set scan_insertions {}
+foreach register $new_registers {
+    lassign $register inst peers
+    set peer_names [dict create]
+    foreach peer $peers {
+        dict set peer_names $peer 1
+    }
+    set shortest [tcl::mathfunc::min {*}[lmap order $chains {llength $order}]]
+    set best {}
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+        set order [lindex $chains $chain]
+        if {[llength $order] != $shortest} {
+            continue
+        }
+        for {set index 1} {$index < [llength $order]} {incr index} {
+            set before [lindex $order [expr {$index - 1}]]
+            set after [lindex $order $index]
+            set cost [expr {[distance $inst $before] + [distance $inst $after] - [distance $before $after]}]
+            foreach neighbour [list $before $after] {
+                if {![dict exists $peer_names [$neighbour getName]]} {
+                    set cost [expr {$cost + $branch_penalty}]
+                }
+            }
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $chain $index]
+            }
+        }
+    }
+    lassign $best cost chain index
+    set order [lindex $chains $chain]
+    set before [lindex $order [expr {$index - 1}]]
+    set after [lindex $order $index]
+    set after_si [$after findITerm SI]
+    set link_net [$after_si getNet]
+    $after_si disconnect
+    [$inst findITerm SI] connect $link_net
+    $after_si connect [[$inst findITerm QN] getNet]
+    dict set touched_nets [$link_net getName] 1
+    lset chains $chain [linsert $order $index $inst]
+    lappend scan_insertions [list [$inst getName] $chain $index [$before getName] [$after getName]]
+}
+
+# The chains as stitched now, with the new registers' places in them.
+set chains [scan_chains $block]
+set chain_report [open $reports/scan_chains.rpt w]
+puts $chain_report [format "%-6s %7s  %-s" chain length "first / last"]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set order [lindex $chains $chain]
+    puts $chain_report [format "%-6d %7d  %s / %s" $chain [llength $order] \
+        [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $chain_report
+set scan_report [open $reports/eco_registers.rpt w]
+puts $scan_report "register  clock leaf net (nearest peer)"
+foreach sink $clock_sinks {
+    lassign $sink name net peer
+    puts $scan_report "  $name  $net ($peer)"
+}
+puts $scan_report "register  chain  position  between"
+foreach insertion $scan_insertions {
+    lassign $insertion name chain index before after
+    puts $scan_report "  $name  $chain  $index  $before / $after"
+}
+close $scan_report
+puts "eco: [llength $new_registers] registers clocked and stitched"
 
 # Every new gate's nets, and every net that lost or gained a pin, are routed
 # again. No other wire is taken away.

@@ -25,7 +25,13 @@ from collections import defaultdict
 PATTERN_BITS = 4096
 # Each round draws every free value as the AND or OR of some random words,
 # so rare values of wide gates also occur: (operator, words, seed).
-ROUNDS = (("and", 1, 11), ("and", 1, 12), ("and", 2, 13), ("or", 2, 14), ("and", 4, 15), ("or", 4, 16))
+ROUNDS = [("and", 1, 11), ("and", 1, 12), ("and", 2, 13), ("or", 2, 14), ("and", 4, 15), ("or", 4, 16)]
+# A change behind a rare condition (a field equal to a register and a state
+# code at once) can hide from these. More rounds with biased values are then
+# drawn, and a round is kept only if it shows an endpoint that differs and was
+# not seen yet, up to this many draws.
+EXTRA_ROUNDS = [(operator, words, 100 + seed) for seed in range(24)
+                for operator, words in (("and", 2), ("and", 3), ("and", 4), ("or", 3))]
 HELD_PORTS = {"scan_en": 0}
 IGNORED_OUTPUTS = ("scan_out",)
 INVERTER = "INVx1_ASAP7_75t_R"
@@ -135,10 +141,29 @@ def read_liberty(paths):
         with open_text(path) as handle:
             text = handle.read()
         library = next(groups(text, 0, "library"))[1]
+        # Bus pins (a macro's data and address) are read bit by bit.
+        ranges = {}
+        for name, body in groups(library, 0, "type"):
+            bit_from = re.search(r"bit_from\s*:\s*(\d+)", body)
+            bit_to = re.search(r"bit_to\s*:\s*(\d+)", body)
+            if bit_from and bit_to:
+                ranges[name] = (int(bit_from.group(1)), int(bit_to.group(1)))
         for name, body in groups(library, 0, "cell"):
             cell = Cell(name)
             cell.clock_gate = "clock_gating_integrated_cell" in body
             functions = {}
+            for bus, bus_body in groups(body, 0, "bus"):
+                bus_type = re.search(r"bus_type\s*:\s*\"?(\w+)", bus_body)
+                direction = re.search(r"direction\s*:\s*(\w+)", bus_body)
+                if not bus_type or bus_type.group(1) not in ranges or not direction:
+                    raise SystemExit(f"eco_diff: cannot read bus {bus} of {name}")
+                high, low = ranges[bus_type.group(1)]
+                step = -1 if high >= low else 1
+                for index in range(high, low + step, step):
+                    if direction.group(1) == "input":
+                        cell.inputs.append(f"{bus}[{index}]")
+                    else:
+                        functions[f"{bus}[{index}]"] = None
             for pin, pin_body in groups(body, 0, "pin"):
                 direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
                 direction = direction.group(1) if direction else "input"
@@ -218,7 +243,13 @@ class Netlist:
                 raise SystemExit(f"eco_diff: cannot read statement in {path}: {statement[:80]}")
             pins = {}
             for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^)]*?)\s*\)", match.group(3)):
-                if net.strip():
+                net = net.strip()
+                if net.startswith("{"):
+                    # A concatenation on a bus pin, most significant bit first.
+                    bits = [clean(part) for part in net.strip("{} \n").split(",")]
+                    for position, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - position}]"] = bit
+                elif net:
                     pins[pin] = clean(net)
             self.instances[clean(match.group(2))] = (match.group(1), pins)
 
@@ -432,17 +463,26 @@ def main():
 
     start = Netlist(args.start)
     new = Netlist(args.new)
+    # An earlier ECO on the start may have used the same prefix.
+    start_names = set(start.instances)
+    for cell_name, pins in start.instances.values():
+        start_names.update(pins.values())
+    taken = sorted(name for name in start_names if name.startswith(f"{args.prefix}_"))
+    if taken:
+        sys.exit(f"eco_diff: the start already has names with the prefix {args.prefix}_, such as {taken[:3]}")
     start_points = endpoints(start, cells)
     new_points = endpoints(new, cells)
     report = []
 
+    # Registers that only the new netlist has are added with their names.
+    # Every other endpoint pairs by name.
     only_start = sorted(set(start_points) - set(new_points))
     only_new = sorted(set(new_points) - set(start_points))
-    if only_start or only_new:
-        for key in only_start[:20]:
-            print(f"eco_diff: endpoint only in the start: {key}")
-        for key in only_new[:20]:
-            print(f"eco_diff: endpoint only in the new netlist: {key}")
+    added_registers = {key.split(" ", 1)[1] for key in only_new if key.startswith("register ")}
+    unpaired = only_start + [key for key in only_new if not key.startswith("register ")]
+    if unpaired:
+        for key in unpaired[:20]:
+            print(f"eco_diff: endpoint without a partner: {key}")
         sys.exit("eco_diff: the two netlists do not pair register by register; no patch written")
 
     # SIMULATION OF BOTH NETLISTS
@@ -461,12 +501,28 @@ def main():
     unknown = [key for key in listed if key not in new_points]
     if unknown:
         sys.exit(f"eco_diff: the comparison names endpoints that the netlists lack: {unknown[:5]}")
-    changed = []
-    for key in sorted(new_points):
-        new_net = new_points[key][2]
-        start_net = start_points[key][2]
-        if signature(new_runs, new_net) != signature(start_runs, start_net):
-            changed.append(key)
+    def differing():
+        found = []
+        for key in sorted(new_points):
+            if key in only_new or \
+                    signature(new_runs, new_points[key][2]) != signature(start_runs, start_points[key][2]):
+                found.append(key)
+        return found
+
+    changed = differing()
+    extra = list(EXTRA_ROUNDS)
+    while len(changed) < comparison["count"] and extra:
+        round_ = extra.pop(0)
+        start_runs.append(Simulation(start, cells, *round_, mask))
+        new_runs.append(Simulation(new, cells, *round_, mask))
+        more = differing()
+        if len(more) > len(changed):
+            ROUNDS.append(round_)
+            changed = more
+        else:
+            start_runs.pop()
+            new_runs.pop()
+    report.append(f"pattern rounds: {len(ROUNDS)} of {len(ROUNDS) + len(extra)} drawn kept")
     report.append(f"endpoints compared: {len(new_points)}")
     report.append(f"endpoints changed: {comparison['count']} (by the comparison, {len(listed)} of them listed), "
                   f"{len(changed)} seen in simulation")
@@ -621,17 +677,17 @@ def main():
     # complement, then takes its loads. Nets are tried from the one behind
     # most differing endpoints, and a net of the start is preferred, then the
     # new net that needs the fewest new gates.
-    unit = changed[0].split()[1].split(".")[0] + "."
+    units = tuple(sorted({key.split()[1].split(".")[0] + "." for key in changed}))
     new_nets_of_unit = [net for net in new_runs[0].driver
-                        if net.startswith(unit) and net not in clock_nets]
+                        if net.startswith(units) and net not in clock_nets]
     start_nets_of_unit = [net for net in start_runs[0].values
                           if net in start_driver and not net.startswith("clknet") and net not in clock_nets]
 
     substitutions = {}          # start net -> (source, from the new netlist, inverted)
     overrides = [dict() for _ in ROUNDS]
     dirty = set()
-    wrong = set(changed)
-    candidates = sorted(fanin_gates([start_points[key][2] for key in changed]))
+    wrong = set(changed) - set(only_new)
+    candidates = sorted(fanin_gates([start_points[key][2] for key in changed if key in start_points]))
     cones = {net: fanout_cone(net) for net in candidates}
     candidates.sort(key=lambda net: (-len(cones[net][1] & wrong), len(cones[net][1]), net))
 
@@ -735,6 +791,8 @@ def main():
         instance, pin = new_driver[net]
         cell_name, pins = new.instances[instance]
         cell = cells.get(cell_name)
+        if instance in added_registers:
+            return realize_register(instance, net, pin)
         if cell_name == "assign" or cell is None or cell.outputs.get(pin) is None:
             raise SystemExit(f"eco_diff: {net} comes from {instance} ({cell_name}), which has no match in the start")
         counter[0] += 1
@@ -749,6 +807,40 @@ def main():
         new_instances.append((name, cell_name, connections, instance))
         new_nets.append(output_net)
         return output_net
+
+    # A new register keeps its name from synthesis and becomes the scan twin
+    # that the flow puts in place of its cell. The ECO stage clocks it from
+    # the leaf net of the nearest register that shares its clock in the new
+    # netlist (its clock peers) and stitches it into a scan chain.
+    new_registers = []
+
+    def scan_twin(cell_name):
+        match = re.fullmatch(r"DFF([HL])QN?x(\d+)_ASAP7_75t_(\w+)", cell_name)
+        if not match or f"SDF{match.group(1)}x{match.group(2)}_ASAP7_75t_{match.group(3)}" not in cells:
+            raise SystemExit(f"eco_diff: register cell {cell_name} has no scan twin")
+        return f"SDF{match.group(1)}x{match.group(2)}_ASAP7_75t_{match.group(3)}"
+
+    def realize_register(instance, net, pin):
+        cell_name, pins = new.instances[instance]
+        if pin != "QN" or set(pins) - {"CLK", "D", "QN"}:
+            raise SystemExit(f"eco_diff: new register {instance} ({cell_name}) is not a plain flop read at QN")
+        counter[0] += 1
+        output_net = f"{args.prefix}_net_{counter[0]}"
+        realized[net] = output_net
+        peers = sorted(name for name, (other_cell, other_pins) in new.instances.items()
+                       if name not in added_registers and other_cell != "assign"
+                       and cells[other_cell].state is not None and other_pins.get("CLK") == pins["CLK"])
+        if not peers:
+            raise SystemExit(f"eco_diff: no register of the start shares the clock of {instance}")
+        register = (instance, scan_twin(cell_name), {"QN": output_net}, peers)
+        new_registers.append(register)
+        new_nets.append(output_net)
+        register[2]["D"] = realize(pins["D"], place_of(peers[0]))
+        return output_net
+
+    for key in sorted(only_new):
+        instance = key.split(" ", 1)[1]
+        realize(new.instances[instance][1]["QN"], None)
 
     reconnections = []
     inverters = {}
@@ -779,11 +871,14 @@ def main():
         reconnections.append((instance, pin, start_net, target))
 
     # DEAD CELLS OF THE START
-    # New gates count as loads, since they may use nets of the start.
+    # New gates and registers count as loads, since they may use nets of the
+    # start.
     for name, cell_name, connections, source in new_instances:
         for pin, net in connections.items():
             if pin in cells[cell_name].inputs:
                 loads[net].add((name, pin))
+    for name, cell_name, connections, peers in new_registers:
+        loads[connections["D"]].add((name, "D"))
     for instance, pin, start_net, target in reconnections:
         loads[target].add((instance, pin))
         loads[start_net].discard((instance, pin))
@@ -824,9 +919,11 @@ def main():
         patched.instances[instance][1][pin] = target
     for name, cell_name, connections, source in new_instances:
         patched.instances[name] = (cell_name, dict(connections))
+    for name, cell_name, connections, peers in new_registers:
+        patched.instances[name] = (cell_name, dict(connections))
     patched_runs = [Simulation(patched, cells, *round_, mask) for round_ in ROUNDS]
     disagree = []
-    for key, (instance, pin, net) in start_points.items():
+    for key, (instance, pin, net) in list(start_points.items()) + [(key, new_points[key]) for key in only_new]:
         if instance is not None:
             net = patched.instances[instance][1][pin]
         if signature(patched_runs, net) != new_endpoint_values[key]:
@@ -839,6 +936,9 @@ def main():
     report.append(f"cells added: {len(new_instances)}")
     for name, cell_name, connections, source in new_instances:
         report.append(f"  add {name} {cell_name} (from {source})")
+    report.append(f"registers added: {len(new_registers)}")
+    for name, cell_name, connections, peers in new_registers:
+        report.append(f"  add {name} {cell_name} (clock peers: {len(peers)}, such as {peers[0]})")
     report.append(f"cells removed: {len(removed)}")
     for name in removed:
         report.append(f"  remove {name} {start.instances[name][0]}")
@@ -863,10 +963,15 @@ def main():
         lines.append(f"    {{{tcl(instance)} {pin} {tcl(start_net)} {tcl(target)}}}")
     lines.append("}")
     lines.append("set eco_removed_cells {" + " ".join(tcl(name) for name in removed) + "}")
+    lines.append("set eco_new_registers {")
+    for name, cell_name, connections, peers in new_registers:
+        pins = " ".join(f"{pin} {tcl(net)}" for pin, net in sorted(connections.items()))
+        lines.append(f"    {{{tcl(name)} {cell_name} {{{pins}}} {{{' '.join(tcl(peer) for peer in peers)}}}}}")
+    lines.append("}")
     with open(args.edits, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(report[:3]))
-    print(f"eco_diff: {len(new_instances)} cells added, {len(removed)} removed, "
+    print(f"eco_diff: {len(new_instances)} cells and {len(new_registers)} registers added, {len(removed)} removed, "
           f"{len(reconnections)} connections changed")
     return 0
 
