@@ -432,7 +432,11 @@ this order:
    progress.
 #. Wait until that occasion has been reported. It began before the stop, so
    its report has left at most M + 1 symbol periods, the largest satellite
-   delay and 160 samples after the stop (eight slots at 32 lags).
+   delay and 160 samples after the stop (eight slots at 32 lags). After a div4
+   reset wait at least one symbol period (8,928 core cycles) from the end of
+   the reset in any case. The slot that the core was processing is still
+   accumulated, and its loop update must be written before the new gains, or
+   it would count under the new start number.
 #. Send CONTROL with bit 1 set, which clears the sticky flags.
 #. Send GAINS for every slot, with a start number that differs from the one
    in the slot's loop state, so the loop state reads as zero.
@@ -457,7 +461,12 @@ count from the end of the last core reset.
 
 After the combined reset firmware configures the block as at power-up,
 segments included, since that reset also clears the register of active
-segment sets and the sample counter. Every slot's loop state reads as zero
+segment sets and the sample counter. All three reset pins held low together
+for at least 24 ns give a combined reset (Doubs-PRP specification, section
+Resets). Every slot in ``sat_mask`` must have its segments and gains written
+after the combined reset, and every window must start at sample 1 or later,
+since the block checks neither and would read undefined table or ring
+content. Every slot's loop state reads as zero
 after it, so firmware may give the slots the start numbers that they had
 before.
 
@@ -656,9 +665,12 @@ follows.
      - loops, predictor, configuration
      - Loops first, then the predictor, then configuration. Each entry has one
        writer, so only a read and a write of the same entry can meet. The
-       predictor's read then returns either the old or the new loop state, and
-       the predictor waits for a slot's loop update of the previous occasion
-       before evaluating it.
+       predictor's read then returns either the old loop state or the new
+       one, each with its own written bit (section State table entries). The
+       predictor waits for a slot's loop update of the previous occasion
+       before evaluating it when the slot's loop was enabled at the previous
+       evaluation, so the two meet only when firmware enables a loop while
+       the block runs.
    * - segment sets
      - configuration, predictor
      - A new set is written while inactive and switched between evaluations

@@ -206,8 +206,12 @@ combined reset, and is written back with the gains entry's start number. A
 slot skipped in the occasion's last symbol keeps its state. One bit a slot in
 ``prp_config`` (``loop_written``, on the free div4 branch) records the write.
 The combined reset clears the bits, and the table port sets a slot's bit on
-the edge that writes its loop-state entry. The predictor and the loops both
-read the bit together with the entry.
+the edge that writes its loop-state entry. On the edge that reads an entry the
+port also reads the bit of the entry's slot, and hands it to the reader with
+the read data (``tbl_written``). A read and a write of one slot's loop state
+can meet when firmware enables a slot's loop while the block runs, and the
+reader then gets the old entry with the old bit or the new entry with the new
+bit.
 
 Schedule
 --------
@@ -405,15 +409,24 @@ Minimum lengths. With the clocks running, each pin must stay asserted for 24 ns
 synchronizer edges, the close count, the first edge of the gated branch after
 the activity enable rises, and one more edge of the logic reset.
 
-Combined reset. The absolute sample counter and the packet-open bits of the
-streams are cleared only while all three domains are in reset at once.
+Combined reset. The absolute sample counter, the packet-open bits of the
+streams, the register of active segment sets and the loop-state bits are
+cleared only by the combined reset. It is taken when the logic resets of all
+three domains are asserted on one edge of the core's free branch. That overlap
+can fall between two divided edges, so ``prp_clocks`` records it on the core
+edge and holds it, and each divided domain takes the combined reset on its next
+edge and keeps it until it leaves its own reset. The record clears once every
+domain has left its reset, so a domain that enters its reset again before then
+takes the combined reset again. With the minimum lengths above, the three pins
+held low together for 24 ns or more always give a combined reset.
 
 Power-up and scan exit. Both follow one sequence:
 
 #. All three resets are asserted.
 #. The clocks stay quiet while ``test_mode`` changes.
 #. ``div_strobe`` is pulsed.
-#. The resets are held for their minimum length, counted from the strobe.
+#. The resets are held for their minimum length, counted from the last core
+   edge that samples the strobe high.
 
 A reset of one domain alone has these effects.
 
