@@ -657,6 +657,60 @@ def build_errors(lags):
     return case
 
 
+# COMBINED RESET WITH THE SAME START NUMBERS
+# The loops run on every slot for two symbols, which writes each slot's loop
+# state, and the block stops. Once the last report has left, the testbench
+# resets all three domains at the event point. Firmware then configures the
+# block as at power-up, with the same segments and start numbers, and a
+# schedule two symbols on. Every slot starts again from zero loop state.
+def build_combined_reset(lags):
+    satellites = make_satellites(3, 91)
+    case = Case("combined_reset", lags, grid_start=230, base_symbol=0x0C00, satellites=satellites, seed=92)
+    slots = {0: satellites[0], 1: satellites[1], 2: satellites[2]}
+    errors = {0: (0.3, 0.03), 1: (-0.25, -0.03), 2: (0.2, 0.04)}
+    configure_slots(case, 0, slots, ref_index=3, loops=set(slots), errors=errors)
+    case.schedule(0, 0, 0x07, 1, 1, 1)
+    case.send(0, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    for index in (0, 1):
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index)
+    length = 10 * prp.SYMBOL_LENGTH
+    dry = case.dry_run(length)
+    case.send(stop_point(dry, case, 1, 2), prp.control_packet(0), "CONTROL stop after symbol %d" % case.symbol_number(1))
+    dry = case.dry_run(length)
+    reset_at = dry.end_time + 2 * prp.HAZARD_MARGIN
+    case.event_points = [reset_at]
+    case.resets.append((reset_at, prp.ALL, None))
+
+    # The first window after the reset must start well clear of the samples
+    # that the closed port refuses.
+    again = reset_at + 5 * prp.HAZARD_MARGIN
+    first_index = 2
+    while window_first(case, first_index) < again + 6 * prp.HAZARD_MARGIN:
+        first_index += 1
+    configure_slots(case, again, slots, ref_index=3, loops=set(slots), errors=errors)
+    case.schedule(again, first_index, 0x07, 1, 1, 1)
+    case.send(again, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    for index in (first_index, first_index + 1):
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index, at=max(again, case.symbol_start(index) - prp.SYMBOL_LENGTH))
+    dry = case.dry_run(length)
+    case.send(stop_point(dry, case, first_index + 1, first_index + 2, final=True), prp.control_packet(0),
+              "CONTROL stop after symbol %d" % case.symbol_number(first_index + 1))
+    case.notes.append(
+        "Three satellites in slots 0 to 2 with their loops on, symbols %d and %d (M=1, P=1, K=1), then a stop. "
+        "Once the last report has left, the testbench asserts all three resets at their minimum lengths at the "
+        "event point. The block is then configured as at power-up, with the same segments and start number 1, "
+        "and runs symbols %d and %d. The loop state written before the reset must not count, so each slot "
+        "starts again from zero. The sample count restarts at the reset, and the testbench moves first_abs "
+        "back by the samples sent before it."
+        % (case.symbol_number(0), case.symbol_number(1), case.symbol_number(first_index),
+           case.symbol_number(first_index + 1)))
+    return case
+
+
 # REPLICA PACKETS AT A RESET
 # Each round runs with the block stopped. The flags are cleared, filler
 # packets bring the buffers to the round's state, and the testbench resets
@@ -898,7 +952,61 @@ def build_replica_flags(lags):
 
 BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload_and_recovery,
             "segments": build_segments, "errors": build_errors, "sequence": build_sequence,
-            "replica_cut": build_replica_cut, "replica_flags": build_replica_flags}
+            "replica_cut": build_replica_cut, "replica_flags": build_replica_flags,
+            "combined_reset": build_combined_reset}
+
+
+# POWER-UP CONTENT OF THE MACROS
+# A run can start the macro models from planted content instead of the
+# simulator's. Every slot's loop-state entry in the state table holds the
+# start number that the played case gives the slot, and large loop fields,
+# which a block that ignores the written bits would take as loop state. A
+# slot that the case does not configure keeps the planted gains entry, so
+# its start number is 0xFF. Every other word is all ones.
+MACRO_SHAPES = {"fakeram7_64x256": (64, 256), "fakeram_256x128": (256, 128), "fakeram_256x64": (256, 64)}
+PLANTED_LOOP_STATE = {"corr_d": round(100.5 * 2 ** 28), "rate_d": round(2.25 * 2 ** 28),
+                      "corr_p": 0x55_5555_5555, "freq_p": 0x01_2345_6789}
+
+
+def ones_content(case, words, width):
+    return [prp.mask(width)] * words
+
+
+def state_table_content(case, words, width):
+    starts = {}
+    for _, beats, _ in case.cfg:
+        if packet_kind(beats) == prp.GAINS:
+            starts.setdefault((beats[0][0] >> 48) & 0x7, beats[1][0] & 0xFF)
+    content = ones_content(case, words, width)
+    unused = prp.mask(width) & ~prp.mask(184)
+    for slot in range(prp.SLOTS):
+        entry = prp.pack_entry(prp.LOOP_FIELDS, start=starts.get(slot, 0xFF), **PLANTED_LOOP_STATE)
+        content[8 * slot + prp.KIND_LOOP] = unused | entry
+    return content
+
+
+POWERUP_CONTENT = {"fakeram7_64x256": state_table_content, "fakeram_256x128": ones_content,
+                   "fakeram_256x64": ones_content}
+POWERUP_CASES = {"smoke_powerup": build_smoke}
+
+
+def write_powerup(name, lags, folder):
+    case = POWERUP_CASES[name](lags)
+    os.makedirs(folder, exist_ok=True)
+    lines = ["Power-up content of the macro models for a play of case %s, generated for LAGS=%d." % (case.name, lags),
+             "", "Each file holds one word a line, from address 0, and is loaded with the plusarg "
+             "+CELL_content=FILE. The state table's loop-state entries (address 8*slot+5) hold the loop fields "
+             "%s and these start numbers:" % ", ".join("%s 0x%x" % item for item in PLANTED_LOOP_STATE.items())]
+    for cell, (words, width) in MACRO_SHAPES.items():
+        content = POWERUP_CONTENT[cell](case, words, width)
+        write_lines(os.path.join(folder, cell + ".hex"), ["%0*x" % (width // 4, word) for word in content])
+        if cell == "fakeram7_64x256":
+            for slot in range(prp.SLOTS):
+                start = prp.unpack_entry(prp.LOOP_FIELDS, content[8 * slot + prp.KIND_LOOP])["start"]
+                lines.append("  slot %d  start %d" % (slot, start))
+    lines += ["", "Every other word of every macro is all ones."]
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 # OUTPUT
@@ -1060,9 +1168,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test-vector folders of the block.")
     parser.add_argument("--lags", type=int, default=32)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
-    parser.add_argument("cases", nargs="*", default=list(BUILDERS))
+    parser.add_argument("cases", nargs="*", default=list(BUILDERS) + list(POWERUP_CASES))
     arguments = parser.parse_args()
     for name in arguments.cases:
+        if name in POWERUP_CASES:
+            write_powerup(name, arguments.lags, os.path.join(arguments.out, name))
+            print("%-9s power-up content of %s" % (name, ", ".join(MACRO_SHAPES)))
+            continue
         case = BUILDERS[name](arguments.lags)
         model, total = finish(case, os.path.join(arguments.out, name))
         print("%-9s samples %6d  cfg beats %4d  rep beats %5d  result beats %5d"

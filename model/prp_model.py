@@ -209,6 +209,7 @@ def parse_replica_packet(beats):
 # core reset at the same time as a div2 reset is modelled as a core reset.
 CORE = "core"
 DIV2 = "div2"
+ALL = "all"
 
 
 # Position of the beat at which the port finds a replica packet bad, or
@@ -292,7 +293,7 @@ def replica_reset(packets, taken, domain=CORE, free=(0, 1)):
 
 
 # PREDICTOR
-def predict(delay_entry, phase_entry, gains_entry, loop_entry, symbol, symbol_start):
+def predict(delay_entry, phase_entry, gains_entry, loop_entry, symbol, symbol_start, written=True):
     delay = unpack_entry(DELAY_FIELDS, delay_entry)
     phase = unpack_entry(PHASE_FIELDS, phase_entry)
     gains = unpack_entry(GAINS_FIELDS, gains_entry)
@@ -302,7 +303,7 @@ def predict(delay_entry, phase_entry, gains_entry, loop_entry, symbol, symbol_st
 
     value = delay["d0"] + signed(delay["d1"], 40) * dn_delay + signed(delay["d2"], 32) * dn_delay * dn_delay
     delay_value = signed(value, 48)
-    if loop["start"] == gains["start"]:
+    if written and loop["start"] == gains["start"]:
         corr_d = signed(loop["corr_d"], 48)
         corr_p = loop["corr_p"]
     else:
@@ -523,6 +524,7 @@ class PrpModel:
 
         self.table = [[0] * 8 for _ in range(SLOTS)]
         self.active_set = [0] * SLOTS
+        self.loop_written = [False] * SLOTS
         self.schedule = None
         self.run_flag = False
         self.running = False
@@ -579,6 +581,7 @@ class PrpModel:
         self.cfg_packets = cfg_packets
         self.rep_packets = rep_packets
         self.cfg_next = 0
+        self.cfg_due = 0.0
         self.rep_next = 0
         self.rep_busy = False
         if cfg_packets:
@@ -586,7 +589,10 @@ class PrpModel:
         if rep_packets:
             self.post(rep_packets[0][0], self.rep_try)
         for at, domain, taken in resets:
-            self.post(at, self.domain_reset, domain, taken)
+            if domain == ALL:
+                self.post(at, self.combined_reset)
+            else:
+                self.post(at, self.domain_reset, domain, taken)
         while self.events:
             time, _, action, arguments = heapq.heappop(self.events)
             self.now = time
@@ -597,6 +603,7 @@ class PrpModel:
     def cfg_send(self):
         at, beats = self.cfg_packets[self.cfg_next]
         effect = self.now + len(beats) * CFG_BEAT_SAMPLES + 2
+        self.cfg_due = effect
         self.post(effect, self.cfg_apply, self.cfg_next, at)
         self.cfg_next += 1
         if self.cfg_next < len(self.cfg_packets):
@@ -731,6 +738,36 @@ class PrpModel:
         if first < len(self.rep_packets):
             self.post(max(self.now, self.rep_packets[first][0]), self.rep_try)
 
+    # COMBINED RESET
+    # All three domains in reset at once, modelled only while the block is
+    # stopped and idle with no packet in transfer. The table keeps every
+    # entry, but no slot's loop state counts until the loops write it again.
+    # The active segment sets, the schedule, the sticky flags and both
+    # replica buffers start as at power-up. The block's sample count starts
+    # again from zero, and the testbench moves the first_abs of every later
+    # SCHEDULE back by the samples sent before it, so the model keeps its
+    # own time axis.
+    def combined_reset(self):
+        busy = (self.running or self.now < self.core_free or self.report_busy or self.report_order
+                or any(self.loop_pending) or self.rep_busy or self.now < self.cfg_due)
+        if busy:
+            raise ModelError("combined reset at sample %.1f while the block is not stopped and idle" % self.now)
+        self.active_set = [0] * SLOTS
+        self.loop_written = [False] * SLOTS
+        self.schedule = None
+        self.run_flag = False
+        self.held_item = None
+        self.items = None
+        self.sticky = FLAG_TIMEBASE_LOST
+        self.report_pending = [False] * SLOTS
+        self.reset_log.append({"time": self.now, "domain": ALL, "cut": [], "first": self.rep_next,
+                               "full": sum(content is not None for content in self.buffers), "free": (0, 1)})
+        self.buffers = [None, None]
+        self.buffer_reserved = [False, False]
+        self.rep_epoch += 1
+        if self.rep_next < len(self.rep_packets):
+            self.post(max(self.now, self.rep_packets[self.rep_next][0]), self.rep_try)
+
     # PREDICTOR
     def evaluate(self):
         if self.held_item is not None:
@@ -764,7 +801,8 @@ class PrpModel:
             delay_entry = self.table[slot][KIND_DELAY_A]
             phase_entry = self.table[slot][KIND_PHASE_A]
         prediction = predict(delay_entry, phase_entry, self.table[slot][KIND_GAINS],
-                             self.table[slot][KIND_LOOP], item.symbol, item.symbol_start)
+                             self.table[slot][KIND_LOOP], item.symbol, item.symbol_start,
+                             self.loop_written[slot])
         prediction["set"] = self.active_set[slot]
         ready = prediction["start_int"] + WINDOW_AHEAD + READY_LAG
         if ready > self.total_samples:
@@ -881,7 +919,7 @@ class PrpModel:
         self.loop_windows.append((slot, item.symbol, self.now))
         gains = unpack_entry(GAINS_FIELDS, self.table[slot][KIND_GAINS])
         state = unpack_entry(LOOP_FIELDS, self.table[slot][KIND_LOOP])
-        if state["start"] != gains["start"]:
+        if state["start"] != gains["start"] or not self.loop_written[slot]:
             state = {"corr_d": 0, "rate_d": 0, "corr_p": 0, "freq_p": 0, "start": gains["start"]}
         e_d = e_p = None
         if gains["enable"] and not self.skipped_last[slot]:
@@ -890,6 +928,7 @@ class PrpModel:
                      for lane in (centre - 1, centre, centre + 1)]
             state, e_d, e_p = loop_update(state, gains, *lanes)
             self.table[slot][KIND_LOOP] = pack_entry(LOOP_FIELDS, **state)
+            self.loop_written[slot] = True
         self.loop_log.append({"symbol": item.symbol, "slot": slot, "e_d": e_d, "e_p": e_p,
                               "corr_d": signed(state["corr_d"], 48), "corr_p": state["corr_p"]})
         if item.last_in_period:

@@ -151,6 +151,10 @@ class PredictorTest(unittest.TestCase):
         stale = prp.pack_entry(prp.LOOP_FIELDS, corr_d=-(1 << 27), corr_p=100, start=3)
         self.assertEqual(prp.predict(delay_entry, phase_entry, gains, stale, 1, 5000)["corr_d"], 0)
 
+        unwritten = prp.predict(delay_entry, phase_entry, gains, loop, 1, 5000, written=False)
+        self.assertEqual((unwritten["corr_d"], unwritten["corr_p"]), (0, 0))
+        self.assertEqual(unwritten["start_int"], ((5072 << 28) + delay) >> 28)
+
 
 class LoopTest(unittest.TestCase):
     def test_restoring_division(self):
@@ -383,6 +387,85 @@ class ReplicaCutTest(unittest.TestCase):
         expected += [prp.FLAG_TIMEBASE_LOST | prp.FLAG_RESET]
         flags = [report["flags"] for report in model.report_log]
         self.assertEqual(flags, [flag for flag in expected for _ in range(2)])
+
+
+class LoopWrittenTest(unittest.TestCase):
+    def smoke(self):
+        case = gen_cases.build_smoke(32)
+        length = int(case.dry_run(20 * prp.SYMBOL_LENGTH).end_time) + 400
+        samples_i, samples_q = gen_cases.render(case.satellites, case.grid_start, length, case.seed)
+        return case, samples_i, samples_q
+
+    def test_planted_loop_state_is_ignored(self):
+        case, samples_i, samples_q = self.smoke()
+        clean = case.run(samples_i, samples_q, compute=True)
+        planted = prp.PrpModel(case.lags, samples_i, samples_q)
+        content = gen_cases.state_table_content(case, 64, 256)
+        planted.table = [content[8 * slot:8 * slot + 8] for slot in range(prp.SLOTS)]
+        self.assertEqual(prp.unpack_entry(prp.LOOP_FIELDS, planted.table[0][prp.KIND_LOOP])["start"], 1)
+        planted.simulate([(at, beats) for at, beats, _ in case.cfg], [(at, beats) for at, beats, _ in case.rep])
+        self.assertEqual(planted.results, clean.results)
+        self.assertEqual(planted.loop_written, [True, False, False] + [False] * 5)
+
+    def test_loop_state_counts_once_written(self):
+        case, samples_i, samples_q = self.smoke()
+        model = case.run(samples_i, samples_q, compute=True)
+        first, second = [entry for entry in model.slot_log if entry["slot"] == 0]
+        self.assertEqual(first["prediction"]["corr_d"], 0)
+        self.assertEqual(second["prediction"]["corr_d"], model.loop_log[0]["corr_d"])
+        self.assertNotEqual(second["prediction"]["corr_d"], 0)
+
+
+class CombinedResetTest(unittest.TestCase):
+    def setUp(self):
+        self.case = gen_cases.build_combined_reset(32)
+        length = int(self.case.dry_run(20 * prp.SYMBOL_LENGTH).end_time) + 400
+        self.samples = gen_cases.render(self.case.satellites, self.case.grid_start, length, self.case.seed)
+        self.model = self.case.run(*self.samples, compute=True)
+        self.reset_at = self.case.event_points[0]
+
+    def test_case_is_free_of_hazards(self):
+        self.assertEqual(self.model.hazards(), [])
+        self.assertEqual([entry["skip"] for entry in self.model.slot_log], [0] * 12)
+        self.assertEqual(self.model.reset_log[0]["domain"], prp.ALL)
+
+    def test_loops_start_again_from_zero(self):
+        after = [entry for entry in self.model.slot_log if entry["start"] > self.reset_at]
+        before = [entry for entry in self.model.slot_log if entry["start"] < self.reset_at]
+        self.assertEqual(len(after), 6)
+        for entry in before[3:] + after[3:]:
+            self.assertNotEqual(entry["prediction"]["corr_d"], 0)
+        for entry in before[:3] + after[:3]:
+            self.assertEqual((entry["prediction"]["corr_d"], entry["prediction"]["corr_p"]), (0, 0))
+
+    def test_results_after_the_reset_match_a_fresh_block(self):
+        # The same packets from the reset on, played by a block that has
+        # never run, give the same results.
+        fresh = prp.PrpModel(self.case.lags, *self.samples)
+        later = [(at, beats) for at, beats, _ in self.case.cfg if at > self.reset_at]
+        replicas = [(at, beats) for at, beats, _ in self.case.rep if at > self.reset_at]
+        fresh.simulate(later, replicas)
+        count = len(fresh.results)
+        self.assertEqual(count, 6 * (32 + 3))
+        self.assertEqual(self.model.results[-count:], fresh.results)
+
+    def test_reset_clears_what_the_specification_says(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        packets = [(0, prp.segments_packet(2, 11, 12)), (0, prp.gains_packet(2, gen_cases.gains_entry(1, 1))),
+                   (0, prp.control_packet(0, clear=1))]
+        model.simulate(packets, [], [(100, prp.ALL, None)])
+        self.assertEqual(model.active_set, [0] * prp.SLOTS)
+        self.assertEqual(model.loop_written, [False] * prp.SLOTS)
+        self.assertEqual(model.sticky, prp.FLAG_TIMEBASE_LOST)
+        self.assertEqual(model.table[2][:5], [0, 0, 11, 12, gen_cases.gains_entry(1, 1)])
+        self.assertIsNone(model.schedule)
+
+    def test_reset_while_running_is_refused(self):
+        case = gen_cases.build_combined_reset(32)
+        case.resets = [(case.event_points[0] - 2000, prp.ALL, None)]
+        with self.assertRaises(prp.ModelError):
+            case.dry_run(20 * prp.SYMBOL_LENGTH)
 
 
 class CaseTest(unittest.TestCase):
