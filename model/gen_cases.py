@@ -740,6 +740,33 @@ RESET_CORE_DIV2 = 1
 RESET_DIV2 = 2
 RESET_NOTES = {RESET_CORE: "", RESET_CORE_DIV2: " (div2 reset as well)", RESET_DIV2: " (div2 reset alone)"}
 
+# A div2 reset with a core reset LAG core edges after it, read as 16 + LAG.
+# An odd lag puts the core's hold on the same div2 edge whatever the phase:
+# 3 on d4, 5 on d5, 7 on d6 and 9 or more after d6.
+RESET_DIV2_THEN_CORE = 16
+LATE_CORE_LAG = 9
+
+
+def reset_note(reset):
+    if reset >= RESET_DIV2_THEN_CORE:
+        return " (div2 reset, core reset %d core edges later)" % (reset - RESET_DIV2_THEN_CORE)
+    return RESET_NOTES[reset]
+
+
+# The model's domain and its four counts for a round, from the counts at the
+# port's closing edge and the three div2 edges before it. A core hold up to
+# d6 takes the counts from its own edge, which repeat those of d4.
+def reset_rule(reset, taken):
+    if reset < RESET_DIV2_THEN_CORE:
+        return (prp.DIV2 if reset == RESET_DIV2 else prp.CORE), taken
+    lag = reset - RESET_DIV2_THEN_CORE
+    if lag >= LATE_CORE_LAG:
+        return prp.DIV2_THEN_CORE, taken
+    if lag not in (3, 5, 7):
+        raise prp.ModelError("a core reset %d core edges after the div2 reset has no fixed edge" % lag)
+    later = (lag - 3) // 2
+    return prp.CORE, tuple(taken[max(0, edges - later)] for edges in range(4))
+
 # held packets
 HELD_GOOD = "good"
 HELD_BAD_HEADER = "header 0x00"
@@ -782,6 +809,19 @@ REPLICA_FLAG_ROUNDS = (
     ("tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2),
     ("header waiting, both buffers full", HELD_GOOD, REPLICA_HEADER_WAITING, 0, 2, RESET_CORE),
     ("tlast on d4", HELD_GOOD, REPLICA_DATA, 511, 1, RESET_DIV2),
+)
+# name, held packet, place, beat that transfers two div2 edges before d4,
+# buffers full before the held packet, reset
+REPLICA_OVERLAP_ROUNDS = (
+    ("hold after d6, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 9),
+    ("hold after d6, tlast on d4", HELD_GOOD, REPLICA_DATA, 511, 1, RESET_DIV2_THEN_CORE + 11),
+    ("hold after d6, mid-packet", HELD_GOOD, REPLICA_DATA, 300, 1, RESET_DIV2_THEN_CORE + 13),
+    ("hold on d5, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 5),
+    ("hold on d6, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 7),
+    ("hold on d6, tlast on d4", HELD_GOOD, REPLICA_DATA, 511, 1, RESET_DIV2_THEN_CORE + 7),
+    ("hold on d4, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 3),
+    ("hold on d5, short packet, tlast on d3", HELD_SHORT, REPLICA_DATA, 9, 1, RESET_DIV2_THEN_CORE + 5),
+    ("hold after d6, short packet, tlast on d4", HELD_SHORT, REPLICA_DATA, 8, 1, RESET_DIV2_THEN_CORE + 9),
 )
 REPLICA_PACKET_SAMPLES = prp.REPLICA_BEATS * prp.REP_BEAT_SAMPLES
 RUN_LEAD = 120
@@ -850,12 +890,12 @@ def play_rounds(case, slots, rounds, lead=0):
 
         # The held packets are built once more on their own, so that the
         # reset point can be set from the model's verdict on them.
-        domain = prp.DIV2 if reset == RESET_DIV2 else prp.CORE
         trial = Case(case.name, case.lags, case.grid_start, case.base_symbol, case.satellites, case.seed)
         if held_kind is not None:
             held_packets(trial, number, held_kind, 0, time)
         packets = [beats for _, beats, _ in trial.rep]
-        taken = cut_counts(place, beat, full, sum(len(beats) for beats in packets))
+        counts = cut_counts(place, beat, full, sum(len(beats) for beats in packets))
+        domain, taken = reset_rule(reset, counts)
         cut, first, _ = prp.replica_cut(packets, taken, domain)
         finished = [packet for packet in range(first) if packet not in cut]
         written = [packet for packet in finished if prp.parse_replica_packet(packets[packet]) is not None]
@@ -884,7 +924,7 @@ def play_rounds(case, slots, rounds, lead=0):
             for slot, satellite in slots.items():
                 case.assign(index, slot, satellite)
             held_packets(case, number, held_kind, index, time + lead)
-        if domain == prp.CORE:
+        if domain != prp.DIV2:
             case.replica(index - 257, at=reset_at + 10, note="round %d: older symbol" % number)
             case.replica(index - 256, at=reset_at + 10, note="round %d: older symbol" % number)
         if number + 1 < len(rounds) and rounds[number + 1][5] == RESET_DIV2:
@@ -896,8 +936,8 @@ def play_rounds(case, slots, rounds, lead=0):
         taken = tuple(start + count for count in taken)
         case.resets.append((reset_at, domain, taken))
         case.cut_rounds.append({"name": name, "place": place, "beat": beat, "full": full, "reset": reset,
-                                "domain": domain, "held": held, "taken": taken, "closed": taken[0],
-                                "committed": taken[3], "cut": [held + packet for packet in cut],
+                                "domain": domain, "held": held, "taken": taken, "closed": start + counts[0],
+                                "committed": start + counts[3], "cut": [held + packet for packet in cut],
                                 "first": held + first, "written_before": len(written), "clear": clear})
 
         case.schedule(run_at, index, 0x03, 1, 1, 1)
@@ -950,10 +990,26 @@ def build_replica_flags(lags):
     return case
 
 
+def build_replica_overlap(lags):
+    satellites = make_satellites(2, 83)
+    case = Case("replica_overlap", lags, grid_start=190, base_symbol=0x5800, satellites=satellites, seed=84)
+    slots = {0: satellites[0], 1: satellites[1]}
+    configure_slots(case, 0, slots, ref_index=9, loops=set())
+    play_rounds(case, slots, REPLICA_OVERLAP_ROUNDS, lead=10)
+    case.notes.append(
+        "A div2 reset with a core reset that falls while it is in progress, in %d rounds played like those of "
+        "the replica_cut case. rst_div2_n falls so that the held packet's beats reach d4, the last div2 edge "
+        "on which a beat can transfer, and rst_core_n falls an odd number of core edges later, which puts the "
+        "core's hold H on d4, d5, d6 or after d6. Up to d6 the core reset's rule applies from H, later the "
+        "div2 reset's rule, and either way both buffers are emptied. The round's symbol is reported replica "
+        "missing." % len(REPLICA_OVERLAP_ROUNDS))
+    return case
+
+
 BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload_and_recovery,
             "segments": build_segments, "errors": build_errors, "sequence": build_sequence,
             "replica_cut": build_replica_cut, "replica_flags": build_replica_flags,
-            "combined_reset": build_combined_reset}
+            "combined_reset": build_combined_reset, "replica_overlap": build_replica_overlap}
 
 
 # POWER-UP CONTENT OF THE MACROS
@@ -1071,7 +1127,8 @@ def write_case(case, model, folder, total, end, samples_i, samples_q):
     write_info(case, model, folder, total, end)
 
 
-# One line a round: place, reset (0 core, 1 core and div2, 2 div2 alone),
+# One line a round: place, reset (0 core, 1 core and div2, 2 div2 alone, 16
+# plus a lag for a core reset that lag core edges after a div2 reset),
 # buffers full before the held packet, held packet, its beat two div2 edges
 # before the port's closing edge, beats taken at that edge and three div2
 # edges before, packet whose header then waits, CONTROL that clears the
@@ -1095,7 +1152,7 @@ def cut_rows(case, model):
                                  % (number, taken_after[:len(written)]))
         results = sum(case.lags + 3 for report in model.report_log if report["start"] < reset["time"])
         fields = [cut_round["place"], cut_round["reset"], cut_round["full"], cut_round["held"], cut_round["beat"],
-                  taken[0], taken[3], waiting, cut_round["clear"], results]
+                  cut_round["closed"], cut_round["committed"], waiting, cut_round["clear"], results]
         rows.append(" ".join("%04x" % field for field in fields))
         cut_round["waiting"] = waiting
         cut_round["written"] = written
@@ -1120,13 +1177,13 @@ def write_info(case, model, folder, total, end):
         lines.append("")
     if case.cut_rounds:
         closing = "the hold"
-        if any(cut_round["reset"] == RESET_DIV2 for cut_round in case.cut_rounds):
+        if any(cut_round["reset"] >= RESET_DIV2 for cut_round in case.cut_rounds):
             closing = "the port's closing edge"
         lines.append("Rounds (held packet, beats taken at %s and three div2 edges before, packets written "
                      "after the reset with their buffers, packet whose header then waits):" % closing)
         for number, cut_round in enumerate(case.cut_rounds):
             lines.append("  %d  %s%s: packet %d, beats %d and %d, written %s, waiting %d"
-                         % (number, cut_round["name"], RESET_NOTES[cut_round["reset"]],
+                         % (number, cut_round["name"], reset_note(cut_round["reset"]),
                             cut_round["held"], cut_round["closed"], cut_round["committed"],
                             ", ".join("%d in %d" % (packet, buffer) for packet, buffer, _ in cut_round["written"])
                             or "none",

@@ -207,8 +207,16 @@ def parse_replica_packet(beats):
 # reset the closing edge is the first div2 edge that sees the core's hold,
 # for a div2 reset alone the fourth div2 edge after rst_div2_n falls. A
 # core reset at the same time as a div2 reset is modelled as a core reset.
+#
+# A core reset that falls while a div2 reset is in progress is modelled as a
+# core reset when its hold reaches the port on the sixth div2 edge or
+# earlier, with the counts taken at that edge and the three div2 edges
+# before it. No beat transfers after the fourth edge, so the counts there
+# repeat. A later hold finds the writer already in its reset, and
+# DIV2_THEN_CORE applies the div2 reset's rule and then empties the buffers.
 CORE = "core"
 DIV2 = "div2"
+DIV2_THEN_CORE = "div2 then core"
 ALL = "all"
 
 
@@ -727,7 +735,7 @@ class PrpModel:
         # The DFE cannot wait, so the closed sample port loses beats. Only
         # the core reset empties the buffers.
         self.sticky |= FLAG_TIMEBASE_LOST | flags
-        if domain == CORE:
+        if domain in (CORE, DIV2_THEN_CORE):
             self.buffers = [None, None]
         self.reset_log.append({"time": self.now, "domain": domain, "cut": cut, "first": first, "full": full,
                                "free": tuple(buffer for buffer in (0, 1) if self.buffers[buffer] is None)})

@@ -335,6 +335,37 @@ class ReplicaCutTest(unittest.TestCase):
         b = self.start[2]
         self.assertEqual(prp.replica_cut(self.packets, (b, b - 1, b - 2, b - 3), prp.DIV2), ([], 2, 0))
 
+    def test_core_reset_during_a_div2_reset(self):
+        b = self.start[2]
+        # tlast on d3 and on d4, with the counts at d4 and the three div2 edges before
+        on_d3 = (b, b, b - 1, b - 2)
+        on_d4 = (b, b - 1, b - 2, b - 3)
+        late = gen_cases.RESET_DIV2_THEN_CORE + gen_cases.LATE_CORE_LAG
+        self.assertEqual(gen_cases.reset_rule(late, on_d3), (prp.DIV2_THEN_CORE, on_d3))
+        self.assertEqual(prp.replica_cut(self.packets, on_d3, prp.DIV2_THEN_CORE), ([], 2, 0))
+        self.assertEqual(prp.replica_cut(self.packets, on_d4, prp.DIV2_THEN_CORE), ([], 2, prp.FLAG_RESET))
+        self.assertEqual(self.outcome(on_d3, prp.DIV2_THEN_CORE), ([(2, 0), (3, 1)], 4, 0))
+        for lag, cut in ((3, [1]), (5, [1]), (7, [])):
+            domain, taken = gen_cases.reset_rule(gen_cases.RESET_DIV2_THEN_CORE + lag, on_d3)
+            self.assertEqual(domain, prp.CORE)
+            self.assertEqual(prp.replica_cut(self.packets, taken, domain)[0], cut)
+        domain, taken = gen_cases.reset_rule(gen_cases.RESET_DIV2_THEN_CORE + 7, on_d4)
+        self.assertEqual(prp.replica_cut(self.packets, taken, domain), ([1], 2, prp.FLAG_RESET))
+        with self.assertRaises(prp.ModelError):
+            gen_cases.reset_rule(gen_cases.RESET_DIV2_THEN_CORE + 6, on_d3)
+
+    def test_model_empties_the_buffers_after_a_late_core_hold(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        replicas = [(0, packet) for packet in self.packets[:3]]
+        b = self.start[2]
+        model.simulate([(0, prp.control_packet(0, clear=1))], replicas,
+                       [(300, prp.DIV2_THEN_CORE, (b, b, b - 1, b - 2))])
+        self.assertEqual(model.reset_log[0]["full"], 2)
+        self.assertEqual(model.reset_log[0]["free"], (0, 1))
+        self.assertEqual([content is None for content in model.buffers], [False, True])
+        self.assertEqual(model.sticky, prp.FLAG_TIMEBASE_LOST)
+
     def test_model_drops_the_cut_packet(self):
         zeros = np.zeros(10, dtype=np.int64)
         model = prp.PrpModel(32, zeros, zeros)
@@ -466,6 +497,20 @@ class CombinedResetTest(unittest.TestCase):
         case.resets = [(case.event_points[0] - 2000, prp.ALL, None)]
         with self.assertRaises(prp.ModelError):
             case.dry_run(20 * prp.SYMBOL_LENGTH)
+
+
+class ReplicaOverlapCaseTest(unittest.TestCase):
+    def test_flags_of_the_rounds(self):
+        case = gen_cases.build_replica_overlap(32)
+        model = case.dry_run(32 * prp.SYMBOL_LENGTH)
+        self.assertEqual(model.hazards(), [])
+        gen_cases.cut_rows(case, model)
+        missing = prp.FLAG_REPLICA_MISSING | prp.FLAG_TIMEBASE_LOST
+        cut = missing | prp.FLAG_RESET
+        bad = missing | prp.FLAG_BAD_PACKET
+        expected = [missing, cut, cut, cut, missing, cut, cut, bad, bad]
+        flags = [report["flags"] for report in model.report_log]
+        self.assertEqual(flags, [flag for flag in expected for _ in range(2)])
 
 
 class CaseTest(unittest.TestCase):
