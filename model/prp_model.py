@@ -733,7 +733,8 @@ class PrpModel:
         full = sum(content is not None for content in self.buffers)
 
         # The DFE cannot wait, so the closed sample port loses beats. Only
-        # the core reset empties the buffers.
+        # the core reset empties the buffers, also when it follows a div2
+        # reset.
         self.sticky |= FLAG_TIMEBASE_LOST | flags
         if domain in (CORE, DIV2_THEN_CORE):
             self.buffers = [None, None]
