@@ -657,6 +657,60 @@ def build_errors(lags):
     return case
 
 
+# COMBINED RESET WITH THE SAME START NUMBERS
+# The loops run on every slot for two symbols, which writes each slot's loop
+# state, and the block stops. Once the last report has left, the testbench
+# resets all three domains at the event point. Firmware then configures the
+# block as at power-up, with the same segments and start numbers, and a
+# schedule two symbols on. Every slot starts again from zero loop state.
+def build_combined_reset(lags):
+    satellites = make_satellites(3, 91)
+    case = Case("combined_reset", lags, grid_start=230, base_symbol=0x0C00, satellites=satellites, seed=92)
+    slots = {0: satellites[0], 1: satellites[1], 2: satellites[2]}
+    errors = {0: (0.3, 0.03), 1: (-0.25, -0.03), 2: (0.2, 0.04)}
+    configure_slots(case, 0, slots, ref_index=3, loops=set(slots), errors=errors)
+    case.schedule(0, 0, 0x07, 1, 1, 1)
+    case.send(0, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    for index in (0, 1):
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index)
+    length = 10 * prp.SYMBOL_LENGTH
+    dry = case.dry_run(length)
+    case.send(stop_point(dry, case, 1, 2), prp.control_packet(0), "CONTROL stop after symbol %d" % case.symbol_number(1))
+    dry = case.dry_run(length)
+    reset_at = dry.end_time + 2 * prp.HAZARD_MARGIN
+    case.event_points = [reset_at]
+    case.resets.append((reset_at, prp.ALL, None))
+
+    # The first window after the reset must start well clear of the samples
+    # that the closed port refuses.
+    again = reset_at + 5 * prp.HAZARD_MARGIN
+    first_index = 2
+    while window_first(case, first_index) < again + 6 * prp.HAZARD_MARGIN:
+        first_index += 1
+    configure_slots(case, again, slots, ref_index=3, loops=set(slots), errors=errors)
+    case.schedule(again, first_index, 0x07, 1, 1, 1)
+    case.send(again, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    for index in (first_index, first_index + 1):
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index, at=max(again, case.symbol_start(index) - prp.SYMBOL_LENGTH))
+    dry = case.dry_run(length)
+    case.send(stop_point(dry, case, first_index + 1, first_index + 2, final=True), prp.control_packet(0),
+              "CONTROL stop after symbol %d" % case.symbol_number(first_index + 1))
+    case.notes.append(
+        "Three satellites in slots 0 to 2 with their loops on, symbols %d and %d (M=1, P=1, K=1), then a stop. "
+        "Once the last report has left, the testbench asserts all three resets at their minimum lengths at the "
+        "event point. The block is then configured as at power-up, with the same segments and start number 1, "
+        "and runs symbols %d and %d. The loop state written before the reset must not count, so each slot "
+        "starts again from zero. The sample count restarts at the reset, and the testbench moves first_abs "
+        "back by the samples sent before it."
+        % (case.symbol_number(0), case.symbol_number(1), case.symbol_number(first_index),
+           case.symbol_number(first_index + 1)))
+    return case
+
+
 # REPLICA PACKETS AT A RESET
 # Each round runs with the block stopped. The flags are cleared, filler
 # packets bring the buffers to the round's state, and the testbench resets
@@ -685,6 +739,33 @@ RESET_CORE = 0
 RESET_CORE_DIV2 = 1
 RESET_DIV2 = 2
 RESET_NOTES = {RESET_CORE: "", RESET_CORE_DIV2: " (div2 reset as well)", RESET_DIV2: " (div2 reset alone)"}
+
+# A div2 reset with a core reset LAG core edges after it, read as 16 + LAG.
+# An odd lag puts the core's hold on the same div2 edge whatever the phase:
+# 3 on d4, 5 on d5, 7 on d6 and 9 or more after d6.
+RESET_DIV2_THEN_CORE = 16
+LATE_CORE_LAG = 9
+
+
+def reset_note(reset):
+    if reset >= RESET_DIV2_THEN_CORE:
+        return " (div2 reset, core reset %d core edges later)" % (reset - RESET_DIV2_THEN_CORE)
+    return RESET_NOTES[reset]
+
+
+# The model's domain and its four counts for a round, from the counts at the
+# port's closing edge and the three div2 edges before it. A core hold up to
+# d6 takes the counts from its own edge, which repeat those of d4.
+def reset_rule(reset, taken):
+    if reset < RESET_DIV2_THEN_CORE:
+        return (prp.DIV2 if reset == RESET_DIV2 else prp.CORE), taken
+    lag = reset - RESET_DIV2_THEN_CORE
+    if lag >= LATE_CORE_LAG:
+        return prp.DIV2_THEN_CORE, taken
+    if lag not in (3, 5, 7):
+        raise prp.ModelError("a core reset %d core edges after the div2 reset has no fixed edge" % lag)
+    later = (lag - 3) // 2
+    return prp.CORE, tuple(taken[max(0, edges - later)] for edges in range(4))
 
 # held packets
 HELD_GOOD = "good"
@@ -728,6 +809,19 @@ REPLICA_FLAG_ROUNDS = (
     ("tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2),
     ("header waiting, both buffers full", HELD_GOOD, REPLICA_HEADER_WAITING, 0, 2, RESET_CORE),
     ("tlast on d4", HELD_GOOD, REPLICA_DATA, 511, 1, RESET_DIV2),
+)
+# name, held packet, place, beat that transfers two div2 edges before d4,
+# buffers full before the held packet, reset
+REPLICA_OVERLAP_ROUNDS = (
+    ("hold after d6, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 9),
+    ("hold after d6, tlast on d4", HELD_GOOD, REPLICA_DATA, 511, 1, RESET_DIV2_THEN_CORE + 11),
+    ("hold after d6, mid-packet", HELD_GOOD, REPLICA_DATA, 300, 1, RESET_DIV2_THEN_CORE + 13),
+    ("hold on d5, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 5),
+    ("hold on d6, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 7),
+    ("hold on d6, tlast on d4", HELD_GOOD, REPLICA_DATA, 511, 1, RESET_DIV2_THEN_CORE + 7),
+    ("hold on d4, tlast on d3", HELD_GOOD, REPLICA_DATA, 512, 1, RESET_DIV2_THEN_CORE + 3),
+    ("hold on d5, short packet, tlast on d3", HELD_SHORT, REPLICA_DATA, 9, 1, RESET_DIV2_THEN_CORE + 5),
+    ("hold after d6, short packet, tlast on d4", HELD_SHORT, REPLICA_DATA, 8, 1, RESET_DIV2_THEN_CORE + 9),
 )
 REPLICA_PACKET_SAMPLES = prp.REPLICA_BEATS * prp.REP_BEAT_SAMPLES
 RUN_LEAD = 120
@@ -796,12 +890,12 @@ def play_rounds(case, slots, rounds, lead=0):
 
         # The held packets are built once more on their own, so that the
         # reset point can be set from the model's verdict on them.
-        domain = prp.DIV2 if reset == RESET_DIV2 else prp.CORE
         trial = Case(case.name, case.lags, case.grid_start, case.base_symbol, case.satellites, case.seed)
         if held_kind is not None:
             held_packets(trial, number, held_kind, 0, time)
         packets = [beats for _, beats, _ in trial.rep]
-        taken = cut_counts(place, beat, full, sum(len(beats) for beats in packets))
+        counts = cut_counts(place, beat, full, sum(len(beats) for beats in packets))
+        domain, taken = reset_rule(reset, counts)
         cut, first, _ = prp.replica_cut(packets, taken, domain)
         finished = [packet for packet in range(first) if packet not in cut]
         written = [packet for packet in finished if prp.parse_replica_packet(packets[packet]) is not None]
@@ -830,7 +924,7 @@ def play_rounds(case, slots, rounds, lead=0):
             for slot, satellite in slots.items():
                 case.assign(index, slot, satellite)
             held_packets(case, number, held_kind, index, time + lead)
-        if domain == prp.CORE:
+        if domain != prp.DIV2:
             case.replica(index - 257, at=reset_at + 10, note="round %d: older symbol" % number)
             case.replica(index - 256, at=reset_at + 10, note="round %d: older symbol" % number)
         if number + 1 < len(rounds) and rounds[number + 1][5] == RESET_DIV2:
@@ -842,8 +936,8 @@ def play_rounds(case, slots, rounds, lead=0):
         taken = tuple(start + count for count in taken)
         case.resets.append((reset_at, domain, taken))
         case.cut_rounds.append({"name": name, "place": place, "beat": beat, "full": full, "reset": reset,
-                                "domain": domain, "held": held, "taken": taken, "closed": taken[0],
-                                "committed": taken[3], "cut": [held + packet for packet in cut],
+                                "domain": domain, "held": held, "taken": taken, "closed": start + counts[0],
+                                "committed": start + counts[3], "cut": [held + packet for packet in cut],
                                 "first": held + first, "written_before": len(written), "clear": clear})
 
         case.schedule(run_at, index, 0x03, 1, 1, 1)
@@ -896,9 +990,79 @@ def build_replica_flags(lags):
     return case
 
 
+def build_replica_overlap(lags):
+    satellites = make_satellites(2, 83)
+    case = Case("replica_overlap", lags, grid_start=190, base_symbol=0x5800, satellites=satellites, seed=84)
+    slots = {0: satellites[0], 1: satellites[1]}
+    configure_slots(case, 0, slots, ref_index=9, loops=set())
+    play_rounds(case, slots, REPLICA_OVERLAP_ROUNDS, lead=10)
+    case.notes.append(
+        "A div2 reset with a core reset that falls while it is in progress, in %d rounds played like those of "
+        "the replica_cut case. rst_div2_n falls so that the held packet's beats reach d4, the last div2 edge "
+        "on which a beat can transfer, and rst_core_n falls an odd number of core edges later, which puts the "
+        "core's hold H on d4, d5, d6 or after d6. Up to d6 the core reset's rule applies from H, later the "
+        "div2 reset's rule, and either way both buffers are emptied. The round's symbol is reported replica "
+        "missing." % len(REPLICA_OVERLAP_ROUNDS))
+    return case
+
+
 BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload_and_recovery,
             "segments": build_segments, "errors": build_errors, "sequence": build_sequence,
-            "replica_cut": build_replica_cut, "replica_flags": build_replica_flags}
+            "replica_cut": build_replica_cut, "replica_flags": build_replica_flags,
+            "combined_reset": build_combined_reset, "replica_overlap": build_replica_overlap}
+
+
+# POWER-UP CONTENT OF THE MACROS
+# A run can start the macro models from planted content instead of the
+# simulator's. Every slot's loop-state entry in the state table holds the
+# start number that the played case gives the slot, and large loop fields,
+# which a block that ignores the written bits would take as loop state. A
+# slot that the case does not configure keeps the planted gains entry, so
+# its start number is 0xFF. Every other word is all ones.
+MACRO_SHAPES = {"fakeram7_64x256": (64, 256), "fakeram_256x128": (256, 128), "fakeram_256x64": (256, 64)}
+PLANTED_LOOP_STATE = {"corr_d": round(100.5 * 2 ** 28), "rate_d": round(2.25 * 2 ** 28),
+                      "corr_p": 0x55_5555_5555, "freq_p": 0x01_2345_6789}
+
+
+def ones_content(case, words, width):
+    return [prp.mask(width)] * words
+
+
+def state_table_content(case, words, width):
+    starts = {}
+    for _, beats, _ in case.cfg:
+        if packet_kind(beats) == prp.GAINS:
+            starts.setdefault((beats[0][0] >> 48) & 0x7, beats[1][0] & 0xFF)
+    content = ones_content(case, words, width)
+    unused = prp.mask(width) & ~prp.mask(184)
+    for slot in range(prp.SLOTS):
+        entry = prp.pack_entry(prp.LOOP_FIELDS, start=starts.get(slot, 0xFF), **PLANTED_LOOP_STATE)
+        content[8 * slot + prp.KIND_LOOP] = unused | entry
+    return content
+
+
+POWERUP_CONTENT = {"fakeram7_64x256": state_table_content, "fakeram_256x128": ones_content,
+                   "fakeram_256x64": ones_content}
+POWERUP_CASES = {"smoke_powerup": build_smoke}
+
+
+def write_powerup(name, lags, folder):
+    case = POWERUP_CASES[name](lags)
+    os.makedirs(folder, exist_ok=True)
+    lines = ["Power-up content of the macro models for a play of case %s, generated for LAGS=%d." % (case.name, lags),
+             "", "Each file holds one word a line, from address 0, and is loaded with the plusarg "
+             "+CELL_content=FILE. The state table's loop-state entries (address 8*slot+5) hold the loop fields "
+             "%s and these start numbers:" % ", ".join("%s 0x%x" % item for item in PLANTED_LOOP_STATE.items())]
+    for cell, (words, width) in MACRO_SHAPES.items():
+        content = POWERUP_CONTENT[cell](case, words, width)
+        write_lines(os.path.join(folder, cell + ".hex"), ["%0*x" % (width // 4, word) for word in content])
+        if cell == "fakeram7_64x256":
+            for slot in range(prp.SLOTS):
+                start = prp.unpack_entry(prp.LOOP_FIELDS, content[8 * slot + prp.KIND_LOOP])["start"]
+                lines.append("  slot %d  start %d" % (slot, start))
+    lines += ["", "Every other word of every macro is all ones."]
+    with open(os.path.join(folder, "info.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 # OUTPUT
@@ -963,7 +1127,8 @@ def write_case(case, model, folder, total, end, samples_i, samples_q):
     write_info(case, model, folder, total, end)
 
 
-# One line a round: place, reset (0 core, 1 core and div2, 2 div2 alone),
+# One line a round: place, reset (0 core, 1 core and div2, 2 div2 alone, 16
+# plus a lag for a core reset that lag core edges after a div2 reset),
 # buffers full before the held packet, held packet, its beat two div2 edges
 # before the port's closing edge, beats taken at that edge and three div2
 # edges before, packet whose header then waits, CONTROL that clears the
@@ -987,7 +1152,7 @@ def cut_rows(case, model):
                                  % (number, taken_after[:len(written)]))
         results = sum(case.lags + 3 for report in model.report_log if report["start"] < reset["time"])
         fields = [cut_round["place"], cut_round["reset"], cut_round["full"], cut_round["held"], cut_round["beat"],
-                  taken[0], taken[3], waiting, cut_round["clear"], results]
+                  cut_round["closed"], cut_round["committed"], waiting, cut_round["clear"], results]
         rows.append(" ".join("%04x" % field for field in fields))
         cut_round["waiting"] = waiting
         cut_round["written"] = written
@@ -1012,13 +1177,13 @@ def write_info(case, model, folder, total, end):
         lines.append("")
     if case.cut_rounds:
         closing = "the hold"
-        if any(cut_round["reset"] == RESET_DIV2 for cut_round in case.cut_rounds):
+        if any(cut_round["reset"] >= RESET_DIV2 for cut_round in case.cut_rounds):
             closing = "the port's closing edge"
         lines.append("Rounds (held packet, beats taken at %s and three div2 edges before, packets written "
                      "after the reset with their buffers, packet whose header then waits):" % closing)
         for number, cut_round in enumerate(case.cut_rounds):
             lines.append("  %d  %s%s: packet %d, beats %d and %d, written %s, waiting %d"
-                         % (number, cut_round["name"], RESET_NOTES[cut_round["reset"]],
+                         % (number, cut_round["name"], reset_note(cut_round["reset"]),
                             cut_round["held"], cut_round["closed"], cut_round["committed"],
                             ", ".join("%d in %d" % (packet, buffer) for packet, buffer, _ in cut_round["written"])
                             or "none",
@@ -1060,9 +1225,13 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test-vector folders of the block.")
     parser.add_argument("--lags", type=int, default=32)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
-    parser.add_argument("cases", nargs="*", default=list(BUILDERS))
+    parser.add_argument("cases", nargs="*", default=list(BUILDERS) + list(POWERUP_CASES))
     arguments = parser.parse_args()
     for name in arguments.cases:
+        if name in POWERUP_CASES:
+            write_powerup(name, arguments.lags, os.path.join(arguments.out, name))
+            print("%-9s power-up content of %s" % (name, ", ".join(MACRO_SHAPES)))
+            continue
         case = BUILDERS[name](arguments.lags)
         model, total = finish(case, os.path.join(arguments.out, name))
         print("%-9s samples %6d  cfg beats %4d  rep beats %5d  result beats %5d"
