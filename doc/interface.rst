@@ -457,7 +457,9 @@ reset empties both buffers instead, so every replica taken before it is lost.
 The results of the new schedule are then exactly those of a block that holds
 the same segments and gains and starts from zero loop state on the same
 samples and replicas. Nothing of the reset remains in them, and their stamps
-count from the end of the last core reset.
+count from the end of the last core reset. Resets of the core and div2 domains
+that overlap, in either order, are handled the same way, with the steps above
+taken once both have ended.
 
 After the combined reset firmware configures the block as at power-up,
 segments included, since that reset also clears the register of active
@@ -641,6 +643,10 @@ writer's reset and the core's hold reach the port:
   transferred on d4 and without it when it transferred earlier.
 
 ``rep_tready`` then stays low until both holds have dropped.
+
+When ``rst_core_n`` falls first and ``rst_div2_n`` falls while the core reset
+is still in progress, the rules of the core reset apply, counted from H, and
+``rep_tready`` stays low until both holds have dropped.
 
 Shared resources
 ----------------

@@ -407,7 +407,10 @@ is in reset.
 Minimum lengths. With the clocks running, each pin must stay asserted for 24 ns
 (``rst_core_n`` and ``rst_div2_n``) or 48 ns (``rst_div4_n``). That covers two
 synchronizer edges, the close count, the first edge of the gated branch after
-the activity enable rises, and one more edge of the logic reset.
+the activity enable rises, and one more edge of the logic reset. A strobe may
+stretch a divided period, so a reset during which ``div_strobe`` is pulsed is
+held for its minimum length counted from the last core edge that samples the
+strobe high, as at power-up.
 
 Combined reset. The absolute sample counter, the packet-open bits of the
 streams, the register of active segment sets and the loop-state bits are
@@ -451,7 +454,12 @@ A reset of one domain alone has these effects.
      - The sample and replica ports and ``prp_accum`` clear. The counter is
        kept. The time-base-lost flag is set if a sample was refused, and the
        period in progress is reported with the overrun and reset flags, since
-       its sums are incomplete.
+       its sums are incomplete. A record (a satellite's lane sums or a
+       skipped satellite's zero write) that ``prp_accum`` had begun to write
+       into the banks is written again from its start after the reset, and
+       an occasion event that a finished record owes the loops is still
+       sent. The loops therefore update every slot of the occasion, and the
+       predictor, which waits for that update, does not stall.
    * - div4
      - The configuration parser, schedule, predictor, loops, report and
        staging clear. The block stops, and firmware must send SCHEDULE and
