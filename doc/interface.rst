@@ -465,8 +465,11 @@ After the combined reset firmware configures the block as at power-up,
 segments included, since that reset also clears the register of active
 segment sets and the sample counter. All three reset pins held low together
 for at least 24 ns give a combined reset (Doubs-PRP specification, section
-Resets). Every slot in ``sat_mask`` must have its segments and gains written
-after the combined reset, and every window must start at sample 1 or later,
+Resets). Firmware sends nothing and starts no reset of one domain until all three pins
+of the combined reset have risen, since a divided domain that enters its reset
+again before then takes the combined reset once more. Every slot in
+``sat_mask`` must have its segments and gains written after the combined
+reset, and every window must start at sample 1 or later,
 since the block checks neither and would read undefined table or ring
 content. Every slot's loop state reads as zero
 after it, so firmware may give the slots the start numbers that they had

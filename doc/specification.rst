@@ -420,7 +420,10 @@ can fall between two divided edges, so ``prp_clocks`` records it on the core
 edge and holds it, and each divided domain takes the combined reset on its next
 edge and keeps it until it leaves its own reset. The record clears once every
 domain has left its reset, so a domain that enters its reset again before then
-takes the combined reset again. With the minimum lengths above, the three pins
+takes the combined reset again; this holds for the divided domains only, since
+the core takes its combined reset from the overlap itself. Each divided domain
+keeps the combined reset for one edge after it leaves its own reset. With the
+minimum lengths above, and no strobe sampled during the resets, the three pins
 held low together for 24 ns or more always give a combined reset.
 
 Power-up and scan exit. Both follow one sequence:
@@ -459,7 +462,14 @@ A reset of one domain alone has these effects.
        into the banks is written again from its start after the reset, and
        an occasion event that a finished record owes the loops is still
        sent. The loops therefore update every slot of the occasion, and the
-       predictor, which waits for that update, does not stall.
+       predictor, which waits for that update, does not stall. The sums and
+       symbol counts of every period that the reset cuts are undefined (a
+       lane sum written again is added twice, a shadow already partly
+       shifted out fills the last lanes, and a newer satellite's sums may be
+       written before the record that was cut). Every report that leaves
+       before firmware clears the flags carries the sticky reset flag, which
+       marks them. The overrun flag is set only where the record that the
+       reset cut was not the first of its period.
    * - div4
      - The configuration parser, schedule, predictor, loops, report and
        staging clear. The block stops, and firmware must send SCHEDULE and
@@ -568,17 +578,17 @@ same as before it.
      - A partly written buffer is never read, and the next good packet
        rewrites every row before its commit.
    * - accumulation banks
-     - None, except after a div2 reset that falls into the zero write of a
-       skipped first symbol. ``prp_accum`` reads an entry only to add a symbol
-       that is not the first of its period, and the first symbol writes all
-       ``LAGS`` entries of the slot, with its sums or with zeros. The loops and
-       the report read a slot's entries only after that write. Up to 64 lags,
-       entries ``LAGS`` to 63 of each slot are never written and never read.
-     - A div2 reset that cuts the zero write leaves the entries that it had
-       not reached as they were, and the later symbols of the period add to
-       them. That period is reported with the overrun and reset flags (section
-       Resets), and the loop state derived from it is discarded by the new
-       start numbers of the restart.
+     - None. ``prp_accum`` reads an entry only to add a symbol that is not
+       the first of its period, and the first symbol writes all ``LAGS``
+       entries of the slot, with its sums or with zeros. A div2 reset that
+       cuts that write makes ``prp_accum`` write the record again from its
+       start (section Resets). The loops and the report read a slot's
+       entries only after the write. Up to 64 lags, entries ``LAGS`` to 63
+       of each slot are never written and never read.
+     - After a div2 reset the sums of the periods in progress are undefined
+       and their reports carry the reset flag (section Resets). The loop
+       state derived from them is discarded by the new start numbers of the
+       restart.
    * - state table, segments and gains
      - After the combined reset, only for a slot that ``sat_mask`` selects
        without a SEGMENTS and a GAINS packet since that reset. The predictor
