@@ -1014,18 +1014,30 @@ BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": bu
 
 # POWER-UP CONTENT OF THE MACROS
 # A run can start the macro models from planted content instead of the
-# simulator's. Every slot's loop-state entry in the state table holds the
-# start number that the played case gives the slot, and large loop fields,
-# which a block that ignores the written bits would take as loop state. A
-# slot that the case does not configure keeps the planted gains entry, so
-# its start number is 0xFF. Every other word is all ones.
+# simulator's. Each cell gets the word that an audit of its readers found
+# most harmful. The ring words hold four samples of I = 0x7FFF and
+# Q = 0x8000, and the accumulation and replica words large sums of both
+# signs. The state table is 0x5A in every byte, except that every slot's
+# loop-state entry (8*slot+5) carries large loop fields and the start number
+# that the played case gives the slot, and its gains entry (8*slot+4) that
+# start number with the loop enabled. A block that ignores the written bits
+# would take the loop state as its own. A slot that the case does not
+# configure gets the fill byte as its start number.
 MACRO_SHAPES = {"fakeram7_64x256": (64, 256), "fakeram_256x128": (256, 128), "fakeram_256x64": (256, 64)}
 PLANTED_LOOP_STATE = {"corr_d": round(100.5 * 2 ** 28), "rate_d": round(2.25 * 2 ** 28),
                       "corr_p": 0x55_5555_5555, "freq_p": 0x01_2345_6789}
+TABLE_FILL = 0x5A
+RING_WORD = 0x8000_7FFF
+SUMS_WORD = 0xC000_0001_3FFF_FFFF
 
 
-def ones_content(case, words, width):
-    return [prp.mask(width)] * words
+def repeated_content(word, word_width):
+    def content(case, words, width):
+        value = 0
+        for shift in range(0, width, word_width):
+            value |= word << shift
+        return [value] * words
+    return content
 
 
 def state_table_content(case, words, width):
@@ -1033,16 +1045,22 @@ def state_table_content(case, words, width):
     for _, beats, _ in case.cfg:
         if packet_kind(beats) == prp.GAINS:
             starts.setdefault((beats[0][0] >> 48) & 0x7, beats[1][0] & 0xFF)
-    content = ones_content(case, words, width)
-    unused = prp.mask(width) & ~prp.mask(184)
+    content = repeated_content(TABLE_FILL, 8)(case, words, width)
+    loop_bits = prp.mask(184)
+    start_bits = prp.mask(8) | (1 << 40)
     for slot in range(prp.SLOTS):
-        entry = prp.pack_entry(prp.LOOP_FIELDS, start=starts.get(slot, 0xFF), **PLANTED_LOOP_STATE)
-        content[8 * slot + prp.KIND_LOOP] = unused | entry
+        start = starts.get(slot, TABLE_FILL)
+        loop = prp.pack_entry(prp.LOOP_FIELDS, start=start, **PLANTED_LOOP_STATE)
+        gains = prp.pack_entry(prp.GAINS_FIELDS, start=start, enable=1)
+        address = 8 * slot + prp.KIND_LOOP
+        content[address] = content[address] & ~loop_bits | loop
+        address = 8 * slot + prp.KIND_GAINS
+        content[address] = content[address] & ~start_bits | gains
     return content
 
 
-POWERUP_CONTENT = {"fakeram7_64x256": state_table_content, "fakeram_256x128": ones_content,
-                   "fakeram_256x64": ones_content}
+POWERUP_CONTENT = {"fakeram7_64x256": state_table_content, "fakeram_256x128": repeated_content(RING_WORD, 32),
+                   "fakeram_256x64": repeated_content(SUMS_WORD, 64)}
 POWERUP_CASES = {"smoke_powerup": build_smoke}
 
 
@@ -1052,7 +1070,8 @@ def write_powerup(name, lags, folder):
     lines = ["Power-up content of the macro models for a play of case %s, generated for LAGS=%d." % (case.name, lags),
              "", "Each file holds one word a line, from address 0, and is loaded with the plusarg "
              "+CELL_content=FILE. The state table's loop-state entries (address 8*slot+5) hold the loop fields "
-             "%s and these start numbers:" % ", ".join("%s 0x%x" % item for item in PLANTED_LOOP_STATE.items())]
+             "%s and these start numbers, which the gains entries (8*slot+4) repeat with the loop enabled:"
+             % ", ".join("%s 0x%x" % item for item in PLANTED_LOOP_STATE.items())]
     for cell, (words, width) in MACRO_SHAPES.items():
         content = POWERUP_CONTENT[cell](case, words, width)
         write_lines(os.path.join(folder, cell + ".hex"), ["%0*x" % (width // 4, word) for word in content])
@@ -1060,7 +1079,8 @@ def write_powerup(name, lags, folder):
             for slot in range(prp.SLOTS):
                 start = prp.unpack_entry(prp.LOOP_FIELDS, content[8 * slot + prp.KIND_LOOP])["start"]
                 lines.append("  slot %d  start %d" % (slot, start))
-    lines += ["", "Every other word of every macro is all ones."]
+    lines += ["", "Every other byte of the state table is 0x%02x, every ring word holds 0x%08x four times and every "
+              "word of the 256x64 macros is 0x%016x." % (TABLE_FILL, RING_WORD, SUMS_WORD)]
     with open(os.path.join(folder, "info.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -434,6 +434,10 @@ class LoopWrittenTest(unittest.TestCase):
         content = gen_cases.state_table_content(case, 64, 256)
         planted.table = [content[8 * slot:8 * slot + 8] for slot in range(prp.SLOTS)]
         self.assertEqual(prp.unpack_entry(prp.LOOP_FIELDS, planted.table[0][prp.KIND_LOOP])["start"], 1)
+        gains = prp.unpack_entry(prp.GAINS_FIELDS, planted.table[3][prp.KIND_GAINS])
+        self.assertEqual((gains["start"], gains["enable"]), (gen_cases.TABLE_FILL, 1))
+        self.assertEqual(prp.unpack_entry(prp.LOOP_FIELDS, planted.table[3][prp.KIND_LOOP])["start"],
+                         gen_cases.TABLE_FILL)
         planted.simulate([(at, beats) for at, beats, _ in case.cfg], [(at, beats) for at, beats, _ in case.rep])
         self.assertEqual(planted.results, clean.results)
         self.assertEqual(planted.loop_written, [True, False, False] + [False] * 5)
