@@ -74,51 +74,5 @@ if [ $status -ne 1 ]; then
 fi
 
 # The count, the points listed and their witnesses, in the neutral form that
-# scripts/eco_diff.py reads: registers by instance name, ports by name.
-python3 - "$3" "$4" <<'PYTHON'
-import json
-import re
-import sys
-
-folder, output = sys.argv[1], sys.argv[2]
-sweep = json.load(open(f"{folder}/points/report.json"))
-search = json.load(open(f"{folder}/search/report.json"))
-count = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", sweep.get("why", ""))
-if not count or count.group(2) != "0":
-    sys.exit(f"eco_compare: the sweep left points open: {sweep.get('why')}")
-if search.get("verdict") != "NOT-EQUIVALENT":
-    sys.exit(f"eco_compare: the search gave {search.get('verdict')}")
-
-
-def endpoint(name):
-    instance, _, kind = name.rpartition(":")
-    if kind == "data" and instance:
-        return f"register {instance}"
-    sys.exit(f"eco_compare: cannot read the point {name}")
-
-
-# A register's leaf is the value at its output pin. The kit's flops have
-# only QN, so the stored value is the complement. Macro outputs are named
-# by cell, not instance, and are left to random values.
-def pattern(values):
-    found = {}
-    for name, value in values.items():
-        instance, _, kind = name.rpartition(":")
-        if kind == "q" and instance:
-            found[f"register:{instance}"] = 1 - int(value)
-        elif ":" not in name:
-            found[f"port:{name}"] = int(value)
-    return found
-
-
-points = {}
-for item in search.get("comparison", {}).get("differences") or []:
-    if item["golden"] != item["candidate"]:
-        sys.exit(f"eco_compare: points {item['golden']} and {item['candidate']} are not one register")
-    points.setdefault(endpoint(item["golden"]), pattern(item.get("witness", {})))
-if not points:
-    sys.exit("eco_compare: the search listed no difference")
-json.dump({"count": int(count.group(1)), "changed": sorted(points),
-           "patterns": [points[key] for key in sorted(points)]}, open(output, "w"), indent=1)
-print(f"eco_compare: {count.group(1)} points differ, {len(points)} listed with a witness")
-PYTHON
+# scripts/eco_diff.py reads.
+python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" "$3/search/report.json" "$4"

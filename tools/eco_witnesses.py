@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+"""Points that differ and their witnesses, from eqcheck's report of a search.
+
+The neutral form that scripts/eco_diff.py reads: registers by instance name,
+ports by name. With --sweep, the count of differing points comes from the
+sweep's report and must leave no point undecided; without it, the count is
+that of the points listed.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+
+def endpoint(name):
+    instance, _, kind = name.rpartition(":")
+    if kind == "data" and instance:
+        return f"register {instance}"
+    sys.exit(f"eco_witnesses: cannot read the point {name}")
+
+
+# A register's leaf is the value at its output pin. The kit's flops have
+# only QN, so the stored value is the complement. Macro outputs are named
+# by cell, not instance, and are left to random values.
+def pattern(values):
+    found = {}
+    for name, value in values.items():
+        instance, _, kind = name.rpartition(":")
+        if kind == "q" and instance:
+            found[f"register:{instance}"] = 1 - int(value)
+        elif ":" not in name:
+            found[f"port:{name}"] = int(value)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sweep", help="report of the sweep that counts the differing points")
+    parser.add_argument("search", help="report of the search that lists points with witnesses")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    search = json.load(open(args.search))
+    if search.get("verdict") != "NOT-EQUIVALENT":
+        sys.exit(f"eco_witnesses: the search gave {search.get('verdict')}")
+    points = {}
+    for item in search.get("comparison", {}).get("differences") or []:
+        if item["golden"] != item["candidate"]:
+            sys.exit(f"eco_witnesses: points {item['golden']} and {item['candidate']} are not one register")
+        points.setdefault(endpoint(item["golden"]), pattern(item.get("witness", {})))
+    if not points:
+        sys.exit("eco_witnesses: the search listed no difference")
+
+    count = len(points)
+    if args.sweep:
+        sweep = json.load(open(args.sweep))
+        match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", sweep.get("why", ""))
+        if not match or match.group(2) != "0":
+            sys.exit(f"eco_witnesses: the sweep left points open: {sweep.get('why')}")
+        count = int(match.group(1))
+    json.dump({"count": count, "changed": sorted(points), "patterns": [points[key] for key in sorted(points)]},
+              open(args.output, "w"), indent=1)
+    print(f"eco_witnesses: {count} points differ, {len(points)} listed with a witness")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
