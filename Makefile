@@ -6,7 +6,7 @@ LAGS         ?= 32
 PYTHON       ?= python3
 CONFIG       := signoff/doubs_prp.toml
 
-.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture
+.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture eco2-picture
 
 all: place
 
@@ -31,7 +31,7 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench eco-bench mutants place check-floorplan equivalence early
+ci: model-test bench eco-bench eco2-bench mutants place check-floorplan equivalence early
 
 clean: flow-clean
 	rm -rf build/signoff
@@ -144,28 +144,33 @@ OWN_CHECKS     := check-scan check-xprop check-clocks check-sequence check-clock
                   check-floorplan equivalence-route
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
-# Release 1.0 and the ECO of release 1.1 are both built, and each gets the
-# sign-off command with its own configuration and every own check on its own
-# database. Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a
-# miss here.
+# Releases 1.0, 1.1 and 1.2 are all built, and each gets the sign-off command
+# with its own configuration and every own check on its own database. The
+# three sign-off runs go side by side, then the three sets of own checks.
+# Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
 ECO_LOG_DIR  = $(ECO_BUILD_DIR)/logs
+ECO2_LOG_DIR = $(ECO2_BUILD_DIR)/logs
+SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log $(ECO2_LOG_DIR)/signoff.log
 
-signoff: gds views eco-views
-	@mkdir -p $(BUILD_DIR) $(LOG_DIR) $(ECO_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) | tee $(LOG_DIR)/signoff.log
-	@tail -1 $(LOG_DIR)/signoff.log | grep -q '^SIGNOFF PASS' \
-	  || echo "1.0 sign-off verdict: $$(tail -1 $(LOG_DIR)/signoff.log | cut -c1-40)" >> $(SIGNOFF_MISSES)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) | tee $(ECO_LOG_DIR)/signoff.log
-	@tail -1 $(ECO_LOG_DIR)/signoff.log | grep -q '^SIGNOFF PASS' \
-	  || echo "1.1 sign-off verdict: $$(tail -1 $(ECO_LOG_DIR)/signoff.log | cut -c1-40)" >> $(SIGNOFF_MISSES)
-	@for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo "1.0 $$check" >> $(SIGNOFF_MISSES); \
+signoff: gds views eco-views eco2-views
+	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) > $(LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO2_LOG_DIR)/signoff.log 2>&1 & wait
+	@for log in $(SIGNOFF_LOGS); do \
+	  tail -1 $$log; \
+	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "sign-off verdict in $$log: $$(tail -1 $$log | cut -c1-40)" >> $(SIGNOFF_MISSES); \
 	done
 	@for check in $(OWN_CHECKS); do \
-	  $(ECO_MAKE) $$check || echo "1.1 $$check" >> $(SIGNOFF_MISSES); \
-	done
+	  $(MAKE) --no-print-directory $$check > $(LOG_DIR)/own_$$check.log 2>&1 || echo "1.0 $$check" >> $(SIGNOFF_MISSES); \
+	done & \
+	for check in $(OWN_CHECKS); do \
+	  $(ECO_MAKE) $$check > $(ECO_LOG_DIR)/own_$$check.log 2>&1 || echo "1.1 $$check" >> $(SIGNOFF_MISSES); \
+	done & \
+	for check in $(OWN_CHECKS); do \
+	  $(ECO2_MAKE) $$check > $(ECO2_LOG_DIR)/own_$$check.log 2>&1 || echo "1.2 $$check" >> $(SIGNOFF_MISSES); \
+	done & \
+	wait
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "PASS signoff: both sign-off runs and every own check on both databases"
+	@echo "PASS signoff: the three sign-off runs and every own check on the three databases"
 
 # ECO FOR RELEASE 1.1
 # Release 1.0's RTL and benches stay as they are, so the targets above still
@@ -220,14 +225,17 @@ eco-bench: $(ECO_SRC)/design.json
 # ECO FOR RELEASE 1.2
 # The second change is applied after the first, to a copy of its own, and
 # starts from release 1.1's routed database. Its patch also carries the
-# bench's design file, for plusargs that only the new bench knows.
+# bench's design file, for plusargs that only the new bench knows. Its
+# changed registers sit behind an 8-bit compare, where nets replaced on the
+# strength of simulation failed the proof, so every changed endpoint takes
+# its own new cone.
 ECO2_PATCH     := eco/loop_state.patch
 ECO2_SRC       := build/eco2/src
 ECO2_CONFIG    := signoff/doubs_prp_eco2.toml
 ECO2_BUILD_DIR := build/$(DESIGN)_eco2
 ECO2_START_DB  := $(ECO_BUILD_DIR)/route/$(DESIGN).odb
 
-.PHONY: eco2-src eco2-bench eco2-synth eco2 eco2-views eco2-equivalence
+.PHONY: eco2-src eco2-bench eco2-synth eco2 eco2-views eco2-equivalence eco2-check
 
 build/eco2/hash/src.hash: FORCE
 	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(ECO_SOURCES),)
@@ -245,6 +253,7 @@ ECO2_DIRS      := BUILD_DIR=$(ECO2_BUILD_DIR) RESULTS_DIR=$(ECO2_BUILD_DIR)/resu
                   REPORTS_DIR=$(ECO2_BUILD_DIR)/reports HASH_DIR=$(ECO2_BUILD_DIR)/hash ROUTE_DIR=$(ECO2_BUILD_DIR)/route \
                   VIEWS_DIR=$(ECO2_BUILD_DIR)/views
 ECO2_MAKE       = $(MAKE) --no-print-directory $(ECO2_DIRS) ECO_START_DB=$(ECO2_START_DB) ECO_PREFIX=eco2 \
+                  ECO_DIFF_ARGS=--own-cones \
                   RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
                   CONFIG=$(ECO2_CONFIG)
 
@@ -259,6 +268,10 @@ eco2-views: eco2 views
 
 eco2-equivalence: eco2
 	$(ECO2_MAKE) equivalence-route
+
+# One own check on release 1.2's database (make eco2-check CHECK=check-scan).
+eco2-check:
+	$(ECO2_MAKE) $(CHECK)
 
 eco2-bench: $(ECO2_SRC)/design.json
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench -j $(SIGNOFF_JOBS)
@@ -289,4 +302,11 @@ eco-picture: eco
 	  PICTURE_RESOLUTION=0.04
 	convert $(ECO_BUILD_DIR)/reports/eco.png -resize 640x doc/images/doubs_prp_eco_layout.png
 	convert $(ECO_BUILD_DIR)/reports/eco_detail.png -resize 640x doc/images/doubs_prp_eco_detail.png
+
+# Picture of release 1.2's database with its new cells and registers marked.
+ECO2_PICTURE_MARK ?= eco2_* u_config.loop_written* u_config.read_written* u_config.tbl_written* u_clocks.all_met* \
+                     u_accum.event_due*
+eco2-picture: eco2
+	$(ECO2_MAKE) picture PICTURE_NAME=eco2 PICTURE_MARK='$(ECO2_PICTURE_MARK)'
+	convert $(ECO2_BUILD_DIR)/reports/eco2.png -resize 640x doc/images/doubs_prp_eco2_layout.png
 

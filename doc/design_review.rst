@@ -7,6 +7,9 @@ and a second review of the plan added six more cases (the six rows before the
 last seven). Release 1.1's change to the replica port at a core reset was
 reviewed in the same way, and its seven findings are the last seven rows. The
 table keeps each fault with its fix and the test or run that covers it.
+Release 1.2's change to the state table's loop-state rule had two such
+reviews, and an audit of every macro's content before its first write; their
+findings are in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +301,106 @@ table keeps each fault with its fix and the test or run that covers it.
      - The interface states that its ``clk_core`` edge numbers hold without a
        strobe during the reset, and that its limits hold in div2 edges.
      - none, no run samples a strobe during a reset of one domain
+
+Release 1.2
+-----------
+
+The first review read the loop-state rule and its first fix, the second the
+fix after the first review with the combined reset and the accumulator's
+handshake. The audit read every unit that reads a macro. The testbench rounds
+written for the change found the last fault of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - Pins at their minimum lengths with ``rst_div4_n`` falling 4 ns after
+       the others: the three logic resets overlap for 3 ns between two div4
+       edges, so the div4 domain misses the combined reset. Its loop-state
+       bits, active segment sets and toggles keep their values, and the
+       toggles split from their partners in the other domains.
+     - high
+     - The overlap is found on the core's free branch and held for each
+       divided domain until it leaves its reset (``prp_clocks``, specification
+       section Resets).
+     - reset_min seed 6: the combined_reset replay with all three pins at
+       their minimum lengths, then twice more after combined resets with the
+       pins apart (``rst_div4_n`` 4 ns late, and the mirror), each followed by
+       the same start numbers and compared with the model
+   * - The predictor took the loop-state bit two edges after the macro read.
+       A loops write of the same slot in between gave the old entry with the
+       new bit, so power-up content with a matching start number counted.
+       The two meet only when firmware enables a loop while the block runs.
+     - low
+     - The table port reads the bit on the macro's read edge and hands it
+       over with the read data (``tbl_written``).
+     - equivalence of the patched RTL only; no run meets the one-cycle
+       alignment
+   * - After a div4 reset alone the slot that the core was processing is
+       still accumulated, and its loop update can reach the table after
+       firmware's new gains, under the new start number.
+     - medium
+     - Firmware waits one symbol period after a div4 reset before the new
+       gains (interface, section Resets).
+     - reset_div4 (restart after the report of the occasion in progress)
+   * - A core reset overlapping a div2 reset in mid-traffic hangs the block.
+       ``prp_accum`` acknowledged a skip record when it started it, so the
+       div2 reset lost the record and its occasion event, and the predictor
+       waited for that slot's loop update for ever. The same record could
+       leave stale bank entries behind a cut zero write.
+     - high
+     - A record is acknowledged once its bank writes are done and is written
+       again after a div2 reset, and an occasion event that is owed is still
+       sent (specification, section Resets, div2 row).
+     - reset_div2, overlap rounds with ``rst_core_n`` first by 2 and 14 core
+       edges (failed on releases 1.1 and 1.2 before the fix)
+   * - A window that starts before sample 1, or a slot in ``sat_mask``
+       without segments and gains since the combined reset, reads ring words
+       or table entries that were never written. The sums then depend on
+       power-up content, or the sequencer waits for a window far ahead.
+     - medium
+     - No logic. Both are firmware errors, and the interface now states the
+       rules (section Resets).
+     - none; the block does not check either rule
+   * - A drain that a div2 reset cuts is not replayed exactly (lanes already
+       shifted out, sums added twice), a newer satellite can be written
+       before the cut record, and a cut first record loses the overrun flag.
+     - medium
+     - No logic. The specification states that the sums and counts of every
+       period that a div2 reset cuts are undefined, and every such report
+       carries the sticky reset flag until firmware clears it.
+     - none directly; the reset_div2 rounds restart after the reset and
+       compare the restarted schedule only
+   * - A divided domain that enters its reset again before all three pins of
+       a combined reset have risen takes the combined reset once more, which
+       clears the active segment sets.
+     - medium
+     - The interface forbids configuration and single-domain resets until
+       the combined reset has ended, and the specification states the rule
+       for the divided domains and for the core.
+     - none; the bench follows the rule
+   * - A div2 reset re-arms the shadow, so a shadow drained while the core is
+       in reset would be drained twice.
+     - none
+     - Not a fault: the correlator clears ``shadow_valid`` throughout its
+       reset, so no drain starts then. The reviewer did not have the
+       correlator's source.
+     - reset_div2 overlap rounds
+   * - Above 64 lags the report reads accumulation rows that are never
+       written for slots 5 to 7.
+     - low
+     - No change: the block is built with 32 lags, and the rows are not read
+       at that size. Listed for a later size.
+     - none
+   * - A four-state simulation cannot show a missed clear of the new bits,
+       since an unknown bit takes the zero branch.
+     - low
+     - Tests start from ones and from planted content instead.
+     - powerup (planted content), gate-level runs from all ones
 
 Risks
 -----

@@ -9,6 +9,60 @@ second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
 clock and a die of 231.498 x 155.790 um.
 
+Release 1.2
+-----------
+
+Release 1.2 fixes three faults that releases 1.0 and 1.1 share. The first is
+the power-up hazard that release 1.1 listed. The state table's content is
+undefined at power-up, and a loop-state entry whose content happened to hold
+the slot's start number was taken as that slot's loop state, so the slot's
+results were wrong or the block stopped. A combined reset without a power
+cycle left the same kind of entry, from the slot's last loop update, for
+firmware that configured the same start numbers again. A slot's loop state
+now counts only after the loops have written it since the last combined
+reset (Doubs-PRP interface, section State table entries). One bit a slot
+records the write, the combined reset clears the bits, and the table port
+hands the bit of the entry it reads to the reader together with the data.
+
+The second fault was found by review of the first fix: with the reset pins
+at their minimum lengths and a few nanoseconds apart, the div4 domain could
+miss the combined reset altogether. The overlap of the three resets is now
+found on a core edge and held for each divided domain until it leaves its
+reset (Doubs-PRP specification, section Resets). The third was found by the
+new testbench rounds: a core reset overlapping a div2 reset in mid-traffic
+stopped the block, because the accumulator acknowledged a skipped satellite's
+record before writing it and a div2 reset then lost it, with the occasion
+event that the predictor waits for. A record is now acknowledged once its
+bank writes are done, and an owed occasion event is still sent after a div2
+reset.
+
+The change is a second patch (``eco/loop_state.patch``), applied by make
+after release 1.1's to a copy of the frozen RTL and testbench, so ``make``
+still rebuilds releases 1.0 and 1.1 exactly. It went to the layout as a
+functional ECO on release 1.1's routed database (``make eco2``), with twelve
+new registers: the eight loop-state bits, the two flops that carry the bit
+with the read data, the combined-reset record and the accumulator's owed
+event. They are scan flops of the kit, clocked from existing leaf nets of
+their branches, and stitched into the existing chains, which now hold 1,646
+or 1,647 flops each. No cell of release 1.1 moved or changed size, and the
+ports, pins, outline and clock tree cells are those of release 1.1. The edits
+are proved equal to the patched synthesis before any layout edit, and the
+routed netlist is proved equal to it register by register and to the patched
+RTL. The run record "Release 1.2: functional ECO for the state table's
+power-up and reset content" gives the figures.
+
+The specification now says, for each macro, which reads can come before the
+first write after each reset and why their content cannot reach an output.
+Two rules for firmware came out of that audit and are stated in the
+interface: every slot in the schedule's mask has its segments and gains
+written after the combined reset, and every window starts at sample 1 or
+later. Firmware also waits one symbol period after a div4 reset before new
+gains, and starts nothing until every pin of a combined reset has risen.
+
+The top level takes the new netlist, GDS, SPEF and Liberty (``make
+eco2-views``), and the new scan order. The Doubs-PRP integration notes list
+the changes file by file.
+
 Release 1.1
 -----------
 
@@ -82,9 +136,8 @@ What stays open
   about 1 in 256 for each slot at each power-up, and release 1.0 has the
   same hazard. A restart with new start numbers, as the interface's section
   Resets gives it after a core reset, should clear it, since the content
-  then no longer matches, but this was reasoned and not tested. The fix, a
-  per-slot bit that the combined reset clears and a loop-state write sets,
-  changes the function and is left to a later release.
+  then no longer matches, but this was reasoned and not tested. Release 1.2
+  fixes it.
 * The other known limitations of release 1.0 below, except the one that this
   release fixes.
 

@@ -101,6 +101,10 @@ foreach cell $eco_new_cells {
 set new_registers {}
 foreach register $eco_new_registers {
     lassign $register name master_name connections peers
+    # The database keeps a bracket of an escaped name with a backslash, as
+    # the flow's own registers have it; without it a reader of the DEF takes
+    # the bracket for a bus index.
+    set name [string map {[ \\[ ] \\]} $name]
     if {[$block findInst $name] ne "NULL"} {
         error "eco: register $name exists already"
     }
@@ -177,50 +181,61 @@ if {[llength $unplaced] > 0} {
     error "eco: [llength $unplaced] new cells have no placed neighbour"
 }
 
-# Fill under and beside each new gate gives way: the fill cells within two
-# rows and 3 um of its first place are removed and put back after routing.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set margin [expr {3 * $dbu}]
+# New cells are legalized with every other cell locked. The fill within two
+# rows and 3 um of a new cell's first place gives way first, and is put back
+# after routing.
 set removed_fill {}
-foreach inst $new_insts {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set x_low [expr {$x - $margin}]
-    set x_high [expr {$x + $width + $margin}]
-    set y_low [expr {$y - 2 * $row_height}]
-    set y_high [expr {$y + 3 * $row_height}]
-    foreach other [$block getInsts] {
-        set master_name [[$other getMaster] getName]
-        if {![regexp {^(FILLER|DECAP)} $master_name]} {
+proc legalize_new {insts} {
+    global removed_fill
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set margin [expr {3 * $dbu}]
+    set names [dict create]
+    foreach inst $insts {
+        dict set names [$inst getName] 1
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set x_low [expr {$x - $margin}]
+        set x_high [expr {$x + $width + $margin}]
+        set y_low [expr {$y - 2 * $row_height}]
+        set y_high [expr {$y + 3 * $row_height}]
+        foreach other [$block getInsts] {
+            if {![regexp {^(FILLER|DECAP)} [[$other getMaster] getName]]} {
+                continue
+            }
+            lassign [$other getLocation] ox oy
+            if {$ox >= $x_low && $ox < $x_high && $oy >= $y_low && $oy < $y_high} {
+                lappend removed_fill [$other getName]
+                odb::dbInst_destroy $other
+            }
+        }
+    }
+
+    set status [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $names [$inst getName]]} {
             continue
         }
-        lassign [$other getLocation] ox oy
-        if {$ox >= $x_low && $ox < $x_high && $oy >= $y_low && $oy < $y_high} {
-            lappend removed_fill [$other getName]
-            odb::dbInst_destroy $other
+        dict set status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            $inst setPlacementStatus LOCKED
         }
     }
+    global_connect
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+        }
+    }
+    check_placement -verbose
 }
+
+legalize_new $new_insts
 puts "eco: [llength $new_insts] cells added, [llength $eco_removed_cells] removed,\
     [llength $removed_fill] fill cells taken out"
-
-foreach inst [$block getInsts] {
-    if {![dict exists $start_status [$inst getName]]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-global_connect
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setPlacementStatus [dict get $start_status $name]
-    }
-}
-check_placement -verbose
 
 # CLOCK AND SCAN OF THE NEW REGISTERS
 # Each new register joins the leaf net of its nearest clock peer, a start
@@ -329,6 +344,31 @@ proc scan_chains {block {unstitched {}}} {
 set chains [scan_chains $block [lmap register $new_registers {[lindex $register 0] getName}]]
 set branch_penalty [expr {50 * $dbu}]
 set scan_insertions {}
+
+# Scan hops of the new registers longer than 30 um are buffered.
+set hop_limit [expr {30 * $dbu}]
+set scan_buffers {}
+set scan_buffer_count 0
+proc scan_buffer {sink_inst sink_pin near} {
+    global touched_nets scan_buffer_count
+    set block [ord::get_db_block]
+    incr scan_buffer_count
+    set name "$::env(ECO_PREFIX)_scan_$scan_buffer_count"
+    set sink [$sink_inst findITerm $sink_pin]
+    set driver_net [$sink getNet]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $sink disconnect
+    $sink connect $net
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$near getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set touched_nets [$driver_net getName] 1
+    dict set touched_nets [$net getName] 1
+    return $buffer
+}
 foreach register $new_registers {
     lassign $register inst peers
     set peer_names [dict create]
@@ -366,8 +406,22 @@ foreach register $new_registers {
     [$inst findITerm SI] connect $link_net
     $after_si connect [[$inst findITerm QN] getNet]
     dict set touched_nets [$link_net getName] 1
+
+    # A hop longer than the limit gets a buffer at its driver's end, so the
+    # long wire hangs on the buffer and not on a functional net.
+    if {[distance $before $inst] > $hop_limit} {
+        lappend scan_buffers [scan_buffer $inst SI $before]
+    }
+    if {[distance $inst $after] > $hop_limit} {
+        lappend scan_buffers [scan_buffer $after SI $inst]
+    }
     lset chains $chain [linsert $order $index $inst]
     lappend scan_insertions [list [$inst getName] $chain $index [$before getName] [$after getName]]
+}
+
+if {[llength $scan_buffers] > 0} {
+    legalize_new $scan_buffers
+    set new_insts [concat $new_insts $scan_buffers]
 }
 
 # The chains as stitched now, with the new registers' places in them.
@@ -392,7 +446,7 @@ foreach insertion $scan_insertions {
     puts $scan_report "  $name  $chain  $index  $before / $after"
 }
 close $scan_report
-puts "eco: [llength $new_registers] registers clocked and stitched"
+puts "eco: [llength $new_registers] registers clocked and stitched, [llength $scan_buffers] scan hops buffered"
 
 # Every new gate's nets, and every net that lost or gained a pin, are routed
 # again. No other wire is taken away.
@@ -418,10 +472,52 @@ foreach name [dict keys $touched_nets] {
 }
 puts "eco: $rerouted nets routed again"
 
-# TIMING REPAIR
-# Repair runs only where a path misses its target after the change: the
-# start met both corners, so any miss is the change's.
+# ELECTRICAL AND TIMING REPAIR
+# Synthesis leaves its nets unbuffered, so a new gate with many loads is
+# buffered here, and a path that the change made too slow or too fast is
+# repaired. Every start cell and every net that the change did not touch
+# are marked do-not-touch meanwhile, so repair adds cells and sizes only new
+# ones, on the change's nets; the start met both corners, so any miss is the
+# change's.
 estimate_parasitics -global_routing
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $touched_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] 1
+}
+# Estimated parasitics show some misses on the start's own nets, which its
+# extracted timing does not have, so only misses at the ECO's cells count.
+set new_names [dict create]
+foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+}
+with_output_to_variable electrical_text {report_check_types -max_slew -max_capacitance -violators}
+set misses 0
+set new_misses 0
+foreach line [split $electrical_text \n] {
+    if {![string match *VIOLATED* $line]} {
+        continue
+    }
+    incr misses
+    if {[dict exists $new_names [file dirname [lindex $line 0]]]} {
+        incr new_misses
+    }
+}
+puts "eco: $misses slew and capacitance misses after the edits, $new_misses at the ECO's cells"
+if {$new_misses > 0} {
+    repair_design
+}
 write_timing_report $reports/eco_edit_timing.rpt
 with_output_to_variable setup_text {report_worst_slack -max}
 with_output_to_variable hold_text {report_worst_slack -min}
@@ -434,9 +530,35 @@ if {$worst_setup < 0} {
 if {$worst_hold < 0} {
     repair_timing -hold -hold_margin 0
 }
-if {$worst_setup < 0 || $worst_hold < 0} {
-    detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
 }
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+
+# Repair cells are legalized like the ECO's own, and the nets that they
+# split are routed again.
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair [$inst getName]]} {
+        lappend repair_cells $inst
+    }
+}
+if {[llength $repair_cells] > 0} {
+    legalize_new $repair_cells
+    foreach inst $repair_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+puts "eco: [llength $repair_cells] repair cells added"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 write_timing_report $reports/eco_global_route_timing.rpt

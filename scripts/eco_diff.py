@@ -205,6 +205,9 @@ class Netlist:
         if not module:
             raise SystemExit(f"eco_diff: no module in {path}")
         self.top = module.group(1)
+        self.header = f"module {module.group(1)} ({module.group(2)});"
+        self.declarations = []
+        self.vectors = set()
         body = module.group(3)
         self.inputs = []
         self.outputs = []
@@ -217,7 +220,10 @@ class Netlist:
             declaration = re.match(r"(input|output|wire|inout)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
             if declaration:
                 kind = declaration.group(1)
+                self.declarations.append(statement)
                 names = [clean(part) for part in re.split(r",(?![^\[]*\])", declaration.group(5)) if part.strip()]
+                if declaration.group(2):
+                    self.vectors.update(names)
                 bits = []
                 for name in names:
                     if declaration.group(2):
@@ -418,6 +424,56 @@ def read_locations(path):
     return locations
 
 
+# PATCHED NETLIST
+def verilog_name(name, vectors):
+    """A net or instance name as Verilog writes it."""
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) or re.fullmatch(r"1'b[01]", name):
+        return name
+    bit = re.fullmatch(r"(.+)\[(\d+)\]", name)
+    if bit and bit.group(1) in vectors:
+        return f"{verilog_name(bit.group(1), vectors)}[{bit.group(2)}]"
+    return f"\\{name} "
+
+
+def write_netlist(path, start, patched, new_nets, clocks):
+    """The start's header and declarations with every instance of the patch.
+
+    A new register takes the clock, scan enable and scan input nets of its
+    first clock peer here. The ECO stage picks the nearest peer's leaf net,
+    which carries the same clock, and stitches the chain; the scan input is
+    not read with the scan enable held low.
+    """
+    lines = [start.header]
+    # An escaped name ends at white space, so a statement that ends on one
+    # gets a space before its semicolon.
+    for statement in start.declarations:
+        space = " " if statement.split()[-1].startswith("\\") else ""
+        lines.append(f"  {statement}{space};")
+    lines.extend(f"  wire {verilog_name(net, start.vectors)} ;" for net in new_nets)
+    for name, (cell_name, pins) in patched.instances.items():
+        if cell_name == "assign":
+            lines.append(f"  assign {verilog_name(pins['Y'], start.vectors)} = {verilog_name(pins['A'], start.vectors)} ;")
+            continue
+        pins = dict(pins)
+        if name in clocks:
+            pins.update(clocks[name])
+        buses = defaultdict(dict)
+        scalars = []
+        for pin, net in pins.items():
+            bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if bit:
+                buses[bit.group(1)][int(bit.group(2))] = net
+            else:
+                scalars.append(f".{pin}({verilog_name(net, start.vectors)})")
+        for bus, bits in buses.items():
+            nets = ", ".join(verilog_name(bits[index], start.vectors) for index in sorted(bits, reverse=True))
+            scalars.append(f".{bus}({{{nets}}})")
+        lines.append(f"  {cell_name} {verilog_name(name, start.vectors)} ({', '.join(scalars)});")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="routed netlist of the start")
@@ -429,6 +485,11 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--witnesses", nargs="*", default=[],
+                        help="more points and witnesses, from checks of earlier patches")
+    parser.add_argument("--patched", help="the start with the edits made, as a netlist for the equivalence check")
+    parser.add_argument("--own-cones", action="store_true",
+                        help="no net is replaced; every changed endpoint takes its own new cone")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -450,7 +511,16 @@ def main():
 
     with open(args.compare) as handle:
         comparison = json.load(handle)
-    witnesses = comparison["patterns"]
+    # An endpoint that the check of an earlier patch found wrong takes its
+    # own new cone, since the patterns could not tell the right replacement
+    # net from a wrong one behind it.
+    witnesses = list(comparison["patterns"])
+    forced = set()
+    for path in args.witnesses:
+        with open(path) as handle:
+            earlier = json.load(handle)
+        witnesses.extend(earlier["patterns"])
+        forced.update(earlier["changed"])
     # Each witness goes in several times, and at least half the patterns
     # stay free.
     copies = min(WITNESS_COPIES, PATTERN_BITS // (2 * max(1, len(witnesses))))
@@ -686,7 +756,7 @@ def main():
     substitutions = {}          # start net -> (source, from the new netlist, inverted)
     overrides = [dict() for _ in ROUNDS]
     dirty = set()
-    wrong = set(changed) - set(only_new)
+    wrong = set(changed) - set(only_new) - forced
     candidates = sorted(fanin_gates([start_points[key][2] for key in changed if key in start_points]))
     cones = {net: fanout_cone(net) for net in candidates}
     candidates.sort(key=lambda net: (-len(cones[net][1] & wrong), len(cones[net][1]), net))
@@ -717,7 +787,7 @@ def main():
             return limit
         return 1 + sum(gate_cost(pins[p], seen, limit) for p in cells[cell_name].inputs if p in pins)
 
-    for net in candidates:
+    for net in ([] if args.own_cones else candidates):
         cone_nets, cone_keys = cones[net]
         if not cone_keys & wrong:
             continue
@@ -756,7 +826,9 @@ def main():
     for net, (source, from_new, inverted) in sorted(substitutions.items()):
         side = "new netlist" if from_new else "start"
         report.append(f"  {net} takes {'the complement of ' if inverted else ''}{source} ({side})")
-    report.append(f"endpoints left to their own new cones: {len(wrong)}")
+    wrong |= forced & set(changed)
+    report.append(f"endpoints left to their own new cones: {len(wrong)} ({len(forced & set(changed))} found wrong "
+                  f"in the check of an earlier patch)")
 
     # PATCH
     new_driver = new_runs[0].driver
@@ -905,6 +977,9 @@ def main():
                 loads[input_net].discard((instance, input_pin))
                 queue.append(input_net)
 
+    # A gate that is removed needs none of its pins moved.
+    reconnections = [edit for edit in reconnections if edit[0] not in removable]
+
     # CHECK OF THE PATCHED NETLIST
     # The start with every edit made is simulated on the same patterns; each
     # endpoint must now agree with the new netlist.
@@ -931,6 +1006,10 @@ def main():
     if disagree:
         sys.exit(f"eco_diff: the patched start still differs at {len(disagree)} endpoints, such as {disagree[:3]}")
     report.append("patched start: every endpoint agrees with the new netlist in simulation")
+    if args.patched:
+        clocks = {name: {pin: start.instances[peers[0]][1][pin] for pin in ("CLK", "SE", "SI")}
+                  for name, cell_name, connections, peers in new_registers}
+        write_netlist(args.patched, start, patched, new_nets, clocks)
 
     # EDITS
     report.append(f"cells added: {len(new_instances)}")

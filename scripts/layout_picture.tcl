@@ -24,7 +24,7 @@ foreach control $hidden {
 lappend options -display_option [list "Nets/Clock" true]
 
 # MARKED CELLS
-# PICTURE_MARK names the cells to mark, such as the cells of an ECO, and
+# PICTURE_MARK lists patterns of the cells to mark, such as the cells of an ECO, and
 # PICTURE_AREA (um) picks a window. The image viewer's selection is not
 # available in batch mode, so the marks are drawn over the saved image: a
 # red box around each cell, scaled from the window to the image size.
@@ -47,7 +47,13 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
     set scale_y [expr {$height / ($y_high - $y_low)}]
     set draws {}
     foreach inst [$block getInsts] {
-        if {![string match $::env(PICTURE_MARK) [$inst getName]]} {
+        set marked 0
+        foreach pattern $::env(PICTURE_MARK) {
+            if {[string match $pattern [$inst getName]]} {
+                set marked 1
+            }
+        }
+        if {!$marked} {
             continue
         }
         set box [$inst getBBox]
