@@ -83,6 +83,8 @@ clock-tree-fast: export CLOCK_LIB_FILES = $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
 clock-tree-slow clock-tree-fast: export CLOCK_CORNER = $(subst clock-tree-,,$@)
 clock-tree-slow clock-tree-fast: export CLOCK_TREE_REPORT = $(REPORTS_DIR)/$(subst -,_,$@).rpt
 clock-tree-slow clock-tree-fast: export CHECK_DB = $(ROUTE_DB)
+clock-tree-slow clock-tree-fast: export ECO_REGISTER_REPORT = $(REPORTS_DIR)/eco_registers.rpt
+clock-tree-slow clock-tree-fast: export ECO_SINK_REPORT = $(REPORTS_DIR)/eco_sinks_$(subst clock-tree-,,$@).rpt
 clock-tree-slow clock-tree-fast: $(ROUTE_DB)
 	$(call run_layout,scripts/clock_tree_corner.tcl,$(LOG_DIR)/$(subst -,_,$@).log)
 

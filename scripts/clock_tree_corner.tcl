@@ -35,6 +35,41 @@ foreach clock $clocks {
     set latest($clock) [tcl::mathfunc::max {*}[dict values $sinks($clock)]]
 }
 
+# REGISTERS OF AN ECO
+# The registers that an ECO added, read from its register report, are listed
+# with their clock latency and the hold slack at their data and scan inputs.
+if {[info exists ::env(ECO_REGISTER_REPORT)] && [file exists $::env(ECO_REGISTER_REPORT)]} {
+    set listing [open $::env(ECO_REGISTER_REPORT)]
+    set sink_report [open $::env(ECO_SINK_REPORT) w]
+    puts $sink_report "CORNER $corner"
+    set listed 0
+    while {[gets $listing line] >= 0} {
+        if {![regexp {^  (\S+)  clknet} $line -> register]} {
+            continue
+        }
+        set pin "[string map {\\ {}} $register]/CLK"
+        set found 0
+        foreach clock $clocks {
+            if {[dict exists $sinks($clock) $pin]} {
+                set instance [file dirname $pin]
+                set data_slack [get_property [get_pins $instance/D] slack_min]
+                set scan_slack [get_property [get_pins $instance/SI] slack_min]
+                puts $sink_report [format "SINK %-9s %8.1f  hold D %7.1f  SI %7.1f  %s" $clock \
+                    [dict get $sinks($clock) $pin] $data_slack $scan_slack $pin]
+                set found 1
+            }
+        }
+        if {!$found} {
+            puts "clock tree: ECO register $register has no propagated clock at $corner"
+            exit 1
+        }
+        incr listed
+    }
+    close $listing
+    close $sink_report
+    puts "clock tree: $listed ECO registers listed at $corner"
+}
+
 # A sink whose clock net has no wire was not routed, so its latency would
 # come without the tree's parasitics.
 set block [ord::get_db_block]
