@@ -440,11 +440,66 @@ The top level takes release 1.1 by replacing the netlist, GDS, SPEF and
 Liberty of the block. Its floorplan, pin assignment, supply connection and
 constraints need no change.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the state table's loop-state rule, the combined reset
+and the accumulator's handshake at a div2 reset (Doubs-PRP release notes,
+release 1.2) by a functional ECO on release 1.1's routed database. ``make
+eco2-views`` writes its hand-off set into ``build/doubs_prp_eco2/views/``,
+with the same file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.1
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - The port budgets are the same. The reference register of the div2
+       and div4 port groups is the domain's median-latency register, and
+       the ECO's new sinks and rerouted leaf nets moved that choice: div2
+       now refers to ``u_accum.lp_hold[23]`` at 253.0 ps (SS) instead of
+       ``u_accum.lane_q[24]`` at 252.6 ps, and div4 to
+       ``u_report.store[2][31]`` at 251.0 ps instead of
+       ``u_report.res_tdata[63]`` at 250.6 ps. The top level reads the new
+       files as they are.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - 593 gates, 12 registers and 22 buffers added and 554 gates removed,
+       no start cell moved or resized, and 2,130 nets routed again. The
+       twelve registers are scan flops on existing leaf nets.
+   * - scan order
+     - Each chain gained one or two flops: chains 4 and 6 now hold 1,647
+       flops and the others 1,646. The ECO's register report
+       (``build/doubs_prp_eco2/reports/eco_registers.rpt``) gives each new
+       flop's chain, place and neighbours, and the chain report
+       (``scan_chains.rpt``) the first and last flop of each chain. A test
+       program written for release 1.1 must be generated again for the new
+       lengths and order.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO database.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again. The area grows by 11.5 um2. The top-level check of
+       one path of each port group passes at both corners with the new
+       views.
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO database.
+
+The top level takes release 1.2 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, and the scan test program
+by the new chain order. Its floorplan, pin assignment and supply connection
+need no change. Firmware follows the interface's new rules after a combined
+reset and a div4 reset (Doubs-PRP interface, section Resets).
+
 Status
 ------
 
-Releases 1.0 and 1.1 are not signed off, and the README gives their state
-against each target. The views of release 1.0 are those that ``make views``
-writes from the routed database of commit 2a1a491, and those of release 1.1
-come from ``make eco-views``. Note that they come from the flow's own
+Releases 1.0, 1.1 and 1.2 are not signed off, and the README gives their
+state against each target. The views of release 1.0 are those that ``make views``
+writes from the routed database of commit 2a1a491, those of release 1.1
+come from ``make eco-views`` and those of release 1.2 from ``make
+eco2-views``. Note that they come from the flow's own
 extraction and timing, not from the sign-off command's.

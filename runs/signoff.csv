@@ -29,3 +29,18 @@ doubs_prp_eco,setup_slack_ns,0.033662
 doubs_prp_eco,synth_cells,54571
 doubs_prp_eco,timed_endpoints,55038
 doubs_prp_eco,wire_length_um,342790
+doubs_prp_eco2,bench_switch_cycles,9
+doubs_prp_eco2,bench_symbol_cycles,8264
+doubs_prp_eco2,cell_area_um2,9598.82
+doubs_prp_eco2,core_area_um2,34410.7
+doubs_prp_eco2,die_area_um2,36065.1
+doubs_prp_eco2,excepted_endpoints,12
+doubs_prp_eco2,exceptions,8
+doubs_prp_eco2,hold_slack_ns,0.013022
+doubs_prp_eco2,max_delays_ns,1
+doubs_prp_eco2,period_ns,1
+doubs_prp_eco2,power_mw,68.7437
+doubs_prp_eco2,setup_slack_ns,0.033666
+doubs_prp_eco2,synth_cells,54338
+doubs_prp_eco2,timed_endpoints,55086
+doubs_prp_eco2,wire_length_um,352002
