@@ -119,3 +119,14 @@ wires are estimated from placement.
      - 0
      - 9,587 logic (16 cells added, 11 removed)
      - `Release 1.1: functional ECO for a replica packet cut by a core reset <s05_eco_release_1_1.rst>`_
+   * - 8 (release 1.2)
+     - faf66ea
+     - ECO on run 7's routed database, sign-off of the three configurations and own checks on the three, from an empty build folder
+     - 32
+     - +33.7 (SS)
+     - 0
+     - +13.0 (FF func and shift)
+     - 0
+     - 0
+     - 9,599 logic (627 cells added, 554 removed)
+     - `Release 1.2: functional ECO for the state table's power-up and reset content <s06_eco_release_1_2.rst>`_
