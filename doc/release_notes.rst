@@ -59,9 +59,41 @@ written after the combined reset, and every window starts at sample 1 or
 later. Firmware also waits one symbol period after a div4 reset before new
 gains, and starts nothing until every pin of a combined reset has risen.
 
-The top level takes the new netlist, GDS, SPEF and Liberty (``make
-eco2-views``), and the new scan order. The Doubs-PRP integration notes list
-the changes file by file.
+The top level takes the new netlist, GDS, SPEF, Liberty and constraint
+files (``make eco2-views``), and the new scan order. The Doubs-PRP
+integration notes list the changes file by file.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Release 1.2 is **not signed off**. In the clean ``make signoff`` of commit
+faf66ea the sign-off command passed 28 checks of its configuration, among
+them the frozen check against release 1.1's routed database, the bounds on
+cells added (627), removed (554), moved and resized (none) and nets rerouted
+(2,130), the gate simulations of both netlists from every start, the
+planted release 1.1 rule (the bench fails on it), equivalence, timing at SS
+and FF in both modes (setup +33.7 ps, hold +13.0 ps, as in release 1.1), DRC
+and the IR drop (1.50%). Its record check failed there because the record
+row was written after that commit; the row is committed, and the recording
+run on the same database gave 29 passed with the mutation bar open. Every
+own check passes on the release 1.2 database.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The mutation bar, 25 of 30, with the survivors of the earlier releases
+  (``doubs_prp_eco2:mutants``).
+* The netlist patch is larger than the change: every changed register takes
+  its whole new input cone. Nets replaced on the strength of simulation
+  failed the proof behind the start-number compare.
+* The audit's two rules for firmware (every scheduled slot configured after
+  the combined reset, every window at sample 1 or later) are not checked by
+  the block.
+* No run makes a loop-state read and write of one slot meet on the table
+  port, and the accumulator's handshake at a div2 reset is tested by the
+  overlap rounds only, not by rounds timed into each of its steps.
+* The known limitations of release 1.0 below, except those that releases 1.1
+  and 1.2 fix.
 
 Release 1.1
 -----------
