@@ -338,15 +338,15 @@ written for the change found the last fault of the table.
      - low
      - The table port reads the bit on the macro's read edge and hands it
        over with the read data (``tbl_written``).
-     - equivalence of the patched RTL only; no run meets the one-cycle
-       alignment
+     - none; no run meets the one-cycle alignment
    * - After a div4 reset alone the slot that the core was processing is
        still accumulated, and its loop update can reach the table after
        firmware's new gains, under the new start number.
      - medium
      - Firmware waits one symbol period after a div4 reset before the new
        gains (interface, section Resets).
-     - reset_div4 (restart after the report of the occasion in progress)
+     - reset_div4 restarts after the report of the occasion in progress; no
+       round checks the wait itself
    * - A core reset overlapping a div2 reset in mid-traffic hangs the block.
        ``prp_accum`` acknowledged a skip record when it started it, so the
        div2 reset lost the record and its occasion event, and the predictor
