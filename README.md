@@ -24,7 +24,9 @@ passes every check but the mutation bar (25 of 30 caught, 26 needed) on the
 three builds, and on release 1.1 also every gate simulation but those of its
 synthesized netlist from one random start, which showed the power-up hazard
 that release 1.2 fixes; release 1.2's gate simulations pass from every
-start. The misses are listed with their causes in `signoff/pending`. Every
+start. In the clean run release 1.2 also failed the record check, since its
+row of figures was written afterwards; that row is now committed. The misses
+are listed with their causes in `signoff/pending`. Every
 check of our own passes on the three databases. Release notes are in
 `doc/release_notes.rst`.
 
