@@ -1,8 +1,18 @@
 # Units: ps and fF (ASAP7 libraries)
 source /opt/signoff/sdc.tcl
 
+# PERIODS
+# Every figure that follows the clock comes from the core period (ps). The
+# 1.0 GHz block takes the default, and the 1.1 GHz grade sets CORE_PERIOD_PS
+# to 909. Setup uncertainty is 3% of each period, rounded up to 0.1 ps.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+set core_high [expr {$core_period / 2.0}]
+set core_setup_margin [expr {ceil(3.0 * $core_period / 10.0) / 10.0}]
+set div2_setup_margin [expr {ceil(6.0 * $core_period / 10.0) / 10.0}]
+set div4_setup_margin [expr {ceil(12.0 * $core_period / 10.0) / 10.0}]
+
 # CLOCKS
-create_clock -name clk_core -period 1000 -waveform {0 500} [get_ports clk_core]
+create_clock -name clk_core -period $core_period -waveform "0 $core_high" [get_ports clk_core]
 
 # The divided clocks are core pulses passed by the root gates, one in two
 # and one in four. Each clock covers its free and its idle-gated branch.
@@ -11,9 +21,9 @@ create_generated_clock -name clk_div2 -source [get_ports clk_core] -edges {1 2 5
 create_generated_clock -name clk_div4 -source [get_ports clk_core] -edges {1 2 9} \
     [get_pins {u_clocks.u_gate_div4_free.u_icg/GCLK u_clocks.u_gate_div4_idle.u_icg/GCLK}]
 
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
-set_clock_uncertainty -setup 60 [get_clocks clk_div2]
-set_clock_uncertainty -setup 120 [get_clocks clk_div4]
+set_clock_uncertainty -setup $core_setup_margin [get_clocks clk_core]
+set_clock_uncertainty -setup $div2_setup_margin [get_clocks clk_div2]
+set_clock_uncertainty -setup $div4_setup_margin [get_clocks clk_div4]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_div2 clk_div4}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -63,8 +73,9 @@ set_input_delay {*}$outside -min 0 [get_ports div_strobe]
 
 # RESETS (asynchronous, south)
 # Each reset pin goes only to its domain's two-flop synchronizer, so the pin
-# has no clock; the bound keeps the wire from the pin short at every corner.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_div2_n rst_div4_n}]
+# has no clock. The bound of one core period keeps the wire from the pin
+# short at every corner.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_div2_n rst_div4_n}]
 # Hold is meaningless on an asynchronous input into a synchronizer.
 set_false_path -hold -from [get_ports {rst_core_n rst_div2_n rst_div4_n}]
 

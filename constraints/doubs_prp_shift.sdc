@@ -1,6 +1,11 @@
 # Units: ps and fF (ASAP7 libraries)
 source /opt/signoff/sdc.tcl
 
+# PERIODS
+# The core period (ps) sets only the reset pins' bound in this mode. The
+# 1.1 GHz grade sets CORE_PERIOD_PS to 909.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1000}]
+
 # CLOCKS
 # In shift mode the root mux selects scan_clk and every root gate passes it,
 # so all six branches run at 100 MHz and the dividers are bypassed.
@@ -53,7 +58,8 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 
 # RESETS (asynchronous)
 # Each reset pin goes only to its domain's two-flop synchronizer, so the pin
-# has no clock; the bound keeps the wire from the pin short.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_div2_n rst_div4_n}]
+# has no clock. The bound of one core period keeps the wire from the pin
+# short.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_div2_n rst_div4_n}]
 # Hold is meaningless on an asynchronous input into a synchronizer.
 set_false_path -hold -from [get_ports {rst_core_n rst_div2_n rst_div4_n}]

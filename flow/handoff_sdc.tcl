@@ -27,8 +27,9 @@ proc pin_latency {clock pin corner} {
 
 # RESOLVE
 # Each set of a variable is dropped and its uses take its value: a port list
-# keeps its query, and a budget reference becomes the clock and its register
-# pin, found again in this session. The block's clocks are always propagated.
+# keeps its query, a period or margin its number, and a budget reference
+# becomes the clock and its register pin, found again in this session. The
+# block's clocks are always propagated.
 set input [open $source_file]
 set lines [split [read $input] "\n"]
 close $input
@@ -66,6 +67,12 @@ foreach line $lines {
     }
     if {[regexp {^set\s+(\w+)\s+(\[get_ports\s+.*\])$} $text -> name query]} {
         dict set values $name $query
+        continue
+    }
+    # Periods and margins are worked out in this session, from the same
+    # environment that the flow had.
+    if {[regexp {^set\s+(\w+)\s+\[expr\s+.*\]$} $text -> name]} {
+        dict set values $name [uplevel #0 $text]
         continue
     }
     if {[regexp {^if\s+\{\[info exists ::clock_tree_built\]} $text]} {
