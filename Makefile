@@ -31,7 +31,7 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench eco-bench eco2-bench mutants place check-floorplan equivalence early
+ci: model-test bench eco-bench eco2-bench grade-bench mutants place check-floorplan equivalence early
 
 clean: flow-clean
 	rm -rf build/signoff
@@ -277,6 +277,23 @@ eco2-check:
 
 eco2-bench: $(ECO2_SRC)/design.json
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench -j $(SIGNOFF_JOBS)
+
+# 1.1 GHZ SPEED GRADE
+# Release 1.2's patched sources with the core clock at the grade's period.
+# The constraints take the same period from CORE_PERIOD_PS.
+GRADE_PERIOD_PS := 909
+GRADE_DESIGN    := build/1g1/design.json
+GRADE_CONFIG    := signoff/doubs_prp_1g1.toml
+
+.PHONY: grade-src grade-bench
+
+$(GRADE_DESIGN): $(ECO2_SRC)/design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ps $(GRADE_PERIOD_PS)
+
+grade-src: $(GRADE_DESIGN)
+
+grade-bench: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade_bench -j $(SIGNOFF_JOBS)
 
 # LAYOUT PICTURE
 # The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.
