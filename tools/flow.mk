@@ -67,3 +67,7 @@ equivalence-route: $$(ROUTE_DB)
 	  $(EQUIVALENCE_ROUTE_DIR)/rtl > $(LOG_DIR)/equivalence_route_rtl.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/equivalence_route_rtl.log; exit 1; }
 	@grep -h -e 'Verdict:' -e '^equivalence:' $(LOG_DIR)/equivalence_route_rtl.log
+
+# TIMER SETTINGS
+# Settings of the layout tool's timer that its timing sessions share.
+export TIMER_SETTINGS := tools/timer_settings.tcl
