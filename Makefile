@@ -295,6 +295,41 @@ grade-src: $(GRADE_DESIGN)
 grade-bench: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade_bench -j $(SIGNOFF_JOBS)
 
+# RELEASE 1.2 AT THE 1.1 GHZ GRADE'S PERIOD
+# Release 1.2's routed database timed with the constraints at the grade's
+# core period, each mode and corner in a session of its own, on the
+# parasitics of release 1.2's sign-off run. GRADE_PERIOD_PS=1000 times it as
+# released, to compare with that run. Nothing here builds or writes a
+# database.
+GRADE_DB         ?= $(ECO2_BUILD_DIR)/route/$(DESIGN).odb
+GRADE_SPEF_DIR   ?= build/signoff/doubs_prp_eco2/parasitics
+GRADE_REPORT_DIR ?= $(ECO2_BUILD_DIR)/reports/grade_$(GRADE_PERIOD_PS)
+GRADE_SWAP_FILE  ?=
+GRADE_SESSIONS   := $(addprefix eco2-grade-timing-,func-SS func-FF shift-SS shift-FF)
+
+.PHONY: eco2-grade-timing eco2-grade-slvt $(GRADE_SESSIONS)
+
+$(GRADE_SESSIONS): export GRADE_MODE = $(word 1,$(subst -, ,$(subst eco2-grade-timing-,,$@)))
+$(GRADE_SESSIONS): export GRADE_CORNER = $(word 2,$(subst -, ,$(subst eco2-grade-timing-,,$@)))
+$(GRADE_SESSIONS): export GRADE_LIB_FILES = $(if $(filter SS,$(GRADE_CORNER)),$(LIB_FILES),$(FAST_LIB_FILES)) \
+                                            $(MACRO_LIB_FILES)
+$(GRADE_SESSIONS): export GRADE_SDC = constraints/$(DESIGN)_$(GRADE_MODE).sdc
+$(GRADE_SESSIONS): export GRADE_SPEF = $(GRADE_SPEF_DIR)/$(GRADE_CORNER).spef
+$(GRADE_SESSIONS): export GRADE_REPORT_DIR := $(GRADE_REPORT_DIR)
+$(GRADE_SESSIONS): export GRADE_SWAP_FILE := $(GRADE_SWAP_FILE)
+$(GRADE_SESSIONS): export CORE_PERIOD_PS = $(GRADE_PERIOD_PS)
+$(GRADE_SESSIONS): export CHECK_DB = $(GRADE_DB)
+$(GRADE_SESSIONS):
+	@mkdir -p $(ECO2_LOG_DIR)
+	$(call run_layout,scripts/grade_timing.tcl,$(ECO2_LOG_DIR)/$(subst -,_,$@)$(if $(GRADE_SWAP_FILE),_slvt).log)
+
+eco2-grade-timing: $(GRADE_SESSIONS)
+
+# The same sessions with every logic cell of the failing setup cone at SS in
+# the functional mode on its SLVT twin, in the sessions only.
+eco2-grade-slvt: eco2-grade-timing-func-SS
+	$(MAKE) --no-print-directory eco2-grade-timing GRADE_SWAP_FILE=$(GRADE_REPORT_DIR)/func_SS.cone
+
 # LAYOUT PICTURE
 # The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.
 PICTURE_DEF  ?= $(ROUTE_DIR)/$(DESIGN).def
