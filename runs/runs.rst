@@ -130,3 +130,14 @@ wires are estimated from placement.
      - 0
      - 9,599 logic (627 cells added, 554 removed)
      - `Release 1.2: functional ECO for the state table's power-up and reset content <s06_eco_release_1_2.rst>`_
+   * - 9 (release 1.2 at 909 ps)
+     - 67cc97a
+     - timing only: run 8's routed database with the 1.1 GHz grade's constraints, no layout
+     - 32
+     - -54.7 (SS)
+     - -3,933
+     - +13.0 (FF func and shift)
+     - not routed again
+     - not routed again
+     - 9,599 logic (run 8)
+     - `Release 1.2 at the 1.1 GHz grade's period <s07_grade_timing_release_1_2.rst>`_
