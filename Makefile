@@ -92,15 +92,16 @@ check-clock-tree: clock-tree-slow clock-tree-fast
 	$(PYTHON) scripts/check_clock_tree.py --corner $(REPORTS_DIR)/clock_tree_slow.rpt \
 	  --corner $(REPORTS_DIR)/clock_tree_fast.rpt $(addprefix --sdc ,$(SDC_FILES)) --output $(CROSSING_REPORT)
 
-# Standard-cell power at the typical corner, from a netlist simulation of the
-# workload run over a busy and an idle window (ns from the start of the run).
-# The busy window is one symbol period (8,928 core cycles) in the first
+# Standard-cell power from a netlist simulation of the workload run over a
+# busy and an idle window (ns from the start of the run), each corner in a
+# layout run of its own. The limit is judged at SS, the specification's
+# corner, where the cells leak most; the typical figure is reported beside
+# it. The busy window is one symbol period (8,928 core cycles) in the first
 # stretch of back-to-back symbols. The idle window lies between the stop
 # after symbol 0 and the restart, while the activity enable is low.
 POWER_DIR      ?= $(BUILD_DIR)/power
 POWER_BUSY_NS  ?= 40000 48928
 POWER_IDLE_NS  ?= 65500 66600
-POWER_REPORT   := $(REPORTS_DIR)/idle_power.rpt
 ROUTE_NETLIST  := $(ROUTE_DIR)/$(DESIGN).v
 ACTIVITY_BENCH := tb/power_activity_tb.sv tb/doubs_prp_tb.sv
 
@@ -110,15 +111,25 @@ $(POWER_DIR)/busy.vcd: $(ROUTE_DB) $(ACTIVITY_BENCH)
 $(POWER_DIR)/idle.vcd: $(ROUTE_DB) $(ACTIVITY_BENCH)
 	sh tools/power_activity.sh idle $(ROUTE_NETLIST) $(POWER_IDLE_NS) $@
 
-check-idle-power: export POWER_LIB_FILES = $(subst _SS_,_TT_,$(LIB_FILES)) $(MACRO_LIB_FILES)
-check-idle-power: export POWER_BUSY_VCD = $(POWER_DIR)/busy.vcd
-check-idle-power: export POWER_IDLE_VCD = $(POWER_DIR)/idle.vcd
-check-idle-power: export POWER_SCOPE = power_activity_tb/bench/dut
-check-idle-power: export POWER_REPORT := $(POWER_REPORT)
-check-idle-power: export CHECK_DB = $(ROUTE_DB)
-check-idle-power: $(POWER_DIR)/busy.vcd $(POWER_DIR)/idle.vcd
-	$(call run_layout,scripts/check_idle_power.tcl,$(LOG_DIR)/check_idle_power.log)
-	@grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_idle_power.log
+.PHONY: idle-power-slow idle-power-typical
+
+idle-power-slow: export POWER_CORNER = SS
+idle-power-slow: export POWER_JUDGED = 1
+idle-power-typical: export POWER_CORNER = TT
+idle-power-typical: export POWER_JUDGED = 0
+idle-power-slow idle-power-typical: export POWER_LIB_FILES = $(subst _SS_,_$(POWER_CORNER)_,$(LIB_FILES))
+idle-power-slow idle-power-typical: export POWER_MACRO_LIB_FILES = $(MACRO_LIB_FILES)
+idle-power-slow idle-power-typical: export POWER_BUSY_VCD = $(POWER_DIR)/busy.vcd
+idle-power-slow idle-power-typical: export POWER_IDLE_VCD = $(POWER_DIR)/idle.vcd
+idle-power-slow idle-power-typical: export POWER_SCOPE = power_activity_tb/bench/dut
+idle-power-slow idle-power-typical: export POWER_REPORT = $(REPORTS_DIR)/idle_power_$(subst idle-power-,,$@).rpt
+idle-power-slow idle-power-typical: export CHECK_DB = $(ROUTE_DB)
+idle-power-slow idle-power-typical: $(POWER_DIR)/busy.vcd $(POWER_DIR)/idle.vcd
+	$(call run_layout,scripts/check_idle_power.tcl,$(LOG_DIR)/check_$(subst -,_,$@).log)
+
+# The typical run goes first, so its report is there when SS fails.
+check-idle-power: idle-power-typical idle-power-slow
+	@grep -hE '^(PASS|FAIL|INFO)' $(LOG_DIR)/check_idle_power_typical.log $(LOG_DIR)/check_idle_power_slow.log
 
 check-slvt: $(ROUTE_DB)
 	$(PYTHON) scripts/check_slvt.py $(ROUTE_NETLIST)
