@@ -88,6 +88,40 @@ foreach {window vcd} $windows {
     set power($window) $found
 }
 
+# IDLE LEAKAGE BY UNIT
+# Leakage depends on the state of each cell, so this follows the idle
+# window, whose activity was read last. Cells without a Liberty view (taps,
+# fill, decaps) carry no power in the kit's libraries.
+set instance_sum 0.0
+foreach instance [get_cells *] {
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL" || $cell eq "" || [get_property $cell is_memory]} {
+        continue
+    }
+    set name [get_full_name $instance]
+    if {![regexp {^(u_[^./]+)[./]} $name -> group] && ![regexp {^([A-Za-z]+)} $name -> group]} {
+        set group top
+    }
+    if {![info exists group_cells($group)]} {
+        set group_cells($group) 0
+        set group_leakage($group) 0.0
+        set group_slvt($group) 0.0
+    }
+    set leakage [expr {1000.0 * [lindex [sta::instance_power $instance [sta::cmd_corner]] 2]}]
+    set instance_sum [expr {$instance_sum + $leakage}]
+    incr group_cells($group)
+    set group_leakage($group) [expr {$group_leakage($group) + $leakage}]
+    if {[string match *_ASAP7_75t_SL [get_property $instance ref_name]]} {
+        set group_slvt($group) [expr {$group_slvt($group) + $leakage}]
+    }
+}
+set group_sum [dict get $power(idle) Cells leakage]
+if {$group_sum <= 0.0 || abs($instance_sum - $group_sum) > 1e-3 * $group_sum} {
+    puts [format "FAIL idle power: leakage of the cells one by one (%.6f mW) differs from the report's %.6f mW" \
+        $instance_sum $group_sum]
+    exit 1
+}
+
 # REPORT
 set out [open $report_file w]
 puts $out "Standard-cell power at $corner, one corner's libraries in this session"
@@ -109,6 +143,30 @@ foreach window {busy idle} {
     puts $out [format "%-7s %11.4f %11.4f %9.4f %10.1f %18s" $window $dynamic [dict get $cells leakage] \
         [dict get $cells total] [expr {100.0 * [dict get $cells leakage] / max(1e-12, [dict get $cells total])}] \
         "[lindex $pins($window) 0] of [lindex $pins($window) 1]"]
+}
+
+# Groups under 1 % of the leakage are summed in one line.
+puts $out ""
+puts $out "Idle leakage by unit (u_* by unit, other cells by name prefix)"
+puts $out [format "%-16s %7s %11s %8s %8s" group cells "leakage uW" "share %" "SLVT %"]
+set rest_groups 0
+set rest_cells 0
+set rest_leakage 0.0
+set rest_slvt 0.0
+foreach {group leakage} [lsort -real -decreasing -stride 2 -index 1 [array get group_leakage]] {
+    if {$leakage < 0.01 * $group_sum} {
+        incr rest_groups
+        incr rest_cells $group_cells($group)
+        set rest_leakage [expr {$rest_leakage + $leakage}]
+        set rest_slvt [expr {$rest_slvt + $group_slvt($group)}]
+        continue
+    }
+    puts $out [format "%-16s %7d %11.1f %8.1f %8.1f" $group $group_cells($group) [expr {1000.0 * $leakage}] \
+        [expr {100.0 * $leakage / $group_sum}] [expr {100.0 * $group_slvt($group) / max(1e-12, $leakage)}]]
+}
+if {$rest_groups > 0} {
+    puts $out [format "%-16s %7d %11.1f %8.1f %8.1f" "$rest_groups others" $rest_cells [expr {1000.0 * $rest_leakage}] \
+        [expr {100.0 * $rest_leakage / $group_sum}] [expr {100.0 * $rest_slvt / max(1e-12, $rest_leakage)}]]
 }
 
 # VERDICT
