@@ -149,13 +149,13 @@ foreach window {busy idle} {
 puts $out ""
 puts $out "Idle leakage by unit (u_* by unit, other cells by name prefix)"
 puts $out [format "%-16s %7s %11s %8s %8s" group cells "leakage uW" "share %" "SLVT %"]
-set rest_groups 0
+set rest_groups {}
 set rest_cells 0
 set rest_leakage 0.0
 set rest_slvt 0.0
 foreach {group leakage} [lsort -real -decreasing -stride 2 -index 1 [array get group_leakage]] {
     if {$leakage < 0.01 * $group_sum} {
-        incr rest_groups
+        lappend rest_groups $group
         incr rest_cells $group_cells($group)
         set rest_leakage [expr {$rest_leakage + $leakage}]
         set rest_slvt [expr {$rest_slvt + $group_slvt($group)}]
@@ -164,9 +164,20 @@ foreach {group leakage} [lsort -real -decreasing -stride 2 -index 1 [array get g
     puts $out [format "%-16s %7d %11.1f %8.1f %8.1f" $group $group_cells($group) [expr {1000.0 * $leakage}] \
         [expr {100.0 * $leakage / $group_sum}] [expr {100.0 * $group_slvt($group) / max(1e-12, $leakage)}]]
 }
-if {$rest_groups > 0} {
-    puts $out [format "%-16s %7d %11.1f %8.1f %8.1f" "$rest_groups others" $rest_cells [expr {1000.0 * $rest_leakage}] \
+if {[llength $rest_groups] > 0} {
+    puts $out [format "%-16s %7d %11.1f %8.1f %8.1f" "others" $rest_cells [expr {1000.0 * $rest_leakage}] \
         [expr {100.0 * $rest_leakage / $group_sum}] [expr {100.0 * $rest_slvt / max(1e-12, $rest_leakage)}]]
+}
+set all_cells 0
+set all_slvt 0.0
+foreach group [array names group_cells] {
+    incr all_cells $group_cells($group)
+    set all_slvt [expr {$all_slvt + $group_slvt($group)}]
+}
+puts $out [format "%-16s %7d %11.1f %8.1f %8.1f" "all cells" $all_cells [expr {1000.0 * $instance_sum}] 100.0 \
+    [expr {100.0 * $all_slvt / $instance_sum}]]
+if {[llength $rest_groups] > 0} {
+    puts $out "others: [join [lsort $rest_groups] {, }]"
 }
 
 # VERDICT
