@@ -127,7 +127,8 @@ idle-power-slow idle-power-typical: export CHECK_DB = $(ROUTE_DB)
 idle-power-slow idle-power-typical: $(POWER_DIR)/busy.vcd $(POWER_DIR)/idle.vcd
 	$(call run_layout,scripts/check_idle_power.tcl,$(LOG_DIR)/check_$(subst -,_,$@).log)
 
-# The typical run goes first, so its report is there when SS fails.
+# The typical run is listed first, so that a serial make writes its report
+# even when SS fails.
 check-idle-power: idle-power-typical idle-power-slow
 	@grep -hE '^(PASS|FAIL|INFO)' $(LOG_DIR)/check_idle_power_typical.log $(LOG_DIR)/check_idle_power_slow.log
 
