@@ -285,10 +285,10 @@ index e7ae3ff..b562dcc 100644
                  corr_p <= tbl_rdata[135:96];
              end else begin
 diff --git a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
-index 9510ae3..8df1618 100644
+index e19776c..1cf491a 100644
 --- a/tb/doubs_prp_tb.sv
 +++ b/tb/doubs_prp_tb.sv
-@@ -175,6 +175,7 @@ module doubs_prp_tb;
+@@ -176,6 +176,7 @@ module doubs_prp_tb;
    int sync_count [3] = '{0, 0, 0};
    longint release_edge [3] = '{0, 0, 0};
    longint smp_grace_until = 0;
@@ -296,7 +296,7 @@ index 9510ae3..8df1618 100644
    longint smp_first_accept = 0;
    longint rep_first_accept = 0;
    longint cfg_first_accept = 0;
-@@ -235,11 +236,15 @@ module doubs_prp_tb;
+@@ -243,11 +244,15 @@ module doubs_prp_tb;
          mirror_step(CORE, rst_core_n);
          if (pass_div2) begin
            mirror_step(DIV2, rst_div2_n);
@@ -313,7 +313,7 @@ index 9510ae3..8df1618 100644
          divider_phase = strobe_q ? 2'd1 : divider_phase + 2'd1;
          if (strobe_q) begin
            divider_synced = 1'b1;
-@@ -1393,10 +1398,156 @@ module doubs_prp_tb;
+@@ -1413,10 +1418,156 @@ module doubs_prp_tb;
      if (domain == DIV4) begin
        resend_configuration();
      end
@@ -393,8 +393,8 @@ index 9510ae3..8df1618 100644
 +    int first_cycles;
 +    int second_cycles;
 +    second = first == CORE ? DIV2 : CORE;
-+    first_cycles = int'($ceil(real'(first == CORE ? MIN_RESET_CORE_NS : MIN_RESET_DIV2_NS) / period_ns));
-+    second_cycles = int'($ceil(real'(second == CORE ? MIN_RESET_CORE_NS : MIN_RESET_DIV2_NS) / period_ns));
++    first_cycles = int'(cycles_for_ns(first == CORE ? MIN_RESET_CORE_NS : MIN_RESET_DIV2_NS));
++    second_cycles = int'(cycles_for_ns(second == CORE ? MIN_RESET_CORE_NS : MIN_RESET_DIV2_NS));
 +    if (first == CORE) rst_core_n = 1'b0; else rst_div2_n = 1'b0;
 +    asserted_edge = core_edges;
 +    for (int t = 1; t <= lag + second_cycles; t++) begin
@@ -470,7 +470,7 @@ index 9510ae3..8df1618 100644
    // RECOVERY AFTER A RESET
    // Firmware's restart after a reset of one domain: a stop, a wait until the
    // occasion in progress has been reported, then the flags cleared, new start
-@@ -1671,19 +1822,119 @@ module doubs_prp_tb;
+@@ -1691,19 +1842,123 @@ module doubs_prp_tb;
      flags_forbidden = 8'h00;
      compare_on = 1'b1;
      start_play();
@@ -491,18 +491,22 @@ index 9510ae3..8df1618 100644
 +  // still meet on a core edge, which gives a combined reset. The block has
 +  // stopped with its loop state written, and the case is played again with
 +  // the start numbers of the pass before, so its results hold only if
-+  // every slot starts from zero loop state.
++  // every slot starts from zero loop state. Each fall is rounded up to a
++  // whole core cycle and each pin then held for its minimum length, so at
++  // any period the overlap stays within a cycle of 20 ns.
 +  task automatic hold_skewed(input logic div4_first);
 +    int pair_fall;
 +    int pair_rise;
 +    int div4_fall;
 +    int div4_rise;
-+    pair_fall = div4_first ? 28 : 0;
-+    pair_rise = div4_first ? 52 : 24;
-+    div4_fall = div4_first ? 0 : 4;
-+    div4_rise = div4_first ? 48 : 52;
++    int last;
++    pair_fall = int'(cycles_for_ns(div4_first ? 28 : 0));
++    pair_rise = pair_fall + int'(cycles_for_ns(MIN_RESET_CORE_NS));
++    div4_fall = int'(cycles_for_ns(div4_first ? 0 : 4));
++    div4_rise = div4_fall + int'(cycles_for_ns(MIN_RESET_DIV4_NS));
++    last = pair_rise > div4_rise ? pair_rise : div4_rise;
 +    asserted_edge = core_edges;
-+    for (int t = 0; t <= 52; t++) begin
++    for (int t = 0; t <= last; t++) begin
 +      if (t == pair_fall) begin
 +        rst_core_n = 1'b0;
 +        rst_div2_n = 1'b0;
@@ -595,7 +599,7 @@ index 9510ae3..8df1618 100644
    localparam int CUT_FIELDS = 10;
    localparam int CUT_ROUNDS = 16;
  
-@@ -1700,7 +1951,7 @@ module doubs_prp_tb;
+@@ -1720,7 +1975,7 @@ module doubs_prp_tb;
    // transfer on the edge that closes the port. A div2 reset closes the port
    // after the fourth div2 edge once rst_div2_n falls and keeps it closed up
    // to the sixth div2 edge after rst_div2_n rises.
@@ -604,7 +608,7 @@ index 9510ae3..8df1618 100644
      longint open_edge;
      longint core_open;
      open_edge = 0;
-@@ -1712,14 +1963,14 @@ module doubs_prp_tb;
+@@ -1732,14 +1987,14 @@ module doubs_prp_tb;
          open_edge = next_div2_edge(core_open > open_edge ? core_open : open_edge);
        end
        if (core_edges > close_edge && (open_edge == 0 || core_edges <= open_edge) && rep_tready) begin
@@ -623,7 +627,7 @@ index 9510ae3..8df1618 100644
          end
          return;
        end
-@@ -1729,6 +1980,7 @@ module doubs_prp_tb;
+@@ -1749,6 +2004,7 @@ module doubs_prp_tb;
    task automatic replica_cut_round(input int round);
      int place;
      int reset;
@@ -631,7 +635,7 @@ index 9510ae3..8df1618 100644
      logic div2_alone;
      int full;
      int held;
-@@ -1756,7 +2008,8 @@ module doubs_prp_tb;
+@@ -1776,7 +2032,8 @@ module doubs_prp_tb;
      clear = int'(cut_table[CUT_FIELDS * round + 8]);
      results = int'(cut_table[CUT_FIELDS * round + 9]);
      div2_alone = reset == 2;
@@ -641,7 +645,7 @@ index 9510ae3..8df1618 100644
      next = place == CUT_BETWEEN ? held : place == CUT_BACK_TO_BACK ? held + 2 : held + 1;
  
      // flags cleared, the round before reported, fillers taken
-@@ -1807,7 +2060,7 @@ module doubs_prp_tb;
+@@ -1827,7 +2084,7 @@ module doubs_prp_tb;
          wait_core(2);
          rep_pause = 1'b1;
          fall = offered + 10 + round % 2;
@@ -650,7 +654,7 @@ index 9510ae3..8df1618 100644
          fall = offered + 2 * beat - 4 + round % 2;
        end else begin
          fall = offered + 2 * beat - round % 2;
-@@ -1815,13 +2068,17 @@ module doubs_prp_tb;
+@@ -1835,13 +2092,17 @@ module doubs_prp_tb;
        while (core_edges < fall) @(negedge clk_core);
      end
      div2_reference = core_edges - (div2_edge ? 0 : 1);
@@ -671,7 +675,7 @@ index 9510ae3..8df1618 100644
        begin
          while (core_edges < close_edge + 1) @(negedge clk_core);
          if (rep_taken_after[close_edge % 16] != closed || rep_taken_after[(close_edge - 6) % 16] != committed) begin
-@@ -2181,6 +2438,7 @@ module doubs_prp_tb;
+@@ -2202,6 +2463,7 @@ module doubs_prp_tb;
          run_single_reset(CORE);
          run_replica_cuts("replica_cut");
          run_replica_cuts("replica_flags");

@@ -44,6 +44,7 @@ module doubs_prp_tb;
   string run_name = "smoke";
   string case_name = "";
   real period_ns = 1.0;
+  longint period_ps = 0;  // set with the clock, from period_ns
   int unsigned seed = 1;
   int error_count = 0;
   logic run_finished = 1'b0;
@@ -210,12 +211,19 @@ module doubs_prp_tb;
     end
   endtask
 
+  // The half periods are whole ps, since the timescale rounds any delay to
+  // 1 ps, and add up to the period exactly (454 and 455 ps at 0.909 ns).
   initial begin : clock_generator
+    real low_ns;
+    real high_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
+    period_ps = longint'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
-      #(period_ns / 2.0);
+      #(low_ns);
       if (!core_quiet) begin
         clk_core = 1'b1;
         clk_div2 = pass_div2;
@@ -249,7 +257,7 @@ module doubs_prp_tb;
           strobe_edge = core_edges;
         end
       end
-      #(period_ns / 2.0);
+      #(high_ns);
       clk_core = 1'b0;
       clk_div2 = 1'b0;
       clk_div4 = 1'b0;
@@ -257,6 +265,11 @@ module doubs_prp_tb;
       pass_div4 = divider_synced && (divider_phase == 2'd3) && !strobe_q;
     end
   end
+
+  // Core cycles that last at least the given time
+  function automatic longint cycles_for_ns(input longint ns);
+    return (ns * 1000 + period_ps - 1) / period_ps;
+  endfunction
 
   function automatic logic domain_busy(input int domain);
     logic pin_n;
@@ -1034,6 +1047,10 @@ module doubs_prp_tb;
     repeat (cycles) @(negedge clk_core);
   endtask
 
+  task automatic wait_ns(input longint ns);
+    wait_core(int'(cycles_for_ns(ns)));
+  endtask
+
   task automatic pulse_strobe(input int cycles);
     @(negedge clk_core);
     div_strobe = 1'b1;
@@ -1045,7 +1062,8 @@ module doubs_prp_tb;
   // held for its length counted from the strobe.
   task automatic power_up(input int core_ns, input int div2_ns, input int div4_ns, input int strobe_delay);
     longint sampled;
-    int longest;
+    longint longest;
+    longint elapsed_ps;
     rst_core_n = 1'b0;
     rst_div2_n = 1'b0;
     rst_div4_n = 1'b0;
@@ -1053,22 +1071,23 @@ module doubs_prp_tb;
     pulse_strobe(1);
     sampled = strobe_edge;
     longest = core_ns > div2_ns ? core_ns : div2_ns;
-    longest = longest > div4_ns ? longest : div4_ns;
-    for (int t = 1; t <= longest + 1; t++) begin
+    longest = cycles_for_ns(longest > div4_ns ? longest : div4_ns);
+    for (longint t = 1; t <= longest + 1; t++) begin
       @(negedge clk_core);
       // judge no output before the reset has acted in every domain
       if (in_reset == 3'b111 && monitor_start_edge > core_edges) begin
         monitor_start_edge = core_edges;
       end
-      if (real'(core_edges - sampled) * period_ns >= real'(core_ns) && !rst_core_n) begin
+      elapsed_ps = (core_edges - sampled) * period_ps;
+      if (elapsed_ps >= core_ns * 1000 && !rst_core_n) begin
         rst_core_n = 1'b1;
         sequence_event($sformatf("power-up: rst_core_n released after core edge %0d", core_edges));
       end
-      if (real'(core_edges - sampled) * period_ns >= real'(div2_ns) && !rst_div2_n) begin
+      if (elapsed_ps >= div2_ns * 1000 && !rst_div2_n) begin
         rst_div2_n = 1'b1;
         sequence_event($sformatf("power-up: rst_div2_n released after core edge %0d", core_edges));
       end
-      if (real'(core_edges - sampled) * period_ns >= real'(div4_ns) && !rst_div4_n) begin
+      if (elapsed_ps >= div4_ns * 1000 && !rst_div4_n) begin
         rst_div4_n = 1'b1;
         sequence_event($sformatf("power-up: rst_div4_n released after core edge %0d", core_edges));
       end
@@ -1161,9 +1180,9 @@ module doubs_prp_tb;
     int div4_cycles;
     int longest;
     logic div4_seen;
-    core_cycles = int'($ceil(real'(core_ns) / period_ns));
-    div2_cycles = int'($ceil(real'(div2_ns) / period_ns));
-    div4_cycles = int'($ceil(real'(div4_ns) / period_ns));
+    core_cycles = int'(cycles_for_ns(core_ns));
+    div2_cycles = int'(cycles_for_ns(div2_ns));
+    div4_cycles = int'(cycles_for_ns(div4_ns));
     if (mask[CORE]) rst_core_n = 1'b0;
     if (mask[DIV2]) rst_div2_n = 1'b0;
     if (mask[DIV4]) rst_div4_n = 1'b0;
@@ -1307,7 +1326,8 @@ module doubs_prp_tb;
     end
     cut_slot = CUT_SLOT;
     cut_symbol = symbol;
-    cut_steps_max = MIN_RESET_CORE_NS / 2 + 2;
+    // one step a div2 edge while the reset lasts, and two more
+    cut_steps_max = int'((cycles_for_ns(MIN_RESET_CORE_NS) + 1) / 2) + 2;
     cut_checked = 1'b0;
     cut_armed = 1'b1;
     note($sformatf("transfer cut: symbols take %0d core cycles, reset due at core edge %0d in the transfer of slot %0d, symbol %0d",
@@ -1901,6 +1921,7 @@ module doubs_prp_tb;
       default: play_name = "workload";
     endcase
     void'($value$plusargs("case=%s", play_name));
+    wait (period_ps > 0);
     note($sformatf("case %s, seed %0d, core period %0.3f ns", play_name, seed, period_ns));
     load_case(play_name);
     watchdog_cycles = 2 * longint'(real'(smp_total) * 8.2) + 200000;
