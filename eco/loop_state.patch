@@ -285,10 +285,10 @@ index e7ae3ff..b562dcc 100644
                  corr_p <= tbl_rdata[135:96];
              end else begin
 diff --git a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
-index e19776c..1cf491a 100644
+index 1e9e927..f0ec3c3 100644
 --- a/tb/doubs_prp_tb.sv
 +++ b/tb/doubs_prp_tb.sv
-@@ -176,6 +176,7 @@ module doubs_prp_tb;
+@@ -178,6 +178,7 @@ module doubs_prp_tb;
    int sync_count [3] = '{0, 0, 0};
    longint release_edge [3] = '{0, 0, 0};
    longint smp_grace_until = 0;
@@ -296,7 +296,7 @@ index e19776c..1cf491a 100644
    longint smp_first_accept = 0;
    longint rep_first_accept = 0;
    longint cfg_first_accept = 0;
-@@ -243,11 +244,15 @@ module doubs_prp_tb;
+@@ -245,11 +246,15 @@ module doubs_prp_tb;
          mirror_step(CORE, rst_core_n);
          if (pass_div2) begin
            mirror_step(DIV2, rst_div2_n);
@@ -313,7 +313,7 @@ index e19776c..1cf491a 100644
          divider_phase = strobe_q ? 2'd1 : divider_phase + 2'd1;
          if (strobe_q) begin
            divider_synced = 1'b1;
-@@ -1413,10 +1418,156 @@ module doubs_prp_tb;
+@@ -1419,10 +1424,156 @@ module doubs_prp_tb;
      if (domain == DIV4) begin
        resend_configuration();
      end
@@ -470,7 +470,7 @@ index e19776c..1cf491a 100644
    // RECOVERY AFTER A RESET
    // Firmware's restart after a reset of one domain: a stop, a wait until the
    // occasion in progress has been reported, then the flags cleared, new start
-@@ -1691,19 +1842,123 @@ module doubs_prp_tb;
+@@ -1697,19 +1848,123 @@ module doubs_prp_tb;
      flags_forbidden = 8'h00;
      compare_on = 1'b1;
      start_play();
@@ -599,7 +599,7 @@ index e19776c..1cf491a 100644
    localparam int CUT_FIELDS = 10;
    localparam int CUT_ROUNDS = 16;
  
-@@ -1720,7 +1975,7 @@ module doubs_prp_tb;
+@@ -1726,7 +1981,7 @@ module doubs_prp_tb;
    // transfer on the edge that closes the port. A div2 reset closes the port
    // after the fourth div2 edge once rst_div2_n falls and keeps it closed up
    // to the sixth div2 edge after rst_div2_n rises.
@@ -608,7 +608,7 @@ index e19776c..1cf491a 100644
      longint open_edge;
      longint core_open;
      open_edge = 0;
-@@ -1732,14 +1987,14 @@ module doubs_prp_tb;
+@@ -1738,14 +1993,14 @@ module doubs_prp_tb;
          open_edge = next_div2_edge(core_open > open_edge ? core_open : open_edge);
        end
        if (core_edges > close_edge && (open_edge == 0 || core_edges <= open_edge) && rep_tready) begin
@@ -627,7 +627,7 @@ index e19776c..1cf491a 100644
          end
          return;
        end
-@@ -1749,6 +2004,7 @@ module doubs_prp_tb;
+@@ -1755,6 +2010,7 @@ module doubs_prp_tb;
    task automatic replica_cut_round(input int round);
      int place;
      int reset;
@@ -635,7 +635,7 @@ index e19776c..1cf491a 100644
      logic div2_alone;
      int full;
      int held;
-@@ -1776,7 +2032,8 @@ module doubs_prp_tb;
+@@ -1782,7 +2038,8 @@ module doubs_prp_tb;
      clear = int'(cut_table[CUT_FIELDS * round + 8]);
      results = int'(cut_table[CUT_FIELDS * round + 9]);
      div2_alone = reset == 2;
@@ -645,7 +645,7 @@ index e19776c..1cf491a 100644
      next = place == CUT_BETWEEN ? held : place == CUT_BACK_TO_BACK ? held + 2 : held + 1;
  
      // flags cleared, the round before reported, fillers taken
-@@ -1827,7 +2084,7 @@ module doubs_prp_tb;
+@@ -1833,7 +2090,7 @@ module doubs_prp_tb;
          wait_core(2);
          rep_pause = 1'b1;
          fall = offered + 10 + round % 2;
@@ -654,7 +654,7 @@ index e19776c..1cf491a 100644
          fall = offered + 2 * beat - 4 + round % 2;
        end else begin
          fall = offered + 2 * beat - round % 2;
-@@ -1835,13 +2092,17 @@ module doubs_prp_tb;
+@@ -1841,13 +2098,17 @@ module doubs_prp_tb;
        while (core_edges < fall) @(negedge clk_core);
      end
      div2_reference = core_edges - (div2_edge ? 0 : 1);
@@ -675,7 +675,7 @@ index e19776c..1cf491a 100644
        begin
          while (core_edges < close_edge + 1) @(negedge clk_core);
          if (rep_taken_after[close_edge % 16] != closed || rep_taken_after[(close_edge - 6) % 16] != committed) begin
-@@ -2202,6 +2463,7 @@ module doubs_prp_tb;
+@@ -2208,6 +2469,7 @@ module doubs_prp_tb;
          run_single_reset(CORE);
          run_replica_cuts("replica_cut");
          run_replica_cuts("replica_flags");

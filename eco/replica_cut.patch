@@ -30,7 +30,7 @@
                              state <= DATA;
 --- a/tb/doubs_prp_tb.sv
 +++ b/tb/doubs_prp_tb.sv
-@@ -536,6 +536,11 @@
+@@ -538,6 +538,11 @@
    logic rep_probing = 1'b0;
    logic rep_pause = 1'b0;
  
@@ -42,7 +42,7 @@
    always @(posedge clk_div2) begin : replica_driver
      if (rep_tvalid && rep_tready) begin
        if (rep_first_accept == 0) rep_first_accept = core_edges;
-@@ -549,6 +554,7 @@
+@@ -551,6 +556,7 @@
        rep_beat = rep_beat + 1;
        rep_beat_in_packet = rep_beat_in_packet + 1;
      end
@@ -50,7 +50,7 @@
      if (!rep_tvalid || rep_tready) begin
        if (!rep_active && rep_probe_request) begin
          rep_probe_request = 1'b0;
-@@ -556,7 +562,8 @@
+@@ -558,7 +564,8 @@
          rep_active = 1'b1;
          rep_beat = rep_start[0];
          rep_beat_in_packet = 0;
@@ -60,7 +60,7 @@
          rep_active = 1'b1;
          rep_beat = rep_start[rep_next];
          rep_beat_in_packet = 0;
-@@ -1495,10 +1502,9 @@
+@@ -1501,10 +1508,9 @@
      end
    endtask
  
@@ -74,7 +74,7 @@
    task automatic start_probe(input logic [2:0] mask);
      longint limit;
      wait (!rep_active);
-@@ -1509,9 +1515,6 @@
+@@ -1515,9 +1521,6 @@
      if (!rep_probing || rep_beat_in_packet == 0) begin
        fail("the replica probe was not taken");
      end
@@ -84,7 +84,7 @@
      rep_pause = 1'b1;
    endtask
  
-@@ -1691,6 +1694,220 @@
+@@ -1697,6 +1700,220 @@
      finish_compared_play();
    endtask
  
@@ -305,7 +305,7 @@
    // STROBE
    // A strobe sampled on a common rising edge changes nothing; one sampled
    // elsewhere only stretches divided periods. The port edge check and the
-@@ -1925,7 +2142,7 @@
+@@ -1931,7 +2148,7 @@
      note($sformatf("case %s, seed %0d, core period %0.3f ns", play_name, seed, period_ns));
      load_case(play_name);
      watchdog_cycles = 2 * longint'(real'(smp_total) * 8.2) + 200000;
@@ -314,7 +314,7 @@
        watchdog_cycles = 2 * watchdog_cycles;
      end
  
-@@ -1983,6 +2200,8 @@
+@@ -1989,6 +2206,8 @@
        "reset_core": begin
          run_transfer_cut();
          run_single_reset(CORE);

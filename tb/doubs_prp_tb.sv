@@ -15,7 +15,9 @@ module doubs_prp_tb;
   localparam int DIV2 = 1;
   localparam int DIV4 = 2;
 
-  // DFE rate as a fraction of the div2 rate (122.88 Msps on 500 MHz)
+  // DFE rate as a fraction of the div2 rate at a 1 ns core period (122.88
+  // Msps on 500 MHz). The step is scaled by the core period in ps, so the
+  // rate holds in time at any period.
   localparam int DFE_STEP = 12288;
   localparam int DFE_WRAP = 50000;
 
@@ -470,7 +472,7 @@ module doubs_prp_tb;
   longint samples_sent = 0;
   longint smp_dropped = 0;
   longint smp_beat_index = 0;
-  int dfe_phase = 0;
+  longint dfe_phase = 0;
 
   always @(posedge clk_div2) begin : sample_driver
     logic accepted;
@@ -492,9 +494,9 @@ module doubs_prp_tb;
     end
     due = 1'b0;
     if (smp_run) begin
-      dfe_phase = dfe_phase + DFE_STEP;
-      if (dfe_phase >= DFE_WRAP) begin
-        dfe_phase = dfe_phase - DFE_WRAP;
+      dfe_phase = dfe_phase + DFE_STEP * period_ps;
+      if (dfe_phase >= DFE_WRAP * 1000) begin
+        dfe_phase = dfe_phase - DFE_WRAP * 1000;
         due = 1'b1;
       end
     end
@@ -1298,7 +1300,11 @@ module doubs_prp_tb;
   // transfer of the slot's 32 lane sums, which takes about 130.
   localparam int CUT_SLOT = 3;
   localparam longint CUT_DELAY = 40;
-  localparam longint SYMBOL_CORE_CYCLES = (64'd1096 * 2 * DFE_WRAP + DFE_STEP / 2) / DFE_STEP;
+
+  // 8,919 core cycles at 1 ns, 9,812 at 0.909 ns
+  function automatic longint symbol_core_cycles();
+    return (SYMBOL_SAMPLES * 2 * DFE_WRAP * 1000 + DFE_STEP * period_ps / 2) / (DFE_STEP * period_ps);
+  endfunction
 
   task automatic run_transfer_cut();
     int latest;
@@ -1317,7 +1323,7 @@ module doubs_prp_tb;
         if (record_slot[record] == CUT_SLOT && record_flags[record][1:0] == 2'b00) latest = record;
       end
     end
-    period = SYMBOL_CORE_CYCLES;
+    period = symbol_core_cycles();
     target = release_edge[CORE] + longint'(record_last[latest]) + period + CUT_DELAY;
     symbol = record_symbol[latest] + 16'd1;
     while (target < core_edges + 16) begin
