@@ -285,7 +285,7 @@ index e7ae3ff..b562dcc 100644
                  corr_p <= tbl_rdata[135:96];
              end else begin
 diff --git a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
-index 1e9e927..f0ec3c3 100644
+index 04dc9e0..3cae096 100644
 --- a/tb/doubs_prp_tb.sv
 +++ b/tb/doubs_prp_tb.sv
 @@ -178,6 +178,7 @@ module doubs_prp_tb;
@@ -313,7 +313,7 @@ index 1e9e927..f0ec3c3 100644
          divider_phase = strobe_q ? 2'd1 : divider_phase + 2'd1;
          if (strobe_q) begin
            divider_synced = 1'b1;
-@@ -1419,10 +1424,156 @@ module doubs_prp_tb;
+@@ -1420,10 +1425,156 @@ module doubs_prp_tb;
      if (domain == DIV4) begin
        resend_configuration();
      end
@@ -470,7 +470,7 @@ index 1e9e927..f0ec3c3 100644
    // RECOVERY AFTER A RESET
    // Firmware's restart after a reset of one domain: a stop, a wait until the
    // occasion in progress has been reported, then the flags cleared, new start
-@@ -1697,19 +1848,123 @@ module doubs_prp_tb;
+@@ -1698,19 +1849,123 @@ module doubs_prp_tb;
      flags_forbidden = 8'h00;
      compare_on = 1'b1;
      start_play();
@@ -599,7 +599,7 @@ index 1e9e927..f0ec3c3 100644
    localparam int CUT_FIELDS = 10;
    localparam int CUT_ROUNDS = 16;
  
-@@ -1726,7 +1981,7 @@ module doubs_prp_tb;
+@@ -1727,7 +1982,7 @@ module doubs_prp_tb;
    // transfer on the edge that closes the port. A div2 reset closes the port
    // after the fourth div2 edge once rst_div2_n falls and keeps it closed up
    // to the sixth div2 edge after rst_div2_n rises.
@@ -608,7 +608,7 @@ index 1e9e927..f0ec3c3 100644
      longint open_edge;
      longint core_open;
      open_edge = 0;
-@@ -1738,14 +1993,14 @@ module doubs_prp_tb;
+@@ -1739,14 +1994,14 @@ module doubs_prp_tb;
          open_edge = next_div2_edge(core_open > open_edge ? core_open : open_edge);
        end
        if (core_edges > close_edge && (open_edge == 0 || core_edges <= open_edge) && rep_tready) begin
@@ -627,7 +627,7 @@ index 1e9e927..f0ec3c3 100644
          end
          return;
        end
-@@ -1755,6 +2010,7 @@ module doubs_prp_tb;
+@@ -1756,6 +2011,7 @@ module doubs_prp_tb;
    task automatic replica_cut_round(input int round);
      int place;
      int reset;
@@ -635,7 +635,7 @@ index 1e9e927..f0ec3c3 100644
      logic div2_alone;
      int full;
      int held;
-@@ -1782,7 +2038,8 @@ module doubs_prp_tb;
+@@ -1783,7 +2039,8 @@ module doubs_prp_tb;
      clear = int'(cut_table[CUT_FIELDS * round + 8]);
      results = int'(cut_table[CUT_FIELDS * round + 9]);
      div2_alone = reset == 2;
@@ -645,7 +645,7 @@ index 1e9e927..f0ec3c3 100644
      next = place == CUT_BETWEEN ? held : place == CUT_BACK_TO_BACK ? held + 2 : held + 1;
  
      // flags cleared, the round before reported, fillers taken
-@@ -1833,7 +2090,7 @@ module doubs_prp_tb;
+@@ -1834,7 +2091,7 @@ module doubs_prp_tb;
          wait_core(2);
          rep_pause = 1'b1;
          fall = offered + 10 + round % 2;
@@ -654,7 +654,7 @@ index 1e9e927..f0ec3c3 100644
          fall = offered + 2 * beat - 4 + round % 2;
        end else begin
          fall = offered + 2 * beat - round % 2;
-@@ -1841,13 +2098,17 @@ module doubs_prp_tb;
+@@ -1842,13 +2099,17 @@ module doubs_prp_tb;
        while (core_edges < fall) @(negedge clk_core);
      end
      div2_reference = core_edges - (div2_edge ? 0 : 1);
@@ -675,7 +675,7 @@ index 1e9e927..f0ec3c3 100644
        begin
          while (core_edges < close_edge + 1) @(negedge clk_core);
          if (rep_taken_after[close_edge % 16] != closed || rep_taken_after[(close_edge - 6) % 16] != committed) begin
-@@ -2208,6 +2469,7 @@ module doubs_prp_tb;
+@@ -2210,6 +2471,7 @@ module doubs_prp_tb;
          run_single_reset(CORE);
          run_replica_cuts("replica_cut");
          run_replica_cuts("replica_flags");

@@ -60,7 +60,7 @@
          rep_active = 1'b1;
          rep_beat = rep_start[rep_next];
          rep_beat_in_packet = 0;
-@@ -1501,10 +1508,9 @@
+@@ -1502,10 +1509,9 @@
      end
    endtask
  
@@ -74,7 +74,7 @@
    task automatic start_probe(input logic [2:0] mask);
      longint limit;
      wait (!rep_active);
-@@ -1515,9 +1521,6 @@
+@@ -1516,9 +1522,6 @@
      if (!rep_probing || rep_beat_in_packet == 0) begin
        fail("the replica probe was not taken");
      end
@@ -84,7 +84,7 @@
      rep_pause = 1'b1;
    endtask
  
-@@ -1697,6 +1700,220 @@
+@@ -1698,6 +1701,220 @@
      finish_compared_play();
    endtask
  
@@ -175,7 +175,7 @@
 +
 +    // flags cleared, the round before reported, fillers taken
 +    rep_hold = held;
-+    limit = core_edges + 40000;
++    limit = core_edges + cycles_for_ns(40000);
 +    while (!(cfg_next > clear && !cfg_active && expected_index >= results && res_position == 0
 +             && rep_next == held && !rep_active && samples_sent >= longint'(rep_at[next])) && core_edges < limit) begin
 +      @(negedge clk_core);
@@ -305,16 +305,16 @@
    // STROBE
    // A strobe sampled on a common rising edge changes nothing; one sampled
    // elsewhere only stretches divided periods. The port edge check and the
-@@ -1931,7 +2148,7 @@
-     note($sformatf("case %s, seed %0d, core period %0.3f ns", play_name, seed, period_ns));
+@@ -1933,7 +2150,7 @@
      load_case(play_name);
-     watchdog_cycles = 2 * longint'(real'(smp_total) * 8.2) + 200000;
+     // twice 8.2 ns a sample, and 200 us
+     watchdog_cycles = cycles_for_ns(2 * longint'(real'(smp_total) * 8.2) + 200000);
 -    if (run_name == "reset_min") begin
 +    if (run_name == "reset_min" || run_name == "reset_core") begin
        watchdog_cycles = 2 * watchdog_cycles;
      end
  
-@@ -1989,6 +2206,8 @@
+@@ -1991,6 +2208,8 @@
        "reset_core": begin
          run_transfer_cut();
          run_single_reset(CORE);

@@ -1123,9 +1123,9 @@ module doubs_prp_tb;
     while (samples_sent < count) @(negedge clk_core);
   endtask
 
-  task automatic wait_result_packets(input int count, input longint timeout_cycles, output logic reached);
+  task automatic wait_result_packets(input int count, input longint timeout_ns, output logic reached);
     longint limit;
-    limit = core_edges + timeout_cycles;
+    limit = core_edges + cycles_for_ns(timeout_ns);
     while (res_packets < count && core_edges < limit) @(negedge clk_core);
     reached = res_packets >= count;
   endtask
@@ -1135,7 +1135,7 @@ module doubs_prp_tb;
   task automatic finish_compared_play();
     wait (samples_sent >= smp_total || samples_sent >= end_sample);
     wait (expected_index >= res_total);
-    wait_core(4000);
+    wait_ns(4000);
     if (res_position != 0) begin
       fail($sformatf("result packet left open after beat %0d", res_beats));
     end
@@ -1388,7 +1388,8 @@ module doubs_prp_tb;
       flags_required = 8'h20;
     end else begin
       // cut a replica packet when one is in flight
-      for (int t = 0; t < 200000 && !(rep_active && rep_beat_in_packet >= 64 && rep_beat_in_packet < 400); t++) begin
+      for (longint t = 0; t < cycles_for_ns(200000) && !(rep_active && rep_beat_in_packet >= 64 && rep_beat_in_packet < 400);
+           t++) begin
         @(negedge clk_core);
       end
       if (!rep_active) begin
@@ -1424,21 +1425,21 @@ module doubs_prp_tb;
   // same stream and is compared beat by beat. Its first symbol has no replica,
   // which frees any buffer still holding a replica of a symbol that the
   // stopped schedule did not reach.
-  task automatic wait_result_quiet(input int quiet, input longint timeout);
+  task automatic wait_result_quiet(input longint quiet_ns, input longint timeout_ns);
     int beats;
     longint last;
     longint limit;
     beats = res_beats;
     last = core_edges;
-    limit = core_edges + timeout;
-    while (core_edges < last + quiet || res_position != 0) begin
+    limit = core_edges + cycles_for_ns(timeout_ns);
+    while (core_edges < last + cycles_for_ns(quiet_ns) || res_position != 0) begin
       @(negedge clk_core);
       if (res_beats != beats) begin
         beats = res_beats;
         last = core_edges;
       end
       if (core_edges > limit) begin
-        fail($sformatf("result stream not quiet for %0d core cycles within %0d", quiet, timeout));
+        fail($sformatf("result stream not quiet for %0d ns within %0d ns", quiet_ns, timeout_ns));
         return;
       end
     end
@@ -1930,7 +1931,8 @@ module doubs_prp_tb;
     wait (period_ps > 0);
     note($sformatf("case %s, seed %0d, core period %0.3f ns", play_name, seed, period_ns));
     load_case(play_name);
-    watchdog_cycles = 2 * longint'(real'(smp_total) * 8.2) + 200000;
+    // twice 8.2 ns a sample, and 200 us
+    watchdog_cycles = cycles_for_ns(2 * longint'(real'(smp_total) * 8.2) + 200000);
     if (run_name == "reset_min") begin
       watchdog_cycles = 2 * watchdog_cycles;
     end
