@@ -93,23 +93,27 @@ check-clock-tree: clock-tree-slow clock-tree-fast
 	  --corner $(REPORTS_DIR)/clock_tree_fast.rpt $(addprefix --sdc ,$(SDC_FILES)) --output $(CROSSING_REPORT)
 
 # Standard-cell power from a netlist simulation of the workload run over a
-# busy and an idle window (ns from the start of the run), each corner in a
-# layout run of its own. The limit is judged at SS, the specification's
-# corner, where the cells leak most; the typical figure is reported beside
-# it. The busy window is one symbol period (8,928 core cycles) in the first
-# stretch of back-to-back symbols. The idle window lies between the stop
-# after symbol 0 and the restart, while the activity enable is low.
+# busy and an idle window, each corner in a layout run of its own. The limit
+# is judged at SS, the specification's corner, where the cells leak most; the
+# typical figure is reported beside it. Each window runs between two counts
+# of samples sent by the bench, which is the workload's own time base, so it
+# covers the same stretch at any core period (POWER_PERIOD, in ns). The busy
+# window is one symbol period in the first stretch of back-to-back symbols,
+# 40,000 to 48,928 ns at 1.0 ns. The idle window lies between the stop after
+# symbol 0 and the restart (sent at sample 8,151), while the activity enable
+# is low, 65,496 to 66,596 ns at 1.0 ns.
 POWER_DIR      ?= $(BUILD_DIR)/power
-POWER_BUSY_NS  ?= 40000 48928
-POWER_IDLE_NS  ?= 65500 66600
+POWER_PERIOD   ?= 1.0
+POWER_BUSY     ?= 4880 5977
+POWER_IDLE     ?= 8013 8148
 ROUTE_NETLIST  := $(ROUTE_DIR)/$(DESIGN).v
 ACTIVITY_BENCH := tb/power_activity_tb.sv tb/doubs_prp_tb.sv
 
 $(POWER_DIR)/busy.vcd: $(ROUTE_DB) $(ACTIVITY_BENCH)
-	sh tools/power_activity.sh busy $(ROUTE_NETLIST) $(POWER_BUSY_NS) $@
+	sh tools/power_activity.sh busy $(ROUTE_NETLIST) $(POWER_BUSY) $@ $(POWER_PERIOD)
 
 $(POWER_DIR)/idle.vcd: $(ROUTE_DB) $(ACTIVITY_BENCH)
-	sh tools/power_activity.sh idle $(ROUTE_NETLIST) $(POWER_IDLE_NS) $@
+	sh tools/power_activity.sh idle $(ROUTE_NETLIST) $(POWER_IDLE) $@ $(POWER_PERIOD)
 
 .PHONY: idle-power-slow idle-power-typical
 

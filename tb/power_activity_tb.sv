@@ -2,10 +2,13 @@
 
 module power_activity_tb;
 
-  // One window of the workload run, in ns from time 0. The block's activity
-  // is dumped from FROM_NS to TO_NS, and the run ends there.
-  parameter real FROM_NS = 0.0;
-  parameter real TO_NS = 1000.0;
+  // One window of the workload run, between two counts of samples sent by
+  // the bench. The sample count is the workload's own time base, so a window
+  // covers the same stretch of the workload at any core period. Each bound is
+  // the falling core edge after its count is reached. The block's activity is
+  // dumped over the window, and the run ends there.
+  parameter longint FROM_SAMPLE = 0;
+  parameter longint TO_SAMPLE = 1000;
   parameter string VCD_FILE = "activity.vcd";
 
   doubs_prp_tb bench ();
@@ -49,13 +52,21 @@ module power_activity_tb;
 
   // WINDOW
   initial begin : window
-    #(FROM_NS);
+    real from_ns;
+    longint from_edge;
+    wait (bench.samples_sent >= FROM_SAMPLE);
+    @(negedge bench.clk_core);
+    from_ns = $realtime;
+    from_edge = bench.core_edges;
     $dumpfile(VCD_FILE);
     $dumpvars(0, bench.dut);
     in_window = 1'b1;
-    $display("activity: window %0.1f to %0.1f ns", FROM_NS, TO_NS);
-    #(TO_NS - FROM_NS);
+    $display("activity: window opens at sample %0d, %0.1f ns", FROM_SAMPLE, from_ns);
+    wait (bench.samples_sent >= TO_SAMPLE);
+    @(negedge bench.clk_core);
     in_window = 1'b0;
+    $display("activity: window samples %0d to %0d, %0.1f to %0.1f ns, %0d core cycles", FROM_SAMPLE, TO_SAMPLE,
+             from_ns, $realtime, bench.core_edges - from_edge);
     $display("activity: edges core free %0d idle %0d, div2 free %0d idle %0d, div4 free %0d idle %0d",
              edges[0], edges[1], edges[2], edges[3], edges[4], edges[5]);
     $dumpflush;
