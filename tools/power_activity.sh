@@ -1,7 +1,9 @@
 #!/bin/sh
 # Dump the activity of a netlist over one window of the workload run, with
-# the kit's cell models and zero delay. Usage:
-# power_activity.sh busy|idle NETLIST FROM_NS TO_NS VCD
+# the kit's cell models and zero delay. The window runs between two counts of
+# samples sent by the bench, at the given core period (default 1.0 ns).
+# Usage:
+# power_activity.sh busy|idle NETLIST FROM_SAMPLE TO_SAMPLE VCD [PERIOD_NS]
 set -eu
 
 kind=$1
@@ -9,6 +11,7 @@ netlist=$2
 from=$3
 to=$4
 vcd=$5
+period=${6:-1.0}
 simulator=${SIMULATOR:-poppy}
 seed=${SIM_SEED:-1}
 threads=${SIM_THREADS:-4}
@@ -20,6 +23,10 @@ fail() {
     echo "FAIL $kind window: $1"
     exit 1
 }
+
+if ! [ "$to" -gt "$from" ] 2>/dev/null; then
+    fail "sample counts $from to $to do not give a window"
+fi
 
 mkdir -p "$work"
 python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
@@ -41,8 +48,8 @@ FILES
 log=$work/activity.log
 rm -f "$vcd" "$vcd.part"
 $simulator sim -f "$work/files.f" --top power_activity_tb --seed "$seed" --threads "$threads" \
-    -initreg "random:$seed" --x-initial 0 -G FROM_NS="$from" -G TO_NS="$to" -G VCD_FILE="\"$vcd.part\"" \
-    +test=workload > "$log" 2>&1 || { grep -E '^(activity:|ERROR)' "$log" | tail -20; fail "the simulator stopped"; }
+    -initreg "random:$seed" --x-initial 0 -G FROM_SAMPLE="$from" -G TO_SAMPLE="$to" -G VCD_FILE="\"$vcd.part\"" \
+    +test=workload +period_ns="$period" > "$log" 2>&1 || { grep -E '^(activity:|ERROR)' "$log" | tail -20; fail "the simulator stopped"; }
 if grep -q '^ERROR' "$log" || ! grep -q '^activity: DONE' "$log"; then
     grep -E '^(activity:|ERROR)' "$log" | tail -20
     fail "the workload run did not reach the end of the window"
@@ -60,7 +67,8 @@ case $kind in
     idle) ok=$([ "$2" -eq 0 ] && [ "$4" -eq 0 ] && [ "$6" -eq 0 ] && [ "$1" -gt 0 ] && echo 1 || echo 0) ;;
     *) fail "no such window" ;;
 esac
-echo "$kind window ${from} to ${to} ns: $edges" | sed 's/activity: //'
+window=$(grep '^activity: window samples' "$log" | sed 's/^activity: window //')
+echo "$kind window $window, core period $period ns: $edges" | sed 's/activity: //'
 if [ "$ok" -ne 1 ]; then
     fail "the idle-gated branches are not all $([ "$kind" = busy ] && echo running || echo stopped)"
 fi
