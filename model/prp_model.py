@@ -562,6 +562,7 @@ class PrpModel:
         self.items = None
         self.held_item = None
         self.loop_pending = [False] * SLOTS
+        self.loop_wait = [False] * SLOTS
         self.starts = []
         self.run_time = 0.0
 
@@ -574,6 +575,8 @@ class PrpModel:
         self.reset_log = []
         self.eval_windows = []
         self.loop_windows = []
+        self.loop_changes = []
+        self.unwaited_reads = []
         self.boundary_windows = []
         self.start_windows = []
         self.replica_needs = []
@@ -763,6 +766,7 @@ class PrpModel:
             raise ModelError("combined reset at sample %.1f while the block is not stopped and idle" % self.now)
         self.active_set = [0] * SLOTS
         self.loop_written = [False] * SLOTS
+        self.loop_wait = [False] * SLOTS
         self.schedule = None
         self.run_flag = False
         self.held_item = None
@@ -784,8 +788,9 @@ class PrpModel:
             self.held_item = None
         else:
             item = next(self.items)
-        # A slot's next occasion is evaluated only after its loop update.
-        if self.loop_pending[item.slot]:
+        # A slot's next occasion is evaluated only after its loop update, when
+        # the loop was on at the evaluation before.
+        if self.loop_wait[item.slot] and self.loop_pending[item.slot]:
             self.held_item = item
             return
         earliest = self.starts[-2]
@@ -813,6 +818,10 @@ class PrpModel:
                              self.table[slot][KIND_LOOP], item.symbol, item.symbol_start,
                              self.loop_written[slot])
         prediction["set"] = self.active_set[slot]
+        prediction["loop_on"] = bool(unpack_entry(GAINS_FIELDS, self.table[slot][KIND_GAINS])["enable"])
+        if not self.loop_wait[slot]:
+            self.unwaited_reads.append((slot, item.symbol, earliest, latest, delay_entry, phase_entry,
+                                        self.table[slot][KIND_GAINS], item.symbol_start))
         ready = prediction["start_int"] + WINDOW_AHEAD + READY_LAG
         if ready > self.total_samples:
             self.inline_hazards.append("symbol %d slot %d waits for samples past the end of the stream"
@@ -841,6 +850,7 @@ class PrpModel:
 
         if item.last_in_occasion:
             self.loop_pending[slot] = True
+            self.loop_wait[slot] = prediction["loop_on"]
         skip = 0
         written = start_time - READY_LAG
         limit = prediction["start_int"] + RING_SIZE - RING_GUARD
@@ -926,6 +936,7 @@ class PrpModel:
         if self.held_item is not None and self.held_item.slot == slot:
             self.post(self.now, self.evaluate)
         self.loop_windows.append((slot, item.symbol, self.now))
+        before = (self.table[slot][KIND_LOOP], self.loop_written[slot])
         gains = unpack_entry(GAINS_FIELDS, self.table[slot][KIND_GAINS])
         state = unpack_entry(LOOP_FIELDS, self.table[slot][KIND_LOOP])
         if state["start"] != gains["start"] or not self.loop_written[slot]:
@@ -938,6 +949,9 @@ class PrpModel:
             state, e_d, e_p = loop_update(state, gains, *lanes)
             self.table[slot][KIND_LOOP] = pack_entry(LOOP_FIELDS, **state)
             self.loop_written[slot] = True
+        after = (self.table[slot][KIND_LOOP], self.loop_written[slot])
+        if after != before:
+            self.loop_changes.append((slot, item.symbol, self.now, before, after))
         self.loop_log.append({"symbol": item.symbol, "slot": slot, "e_d": e_d, "e_p": e_p,
                               "corr_d": signed(state["corr_d"], 48), "corr_p": state["corr_p"]})
         if item.last_in_period:
@@ -1015,6 +1029,19 @@ class PrpModel:
                         continue
                     if overlaps(low, high, earliest, latest):
                         found.append("%s lands at the occasion boundary of symbol %d" % (name, symbol))
+
+        # A slot whose loop was off at its evaluation before is evaluated
+        # without waiting for its loop update, and a read near the write
+        # takes the old entry or the new one. Both must predict alike.
+        for slot, symbol, time, before, after in self.loop_changes:
+            for read_slot, read_symbol, earliest, latest, delay, phase, gains, start in self.unwaited_reads:
+                if read_slot != slot or read_symbol == symbol or not overlaps(time, time, earliest, latest):
+                    continue
+                old = predict(delay, phase, gains, before[0], read_symbol, start, before[1])
+                new = predict(delay, phase, gains, after[0], read_symbol, start, after[1])
+                if old != new:
+                    found.append("slot %d of symbol %d may read its loop state before or after the update of "
+                                 "symbol %d, and the two predict differently" % (slot, read_symbol, symbol))
 
         arrivals = {}
         for record in self.rep_log:

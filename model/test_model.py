@@ -528,5 +528,14 @@ class CaseTest(unittest.TestCase):
         self.assertEqual([entry["skip"] for entry in model.slot_log], [0] * 6)
 
 
+class PredictorWaitTest(unittest.TestCase):
+    def test_loop_on_before_makes_the_predictor_wait(self):
+        case = gen_cases.build_smoke(32)
+        model = case.dry_run(20 * prp.SYMBOL_LENGTH)
+        reads = [(read[0], read[1]) for read in model.unwaited_reads]
+        self.assertEqual(reads.count((0, case.symbol_number(1))), 0)
+        self.assertEqual(reads.count((1, case.symbol_number(1))), 1)
+
+
 if __name__ == "__main__":
     unittest.main()
