@@ -156,6 +156,7 @@ class Case:
         self.result_beats = 0
         self.resets = []
         self.cut_rounds = []
+        self.blanks = []
 
     def symbol_start(self, index):
         return self.grid_start + index * prp.SYMBOL_LENGTH
@@ -1006,10 +1007,121 @@ def build_replica_overlap(lags):
     return case
 
 
+# LOOP TURNED ON WHILE THE BLOCK RUNS
+# The predictor waits for a slot's loop update only when the loop was on at
+# the slot's evaluation before. Each play runs one occasion of slots 0 and S
+# with their loops off and turns S's loop on while that occasion is
+# correlated. A one-occasion run of S and slot 7 on the next symbol then
+# starts while S's update is still due, so that its first evaluation reads
+# S's loop-state entry in the cycles in which the loops write it. The first
+# window of S is blanked, so the loops write a zero state and the old and
+# the new entry predict alike. S keeps the start number of the planted
+# power-up content, whose loop state must never count, and slot 0 gets one
+# that the smoke case's loops have not written.
+#
+# The loops' write follows the switch into S by a fixed count of cycles, and
+# that switch follows slot 0's window, while the predictor's read follows
+# the second run's CONTROL beat. The second run points and slot 0's delay
+# errors, which move its window by a ring word, were set by simulation of
+# the RTL at 1.0 ns. The loops' write request then comes 2 div4 cycles
+# before the predictor's read request, on the same cycle, 1 and 2 cycles
+# after it, and 1 cycle before it, in the order of the plays.
+LOOP_ENABLE_PLAYS = (  # slot S, second run point after the first in samples, delay error of slot 0
+    (1, 367, -4.0),
+    (2, 373, 2.0),
+    (3, 367, 0.0),
+    (4, 366, 0.0),
+    (5, 366, 0.0),
+)
+LOOP_ENABLE_FIRST = 0
+LOOP_ENABLE_SECOND = 7
+
+
+def planted_starts(case):
+    starts = {}
+    for _, beats, _ in case.cfg:
+        if packet_kind(beats) == prp.GAINS:
+            starts.setdefault((beats[0][0] >> 48) & 0x7, beats[1][0] & 0xFF)
+    return {slot: starts.get(slot, TABLE_FILL) for slot in range(prp.SLOTS)}
+
+
+def build_loop_enable(lags):
+    satellites = make_satellites(2 + len(LOOP_ENABLE_PLAYS), 101)
+    case = Case("loop_enable", lags, grid_start=200, base_symbol=0x0300, satellites=satellites, seed=102)
+    starts = planted_starts(build_smoke(lags))
+    first_slot, second_slot = LOOP_ENABLE_FIRST, LOOP_ENABLE_SECOND
+    starts[first_slot] += 1
+    case.send(0, prp.control_packet(0, clear=1), "CONTROL clear flags")
+    at = 0.0
+    index = 1
+    for number, (slot, second_run, first_error) in enumerate(LOOP_ENABLE_PLAYS):
+        slots = {first_slot: satellites[0], slot: satellites[2 + number], second_slot: satellites[1]}
+        for configured, satellite in slots.items():
+            error = first_error if configured == first_slot else 0.0
+            delay_entry, phase_entry = fit_segments(satellite, case, index, delay_error=error)
+            case.send(at, prp.segments_packet(configured, delay_entry, phase_entry),
+                      "SEGMENTS slot %d (%s), play %d" % (configured, satellite.name, number))
+            case.send(at, prp.gains_packet(configured, gains_entry(starts[configured], 0)),
+                      "GAINS slot %d (start %d, loop off), play %d" % (configured, starts[configured], number))
+        for offset, pair in enumerate((first_slot, second_slot)):
+            case.assign(index + offset, pair, slots[pair])
+            case.assign(index + offset, slot, slots[slot])
+            case.replica(index + offset, at=max(at, case.symbol_start(index + offset) - prp.SYMBOL_LENGTH))
+
+        # first run, stopped after its occasion
+        case.schedule(at, index, (1 << first_slot) | (1 << slot), 1, 1, 1)
+        first_run = math.ceil(window_time(case, index)) - RUN_LEAD
+        case.send(first_run, prp.control_packet(1), "CONTROL run, play %d" % number)
+        case.send(first_run, prp.control_packet(0), "CONTROL stop, play %d" % number)
+
+        # second run
+        second_at = first_run + second_run
+        case.send(second_at, prp.control_packet(1), "CONTROL run, play %d" % number)
+        case.send(second_at, prp.control_packet(0), "CONTROL stop, play %d" % number)
+
+        # loop on and the second schedule, once the first run has stopped
+        dry = case.dry_run(case.symbol_start(index + 8))
+        low = max(eval_window(dry, slot, case.symbol_number(index))[1],
+                  boundary_window(dry, case.symbol_number(index + 1))[1])
+        high = min(second_at, loop_time(dry, slot, case.symbol_number(index)))
+        if high - low < 2 * prp.HAZARD_MARGIN + 8:
+            raise prp.ModelError("loop_enable play %d: no room for the gains between %.1f and %.1f" % (number, low, high))
+        point = (low + high) / 2.0 - 3
+        case.send(point, prp.gains_packet(slot, gains_entry(starts[slot], 1)),
+                  "GAINS slot %d (start %d, loop on), play %d" % (slot, starts[slot], number))
+        case.schedule(point, index + 1, (1 << slot) | (1 << second_slot), 1, 1, 1)
+
+        dry = case.dry_run(case.symbol_start(index + 8))
+        for entry in dry.slot_log:
+            if entry["slot"] == slot and entry["symbol"] == case.symbol_number(index):
+                low = entry["prediction"]["start_int"] - 16
+                case.blanks.append((low, low + prp.WINDOW_AHEAD + 32))
+        at = dry.end_time + 2 * prp.HAZARD_MARGIN
+        index += 2
+        while window_time(case, index) - RUN_LEAD < at + 2 * prp.HAZARD_MARGIN:
+            index += 1
+
+    case.notes.append(
+        "%d plays, each on two symbols (M=1, P=1, K=1) with a stop after each occasion. The first run "
+        "correlates slot %d and the slot under test S with their loops off. While S is correlated, GAINS "
+        "turns S's loop on and a SCHEDULE of the next symbol, with S and slot %d, follows. Its run starts "
+        "while S's loop update is still due, so the predictor does not wait for it and reads S's loop "
+        "state in the cycles in which the loops write it. S's first window is blanked, so its first "
+        "update writes a zero loop state, and its second update starts from that zero state. S takes the "
+        "start number that the planted power-up content gives it."
+        % (len(LOOP_ENABLE_PLAYS), first_slot, second_slot))
+    case.notes.append(
+        "Plays in order: S = %s. At 1.0 ns the loops' write request comes 2 div4 cycles before the "
+        "predictor's read request, on the same cycle, 1 and 2 cycles after it, and 1 cycle before it."
+        % ", ".join(str(slot) for slot, _, _ in LOOP_ENABLE_PLAYS))
+    return case
+
+
 BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": build_workload_and_recovery,
             "segments": build_segments, "errors": build_errors, "sequence": build_sequence,
             "replica_cut": build_replica_cut, "replica_flags": build_replica_flags,
-            "combined_reset": build_combined_reset, "replica_overlap": build_replica_overlap}
+            "combined_reset": build_combined_reset, "replica_overlap": build_replica_overlap,
+            "loop_enable": build_loop_enable}
 
 
 # POWER-UP CONTENT OF THE MACROS
@@ -1100,6 +1212,9 @@ def finish(case, folder):
         reach = max([reach] + [followup.dry_run(32 * prp.SYMBOL_LENGTH).end_time for followup in case.followups])
     length = int(reach) + 400
     samples_i, samples_q = render(case.satellites, case.grid_start, length, case.seed)
+    for low, high in case.blanks:
+        samples_i[low:high] = 0
+        samples_q[low:high] = 0
     model = case.run(samples_i, samples_q, compute=True)
     plays = [(case, model)] + [(followup, followup.run(samples_i, samples_q, compute=True))
                                for followup in case.followups]

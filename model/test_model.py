@@ -537,5 +537,51 @@ class PredictorWaitTest(unittest.TestCase):
         self.assertEqual(reads.count((1, case.symbol_number(1))), 1)
 
 
+class LoopEnableTest(unittest.TestCase):
+    def play(self, blank=True):
+        case = gen_cases.build_loop_enable(32)
+        length = int(case.dry_run(32 * prp.SYMBOL_LENGTH).end_time) + 400
+        samples_i, samples_q = gen_cases.render(case.satellites, case.grid_start, length, case.seed)
+        for low, high in case.blanks if blank else []:
+            samples_i[low:high] = 0
+            samples_q[low:high] = 0
+        return case, case.run(samples_i, samples_q, compute=True)
+
+    def test_case_is_free_of_hazards(self):
+        case, model = self.play()
+        self.assertEqual(model.hazards(), [])
+        self.assertEqual(len(model.results), 4 * len(gen_cases.LOOP_ENABLE_PLAYS) * (32 + 3))
+        self.assertEqual([entry["skip"] for entry in model.slot_log], [0] * 4 * len(gen_cases.LOOP_ENABLE_PLAYS))
+
+    def test_first_update_writes_zero_state(self):
+        case, model = self.play()
+        for slot, _, _ in gen_cases.LOOP_ENABLE_PLAYS:
+            first, second = [entry for entry in model.loop_log if entry["slot"] == slot]
+            self.assertEqual((first["e_d"], first["e_p"], first["corr_d"], first["corr_p"]), (0, 0, 0, 0))
+            self.assertNotEqual(second["corr_d"], 0)
+
+    def test_second_run_does_not_wait(self):
+        case, model = self.play()
+        unwaited = {(read[0], read[1]) for read in model.unwaited_reads}
+        for number, (slot, _, _) in enumerate(gen_cases.LOOP_ENABLE_PLAYS):
+            symbols = sorted({entry["symbol"] for entry in model.slot_log if entry["slot"] == slot})
+            self.assertIn((slot, symbols[1]), unwaited)
+            self.assertIn(slot, [change[0] for change in model.loop_changes])
+
+    def test_reads_that_differ_are_refused(self):
+        case, model = self.play(blank=False)
+        hazards = [hazard for hazard in model.hazards() if "before or after the update" in hazard]
+        self.assertEqual(len(hazards), len(gen_cases.LOOP_ENABLE_PLAYS))
+
+    def test_start_numbers_match_the_planted_content(self):
+        case = gen_cases.build_loop_enable(32)
+        content = gen_cases.state_table_content(gen_cases.build_smoke(32), 64, 256)
+        for slot, _, _ in gen_cases.LOOP_ENABLE_PLAYS:
+            planted = prp.unpack_entry(prp.LOOP_FIELDS, content[8 * slot + prp.KIND_LOOP])["start"]
+            sent = [beats[1][0] & 0xFF for _, beats, _ in case.cfg
+                    if gen_cases.packet_kind(beats) == prp.GAINS and (beats[0][0] >> 48) & 0x7 == slot]
+            self.assertEqual(set(sent), {planted})
+
+
 if __name__ == "__main__":
     unittest.main()
