@@ -1977,7 +1977,7 @@ module doubs_prp_tb;
         check_no_skips();
         report_figures();
       end
-      "smoke", "segments", "errors", "powerup": begin
+      "smoke", "segments", "errors": begin
         finish_compared_play();
       end
       "backpressure": begin
@@ -1996,9 +1996,28 @@ module doubs_prp_tb;
       "reset_div4": run_single_reset(DIV4);
       "reset_min": run_minimum_resets();
       "sequence": run_sequence();
+      "powerup": begin
+        finish_compared_play();
+        run_loop_enable();
+      end
       default: fail($sformatf("unknown test %s", run_name));
     endcase
     finish_run();
   end
+
+  // LOOP TURNED ON WHILE RUNNING
+  // The loop_enable case follows the compared play on samples of its own,
+  // without a reset. Each of its plays turns a slot's loop on while that
+  // slot's occasion is correlated, so that the next run's first evaluation
+  // of the slot reads its loop-state entry in the cycles in which the loops
+  // write it. The play starts on a div4 edge, so that those cycles do not
+  // depend on the play before.
+  task automatic run_loop_enable();
+    load_case("loop_enable");
+    @(posedge clk_div4);
+    @(negedge clk_core);
+    start_play();
+    finish_compared_play();
+  endtask
 
 endmodule
