@@ -131,7 +131,7 @@ wires are estimated from placement.
      - 9,599 logic (627 cells added, 554 removed)
      - `Release 1.2: functional ECO for the state table's power-up and reset content <s06_eco_release_1_2.rst>`_
    * - 9 (release 1.2 at 909 ps)
-     - 67cc97a
+     - b1f8d52
      - timing only: run 8's routed database with the 1.1 GHz grade's constraints, no layout
      - 32
      - -54.7 (SS)

@@ -389,19 +389,21 @@ SLVT share and idle share:
      - 0.482 mW (0.062 mW)
      - 0.615 mW (+0.134 mW)
    * - idle share at SS, 1.1 GHz (estimate)
-     - 14.0%
+     - 14.1%
      - 14.5%
 
 The leakage is the state-independent value of each cell in the Liberty of
 its corner, summed over the placed cells. The cone's 2,304 cells leak 0.088
-mW at SS and would leak 0.222 mW as SLVT. The idle share of release 1.2 has
-only been measured at the typical corner (3.48 of 27.76 mW, 12.6%). For the
-estimate we took the dynamic part of those figures, scaled it by the
-square of 0.63/0.70 for the supply and by 1.1 for the clock, and added the
-leakage at SS: 3.53 of 25.16 mW. At this estimate the idle share reaches
-15% once the added leakage at SS reaches 0.29 mW, so the swap spends about
-half of that. These figures rest on a scaling and not on a measurement at
-SS, so they are estimates.
+mW at SS and would leak 0.222 mW as SLVT. The idle share of release 1.2 was
+then measured at SS by the own check (``make check-idle-power``, run record
+"Testbench at the 1.1 GHz grade's period"): 3.2018 of 22.4651 mW, 14.25%,
+with 2.7186 and 22.1275 mW dynamic and 0.4832 and 0.3376 mW leakage in the
+idle and busy windows. For the grade we scaled the dynamic parts by 1.1 for
+the clock and kept the leakage: 3.474 of 24.68 mW, 14.1%. With the swap's
+0.134 mW more leakage in both windows, 14.5%. The idle share reaches 15% at
+about 0.20 mW of added leakage at 1.0 GHz and 0.27 mW at 1.1 GHz, so the
+swap spends half of the headroom. These grade figures rest on a
+scaling of measured ones, so they are estimates.
 
 No class needs an RTL change by this measure. After the swap, the logic
 alone (data time less wire, from the launching clock pin, with the launching
@@ -486,7 +488,8 @@ What was not run or checked
   session; the hold of their scan inputs under a later clock was not read.
 * The port figures are our session's, up to 30 ps away from the sign-off
   timer's (see above). The sign-off command was not run at 909 ps.
-* The idle share at SS is an estimate from the typical figures. The LVT
+* The grade's idle share at SS is scaled from release 1.2's measurement at
+  1.0 GHz, not measured at 1.1 GHz. The LVT
   option for the correlator lanes and synthesis at 909 ps were not run.
 * The macros have typical views only, so the SRAM path figures are
   estimates.
