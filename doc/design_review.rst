@@ -338,7 +338,12 @@ written for the change found the last fault of the table.
      - low
      - The table port reads the bit on the macro's read edge and hands it
        over with the read data (``tbl_written``).
-     - none; no run meets the one-cycle alignment
+     - powerup seed 7: the loop_enable plays after smoke put the loops' write
+       request 2 and 1 div4 cycles before the predictor's read request, in
+       the same cycle, and 1 and 2 cycles after it, on slots whose planted
+       loop state carries the gains' start number, compared with the model.
+       A predictor that takes the bit at its capture edge fails the play one
+       cycle after.
    * - After a div4 reset alone the slot that the core was processing is
        still accumulated, and its loop update can reach the table after
        firmware's new gains, under the new start number.
@@ -401,6 +406,85 @@ written for the change found the last fault of the table.
      - low
      - Tests start from ones and from planted content instead.
      - powerup (planted content), gate-level runs from all ones
+
+1.1 GHz speed grade
+-------------------
+
+One review read the grade's plan and limits against the rest of the plan.
+The work on the testbench at the grade's period found the rows after the
+first three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The bench sends samples on 12,288 of every 50,000 div2 edges, which is
+       135.2 Msps at 550 MHz, so at 909 ps every event lands on the same core
+       cycle as at 1 ns, and the busy power window carries 10% more work per
+       second than the product. The power windows, fixed in ns, move 6,557
+       core cycles.
+     - high
+     - Samples are paced in time from the period (at 1 ns on exactly the
+       edges as before). The power windows run between two counts of samples
+       sent, the workload's own time base.
+     - the twelve runs at 909 ps (grade-bench) and at 1 ns on the three
+       releases; the activity windows' edge counts at 1 ns
+   * - The idle share is measured at TT, while the targets stand at SS, where
+       an SLVT cell leaks about six times more. The released 12.5% is a
+       typical figure, and the grade's SLVT has no working brake.
+     - high
+     - The idle share is judged at SS, with the typical figure reported
+       beside it and the idle leakage listed by unit.
+     - check-idle-power on the three releases (SS 14.2, 14.2 and 14.3%);
+       seen to fail with the busy activity given as the idle window
+   * - The plan gave the divided clocks' high phase and the crossings'
+       timing only for 1 ns.
+     - low
+     - The specification gives both grades (sections Budgets, Clocks and
+       Speed grade), with the corner of every target.
+     - release 1.2 timed at 909 ps (the generated clocks' high phase and
+       every crossing, read in that session)
+   * - At a period under 1 ns the power-up task loops for the reset length in
+       ns plus one core edges and releases each reset only when edges times
+       the period reach the length, after the loop has ended, so every run
+       stops on its watchdog.
+     - high
+     - The task loops over the reset length in cycles, rounded up in whole
+       ps. Every other length in ns that was used as a count of edges, or the
+       reverse, was converted as well.
+     - the twelve runs at 909 ps
+   * - The clock generator rounded each half period to 1 ps, so 0.909 ns ran
+       as 0.910 ns.
+     - low
+     - The half periods are whole ps that add up to the period.
+     - the twelve runs at 909 ps (the run times give 909 ps a cycle)
+   * - The pins of the skewed combined reset were edge counts labelled as ns,
+       so at 909 ps they were held for 21.8 and 43.6 ns, below the minimum
+       lengths.
+     - medium
+     - Each pin is held for its minimum length in ns, rounded up to whole
+       cycles.
+     - reset_min seed 6 at 909 ps
+   * - A div4 reset after CONTROL stop, while the core still processes a slot
+       of the last occasion, reports that slot without the reset flag, which
+       section Resets requires. ``prp_config`` sets the flag only while the
+       schedule runs or a packet is open. At 1 ns a result packet is still
+       open at that point of the sequence run, so the flag comes anyway.
+     - medium
+     - None in this change: the RTL of releases 1.0 to 1.2 stays as it is,
+       and the grade carries it. Listed for the next change of the RTL.
+     - the sequence run at 909 ps fails on it (result beat 560, flags 00
+       lack 20); it passes at 1 ns
+   * - The sign-off command computes the static IR drop at its typical power
+       corner, not at SS.
+     - low
+     - None in this change; the specification gives the corner as it is
+       measured.
+     - none
 
 Risks
 -----

@@ -90,6 +90,12 @@ differs by about 100 ps between the corners, and one number would be right
 at one corner only. The files source nothing and call no procedure. The
 clocks are always propagated, since the block is routed.
 
+The project's constraints take the core period from ``CORE_PERIOD_PS``
+(1,000 ps unless set), and the divided periods, the setup uncertainties and
+the reset pins' bound follow from it. The hand-off files carry the resolved
+numbers, so the 1.0 GHz views say 1,000 ps, and the 1.1 GHz grade's views
+will say 909 ps.
+
 ``make views`` ends with these checks, and fails if any of them fails:
 
 * ``check-views``: the LEF and both Liberty files load in OpenROAD, each

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - 1.0 GHz core clock
+     - core clock, 1.0 GHz (1.1 GHz in the speed grade)
    * - ``div_strobe``
      - in
      - 1
@@ -433,8 +433,8 @@ this order:
 #. Wait until that occasion has been reported. It began before the stop, so
    its report has left at most M + 1 symbol periods, the largest satellite
    delay and 160 samples after the stop (eight slots at 32 lags). After a div4
-   reset wait at least one symbol period (8,928 core cycles) from the end of
-   the reset in any case. The slot that the core was processing is still
+   reset wait at least one symbol period (8,928 core cycles, at either
+   grade) from the end of the reset in any case. The slot that the core was processing is still
    accumulated, and its loop update must be written before the new gains, or
    it would count under the new start number.
 #. Send CONTROL with bit 1 set, which clears the sticky flags.
@@ -674,12 +674,14 @@ follows.
      - loops, predictor, configuration
      - Loops first, then the predictor, then configuration. Each entry has one
        writer, so only a read and a write of the same entry can meet. The
-       predictor's read then returns either the old loop state or the new
-       one, each with its own written bit (section State table entries). The
        predictor waits for a slot's loop update of the previous occasion
        before evaluating it when the slot's loop was enabled at the previous
-       evaluation, so the two meet only when firmware enables a loop while
-       the block runs.
+       evaluation, so the two meet only when GAINS enables a loop after that
+       evaluation and a run evaluates the slot again before the update is
+       written. A read requested in the div4 cycle of the write request or
+       later returns the new loop state with its written bit set, and one
+       requested earlier returns the old loop state with the old bit
+       (section State table entries).
    * - segment sets
      - configuration, predictor
      - A new set is written while inactive and switched between evaluations

@@ -78,6 +78,13 @@ row was written after that commit; the row is committed, and the recording
 run on the same database gave 29 passed with the mutation bar open. Every
 own check passes on the release 1.2 database.
 
+The own idle-power check was later moved from the typical corner to SS, the
+specification's corner, where the cells leak about eight times more. On the
+same databases it gives 14.2% for releases 1.0 and 1.1 and 14.3% for
+release 1.2, against 15% (the typical figures, 12.5% and 12.6%, are reported
+beside them). The testbench was then made to run at any core period, and
+every run's log at 1.0 ns stayed as it was.
+
 What stays open
 ~~~~~~~~~~~~~~~
 
@@ -89,9 +96,14 @@ What stays open
 * The audit's two rules for firmware (every scheduled slot configured after
   the combined reset, every window at sample 1 or later) are not checked by
   the block.
-* No run makes a loop-state read and write of one slot meet on the table
-  port, and the accumulator's handshake at a div2 reset is tested by the
-  overlap rounds only, not by rounds timed into each of its steps.
+* The accumulator's handshake at a div2 reset is tested by the overlap
+  rounds only, not by rounds timed into each of its steps. (A loop-state
+  read and write of one slot meeting on the table port is now a round of the
+  powerup run.)
+* A div4 reset after CONTROL stop, while the core still processes a slot of
+  the last occasion, reports that slot without the reset flag that the
+  specification gives it (section Resets). The sequence run shows it at the
+  1.1 GHz grade's period; all three releases have it.
 * The known limitations of release 1.0 below, except those that releases 1.1
   and 1.2 fix.
 

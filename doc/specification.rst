@@ -7,7 +7,8 @@ satellite's predicted delay and phase, correlates them against a sign replica
 at ``LAGS`` lags, and adds the lag sums coherently across PRS occasions.
 Second-order delay and phase loops close on the residual and write their state
 back beside the polynomial segments. The block is one flat level on ASAP7 with
-nine SRAM macros and a 1.0 GHz core clock. It was planned at about 52,000
+nine SRAM macros and a 1.0 GHz core clock. A 1.1 GHz speed grade runs the
+same function (section Speed grade). It was planned at about 52,000
 placed standard cells; at 32 lags, the lowest accepted value, it holds about
 60,000 (section Budgets, Lags).
 
@@ -208,10 +209,15 @@ slot skipped in the occasion's last symbol keeps its state. One bit a slot in
 The combined reset clears the bits, and the table port sets a slot's bit on
 the edge that writes its loop-state entry. On the edge that reads an entry the
 port also reads the bit of the entry's slot, and hands it to the reader with
-the read data (``tbl_written``). A read and a write of one slot's loop state
-can meet when firmware enables a slot's loop while the block runs, and the
-reader then gets the old entry with the old bit or the new entry with the new
-bit.
+the read data (``tbl_written``). The predictor waits for a slot's loop update
+only when the slot's loop was on at its previous evaluation. A read and a
+write of one slot's loop state therefore meet only when GAINS turns the loop
+on between the slot's last evaluation of an occasion and the loops' gains
+read, and the slot is evaluated again, by a run started while the update is
+due, within two div4 cycles of the write request. The loops are served first,
+so a read requested in the write request's div4 cycle or later gets the new
+entry with the new bit, and one requested earlier gets the old entry with the
+old bit.
 
 Schedule
 --------
@@ -232,9 +238,10 @@ at occasion 0 of it.
 Budgets
 ~~~~~~~
 
-A symbol is 1,096 samples, or 8,919 core cycles at 122.88 Msps. The block must
-keep pace with that, and the specification's budget is 8,928 cycles a symbol
-with at most 24 cycles a satellite switch:
+A symbol is 1,096 samples at 122.88 Msps, 8,919 ns, or 8,919 core cycles at
+1.0 GHz and 9,812 in the 1.1 GHz grade. The block must keep pace with that,
+and the specification's budget is 8,928 cycles a symbol with at most 24
+cycles a satellite switch, at either grade:
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +268,8 @@ switch into the next symbol included, less any such wait. The workload run
 also checks that no slot of a run of consecutive symbols is skipped, so the
 block keeps pace with the samples.
 
-Ring. The ring holds 4,096 samples, 3.7 symbols, and wraps every 33,333 core
-cycles. The sequencer starts a slot only when the ring holds
+Ring. The ring holds 4,096 samples, 3.7 symbols, and wraps every 33,333 ns
+(33,333 core cycles, 36,670 in the grade). The sequencer starts a slot only when the ring holds
 ``written >= start_int + 1032`` (the window plus the interpolator's three
 neighbors and a margin for a step above one) and skips it when
 ``written > start_int + 4096 - 256``. About 126 more samples arrive while the
@@ -270,12 +277,14 @@ slot is read, and 256 leaves room for them. The spread of satellite delays
 must therefore stay under about 1,800 samples.
 
 Ring port. The reader needs a new 128-bit word about every four cycles and
-three words to prime a slot. The writer needs one word every 32.5 cycles. The
+three words to prime a slot. The writer needs one word every 32.6 ns (32.6
+core cycles, 35.8 in the grade). The
 reader has priority, and the two-word write buffer holds the writer's words
 meanwhile.
 
 Replica. A symbol's replica is 8 x 1,024 x 2 = 16,384 bits, one 256 x 64
-buffer. The stream delivers it in 513 beats, about 1.03 us at 500 MHz.
+buffer. The stream delivers it in 513 beats, about 1.03 us at 500 MHz and
+0.93 us at 550 MHz.
 
 Dump. ``prp_accum`` reads, adds and writes one entry every two div2 cycles,
 so ``LAGS`` entries take ``4 * LAGS`` core cycles, 256 at 64 lags, within the
@@ -302,7 +311,8 @@ are given for any ``LAGS`` and worked at 64.
 
 Crossings. At a switch about 200 bits of staged parameters move from div4
 registers into the core, and ring and replica words move from div2 registers
-into the core, each on one timed 1 ns path.
+into the core, each on one timed path of one core period (1 ns, 909 ps in the
+grade).
 
 Clocks
 ------
@@ -316,21 +326,26 @@ and a crossing sees only tree imbalance as skew.
 
    * - clock
      - period
+     - period, 1.1 GHz grade
      - branches and logic
    * - clk_core
      - 1 ns
+     - 909 ps
      - Free: strobe and phase counter, ring banks and writer, replica buffers,
        reset sequencer. Gated: ring reader, resampler, derotator, correlator,
        replica reader, sequencer.
    * - clk_div2
      - 2 ns
+     - 1,818 ps
      - Free: sample and replica ports. Gated: ``prp_accum`` and the
        accumulation banks.
    * - clk_div4
      - 4 ns
+     - 3,636 ps
      - Free: configuration, state table, report, staging. Gated: predictor,
        loops.
    * - scan_clk
+     - 10 ns
      - 10 ns
      - Every branch, shift mode only.
 
@@ -340,7 +355,10 @@ gate passes the core pulse after a cycle with an odd count, the div4 gate the
 pulse after a count of 3, and both are held off while the sampled strobe is
 high. The divided clocks therefore rise together on the fourth core edge after
 the last edge at which the strobe is sampled high, and every fourth edge after
-that. ``clk_div2`` also rises two edges after each of those. An out-of-phase
+that. ``clk_div2`` also rises two edges after each of those. Each divided
+clock is high for one core phase in two or in four periods (500 ps, or
+454.5 ps in the grade), and the constraints define it by the core clock's
+edges 1, 2 and 5 or 1, 2 and 9 on the gate outputs. An out-of-phase
 strobe can only stretch a divided period, and a strobe in phase changes
 nothing. No functional reset touches the counter.
 
@@ -358,16 +376,95 @@ gate's test enable, so all six branches run at 100 MHz and the divider is
 bypassed. ``scan_en`` selects the shift path of the eight chains.
 
 Crossings. The divided clocks are generated from ``clk_core`` with aligned
-edges, so every functional crossing is synchronous and timed at the 1 ns core
-edge spacing. There is no multicycle path. Control crossing between two
-frequencies uses a two-phase toggle handshake, in which the payload is held
-stable from the request's toggle until the acknowledge's. The three resets are
-the only asynchronous inputs.
+edges, so every functional crossing is synchronous and timed at the core edge
+spacing (1 ns, or 909 ps in the grade), with the crossing's skew against it.
+There is no multicycle path. Control crossing between two frequencies uses a
+two-phase toggle handshake, in which the payload is held stable from the
+request's toggle until the acknowledge's. The three resets are the only
+asynchronous inputs.
 
 Clock budgets. Insertion delay is at most 350 ps on clk_core and 420 ps on the
 divided clocks, and skew at most 80 ps within each domain and across every
 crossing, at SS and FF. The SRAM clock pins are clocked about 25 ps early, so
 the macros' 50 ps input hold is met with at most one buffer a pin.
+
+Speed grade
+-----------
+
+A faster product of the modem clocks the core at 1.1 GHz from the same clock
+controller, with the dividers as they are. The grade, level
+``doubs_prp_1g1``, is release 1.2's RTL and testbench, implemented again from
+synthesis with ``clk_core`` at 909 ps. Its die, pins and pin order are release
+1.2's, so the top level swaps the views without a floorplan change, while
+placement and clock trees are its own. Both modes' constraints take the core
+period from one variable, and the divided periods, the setup margins and the
+reset pins' bound follow from it.
+
+Every target holds at both grades, at the corner given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.0 GHz
+     - 1.1 GHz grade
+     - corner
+   * - core, div2, div4 periods
+     - 1,000, 2,000, 4,000 ps
+     - 909, 1,818, 3,636 ps
+     -
+   * - setup uncertainty (3% of each period, rounded up to 0.1 ps)
+     - 30, 60, 120 ps
+     - 27.3, 54.6, 109.1 ps
+     - SS
+   * - hold uncertainty
+     - 10 ps
+     - 10 ps
+     - SS and FF
+   * - setup and hold met, both modes
+     - yes
+     - yes
+     - setup at SS (0.63 V, 100 C), hold at SS and FF
+   * - port delays (DFE in 800, out 900 ps; streams in 2.0, out 1.8 ns; strobe 500 ps)
+     - as listed
+     - as listed
+     - SS and FF
+   * - insertion delay (core, divided) and skew
+     - 350, 420 ps; 80 ps
+     - 350, 420 ps; 80 ps
+     - SS and FF
+   * - idle standard-cell power, share of full load
+     - at most 15%
+     - at most 15%
+     - SS, with the typical figure reported beside it
+   * - SLVT cells
+     - at most 32%
+     - at most 32%
+     -
+   * - static IR drop per rail (macro power 3 and 1 mW, or 3.3 and 1.1 mW)
+     - 3%
+     - 3%
+     - the sign-off command's power corner (typical, 0.7 V)
+   * - symbol and switch budgets
+     - 8,928 and 24 cycles
+     - 8,928 and 24 cycles
+     - testbench
+   * - signal layers
+     - M1 to M7
+     - M1 to M7
+     -
+
+The reset lengths stay 24 and 48 ns. At 909 ps they span 26 core and 13 div4
+periods, against 24 and 12 at 1.0 GHz, so they still cover every edge that
+section Resets counts, and the rules for firmware hold as written. Figures that the interface gives in core
+cycles (a stamp, a wait count, the wait after a div4 reset) count core cycles
+at either grade. The DFE's rate is fixed in time, so at 909 ps a symbol's
+samples arrive over 9,812 core cycles, and the block, which needs about 8,400
+of them, waits for the next window between symbols.
+
+Leakage counts in the idle share, and at SS an SLVT cell leaks several times
+more than at the typical corner. The grade therefore puts SLVT only on the
+cones that fail, not on whole units, and its idle share is measured at SS.
 
 Resets
 ------
