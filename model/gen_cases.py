@@ -1021,18 +1021,26 @@ def build_replica_overlap(lags):
 #
 # The loops' write follows the switch into S by a fixed count of cycles, and
 # that switch follows slot 0's window, while the predictor's read follows
-# the second run's CONTROL beat. The second run points and slot 0's delay
-# errors, which move its window by a ring word, were set by simulation of
-# the RTL at 1.0 ns. The loops' write request then comes 2 div4 cycles
-# before the predictor's read request, on the same cycle, 1 and 2 cycles
-# after it, and 1 cycle before it, in the order of the plays.
-LOOP_ENABLE_PLAYS = (  # slot S, second run point after the first in samples, delay error of slot 0
-    (1, 367, -4.0),
-    (2, 373, 2.0),
-    (3, 367, 0.0),
-    (4, 366, 0.0),
-    (5, 366, 0.0),
-)
+# the second run's CONTROL beat. Samples come at the same times at every
+# core period, so the cycles between the two requests change with the
+# period and each period has a case of its own. The second run points and
+# slot 0's delay errors, which move its window by a ring word, were set by
+# simulation of the RTL at each period. The loops' write request then comes
+# as the alignment notes below give it, in the order of the plays. The
+# model's own timing is that of the 1.0 ns core, so its hazard windows see
+# the read meet the write in that case only. The blanked window keeps both
+# entries alike at either period.
+LOOP_ENABLE_PLAYS = {  # core period in ps: slot S, second run point after the first in samples, delay error of slot 0
+    1000: ((1, 367, -4.0), (2, 373, 2.0), (3, 367, 0.0), (4, 366, 0.0), (5, 366, 0.0)),
+    909: ((1, 338, -4.0), (2, 345, 2.0), (3, 341, 0.0), (4, 340, 0.0), (5, 344, 2.0)),
+}
+LOOP_ENABLE_ALIGNMENT = {
+    1000: "At 1.0 ns the loops' write request comes 2 div4 cycles before the predictor's read request, "
+          "on the same cycle, 1 and 2 cycles after it, and 1 cycle before it.",
+    909: "At 0.909 ns the loops' write request comes 1 and 2 div4 cycles after the predictor's read "
+         "request, 1 cycle before it, on the same cycle, and 2 cycles before it.",
+}
+LOOP_ENABLE_CASES = {1000: "loop_enable", 909: "loop_enable_909ps"}
 LOOP_ENABLE_FIRST = 0
 LOOP_ENABLE_SECOND = 7
 
@@ -1045,16 +1053,17 @@ def planted_starts(case):
     return {slot: starts.get(slot, TABLE_FILL) for slot in range(prp.SLOTS)}
 
 
-def build_loop_enable(lags):
-    satellites = make_satellites(2 + len(LOOP_ENABLE_PLAYS), 101)
-    case = Case("loop_enable", lags, grid_start=200, base_symbol=0x0300, satellites=satellites, seed=102)
+def build_loop_enable(lags, period_ps=1000):
+    plays = LOOP_ENABLE_PLAYS[period_ps]
+    satellites = make_satellites(2 + len(plays), 101)
+    case = Case(LOOP_ENABLE_CASES[period_ps], lags, grid_start=200, base_symbol=0x0300, satellites=satellites, seed=102)
     starts = planted_starts(build_smoke(lags))
     first_slot, second_slot = LOOP_ENABLE_FIRST, LOOP_ENABLE_SECOND
     starts[first_slot] += 1
     case.send(0, prp.control_packet(0, clear=1), "CONTROL clear flags")
     at = 0.0
     index = 1
-    for number, (slot, second_run, first_error) in enumerate(LOOP_ENABLE_PLAYS):
+    for number, (slot, second_run, first_error) in enumerate(plays):
         slots = {first_slot: satellites[0], slot: satellites[2 + number], second_slot: satellites[1]}
         for configured, satellite in slots.items():
             error = first_error if configured == first_slot else 0.0
@@ -1109,11 +1118,9 @@ def build_loop_enable(lags):
         "state in the cycles in which the loops write it. S's first window is blanked, so its first "
         "update writes a zero loop state, and its second update starts from that zero state. S takes the "
         "start number that the planted power-up content gives it."
-        % (len(LOOP_ENABLE_PLAYS), first_slot, second_slot))
-    case.notes.append(
-        "Plays in order: S = %s. At 1.0 ns the loops' write request comes 2 div4 cycles before the "
-        "predictor's read request, on the same cycle, 1 and 2 cycles after it, and 1 cycle before it."
-        % ", ".join(str(slot) for slot, _, _ in LOOP_ENABLE_PLAYS))
+        % (len(plays), first_slot, second_slot))
+    case.notes.append("Plays in order: S = %s. %s"
+                      % (", ".join(str(slot) for slot, _, _ in plays), LOOP_ENABLE_ALIGNMENT[period_ps]))
     return case
 
 
@@ -1121,7 +1128,8 @@ BUILDERS = {"smoke": build_smoke, "late_start": build_late_start, "workload": bu
             "segments": build_segments, "errors": build_errors, "sequence": build_sequence,
             "replica_cut": build_replica_cut, "replica_flags": build_replica_flags,
             "combined_reset": build_combined_reset, "replica_overlap": build_replica_overlap,
-            "loop_enable": build_loop_enable}
+            "loop_enable": build_loop_enable,
+            "loop_enable_909ps": lambda lags: build_loop_enable(lags, 909)}
 
 
 # POWER-UP CONTENT OF THE MACROS

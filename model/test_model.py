@@ -538,8 +538,8 @@ class PredictorWaitTest(unittest.TestCase):
 
 
 class LoopEnableTest(unittest.TestCase):
-    def play(self, blank=True):
-        case = gen_cases.build_loop_enable(32)
+    def play(self, period_ps, blank=True):
+        case = gen_cases.build_loop_enable(32, period_ps)
         length = int(case.dry_run(32 * prp.SYMBOL_LENGTH).end_time) + 400
         samples_i, samples_q = gen_cases.render(case.satellites, case.grid_start, length, case.seed)
         for low, high in case.blanks if blank else []:
@@ -548,39 +548,67 @@ class LoopEnableTest(unittest.TestCase):
         return case, case.run(samples_i, samples_q, compute=True)
 
     def test_case_is_free_of_hazards(self):
-        case, model = self.play()
-        self.assertEqual(model.hazards(), [])
-        self.assertEqual(len(model.results), 4 * len(gen_cases.LOOP_ENABLE_PLAYS) * (32 + 3))
-        self.assertEqual([entry["skip"] for entry in model.slot_log], [0] * 4 * len(gen_cases.LOOP_ENABLE_PLAYS))
+        for period_ps, plays in gen_cases.LOOP_ENABLE_PLAYS.items():
+            with self.subTest(period_ps=period_ps):
+                case, model = self.play(period_ps)
+                self.assertEqual(model.hazards(), [])
+                self.assertEqual(len(model.results), 4 * len(plays) * (32 + 3))
+                self.assertEqual([entry["skip"] for entry in model.slot_log], [0] * 4 * len(plays))
 
     def test_first_update_writes_zero_state(self):
-        case, model = self.play()
-        for slot, _, _ in gen_cases.LOOP_ENABLE_PLAYS:
-            first, second = [entry for entry in model.loop_log if entry["slot"] == slot]
-            self.assertEqual((first["e_d"], first["e_p"], first["corr_d"], first["corr_p"]), (0, 0, 0, 0))
-            self.assertNotEqual(second["corr_d"], 0)
+        for period_ps, plays in gen_cases.LOOP_ENABLE_PLAYS.items():
+            with self.subTest(period_ps=period_ps):
+                case, model = self.play(period_ps)
+                for slot, _, _ in plays:
+                    first, second = [entry for entry in model.loop_log if entry["slot"] == slot]
+                    self.assertEqual((first["e_d"], first["e_p"], first["corr_d"], first["corr_p"]), (0, 0, 0, 0))
+                    self.assertNotEqual(second["corr_d"], 0)
 
     def test_second_run_does_not_wait(self):
-        case, model = self.play()
-        unwaited = {(read[0], read[1]) for read in model.unwaited_reads}
-        for number, (slot, _, _) in enumerate(gen_cases.LOOP_ENABLE_PLAYS):
-            symbols = sorted({entry["symbol"] for entry in model.slot_log if entry["slot"] == slot})
-            self.assertIn((slot, symbols[1]), unwaited)
-            self.assertIn(slot, [change[0] for change in model.loop_changes])
+        for period_ps, plays in gen_cases.LOOP_ENABLE_PLAYS.items():
+            with self.subTest(period_ps=period_ps):
+                case, model = self.play(period_ps)
+                unwaited = {(read[0], read[1]) for read in model.unwaited_reads}
+                for slot, _, _ in plays:
+                    symbols = sorted({entry["symbol"] for entry in model.slot_log if entry["slot"] == slot})
+                    self.assertIn((slot, symbols[1]), unwaited)
+                    self.assertIn(slot, [change[0] for change in model.loop_changes])
 
+    # The model's timing is that of the 1.0 ns core, so its windows place the
+    # read on the write in that case only.
     def test_reads_that_differ_are_refused(self):
-        case, model = self.play(blank=False)
+        case, model = self.play(1000, blank=False)
         hazards = [hazard for hazard in model.hazards() if "before or after the update" in hazard]
-        self.assertEqual(len(hazards), len(gen_cases.LOOP_ENABLE_PLAYS))
+        self.assertEqual(len(hazards), len(gen_cases.LOOP_ENABLE_PLAYS[1000]))
+
+    def test_only_the_blanked_entries_predict_alike(self):
+        for period_ps, plays in gen_cases.LOOP_ENABLE_PLAYS.items():
+            for blank in (True, False):
+                with self.subTest(period_ps=period_ps, blank=blank):
+                    case, model = self.play(period_ps, blank)
+                    for slot, _, _ in plays:
+                        change = [entry for entry in model.loop_changes if entry[0] == slot][0]
+                        read = [entry for entry in model.unwaited_reads if entry[0] == slot and entry[1] > change[1]][0]
+                        old = prp.predict(*read[4:7], change[3][0], read[1], read[7], change[3][1])
+                        new = prp.predict(*read[4:7], change[4][0], read[1], read[7], change[4][1])
+                        self.assertEqual(old == new, blank)
 
     def test_start_numbers_match_the_planted_content(self):
-        case = gen_cases.build_loop_enable(32)
         content = gen_cases.state_table_content(gen_cases.build_smoke(32), 64, 256)
-        for slot, _, _ in gen_cases.LOOP_ENABLE_PLAYS:
-            planted = prp.unpack_entry(prp.LOOP_FIELDS, content[8 * slot + prp.KIND_LOOP])["start"]
-            sent = [beats[1][0] & 0xFF for _, beats, _ in case.cfg
-                    if gen_cases.packet_kind(beats) == prp.GAINS and (beats[0][0] >> 48) & 0x7 == slot]
-            self.assertEqual(set(sent), {planted})
+        for period_ps, plays in gen_cases.LOOP_ENABLE_PLAYS.items():
+            with self.subTest(period_ps=period_ps):
+                case = gen_cases.build_loop_enable(32, period_ps)
+                for slot, _, _ in plays:
+                    planted = prp.unpack_entry(prp.LOOP_FIELDS, content[8 * slot + prp.KIND_LOOP])["start"]
+                    sent = [beats[1][0] & 0xFF for _, beats, _ in case.cfg
+                            if gen_cases.packet_kind(beats) == prp.GAINS and (beats[0][0] >> 48) & 0x7 == slot]
+                    self.assertEqual(set(sent), {planted})
+
+    def test_each_period_has_its_case(self):
+        self.assertEqual(set(gen_cases.LOOP_ENABLE_PLAYS), set(gen_cases.LOOP_ENABLE_ALIGNMENT))
+        self.assertEqual(set(gen_cases.LOOP_ENABLE_PLAYS), set(gen_cases.LOOP_ENABLE_CASES))
+        for name in gen_cases.LOOP_ENABLE_CASES.values():
+            self.assertIn(name, gen_cases.BUILDERS)
 
 
 if __name__ == "__main__":
