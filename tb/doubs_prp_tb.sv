@@ -2012,8 +2012,20 @@ module doubs_prp_tb;
   // of the slot reads its loop-state entry in the cycles in which the loops
   // write it. The play starts on a div4 edge, so that those cycles do not
   // depend on the play before.
+  //
+  // Samples keep their times at every core period while the cycles between
+  // the read and the write do not, so each period has its own case. The run
+  // fails at a period without one, because the round would pass there
+  // without meeting the write.
   task automatic run_loop_enable();
-    load_case("loop_enable");
+    case (period_ps)
+      1000: load_case("loop_enable");
+      909: load_case("loop_enable_909ps");
+      default: begin
+        fail($sformatf("loop_enable has cases for core periods of 1.0 and 0.909 ns only, not %0.3f ns", period_ns));
+        return;
+      end
+    endcase
     @(posedge clk_div4);
     @(negedge clk_core);
     start_play();
