@@ -341,9 +341,9 @@ written for the change found the last fault of the table.
      - powerup seed 7: the loop_enable plays after smoke put the loops' write
        request 2 and 1 div4 cycles before the predictor's read request, in
        the same cycle, and 1 and 2 cycles after it, on slots whose planted
-       loop state carries the gains' start number, compared with the model.
-       A predictor that takes the bit at its capture edge fails the play one
-       cycle after.
+       loop state carries the gains' start number, compared with the model,
+       at 1 ns and (case loop_enable_909ps) at 909 ps. A predictor that takes
+       the bit at its capture edge fails one play at each period.
    * - After a div4 reset alone the slot that the core was processing is
        still accumulated, and its loop update can reach the table after
        firmware's new gains, under the new start number.

@@ -141,3 +141,14 @@ wires are estimated from placement.
      - not routed again
      - 9,599 logic (run 8)
      - `Release 1.2 at the 1.1 GHz grade's period <s07_grade_timing_release_1_2.rst>`_
+   * - 10 (releases 1.0 to 1.2, testbench at both periods)
+     - f3447d1
+     - the three releases rebuilt from an empty build folder (routed DEFs equal to run 8's), sign-off of the three configurations and own checks on the three
+     - 32
+     - +33.7 (SS)
+     - 0
+     - +13.0 (FF func and shift)
+     - 0
+     - 0
+     - as run 8
+     - `Testbench at the 1.1 GHz grade's period <s08_grade_bench.rst>`_

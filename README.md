@@ -24,22 +24,30 @@ passes every check but the mutation bar (25 of 30 caught, 26 needed) on the
 three builds, and on release 1.1 also every gate simulation but those of its
 synthesized netlist from one random start, which showed the power-up hazard
 that release 1.2 fixes; release 1.2's gate simulations pass from every
-start. In the clean run release 1.2 also failed the record check, since its
-row of figures was written afterwards; that row is now committed. The misses
-are listed with their causes in `signoff/pending`. Every
+start. The misses are listed with their causes in `signoff/pending`. Every
 check of our own passes on the three databases. Release notes are in
 `doc/release_notes.rst`.
 
+A **1.1 GHz speed grade** (level `doubs_prp_1g1`) is being prepared: release
+1.2's RTL and testbench with `clk_core` at 909 ps, to be implemented again
+from synthesis on release 1.2's die, pins and pin order. Its configuration
+(`signoff/doubs_prp_1g1.toml`) passes the sign-off command's lock, design and
+bench checks in CI; its layout is not built yet. The testbench runs at both
+periods, the constraints take the core period from one variable, and release
+1.2's routed database was timed at 909 ps to plan the grade (run record
+"Release 1.2 at the 1.1 GHz grade's period": 135 core endpoints miss by up
+to 54.7 ps at SS, in five classes of deep carry logic).
+
 ## Targets and results
 
-Figures come from one `make signoff` in a clean checkout of commit faf66ea
-(run record "Release 1.2: functional ECO for the state table's power-up and
-reset content"). It built release 1.0 from the RTL frozen at commit 705ea29,
-with `LAGS = 32`, then the ECO of release 1.1 on that routed database and the
-ECO of release 1.2 on release 1.1's, and ran the sign-off command and every
-own check on the three. Later commits add the run record, this README, the
-sign-off record row of release 1.2 and a listing of the new registers to the
-clock tree check (see the record). SS is 0.63 V and 100 C. The SRAM views
+Figures come from one `make signoff` in a clean checkout of commit f3447d1
+(run record "Testbench at the 1.1 GHz grade's period"). It built release 1.0
+from the RTL frozen at commit 705ea29, with `LAGS = 32`, then the ECO of
+release 1.1 on that routed database and the ECO of release 1.2 on release
+1.1's, and ran the sign-off command and every own check on the three. The
+three routed DEFs are byte for byte those of the earlier clean run of commit
+faf66ea. Later commits add only documents, run records, the pending list's
+words and this README. SS is 0.63 V and 100 C. The SRAM views
 are typical only, so figures that rest on them are estimates.
 
 | target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | status |
@@ -51,7 +59,7 @@ are typical only, so figures that rest on them are estimates.
 | satellite switch 24 cycles | 9 | 9 | 9 | met |
 | insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | met |
 | skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | 29.5 ps, 49.6 ps | met |
-| idle power at most 15% of full load | 12.5% (3.48 of 27.74 mW) | 12.5% | 12.6% (3.48 of 27.76 mW) | met |
+| idle standard-cell power at most 15% of full load, at SS (typical beside it) | 14.2% (3.19 of 22.45 mW); typical 12.5% | 14.2%; typical 12.5% | 14.3% (3.20 of 22.47 mW); typical 12.6% | met, with about 0.2 mW to spare at SS |
 | SLVT at most 32% of cells | 5.0% | 5.0% | 5.0% | met |
 | 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | the same outline (frozen) | met |
 | pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | the same pins and order (frozen) | met |
@@ -105,7 +113,19 @@ Closed:
   (`make check-sequence`), and the scan shift through every chain
   (`make check-scan`)
 * every own check in `make signoff` on the three databases, all passing in
-  the clean run of commit faf66ea
+  the clean run of commit f3447d1; the idle share is judged at SS, the
+  specification's corner, with the typical figure beside it
+* the testbench at the 1.1 GHz grade's period: the twelve runs pass at 0.909
+  and 1.0 ns on the three releases, samples are paced at 122.88 Msps in time
+  (at 1.0 ns on exactly the edges as before), and the power windows run
+  between sample counts (run record "Testbench at the 1.1 GHz grade's
+  period"); the powerup run makes a loop-state read and write of one slot
+  meet on the state table's port at -2 to +2 div4 cycles at both periods
+* the grade's configuration (`signoff/doubs_prp_1g1.toml`), whose lock,
+  design and bench checks pass in CI, and the constraints by period
+  (`CORE_PERIOD_PS`, 1,000 ps unless set)
+* release 1.2 timed at 909 ps, with the grade's plan (run record "Release
+  1.2 at the 1.1 GHz grade's period")
 
 Open:
 
@@ -120,6 +140,16 @@ Open:
   fixes; the miss stays listed for release 1.1's configuration
 * the planned size of about 52,000 placed cells, corrected to 60,012 at the
   lowest accepted `LAGS`
+* the 1.1 GHz grade's layout, which is not built; by the plan, SLVT on the
+  failing cones' logic (5.0 to 7.5% SLVT, idle share at SS estimated at
+  14.5%) and about 15 ps more capture latency on six Farrow registers
+* the sequence run (`+test=sequence`, used by `check-sequence`) fails at
+  0.909 ns on the three releases: a div4 reset after CONTROL stop reports
+  the slot still in process without the reset flag that the specification
+  gives it; the RTL stays as it is in these releases, and the grade carries
+  it (review table, section 1.1 GHz speed grade)
+* the static IR drop is computed at the sign-off command's typical power
+  corner, not at SS
 * release 1.2's netlist patch is larger than its RTL change: every changed
   register takes its whole new input cone (593 gates, 554 removed), because
   nets replaced on the strength of simulation failed the proof behind the
@@ -140,18 +170,20 @@ numpy for the model.
 | command | does |
 |---|---|
 | `bash .ci/run` | the landing check: `make ci` |
-| `make ci` | model self-checks, `signoff run --only lock,design,bench` on the three releases, mutants and coverage, synthesis and placement with their checks, the floorplan and scan check, equivalence of the placed netlist, and `signoff run --early` on the placed DEF |
+| `make ci` | model self-checks, `signoff run --only lock,design,bench` on the three releases and the 1.1 GHz grade, mutants and coverage, synthesis and placement with their checks, the floorplan and scan check, equivalence of the placed netlist, and `signoff run --early` on the placed DEF |
 | `make vectors` | writes the test vectors in `tests/cases/` from the model |
 | `make place`, `make route`, `make gds` | synthesis to placement, clock tree and routing, GDS, under `build/` |
 | `make check-scan`, `check-xprop`, `check-clocks` | our own simulations: scan shift through every chain, four-state power-up, clock sequence |
 | `make check-sequence`, `check-sequence-rtl` | the clock and reset sequence test on the routed netlist under a monitor of the root clock gates (a hand-off report), and the same on the RTL |
-| `make check-clock-tree`, `check-idle-power`, `check-slvt` | clock trees and crossings at SS and FF, idle against busy power, SLVT share |
+| `make check-clock-tree`, `check-idle-power`, `check-slvt` | clock trees and crossings at SS and FF, idle against busy power (judged at SS, `idle-power-slow`; typical beside it, `idle-power-typical`), SLVT share |
 | `make equivalence-route` | equivalence of the routed netlist: to the synthesized netlist register by register, then to the RTL |
 | `make views` | hand-off views: LEF, Liberty at SS and FF, SPEF, netlist, GDS, SDC, pin order |
 | `make eco-src`, `make eco-bench` | release 1.1's patched copy of the RTL and testbench, and the sign-off command's lock, design and bench checks on it |
 | `make eco`, `make eco-views`, `make eco-equivalence` | the ECO stage on release 1.0's routed database, release 1.1's hand-off views, the equivalence of its netlist |
 | `make eco2-src`, `make eco2-bench`, `make eco2`, `make eco2-views`, `make eco2-equivalence` | the same for release 1.2, whose patch is applied after release 1.1's and whose ECO starts from release 1.1's routed database |
 | `make eco2-check CHECK=...` | one own check on release 1.2's database |
+| `make grade-src`, `make grade-bench` | the 1.1 GHz grade's design description (release 1.2's patched copy with `clk_core` at 0.909 ns) and the sign-off command's lock, design and bench checks on it |
+| `make eco2-grade-timing`, `make eco2-grade-slvt` | release 1.2's routed database timed with the constraints at 909 ps (`GRADE_PERIOD_PS`), each mode and corner, on the parasitics of its sign-off run; and the same with the failing cones' logic on SLVT in the session |
 | `make signoff` | releases 1.0, 1.1 and 1.2 built, the sign-off command on the three configurations side by side, then each of our own checks on the three databases |
 | `make picture`, `make eco-picture`, `make eco2-picture` | pictures of the routed layout, and of each ECO with its cells marked |
 
