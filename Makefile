@@ -31,7 +31,7 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench eco-bench eco2-bench grade-bench mutants place check-floorplan equivalence early
+ci: model-test bench eco-bench eco2-bench grade-bench grade-bench-1000 mutants place check-floorplan equivalence early
 
 clean: flow-clean
 	rm -rf build/signoff
@@ -295,21 +295,46 @@ eco2-bench: $(ECO2_SRC)/design.json
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench -j $(SIGNOFF_JOBS)
 
 # 1.1 GHZ SPEED GRADE
-# Release 1.2's patched sources with the core clock at the grade's period.
-# The constraints take the same period from CORE_PERIOD_PS.
+# Release 1.2's sources with the reset-flag fix as a third patch, and the
+# core clock at the grade's period. The constraints take the same period
+# from CORE_PERIOD_PS.
+GRADE_PATCH     := eco/reset_flag.patch
+GRADE_SRC       := build/1g1/src
 GRADE_PERIOD_PS := 909
 GRADE_DESIGN    := build/1g1/design.json
 GRADE_CONFIG    := signoff/doubs_prp_1g1.toml
 
-.PHONY: grade-src grade-bench
+.PHONY: grade-src grade-bench grade-bench-1000
 
-$(GRADE_DESIGN): $(ECO2_SRC)/design.json scripts/grade_design.py
+build/1g1/hash/src.hash: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(ECO_SOURCES),)
+
+$(GRADE_SRC)/design.json: build/1g1/hash/src.hash
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb design.json $(GRADE_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SRC) < $(ECO_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SRC) < $(ECO2_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SRC) < $(GRADE_PATCH)
+	sed -i -e 's|"rtl/|"$(GRADE_SRC)/rtl/|' -e 's|"tb/doubs|"$(GRADE_SRC)/tb/doubs|' $@
+
+$(GRADE_DESIGN): $(GRADE_SRC)/design.json scripts/grade_design.py
 	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ps $(GRADE_PERIOD_PS)
 
 grade-src: $(GRADE_DESIGN)
 
 grade-bench: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/grade_bench -j $(SIGNOFF_JOBS)
+
+# The grade's sources at the 1.0 GHz period, with a copy of the grade's
+# configuration that names that design file.
+build/1g1/design_1000.json: $(GRADE_SRC)/design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ps 1000
+
+build/1g1/doubs_prp_1g1_1000.toml: $(GRADE_CONFIG)
+	sed -e 's|^design = .*|design = "build/1g1/design_1000.json"|' -e 's|CORE_PERIOD_PS = "909"|CORE_PERIOD_PS = "1000"|' $< > $@
+
+grade-bench-1000: build/1g1/design_1000.json build/1g1/doubs_prp_1g1_1000.toml
+	$(SIGNOFF) run build/1g1/doubs_prp_1g1_1000.toml --only design,bench --out build/signoff/grade_bench_1000 -j $(SIGNOFF_JOBS)
 
 # RELEASE 1.2 AT THE 1.1 GHZ GRADE'S PERIOD
 # Release 1.2's routed database timed with the constraints at the grade's

@@ -413,7 +413,8 @@ Flags
      - sticky
    * - 5
      - reset
-     - a single-domain reset that cut a packet or a period
+     - a single-domain reset that cut a packet or a period, or that came
+       while a slot was still in the core or the accumulation banks
      - sticky
 
 Sticky flags are cleared by a CONTROL packet with bit 1 set, and by the
@@ -576,9 +577,11 @@ When a ``tlast`` and the next header both transfer between H - 4 and H, both
 packets are cut.
 
 The flags column gives the replica port's own flags, as seen with the
-schedule stopped and no configuration or result packet open. While the
-schedule runs or such a packet is open, a core reset sets the reset flag
-whatever the replica port holds. The sample port is closed for about as long
+schedule stopped, no configuration or result packet open and no slot in the
+core or the accumulation banks. While the
+schedule runs, such a packet is open or a slot is still in the core or the
+accumulation banks, a core reset sets the reset flag whatever the replica
+port holds. The sample port is closed for about as long
 as the replica port, and the DFE offers beats meanwhile, so the
 time-base-lost flag is set as well.
 

@@ -577,6 +577,14 @@ A reset of one domain alone has these effects.
        correlated and accumulated, and its result is reported with the reset
        flag.
 
+A reset of one domain alone sets the sticky reset flag when it comes while
+the schedule runs, while a packet is open on a stream or not yet written, or
+while a slot is still in the core or the accumulation banks. The last
+condition holds after CONTROL stop too, until the report has taken the
+slot's sums, so the slot that the core finishes after a div4 reset is
+reported with the flag. Releases 1.0 to 1.2 leave out the last condition
+(see the release notes, known faults).
+
 An input packet cut by a reset that closes its port (the domain's own, or the
 core's for the sample and replica streams) is discarded up to and including
 its ``tlast`` and sets the reset flag. A reset between packets discards

@@ -57,15 +57,15 @@ load_ff = 4
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco2/src/tb/models/fakeram_256x128.v"]
+model = ["build/1g1/src/tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco2/src/tb/models/fakeram_256x64.v"]
+model = ["build/1g1/src/tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/eco2/src/tb/models/fakeram7_64x256.v"]
+model = ["build/1g1/src/tb/models/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
