@@ -336,6 +336,45 @@ build/1g1/doubs_prp_1g1_1000.toml: $(GRADE_CONFIG)
 grade-bench-1000: build/1g1/design_1000.json build/1g1/doubs_prp_1g1_1000.toml
 	$(SIGNOFF) run build/1g1/doubs_prp_1g1_1000.toml --only design,bench --out build/signoff/grade_bench_1000 -j $(SIGNOFF_JOBS)
 
+# THE GRADE'S LAYOUT
+# Synthesized, placed, clock-tree built and routed again from the grade's
+# sources at its period, in a build folder of its own, on release 1.2's die
+# and pins. Registers, latches and clock gates stay off SLVT, so that SLVT
+# goes on logic only.
+GRADE_BUILD_DIR := build/$(DESIGN)_1g1
+# Placement counts the setup cost of release 1.2's clock tree on the failing
+# paths at 909 ps, the larger of its two measured figures.
+GRADE_CLOCK_COST_PS ?= 24
+GRADE_PLACE_REPAIR_SETUP ?= 0
+SLVT_REGISTERS  := DFF*_SL SDF*_SL DHL*_SL DLL*_SL ICG*_SL
+GRADE_DIRS      := BUILD_DIR=$(GRADE_BUILD_DIR) RESULTS_DIR=$(GRADE_BUILD_DIR)/results LOG_DIR=$(GRADE_BUILD_DIR)/logs \
+                   REPORTS_DIR=$(GRADE_BUILD_DIR)/reports HASH_DIR=$(GRADE_BUILD_DIR)/hash ROUTE_DIR=$(GRADE_BUILD_DIR)/route \
+                   VIEWS_DIR=$(GRADE_BUILD_DIR)/views
+GRADE_MAKE       = $(MAKE) --no-print-directory $(GRADE_DIRS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
+                   DONT_USE="$(DONT_USE) $(SLVT_REGISTERS)" RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" \
+                   SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" CONFIG=$(GRADE_CONFIG) \
+                   FROZEN_PIN_DEF=$(ECO2_BUILD_DIR)/route/$(DESIGN).def CLOCK_COST_PS=$(GRADE_CLOCK_COST_PS) \
+                   PLACE_REPAIR_SETUP=$(GRADE_PLACE_REPAIR_SETUP) ROUTE_SETUP_FLOOR=-15.0 \
+                   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_R CASE_PORT_BUFFERS=test_mode CLOSURE_STAGES=1
+
+.PHONY: grade-synth grade-place grade grade-views grade-check
+
+grade-synth: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth
+
+grade-place: $(GRADE_DESIGN) eco2
+	$(GRADE_MAKE) place
+
+grade: $(GRADE_DESIGN) eco2
+	$(GRADE_MAKE) route gds
+
+grade-views: grade
+	$(GRADE_MAKE) views
+
+# One own check on the grade's database (make grade-check CHECK=check-scan).
+grade-check:
+	$(GRADE_MAKE) $(CHECK)
+
 # RELEASE 1.2 AT THE 1.1 GHZ GRADE'S PERIOD
 # Release 1.2's routed database timed with the constraints at the grade's
 # core period, each mode and corner in a session of its own, on the

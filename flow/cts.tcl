@@ -192,6 +192,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_clock_report $reports/cts_clocks_before_repair.rpt $sram_report
+source $::env(FLOW_DIR)/class_report.tcl
+write_class_report $reports/cts_classes_before_repair.rpt "clock tree built, before repair"
 
 # TIMING REPAIR
 # Setup first, then hold with a margin for the fast corner's extracted
@@ -208,6 +210,7 @@ global_connect
 estimate_parasitics -placement
 write_clock_report $reports/cts_clocks.rpt $sram_report
 write_timing_report $reports/cts_timing.rpt
+write_class_report $reports/cts_classes.rpt "clock tree built, after repair"
 report_design_area > $reports/cts_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 

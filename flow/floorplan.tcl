@@ -171,12 +171,58 @@ set south_low [expr {$ring_east + 5.0}]
 set south_high [expr {$core_urx - 20.0}]
 set clock_x [snap [expr {$core_llx + 0.55 * $core_width}] 0.048]
 
-set_io_pin_constraint -pin_names [get_ports {smp_* rep_*}] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [get_ports {cfg_* res_*}] -region top:$north_low-$north_high
-set_io_pin_constraint -pin_names [get_ports {div_strobe rst_* scan_clk test_mode scan_en scan_in* scan_out*}] \
-    -region bottom:$south_low-$south_high
-place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# A later grade of the block keeps a released die's pins, so that the top
+# level swaps the views alone. Their shapes are then copied from that
+# release's DEF in place of the pin placer's.
+set frozen_pin_def [expr {[info exists ::env(FROZEN_PIN_DEF)] ? $::env(FROZEN_PIN_DEF) : ""}]
+if {$frozen_pin_def eq ""} {
+    set_io_pin_constraint -pin_names [get_ports {smp_* rep_*}] -region left:$west_low-$west_high
+    set_io_pin_constraint -pin_names [get_ports {cfg_* res_*}] -region top:$north_low-$north_high
+    set_io_pin_constraint -pin_names [get_ports {div_strobe rst_* scan_clk test_mode scan_en scan_in* scan_out*}] \
+        -region bottom:$south_low-$south_high
+    place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+    place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+} else {
+    set def_file [open $frozen_pin_def]
+    set def_text [read $def_file]
+    close $def_file
+    if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $def_text -> pin_text]} {
+        error "floorplan: no PINS section in $frozen_pin_def"
+    }
+    set tech [[ord::get_db] getTech]
+    set copied 0
+    foreach statement [split $pin_text ";"] {
+        if {![regexp {^\s*-\s+(\S+)} $statement -> pin_name] || ![string match "*USE SIGNAL*" $statement]} {
+            continue
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $statement -> layer_name x1 y1 x2 y2]
+            || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $statement -> status x y]} {
+            error "floorplan: pin $pin_name in $frozen_pin_def has no single layer shape placed N"
+        }
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin $pin_name of $frozen_pin_def is not a port of the netlist"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+        incr copied
+    }
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL"} {
+            incr ports
+            if {[llength [$bterm getBPins]] == 0} {
+                error "floorplan: port [$bterm getName] has no pin in $frozen_pin_def"
+            }
+        }
+    }
+    puts "pins: $copied of $ports signal pins copied from $frozen_pin_def"
+}
 
 puts "core [format %.3f $core_width] x [format %.3f $core_height] um, cell area [format %.1f $netlist_cell_area] um2"
 

@@ -179,10 +179,68 @@ write_db $results/3_2_scan.odb
 # PLACEMENT
 global_placement -skip_io -incremental -timing_driven -density $density
 estimate_parasitics -placement
-buffer_ports
+# PORT_BUFFER_CELL picks the port buffers' cell; by default the tool takes
+# the strongest of the smallest, which is SLVT.
+if {[info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) ne ""} {
+    buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
+} else {
+    buffer_ports
+}
 repair_design
+
+# CASE PORT BUFFERS
+# The repair leaves the nets of ports under case analysis as they are. Each
+# port named in CASE_PORT_BUFFERS gets one buffer for the loads of each
+# unit, at their centre, since test_mode reaches the clock gates of every
+# macro across the die and its slew at the far gates is near the limit.
+set case_ports [expr {[info exists ::env(CASE_PORT_BUFFERS)] ? $::env(CASE_PORT_BUFFERS) : ""}]
+foreach port $case_ports {
+    set groups {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend groups [lindex [split [[$iterm getInst] getName] .] 0] $iterm
+        }
+    }
+    dict for {unit iterms} $groups {
+        set x 0.0
+        set y 0.0
+        set names {}
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set count [llength $iterms]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $names] \
+            -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+            -buffer_name ${port}_$unit -net_name ${port}_$unit
+    }
+    puts "case port $port: [dict size $groups] unit buffers"
+}
 detailed_placement
 improve_placement
+
+# CLOCK COST
+# Ideal clocks leave out what the tree costs the late paths. Where
+# CLOCK_COST_PS is set (the grade takes release 1.2's measured cost), the
+# class report counts it as setup uncertainty, and so does a setup repair
+# where PLACE_REPAIR_SETUP is 1.
+source $::env(FLOW_DIR)/class_report.tcl
+set clock_cost [expr {[info exists ::env(CLOCK_COST_PS)] && $::env(CLOCK_COST_PS) ne "" ? $::env(CLOCK_COST_PS) : 0}]
+if {$clock_cost > 0} {
+    estimate_parasitics -placement
+    set_setup_uncertainty_with_cost $clock_cost
+    write_class_report $reports/place_classes.rpt "placement, ideal clocks with $clock_cost ps of clock cost"
+    if {[info exists ::env(PLACE_REPAIR_SETUP)] && $::env(PLACE_REPAIR_SETUP) == 1} {
+        repair_timing -setup
+        detailed_placement
+        estimate_parasitics -placement
+        write_class_report $reports/place_classes_repaired.rpt \
+            "placement after setup repair, ideal clocks with $clock_cost ps of clock cost"
+    }
+    set_setup_uncertainty_with_cost 0
+}
 check_placement -verbose
 global_connect
 

@@ -4,8 +4,11 @@ set both_corners 1
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/class_report.tcl
 
-set route_dir $::env(ROUTE_DIR)
+# With the closure stages after it, detailed routing writes to a folder of
+# its own.
+set route_dir [expr {[info exists ::env(DETAILED_ROUTE_DIR)] ? $::env(DETAILED_ROUTE_DIR) : $::env(ROUTE_DIR)}]
 set block [ord::get_db_block]
 
 # LAYERS
@@ -29,11 +32,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 write_timing_report $reports/global_route_repaired_timing.rpt
+write_class_report $reports/global_route_classes.rpt "global route, after repair"
 write_clock_report $reports/global_route_clocks.rpt
 write_db $results/5_1_global_route.odb
 
 # Detailed routing starts only with timing nearly met at both corners.
-set setup_floor -20.0
+set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -20.0}]
 set hold_floor -5.0
 with_output_to_variable setup_text {report_worst_slack -max}
 with_output_to_variable hold_text {report_worst_slack -min}
@@ -62,44 +66,6 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
 global_connect
 check_placement -verbose
 
-# REPORTS
-# Written before extraction, which drops the router's patches.
-write_db $route_dir/$::env(DESIGN).odb
-write_def $route_dir/$::env(DESIGN).def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $route_dir/$::env(DESIGN).v
-
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_report $reports/route_timing.rpt
-write_clock_report $reports/route_clocks.rpt
-report_design_area > $reports/route_area.rpt
-
-# CELL COUNT
-set counts [dict create logic 0 taps 0 fill 0 macros 0]
-set areas [dict create logic 0.0 taps 0.0 fill 0.0 macros 0.0]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-        set kind macros
-    } elseif {[string match TAPCELL* $name]} {
-        set kind taps
-    } elseif {[regexp {^(DECAP|FILLER)} $name]} {
-        set kind fill
-    } else {
-        set kind logic
-    }
-    dict incr counts $kind
-    dict set areas $kind [expr {[dict get $areas $kind] + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set cell_report [open $reports/route_cells.rpt w]
-puts $cell_report [format "%-8s %8s %12s" kind count "area um2"]
-foreach kind {logic taps macros fill} {
-    puts $cell_report [format "%-8s %8d %12.1f" $kind [dict get $counts $kind] [dict get $areas $kind]]
-}
-puts $cell_report [format "core area %.1f um2, utilization %.1f %% (logic, taps and macros)" $core_area \
-    [expr {100.0 * ([dict get $areas logic] + [dict get $areas taps] + [dict get $areas macros]) / $core_area}]]
-close $cell_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+set report_stage route
+set report_title "detailed route"
+source $::env(FLOW_DIR)/route_reports.tcl
