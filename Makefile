@@ -301,6 +301,7 @@ eco2-bench: $(ECO2_SRC)/design.json
 GRADE_PATCH     := eco/reset_flag.patch
 GRADE_SRC       := build/1g1/src
 GRADE_PERIOD_PS := 909
+GRADE_PERIOD_NS := 0.909
 GRADE_DESIGN    := build/1g1/design.json
 GRADE_CONFIG    := signoff/doubs_prp_1g1.toml
 
@@ -355,7 +356,8 @@ GRADE_MAKE       = $(MAKE) --no-print-directory $(GRADE_DIRS) CORE_PERIOD_PS=$(G
                    SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" CONFIG=$(GRADE_CONFIG) \
                    FROZEN_PIN_DEF=$(ECO2_BUILD_DIR)/route/$(DESIGN).def CLOCK_COST_PS=$(GRADE_CLOCK_COST_PS) \
                    PLACE_REPAIR_SETUP=$(GRADE_PLACE_REPAIR_SETUP) ROUTE_SETUP_FLOOR=-15.0 \
-                   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_R CASE_PORT_BUFFERS=test_mode CLOSURE_STAGES=1
+                   PORT_BUFFER_CELL=BUFx3_ASAP7_75t_R CASE_PORT_BUFFERS=test_mode CLOSURE_STAGES=1 \
+                   POWER_PERIOD=$(GRADE_PERIOD_NS)
 
 .PHONY: grade-synth grade-place grade grade-views grade-check
 
