@@ -6,7 +6,7 @@ LAGS         ?= 32
 PYTHON       ?= python3
 CONFIG       := signoff/doubs_prp.toml
 
-.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture eco2-picture
+.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture eco2-picture grade-picture
 
 all: place
 
@@ -31,7 +31,8 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench eco-bench eco2-bench grade-bench grade-bench-1000 mutants place check-floorplan equivalence early
+ci: model-test bench eco-bench eco2-bench grade-bench grade-bench-1000 mutants place check-floorplan equivalence early \
+    grade-place grade-floorplan grade-equivalence grade-early
 
 clean: flow-clean
 	rm -rf build/signoff
@@ -162,22 +163,22 @@ OWN_CHECKS     := check-scan check-xprop check-clocks check-sequence check-clock
                   check-floorplan equivalence-route
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
-# Releases 1.0, 1.1 and 1.2 are all built, and each gets the sign-off command
-# with its own configuration and every own check on its own database. The
-# three sign-off runs go side by side, then the three sets of own checks.
-# Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
+# Releases 1.0, 1.1 and 1.2 and the 1.1 GHz grade (release 1.3) are all
+# built, and each gets the sign-off command with its own configuration and
+# every own check on its own database. The three releases' sign-off runs go
+# side by side, then the grade's beside the releases' own checks, which
+# leaves the memory of three runs at most, then the grade's own checks. Only
+# SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
 ECO_LOG_DIR  = $(ECO_BUILD_DIR)/logs
 ECO2_LOG_DIR = $(ECO2_BUILD_DIR)/logs
-SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log $(ECO2_LOG_DIR)/signoff.log
+GRADE_LOG_DIR = $(GRADE_BUILD_DIR)/logs
+SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log $(ECO2_LOG_DIR)/signoff.log $(GRADE_LOG_DIR)/signoff.log
 
-signoff: gds views eco-views eco2-views
-	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
+signoff: gds views eco-views eco2-views grade-views
+	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) $(GRADE_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) > $(LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO2_LOG_DIR)/signoff.log 2>&1 & wait
-	@for log in $(SIGNOFF_LOGS); do \
-	  tail -1 $$log; \
-	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "sign-off verdict in $$log: $$(tail -1 $$log | cut -c1-40)" >> $(SIGNOFF_MISSES); \
-	done
-	@for check in $(OWN_CHECKS); do \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) > $(GRADE_LOG_DIR)/signoff.log 2>&1 & \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(LOG_DIR)/own_$$check.log 2>&1 || echo "1.0 $$check" >> $(SIGNOFF_MISSES); \
 	done & \
 	for check in $(OWN_CHECKS); do \
@@ -187,8 +188,15 @@ signoff: gds views eco-views eco2-views
 	  $(ECO2_MAKE) $$check > $(ECO2_LOG_DIR)/own_$$check.log 2>&1 || echo "1.2 $$check" >> $(SIGNOFF_MISSES); \
 	done & \
 	wait
+	@for check in $(OWN_CHECKS); do \
+	  $(GRADE_MAKE) $$check > $(GRADE_LOG_DIR)/own_$$check.log 2>&1 || echo "1.3 $$check" >> $(SIGNOFF_MISSES); \
+	done
+	@for log in $(SIGNOFF_LOGS); do \
+	  tail -1 $$log; \
+	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "sign-off verdict in $$log: $$(tail -1 $$log | cut -c1-40)" >> $(SIGNOFF_MISSES); \
+	done
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "PASS signoff: the three sign-off runs and every own check on the three databases"
+	@echo "PASS signoff: the four sign-off runs and every own check on the four databases"
 
 # ECO FOR RELEASE 1.1
 # Release 1.0's RTL and benches stay as they are, so the targets above still
@@ -377,6 +385,21 @@ grade-views: grade
 grade-check:
 	$(GRADE_MAKE) $(CHECK)
 
+# The landing check's part of the grade: its placement held to the
+# floorplan and scan targets, proved equal to its RTL, and the sign-off
+# command's early check on it.
+.PHONY: grade-floorplan grade-equivalence grade-early
+
+grade-floorplan: grade-place
+	$(GRADE_MAKE) check-floorplan
+
+grade-equivalence: grade-place
+	$(GRADE_MAKE) equivalence
+
+grade-early: grade-place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD_DIR)/results/3_place.def --out build/signoff/grade_early \
+	  -j $(SIGNOFF_JOBS)
+
 # RELEASE 1.2 AT THE 1.1 GHZ GRADE'S PERIOD
 # Release 1.2's routed database timed with the constraints at the grade's
 # core period, each mode and corner in a session of its own, on the
@@ -446,3 +469,8 @@ eco2-picture: eco2
 	$(ECO2_MAKE) picture PICTURE_NAME=eco2 PICTURE_MARK='$(ECO2_PICTURE_MARK)'
 	convert $(ECO2_BUILD_DIR)/reports/eco2.png -resize 640x doc/images/doubs_prp_eco2_layout.png
 
+
+# Picture of the grade's routed database.
+grade-picture: grade
+	$(GRADE_MAKE) picture PICTURE_NAME=grade
+	convert $(GRADE_BUILD_DIR)/reports/grade.png -resize 640x doc/images/doubs_prp_1g1_layout.png
