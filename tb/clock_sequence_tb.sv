@@ -2,7 +2,6 @@
 
 module clock_sequence_tb;
 
-  localparam real CORE_PERIOD_NS = 1.0;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam int MIN_RESET_CORE_NS = 24;
   localparam int MIN_RESET_DIV2_NS = 24;
@@ -82,30 +81,64 @@ module clock_sequence_tb;
 `endif
 
   // CORE CLOCK
-  // The clock is quiet while core_run is low, as at scan exit.
+  // The clock is quiet while core_run is low, as at scan exit. The half
+  // periods are whole ps that add up to the period (455 and 454 ps at 0.909
+  // ns), since the timescale rounds every delay to 1 ps.
+  real period_ns = 1.0;
+  longint period_ps = 0;
+  real low_ns;
+  real high_ns;
+  real sample_ns;  // monitor sample point, a quarter period after the rise
   logic core_run = 1'b0;
   longint core_edges = 0;
   longint strobe_edge = -1;
+  longint previous_strobe_edge = -1;
 
-  always begin
-    #(CORE_PERIOD_NS / 2.0);
-    if (core_run) begin
-      clk_core = 1'b1;
-      core_edges++;
-      if (div_strobe) begin
-        strobe_edge = core_edges;
-      end
+  initial begin : clock_generator
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
     end
-    #(CORE_PERIOD_NS / 2.0);
-    clk_core = 1'b0;
+    period_ps = longint'(period_ns * 1000.0);
+    if (period_ps < 4) begin
+      $fatal(1, "sequence: +period_ns=%0f gives no usable core period", period_ns);
+    end
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    sample_ns = real'(period_ps / 4) / 1000.0;
+    forever begin
+      #(low_ns);
+      if (core_run) begin
+        clk_core = 1'b1;
+        core_edges++;
+        if (div_strobe) begin
+          previous_strobe_edge = strobe_edge;
+          strobe_edge = core_edges;
+        end
+      end
+      #(high_ns);
+      clk_core = 1'b0;
+    end
   end
+
+  // Core cycles that last at least the given time
+  function automatic int cycles_for_ns(input longint ns);
+    return int'((ns * 1000 + period_ps - 1) / period_ps);
+  endfunction
+
+  // Whether the core edges since the strobe span at least the given time
+  function automatic logic held_for_ns(input longint ns);
+    return (core_edges - strobe_edge) * period_ps >= ns * 1000;
+  endfunction
 
   // DIVIDED EDGES
   // With zero delay every branch rises in the time step of its core edge.
   // After the last edge s that samples the strobe high, clk_div2 rises
   // exactly at s+2, s+4, ... and clk_div4 at s+4, s+8, ..., so both rise
   // together every fourth edge. An idle branch rises only on its free
-  // branch's edges.
+  // branch's edges. Edge s itself still runs on the phase from before the
+  // strobe, so it is checked against the previous strobe, because an
+  // out-of-phase strobe can be sampled on an edge where that phase gives a
+  // div2 rise.
   int failures = 0;
   logic monitor_on = 1'b0;
   logic [5:0] risen = 6'd0;
@@ -128,9 +161,9 @@ module clock_sequence_tb;
   always @(posedge clk_core) begin
     logic [5:0] due;
     longint since;
-    #(CORE_PERIOD_NS / 4.0);
+    #(sample_ns);
     if (monitor_on) begin
-      since = core_edges - strobe_edge;
+      since = core_edges - (strobe_edge == core_edges ? previous_strobe_edge : strobe_edge);
       due[5] = 1'b1;
       due[3] = since >= 2 && since % 2 == 0;
       due[1] = since >= 4 && since % 4 == 0;
@@ -183,6 +216,9 @@ module clock_sequence_tb;
     int div2_count;
     int div4_count;
 
+    wait (period_ps > 0);
+    $display("sequence: core period %0d ps", period_ps);
+
     // SCAN SHIFT
     for (int shift = 0; shift < 64; shift++) begin
       scan_in = $urandom;
@@ -206,9 +242,9 @@ module clock_sequence_tb;
     wait_core(5);
     pulse_strobe();
     monitor_on = 1'b1;
-    while (real'(core_edges - strobe_edge) * CORE_PERIOD_NS < real'(MIN_RESET_DIV4_NS)) begin
-      if (real'(core_edges - strobe_edge) * CORE_PERIOD_NS >= real'(MIN_RESET_CORE_NS)) rst_core_n = 1'b1;
-      if (real'(core_edges - strobe_edge) * CORE_PERIOD_NS >= real'(MIN_RESET_DIV2_NS)) rst_div2_n = 1'b1;
+    while (!held_for_ns(MIN_RESET_DIV4_NS)) begin
+      if (held_for_ns(MIN_RESET_CORE_NS)) rst_core_n = 1'b1;
+      if (held_for_ns(MIN_RESET_DIV2_NS)) rst_div2_n = 1'b1;
       @(negedge clk_core);
     end
     rst_core_n = 1'b1;
@@ -236,7 +272,8 @@ module clock_sequence_tb;
           if (domain == 0) rst_core_n = 1'b0;
           if (domain == 1) rst_div2_n = 1'b0;
           if (domain == 2) rst_div4_n = 1'b0;
-          wait_core(domain == 2 ? MIN_RESET_DIV4_NS : MIN_RESET_CORE_NS);
+          wait_core(cycles_for_ns(domain == 2 ? MIN_RESET_DIV4_NS
+                                  : domain == 1 ? MIN_RESET_DIV2_NS : MIN_RESET_CORE_NS));
           rst_core_n = 1'b1;
           rst_div2_n = 1'b1;
           rst_div4_n = 1'b1;
@@ -256,8 +293,15 @@ module clock_sequence_tb;
     end
 
     // STROBE OUT OF PHASE
+    // The edge counts before this point depend on the core period through
+    // the reset lengths, so the strobe's offset from the divider is checked.
     wait_core(3);
     pulse_strobe();
+    $display("sequence: second strobe sampled at core edge %0d, %0d edges after the first", strobe_edge,
+             strobe_edge - previous_strobe_edge);
+    if ((strobe_edge - previous_strobe_edge) % 4 == 0) begin
+      fail("the second strobe is in phase with the divider");
+    end
     wait_core(400);
     if ($isunknown({smp_tready, rep_tready, cfg_tready, res_tvalid, res_tlast})) begin
       fail("unknown control output");
