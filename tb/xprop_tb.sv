@@ -2,16 +2,18 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD_NS = 1.0;
   localparam int MIN_RESET_CORE_NS = 24;
   localparam int MIN_RESET_DIV2_NS = 24;
   localparam int MIN_RESET_DIV4_NS = 48;
   localparam int STROBE_DELAY_EDGES = 7;
   localparam int REOPEN_LIMIT_EDGES = 64;
+  localparam int IDLE_NS = 4000;
 
-  // DFE rate as a fraction of the div2 rate (122.88 Msps on 500 MHz)
-  localparam int DFE_STEP = 12288;
-  localparam int DFE_WRAP = 50000;
+  // DFE rate as a fraction of the div2 rate at a 1 ns core period (122.88
+  // Msps on 500 MHz). The step is scaled by the core period in ps, so the
+  // rate holds in time at any period.
+  localparam longint DFE_STEP = 12288;
+  localparam longint DFE_WRAP = 50000;
 
   // PORTS
   logic clk_core = 1'b0;
@@ -71,21 +73,50 @@ module xprop_tb;
   // CORE CLOCK AND THE PORTS' DIVIDER
   // The divided port clocks are the neighbours': they rise together on the
   // fourth core edge after the last edge that samples the strobe high.
+  // The half periods are whole ps that add up to the period (455 and 454 ps
+  // at 0.909 ns), since the timescale rounds every delay to 1 ps.
+  real period_ns = 1.0;
+  longint period_ps = 0;
+  real low_ns;
+  real high_ns;
+  real sample_ns;  // root clock sample point, a quarter period after the rise
   longint core_edges = 0;
   longint strobe_edge = -1;
   logic div2_rise = 1'b0;
 
-  always begin
-    #(CORE_PERIOD_NS / 2.0);
-    clk_core = 1'b1;
-    core_edges++;
-    div2_rise = strobe_edge >= 0 && core_edges - strobe_edge >= 4 && (core_edges - strobe_edge) % 2 == 0;
-    if (div_strobe) begin
-      strobe_edge = core_edges;
+  initial begin : clock_generator
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
     end
-    #(CORE_PERIOD_NS / 2.0);
-    clk_core = 1'b0;
+    period_ps = longint'(period_ns * 1000.0);
+    if (period_ps < 4) begin
+      $fatal(1, "xprop: +period_ns=%0f gives no usable core period", period_ns);
+    end
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    sample_ns = real'(period_ps / 4) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk_core = 1'b1;
+      core_edges++;
+      div2_rise = strobe_edge >= 0 && core_edges - strobe_edge >= 4 && (core_edges - strobe_edge) % 2 == 0;
+      if (div_strobe) begin
+        strobe_edge = core_edges;
+      end
+      #(high_ns);
+      clk_core = 1'b0;
+    end
   end
+
+  // Core cycles that last at least the given time
+  function automatic int cycles_for_ns(input longint ns);
+    return int'((ns * 1000 + period_ps - 1) / period_ps);
+  endfunction
+
+  // Whether the core edges since the strobe span at least the given time
+  function automatic logic held_for_ns(input longint ns);
+    return (core_edges - strobe_edge) * period_ps >= ns * 1000;
+  endfunction
 
   // ROOT CLOCK GATES
   // A gated branch must run through the resets. A clock gate whose enable is
@@ -123,7 +154,7 @@ module xprop_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    #(CORE_PERIOD_NS / 4.0);
+    #(sample_ns);
     if (strobe_edge >= 0 && core_edges >= strobe_edge + 2 && $isunknown(root_clocks)) begin
       fail($sformatf("unknown root clock (core, div2, div4; free, idle): %b", root_clocks));
     end
@@ -131,7 +162,7 @@ module xprop_tb;
 
   initial begin : run
     int idle_edges;
-    int dfe_phase;
+    longint dfe_phase;
     int offered;
     int refused;
     longint released_edge;
@@ -140,9 +171,11 @@ module xprop_tb;
     longint cfg_ready_edge;
     logic started_unknown;
 
+    wait (period_ps > 0);
     if (!$value$plusargs("idle_edges=%d", idle_edges)) begin
-      idle_edges = 4000;
+      idle_edges = cycles_for_ns(IDLE_NS);
     end
+    $display("xprop: core period %0d ps", period_ps);
 
     // POWER-UP
     // Every reset asserted from time zero, the strobe, then each reset held
@@ -153,9 +186,9 @@ module xprop_tb;
     div_strobe = 1'b1;
     @(negedge clk_core);
     div_strobe = 1'b0;
-    while (real'(core_edges - strobe_edge) * CORE_PERIOD_NS < real'(MIN_RESET_DIV4_NS)) begin
-      if (real'(core_edges - strobe_edge) * CORE_PERIOD_NS >= real'(MIN_RESET_CORE_NS)) rst_core_n = 1'b1;
-      if (real'(core_edges - strobe_edge) * CORE_PERIOD_NS >= real'(MIN_RESET_DIV2_NS)) rst_div2_n = 1'b1;
+    while (!held_for_ns(MIN_RESET_DIV4_NS)) begin
+      if (held_for_ns(MIN_RESET_CORE_NS)) rst_core_n = 1'b1;
+      if (held_for_ns(MIN_RESET_DIV2_NS)) rst_div2_n = 1'b1;
       @(negedge clk_core);
     end
     rst_core_n = 1'b1;
@@ -168,7 +201,8 @@ module xprop_tb;
 
     // IDLE
     // No occasion is scheduled. Samples come at the DFE's rate, and every
-    // control output must be known at every core edge from here on.
+    // control output must be known at every core edge from here on. The
+    // window is a time, so it carries the same samples at any core period.
     ready_edge = -1;
     rep_ready_edge = -1;
     cfg_ready_edge = -1;
@@ -201,11 +235,11 @@ module xprop_tb;
           end
         end
         if (ready_edge >= 0) begin
-          dfe_phase = dfe_phase + DFE_STEP;
+          dfe_phase = dfe_phase + DFE_STEP * period_ps;
         end
-        smp_tvalid = dfe_phase >= DFE_WRAP;
+        smp_tvalid = dfe_phase >= DFE_WRAP * 1000;
         if (smp_tvalid) begin
-          dfe_phase = dfe_phase - DFE_WRAP;
+          dfe_phase = dfe_phase - DFE_WRAP * 1000;
           smp_tdata = $urandom;
         end
       end
