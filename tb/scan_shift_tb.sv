@@ -62,6 +62,33 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 
+  // CORE CLOCK
+  // clk_core keeps running through the shift, so a chain that the root mux
+  // does not hold on scan_clk shows up as wrong bits. The half periods are
+  // whole ps that add up to the period.
+  real period_ns = 1.0;
+  longint period_ps = 0;
+
+  initial begin : clock_generator
+    real low_ns;
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    period_ps = longint'(period_ns * 1000.0);
+    if (period_ps < 4) begin
+      $fatal(1, "scan: +period_ns=%0f gives no usable core period", period_ns);
+    end
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk_core = 1'b1;
+      #(high_ns);
+      clk_core = 1'b0;
+    end
+  end
+
   // CHAIN LENGTHS
   int chains = 0;
   int chain_length [CHAINS];
@@ -95,6 +122,7 @@ module scan_shift_tb;
     // Every scan flop gives QN, so a chain of odd length inverts.
     failures = 0;
     #(5 * SCAN_PERIOD_NS);
+    $display("scan: clk_core running at %0d ps through the shift", period_ps);
     for (int edge_count = 0; edge_count < longest + CHECKED_BITS; edge_count++) begin
       for (int chain = 0; chain < chains; chain++) begin
         scan_in[chain] = pattern[chain][edge_count];
