@@ -492,6 +492,7 @@ module netlist_sequence_tb;
 `endif
       $fdisplay(file, "Run length: %0d core cycles (limit %0d), %0d scan_clk cycles, %0.1f ns", core_edges,
                 MAX_CORE_CYCLES, scan_edges, $realtime);
+      $fdisplay(file, "Core period: %0d ps", bench.period_ps);
       $fdisplay(file, "");
       $fdisplay(file, "Rising edges checked");
       $fdisplay(file, "  %s %12s %12s %12s %10s %6s %9s", pad("branch", 10), "after strobe", "free phase", "shift mode",
