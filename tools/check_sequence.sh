@@ -1,7 +1,8 @@
 #!/bin/sh
 # Run the clock and reset sequence of the testbench under the monitor of
 # tb/netlist_sequence_tb.sv, on the RTL or on a netlist, with the kit's cell
-# models and zero delay. Usage:
+# models and zero delay, at the core period SIM_PERIOD_NS (default 1.0).
+# Usage:
 # check_sequence.sh rtl|netlist WORK_DIR REPORT FILE...
 set -eu
 
@@ -16,7 +17,18 @@ threads=${SIM_THREADS:-4}
 limit=${SEQUENCE_TIMEOUT:-600}
 test=${SEQUENCE_TEST:-sequence}
 plusargs=${SEQUENCE_PLUSARGS:-}
+period=${SIM_PERIOD_NS:-1.0}
 models=${CELL_MODEL_DIR:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
+
+# The core period in ns, as the benches take it, and in whole ps as they
+# report it.
+period_ps=$(awk -v ns="$period" 'BEGIN { if (ns !~ /^[0-9]*\.?[0-9]+$/ || ns * 1000 < 4) exit 1; printf "%d", ns * 1000 + 0.5 }') \
+    || { echo "$0: SIM_PERIOD_NS=$period is not a core period in ns"; exit 1; }
+
+# A second period among the plusargs would leave the bench to pick one.
+case " $plusargs" in
+    *" +period_ns="*) echo "$0: give the core period with SIM_PERIOD_NS, not in SEQUENCE_PLUSARGS"; exit 1 ;;
+esac
 
 mkdir -p "$work" "$(dirname "$report")"
 python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
@@ -53,7 +65,7 @@ for state in $starts; do
     timeout --kill-after=30 "$limit" \
         $simulator sim -f "$work/files.f" --top netlist_sequence_tb --seed "$seed" --threads "$threads" \
         -initreg "random:$state" --x-initial 0 -G REPORT_FILE="\"$part\"" \
-        +test="$test" +seed="$seed" $plusargs > "$log" 2>&1 || status=$?
+        +test="$test" +seed="$seed" +period_ns="$period" $plusargs > "$log" 2>&1 || status=$?
 
     # Every cause of a failure is listed, so one run shows them all.
     found=""
@@ -68,6 +80,7 @@ for state in $starts; do
         found="$found; no report written"
     else
         grep -q '^Monitor verdict: PASS$' "$part" || found="$found; the monitor's verdict is not PASS"
+        grep -q "^Core period: $period_ps ps\$" "$part" || found="$found; the core period of $period_ps ps not reported"
         cycles=$(sed -n -E 's/^Run length: ([0-9]+) core cycles.*/\1/p' "$part")
         misses=$(sed -n -E 's/^Monitor misses: ([0-9]+)$/\1/p' "$part")
         if [ -z "$cycles" ]; then
