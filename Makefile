@@ -40,7 +40,8 @@ clean: flow-clean
 # OWN CHECKS
 # Scan shift through every chain of the placed netlist; the four-state
 # power-up run and the clock sequence (scan exit, divider, idle stop and
-# restart), each on the RTL and on the placed netlist.
+# restart), each on the RTL and on the placed netlist. Every simulation
+# below runs clk_core at SIM_PERIOD_NS (0.909 for the 1.1 GHz grade).
 SIM_DIR        ?= $(BUILD_DIR)/sim
 PLACED_NETLIST := $(if $(ECO_START_DB),$(ROUTE_DIR)/$(DESIGN).v,$(RESULTS_DIR)/3_place.v)
 # The chains are stitched at placement, whose report gives their lengths. The
@@ -48,7 +49,8 @@ PLACED_NETLIST := $(if $(ECO_START_DB),$(ROUTE_DIR)/$(DESIGN).v,$(RESULTS_DIR)/3
 # report.
 SCAN_REPORT    := $(REPORTS_DIR)/scan_chains.rpt
 SIM_SEED       ?= 1
-export SIM_SEED
+SIM_PERIOD_NS  ?= 1.0
+export SIM_SEED SIM_PERIOD_NS
 export SIM_THREADS = $(THREADS)
 
 .PHONY: check-scan check-xprop check-xprop-rtl check-xprop-netlist check-clocks check-clocks-rtl check-clocks-netlist
@@ -98,13 +100,13 @@ check-clock-tree: clock-tree-slow clock-tree-fast
 # is judged at SS, the specification's corner, where the cells leak most; the
 # typical figure is reported beside it. Each window runs between two counts
 # of samples sent by the bench, which is the workload's own time base, so it
-# covers the same stretch at any core period (POWER_PERIOD, in ns). The busy
-# window is one symbol period in the first stretch of back-to-back symbols,
-# 40,000 to 48,928 ns at 1.0 ns. The idle window lies between the stop after
-# symbol 0 and the restart (sent at sample 8,151), while the activity enable
-# is low, 65,496 to 66,596 ns at 1.0 ns.
+# covers the same stretch at any core period (POWER_PERIOD, in ns, which
+# follows SIM_PERIOD_NS). The busy window is one symbol period in the first
+# stretch of back-to-back symbols, 40,000 to 48,928 ns at 1.0 ns. The idle
+# window lies between the stop after symbol 0 and the restart (sent at sample
+# 8,151), while the activity enable is low, 65,496 to 66,596 ns at 1.0 ns.
 POWER_DIR      ?= $(BUILD_DIR)/power
-POWER_PERIOD   ?= 1.0
+POWER_PERIOD   ?= $(SIM_PERIOD_NS)
 POWER_BUSY     ?= 4880 5977
 POWER_IDLE     ?= 8013 8148
 ROUTE_NETLIST  := $(ROUTE_DIR)/$(DESIGN).v
