@@ -4,6 +4,8 @@
 # report, while clk_core runs at SIM_PERIOD_NS (default 1.0). Usage:
 # check_scan.sh NETLIST SCAN_REPORT WORK_DIR
 set -eu
+# The released bench and SRAM models (a patched copy for a later release).
+bench_dir=${SIM_BENCH_DIR:-tb}
 
 netlist=$1
 report=$2
@@ -27,9 +29,9 @@ cat > "$work/scan.f" <<FILES
 -nospecify
 tb/scan_shift_tb.sv
 $netlist
-tb/models/fakeram_256x128.v
-tb/models/fakeram_256x64.v
-tb/models/fakeram7_64x256.v
+$bench_dir/models/fakeram_256x128.v
+$bench_dir/models/fakeram_256x64.v
+$bench_dir/models/fakeram7_64x256.v
 -v $work/asap7_cells.v
 FILES
 

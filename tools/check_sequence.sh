@@ -5,6 +5,8 @@
 # Usage:
 # check_sequence.sh rtl|netlist WORK_DIR REPORT FILE...
 set -eu
+# The released bench and SRAM models (a patched copy for a later release).
+bench_dir=${SIM_BENCH_DIR:-tb}
 
 kind=$1
 work=$2
@@ -38,13 +40,13 @@ python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
         echo +define+NETLIST
     fi
     echo tb/netlist_sequence_tb.sv
-    echo tb/doubs_prp_tb.sv
+    echo "$bench_dir/doubs_prp_tb.sv"
     for file in "$@"; do
         echo "$file"
     done
-    echo tb/models/fakeram_256x128.v
-    echo tb/models/fakeram_256x64.v
-    echo tb/models/fakeram7_64x256.v
+    echo $bench_dir/models/fakeram_256x128.v
+    echo $bench_dir/models/fakeram_256x64.v
+    echo $bench_dir/models/fakeram7_64x256.v
     echo -v "$work/asap7_cells.v"
 } > "$work/files.f"
 

@@ -4,6 +4,8 @@
 # (default 1.0). Usage:
 # check_sim.sh TESTBENCH rtl|netlist WORK_DIR FILE...
 set -eu
+# The released bench and SRAM models (a patched copy for a later release).
+bench_dir=${SIM_BENCH_DIR:-tb}
 
 bench=$1
 kind=$2
@@ -34,9 +36,9 @@ python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
     for file in "$@"; do
         echo "$file"
     done
-    echo tb/models/fakeram_256x128.v
-    echo tb/models/fakeram_256x64.v
-    echo tb/models/fakeram7_64x256.v
+    echo $bench_dir/models/fakeram_256x128.v
+    echo $bench_dir/models/fakeram_256x64.v
+    echo $bench_dir/models/fakeram7_64x256.v
     echo -v "$work/asap7_cells.v"
 } > "$work/files.f"
 

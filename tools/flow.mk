@@ -69,5 +69,7 @@ equivalence-route: $$(ROUTE_DB)
 	@grep -h -e 'Verdict:' -e '^equivalence:' $(LOG_DIR)/equivalence_route_rtl.log
 
 # TIMER SETTINGS
-# Settings of the layout tool's timer that its timing sessions share.
+# Settings of the layout tool's timer that its timing sessions share, and
+# the steps whose commands are its own, as procedures for the flow.
 export TIMER_SETTINGS := tools/timer_settings.tcl
+export LAYOUT_STEPS := tools/layout_steps.tcl

@@ -5,6 +5,8 @@
 # Usage:
 # power_activity.sh busy|idle NETLIST FROM_SAMPLE TO_SAMPLE VCD [PERIOD_NS]
 set -eu
+# The released bench and SRAM models (a patched copy for a later release).
+bench_dir=${SIM_BENCH_DIR:-tb}
 
 kind=$1
 netlist=$2
@@ -34,11 +36,11 @@ cat > "$work/files.f" <<FILES
 -nospecify
 +define+NETLIST
 tb/power_activity_tb.sv
-tb/doubs_prp_tb.sv
+$bench_dir/doubs_prp_tb.sv
 $netlist
-tb/models/fakeram_256x128.v
-tb/models/fakeram_256x64.v
-tb/models/fakeram7_64x256.v
+$bench_dir/models/fakeram_256x128.v
+$bench_dir/models/fakeram_256x64.v
+$bench_dir/models/fakeram7_64x256.v
 -v $work/asap7_cells.v
 FILES
 
