@@ -11,11 +11,14 @@ define run_synthesis
 	  || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
 endef
 
-# layout script $(1), log $(2)
+# layout script $(1), log $(2). With LIBRARY_GAP_CHECK = 1 a run also fails
+# where the timer passes by an arc that one corner's library lacks
+# (STA-1122), since that corner then times fewer paths than sign-off.
 define run_layout
 	@mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
+	$(if $(filter 1,$(LIBRARY_GAP_CHECK)),@! grep -m 5 'STA-1122' $(2) || { echo "$(2): arcs passed by at one corner"; exit 1; })
 endef
 
 # ECO COMPARISON
