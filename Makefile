@@ -358,16 +358,21 @@ GRADE_BUILD_DIR := build/$(DESIGN)_1g1
 GRADE_CLOCK_COST_PS ?= 24
 GRADE_PLACE_REPAIR_SETUP ?= 0
 SLVT_REGISTERS  := DFF*_SL SDF*_SL DHL*_SL DLL*_SL ICG*_SL
+# The kit's RVT library at FF times these four cells' arcs from pin A
+# otherwise than at SS, so a session with both corners would leave them
+# untimed at FF.
+FAST_LIBRARY_GAPS := XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
 GRADE_DIRS      := BUILD_DIR=$(GRADE_BUILD_DIR) RESULTS_DIR=$(GRADE_BUILD_DIR)/results LOG_DIR=$(GRADE_BUILD_DIR)/logs \
                    REPORTS_DIR=$(GRADE_BUILD_DIR)/reports HASH_DIR=$(GRADE_BUILD_DIR)/hash ROUTE_DIR=$(GRADE_BUILD_DIR)/route \
                    VIEWS_DIR=$(GRADE_BUILD_DIR)/views
 GRADE_MAKE       = $(MAKE) --no-print-directory $(GRADE_DIRS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
-                   DONT_USE="$(DONT_USE) $(SLVT_REGISTERS)" RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" \
+                   DONT_USE="$(DONT_USE) $(SLVT_REGISTERS) $(FAST_LIBRARY_GAPS)" RTL_FILES="$(addprefix $(GRADE_SRC)/,$(RTL_FILES))" \
                    SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" CONFIG=$(GRADE_CONFIG) \
                    FROZEN_PIN_DEF=$(ECO2_BUILD_DIR)/route/$(DESIGN).def CLOCK_COST_PS=$(GRADE_CLOCK_COST_PS) \
                    PLACE_REPAIR_SETUP=$(GRADE_PLACE_REPAIR_SETUP) ROUTE_SETUP_FLOOR=-15.0 \
                    PORT_BUFFER_CELL=BUFx3_ASAP7_75t_R CASE_PORT_BUFFERS=test_mode CLOSURE_STAGES=1 \
-                   POWER_PERIOD=$(GRADE_PERIOD_NS)
+                   POWER_PERIOD=$(GRADE_PERIOD_NS) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) SIM_BENCH_DIR=$(GRADE_SRC)/tb \
+                   USE_TIMER_SETTINGS=1 LIBRARY_GAP_CHECK=1
 
 .PHONY: grade-synth grade-place grade grade-views grade-check
 

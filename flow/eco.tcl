@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 
 # START
 # Timing of the start as routed, with its own extracted parasitics.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 write_timing_report $reports/eco_start_timing.rpt
 
 set start_status [dict create]
@@ -578,7 +578,7 @@ write_db $route_dir/$::env(DESIGN).odb
 write_def $route_dir/$::env(DESIGN).def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $route_dir/$::env(DESIGN).v
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 write_timing_report $reports/route_timing.rpt
 write_clock_report $reports/route_clocks.rpt
 report_design_area > $reports/route_area.rpt

@@ -12,7 +12,8 @@ foreach liberty [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 }
 read_db $::env(ROUTE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(LAYOUT_STEPS)
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $source_file
 

@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/class_report.tcl
 set route_dir $::env(ROUTE_DIR)
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 # LEAKAGE AT SS
 # Leakage of the standard cells at the slow corner, from the power report's
@@ -62,28 +62,39 @@ lassign [worst_slacks] before_setup before_hold
 note [format "before: leakage at SS %.1f uW, thresholds %s, worst setup %.2f ps, worst hold %.2f ps" \
     [expr {1e6 * $before_leakage}] [vt_counts] $before_setup $before_hold]
 
-# CANDIDATES
-# Logic cells only. Registers keep their threshold, and no clock gate, clock
-# buffer or cell of the clock unit moves, since their delays set the tree's
-# skew.
-proc candidate {inst} {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(ICG|SDF|DFF|DHL|DLL)} $master]} {
-        return 0
-    }
-    if {[string match clkbuf* $name] || [string match *_clock $name] || [string match u_clocks.* $name]} {
-        return 0
-    }
-    return 1
-}
-
 proc higher_vt {master_name} {
     if {[regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} twin]} {
         return $twin
     }
     regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin
     return $twin
+}
+
+# CANDIDATES
+# Logic cells only. Registers keep their threshold, and no clock gate, clock
+# buffer or cell of the clock unit moves, since their delays set the tree's
+# skew. A cell whose twin the flow bars stays as it is.
+proc candidate {inst} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|SL)$} $master] || [regexp {^(ICG|SDF|DFF|DHL|DLL)} $master]} {
+        return 0
+    }
+    if {[string match u_clocks.* $name]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern [higher_vt $master]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # The timer escapes brackets in names, the database does not.
@@ -149,7 +160,7 @@ foreach pass {SL L} {
             lassign $entry inst old_master
             swap_to $inst [higher_vt $old_master]
         }
-        extract_parasitics -for_timing -ext_model_file $rules
+        extract_for_timing $rules
 
         # Cells of this pass on paths under the margin go back.
         set moved [dict create]
@@ -203,7 +214,7 @@ foreach pass {SL L} {
                 incr back $path_back
             }
             incr restored $back
-            extract_parasitics -for_timing -ext_model_file $rules
+            extract_for_timing $rules
             if {$back == 0} {
                 error "leakage: [llength $failing] endpoints under the margin with no cell of this pass on them"
             }

@@ -5,7 +5,7 @@ write_db $route_dir/$::env(DESIGN).odb
 write_def $route_dir/$::env(DESIGN).def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $route_dir/$::env(DESIGN).v
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 write_timing_report $reports/${report_stage}_timing.rpt
 write_class_report $reports/${report_stage}_classes.rpt "$report_title, extracted"
 write_clock_report $reports/${report_stage}_clocks.rpt

@@ -1,4 +1,5 @@
 set design $::env(DESIGN)
+source $::env(LAYOUT_STEPS)
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -33,6 +34,10 @@ if {[info exists input_db]} {
     }
     read_verilog $results/1_synth.v
     link_design $design
+}
+# The grade's stages time as the sign-off timer does (USE_TIMER_SETTINGS).
+if {[info exists ::env(USE_TIMER_SETTINGS)] && $::env(USE_TIMER_SETTINGS) == 1} {
+    source $::env(TIMER_SETTINGS)
 }
 utl::teeStringBegin
 read_sdc $::env(SDC_FILE)

@@ -10,7 +10,7 @@ set rules $platform/rcx_patterns.rules
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # START
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 write_timing_report $reports/timing_eco_start_timing.rpt
 write_class_report $reports/timing_eco_start_classes.rpt "detailed route, before the timing ECO, extracted"
 
@@ -23,8 +23,7 @@ write_class_report $reports/timing_eco_start_classes.rpt "detailed route, before
 set setup_margin 5.0
 set hold_margin 12.0
 remove_fillers
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $reports/timing_eco_drc.rpt]
+repair_routed $setup_margin $hold_margin $rules $reports/timing_eco_drc.rpt
 
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
     DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -33,7 +32,7 @@ check_placement -verbose
 
 write_db $results/6_timing_eco.odb
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 write_timing_report $reports/timing_eco_timing.rpt
 write_class_report $reports/timing_eco_classes.rpt "after the timing ECO, extracted"
 report_power -corner slow > $reports/timing_eco_power_slow.rpt

@@ -9,7 +9,8 @@ read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(LAYOUT_STEPS)
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(FLOW_DIR)/clock_report.tcl
 
 # LATENCY OF EVERY SINK
