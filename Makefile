@@ -481,3 +481,19 @@ eco2-picture: eco2
 grade-picture: grade
 	$(GRADE_MAKE) picture PICTURE_NAME=grade
 	convert $(GRADE_BUILD_DIR)/reports/grade.png -resize 640x doc/images/doubs_prp_1g1_layout.png
+
+# RESET-FLAG PROBE
+# Div4 resets swept over the tail of the last occasion after CONTROL stop, on
+# one source folder at one core period, for example
+# make probe-reset-flag PROBE_RTL=build/eco2/src/rtl PROBE_PERIOD=0.909.
+# The default is the grade's sources at the grade's period.
+PROBE_RTL    ?= $(GRADE_SRC)/rtl
+PROBE_PERIOD ?= 0.909
+PROBE_NAME   ?= $(notdir $(patsubst %/src/rtl,%,$(PROBE_RTL)))_$(PROBE_PERIOD)
+PROBE_DIR    ?= build/probe/$(PROBE_NAME)
+PROBE_REPORT ?= $(PROBE_DIR)/reset_flag_probe.rpt
+
+.PHONY: probe-reset-flag
+
+probe-reset-flag: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json
+	sh tools/probe_reset_flag.sh $(PROBE_RTL) $(PROBE_PERIOD) $(PROBE_DIR) $(PROBE_REPORT)
