@@ -475,8 +475,10 @@ first three.
        schedule runs or a packet is open. At 1 ns a result packet is still
        open at that point of the sequence run, so the flag comes anyway.
      - medium
-     - None in this change: the RTL of releases 1.0 to 1.2 stays as it is,
-       and the grade carries it. Listed for the next change of the RTL.
+     - The grade (release 1.3) takes a third patch: the flag is also set
+       while a slot is still in the core or the accumulation banks.
+       Releases 1.0 to 1.2 keep the fault, which the reset-flag probe reaches
+       at 1 ns as well (see the grade's implementation below).
      - the sequence run at 909 ps fails on it (result beat 560, flags 00
        lack 20); it passes at 1 ns
    * - The sign-off command computes the static IR drop at its typical power
@@ -485,6 +487,112 @@ first three.
      - None in this change; the specification gives the corner as it is
        measured.
      - none
+
+1.1 GHz grade's implementation
+------------------------------
+
+The plan of the grade's implementation had two reviews. The first read the
+grade's section of the plan, its limits, the timing of release 1.2 at 909 ps
+and the implementation plan, after the grade's testbench was held fixed
+(first five rows). The second was made by a reviewer who had not worked on
+the flow, on the written plan (run record "Implementation plan of the 1.1
+GHz grade") and the scripts that carry it out, after trial layouts and
+before the layout that was signed off (next five rows). The last row was
+found by the reset-flag probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - The estimate of 14.5% idle share after the SLVT swap scaled every
+       dynamic part by 1.1, while at a fixed sample rate only the clock and
+       free-running logic scale. With half the busy power data-driven, the
+       grade would start near 14.7% at SS with 0.07 mW to spare.
+     - high
+     - Release 1.2's idle share was measured at SS with activity at 909 ps
+       (14.5%, 0.117 mW under the limit) before synthesis, giving a budget
+       of 0.61 mW of idle leakage. SLVT goes only on failing cones, and a
+       leakage recovery ends the flow.
+     - check-idle-power on the grade: 14.3% at SS, idle leakage 0.29 mW
+   * - Sweeping one schedule's reset time can find nothing and still leave
+       the reset-flag fault reachable at 1 ns, since it depends on
+       back-pressure, stop point, satellites and delays.
+     - high
+     - A probe watches the condition itself and sweeps reset time, stop
+       point, back-pressure, satellites and delays on each release's
+       sources.
+     - make probe-reset-flag: releases 1.0 to 1.2 fail at 1 ns (4,149 of
+       5,849 points), the fixed sources pass at both periods
+   * - A pipeline stage in the Farrow or a one-cycle loop was offered as a
+       closure attempt, which changes the architecture.
+     - medium
+     - No RTL change beyond the reset-flag fix; a miss after three physical
+       attempts is listed instead.
+     - the grade's layout record: every class closes without one
+   * - The functional ECO stage of releases 1.1 and 1.2 holds every start
+       cell fixed and so cannot repair timing.
+     - medium
+     - A timing ECO stage repairs the grade's own routed database on
+       extracted parasitics and saves its own database.
+     - flow/timing_eco.tcl in every grade build (nothing missed its margins
+       in the build signed off)
+   * - Placement judged with ideal clocks would pass a layout that fails by
+       15 to 24 ps once the tree is built.
+     - medium
+     - The placement's class report counts 24 ps of clock cost; detailed
+       routing starts only from -15 ps or better at global route, with the
+       real tree.
+     - the grade's layout record, slack by class at each stage
+   * - ``make signoff`` built and checked only releases 1.0 to 1.2; the
+       grade would never be signed or its own checks run.
+     - high
+     - The grade is a fourth level of ``make signoff``: its sign-off run and
+       every own check on its database.
+     - the clean make signoff of the README's commit
+   * - The grade's build passed no period to the sequence check, so its
+       netlist would have run at 1 ns, where the reset-flag fault hides and
+       the run is 9,079 cycles shorter.
+     - high
+     - The grade's build sets ``SIM_PERIOD_NS`` to 0.909 for every own
+       simulation, the checks fail if the bench does not report that period,
+       and they take the grade's patched bench and models.
+     - check-sequence on the grade: 0.909 ns, 99,850 core cycles from each of
+       four starts
+   * - The kit's RVT SIMPLE library at FF is a later edition than at SS, and
+       its XOR2 and XNOR2 arcs from pin A are grouped otherwise, so a
+       session with both corners leaves them untimed at FF (STA-1122 in
+       every log). The flow's hold repair at FF did not see paths through
+       1,046 such cells.
+     - medium
+     - The grade bars the four cells, and its layout runs fail on any arc
+       passed by at one corner. Releases 1.0 to 1.2 keep them; their
+       sign-off, which times FF alone, passed hold at +13.0 ps.
+     - the grade's stage logs; its sign-off hold at FF
+   * - The layout stages timed gates whose inputs carry one signal as
+       switching together, while the sign-off timer takes them one by one,
+       so the flow's margins rested on a pessimism of up to 26 ps.
+     - medium
+     - The grade's stages source the timer settings of the sign-off
+       comparisons.
+     - the grade's sign-off run against the flow's last report
+   * - The timing ECO called the layout tool's own routed repair, and the
+       stages its own extraction option, from the flow scripts.
+     - medium
+     - Both stand as procedures in ``tools/layout_steps.tcl``, which the
+       flow and the check scripts source.
+     - not run with another layout tool
+   * - After a div4 reset the report unit can send the loops' last report a
+       second time: it clears its token acknowledge at the div4 reset, while
+       the loops clear their token request only at the combined reset.
+     - medium
+     - None in the grade, whose RTL takes only the reset-flag fix. Listed as
+       a known fault of every release, for the next change of the RTL and
+       the specification.
+     - the reset-flag probe counts the copies (1,901 at 1 ns); not judged
 
 Risks
 -----
