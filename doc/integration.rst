@@ -500,12 +500,68 @@ by the new chain order. Its floorplan, pin assignment and supply connection
 need no change. Firmware follows the interface's new rules after a combined
 reset and a div4 reset (Doubs-PRP interface, section Resets).
 
+Release 1.3 (1.1 GHz grade)
+---------------------------
+
+Release 1.3 is the 1.1 GHz grade: release 1.2's RTL with the reset-flag fix,
+synthesized, placed, clock-tree built and routed again with ``clk_core`` at
+909 ps (Doubs-PRP release notes, release 1.3). ``make grade-views`` writes
+its hand-off set into ``build/doubs_prp_1g1/views/``, with the same file
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.2
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte: the die, the pins and the pin order are
+       release 1.2's, and the abstract's obstructions are the same.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - Resolved at ``CORE_PERIOD_PS`` = 909: ``clk_core`` at 909 ps with a
+       high phase of 454.5 ps, the divided clocks at 1,818 and 3,636 ps,
+       setup uncertainties of 27.3, 54.6 and 109.1 ps. The port budgets in
+       ns are the same. The reference registers are the grade's own:
+       ``u_sample_in.word_data[47]`` for the div2 ports at 273.1 ps (SS),
+       ``u_loops.corr_p[22]`` for the div4 ports at 273.3 ps and
+       ``u_correlator.g_lane[20].u_lane.acc_i[25]`` for ``clk_core`` at
+       264.8 ps.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - A new layout: 60,343 logic cells (release 1.2: 60,090), new
+       placement, clock trees and routing.
+   * - scan order
+     - Eight chains of 1,646 or 1,647 flops, stitched anew by place. A test
+       program must be generated again from ``scan_chains.rpt`` and the
+       netlist.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted from the grade's database.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written at SS and at FF, each in a session of its own. The area is
+       19,425.2 um2 (release 1.2: 19,371.9). The clock tree path from the
+       ``clk_core`` pin reads 218.8 to 287.6 ps at SS and 130.5 to 172.8 ps
+       at FF at the smallest input slew (rising edge), 13 to 18 ps more at
+       SS than the 1.0 GHz figures in section Clocks and strobe. The
+       top-level check of one path of each port
+       group passes at both corners with the new views.
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written from the grade's database; the sequence report runs at
+       0.909 ns.
+
+The top level takes release 1.3 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, with the constraints
+resolved at 909 ps, and the scan test program. Its floorplan, pin assignment
+and supply connection need no change. The top's own clock must then run the
+block's ``clk_core`` at 909 ps, and its tree must balance against the new
+clock tree path.
+
 Status
 ------
 
-Releases 1.0, 1.1 and 1.2 are not signed off, and the README gives their
-state against each target. The views of release 1.0 are those that ``make views``
+Releases 1.0 to 1.3 are not signed off, and the README gives their state
+against each target. The views of release 1.0 are those that ``make views``
 writes from the routed database of commit 2a1a491, those of release 1.1
-come from ``make eco-views`` and those of release 1.2 from ``make
-eco2-views``. Note that they come from the flow's own
+come from ``make eco-views``, those of release 1.2 from ``make eco2-views``
+and those of release 1.3 from ``make grade-views``. Note that they come from the flow's own
 extraction and timing, not from the sign-off command's.
