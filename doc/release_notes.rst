@@ -9,6 +9,84 @@ second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
 clock and a die of 231.498 x 155.790 um.
 
+Release 1.3 (1.1 GHz grade)
+---------------------------
+
+Release 1.3 is the block's 1.1 GHz speed grade, level ``doubs_prp_1g1``:
+``clk_core`` at 909 ps, ``clk_div2`` at 1,818 ps and ``clk_div4`` at
+3,636 ps, with the same modes, port budgets and limits as the 1.0 GHz
+block. It has release 1.2's RTL with one fix, and it was implemented again
+from synthesis on release 1.2's die, pins and pin order, so the top level
+swaps the views without a floorplan change. Placement, clock trees and
+routing are its own (``make grade``).
+
+The fix concerns the sticky reset flag. A div4 reset after CONTROL stop,
+while the core still processed a slot of the last occasion, reported that
+slot without the flag that the specification's section Resets gives it,
+because ``prp_config`` set the flag only while the schedule ran or a packet
+was open. The flag is now set also while a slot is still in the core or the
+accumulation banks (third patch, ``eco/reset_flag.patch``, after release
+1.2's two). The sequence run found it at 909 ps, and a probe that sweeps the
+reset's time, the stop point, back-pressure, satellites and delays found it
+at 1.0 GHz as well (run record "Reset flag after a div4 reset that follows
+CONTROL stop").
+
+Known fault of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset-flag fault is reachable at 1.0 GHz on releases 1.0, 1.1 and 1.2,
+with identical results on the three. The probe reached the condition at
+4,446 of 5,849 points and found reports without the flag at 4,149 of them,
+in every setting of the sweep. The simplest case: one satellite (delay
+40), CONTROL stop right after the run, no back-pressure, and a div4 reset
+83 div4 cycles after the stop; slot 0's report of symbol 51 leaves with
+flags 00. Firmware that resets the div4 domain after a stop should discard
+the reports of the stopped occasion that follow the reset, or clear the
+flags only after them, until the 1.0 GHz line takes the fix.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Synthesis at 909 ps keeps registers, latches and clock gates off SLVT and
+bars four RVT XOR2 and XNOR2 cells, whose fast-corner arcs the kit's
+library groups otherwise. The repair after the clock tree closes every
+class that missed on release 1.2's database at 909 ps; no useful skew and
+no RTL pipeline change were needed. A timing ECO on extracted parasitics
+found nothing under its margins, and a leakage recovery moved 3,474 logic
+cells one threshold up where they had setup slack at SS. The run records
+"Implementation plan of the 1.1 GHz grade" and "The 1.1 GHz grade from
+synthesis to the routed database" give the settings and the slack by class
+at every stage.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Release 1.3 is **not signed off**: the sign-off command gives OPEN, with
+only the mutation bar open (25 of 30, the survivors of releases 1.0 to 1.2,
+none in the fix's lines). It passes 28 checks, among them the frozen check
+against release 1.2's ports, pins, pin order and outline, timing at SS and
+FF in both modes (setup +14.5 ps at SS, hold +5.1 ps at FF in the shift mode
+and +11.5 ps in the functional mode), the gate simulations of both netlists,
+equivalence, DRC, LVS and the IR drop (1.73%, with 3.3 mW for every 256x128
+and 256x64 macro and 1.1 mW for the state table). Every own check passes on
+its database at 909 ps: the idle share is 14.2% at SS (13.0% typical), SLVT
+1.1% of cells, insertion delay at most 287.6 ps and skew at most 56.4 ps
+across a crossing at SS.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The mutation bar (``doubs_prp_1g1:mutants``).
+* After a div4 reset the report unit can send the loops' last report a
+  second time, since it clears its token acknowledge at the div4 reset while
+  the loops clear their request only at the combined reset. Every release
+  has it, the grade too; the specification does not cover it yet. The
+  reset-flag probe counts the copies (1,901 at 1.0 ns, 3,025 at 0.909 ns).
+* The sequence run at 909 ps takes 99,850 core cycles, 150 under the
+  100,000 of the check.
+* The static IR drop is computed at the sign-off command's typical power
+  corner, not at SS.
+
 Release 1.2
 -----------
 
@@ -102,8 +180,8 @@ What stays open
   powerup run.)
 * A div4 reset after CONTROL stop, while the core still processes a slot of
   the last occasion, reports that slot without the reset flag that the
-  specification gives it (section Resets). The sequence run shows it at the
-  1.1 GHz grade's period; all three releases have it.
+  specification gives it (section Resets). All three releases have it at
+  1.0 GHz too (see release 1.3, known fault of releases 1.0 to 1.2).
 * The known limitations of release 1.0 below, except those that releases 1.1
   and 1.2 fix.
 

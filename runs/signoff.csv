@@ -14,6 +14,21 @@ doubs_prp,setup_slack_ns,0.033662
 doubs_prp,synth_cells,54035
 doubs_prp,timed_endpoints,55038
 doubs_prp,wire_length_um,342587
+doubs_prp_1g1,bench_switch_cycles,9
+doubs_prp_1g1,bench_symbol_cycles,8264
+doubs_prp_1g1,cell_area_um2,9652.15
+doubs_prp_1g1,core_area_um2,34410.7
+doubs_prp_1g1,die_area_um2,36065.1
+doubs_prp_1g1,excepted_endpoints,12
+doubs_prp_1g1,exceptions,8
+doubs_prp_1g1,hold_slack_ns,0.005116
+doubs_prp_1g1,max_delays_ns,0.909
+doubs_prp_1g1,period_ns,0.909
+doubs_prp_1g1,power_mw,74.249
+doubs_prp_1g1,setup_slack_ns,0.014548
+doubs_prp_1g1,synth_cells,55351
+doubs_prp_1g1,timed_endpoints,55086
+doubs_prp_1g1,wire_length_um,349699
 doubs_prp_eco,bench_switch_cycles,9
 doubs_prp_eco,bench_symbol_cycles,8264
 doubs_prp_eco,cell_area_um2,9587.21
