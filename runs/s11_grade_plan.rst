@@ -62,6 +62,10 @@ Synthesis
   54,833 cells and 49 ps. Higher effort gave the same netlist. We take the
   third, whose miss the layout's repair is expected to close, as at 1.0 GHz
   where the estimate's +6 ps became +33.7 ps at sign-off.
+- After the review, four RVT cells (XOR2x1, XOR2x2, XNOR2x1, XNOR2x2) are
+  barred as well, since the kit's FF library times their arcs from pin A
+  otherwise than the SS one and a session with both corners would leave
+  them untimed at FF. Synthesis then gives 55,360 cells and a 53 ps miss.
 - Register policy, kept hierarchy and the free clock gate stay as released,
   so that the netlist pairs register by register with the RTL.
 
@@ -132,6 +136,20 @@ Routing and closure
 - No RTL change is made. If setup at SS cannot be met after three
   different, well-founded attempts, the miss is listed with its best figure
   and the RTL change that would reach the target.
+
+Changes after the review
+------------------------
+
+The review of this plan (review table, section 1.1 GHz grade's
+implementation) found five faults, all taken in before the layout that was
+signed off: the grade joins ``make signoff`` as a fourth level; its own
+simulations run at 0.909 ns (``SIM_PERIOD_NS``) on its patched bench; the
+four RVT cells above are barred and every layout run fails on an arc passed
+by at one corner; the stages time with the timer settings of the sign-off
+comparisons (``USE_TIMER_SETTINGS``); and the layout tool's own commands
+stand in ``tools/layout_steps.tcl``. With the sign-off timer's settings the
+timing ECO's margins of 5 and 12 ps were kept. Trial layouts of about a
+minute each were run while this plan was written, before the review.
 
 Checks on the grade
 -------------------
