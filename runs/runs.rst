@@ -152,3 +152,25 @@ wires are estimated from placement.
      - 0
      - as run 8
      - `Testbench at the 1.1 GHz grade's period <s08_grade_bench.rst>`_
+   * - 11 (1.1 GHz grade, trials)
+     - uncommitted flow between 8c558d8 and 5fb3b1a
+     - grade from synthesis to route at 909 ps, sign-off slack, electrical and frozen checks only; the first trials ran on a netlist with 204 SLVT flops that the grade's settings did not make, and were discarded
+     - 32
+     - +29.8 (SS, first trial), +14.5 (SS, with leakage recovery)
+     - 0
+     - +12.5 (FF)
+     - 0
+     - not read
+     - 9,708 logic
+     - `The 1.1 GHz grade from synthesis to the routed database <s12_grade_layout.rst>`_
+   * - 12 (release 1.3, 1.1 GHz grade)
+     - 5fb3b1a (flow), edcb896 (record)
+     - grade from synthesis through timing ECO and leakage recovery, full sign-off with the record row, every own check at 0.909 ns
+     - 32
+     - +14.5 (SS)
+     - 0
+     - +5.1 (FF shift), +11.5 (FF func)
+     - 0
+     - 0
+     - 9,652 logic
+     - `The 1.1 GHz grade from synthesis to the routed database <s12_grade_layout.rst>`_
