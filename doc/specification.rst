@@ -393,8 +393,9 @@ Speed grade
 
 A faster product of the modem clocks the core at 1.1 GHz from the same clock
 controller, with the dividers as they are. The grade, level
-``doubs_prp_1g1``, is release 1.2's RTL and testbench, implemented again from
-synthesis with ``clk_core`` at 909 ps. Its die, pins and pin order are release
+``doubs_prp_1g1`` (release 1.3), is release 1.2's RTL with the reset flag's
+condition of section Resets, and release 1.2's testbench, implemented again
+from synthesis with ``clk_core`` at 909 ps. Its die, pins and pin order are release
 1.2's, so the top level swaps the views without a floorplan change, while
 placement and clock trees are its own. Both modes' constraints take the core
 period from one variable, and the divided periods, the setup margins and the
@@ -464,7 +465,9 @@ of them, waits for the next window between symbols.
 
 Leakage counts in the idle share, and at SS an SLVT cell leaks several times
 more than at the typical corner. The grade therefore puts SLVT only on the
-cones that fail, not on whole units, and its idle share is measured at SS.
+logic of cones that fail, not on whole units, keeps registers, latches and
+clock gates off SLVT, and gives cells with setup margin back a higher
+threshold after routing. Its idle share is measured at SS.
 
 Resets
 ------
