@@ -7,7 +7,8 @@ satellite's predicted delay and phase, correlates them against a sign replica
 at 32 lags, adds the lag sums coherently across PRS occasions and closes
 second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
-clock and a die of 231.498 x 155.790 um.
+clock and a die of 231.498 x 155.790 um. Release 1.3 is its 1.1 GHz grade on
+the same die and pins.
 
 Release 1.3 (1.1 GHz grade)
 ---------------------------
