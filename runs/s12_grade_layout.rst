@@ -192,7 +192,8 @@ not move, and no cell moved into a barred cell.
 .. list-table::
    :header-rows: 1
 
-   * - after the timing ECO
+   * - figure
+     - after the timing ECO
      - after the recovery
    * - standard-cell leakage at SS, default activity
      - 263.6 uW
@@ -206,10 +207,19 @@ not move, and no cell moved into a barred cell.
    * - worst hold at FF (flow)
      - +13.1 ps
      - +13.1 ps
+   * - idle share at SS, activity at 909 ps
+     - 14.5% (3.41 of 23.60 mW)
+     - 14.2% (3.32 of 23.42 mW)
+   * - idle leakage at SS
+     - 0.41 mW
+     - 0.31 mW
 
 In all, 3,474 cells moved up: 1,268 from SLVT to LVT and 2,206 from LVT to
-RVT. The idle share at SS and the sign-off figures of the result are in the
-run record of the grade's sign-off.
+RVT. The idle share before the recovery was measured once, on the netlist
+of ``results/6_timing_eco.odb`` with the same scripts and windows as
+``check-idle-power`` (by hand, not by a make target). Both idle leakage
+figures lie under the plan's budget of 0.61 mW. The sign-off figures of the
+result are in the run record "Sign-off of release 1.3".
 
 What was not done
 -----------------
