@@ -174,3 +174,14 @@ wires are estimated from placement.
      - 0
      - 9,652 logic
      - `The 1.1 GHz grade from synthesis to the routed database <s12_grade_layout.rst>`_
+   * - 13 (releases 1.0 to 1.3)
+     - edcb896
+     - the four releases rebuilt from an empty build folder (DEFs equal to runs 10 and 12), sign-off of the four configurations and own checks on the four
+     - 32
+     - +33.7 (1.0 to 1.2), +14.5 (1.3, SS)
+     - 0
+     - +13.0 (1.0 to 1.2), +5.1 (1.3, FF shift)
+     - 0
+     - 0
+     - as runs 8 and 12
+     - `Sign-off of release 1.3 <s13_grade_signoff.rst>`_
