@@ -197,7 +197,10 @@ numpy for the model.
 | `make picture`, `make eco-picture`, `make eco2-picture` | pictures of the routed layout, and of each ECO with its cells marked |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
-when the content of their inputs changes.
+when the content of their inputs changes. The landing check took 18 min on a
+fresh clone with an empty home folder (it builds releases 1.0 to 1.2 to
+place the grade on release 1.2's pins), and `make signoff` 118 min from an
+empty build folder.
 
 ## Layout of the repository
 
