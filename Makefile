@@ -304,6 +304,59 @@ eco2-check:
 eco2-bench: $(ECO2_SRC)/design.json
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench -j $(SIGNOFF_JOBS)
 
+# ECO FOR RELEASE 1.4
+# Release 1.2's two patches, the grade's reset-flag patch, then the fourth
+# patch, which completes the flag's condition and mends the report token
+# handshake, on a copy of their own. The change is made on release 1.2's
+# routed database.
+ECO3_PATCH     := eco/report_once.patch
+ECO3_SRC       := build/eco3/src
+ECO3_CONFIG    := signoff/doubs_prp_eco3.toml
+ECO3_BUILD_DIR := build/$(DESIGN)_eco3
+ECO3_START_DB  := $(ECO2_BUILD_DIR)/route/$(DESIGN).odb
+
+.PHONY: eco3-src eco3-bench eco3-synth eco3 eco3-views eco3-equivalence eco3-check
+
+build/eco3/hash/src.hash: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(ECO3_PATCH) $(ECO_SOURCES),)
+
+$(ECO3_SRC)/design.json: build/eco3/hash/src.hash
+	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
+	cp -r rtl tb design.json $(ECO3_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO2_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(GRADE_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO3_PATCH)
+	sed -i -e 's|"rtl/|"$(ECO3_SRC)/rtl/|' -e 's|"tb/doubs|"$(ECO3_SRC)/tb/doubs|' $@
+
+eco3-src: $(ECO3_SRC)/design.json
+
+ECO3_DIRS      := BUILD_DIR=$(ECO3_BUILD_DIR) RESULTS_DIR=$(ECO3_BUILD_DIR)/results LOG_DIR=$(ECO3_BUILD_DIR)/logs \
+                  REPORTS_DIR=$(ECO3_BUILD_DIR)/reports HASH_DIR=$(ECO3_BUILD_DIR)/hash ROUTE_DIR=$(ECO3_BUILD_DIR)/route \
+                  VIEWS_DIR=$(ECO3_BUILD_DIR)/views
+ECO3_MAKE       = $(MAKE) --no-print-directory $(ECO3_DIRS) ECO_START_DB=$(ECO3_START_DB) ECO_PREFIX=eco3 \
+                  RTL_FILES="$(addprefix $(ECO3_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+                  SIM_BENCH_DIR=$(ECO3_SRC)/tb CONFIG=$(ECO3_CONFIG)
+
+eco3-synth: $(ECO3_SRC)/design.json
+	$(ECO3_MAKE) synth
+
+eco3: $(ECO3_SRC)/design.json eco2
+	$(ECO3_MAKE) route gds
+
+eco3-views: eco3 views
+	$(ECO3_MAKE) views
+
+eco3-equivalence: eco3
+	$(ECO3_MAKE) equivalence-route
+
+# One own check on release 1.4's database (make eco3-check CHECK=check-scan).
+eco3-check:
+	$(ECO3_MAKE) $(CHECK)
+
+eco3-bench: $(ECO3_SRC)/design.json
+	$(SIGNOFF) run $(ECO3_CONFIG) --only lock,design,bench --out build/signoff/eco3_bench -j $(SIGNOFF_JOBS)
+
 # 1.1 GHZ SPEED GRADE
 # Release 1.2's sources with the reset-flag fix as a third patch, and the
 # core clock at the grade's period. The constraints take the same period

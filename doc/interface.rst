@@ -414,11 +414,18 @@ Flags
    * - 5
      - reset
      - a single-domain reset that cut a packet or a period, or that came
-       while a slot was still in the core or the accumulation banks
+       while a slot was held between its staging and its report
      - sticky
 
 Sticky flags are cleared by a CONTROL packet with bit 1 set, and by the
 combined reset except for time-base lost, which the combined reset sets.
+
+A result header carries the sticky flags as they stand when it is built. A
+reset that the block registers after that is marked in the following
+reports, so firmware reads the reset flag of the next report too before it
+trusts a report that left around a reset. After a div4 reset a report that
+the loops or the report held is dropped, and none is ever sent twice
+(Doubs-PRP specification, section Resets).
 
 Resets
 ------

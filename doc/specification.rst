@@ -580,13 +580,46 @@ A reset of one domain alone has these effects.
        correlated and accumulated, and its result is reported with the reset
        flag.
 
-A reset of one domain alone sets the sticky reset flag when it comes while
-the schedule runs, while a packet is open on a stream or not yet written, or
-while a slot is still in the core or the accumulation banks. The last
-condition holds after CONTROL stop too, until the report has taken the
-slot's sums, so the slot that the core finishes after a div4 reset is
-reported with the flag. Releases 1.0 to 1.2 leave out the last condition
-(see the release notes, known faults).
+A slot is held from its staging until the report has taken its sums: in the
+staging registers, in the sequencer, in the accumulation banks, in the loops'
+update and token, and in the report until the last lane of its result packet
+has been read from the banks (a header waiting on ``res_tready`` included). A
+reset of one domain alone sets the sticky reset flag when it comes while the
+schedule runs, while a packet is open on a stream or not yet written, or
+while a slot is held. The last condition holds after CONTROL stop too. The
+flag is set on the first div4 edge of a div4 reset, and on the second div4
+edge after a core or div2 logic reset begins. A result header takes the flag
+as it stands when the header is built, so a reset that the flag registers
+after that marks only the following reports.
+
+A loop period's report leaves the block at most once after any reset, an
+idle block's included. What happens to a report that is pending when a
+domain's reset begins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - pending report
+   * - core
+     - Sent once, with the reset flag. The loops and the report are not
+       reset, and the slot that the core was processing is reported with
+       the sums described above.
+   * - div2
+     - Sent once, with the reset flag. Its sums are undefined, as described
+       above.
+   * - div4
+     - Dropped where the loops were updating it or held its token, or where
+       the report held it, and a result packet cut short is closed by an
+       error beat. A slot still in the core or the accumulation banks is
+       reported after the reset, once, with the reset flag.
+   * - combined
+     - Dropped, with every slot held.
+
+Releases 1.0 to 1.2 leave out the held slot from the flag's condition and
+can send the loops' last report a second time after a div4 reset. Release
+1.3 (the 1.1 GHz grade) takes only the sequencer and the banks into the
+condition and keeps the second fault (see the release notes, known faults).
 
 An input packet cut by a reset that closes its port (the domain's own, or the
 core's for the sample and replica streams) is discarded up to and including

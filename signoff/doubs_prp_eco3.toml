@@ -1,0 +1,89 @@
+include = "signoff/doubs_prp.limits.toml"
+design = "build/eco3/src/design.json"
+patience = 3
+
+[files]
+synth = "build/doubs_prp_eco3/results/1_synth.v"
+def = "build/doubs_prp_eco3/route/doubs_prp.def"
+gds = "build/doubs_prp_eco3/route/doubs_prp.gds"
+
+# THE START
+# Release 1.2's routed database, which the top level holds: its ports, pins
+# and their order, outline, clock trees and every placed cell stay as they
+# are.
+[frozen]
+start = "build/doubs_prp_eco2/route/doubs_prp.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "release 1.4 is a functional ECO on release 1.2's routed database"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/doubs_prp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/doubs_prp_shift.sdc"]
+
+# PORT DRIVERS AND LOADS
+# Every input, clocks included, is driven by a BUFx4 and every output sees
+# 4 fF, in both modes.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In the functional mode scan_en = 0 blocks the chains, so the scan ports
+# only need a budget that any flop meets against the core clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In the shift mode the tester drives and samples every port with 30% of the
+# shift period on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco3/src/tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco3/src/tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["build/eco3/src/tb/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the eight chains stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
+modes = ["func"]
+reason = "each domain's reset pin is asynchronous and enters a two-flop synchronizer on its own free branch"
+
+# RELEASE 1.2'S FAULTS
+# Each fix of release 1.4, undone in the patched copy, must make the bench
+# fail: the reset flag's condition of release 1.2, and the token request
+# that only the combined reset clears.
+[[fault]]
+patch = "eco/fault_1_2_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/fault_1_2_token.patch"
+fails = "bench"
