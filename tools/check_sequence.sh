@@ -87,6 +87,10 @@ for state in $starts; do
         misses=$(sed -n -E 's/^Monitor misses: ([0-9]+)$/\1/p' "$part")
         if [ -z "$cycles" ]; then
             found="$found; run length not reported"
+        # The bound is the specification's: the sequence runs in a workload
+        # under 100,000 core cycles. The DFE paces the workload in time, so
+        # it lasts about 90.8 us at either grade, 90,771 cycles at 1.0 ns and
+        # 99,850 at 0.909 ns, 150 under the bound.
         elif [ "$cycles" -gt 100000 ]; then
             found="$found; $cycles core cycles, over 100000"
         fi
