@@ -31,7 +31,7 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench eco-bench eco2-bench grade-bench grade-bench-1000 mutants place check-floorplan equivalence early \
+ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 mutants place check-floorplan equivalence early \
     grade-place grade-floorplan grade-equivalence grade-early
 
 clean: flow-clean
@@ -165,21 +165,24 @@ OWN_CHECKS     := check-scan check-xprop check-clocks check-sequence check-clock
                   check-floorplan equivalence-route
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
-# Releases 1.0, 1.1 and 1.2 and the 1.1 GHz grade (release 1.3) are all
-# built, and each gets the sign-off command with its own configuration and
-# every own check on its own database. The three releases' sign-off runs go
-# side by side, then the grade's beside the releases' own checks, which
-# leaves the memory of three runs at most, then the grade's own checks. Only
-# SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss here.
+# Releases 1.0, 1.1, 1.2 and 1.4 and the 1.1 GHz grade (release 1.3) are
+# all built, and each gets the sign-off command with its own configuration
+# and every own check on its own database. The sign-off runs of releases 1.0
+# to 1.2 go side by side, then those of the grade and release 1.4 beside the
+# first three releases' own checks, which leaves the memory of three runs at
+# most, then the own checks of the grade and release 1.4. Only SIGNOFF PASS
+# counts; OPEN (misses on the pending list) is a miss here.
 ECO_LOG_DIR  = $(ECO_BUILD_DIR)/logs
 ECO2_LOG_DIR = $(ECO2_BUILD_DIR)/logs
+ECO3_LOG_DIR = $(ECO3_BUILD_DIR)/logs
 GRADE_LOG_DIR = $(GRADE_BUILD_DIR)/logs
-SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log $(ECO2_LOG_DIR)/signoff.log $(GRADE_LOG_DIR)/signoff.log
+SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log $(ECO2_LOG_DIR)/signoff.log $(GRADE_LOG_DIR)/signoff.log \
+               $(ECO3_LOG_DIR)/signoff.log
 
-signoff: gds views eco-views eco2-views grade-views
-	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) $(GRADE_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
+signoff: gds views eco-views eco2-views grade-views eco3-views
+	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) $(GRADE_LOG_DIR) $(ECO3_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) > $(LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO2_LOG_DIR)/signoff.log 2>&1 & wait
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) > $(GRADE_LOG_DIR)/signoff.log 2>&1 & \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) > $(GRADE_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO3_LOG_DIR)/signoff.log 2>&1 & \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(LOG_DIR)/own_$$check.log 2>&1 || echo "1.0 $$check" >> $(SIGNOFF_MISSES); \
 	done & \
@@ -192,13 +195,17 @@ signoff: gds views eco-views eco2-views grade-views
 	wait
 	@for check in $(OWN_CHECKS); do \
 	  $(GRADE_MAKE) $$check > $(GRADE_LOG_DIR)/own_$$check.log 2>&1 || echo "1.3 $$check" >> $(SIGNOFF_MISSES); \
-	done
+	done & \
+	for check in $(OWN_CHECKS); do \
+	  $(ECO3_MAKE) $$check > $(ECO3_LOG_DIR)/own_$$check.log 2>&1 || echo "1.4 $$check" >> $(SIGNOFF_MISSES); \
+	done & \
+	wait
 	@for log in $(SIGNOFF_LOGS); do \
 	  tail -1 $$log; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "sign-off verdict in $$log: $$(tail -1 $$log | cut -c1-40)" >> $(SIGNOFF_MISSES); \
 	done
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "PASS signoff: the four sign-off runs and every own check on the four databases"
+	@echo "PASS signoff: the five sign-off runs and every own check on the five databases"
 
 # ECO FOR RELEASE 1.1
 # Release 1.0's RTL and benches stay as they are, so the targets above still
@@ -336,7 +343,7 @@ ECO3_DIRS      := BUILD_DIR=$(ECO3_BUILD_DIR) RESULTS_DIR=$(ECO3_BUILD_DIR)/resu
                   VIEWS_DIR=$(ECO3_BUILD_DIR)/views
 ECO3_MAKE       = $(MAKE) --no-print-directory $(ECO3_DIRS) ECO_START_DB=$(ECO3_START_DB) ECO_PREFIX=eco3 \
                   RTL_FILES="$(addprefix $(ECO3_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
-                  SIM_BENCH_DIR=$(ECO3_SRC)/tb CONFIG=$(ECO3_CONFIG)
+                  SIM_BENCH_DIR=$(ECO3_SRC)/tb ECO_MODE_TIMING=1 CONFIG=$(ECO3_CONFIG)
 
 eco3-synth: $(ECO3_SRC)/design.json
 	$(ECO3_MAKE) synth
