@@ -544,7 +544,8 @@ A reset of one domain alone has these effects.
    * - core
      - The ring reader, datapath, correlator, replica reader and sequencer
        clear, both replica buffers are emptied, and the symbol in progress is
-       abandoned. The sample and replica
+       abandoned. The correlator's shadow, which holds the last dumped slot's
+       sums until the banks have taken them, is kept. The sample and replica
        ports close, so samples offered meanwhile are refused and the
        time-base-lost flag is set. A reset that falls into the transfer of a
        slot's lane sums to the accumulation banks (about 130 core cycles
@@ -586,7 +587,8 @@ update and token, and in the report until the last lane of its result packet
 has been read from the banks (a header waiting on ``res_tready`` included). A
 reset of one domain alone sets the sticky reset flag when it comes while the
 schedule runs, while a packet is open on a stream or not yet written, or
-while a slot is held. The last condition holds after CONTROL stop too. The
+while a slot is held, at any edge while the reset lasts. The last condition
+holds after CONTROL stop too. The
 flag is set on the first div4 edge of a div4 reset, and on the second div4
 edge after a core or div2 logic reset begins. A result header takes the flag
 as it stands when the header is built, so a reset that the flag registers
@@ -602,19 +604,24 @@ domain's reset begins:
    * - reset
      - pending report
    * - core
-     - Sent once, with the reset flag. The loops and the report are not
-       reset, and the slot that the core was processing is reported with
-       the sums described above.
+     - Sent once. The loops and the report are not reset. A slot whose lane
+       sums have reached the correlator's shadow is still drained into the
+       banks after the reset, and a slot cut before that gets a skip record,
+       so each slot of the occasion is reported once.
    * - div2
-     - Sent once, with the reset flag. Its sums are undefined, as described
-       above.
+     - Sent once. The sums of the period that the reset cuts are undefined,
+       as described above.
    * - div4
      - Dropped where the loops were updating it or held its token, or where
-       the report held it, and a result packet cut short is closed by an
-       error beat. A slot still in the core or the accumulation banks is
-       reported after the reset, once, with the reset flag.
+       the report held it. A result packet that has begun to leave is cut
+       and closed by an error beat. A slot still staged, in the core or in
+       the accumulation banks is reported after the reset, once.
    * - combined
      - Dropped, with every slot held.
+
+In each row a report whose header is built from the edge on which the flag
+is set carries the flag, and one built before it leaves without it and the
+next report carries it.
 
 Releases 1.0 to 1.2 leave out the held slot from the flag's condition and
 can send the loops' last report a second time after a div4 reset. Release

@@ -1,7 +1,15 @@
 diff -ru a/rtl/doubs_prp.v b/rtl/doubs_prp.v
 --- a/rtl/doubs_prp.v
 +++ b/rtl/doubs_prp.v
-@@ -571,6 +571,8 @@
+@@ -314,6 +314,7 @@
+     ) u_correlator (
+         .clk          (clk_core_gated),
+         .rst          (rst_core),
++        .rst_all      (rst_all_core),
+         .dump_info    ({7'd0, dump_info}),
+         .dump_sym     (dump_sym),
+         .dr_valid     (dr_valid),
+@@ -571,6 +572,8 @@
          .res_packet_open (res_packet_open),
          .core_busy       (seq_busy),
          .accum_busy      (accum_busy),
@@ -68,6 +76,74 @@ diff -ru a/rtl/prp_config.v b/rtl/prp_config.v
      always @(posedge clk) begin
          if (rst_all) begin
              bad_packet <= 1'b0;
+diff -ru a/rtl/prp_correlator.v b/rtl/prp_correlator.v
+--- a/rtl/prp_correlator.v
++++ b/rtl/prp_correlator.v
+@@ -4,6 +4,7 @@
+ ) (
+     input  wire              clk,
+     input  wire              rst,
++    input  wire              rst_all,
+ 
+     // SATELLITE SWITCH
+     input  wire [15:0]       dump_info,
+@@ -116,7 +117,6 @@
+             settle_s4 <= {QUARTERS{1'b0}};
+             dump_s5 <= {QUARTERS{1'b0}};
+             shift_s3 <= {QUARTERS{1'b0}};
+-            done_s3 <= 1'b0;
+         end else begin
+             valid_s2 <= {QUARTERS{valid_s1}};
+             first_s2 <= {QUARTERS{first_s1}};
+@@ -125,16 +125,24 @@
+             settle_s4 <= settle_s3;
+             dump_s5 <= settle_s4;
+             shift_s3 <= {QUARTERS{shadow_shift & div2_tick}};
+-            done_s3 <= (shadow_done ^ done_seen) & div2_tick;
+         end
+     end
+ 
+     // The drain's end is a toggle from the accumulation side, which only the
+-    // combined reset clears, so a core reset takes its current value.
++    // combined reset clears. A core reset alone keeps a dumped shadow for
++    // the banks, so the toggle is still taken during that reset.
+     reg done_seen;
+ 
+     always @(posedge clk) begin
+-        if (rst | div2_tick) begin
++        if (rst_all) begin
++            done_s3 <= 1'b0;
++        end else begin
++            done_s3 <= (shadow_done ^ done_seen) & div2_tick;
++        end
++    end
++
++    always @(posedge clk) begin
++        if (rst_all | div2_tick) begin
+             done_seen <= shadow_done;
+         end
+     end
+@@ -202,7 +210,7 @@
+     end
+ 
+     always @(posedge clk) begin
+-        if (rst) begin
++        if (rst_all) begin
+             shadow_info <= 16'd0;
+         end else if (dump_s5[0]) begin
+             shadow_info <= info_run;
+@@ -216,8 +224,10 @@
+     end
+ 
+     // SHADOW STATUS
++    // A shadow is handed to the banks when it is dumped, and a core reset
++    // alone does not take it back.
+     always @(posedge clk) begin
+-        if (rst) begin
++        if (rst_all) begin
+             shadow_valid <= 1'b0;
+         end else if (dump_s5[0]) begin
+             shadow_valid <= 1'b1;
 diff -ru a/rtl/prp_loops.v b/rtl/prp_loops.v
 --- a/rtl/prp_loops.v
 +++ b/rtl/prp_loops.v
@@ -84,3 +160,65 @@ diff -ru a/rtl/prp_loops.v b/rtl/prp_loops.v
              rep_tok_req <= 1'b0;
          end else if ((state == ST_TOKEN) & (rep_tok_req == rep_tok_ack)) begin
              rep_tok_req <= ~rep_tok_req;
+@@ -355,7 +358,7 @@
+     always @(posedge clk) begin
+         if (rst_all) begin
+             occ_ack <= 1'b0;
+-        end else if ((state == ST_IDLE) & (occ_req != occ_ack) & (lp_req == lp_ack)) begin
++        end else if (~rst & (state == ST_IDLE) & (occ_req != occ_ack) & (lp_req == lp_ack)) begin
+             occ_ack <= ~occ_ack;
+         end
+     end
+diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
+--- a/rtl/prp_sequencer.v
++++ b/rtl/prp_sequencer.v
+@@ -141,8 +141,11 @@
+     // SLOT IN FLIGHT
+     // A slot is in flight from sw_load until its lanes reach the shadow. The
+     // flags below survive a core reset alone, so a slot cut by that reset
+-    // still gets a skip record and the rest of its symbol is dropped.
++    // still gets a skip record and the rest of its symbol is dropped. A slot
++    // whose shadow was dumped belongs to the banks and gets none.
+     reg         inflight;
++    reg         shadow_seen;            // shadow_valid one edge earlier
++    wire        dumped;
+     reg         tokens_done;
+     reg  [5:0]  inflight_info;          // {last_in_period, last_in_occasion, first_in_period, slot}
+     reg  [15:0] inflight_sym;
+@@ -162,6 +165,15 @@
+     end
+ 
+     assign dump_pending = inflight & ~lost;
++    assign dumped = inflight & tokens_done & shadow_valid & ~shadow_seen;
++
++    always @(posedge clk) begin
++        if (rst_all) begin
++            shadow_seen <= 1'b0;
++        end else begin
++            shadow_seen <= shadow_valid;
++        end
++    end
+ 
+     // SLOT DECISION
+     reg  [15:0] wait_count;
+@@ -358,7 +370,10 @@
+             skip_handoff <= 1'b0;
+             accum_seen <= 1'b0;
+         end else if (rst) begin
+-            lost <= inflight;
++            if (dumped) begin
++                inflight <= 1'b0;
++            end
++            lost <= inflight & ~dumped;
+             if (symbol_seen) begin
+                 drop_valid <= 1'b1;
+                 drop_sym <= last_sym;
+@@ -386,7 +401,7 @@
+                 inflight_sym <= stage_sym;
+             end else if ((state == ST_STREAM) & tok_last) begin
+                 tokens_done <= 1'b1;
+-            end else if (inflight & tokens_done & shadow_valid & accum_busy) begin
++            end else if (dumped) begin
+                 inflight <= 1'b0;
+             end
+ 

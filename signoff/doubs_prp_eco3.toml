@@ -78,12 +78,22 @@ reason = "each domain's reset pin is asynchronous and enters a two-flop synchron
 
 # RELEASE 1.2'S FAULTS
 # Each fix of release 1.4, undone in the patched copy, must make the bench
-# fail: the reset flag's condition of release 1.2, and the token request
-# that only the combined reset clears.
+# fail: the reset flag's condition of release 1.2, the token request that
+# only the combined reset clears, the occasion event taken during the
+# loops' reset, and the slot hand-over that a core reset can repeat or
+# lose.
 [[fault]]
 patch = "eco/fault_1_2_flag.patch"
 fails = "bench"
 
 [[fault]]
 patch = "eco/fault_1_2_token.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/fault_1_2_event.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/fault_1_2_shadow.patch"
 fails = "bench"
