@@ -60,13 +60,17 @@ EQUIVALENCE_ROUTE_WALL    ?= 300
 .PHONY: equivalence-route
 equivalence-route: $$(ROUTE_DB)
 	@mkdir -p $(LOG_DIR)
-	EQUIVALENCE_WALL=$(EQUIVALENCE_ROUTE_WALL) tools/equivalence_paired.sh $(NETLIST) $(EQUIVALENCE_ROUTE_NETLIST) \
+	EQUIVALENCE_WALL=$(EQUIVALENCE_ROUTE_WALL) tools/equivalence_paired.sh $(if $(ECO_START_DB),$(PAIRED_NETLIST),$(NETLIST)) \
+	  $(EQUIVALENCE_ROUTE_NETLIST) \
 	  $(EQUIVALENCE_ROUTE_DIR)/paired > $(LOG_DIR)/equivalence_route_paired.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/equivalence_route_paired.log; exit 1; }
 	@grep -q 'Verdict: EQUIVALENT (exit 0):.* register by register' $(LOG_DIR)/equivalence_route_paired.log \
 	  || { echo "equivalence-route: no register-by-register verdict in $(LOG_DIR)/equivalence_route_paired.log"; exit 1; }
 	@grep -h -e 'Verdict:' -e '^equivalence:' -e '"paired"' $(LOG_DIR)/equivalence_route_paired.log
-	EQUIVALENCE_WALL=$(EQUIVALENCE_ROUTE_WALL) $(EQUIVALENCE_TOOL) $(EQUIVALENCE_ROUTE_NETLIST) $(RESULTS_DIR)/1_synth_stages \
+	$(if $(ECO_START_DB),$(PYTHON) scripts/eco_pair_names.py --apply $(PAIRED_MAP) $(EQUIVALENCE_ROUTE_NETLIST) \
+	  $(EQUIVALENCE_ROUTE_DIR)/synth_names.v)
+	EQUIVALENCE_WALL=$(EQUIVALENCE_ROUTE_WALL) $(EQUIVALENCE_TOOL) \
+	  $(if $(ECO_START_DB),$(EQUIVALENCE_ROUTE_DIR)/synth_names.v,$(EQUIVALENCE_ROUTE_NETLIST)) $(RESULTS_DIR)/1_synth_stages \
 	  $(EQUIVALENCE_ROUTE_DIR)/rtl > $(LOG_DIR)/equivalence_route_rtl.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/equivalence_route_rtl.log; exit 1; }
 	@grep -h -e 'Verdict:' -e '^equivalence:' $(LOG_DIR)/equivalence_route_rtl.log
