@@ -594,6 +594,92 @@ found by the reset-flag probe.
        the specification.
      - the reset-flag probe counts the copies (1,901 at 1 ns); not judged
 
+Release 1.4
+-----------
+
+Release 1.4's plan had one review, of the plan's section against the
+requirements, the reset-flag run record, the grade's patch and the units'
+RTL (first two rows and the lesser points below them). A second reviewer,
+who had not written the fix, read the specification's rule and the fourth
+patch's first cut and worked concrete cases through them with a bench of
+their own (last four rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - I1. One satellite, CONTROL stop right after the run, the last slot
+       draining into the banks with the sequencer already clear; a div2
+       reset masks the banks' busy in ``prp_config`` on exactly the edges
+       where it is the only reset seen, so the report leaves with cut sums
+       and no reset flag.
+     - high
+     - ``prp_config`` keeps a copy of the sequencer's and the banks' busy
+       from the last div4 edge with no core or div2 reset in view, and uses
+       it while such a reset lasts.
+     - BENCH_I1
+   * - I2. Loops on, stop after the run; a core reset while the loops read,
+       divide and write after the drain leaves the report without the flag,
+       and a div4 reset drops it silently. The same gap opens while a result
+       header waits on ``res_tready``.
+     - high
+     - The loops' and the report's busy join the flag's condition. The
+       specification states which report a reset then marks (the header
+       rule) and that a div4 reset drops what the loops and the report hold.
+     - BENCH_I2
+   * - Lesser: the release's own goals and a planted fault for each fix; the
+       probe adds settings with the loop period longer than the occasion.
+     - low
+     - In the release's configuration (four planted faults) and the probe's
+       sweep.
+     - PROBE_PM
+   * - R1. The first cut's table of pending reports promised the reset flag
+       on a report whose header already waited on ``res_tready``, which the
+       header rule and the stream protocol cannot give.
+     - medium
+     - The table says which reports carry the flag (headers built from the
+       edge on which it is set); the next report carries it otherwise.
+     - the reviewer's header run; the probe's judgement follows the rule
+   * - R2. A core reset on the edge on which the banks start to drain the
+       last slot's shadow, or one edge later, reports that slot twice: the
+       sequencer still counts it in flight and sends a rescue skip record,
+       and the banks finish the drain as well (offsets 14 and 15 of 0 to
+       40, at 1.0 and 0.909 ns). Every release has it.
+     - high
+     - A slot leaves flight when its shadow is dumped, and the shadow is
+       kept through a core reset alone, so a slot gets either the drain or a
+       rescue record.
+     - reviewer's double run on the fixed RTL: one report at every offset;
+       BENCH_R2
+   * - R3. An occasion event that reaches the loops during their div4 reset
+       is acknowledged and never copied, so a slot in the banks at the reset
+       is not reported (div4 resets 100 to 140 div4 cycles after the stop).
+     - medium
+     - The loops take no event while their reset lasts.
+     - reviewer's div4 sweep on the fixed RTL: one report with the flag at
+       100 to 135; BENCH_R3
+   * - R4. A core reset during a long div2 reset loses the slot in the
+       shadow: the div2 reset forces the banks' busy high, the sequencer
+       drops the slot, the core reset clears the shadow, and the predictor
+       waits for that slot's loop update for ever (only a div4 reset
+       recovers). Every release has it.
+     - high
+     - Fixed by the hand-over of R2: the slot is the banks' once dumped, and
+       the shadow waits through the core reset for the banks.
+     - reviewer's lost run on the fixed RTL: nine headers, the predictor
+       idle after CONTROL stop; BENCH_R4
+
+Two more cases were only reasoned through and stay open: sustained
+back-pressure on the result stream can hold the loops at a token for the
+slot whose header is being built, so the banks' occasion event waits and a
+later dump can overwrite a shadow not yet drained. Power-up and scan exit
+were reasoned through only: the two new registers are cleared by the
+combined reset.
+
 Risks
 -----
 

@@ -3,7 +3,7 @@ design = "build/eco3/src/design.json"
 patience = 3
 
 [files]
-synth = "build/doubs_prp_eco3/results/1_synth.v"
+synth = "build/doubs_prp_eco3/results/1_synth_paired.v"
 def = "build/doubs_prp_eco3/route/doubs_prp.def"
 gds = "build/doubs_prp_eco3/route/doubs_prp.gds"
 
@@ -14,8 +14,39 @@ gds = "build/doubs_prp_eco3/route/doubs_prp.gds"
 [frozen]
 start = "build/doubs_prp_eco2/route/doubs_prp.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "release 1.4 is a functional ECO on release 1.2's routed database"
+except = ["u_config._2875_", "u_correlator._24930_", "u_correlator._24931_",
+          "u_correlator._24932_", "u_correlator._24933_", "u_correlator._24934_",
+          "u_correlator._26768_", "u_correlator._26769_", "u_correlator._26770_",
+          "u_correlator._26771_", "u_correlator._26773_", "u_correlator._26774_",
+          "u_correlator._26775_", "u_loops._4246_", "u_loops._4247_", "u_loops._4249_",
+          "u_sequencer._4871_", "u_sequencer._4942_", "u_sequencer._4944_",
+          "u_config.held_q$_SDFFE_PP0P_", "u_sequencer.shadow_seen$_SDFF_PP0_"]
+reason = "release 1.4 is a functional ECO on release 1.2's routed database; the 19 gates listed are those whose outputs the change replaced (the reset terms of the correlator's shadow status and information, the sequencer's in-flight and lost terms, the loops' token request and occasion acknowledge, and the reset flag's input), and they drive nothing after it; the two registers are the new sinks, each on an existing leaf net of its clock branch (build/doubs_prp_eco3/reports/eco_diff.rpt and eco_registers.rpt list them)"
+
+# ECO TARGETS
+# The bounds are those of the patch that the comparison and its proof give:
+# 37 gates and 2 registers of the new netlist and 2 buffers on scan hops
+# longer than 30 um are added, 19 gates of the start are left driving
+# nothing, and no start cell moves or changes size. NETS_REROUTED
+[[goal]]
+figure = "cells_added"
+max = 41
+
+[[goal]]
+figure = "cells_removed"
+max = 19
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 119
 
 [[mode]]
 name = "func"
