@@ -222,3 +222,463 @@ diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
                  inflight <= 1'b0;
              end
  
+diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
+--- a/tb/doubs_prp_tb.sv
++++ b/tb/doubs_prp_tb.sv
+@@ -190,6 +190,13 @@
+   longint block_count = 0;
+   longint time_offset = 0;
+ 
++  // Each slot's last report. The earlier plays send a schedule again after
++  // a reset, which can report a new period under the same symbol number,
++  // so the check runs only in rounds whose symbols are all new.
++  logic repeat_check = 1'b0;
++  logic [7:0] reported = 8'h00;
++  logic [15:0] reported_symbol [8];
++
+   task automatic mirror_step(input int domain, input logic pin_n);
+     logic held;
+     held = in_reset[domain];
+@@ -254,6 +261,7 @@
+         if (in_reset == 3'b111) begin
+           block_count = 0;
+           combined_edge = core_edges;
++          reported = 8'h00;
+         end
+         divider_phase = strobe_q ? 2'd1 : divider_phase + 2'd1;
+         if (strobe_q) begin
+@@ -915,6 +923,14 @@
+       res_position = 0;
+       res_packets = res_packets + 1;
+       res_packets_after_reset = res_packets_after_reset + 1;
++      if (header_type == TYPE_RESULT && repeat_check) begin
++        if (reported[header_slot] && reported_symbol[header_slot] == header_symbol) begin
++          fail($sformatf("result beat %0d: slot %0d's report of the period ending at symbol %0d sent twice",
++                         res_beats - 1, header_slot, header_symbol));
++        end
++        reported[header_slot] = 1'b1;
++        reported_symbol[header_slot] = header_symbol;
++      end
+       if (header_type == TYPE_RESULT && records < REC_DEPTH) begin
+         record_slot[records] = header_slot;
+         record_flags[records] = header_flags;
+@@ -2370,6 +2386,388 @@
+     sequence_event($sformatf("last result compared at core edge %0d", core_edges));
+   endtask
+ 
++  // HELD SLOT ROUNDS
++  // A reset of one domain alone sets the reset flag while a slot is held
++  // between its staging and the report, after CONTROL stop too. A header
++  // takes the flag as it stands when it is built, a div4 reset drops the
++  // report that the loops or the report hold, and no loop period is
++  // reported twice. Each round plays one occasion of one slot, with CONTROL
++  // stop right after the run, on packets that the bench writes, and resets
++  // one domain while the slot is in one place. The round then expects:
++  //
++  // * div4 reset, slot staged and waiting for its window: the slot's report
++  //   once, with the reset flag.
++  // * div2 reset, the slot's record draining into the banks with the
++  //   sequencer already clear: the report once, with the flag.
++  // * core reset, the loops updating the slot after the drain: the report
++  //   once, with the flag, since the header is built after the flag is set.
++  // * div4 reset, the loops updating the slot: no report of the slot.
++  // * core reset, the slot's header waiting on res_tready: the report once,
++  //   without the flag, which the reset sets after the header was built.
++  //
++  // The occasion after each of them runs without CONTROL clear, and its
++  // report must carry the flag. Two div4 resets of the idle block, one
++  // report apart, must send no report, and two div4 resets right after a
++  // report has left in mid-traffic must not send it again. One report lies
++  // between the two resets of each pair, so that together they do not
++  // depend on the number of reports before them.
++  //
++  // The drain and the loops' update take the same number of cycles at any
++  // core period, and the window before them a set time. The reset points
++  // therefore count core cycles from the slot's last correlated sample,
++  // which a reference occasion gives from its stamps. At 1.0 and 0.909 ns
++  // the sequencer lets the slot go 24 to 40 cycles after it, the banks
++  // finish at 165 to 233, and the loops hand the report its token at 411.
++  localparam longint HELD_LEAD = 400;            // samples from the schedule to first_abs
++  localparam longint HELD_STALL_EDGES = 16;      // div4 edges of a header held before the reset
++  localparam int HELD_FLAGGED = 0;
++  localparam int HELD_AS_BUILT = 1;
++  localparam int HELD_DROPPED = 2;
++
++  int held_slot = 0;
++  logic [15:0] held_symbol = 16'd0;
++  longint held_first_abs = 0;
++  longint held_mark_edge = 0;
++  longint held_last_delay = -1;
++  int held_records = 0;
++  int held_replica = -1;
++  longint watchdog_extra = 0;
++
++  // Reset points, core cycles after the slot's last correlated sample
++  localparam longint HELD_DRAIN = 80;
++  localparam longint HELD_LOOPS = 280;
++
++  task automatic append_config(input logic [63:0] header, input logic [63:0] body [8], input int length);
++    int beat;
++    beat = cfg_start[cfg_packets];
++    cfg_mem[beat] = {3'b000, length == 0, header};
++    for (int i = 0; i < length; i++) begin
++      cfg_mem[beat + 1 + i] = {3'b000, i == length - 1, body[i]};
++    end
++    cfg_start[cfg_packets + 1] = beat + 1 + length;
++    cfg_at[cfg_packets] = 48'd0;
++    cfg_at[cfg_packets + 1] = '1;
++    cfg_packets = cfg_packets + 1;
++  endtask
++
++  task automatic append_control(input logic run, input logic clear);
++    logic [63:0] body [8];
++    body = '{default: 64'd0};
++    append_config({TYPE_CONTROL, 54'd0, clear, run}, body, 0);
++  endtask
++
++  // first_abs is given as an index of the bench's sample stream, which the
++  // driver turns into the block's count
++  task automatic append_schedule(input longint first_abs, input logic [15:0] symbol);
++    logic [63:0] body [8];
++    logic [7:0] mask;
++    body = '{default: 64'd0};
++    mask = 8'd1 << held_slot;
++    body[0] = 64'(first_abs);
++    body[1] = {16'd0, 8'd1, 8'd1, 4'd0, 4'd1, mask, symbol};
++    append_config({TYPE_SCHEDULE, 56'd0}, body, 2);
++  endtask
++
++  // the case's gains of the slot with its loop turned on
++  task automatic append_loop_gains();
++    logic [63:0] body [8];
++    int packet;
++    packet = -1;
++    for (int p = 0; p < cfg_packets; p++) begin
++      if (cfg_mem[cfg_start[p]][63:56] == TYPE_GAINS && cfg_mem[cfg_start[p]][50:48] == 3'(held_slot)
++          && cfg_start[p + 1] - cfg_start[p] == 5) begin
++        packet = p;
++      end
++    end
++    if (packet < 0) begin
++      fail($sformatf("held slot rounds: case %s has no gains for slot %0d", case_name, held_slot));
++      return;
++    end
++    body = '{default: 64'd0};
++    for (int i = 0; i < 4; i++) begin
++      body[i] = cfg_mem[cfg_start[packet] + 1 + i][63:0];
++    end
++    body[0][40] = 1'b1;
++    append_config(cfg_mem[cfg_start[packet]][63:0], body, 4);
++  endtask
++
++  // the case's first good replica packet under another symbol number
++  task automatic append_replica(input logic [15:0] symbol);
++    int beat;
++    beat = rep_start[rep_packets];
++    for (int i = 0; i < 513; i++) begin
++      rep_mem[beat + i] = rep_mem[rep_start[held_replica] + i];
++    end
++    rep_mem[beat][15:0] = symbol;
++    rep_start[rep_packets + 1] = beat + 513;
++    rep_at[rep_packets] = 48'd0;
++    rep_at[rep_packets + 1] = '1;
++    rep_packets = rep_packets + 1;
++  endtask
++
++  // One occasion (or a run of several symbols) of the held slot. first_abs
++  // lies HELD_LEAD samples ahead, and the mark is the core edge on which
++  // that sample is sent.
++  task automatic held_occasion(input logic clear, input logic replica, input int symbols, input logic stop);
++    held_records = records;
++    if (clear) append_control(1'b0, 1'b1);
++    for (int s = 0; s < symbols; s++) begin
++      if (replica) append_replica(held_symbol + 16'(s));
++    end
++    held_first_abs = samples_sent + HELD_LEAD;
++    append_schedule(held_first_abs, held_symbol);
++    append_control(1'b1, 1'b0);
++    if (stop) append_control(1'b0, 1'b0);
++    wait_samples(held_first_abs);
++    held_mark_edge = core_edges;
++  endtask
++
++  // Until the slot's report of the symbol has come or two symbols have
++  // passed, and the result stream is quiet
++  task automatic wait_held_report(input logic [15:0] symbol);
++    longint limit;
++    logic found;
++    limit = core_edges + cycles_for_ns(longint'(HELD_LEAD + 2 * SYMBOL_SAMPLES) * 9);
++    found = 1'b0;
++    while (!found && core_edges < limit) begin
++      @(negedge clk_core);
++      for (int r = held_records; r < records; r++) begin
++        if (record_slot[r] == 3'(held_slot) && record_symbol[r] == symbol) found = 1'b1;
++      end
++    end
++    wait_result_quiet(4000, 40000);
++  endtask
++
++  // The reports since the occasion began: the held slot's period once, with
++  // or without the reset flag, or not at all, and nothing else.
++  task automatic check_held_reports(input string label, input logic [15:0] symbol, input int outcome);
++    int found;
++    found = 0;
++    for (int r = held_records; r < records; r++) begin
++      if (record_slot[r] != 3'(held_slot) || record_symbol[r] != symbol) begin
++        fail($sformatf("%s: report of slot %0d, symbol %0d (flags %02h) where only slot %0d, symbol %0d may be reported",
++                       label, record_slot[r], record_symbol[r], record_flags[r], held_slot, symbol));
++      end else begin
++        found = found + 1;
++        if (outcome == HELD_FLAGGED && !record_flags[r][5]) begin
++          fail($sformatf("%s: report of slot %0d, symbol %0d with flags %02h lacks the reset flag 20",
++                         label, held_slot, symbol, record_flags[r]));
++        end
++        if (outcome == HELD_AS_BUILT && record_flags[r][5]) begin
++          fail($sformatf("%s: report of slot %0d, symbol %0d with flags %02h carries the reset flag, registered only after its header was built",
++                         label, held_slot, symbol, record_flags[r]));
++        end
++      end
++    end
++    if (outcome == HELD_DROPPED && found != 0) begin
++      fail($sformatf("%s: report of slot %0d, symbol %0d sent, which the div4 reset must drop", label, held_slot, symbol));
++    end
++    if (outcome != HELD_DROPPED && found != 1) begin
++      fail($sformatf("%s: %0d reports of slot %0d, symbol %0d, expected exactly one", label, found, held_slot, symbol));
++    end
++    if (error_count == 0) begin
++      note($sformatf("%s: %0d reports of slot %0d, symbol %0d, as specified", label, found, held_slot, symbol));
++    end
++  endtask
++
++  // The next occasion, without CONTROL clear, shows the flag that the reset
++  // registered.
++  task automatic check_flag_registered(input string label);
++    logic [15:0] symbol;
++    symbol = held_symbol;
++    held_occasion(1'b0, 1'b1, 1, 1'b1);
++    held_symbol = held_symbol + 16'd1;
++    wait_held_report(symbol);
++    check_held_reports({label, ", next occasion"}, symbol, HELD_FLAGGED);
++  endtask
++
++  task automatic hold_reset_at(input int domain, input longint edge_number);
++    logic [2:0] mask;
++    mask = 3'b000;
++    mask[domain] = 1'b1;
++    if (core_edges >= edge_number) begin
++      fail($sformatf("held slot rounds: reset point at core edge %0d already passed (%0d)", edge_number, core_edges));
++    end
++    while (core_edges < edge_number) @(negedge clk_core);
++    hold_resets(mask, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
++  endtask
++
++  // One round: an occasion with CONTROL stop right after the run, a reset
++  // the given number of core cycles after the mark of first_abs or after
++  // the slot's last correlated sample, the slot's report, and the next
++  // occasion's flag.
++  task automatic held_round(input string label, input int domain, input logic after_last, input longint cycles,
++                            input int outcome);
++    logic [15:0] symbol;
++    longint target;
++    symbol = held_symbol;
++    held_occasion(1'b1, 1'b1, 1, 1'b1);
++    held_symbol = held_symbol + 16'd1;
++    target = held_mark_edge + cycles;
++    if (after_last) target = target + held_last_delay;
++    hold_reset_at(domain, target);
++    note($sformatf("%s: reset asserted after core edge %0d, %0d core cycles after the mark of first_abs, the slot's last sample due %0d cycles after it",
++                   label, asserted_edge, asserted_edge - held_mark_edge, held_last_delay));
++    wait_held_report(symbol);
++    check_held_reports(label, symbol, outcome);
++    check_flag_registered(label);
++  endtask
++
++  // A div4 reset of the idle block sends nothing.
++  task automatic idle_div4_reset(input string label);
++    int first;
++    first = records;
++    wait_core(200);
++    hold_resets(3'b100, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
++    wait_ns(longint'(2 * SYMBOL_SAMPLES) * 9);
++    wait_result_quiet(2000, 40000);
++    for (int r = first; r < records; r++) begin
++      fail($sformatf("%s: report of slot %0d, symbol %0d (flags %02h) sent by a div4 reset of the idle block",
++                     label, record_slot[r], record_symbol[r], record_flags[r]));
++    end
++    if (records == first) note($sformatf("%s: no report after the div4 reset of the idle block", label));
++  endtask
++
++  // A div4 reset right after a report has left, while the schedule runs.
++  // Every report after it carries the flag, and none is sent twice. The
++  // schedule's later replicas may still hold both buffers after the reset,
++  // so an occasion without a replica frees them.
++  task automatic mid_traffic_div4_reset(input string label);
++    int first;
++    int reset_records;
++    held_occasion(1'b0, 1'b1, 3, 1'b0);
++    first = res_packets;
++    while (res_packets == first) @(negedge clk_core);
++    reset_records = records;
++    hold_resets(3'b100, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
++    note($sformatf("%s: div4 reset asserted after core edge %0d, right after the report of slot %0d, symbol %0d",
++                   label, asserted_edge, record_slot[reset_records - 1], record_symbol[reset_records - 1]));
++    held_symbol = held_symbol + 16'd3;
++    wait_ns(longint'(2 * SYMBOL_SAMPLES) * 9);
++    wait_result_quiet(4000, 40000);
++    held_occasion(1'b0, 1'b0, 1, 1'b1);
++    held_symbol = held_symbol + 16'd1;
++    wait_held_report(held_symbol - 16'd1);
++    for (int r = reset_records; r < records; r++) begin
++      if (!record_flags[r][5]) begin
++        fail($sformatf("%s: report of slot %0d, symbol %0d after the reset with flags %02h lacks the reset flag 20",
++                       label, record_slot[r], record_symbol[r], record_flags[r]));
++      end
++    end
++    note($sformatf("%s: %0d reports after the reset", label, records - reset_records));
++  endtask
++
++  // Core reset while the slot's header waits on res_tready
++  task automatic held_round_header_waiting();
++    string label;
++    logic [15:0] symbol;
++    longint waited;
++    label = "core reset, header waiting on res_tready";
++    symbol = held_symbol;
++    stall_hold = 1'b1;
++    held_occasion(1'b1, 1'b1, 1, 1'b1);
++    held_symbol = held_symbol + 16'd1;
++    waited = 0;
++    while (waited < HELD_STALL_EDGES) begin
++      @(posedge clk_div4);
++      waited = res_tvalid && res_tdata[63:56] == TYPE_RESULT ? waited + 1 : 0;
++    end
++    @(negedge clk_core);
++    hold_resets(3'b001, MIN_RESET_CORE_NS, MIN_RESET_DIV2_NS, MIN_RESET_DIV4_NS);
++    note($sformatf("%s: reset asserted after core edge %0d, the header held for %0d div4 edges",
++                   label, asserted_edge, HELD_STALL_EDGES));
++    wait_core(200);
++    stall_hold = 1'b0;
++    wait_held_report(symbol);
++    check_held_reports(label, symbol, HELD_AS_BUILT);
++    check_flag_registered(label);
++  endtask
++
++  // The case's stream and packets are all sent, and the block is idle. The
++  // stream goes on with the case's samples again.
++  task automatic run_held_slot_rounds(input int domain);
++    logic [15:0] highest;
++    int mask_packet;
++    logic [7:0] mask;
++    rep_run = 1'b0;
++    cfg_run = 1'b0;
++    wait (!rep_active && !cfg_active);
++    wait_result_quiet(2000, 40000);
++    watchdog_extra = watchdog_extra + cycles_for_ns(1000000);
++    for (longint i = smp_total; i < longint'(SMP_DEPTH); i++) begin
++      smp_mem[i] = smp_mem[i % smp_total];
++    end
++    smp_total = longint'(SMP_DEPTH);
++    compare_on = 1'b0;
++    flags_required = 8'h00;
++    flags_forbidden = 8'h00;
++    reported = 8'h00;
++    repeat_check = 1'b1;
++
++    // slot, replica and symbols from the case
++    mask_packet = -1;
++    for (int p = cfg_packets - 1; p >= 0; p--) begin
++      if (cfg_mem[cfg_start[p]][63:56] == TYPE_SCHEDULE) mask_packet = p;
++    end
++    held_replica = -1;
++    for (int p = rep_packets - 1; p >= 0; p--) begin
++      if (rep_mem[rep_start[p]][31:24] == 8'hA5 && rep_start[p + 1] - rep_start[p] == 513) held_replica = p;
++    end
++    if (mask_packet < 0 || held_replica < 0) begin
++      fail($sformatf("held slot rounds: case %s has no schedule or no good replica packet", case_name));
++      return;
++    end
++    mask = cfg_mem[cfg_start[mask_packet] + 2][23:16];
++    held_slot = 0;
++    while (held_slot < 7 && !mask[held_slot]) held_slot = held_slot + 1;
++    highest = header_symbol;
++    for (int p = 0; p < rep_packets; p++) begin
++      if (rep_mem[rep_start[p]][15:0] > highest) highest = rep_mem[rep_start[p]][15:0];
++    end
++    held_symbol = highest + 16'd2;
++    note($sformatf("held slot rounds on slot %0d from symbol %0d, case %s", held_slot, held_symbol, case_name));
++    cfg_run = 1'b1;
++    rep_run = 1'b1;
++
++    // A first occasion without a replica frees both buffers, and the
++    // reference occasion gives the cycles from the mark to the last sample.
++    append_loop_gains();
++    held_occasion(1'b1, 1'b0, 1, 1'b1);
++    held_symbol = held_symbol + 16'd1;
++    wait_held_report(held_symbol - 16'd1);
++    held_occasion(1'b0, 1'b1, 1, 1'b1);
++    held_symbol = held_symbol + 16'd1;
++    wait_held_report(held_symbol - 16'd1);
++    if (records == held_records || record_flags[records - 1][1:0] != 2'b00) begin
++      fail("held slot rounds: the reference occasion was not correlated");
++      return;
++    end
++    held_last_delay = release_edge[CORE] + longint'(record_last[records - 1]) - held_mark_edge;
++    note($sformatf("reference occasion: last sample %0d core cycles after the mark of first_abs", held_last_delay));
++
++    case (domain)
++      DIV4: begin
++        idle_div4_reset("idle div4 reset 1");
++        held_occasion(1'b1, 1'b1, 1, 1'b1);
++        held_symbol = held_symbol + 16'd1;
++        wait_held_report(held_symbol - 16'd1);
++        idle_div4_reset("idle div4 reset 2");
++        held_round("div4 reset, slot waiting for its window", DIV4, 1'b0, 2, HELD_FLAGGED);
++        held_round("div4 reset, loops updating", DIV4, 1'b1, HELD_LOOPS, HELD_DROPPED);
++        append_control(1'b0, 1'b1);
++        mid_traffic_div4_reset("mid-traffic div4 reset 1");
++        mid_traffic_div4_reset("mid-traffic div4 reset 2");
++      end
++      DIV2: begin
++        held_round("div2 reset, slot draining into the banks", DIV2, 1'b1, HELD_DRAIN, HELD_FLAGGED);
++      end
++      default: begin
++        held_round("core reset, loops updating", CORE, 1'b1, HELD_LOOPS, HELD_FLAGGED);
++        held_round_header_waiting();
++      end
++    endcase
++  endtask
++
+   // WATCHDOG
+   longint watchdog_cycles = 0;
+ 
+@@ -2380,9 +2778,9 @@
+     if ($value$plusargs("watchdog_cycles=%d", limit)) begin
+       note($sformatf("watchdog set to %0d core cycles", limit));
+     end
+-    while (core_edges < limit) @(posedge clk_core);
++    while (core_edges < limit + watchdog_extra) @(posedge clk_core);
+     fail($sformatf("watchdog: run not finished after %0d core cycles (samples sent %0d of %0d, result beats %0d, expected %0d)",
+-                   limit, samples_sent, smp_total, res_beats, res_total));
++                   limit + watchdog_extra, samples_sent, smp_total, res_beats, res_total));
+     finish_run();
+   end
+ 
+@@ -2472,9 +2870,16 @@
+         run_replica_cuts("replica_cut");
+         run_replica_cuts("replica_flags");
+         run_replica_cuts("replica_overlap");
++        run_held_slot_rounds(CORE);
++      end
++      "reset_div2": begin
++        run_single_reset(DIV2);
++        run_held_slot_rounds(DIV2);
++      end
++      "reset_div4": begin
++        run_single_reset(DIV4);
++        run_held_slot_rounds(DIV4);
+       end
+-      "reset_div2": run_single_reset(DIV2);
+-      "reset_div4": run_single_reset(DIV4);
+       "reset_min": run_minimum_resets();
+       "sequence": run_sequence();
+       "powerup": begin
