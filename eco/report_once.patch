@@ -262,7 +262,7 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
        if (header_type == TYPE_RESULT && records < REC_DEPTH) begin
          record_slot[records] = header_slot;
          record_flags[records] = header_flags;
-@@ -2370,6 +2386,388 @@
+@@ -2370,6 +2386,524 @@
      sequence_event($sformatf("last result compared at core edge %0d", core_edges));
    endtask
  
@@ -309,6 +309,7 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 +  longint held_first_abs = 0;
 +  longint held_mark_edge = 0;
 +  longint held_last_delay = -1;
++  longint held_ready_delay = -1;
 +  int held_records = 0;
 +  int held_replica = -1;
 +  longint watchdog_extra = 0;
@@ -316,6 +317,20 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 +  // Reset points, core cycles after the slot's last correlated sample
 +  localparam longint HELD_DRAIN = 80;
 +  localparam longint HELD_LOOPS = 280;
++
++  // Reset points, core cycles after the slot's last correlated sample of an
++  // occasion with its window in the ring. The banks take the shadow 22
++  // cycles after that sample, and a core or div2 logic reset follows its pin
++  // by 8 or 11 cycles and a div4 logic reset by 19 to 21.
++  localparam longint HELD_BACK = 1600;         // samples from first_abs to the schedule
++  localparam longint HELD_SHADOW_FIRST = 10;
++  localparam longint HELD_SHADOW_LAST = 19;
++  localparam longint HELD_EVENT_FIRST = 112;
++  localparam longint HELD_EVENT_LAST = 132;
++  localparam longint HELD_EVENT_STEP = 10;
++  localparam longint HELD_LONG_DIV2 = -10;
++  localparam longint HELD_LONG_DIV2_CYCLES = 550;
++  localparam int HELD_CORE_IN_DIV2 = 300;
 +
 +  task automatic append_config(input logic [63:0] header, input logic [63:0] body [8], input int length);
 +    int beat;
@@ -563,6 +578,123 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 +    check_flag_registered(label);
 +  endtask
 +
++  // An occasion whose window is already in the ring when CONTROL run is
++  // taken, with its replica committed before. From the core edge that
++  // takes the run (the mark) the slot's run, drain and update take a set
++  // number of core cycles at any period. A window that waits for its
++  // samples starts on the ring word that completes it, which moves the
++  // drain by up to one word of four samples (33 to 36 cycles) from one
++  // occasion to the next.
++  task automatic held_occasion_ready(input logic stop);
++    int headers;
++    held_records = records;
++    append_replica(held_symbol);
++    wait (rep_next == rep_packets && !rep_active);
++    wait_core(16);
++    headers = cfg_headers;
++    append_control(1'b0, 1'b1);
++    append_schedule(samples_sent - HELD_BACK, held_symbol);
++    append_control(1'b1, 1'b0);
++    if (stop) append_control(1'b0, 1'b0);
++    wait (cfg_headers >= headers + 3);
++    held_mark_edge = core_edges;
++  endtask
++
++  // A reference occasion of that kind gives the core cycles from the mark to
++  // the slot's last correlated sample.
++  task automatic ready_reference();
++    held_occasion_ready(1'b1);
++    held_symbol = held_symbol + 16'd1;
++    wait_held_report(held_symbol - 16'd1);
++    if (records == held_records || record_flags[records - 1][1:0] != 2'b00) begin
++      fail("held slot rounds: the reference occasion with its window in the ring was not correlated");
++      return;
++    end
++    held_ready_delay = release_edge[CORE] + longint'(record_last[records - 1]) - held_mark_edge;
++    note($sformatf("reference occasion, window in the ring: last sample %0d core cycles after CONTROL run",
++                   held_ready_delay));
++  endtask
++
++  // One reset point after another, one occasion each, with the reset the
++  // given number of core cycles after the slot's last correlated sample.
++  // Every point expects the same report of its slot.
++  task automatic held_sweep(input string label, input int domain, input longint first, input longint last,
++                            input longint step, input int outcome);
++    string point;
++    logic [15:0] symbol;
++    ready_reference();
++    for (longint cycles = first; cycles <= last; cycles += step) begin
++      point = $sformatf("%s at %0d", label, cycles);
++      symbol = held_symbol;
++      held_occasion_ready(1'b1);
++      held_symbol = held_symbol + 16'd1;
++      hold_reset_at(domain, held_mark_edge + held_ready_delay + cycles);
++      note($sformatf("%s: reset asserted after core edge %0d, %0d core cycles after CONTROL run",
++                     point, asserted_edge, asserted_edge - held_mark_edge));
++      wait_held_report(symbol);
++      check_held_reports(point, symbol, outcome);
++    end
++    check_flag_registered(label);
++  endtask
++
++  // Core reset inside a long div2 reset that covers the slot's dump, with
++  // the loops on and the schedule running. The slot's report must leave
++  // once, with the flag, and the later symbols must follow, because the
++  // predictor waits for the slot's loop update before it goes on.
++  task automatic held_round_core_in_div2();
++    string label;
++    logic [15:0] symbol;
++    longint div2_edge;
++    int found;
++    logic later;
++    label = "core reset inside a long div2 reset";
++    ready_reference();
++    symbol = held_symbol;
++    held_occasion_ready(1'b0);
++    held_symbol = held_symbol + 16'd8;
++    while (core_edges < held_mark_edge + held_ready_delay + HELD_LONG_DIV2) @(negedge clk_core);
++    rst_div2_n = 1'b0;
++    div2_edge = core_edges;
++    wait_core(HELD_CORE_IN_DIV2);
++    rst_core_n = 1'b0;
++    asserted_edge = core_edges;
++    wait_core(int'(cycles_for_ns(MIN_RESET_CORE_NS)));
++    rst_core_n = 1'b1;
++    while (core_edges < div2_edge + HELD_LONG_DIV2_CYCLES) @(negedge clk_core);
++    rst_div2_n = 1'b1;
++    wait (in_reset[CORE] == 1'b0 && in_reset[DIV2] == 1'b0 && sync_second[DIV2] == 1'b0);
++    note($sformatf("%s: div2 reset from core edge %0d to %0d, %0d core cycles after CONTROL run, core reset after edge %0d",
++                   label, div2_edge, div2_edge + HELD_LONG_DIV2_CYCLES, div2_edge - held_mark_edge, asserted_edge));
++    wait_held_report(symbol + 16'd2);
++    append_control(1'b0, 1'b0);
++    wait_result_quiet(4000, 40000);
++    found = 0;
++    later = 1'b0;
++    for (int r = held_records; r < records; r++) begin
++      if (record_slot[r] != 3'(held_slot)) begin
++        fail($sformatf("%s: report of slot %0d, symbol %0d where only slot %0d is scheduled",
++                       label, record_slot[r], record_symbol[r], held_slot));
++      end
++      if (record_symbol[r] == symbol) found = found + 1;
++      if (record_symbol[r] == symbol + 16'd2) later = 1'b1;
++      if (!record_flags[r][5]) begin
++        fail($sformatf("%s: report of slot %0d, symbol %0d with flags %02h lacks the reset flag 20",
++                       label, record_slot[r], record_symbol[r], record_flags[r]));
++      end
++    end
++    if (found != 1) begin
++      fail($sformatf("%s: %0d reports of slot %0d, symbol %0d, expected exactly one", label, found, held_slot, symbol));
++    end
++    if (!later) begin
++      fail($sformatf("%s: no report of symbol %0d, two symbols after the slot's, so the schedule stalled",
++                     label, symbol + 16'd2));
++    end
++    if (error_count == 0) begin
++      note($sformatf("%s: %0d reports, slot %0d, symbol %0d once, and the schedule went on",
++                     label, records - held_records, held_slot, symbol));
++    end
++  endtask
++
 +  // The case's stream and packets are all sent, and the block is idle. The
 +  // stream goes on with the case's samples again.
 +  task automatic run_held_slot_rounds(input int domain);
@@ -637,13 +769,17 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 +        append_control(1'b0, 1'b1);
 +        mid_traffic_div4_reset("mid-traffic div4 reset 1");
 +        mid_traffic_div4_reset("mid-traffic div4 reset 2");
++        held_sweep("div4 reset, banks' event during the loops' reset", DIV4, HELD_EVENT_FIRST, HELD_EVENT_LAST,
++                   HELD_EVENT_STEP, HELD_FLAGGED);
 +      end
 +      DIV2: begin
 +        held_round("div2 reset, slot draining into the banks", DIV2, 1'b1, HELD_DRAIN, HELD_FLAGGED);
++        held_round_core_in_div2();
 +      end
 +      default: begin
 +        held_round("core reset, loops updating", CORE, 1'b1, HELD_LOOPS, HELD_FLAGGED);
 +        held_round_header_waiting();
++        held_sweep("core reset, drain of the shadow", CORE, HELD_SHADOW_FIRST, HELD_SHADOW_LAST, 1, HELD_FLAGGED);
 +      end
 +    endcase
 +  endtask
@@ -651,7 +787,7 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
    // WATCHDOG
    longint watchdog_cycles = 0;
  
-@@ -2380,9 +2778,9 @@
+@@ -2380,9 +2914,9 @@
      if ($value$plusargs("watchdog_cycles=%d", limit)) begin
        note($sformatf("watchdog set to %0d core cycles", limit));
      end
@@ -663,7 +799,7 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
      finish_run();
    end
  
-@@ -2472,9 +2870,16 @@
+@@ -2472,9 +3006,16 @@
          run_replica_cuts("replica_cut");
          run_replica_cuts("replica_flags");
          run_replica_cuts("replica_overlap");

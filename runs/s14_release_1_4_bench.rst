@@ -299,3 +299,136 @@ Not run
 * Resets at other points than those in the table. Each round hits its
   state at one point, and the margins are those of the table.
 * Releases 1.0 and 1.1, which the patch does not apply to.
+
+Rounds for the review's three cases
+-----------------------------------
+
+The review of the patch found three more faults of every release (the
+design review's rows R2 to R4), which the second cut fixes. We added one
+round for each to the same three runs, after the rounds above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - reset points
+     - expected
+   * - ``reset_core``
+     - core reset 10 to 19 core cycles after the slot's last sample, one
+       cycle apart, one occasion each (R2)
+     - the slot's report once, with the reset flag, at every point
+   * - ``reset_div4``
+     - div4 reset of minimum length 112, 122 and 132 cycles after the last
+       sample, so that the banks' occasion event reaches the loops during
+       their reset (R3)
+     - the slot's report once, with the reset flag
+   * - ``reset_div2``
+     - ``rst_div2_n`` low for 550 core cycles from 10 cycles before the last
+       sample, ``rst_core_n`` low for 24 ns from 300 cycles after it falls,
+       loops on and the schedule running (R4)
+     - the slot's report once, with the flag, every later report with the
+       flag, and a report of the symbol two after the slot's (no stall)
+
+The sweeps end with an occasion without CONTROL clear whose report must
+carry the flag. The R4 round stops the schedule once the later report has
+come.
+
+A slot whose window waits for its samples starts on the ring word that
+completes the window. With our probe copy of the bench we saw the drain's
+start move by up to 30 cycles from one occasion to the next against the
+reference of the earlier rounds, which is too coarse for R2, whose failing
+points are one cycle wide. These rounds therefore schedule the slot with
+``first_abs`` 1,600 samples back, so that its window is already in the ring,
+commit the replica first, and count from the core edge that takes CONTROL
+run. A reference occasion of that kind, played first in each run, puts the
+slot's last correlated sample 1,363 core cycles after that edge at both
+periods. In the probe copy the banks then took the shadow 22 cycles after
+that sample and the banks raised their occasion event at 160, on every
+occasion and at both periods. A logic reset follows its pin by 8 core
+cycles (core), 11 (div2) or 19 to 21 (div4).
+
+On releases 1.2 and 1.3, and with ``eco/fault_1_2_shadow.patch``, the R2
+sweep reports the slot twice at 15, and with the fault patch and release 1.3
+also at 16, so the sweep of 10 to 19 has at least four points on each side
+of the failing ones. The R3 points lie 7 cycles or more inside the range
+where the div4 reset covers the event at both periods.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - 1.0 ns
+     - 0.909 ns
+   * - release 1.2
+     - FAIL, 13 of 16 (the three reset runs)
+     - FAIL, 13 of 16
+   * - release 1.3
+     - FAIL, 13 of 16
+     - FAIL, 13 of 16
+   * - release 1.4
+     - PASS, 16 of 16, bench 42 s
+     - PASS, 16 of 16, bench 46 s
+   * - release 1.4, faults
+     - PASS, 4 of 4 caught, 162 s
+     -
+
+.. code-block:: text
+
+   fault_1_2_shadow: caught by bench:run/test=reset_core,seed=1: BENCH FAIL, after:
+     ERROR run=reset_core t=649952.5 ns: result beat 5109: slot 0's report of the
+     period ending at symbol 22807 sent twice
+   fault_1_2_event: caught by bench:run/test=reset_div4,seed=3: BENCH FAIL, after:
+     ERROR run=reset_div4 t=458993.0 ns: div4 reset, banks' event during the loops'
+     reset at 112: 0 reports of slot 0, symbol 23, expected exactly one
+
+The shadow fault also fails R4 (``reset_div2``, no report of symbol 12 and
+none of symbol 14), and the event fault fails all three R3 points. The flag
+and token faults are still caught by the earlier rounds, as before.
+
+The new rounds' lines on release 1.2 at 1.0 ns:
+
+.. code-block:: text
+
+   ERROR run=reset_core t=618749.0 ns: core reset, drain of the shadow at 10: report of slot 0, symbol 22802 with flags 09 lacks the reset flag 20
+   ERROR run=reset_core t=646545.0 ns: core reset, drain of the shadow at 14: report of slot 0, symbol 22806 with flags 09 lacks the reset flag 20
+   ERROR run=reset_core t=649952.5 ns: result beat 5109: slot 0's report of the period ending at symbol 22807 sent twice
+   ERROR run=reset_core t=653953.0 ns: core reset, drain of the shadow at 15: 2 reports of slot 0, symbol 22807, expected exactly one
+   ERROR run=reset_div2 t=228081.0 ns: core reset inside a long div2 reset: 0 reports of slot 0, symbol 12, expected exactly one
+   ERROR run=reset_div2 t=228081.0 ns: core reset inside a long div2 reset: no report of symbol 14, two symbols after the slot's, so the schedule stalled
+
+Release 1.2 lacks the flag at every point from 10 to 15 (points 11 to 13
+give the same line). The bench stops at its twelfth error, so its
+``reset_core`` run ends at point 15, and its ``reset_div4`` run ends at 432
+us, after the reference occasion's report is sent twice (the token fault)
+and before the R3 points. Release 1.2 at 0.909 ns gives the same lines at its own times (R2
+twice at 15, R4 at t=226870.9 ns).
+
+Release 1.3 at 1.0 ns:
+
+.. code-block:: text
+
+   ERROR run=reset_core t=649952.5 ns: result beat 5109: slot 0's report of the period ending at symbol 22807 sent twice
+   ERROR run=reset_core t=653953.0 ns: core reset, drain of the shadow at 15: 2 reports of slot 0, symbol 22807, expected exactly one
+   ERROR run=reset_core t=657360.5 ns: result beat 5179: slot 0's report of the period ending at symbol 22808 sent twice
+   ERROR run=reset_core t=661361.0 ns: core reset, drain of the shadow at 16: 2 reports of slot 0, symbol 22808, expected exactly one
+   ERROR run=reset_div2 t=228081.0 ns: core reset inside a long div2 reset: 0 reports of slot 0, symbol 12, expected exactly one
+   ERROR run=reset_div2 t=228081.0 ns: core reset inside a long div2 reset: no report of symbol 14, two symbols after the slot's, so the schedule stalled
+   ERROR run=reset_div4 t=458993.0 ns: div4 reset, banks' event during the loops' reset at 112: report of slot 0, symbol 22 (flags 20) where only slot 0, symbol 23 may be reported
+   ERROR run=reset_div4 t=458993.0 ns: div4 reset, banks' event during the loops' reset at 112: 0 reports of slot 0, symbol 23, expected exactly one
+
+Release 1.3 at 0.909 ns gives the same lines (R2 at 15 and 16, R4, R3 at
+112) at t=651118.5, 658216.0, 226870.9 and 457094.3 ns. Release 1.3
+reaches its twelfth error at the first R3 point, so the points at 122 and
+132 ran only on release 1.4 and with the event fault.
+
+The rounds add 96 us of simulated time to ``reset_core`` (605 to 701 us,
+4.6 s wall time at 1.0 ns), 31 us to ``reset_div2`` (187 to 218 us, 1.6 s)
+and 47 us to ``reset_div4`` (422 to 469 us, 3.9 s). The bench step of the
+release's sign-off went from 37 s to 42 s at 1.0 ns.
+
+Not run for these rounds: the faults at 0.909 ns, gate simulation,
+coverage and mutants. R2 points 16 to 19 and the R3 points did not run on
+release 1.2, nor the R3 points at 122 and 132 on release 1.3, as said above.
