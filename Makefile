@@ -6,7 +6,7 @@ LAGS         ?= 32
 PYTHON       ?= python3
 CONFIG       := signoff/doubs_prp.toml
 
-.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture eco2-picture grade-picture
+.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture eco2-picture eco3-picture grade-picture
 
 all: place
 
@@ -536,6 +536,12 @@ eco2-picture: eco2
 	$(ECO2_MAKE) picture PICTURE_NAME=eco2 PICTURE_MARK='$(ECO2_PICTURE_MARK)'
 	convert $(ECO2_BUILD_DIR)/reports/eco2.png -resize 640x doc/images/doubs_prp_eco2_layout.png
 
+
+# Picture of release 1.4's database with its new cells and registers marked.
+ECO3_PICTURE_MARK ?= eco3_* u_config.held_q* u_sequencer.shadow_seen*
+eco3-picture: eco3
+	$(ECO3_MAKE) picture PICTURE_NAME=eco3 PICTURE_MARK='$(ECO3_PICTURE_MARK)'
+	convert $(ECO3_BUILD_DIR)/reports/eco3.png -resize 640x doc/images/doubs_prp_eco3_layout.png
 
 # Picture of the grade's routed database.
 grade-picture: grade

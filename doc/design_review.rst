@@ -621,7 +621,8 @@ their own (last four rows).
      - ``prp_config`` keeps a copy of the sequencer's and the banks' busy
        from the last div4 edge with no core or div2 reset in view, and uses
        it while such a reset lasts.
-     - BENCH_I1
+     - the reset_div2 run's drain round, which fails on releases 1.2 and 1.3
+       at both periods and passes on release 1.4
    * - I2. Loops on, stop after the run; a core reset while the loops read,
        divide and write after the drain leaves the report without the flag,
        and a div4 reset drops it silently. The same gap opens while a result
@@ -630,7 +631,9 @@ their own (last four rows).
      - The loops' and the report's busy join the flag's condition. The
        specification states which report a reset then marks (the header
        rule) and that a div4 reset drops what the loops and the report hold.
-     - BENCH_I2
+     - the reset_core and reset_div4 runs' rounds with the loops updating and
+       the header waiting, which fail on releases 1.2 and 1.3 and pass on
+       release 1.4
    * - Lesser: the release's own goals and a planted fault for each fix; the
        probe adds settings with the loop period longer than the occasion.
      - low
@@ -648,30 +651,34 @@ their own (last four rows).
        last slot's shadow, or one edge later, reports that slot twice: the
        sequencer still counts it in flight and sends a rescue skip record,
        and the banks finish the drain as well (offsets 14 and 15 of 0 to
-       40, at 1.0 and 0.909 ns). Every release has it.
+       40, at 1.0 and 0.909 ns). Releases 1.2 and 1.3 have it.
      - high
      - A slot leaves flight when its shadow is dumped, and the shadow is
        kept through a core reset alone, so a slot gets either the drain or a
        rescue record.
-     - reviewer's double run on the fixed RTL: one report at every offset;
-       BENCH_R2
+     - the reviewer's double run on the fixed RTL (one report at every
+       offset); the reset_core run's sweep, one core cycle apart, which the
+       planted hand-over fault and releases 1.2 and 1.3 fail
    * - R3. An occasion event that reaches the loops during their div4 reset
        is acknowledged and never copied, so a slot in the banks at the reset
        is not reported (div4 resets 100 to 140 div4 cycles after the stop).
      - medium
      - The loops take no event while their reset lasts.
-     - reviewer's div4 sweep on the fixed RTL: one report with the flag at
-       100 to 135; BENCH_R3
+     - the reviewer's div4 sweep on the fixed RTL (one report with the flag
+       at 100 to 135); the reset_div4 run's round at three points, which the
+       planted event fault and release 1.3 fail
    * - R4. A core reset during a long div2 reset loses the slot in the
        shadow: the div2 reset forces the banks' busy high, the sequencer
        drops the slot, the core reset clears the shadow, and the predictor
        waits for that slot's loop update for ever (only a div4 reset
-       recovers). Every release has it.
+       recovers). Releases 1.2 and 1.3 have it.
      - high
      - Fixed by the hand-over of R2: the slot is the banks' once dumped, and
        the shadow waits through the core reset for the banks.
-     - reviewer's lost run on the fixed RTL: nine headers, the predictor
-       idle after CONTROL stop; BENCH_R4
+     - the reviewer's lost run on the fixed RTL (nine headers, the
+       predictor idle after CONTROL stop); the reset_div2 run's round, which
+       the planted hand-over fault and releases 1.2 and 1.3 fail with a
+       stalled schedule
 
 Two more cases were only reasoned through and stay open: sustained
 back-pressure on the result stream can hold the loops at a token for the

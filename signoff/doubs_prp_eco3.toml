@@ -27,7 +27,10 @@ reason = "release 1.4 is a functional ECO on release 1.2's routed database; the 
 # The bounds are those of the patch that the comparison and its proof give:
 # 37 gates and 2 registers of the new netlist and 2 buffers on scan hops
 # longer than 30 um are added, 19 gates of the start are left driving
-# nothing, and no start cell moves or changes size. NETS_REROUTED
+# nothing, and no start cell moves or changes size. 145 nets are routed
+# again: the 119 whose wires the stage took up (every net of a new cell and
+# every net that gained or lost a pin) and 26 neighbours that the detailed
+# router moved aside for the new wires.
 [[goal]]
 figure = "cells_added"
 max = 41
@@ -46,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 119
+max = 145
 
 [[mode]]
 name = "func"
