@@ -563,3 +563,29 @@ PROBE_REPORT ?= $(PROBE_DIR)/reset_flag_probe.rpt
 
 probe-reset-flag: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json
 	sh tools/probe_reset_flag.sh $(PROBE_RTL) $(PROBE_PERIOD) $(PROBE_DIR) $(PROBE_REPORT)
+
+# RESET AND REPORT PROBE
+# Resets of each domain alone swept over the tail of the last occasion, the
+# loops' update and a waiting header, with the held slot taken from the
+# ports, on one source folder at one core period, for example
+# make probe-reset-report PROBE_RTL=build/eco3/src/rtl PROBE_PERIOD=1.0.
+# The netlist target runs a short sweep on release 1.4's routed netlist with
+# the kit's cell models, for example
+# make probe-reset-report-netlist PROBE_NETLIST=build/doubs_prp_eco3/route/doubs_prp.v.
+REPORT_PROBE_DIR      ?= build/probe_report/$(PROBE_NAME)
+REPORT_PROBE_REPORT   ?= $(REPORT_PROBE_DIR)/reset_report_probe.rpt
+PROBE_NETLIST         ?= $(ECO3_BUILD_DIR)/route/$(DESIGN).v
+PROBE_NETLIST_PERIOD  ?= 1.0
+PROBE_NETLIST_SWEEP   ?= tests/probe/reset_report_netlist.txt
+PROBE_NETLIST_DIR     ?= build/probe_report/eco3_route_$(PROBE_NETLIST_PERIOD)
+PROBE_NETLIST_REPORT  ?= $(PROBE_NETLIST_DIR)/reset_report_probe.rpt
+
+.PHONY: probe-reset-report probe-reset-report-netlist
+
+probe-reset-report: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json
+	sh tools/probe_reset_report.sh rtl $(PROBE_RTL) $(PROBE_PERIOD) $(REPORT_PROBE_DIR) $(REPORT_PROBE_REPORT)
+
+probe-reset-report-netlist: $(ECO3_SRC)/design.json
+	PROBE_SWEEP=$(PROBE_NETLIST_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models \
+	  sh tools/probe_reset_report.sh netlist $(PROBE_NETLIST) $(PROBE_NETLIST_PERIOD) $(PROBE_NETLIST_DIR) \
+	  $(PROBE_NETLIST_REPORT)
