@@ -141,7 +141,8 @@ def main():
     lines.append("registration edge, and idle when every report had left. After a required reset every header")
     lines.append("built more than one div4 cycle after that edge carries 0x20, the witness report included. A")
     lines.append("header counts as built from three div4 cycles before it is presented, or from the presentation")
-    lines.append("of the beat ahead of it, to one div4 cycle before. No report leaves twice.")
+    lines.append("of the beat ahead of it, to one div4 cycle before. No report leaves twice, and every report")
+    lines.append("pending at a core or div2 reset leaves after it. A div4 reset may drop reports (counted only).")
     lines.append("")
 
     # BY SETTING
@@ -241,6 +242,7 @@ def main():
     missing = sum(int(point[9]) for point in every)
     failing = sum(1 for point in every if int(point[9]) > 0)
     repeats = sum(int(point[14]) for point in every)
+    lost = sum(int(point[13]) for point in every if point[1] in ("core", "div2"))
     causes = []
     if problems:
         causes.append("%d run problems" % len(problems))
@@ -248,13 +250,16 @@ def main():
         causes.append("%d reports lack the reset flag in %d points" % (missing, failing))
     if repeats:
         causes.append("%d reports sent twice" % repeats)
+    if lost:
+        causes.append("%d reports lost after a core or div2 reset" % lost)
     for domain in DOMAINS:
         if reached.get(domain, 0) == 0:
             causes.append("no %s reset met a held slot, so the sweep decides nothing there" % domain)
     if causes:
         lines.append("Verdict: FAIL: " + "; ".join(causes))
     else:
-        lines.append("Verdict: PASS: %d points, %s required, every judged report carries the flag, none sent twice" %
+        lines.append("Verdict: PASS: %d points, %s required, every judged report carries the flag, none sent twice "
+                     "or lost" %
                      (len(every), "/".join(str(reached[domain]) for domain in DOMAINS)))
 
     with open(arguments.output, "w") as handle:
