@@ -1,7 +1,15 @@
 diff -ru a/rtl/doubs_prp.v b/rtl/doubs_prp.v
 --- a/rtl/doubs_prp.v
 +++ b/rtl/doubs_prp.v
-@@ -314,6 +314,7 @@
+@@ -119,6 +119,7 @@
+ 
+     // SHADOW AND ACCUMULATION
+     wire         shadow_valid;
++    wire         shadow_load;
+     wire [25:0]  shadow_i;
+     wire [25:0]  shadow_q;
+     wire [15:0]  shadow_info;
+@@ -314,6 +315,7 @@
      ) u_correlator (
          .clk          (clk_core_gated),
          .rst          (rst_core),
@@ -9,7 +17,23 @@ diff -ru a/rtl/doubs_prp.v b/rtl/doubs_prp.v
          .dump_info    ({7'd0, dump_info}),
          .dump_sym     (dump_sym),
          .dr_valid     (dr_valid),
-@@ -571,6 +572,8 @@
+@@ -330,6 +332,7 @@
+         .shadow_shift (shadow_shift),
+         .shadow_done  (shadow_done),
+         .shadow_valid (shadow_valid),
++        .shadow_load  (shadow_load),
+         .shadow_i     (shadow_i),
+         .shadow_q     (shadow_q),
+         .shadow_info  (shadow_info),
+@@ -447,6 +450,7 @@
+         .skip_info              (skip_info),
+         .skip_sym               (skip_sym),
+         .shadow_valid           (shadow_valid),
++        .shadow_load            (shadow_load),
+         .accum_busy             (accum_busy),
+         .rec_slot               (rec_slot),
+         .rec_wait               (rec_wait),
+@@ -571,6 +575,8 @@
          .res_packet_open (res_packet_open),
          .core_busy       (seq_busy),
          .accum_busy      (accum_busy),
@@ -87,7 +111,15 @@ diff -ru a/rtl/prp_correlator.v b/rtl/prp_correlator.v
  
      // SATELLITE SWITCH
      input  wire [15:0]       dump_info,
-@@ -116,7 +117,6 @@
+@@ -28,6 +29,7 @@
+     input  wire              shadow_shift,
+     input  wire              shadow_done,
+     output reg               shadow_valid,
++    output wire              shadow_load,
+     output wire [25:0]       shadow_i,
+     output wire [25:0]       shadow_q,
+     output reg  [15:0]       shadow_info,
+@@ -116,7 +118,6 @@
              settle_s4 <= {QUARTERS{1'b0}};
              dump_s5 <= {QUARTERS{1'b0}};
              shift_s3 <= {QUARTERS{1'b0}};
@@ -95,7 +127,7 @@ diff -ru a/rtl/prp_correlator.v b/rtl/prp_correlator.v
          end else begin
              valid_s2 <= {QUARTERS{valid_s1}};
              first_s2 <= {QUARTERS{first_s1}};
-@@ -125,16 +125,24 @@
+@@ -125,21 +126,30 @@
              settle_s4 <= settle_s3;
              dump_s5 <= settle_s4;
              shift_s3 <= {QUARTERS{shadow_shift & div2_tick}};
@@ -123,7 +155,13 @@ diff -ru a/rtl/prp_correlator.v b/rtl/prp_correlator.v
              done_seen <= shadow_done;
          end
      end
-@@ -202,7 +210,7 @@
+ 
+     assign line_shift = valid_s2[0];
++    assign shadow_load = dump_s5[0];
+     assign line_last = last_s2[0];
+ 
+     // LANES
+@@ -202,7 +212,7 @@
      end
  
      always @(posedge clk) begin
@@ -132,7 +170,7 @@ diff -ru a/rtl/prp_correlator.v b/rtl/prp_correlator.v
              shadow_info <= 16'd0;
          end else if (dump_s5[0]) begin
              shadow_info <= info_run;
-@@ -216,8 +224,10 @@
+@@ -216,8 +226,10 @@
      end
  
      // SHADOW STATUS
@@ -172,56 +210,129 @@ diff -ru a/rtl/prp_loops.v b/rtl/prp_loops.v
 diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
 --- a/rtl/prp_sequencer.v
 +++ b/rtl/prp_sequencer.v
-@@ -141,8 +141,11 @@
-     // SLOT IN FLIGHT
-     // A slot is in flight from sw_load until its lanes reach the shadow. The
-     // flags below survive a core reset alone, so a slot cut by that reset
--    // still gets a skip record and the rest of its symbol is dropped.
-+    // still gets a skip record and the rest of its symbol is dropped. A slot
-+    // whose shadow was dumped belongs to the banks and gets none.
-     reg         inflight;
-+    reg         shadow_seen;            // shadow_valid one edge earlier
-+    wire        dumped;
-     reg         tokens_done;
-     reg  [5:0]  inflight_info;          // {last_in_period, last_in_occasion, first_in_period, slot}
-     reg  [15:0] inflight_sym;
-@@ -162,6 +165,15 @@
+@@ -52,6 +52,7 @@
+     output reg  [8:0]  skip_info,
+     output reg  [15:0] skip_sym,
+     input  wire        shadow_valid,
++    input  wire        shadow_load,
+     input  wire        accum_busy,
+ 
+     // RECORDS FOR THE REPORT
+@@ -139,14 +140,18 @@
      end
  
-     assign dump_pending = inflight & ~lost;
-+    assign dumped = inflight & tokens_done & shadow_valid & ~shadow_seen;
-+
-+    always @(posedge clk) begin
-+        if (rst_all) begin
-+            shadow_seen <= 1'b0;
-+        end else begin
-+            shadow_seen <= shadow_valid;
-+        end
-+    end
+     // SLOT IN FLIGHT
+-    // A slot is in flight from sw_load until its lanes reach the shadow. The
+-    // flags below survive a core reset alone, so a slot cut by that reset
+-    // still gets a skip record and the rest of its symbol is dropped.
++    // A slot is in flight from sw_load until its last token, and its dump is
++    // due from then until its lanes reach the shadow, so the next slot can
++    // be in flight while the last one's dump is due. The flags below survive
++    // a core reset alone, so a slot cut by that reset still gets a skip
++    // record and the rest of its symbol is dropped. A slot whose shadow was
++    // dumped belongs to the banks and gets none.
+     reg         inflight;
+-    reg         tokens_done;
+     reg  [5:0]  inflight_info;          // {last_in_period, last_in_occasion, first_in_period, slot}
+     reg  [15:0] inflight_sym;
+     reg         lost;
++    reg         dump_due;
++    reg         lost_dump;
+     reg         symbol_seen;
+     reg  [15:0] last_sym;
+     reg         drop_valid;
+@@ -161,7 +166,7 @@
+         dropped <= drop_valid & ~stage_first_in_symbol & (stage_sym == drop_sym);
+     end
+ 
+-    assign dump_pending = inflight & ~lost;
++    assign dump_pending = dump_due & ~lost_dump;
  
      // SLOT DECISION
      reg  [15:0] wait_count;
-@@ -358,7 +370,10 @@
+@@ -183,7 +188,7 @@
+     assign skip_free = (skip_req == skip_ack);
+     assign stage_info = {stage_last_in_period, stage_last_in_occasion, stage_first_in_period, stage_slot};
+ 
+-    assign seq_busy = (state != ST_IDLE) | pending | inflight | lost | skip_handoff;
++    assign seq_busy = (state != ST_IDLE) | pending | inflight | lost | dump_due | lost_dump | shadow_valid | skip_handoff;
+ 
+     always @(posedge clk) begin
+         if (rst) begin
+@@ -208,7 +213,7 @@
+             case (state)
+                 ST_IDLE: begin
+                     wait_count <= 16'd0;
+-                    if (lost) begin
++                    if (lost | lost_dump) begin
+                         rescue <= 1'b1;
+                         skip_flags <= FLAG_WINDOW;
+                         state <= ST_SKIP;
+@@ -327,6 +332,9 @@
+         if (rst_all) begin
+             skip_info <= 9'd0;
+             skip_sym <= 16'd0;
++        end else if (send_skip & rescue & lost_dump) begin
++            skip_info <= {FLAG_WINDOW, dump_info[5:0]};
++            skip_sym <= dump_sym;
+         end else if (send_skip & rescue) begin
+             skip_info <= {FLAG_WINDOW, inflight_info};
+             skip_sym <= inflight_sym;
+@@ -351,21 +359,24 @@
+     always @(posedge clk) begin
+         if (rst_all) begin
+             inflight <= 1'b0;
+-            tokens_done <= 1'b0;
+             lost <= 1'b0;
++            dump_due <= 1'b0;
++            lost_dump <= 1'b0;
+             symbol_seen <= 1'b0;
+             drop_valid <= 1'b0;
              skip_handoff <= 1'b0;
              accum_seen <= 1'b0;
          end else if (rst) begin
--            lost <= inflight;
-+            if (dumped) begin
-+                inflight <= 1'b0;
-+            end
-+            lost <= inflight & ~dumped;
+             lost <= inflight;
++            dump_due <= dump_due & ~shadow_load;
++            lost_dump <= dump_due & ~shadow_load;
              if (symbol_seen) begin
                  drop_valid <= 1'b1;
                  drop_sym <= last_sym;
-@@ -386,7 +401,7 @@
-                 inflight_sym <= stage_sym;
-             end else if ((state == ST_STREAM) & tok_last) begin
-                 tokens_done <= 1'b1;
--            end else if (inflight & tokens_done & shadow_valid & accum_busy) begin
-+            end else if (dumped) begin
-                 inflight <= 1'b0;
+                 drop_flags <= FLAG_WINDOW;
+             end
+         end else begin
+-            if ((state == ST_IDLE) & ~lost & pending & (stage_age == 2'd3)) begin
++            if ((state == ST_IDLE) & ~lost & ~lost_dump & pending & (stage_age == 2'd3)) begin
+                 symbol_seen <= 1'b1;
+                 last_sym <= stage_sym;
+             end
+@@ -376,18 +387,23 @@
+                 drop_flags <= FLAG_REPLICA;
              end
  
+-            if (send_skip & rescue) begin
++            if (shadow_load) begin
++                dump_due <= 1'b0;
++            end
++
++            if (send_skip & rescue & lost_dump) begin
++                dump_due <= 1'b0;
++                lost_dump <= 1'b0;
++            end else if (send_skip & rescue) begin
+                 inflight <= 1'b0;
+                 lost <= 1'b0;
+             end else if ((state == ST_LOAD) & gap_done) begin
+                 inflight <= 1'b1;
+-                tokens_done <= 1'b0;
+                 inflight_info <= stage_info;
+                 inflight_sym <= stage_sym;
+             end else if ((state == ST_STREAM) & tok_last) begin
+-                tokens_done <= 1'b1;
+-            end else if (inflight & tokens_done & shadow_valid & accum_busy) begin
+                 inflight <= 1'b0;
++                dump_due <= 1'b1;
+             end
+ 
+             if (send_skip) begin
 diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 --- a/tb/doubs_prp_tb.sv
 +++ b/tb/doubs_prp_tb.sv
