@@ -602,7 +602,8 @@ requirements, the reset-flag run record, the grade's patch and the units'
 RTL (first two rows and the lesser points below them). A second reviewer,
 who had not written the fix, read the specification's rule and the fourth
 patch's first cut and worked concrete cases through them with a bench of
-their own (last four rows).
+their own (rows R1 to R4). The reset and report probe found the last two
+rows on the second cut.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +640,9 @@ their own (last four rows).
      - low
      - In the release's configuration (four planted faults) and the probe's
        sweep.
-     - PROBE_PM
+     - the probe's settings late_one, late_two and late_three (P of 3, 4
+       and 2 symbols against M of 1 or 2), which release 1.4's third cut
+       passes
    * - R1. The first cut's table of pending reports promised the reset flag
        on a report whose header already waited on ``res_tready``, which the
        header rule and the stream protocol cannot give.
@@ -679,6 +682,25 @@ their own (last four rows).
        predictor idle after CONTROL stop); the reset_div2 run's round, which
        the planted hand-over fault and releases 1.2 and 1.3 fail with a
        stalled schedule
+   * - P1. The second cut handed a slot to the banks at its dump, a few
+       cycles before the banks' busy rose, so a div2 reset that began in that
+       gap saw neither and set no flag (probe setting late_two, div2 reset 13
+       core cycles after the occasion's last sample).
+     - high
+     - A dumped shadow counts as the sequencer's busy until the banks have
+       taken it.
+     - make probe-reset-report on release 1.4's third cut at 1.0 and
+       0.909 ns
+   * - P2. The sequencer tracked one slot, and the next slot's load replaced
+       it before the last slot's lanes reached the shadow, so a core reset
+       5 to 12 core cycles after a slot's last sample lost that slot's
+       report (3 points with eight satellites; releases 1.2 and 1.3 lose
+       the same 3, release 1.0 180).
+     - high
+     - The last slot's dump is due apart from the next slot in flight, and
+       a core reset sends a rescue record for each.
+     - make probe-reset-report on release 1.4's third cut; the planted
+       hand-over fault fails the bench
 
 Two more cases were only reasoned through and stay open: sustained
 back-pressure on the result stream can hold the loops at a token for the

@@ -1,12 +1,14 @@
-deliberate test bug: release 1.2's slot hand-over, in which a core reset clears the shadow and no rescue record is sent for a slot whose dump was due
+deliberate test bug: release 1.2's slot hand-over, in which a core reset clears the shadow and a slot whose dump was due when the next slot loaded gets no rescue record
 
 --- a/build/eco3/src/rtl/prp_sequencer.v
 +++ b/build/eco3/src/rtl/prp_sequencer.v
-@@ -369,7 +369,7 @@
-         end else if (rst) begin
-             lost <= inflight;
-             dump_due <= dump_due & ~shadow_load;
+@@ -377,8 +377,8 @@
+             if (shadow_load) begin
+                 dump_due <= 1'b0;
+             end
+-            lost <= (inflight & ~dumped) | (dump_due & ~shadow_load);
 -            lost_dump <= dump_due & ~shadow_load;
++            lost <= inflight & ~dumped;
 +            lost_dump <= 1'b0;
              if (symbol_seen) begin
                  drop_valid <= 1'b1;

@@ -218,57 +218,44 @@ diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
      input  wire        accum_busy,
  
      // RECORDS FOR THE REPORT
-@@ -139,14 +140,18 @@
-     end
- 
+@@ -141,12 +142,18 @@
      // SLOT IN FLIGHT
--    // A slot is in flight from sw_load until its lanes reach the shadow. The
--    // flags below survive a core reset alone, so a slot cut by that reset
+     // A slot is in flight from sw_load until its lanes reach the shadow. The
+     // flags below survive a core reset alone, so a slot cut by that reset
 -    // still gets a skip record and the rest of its symbol is dropped.
-+    // A slot is in flight from sw_load until its last token, and its dump is
-+    // due from then until its lanes reach the shadow, so the next slot can
-+    // be in flight while the last one's dump is due. The flags below survive
-+    // a core reset alone, so a slot cut by that reset still gets a skip
-+    // record and the rest of its symbol is dropped. A slot whose shadow was
-+    // dumped belongs to the banks and gets none.
++    // still gets a skip record and the rest of its symbol is dropped. A slot
++    // whose shadow was dumped belongs to the banks and gets none. The next
++    // slot is often loaded before the last one's dump, which then stays due
++    // with its information in dump_info.
      reg         inflight;
--    reg         tokens_done;
+     reg         tokens_done;
      reg  [5:0]  inflight_info;          // {last_in_period, last_in_occasion, first_in_period, slot}
      reg  [15:0] inflight_sym;
      reg         lost;
-+    reg         dump_due;
-+    reg         lost_dump;
++    reg         dump_due;               // the last slot's dump, after the next slot's load
++    reg         lost_dump;              // that slot cut by a core reset, rescued first
++    wire        dumped;
      reg         symbol_seen;
      reg  [15:0] last_sym;
      reg         drop_valid;
-@@ -161,7 +166,7 @@
-         dropped <= drop_valid & ~stage_first_in_symbol & (stage_sym == drop_sym);
+@@ -162,6 +169,7 @@
      end
  
--    assign dump_pending = inflight & ~lost;
-+    assign dump_pending = dump_due & ~lost_dump;
+     assign dump_pending = inflight & ~lost;
++    assign dumped = inflight & tokens_done & shadow_load;
  
      // SLOT DECISION
      reg  [15:0] wait_count;
-@@ -183,7 +188,7 @@
+@@ -183,7 +191,7 @@
      assign skip_free = (skip_req == skip_ack);
      assign stage_info = {stage_last_in_period, stage_last_in_occasion, stage_first_in_period, stage_slot};
  
 -    assign seq_busy = (state != ST_IDLE) | pending | inflight | lost | skip_handoff;
-+    assign seq_busy = (state != ST_IDLE) | pending | inflight | lost | dump_due | lost_dump | shadow_valid | skip_handoff;
++    assign seq_busy = (state != ST_IDLE) | pending | inflight | lost | shadow_valid | skip_handoff;
  
      always @(posedge clk) begin
          if (rst) begin
-@@ -208,7 +213,7 @@
-             case (state)
-                 ST_IDLE: begin
-                     wait_count <= 16'd0;
--                    if (lost) begin
-+                    if (lost | lost_dump) begin
-                         rescue <= 1'b1;
-                         skip_flags <= FLAG_WINDOW;
-                         state <= ST_SKIP;
-@@ -327,6 +332,9 @@
+@@ -327,6 +335,9 @@
          if (rst_all) begin
              skip_info <= 9'd0;
              skip_sym <= 16'd0;
@@ -278,11 +265,9 @@ diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
          end else if (send_skip & rescue) begin
              skip_info <= {FLAG_WINDOW, inflight_info};
              skip_sym <= inflight_sym;
-@@ -351,21 +359,24 @@
-     always @(posedge clk) begin
-         if (rst_all) begin
+@@ -353,12 +364,21 @@
              inflight <= 1'b0;
--            tokens_done <= 1'b0;
+             tokens_done <= 1'b0;
              lost <= 1'b0;
 +            dump_due <= 1'b0;
 +            lost_dump <= 1'b0;
@@ -291,21 +276,19 @@ diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
              skip_handoff <= 1'b0;
              accum_seen <= 1'b0;
          end else if (rst) begin
-             lost <= inflight;
-+            dump_due <= dump_due & ~shadow_load;
+-            lost <= inflight;
++            if (dumped) begin
++                inflight <= 1'b0;
++            end
++            if (shadow_load) begin
++                dump_due <= 1'b0;
++            end
++            lost <= (inflight & ~dumped) | (dump_due & ~shadow_load);
 +            lost_dump <= dump_due & ~shadow_load;
              if (symbol_seen) begin
                  drop_valid <= 1'b1;
                  drop_sym <= last_sym;
-                 drop_flags <= FLAG_WINDOW;
-             end
-         end else begin
--            if ((state == ST_IDLE) & ~lost & pending & (stage_age == 2'd3)) begin
-+            if ((state == ST_IDLE) & ~lost & ~lost_dump & pending & (stage_age == 2'd3)) begin
-                 symbol_seen <= 1'b1;
-                 last_sym <= stage_sym;
-             end
-@@ -376,18 +387,23 @@
+@@ -376,17 +396,26 @@
                  drop_flags <= FLAG_REPLICA;
              end
  
@@ -317,22 +300,23 @@ diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
 +            if (send_skip & rescue & lost_dump) begin
 +                dump_due <= 1'b0;
 +                lost_dump <= 1'b0;
++                lost <= inflight;
 +            end else if (send_skip & rescue) begin
                  inflight <= 1'b0;
                  lost <= 1'b0;
              end else if ((state == ST_LOAD) & gap_done) begin
                  inflight <= 1'b1;
--                tokens_done <= 1'b0;
+                 tokens_done <= 1'b0;
++                dump_due <= inflight & tokens_done & ~shadow_load;
                  inflight_info <= stage_info;
                  inflight_sym <= stage_sym;
              end else if ((state == ST_STREAM) & tok_last) begin
--                tokens_done <= 1'b1;
+                 tokens_done <= 1'b1;
 -            end else if (inflight & tokens_done & shadow_valid & accum_busy) begin
++            end else if (dumped) begin
                  inflight <= 1'b0;
-+                dump_due <= 1'b1;
              end
  
-             if (send_skip) begin
 diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 --- a/tb/doubs_prp_tb.sv
 +++ b/tb/doubs_prp_tb.sv

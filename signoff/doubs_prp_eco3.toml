@@ -14,30 +14,42 @@ gds = "build/doubs_prp_eco3/route/doubs_prp.gds"
 [frozen]
 start = "build/doubs_prp_eco2/route/doubs_prp.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_config._2875_", "u_correlator._24930_", "u_correlator._24931_",
-          "u_correlator._24932_", "u_correlator._24933_", "u_correlator._24934_",
-          "u_correlator._26768_", "u_correlator._26769_", "u_correlator._26770_",
-          "u_correlator._26771_", "u_correlator._26773_", "u_correlator._26774_",
-          "u_correlator._26775_", "u_loops._4246_", "u_loops._4247_", "u_loops._4249_",
-          "u_sequencer._4871_", "u_sequencer._4942_", "u_sequencer._4944_",
-          "u_config.held_q$_SDFFE_PP0P_", "u_sequencer.shadow_seen$_SDFF_PP0_"]
-reason = "release 1.4 is a functional ECO on release 1.2's routed database; the 19 gates listed are those whose outputs the change replaced (the reset terms of the correlator's shadow status and information, the sequencer's in-flight and lost terms, the loops' token request and occasion acknowledge, and the reset flag's input), and they drive nothing after it; the two registers are the new sinks, each on an existing leaf net of its clock branch (build/doubs_prp_eco3/reports/eco_diff.rpt and eco_registers.rpt list them)"
+except = ["_2186_", "_2187_", "_2188_", "_2189_", "rebuffer2065", "u_config._2875_",
+          "u_correlator._24930_", "u_correlator._24931_", "u_correlator._24932_",
+          "u_correlator._24933_", "u_correlator._24934_", "u_correlator._26768_",
+          "u_correlator._26769_", "u_correlator._26770_", "u_correlator._26771_",
+          "u_correlator._26773_", "u_correlator._26774_", "u_correlator._26775_",
+          "u_loops._4246_", "u_loops._4247_", "u_loops._4249_", "u_sequencer._4031_",
+          "u_sequencer._4599_", "u_sequencer._4607_", "u_sequencer._4871_",
+          "u_sequencer._4872_", "u_sequencer._4873_", "u_sequencer._4913_",
+          "u_sequencer._4914_", "u_sequencer._4915_", "u_sequencer._4916_",
+          "u_sequencer._4938_", "u_sequencer._4939_", "u_sequencer._4940_",
+          "u_sequencer._4942_", "u_sequencer._4944_", "u_sequencer._5322_",
+          "u_sequencer._5323_", "u_sequencer._5326_", "u_sequencer._5352_",
+          "u_sequencer._5353_", "u_sequencer._5354_", "u_sequencer._5355_",
+          "u_sequencer._5356_", "u_sequencer._5357_", "u_sequencer._5358_",
+          "u_sequencer._5359_", "u_sequencer._5360_", "u_sequencer._5361_",
+          "u_sequencer._5362_", "u_sequencer._5363_", "u_sequencer._5364_",
+          "u_config.held_q$_SDFFE_PP0P_", "u_sequencer.dump_due$_SDFFE_PP0P_",
+          "u_sequencer.lost_dump$_SDFFE_PP0P_"]
+reason = "release 1.4 is a functional ECO on release 1.2's routed database; the 52 gates listed are those whose outputs the change replaced (the reset terms of the correlator's shadow status and information, the sequencer's in-flight, lost and rescue-record terms, the loops' token request and occasion acknowledge, the reset flag's input and the core activity term that takes the sequencer's busy), and they drive nothing after it; the three registers are the new sinks, each on an existing leaf net of its clock branch (build/doubs_prp_eco3/reports/eco_diff.rpt and eco_registers.rpt list them)"
 
 # ECO TARGETS
 # The bounds are those of the patch that the comparison and its proof give:
-# 37 gates and 2 registers of the new netlist and 2 buffers on scan hops
-# longer than 30 um are added, 19 gates of the start are left driving
-# nothing, and no start cell moves or changes size. 145 nets are routed
-# again: the 119 whose wires the stage took up (every net of a new cell and
-# every net that gained or lost a pin) and 26 neighbours that the detailed
-# router moved aside for the new wires.
+# 105 gates and 3 registers of the new netlist, 3 buffers on scan hops
+# longer than 30 um and 2 repair buffers on new nets with many loads are
+# added, 52 gates of the start are left driving nothing, and no start cell
+# moves or changes size. 442 nets are routed again: the 371 whose wires the
+# stage took up (every net of a new cell, every net that gained or lost a
+# pin, and the nets that the scan and repair buffers split) and 71
+# neighbours that the detailed router moved aside for the new wires.
 [[goal]]
 figure = "cells_added"
-max = 41
+max = 113
 
 [[goal]]
 figure = "cells_removed"
-max = 19
+max = 52
 
 [[goal]]
 figure = "cells_moved"
@@ -49,7 +61,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 145
+max = 442
 
 [[mode]]
 name = "func"
