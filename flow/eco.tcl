@@ -123,6 +123,46 @@ foreach register $eco_new_registers {
     lappend new_registers [list $inst $peers]
 }
 
+# PORT BUFFERS
+# A port net named in ECO_PORT_BUFFERS (port and cell) gets one buffer at
+# the port, which then drives every load of the net. The new wires of a
+# change can run beside a long port net and raise its slew by coupling alone.
+set port_buffers {}
+set port_buffer_list [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : ""}]
+foreach {port master_name} $port_buffer_list {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "eco: no port $port"
+    }
+    set port_net [$bterm getNet]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name"
+    }
+    set name "$::env(ECO_PREFIX)_${port}_buffer"
+    set buffer [odb::dbInst_create $block $master $name]
+    set load_net [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $load_net
+        }
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $load_net
+    # At the pin, just inside the core; legalization finds the site.
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set touched_nets [$port_net getName] 1
+    dict set touched_nets [$load_net getName] 1
+    lappend port_buffers $buffer
+    puts "eco: port $port buffered by $name ($master_name)"
+}
+
 # Nets left with no pin at all go.
 foreach name [dict keys $touched_nets] {
     set net [$block findNet $name]
@@ -184,7 +224,8 @@ if {[llength $unplaced] > 0} {
 source $::env(FLOW_DIR)/eco_steps.tcl
 set removed_fill {}
 
-legalize_new $new_insts
+legalize_new [concat $new_insts $port_buffers]
+set new_insts [concat $new_insts $port_buffers]
 puts "eco: [llength $new_insts] cells added, [llength $eco_removed_cells] removed,\
     [llength $removed_fill] fill cells taken out"
 
@@ -429,11 +470,17 @@ puts "eco: $rerouted nets routed again"
 # repaired. Every start cell and every net that the change did not touch
 # are marked do-not-touch meanwhile, so repair adds cells and sizes only new
 # ones, on the change's nets; the start met both corners, so any miss is the
-# change's.
+# change's. Start cells are also locked in place, since do-not-touch does not
+# stop the repair from moving a driver's neighbours.
 estimate_parasitics -global_routing
+set repair_status [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
         $inst setDoNotTouch 1
+        dict set repair_status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 set kept_nets {}
@@ -484,6 +531,7 @@ if {$worst_hold < 0} {
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
         $inst setDoNotTouch 0
+        $inst setPlacementStatus [dict get $repair_status [$inst getName]]
     }
 }
 foreach net $kept_nets {
