@@ -343,7 +343,8 @@ ECO3_DIRS      := BUILD_DIR=$(ECO3_BUILD_DIR) RESULTS_DIR=$(ECO3_BUILD_DIR)/resu
                   VIEWS_DIR=$(ECO3_BUILD_DIR)/views
 ECO3_MAKE       = $(MAKE) --no-print-directory $(ECO3_DIRS) ECO_START_DB=$(ECO3_START_DB) ECO_PREFIX=eco3 \
                   RTL_FILES="$(addprefix $(ECO3_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
-                  SIM_BENCH_DIR=$(ECO3_SRC)/tb ECO_MODE_TIMING=1 CONFIG=$(ECO3_CONFIG)
+                  SIM_BENCH_DIR=$(ECO3_SRC)/tb ECO_MODE_TIMING=1 ECO_PORT_BUFFERS="test_mode BUFx12f_ASAP7_75t_R" \
+                  CONFIG=$(ECO3_CONFIG)
 
 eco3-synth: $(ECO3_SRC)/design.json
 	$(ECO3_MAKE) synth

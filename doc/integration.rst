@@ -500,6 +500,58 @@ by the new chain order. Its floorplan, pin assignment and supply connection
 need no change. Firmware follows the interface's new rules after a combined
 reset and a div4 reset (Doubs-PRP interface, section Resets).
 
+Release 1.4
+-----------
+
+Release 1.4 fixes the reset flag and the repeated report, and the slot
+hand-over at a core reset, by a functional ECO on release 1.2's routed
+database (Doubs-PRP release notes, release 1.4). ``make eco3-views`` writes
+its hand-off set into ``build/doubs_prp_eco3/views/``, with the same file
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.2
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - The port budgets are the same. The ECO's new sinks moved the
+       median-latency reference registers: div2 refers to
+       ``u_accum.lane_q[24]`` at 253.0 ps (SS) and div4 to
+       ``u_report.res_tdata[29]`` at 251.2 ps; ``clk_core`` keeps
+       ``u_ring.window2[115]`` at 247.3 ps. The top level reads the new files
+       as they are.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - 105 gates, 3 registers, 3 scan buffers and 2 repair buffers added and
+       52 gates removed, no start cell moved or resized, and 442 nets routed
+       again. The three registers are scan flops on existing leaf nets.
+   * - scan order
+     - Chains 0, 2 and 5 gained one flop each: chains 0, 2, 4, 5 and 6 now
+       hold 1,647 flops and the others 1,646. The ECO's register report
+       (``build/doubs_prp_eco3/reports/eco_registers.rpt``) gives each new
+       flop's chain, place and neighbours. A test program written for
+       release 1.2 must be generated again.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO database.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again. The area grows by 6.7 um2. The top-level check of one
+       path of each port group passes at both corners with the new views.
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO database. The new inputs of
+       ``prp_config`` from the sequencer (core) and the banks (div2) are
+       timed crossings, listed with the others by direction.
+
+The top level takes release 1.4 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, and the scan test program.
+Its floorplan, pin assignment and supply connection need no change.
+Firmware reads the reset flag of the next report too after a reset, and
+expects no report of what the loops or the report held at a div4 reset
+(Doubs-PRP interface, result flags).
+
 Release 1.3 (1.1 GHz grade)
 ---------------------------
 
@@ -559,9 +611,10 @@ clock tree path.
 Status
 ------
 
-Releases 1.0 to 1.3 are not signed off, and the README gives their state
+Releases 1.0 to 1.4 are not signed off, and the README gives their state
 against each target. The views of release 1.0 are those that ``make views``
 writes from the routed database of commit 2a1a491, those of release 1.1
 come from ``make eco-views``, those of release 1.2 from ``make eco2-views``
-and those of release 1.3 from ``make grade-views``. Note that they come from the flow's own
+those of release 1.3 from ``make grade-views`` and those of release 1.4
+from ``make eco3-views``. Note that they come from the flow's own
 extraction and timing, not from the sign-off command's.

@@ -8,7 +8,59 @@ at 32 lags, adds the lag sums coherently across PRS occasions and closes
 second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
 clock and a die of 231.498 x 155.790 um. Release 1.3 is its 1.1 GHz grade on
-the same die and pins.
+the same die and pins, and release 1.4 the 1.0 GHz line's latest release.
+
+Release 1.4
+-----------
+
+Release 1.4 (level ``doubs_prp_eco3``) fixes the faults that the reset-flag
+probe and the work on this release found in the 1.0 GHz line, as a
+functional ECO on release 1.2's routed database. The specification's
+section Resets now says when a slot is held (from its staging until the
+report has taken its sums), that a reset of one domain alone sets the
+sticky reset flag while a slot is held, which report carries it (a header
+takes the flag as it stands when it is built), and what becomes of a report
+pending at each domain's reset. A loop period's report leaves the block at
+most once after any reset. Release 1.4 fixes:
+
+* a slot reported without the reset flag after a div4 reset that follows
+  CONTROL stop, and after a div2 or core reset while the slot drains into
+  the banks, while the loops update or while its header waits;
+* the loops' last report sent a second time after a div4 reset, also of an
+  idle block (the loops' token request is now cleared by the div4 reset,
+  like the report's acknowledge);
+* an occasion event acknowledged and lost during the loops' div4 reset;
+* a slot reported twice, lost, or the block stalled, at a core reset near
+  the hand-over of a slot's sums to the banks, alone or inside a div2 reset
+  (the shadow is now kept through a core reset and the sequencer tracks the
+  last slot's dump apart from the next slot).
+
+The change is a fourth patch (``eco/report_once.patch``) after release 1.2's
+two and the grade's reset-flag patch, so ``make`` still rebuilds releases 1.0
+to 1.3 exactly. It went to the layout by ``make eco3``: 105 gates, 3
+registers, 3 scan buffers and 2 repair buffers added, 52 gates removed, no
+cell of release 1.2 moved or resized, and 442 nets routed again. Ports,
+pins, pin order, outline and the clock tree's cells are release 1.2's. The
+run records "Testbench of release 1.4", "Reset and report probe" and
+"Release 1.4: functional ECO of the 1.0 GHz line for the reset flag and the
+repeated report" give the runs and figures.
+
+Firmware reads the reset flag of the report after a reset as well, since a
+header built before the flag registers leaves without it, and expects no
+report of what the loops or the report held at a div4 reset.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+SIGNOFF_14
+
+Known faults of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3, the 1.1 GHz grade, keeps every fault above except the first
+case of the first item (its probe and bench runs in the run records
+"Reset and report probe" and "Testbench of release 1.4"). The grade takes
+the fourth patch in a release of its own.
 
 Release 1.3 (1.1 GHz grade)
 ---------------------------

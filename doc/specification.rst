@@ -623,10 +623,12 @@ In each row a report whose header is built from the edge on which the flag
 is set carries the flag, and one built before it leaves without it and the
 next report carries it.
 
-Releases 1.0 to 1.2 leave out the held slot from the flag's condition and
-can send the loops' last report a second time after a div4 reset. Release
-1.3 (the 1.1 GHz grade) takes only the sequencer and the banks into the
-condition and keeps the second fault (see the release notes, known faults).
+Release 1.4 meets these rules. Releases 1.0 to 1.2 leave out the held slot
+from the flag's condition, can send the loops' last report a second time
+after a div4 reset, and can report a slot twice, lose it or stall at a core
+reset near the hand-over of its sums to the banks. Release 1.3 (the 1.1 GHz
+grade) takes only the sequencer and the banks into the flag's condition and
+keeps the other faults (see the release notes, known faults).
 
 An input packet cut by a reset that closes its port (the domain's own, or the
 core's for the sample and replica streams) is discarded up to and including

@@ -32,20 +32,20 @@ except = ["_2186_", "_2187_", "_2188_", "_2189_", "rebuffer2065", "u_config._287
           "u_sequencer._5362_", "u_sequencer._5363_", "u_sequencer._5364_",
           "u_config.held_q$_SDFFE_PP0P_", "u_sequencer.dump_due$_SDFFE_PP0P_",
           "u_sequencer.lost_dump$_SDFFE_PP0P_"]
-reason = "release 1.4 is a functional ECO on release 1.2's routed database; the 52 gates listed are those whose outputs the change replaced (the reset terms of the correlator's shadow status and information, the sequencer's in-flight, lost and rescue-record terms, the loops' token request and occasion acknowledge, the reset flag's input and the core activity term that takes the sequencer's busy), and they drive nothing after it; the three registers are the new sinks, each on an existing leaf net of its clock branch (build/doubs_prp_eco3/reports/eco_diff.rpt and eco_registers.rpt list them)"
+reason = "release 1.4 is a functional ECO on release 1.2's routed database; the 52 gates listed are those whose outputs the change replaced (the reset terms of the correlator's shadow status and information, the sequencer's in-flight, lost and rescue-record terms, the loops' token request and occasion acknowledge, the reset flag's input and the core activity term that takes the sequencer's busy), and they drive nothing after it; the test_mode port's net now drives one buffer at the port, which drives its loads; the three registers are the new sinks, each on an existing leaf net of its clock branch (build/doubs_prp_eco3/reports/eco_diff.rpt and eco_registers.rpt list them)"
 
 # ECO TARGETS
 # The bounds are those of the patch that the comparison and its proof give:
 # 105 gates and 3 registers of the new netlist, 3 buffers on scan hops
-# longer than 30 um and 2 repair buffers on new nets with many loads are
-# added, 52 gates of the start are left driving nothing, and no start cell
-# moves or changes size. 442 nets are routed again: the 371 whose wires the
-# stage took up (every net of a new cell, every net that gained or lost a
-# pin, and the nets that the scan and repair buffers split) and 71
+# longer than 30 um, the buffer of the test_mode port and 9 repair buffers on
+# new nets with many loads are added, 52 gates of the start are left driving
+# nothing, and no start cell moves or changes size. 455 nets are routed
+# again: the 373 whose wires the stage took up (every net of a new cell, every
+# net that gained or lost a pin, and the nets that the buffers split) and 82
 # neighbours that the detailed router moved aside for the new wires.
 [[goal]]
 figure = "cells_added"
-max = 113
+max = 121
 
 [[goal]]
 figure = "cells_removed"
@@ -61,7 +61,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 442
+max = 455
 
 [[mode]]
 name = "func"
