@@ -589,10 +589,13 @@ found by the reset-flag probe.
        second time: it clears its token acknowledge at the div4 reset, while
        the loops clear their token request only at the combined reset.
      - medium
-     - None in the grade, whose RTL takes only the reset-flag fix. Listed as
-       a known fault of every release, for the next change of the RTL and
-       the specification.
-     - the reset-flag probe counts the copies (1,901 at 1 ns); not judged
+     - None in the grade, whose RTL takes only the reset-flag fix. Release
+       1.4 fixes it: the loops' token request is cleared by the div4 reset,
+       and the specification says a loop period's report leaves at most
+       once.
+     - the reset-flag probe counts the copies (1,901 at 1 ns); the reset and
+       report probe judges them (release 1.3: 916 at 0.909 ns; release 1.4:
+       none)
 
 Release 1.4
 -----------

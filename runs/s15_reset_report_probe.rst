@@ -192,7 +192,7 @@ Results
      - 3, 0
      - 537
      - FAIL
-   * - release 1.4 (``build/eco3/src/rtl``)
+   * - release 1.4, second cut (commit 48ec13a)
      - 1.0
      - 6,084
      - 1,901, 1,901, 1,900
@@ -201,6 +201,24 @@ Results
      - 3, 0
      - 506
      - FAIL
+   * - release 1.4 (``build/eco3/src/rtl``, commit 93924aa)
+     - 1.0
+     - 6,084
+     - 1,901, 1,901, 1,900
+     - 0
+     - 0
+     - 0, 0
+     - 528
+     - PASS
+   * - release 1.4 (``build/eco3/src/rtl``, commit 93924aa)
+     - 0.909
+     - 6,432
+     - 2,011, 2,011, 2,010
+     - 0
+     - 0
+     - 0, 0
+     - 614
+     - PASS
 
 .. code-block:: text
 
@@ -321,7 +339,21 @@ fails at four points of the 6,084:
   drains nor skips the previous slot. The specification's core row requires
   each slot of the occasion to be reported once.
 
-Both are windows of a few core cycles. We have not changed the RTL.
+Both are windows of a few core cycles. The third cut mends both. A dumped
+shadow counts as the sequencer's busy until the banks have taken it, so the
+flag's condition has no gap at the hand-over. The sequencer keeps the slot in
+flight as release 1.2 did, and when the next slot is loaded before the last
+one's dump, that dump stays due in a register of its own; a core reset then
+sends a rescue skip record for each slot that it cut, the due one first,
+with that slot's fields from the sequencer's dump information. The full
+sweep passes on the third cut at both periods:
+
+.. code-block:: text
+
+   Verdict: PASS: 6084 points, 1901/1901/1900 required, every judged report carries the flag, none sent twice or lost
+     (release 1.4, 1.0 ns)
+   Verdict: PASS: 6432 points, 2011/2011/2010 required, every judged report carries the flag, none sent twice or lost
+     (release 1.4, 0.909 ns)
 
 Routed netlist
 --------------
@@ -334,14 +366,16 @@ checks do::
 
    make probe-reset-report-netlist PROBE_NETLIST=build/doubs_prp_eco3/route/doubs_prp.v
 
-It took 91 s and passes, with the same tails and held intervals as the RTL:
+On the final routed netlist (commit f358556) it took 79 s and passes, with the same
+tails and held intervals as the RTL:
 
 .. code-block:: text
 
    Verdict: PASS: 312 points, 101/101/101 required, every judged report carries the flag, none sent twice or lost
 
-The subset does not reach the four failing points of the RTL sweep, whose
-windows are a few core cycles wide.
+The subset did not reach the four failing points of the second cut's RTL
+sweep either, whose windows are a few core cycles wide, so it is a check of
+the netlist against the RTL's behavior, not a search for those windows.
 
 Not covered
 -----------
