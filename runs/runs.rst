@@ -185,3 +185,14 @@ wires are estimated from placement.
      - 0
      - as runs 8 and 12
      - `Sign-off of release 1.3 <s13_grade_signoff.rst>`_
+   * - 14 (release 1.4, ECO)
+     - 3daddbc, f517f0f, 93924aa (three cuts), f358556 (final)
+     - functional ECO on release 1.2's routed database, first two cuts on a trial sign-off, the final one with its mode and corner sessions and a sign-off with the record row
+     - 32
+     - +33.7
+     - 0
+     - +13.0 (FF, func and shift)
+     - 0
+     - 0
+     - 9,606.2
+     - `Release 1.4: functional ECO of the 1.0 GHz line for the reset flag and the repeated report <s16_release_1_4.rst>`_

@@ -59,3 +59,18 @@ doubs_prp_eco2,setup_slack_ns,0.033666
 doubs_prp_eco2,synth_cells,54338
 doubs_prp_eco2,timed_endpoints,55086
 doubs_prp_eco2,wire_length_um,352002
+doubs_prp_eco3,bench_switch_cycles,9
+doubs_prp_eco3,bench_symbol_cycles,8264
+doubs_prp_eco3,cell_area_um2,9606.21
+doubs_prp_eco3,core_area_um2,34410.7
+doubs_prp_eco3,die_area_um2,36065.1
+doubs_prp_eco3,excepted_endpoints,12
+doubs_prp_eco3,exceptions,8
+doubs_prp_eco3,hold_slack_ns,0.013022
+doubs_prp_eco3,max_delays_ns,1
+doubs_prp_eco3,period_ns,1
+doubs_prp_eco3,power_mw,68.7493
+doubs_prp_eco3,setup_slack_ns,0.033664
+doubs_prp_eco3,synth_cells,54498
+doubs_prp_eco3,timed_endpoints,55098
+doubs_prp_eco3,wire_length_um,355264
