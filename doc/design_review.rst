@@ -709,8 +709,9 @@ Two more cases were only reasoned through and stay open: sustained
 back-pressure on the result stream can hold the loops at a token for the
 slot whose header is being built, so the banks' occasion event waits and a
 later dump can overwrite a shadow not yet drained. Power-up and scan exit
-were reasoned through only: the two new registers are cleared by the
-combined reset.
+were reasoned through by the reviewer; the own checks then ran them on
+release 1.4 (the four-state power-up run and the scan flush through every
+chain pass with the three new registers).
 
 Risks
 -----

@@ -52,7 +52,17 @@ report of what the loops or the report held at a div4 reset.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-SIGNOFF_14
+Release 1.4 gives **SIGNOFF PASS**: 30 checks pass, among them the frozen
+check against release 1.2's routed DEF (ports, pins, pin order, outline,
+placement and clock tree, with the 52 removed gates and the 3 new sinks
+listed), the goals on cells added (121), removed (52), moved and resized
+(none) and nets routed again (455), timing at SS and FF in both modes (setup
++33.7 ps at SS, hold +13.0 ps at FF in both modes), the gate simulations of
+both netlists from every start, equivalence, the mutation bar (26 of 30, 20
+of 20 in control logic), the four planted faults of release 1.2's logic,
+DRC, LVS and the IR drop (1.50%). Every own check passes on its database:
+the idle share is 14.3% at SS (12.6% typical), SLVT 5.0% of cells, insertion
+delay at most 270.7 ps and skew at most 49.7 ps across a crossing at SS.
 
 Known faults of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -196,3 +196,14 @@ wires are estimated from placement.
      - 0
      - 9,606.2
      - `Release 1.4: functional ECO of the 1.0 GHz line for the reset flag and the repeated report <s16_release_1_4.rst>`_
+   * - 15 (releases 1.0 to 1.4)
+     - f358556 (build), 0da277c (sign-off)
+     - the five releases rebuilt from an empty build folder (DEFs equal to runs 12, 13 and 14), sign-off of the five configurations and own checks on the five; the second and third phases run again after the disk filled
+     - 32
+     - +33.7 (1.0 to 1.2, 1.4), +14.5 (1.3, SS)
+     - 0
+     - +13.0 (1.0 to 1.2, 1.4), +5.1 (1.3, FF shift)
+     - 0
+     - 0
+     - as runs 8, 12 and 14
+     - `Release 1.4: functional ECO of the 1.0 GHz line for the reset flag and the repeated report <s16_release_1_4.rst>`_

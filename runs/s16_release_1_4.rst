@@ -6,9 +6,10 @@ slot reported without the sticky reset flag after a div4 reset that follows
 CONTROL stop, and the loops' last report sent a second time after a div4
 reset. Release 1.4 (level ``doubs_prp_eco3``) fixes both, and five more that
 a review of the fix and the reset and report probe found, as a functional
-ECO on release 1.2's routed database. ``rtl/``, ``tb/`` and the three earlier patches are unchanged, and
-releases 1.1 and 1.2 rebuilt byte for byte (DEFs 86e9201b and da8705d5)
-after every change to the ECO scripts.
+ECO on release 1.2's routed database. The files of ``rtl/`` and ``tb/`` and
+the three earlier patches are unchanged (the new probe is a new file of
+``tb/``), and releases 1.1 and 1.2 rebuilt byte for byte (DEFs 86e9201b and
+da8705d5) after every change to the ECO scripts.
 
 The rule
 --------
@@ -216,9 +217,148 @@ worst hold rose to 46.57 ps.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/doubs_prp_eco3.toml --record`` on the final layout of
+commit f358556 (51 min at four jobs, beside the clean ``make signoff``)
+gave::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  faults       4 of 4 items passed
+    SIGNOFF PASS doubs_prp_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and wrote the 15 figures of the release's row in ``runs/signoff.csv``
+(commit 0da277c). The mutation score is 26 of 30 over all modules (26
+needed) and 20 of 20 in control logic. Survivor 3 of the earlier releases
+(the report's idle-gating enable) is caught by the new rounds; the four left
+are those of releases 1.0 to 1.3 at the same places and with the same
+causes (``signoff/pending``, ``doubs_prp:mutants``), none in the lines that
+the fourth patch changed. The planted faults are caught by these lines::
+
+    fault_1_2_flag:   ERROR run=reset_core t=550261.0 ns: core reset, loops updating: report of slot 0, symbol 22797 with flags 08 lacks the reset flag 20
+    fault_1_2_token:  ERROR run=reset_div4 t=193696.5 ns: result beat 1966: slot 0's report of the period ending at symbol 9 sent twice
+    fault_1_2_event:  ERROR run=reset_div4 t=458993.0 ns: div4 reset, banks' event during the loops' reset at 112: 0 reports of slot 0, symbol 23, expected exactly one
+    fault_1_2_shadow: ERROR run=reset_core t=662440.0 ns: core reset, drain of the shadow at 13: 0 reports of slot 0, symbol 22805, expected exactly one
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.4 (ECO)
+   * - setup, func, SS / FF (ps)
+     - +33.7 / +320.9
+     - +33.7 / +322.3
+   * - hold, func, SS / FF (ps)
+     - +29.6 / +13.0
+     - +29.7 / +13.0
+   * - setup, shift, SS / FF (ps)
+     - +928.4 / +957.7
+     - +928.3 / +957.6
+   * - hold, shift, SS / FF (ps)
+     - +29.6 / +13.0
+     - +29.7 / +13.0
+   * - placed cells, cell area
+     - 60,090, 9,598.8 um2
+     - 60,159, 9,606.2 um2
+   * - registers
+     - 13,170
+     - 13,173
+   * - wire length
+     - 352,002 um
+     - 355,264 um
+   * - DRC violations, router violations
+     - 0, 0
+     - 0, 0
+   * - static IR drop
+     - 1.50% (10.5 mV)
+     - 1.50% (10.5 mV)
+   * - power on the workload
+     - 68.74 mW
+     - 68.75 mW
+   * - port skew
+     - 9.8 ps
+     - 10.2 ps
+
+Clean run
+~~~~~~~~~
+
+``make signoff`` in a clean checkout of commit f358556, with
+``THREADS=4``, built the five releases from an empty build folder in about
+30 minutes; the routed DEFs are byte for byte those built step by step
+(1.0 2e127181, 1.1 86e9201b, 1.2 da8705d5, 1.3 6cba0fb9, 1.4 ca6dfbf6). The
+checkout was moved on to commit 0da277c, which adds release 1.4's record row
+and nothing else that a build reads, before the second phase. The first
+phase gave::
+
+    SIGNOFF OPEN doubs_prp (not signed off): 27 passed; open: mutants
+    SIGNOFF OPEN doubs_prp_eco (not signed off): 28 passed; open: mutants, gatesim
+    SIGNOFF OPEN doubs_prp_eco2 (not signed off): 29 passed; open: mutants
+
+In the second phase the disk filled with folders of our earlier runs; the
+grade's sign-off stopped on a routing check with no output, a busy-window
+VCD of release 1.1 was cut short, and the make was killed. We freed the
+disk and ran the second and third phases again on the same build with the
+commands of the ``signoff`` target, the third beginning while release 1.4's
+sign-off run was still in its mutants. Release 1.1's idle-power check read
+the cut VCD and failed; with that VCD removed and written again it passed
+(14.2% at SS, as before). The second run gave (lock is not applicable in
+a checkout outside the project's own folder; the record check compared the
+17 figures of release 1.4's row and passed)::
+
+    SIGNOFF OPEN doubs_prp_1g1 (not signed off): 28 passed; open: mutants
+    SIGNOFF PASS doubs_prp_eco3: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Every own check passed on the five databases, release 1.1's idle-power
+check on its second run as above. Release 1.4's, with its patched bench and
+models at 1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+     - release 1.4
+   * - idle share at SS (typical)
+     - 14.3% (12.6%)
+     - 14.3%, 3.20 of 22.47 mW (12.6%)
+   * - SLVT share
+     - 5.0%
+     - 5.0% (3,018 of 60,159)
+   * - insertion delay at SS, core / div2 / div4
+     - 270.7 / 260.8 / 267.2 ps
+     - 270.7 / 261.1 / 267.4 ps
+   * - register skew in a domain, widest crossing bound at SS
+     - 29.5 ps, 49.6 ps
+     - 29.4 ps, 49.7 ps
+   * - scan flush, four-state power-up, clock sequence, floorplan, routed
+       equivalence
+     - pass
+     - pass
+
+The scan flush shifts through the eight chains with the three new flops,
+and the four-state power-up run leaves no control output unknown, so the
+new registers leave reset cleanly; the clock and reset sequence passes from
+four starts in 90,771 core cycles.
 
 What was not run or stays open
 ------------------------------
 
-OPEN_ITEMS
+* The flow's own extraction did not see the slew at the test_mode clock-gate
+  enables (it read them under the limit), so the port buffer was chosen from
+  the sign-off report and the stage does not find such a case by itself.
+* The hold repair of the change's shift-mode endpoints ran only with a
+  raised margin, on the second cut's database; on the final layout it had
+  nothing to do.
+* The mode and corner sessions judge the change by its named cells; the 9
+  repair buffers are counted only through the pins that those cells drive.
+* The probe sweeps one reset domain at a time, at strides; overlapping and
+  combined resets and the full sweep on the routed netlist were not run.
+* One case was only reasoned through (design review, release 1.4):
+  sustained back-pressure on the result stream can hold the loops at a token
+  and let a later dump overwrite a shadow not yet drained.
+* The patch is 105 gates, over the 100 that we aimed at, for the reason
+  given above.

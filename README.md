@@ -12,14 +12,19 @@ a 1.1 GHz grade, taken from RTL towards signed-off GDS for chip integration.
 
 This is **release 1.4**, the 1.0 GHz line's functional ECO for the reset
 flag and the repeated report (level `doubs_prp_eco3`), beside **release
-1.3**, the block's 1.1 GHz speed grade (level `doubs_prp_1g1`). The design is
-**not signed off**. Release 1.0 is the frozen RTL routed to GDS with every
+1.3**, the block's 1.1 GHz speed grade (level `doubs_prp_1g1`). **Release
+1.4 is signed off**: the sign-off command gives SIGNOFF PASS on it and every
+own check passes. Releases 1.0 to 1.3 are not signed off. Release 1.0 is the frozen RTL routed to GDS with every
 target of the specification met. Releases 1.1, 1.2 and 1.4 fix faults of the
 earlier releases by functional ECOs on the routed databases, release 1.4 on
 release 1.2's. Release 1.3 runs `clk_core` at 909 ps: release 1.2's RTL with
 the first reset-flag fix, implemented again on release 1.2's die, pins and
-pin order. SIGNOFF_SUMMARY The misses are listed with their causes in
-`signoff/pending`. Release notes are in `doc/release_notes.rst`.
+pin order. The sign-off command gives **SIGNOFF PASS on release 1.4**, and
+OPEN on releases 1.0 to 1.3: every check passes but the mutation bar (25 of
+30 caught, 26 needed), and on release 1.1 also the gate simulation of its
+synthesized netlist from one random start (the power-up hazard that release
+1.2 fixes). `make signoff` therefore still fails as a whole. The misses are
+listed with their causes in `signoff/pending`. Release notes are in `doc/release_notes.rst`.
 
 **Release 1.4** makes the specification's section Resets say when a slot is
 held (from its staging until the report has taken its sums), which report
@@ -46,34 +51,53 @@ fourth patch in a release of its own.
 
 ## Targets and results
 
-Figures come from one `make signoff` in a clean checkout of commit edcb896
-(run record "Sign-off of release 1.3"). It built release 1.0 from the RTL
-frozen at commit 705ea29, with `LAGS = 32`, the ECO of release 1.1 on that
-routed database, the ECO of release 1.2 on release 1.1's, and release 1.3
-from synthesis of its own sources at 909 ps, and ran the sign-off command
-and every own check on the four. The three released routed DEFs are byte
-for byte those of the earlier clean runs. Later commits add only documents,
-run records and this README. SS is 0.63 V and 100 C. The SRAM views are
-typical only, so figures that rest on them are estimates. Releases 1.0 to
-1.2 are timed at 1,000 ps and release 1.3 at 909 ps, with the same
-uncertainty rules (3% of each period) and limits.
+Figures come from one `make signoff` in a clean checkout of commit f358556
+(run record "Release 1.4: functional ECO of the 1.0 GHz line for the reset
+flag and the repeated report"). It built release 1.0 from the RTL frozen at
+commit 705ea29, with `LAGS = 32`, the ECOs of releases 1.1, 1.2 and 1.4,
+and release 1.3 from synthesis of its own sources at 909 ps, from an empty
+build folder; all five routed DEFs are byte for byte those built step by
+step before (1.0 2e127181, 1.1 86e9201b, 1.2 da8705d5, 1.3 6cba0fb9, 1.4
+ca6dfbf6). The checkout was moved on to commit 0da277c, which adds only
+release 1.4's record row, before the sign-off runs of releases 1.3 and 1.4.
+The run signed releases 1.0 to 1.2 in its first phase, and then stopped in
+its second when the disk filled with our other run folders; its second and
+third phases (the sign-off runs of releases 1.3 and 1.4 and every own check
+of the five releases) were run again on the same build with the commands of
+the `signoff` target. Release 1.4's figures agree with its separate record
+run. Later commits add only documents, run records and this README. SS is
+0.63 V and 100 C. The SRAM views are typical only, so figures that rest on
+them are estimates. Releases 1.0 to 1.2 and 1.4 are timed at 1,000 ps and
+release 1.3 at 909 ps, with the same uncertainty rules (3% of each period)
+and limits.
 
-| target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | release 1.3 (1.1 GHz grade) | status |
-|---|---|---|---|---|---|
-| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps | met |
-| hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | +13.0 ps | +13.0 ps | +5.1 ps (FF, shift), +11.5 ps (FF, func) | met |
-| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps | met |
-| symbol budget 8,928 core cycles | 8,264 | 8,264 | 8,264 | 8,264 | met |
-| satellite switch 24 cycles | 9 | 9 | 9 | 9 | met |
-| insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | 280.8, 287.6, 280.2 ps | met |
-| skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | 29.5 ps, 49.6 ps | 49.5 ps in a domain with the SRAM pins (22.5 ps between registers), 56.4 ps across (SS) | met |
-| idle standard-cell power at most 15% of full load, at SS (typical beside it) | 14.2% (3.19 of 22.45 mW); typical 12.5% | 14.2%; typical 12.5% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | met |
-| SLVT at most 32% of cells | 5.0% | 5.0% | 5.0% | 1.1% | met |
-| 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | met |
-| pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen), LEF byte for byte release 1.2's | met |
-| signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | the same | the same | the same | met |
-| static IR drop 3% a rail | 1.50% (10.5 mV) | 1.50% | 1.50% | 1.73% (12.1 mV), macros at 3.3 and 1.1 mW | met |
-| about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | 60,017 | 60,090 | 60,343 (ceiling 104,000) | planned size corrected |
+| target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | release 1.3 (1.1 GHz grade) |release 1.4 (ECO) | status |
+|---|---|---|---|---|---|---|
+| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps |+33.7 ps | met |
+| hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | +13.0 ps | +13.0 ps | +5.1 ps (FF, shift), +11.5 ps (FF, func) |+13.0 ps (FF, func and shift) | met |
+| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps |port skew 10.2 ps | met |
+| symbol budget 8,928 core cycles | 8,264 | 8,264 | 8,264 | 8,264 |8,264 | met |
+| satellite switch 24 cycles | 9 | 9 | 9 | 9 | 9 | met |
+| insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | 280.8, 287.6, 280.2 ps | 270.7, 261.1, 267.4 ps | met |
+| skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | 29.5 ps, 49.6 ps | 49.5 ps in a domain with the SRAM pins (22.5 ps between registers), 56.4 ps across (SS) | 29.4 ps, 49.7 ps | met |
+| idle standard-cell power at most 15% of full load, at SS (typical beside it) | 14.2% (3.19 of 22.45 mW); typical 12.5% | 14.2%; typical 12.5% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | 14.3% (3.20 of 22.47 mW); typical 12.6% | met |
+| SLVT at most 32% of cells | 5.0% | 5.0% | 5.0% | 1.1% | 5.0% | met |
+| 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) |the same outline (frozen) | met |
+| pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen), LEF byte for byte release 1.2's |the same pins and order (frozen), LEF byte for byte release 1.2's | met |
+| signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | the same | the same | the same |the same | met |
+| static IR drop 3% a rail | 1.50% (10.5 mV) | 1.50% | 1.50% | 1.73% (12.1 mV), macros at 3.3 and 1.1 mW |1.50% (10.5 mV) | met |
+| about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | 60,017 | 60,090 | 60,343 (ceiling 104,000) |60,159 | planned size corrected |
+
+Release 1.4's own targets, from the sign-off command's frozen check against
+release 1.2's routed DEF: 121 cells added (105 gates, 3 registers, 3 scan
+buffers, the test_mode port buffer and 9 repair buffers) and 52 removed,
+within bounds of 121 and 52; none moved or resized; 455 nets routed again
+(bound 455). Ports, pins, pin order, outline and placement are unchanged,
+and the clock tree's cells too; its only changes are the three new sinks on
+existing leaf nets. The ECO netlist is proved equal to the patched RTL's
+synthesized netlist register by register and to the patched RTL, the gate
+simulations of both netlists pass from every start, and the four planted
+faults of release 1.2's logic each fail the bench.
 
 Release 1.3's own targets: the sign-off command's frozen check against
 release 1.2's routed DEF keeps ports, pins, pin order and outline. Its
@@ -98,76 +122,81 @@ release 1.0 stand as recorded: 16 cells added, 11 removed, 65 nets rerouted.
 
 Closed:
 
+* release 1.4 gives SIGNOFF PASS (30 checks, the record check comparing
+  its 17 figures) and passes every own check in the clean run; its
+  simulations run its patched bench and models
 * the specification, interface, review table, integration notes and release
   notes (`doc/`), and the bit-accurate reference model (`model/`); the
-  specification gives, for each macro, the reads that can come before its
-  first write after each reset and why their content stays out of the
-  outputs, and the grade's clocks, budgets and corner of every target
+  specification's section Resets gives the held slot, the reset flag's
+  condition, the header rule and the outcome of a report pending at each
+  domain's reset
 * the RTL of release 1.0 (`rtl/`), frozen at commit 705ea29 with the outline
   above, which the sign-off goals hold at a die of 36,065.1 um2; release
   1.1's change as a patch (`eco/replica_cut.patch`), release 1.2's as a
-  second (`eco/loop_state.patch`) and release 1.3's reset-flag fix as a
-  third (`eco/reset_flag.patch`); every review finding is a row of the
-  review table
+  second (`eco/loop_state.patch`), release 1.3's reset-flag fix as a third
+  (`eco/reset_flag.patch`) and release 1.4's as a fourth
+  (`eco/report_once.patch`); every review finding is a row of the review
+  table, with its run
 * the testbench with twelve runs that pass on every release at 1.0 ns and
-  on releases 1.2 and 1.3 at 0.909 ns (`tb/`, and the patches' testbench
-  parts), held fixed for the grade; each release's predecessor logic,
-  planted in its patched copy, fails the bench
-* the reset-flag probe (`tb/reset_flag_probe_tb.sv`, `make
-  probe-reset-flag`): it fails on release 1.2 at 0.909 ns and on releases
-  1.0 to 1.2 at 1.0 ns, and passes on release 1.3's sources at both periods
-  (run record "Reset flag after a div4 reset that follows CONTROL stop")
+  on releases 1.2 to 1.4 at 0.909 ns (`tb/`, and the patches' testbench
+  parts); release 1.4's rounds fail on releases 1.2 and 1.3, and each of
+  the four planted faults of release 1.2's logic fails the bench
+* the reset and report probe (`tb/reset_report_probe_tb.sv`, `make
+  probe-reset-report`), which takes the held slot from the ports and judges
+  missing flags, repeated and lost reports: it fails on releases 1.0, 1.2
+  and 1.3 and passes on release 1.4 at 1.0 and 0.909 ns and on a short
+  sweep of its routed netlist (run record "Reset and report probe"); the
+  earlier reset-flag probe stays as it was
 * constraints for both modes (`constraints/`), with the core period from
   `CORE_PERIOD_PS`; the flow from synthesis to GDS, the functional ECO stage
-  of releases 1.1 and 1.2 (`flow/eco.tcl`), and the grade's flow (`make
-  grade`): synthesis at 909 ps with registers off SLVT, release 1.2's pins
-  copied into the floorplan, slack by class at every stage with the clock's
-  cost in at placement, a timing ECO on extracted parasitics and a leakage
-  recovery (run records "Implementation plan of the 1.1 GHz grade" and "The
-  1.1 GHz grade from synthesis to the routed database")
-* the hand-off views of the four releases, with standalone constraints,
+  (`flow/eco.tcl`), which for release 1.4 also pairs registers whose reset
+  changed, buffers the test_mode port, locks start cells during repair and
+  times the change in each mode at each corner with a shift-mode hold repair
+  at FF (`flow/eco_modes.tcl`), and the grade's flow (`make grade`)
+* the hand-off views of the five releases, with standalone constraints,
   both hand-off reports and a top-level check of one path of each port group
 * equivalence of the placed netlists (CI, release 1.0 and the grade) and of
   each routed netlist (to its synthesized netlist register by register, and
   to its RTL)
-* every own check in `make signoff` on the four databases, all passing in
-  the clean run of commit edcb896; the grade's simulations run at 0.909 ns
-  on its patched bench (run record "Own checks at the 1.1 GHz grade's
-  period"), and the idle share is judged at SS with the typical figure
-  beside it
 
 Open:
 
-* the mutation bar, 25 of 30 over all modules against 26, in the four
-  configurations. The five survivors change no port in any legal run: one
-  only raises the idle-gating enable, two let an SRAM wrapper capture data
-  that no client takes, one sets a replica fetch whose data is replaced
-  before use, and one drops an enable term that is always 1 when read. None
-  lies in the lines of the grade's fix.
+* the mutation bar of releases 1.0 to 1.3, 25 of 30 over all modules
+  against 26. The five survivors change no port in any legal run: one only
+  raises the idle-gating enable (caught on release 1.4 by its new rounds),
+  two let an SRAM wrapper capture data that no client takes, one sets a
+  replica fetch whose data is replaced before use, and one drops an enable
+  term that is always 1 when read. Their benches are released and stay as
+  they are.
 * release 1.1's gate simulation of its synthesized netlist from one random
   start (19 of 24 items), which showed the power-up hazard that release 1.2
   fixes; the miss stays listed for release 1.1's configuration
-* the reset-flag fault of releases 1.0 to 1.2 at 1.0 GHz (above); a fix for
-  the 1.0 GHz line would be its own functional ECO
-* the repeated report after a div4 reset, in every release: the report unit
-  clears its token acknowledge at the div4 reset while the loops clear their
-  request only at the combined reset; the specification does not cover it
-  yet, and the probe counts the copies without judging them
+* the known faults of releases 1.0 to 1.3 above; the grade takes the fourth
+  patch in a release of its own
 * the planned size of about 52,000 placed cells, corrected to 60,012 at the
   lowest accepted `LAGS`
 * the static IR drop is computed at the sign-off command's typical power
   corner, not at SS
 * the sequence run at 0.909 ns takes 99,850 core cycles, 150 under the
-  100,000 of the clock and reset sequence check
+  100,000 of the clock and reset sequence check, because the DFE paces the
+  workload in time (about 90.8 us at either grade)
 * release 1.3's hold at FF in the shift mode is +5.1 ps (a scan hop into
-  `u_accum.occ_info[27]`), against +13.0 ps on release 1.2; the flow times
-  the functional mode only
-* release 1.2's netlist patch is larger than its RTL change: every changed
-  register takes its whole new input cone (593 gates, 554 removed), because
-  nets replaced on the strength of simulation failed the proof behind the
-  start-number compare
+  `u_accum.occ_info[27]`), against +13.0 ps on release 1.2; the grade's flow
+  times the functional mode only (release 1.4's ECO stage times both)
+* the netlist patches are larger than their RTL changes: release 1.2's
+  takes every changed register's whole cone (593 gates), and release 1.4's is
+  105 gates, about 50 of them for the rescue record's second source
+* release 1.4's stage chose the test_mode port buffer from the sign-off
+  report, since the flow's extraction read that slew under the limit; its
+  shift-mode hold repair had nothing to do on the final layout and was seen
+  to act only with a raised margin
+* one case of release 1.4 reasoned through but not run: sustained result
+  back-pressure holding the loops at a token while a later dump overwrites
+  an undrained shadow; the probe sweeps one reset domain at a time, and
+  overlapping and combined resets only in the bench's runs
 * the own checks of releases 1.1 and 1.2 run the released bench and SRAM
-  models of `tb/`, not their patched copies (release 1.3's run its own)
+  models of `tb/`, not their patched copies (releases 1.3 and 1.4 run their
+  own)
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply. On releases 1.0 to 1.2 the SRAM clock pins lead their domain's
@@ -207,10 +236,13 @@ numpy for the model.
 | `make picture`, `make eco-picture`, `make eco2-picture`, `make eco3-picture` | pictures of the routed layout, and of each ECO with its cells marked |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
-when the content of their inputs changes. The landing check took 18 min on a
+when the content of their inputs changes. The landing check took 19 min on a
 fresh clone with an empty home folder (it builds releases 1.0 to 1.2 to
-place the grade on release 1.2's pins), and `make signoff` 118 min from an
-empty build folder.
+place the grade on release 1.2's pins). In the clean run of `make signoff`
+the builds of the five releases took about 25 minutes from an empty build
+folder, the first phase of sign-off runs about 40, and the second and third
+phases, run again after the disk filled, 53 and about 25. The sign-off runs
+write copies of the project; keep about 60 GB free.
 
 ## Layout of the repository
 
