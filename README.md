@@ -41,7 +41,7 @@ on a short sweep of its routed netlist.
 
 **Known faults of releases 1.0 to 1.3.** Releases 1.0 to 1.2 have every
 fault above; the probe finds reports without the flag at 4,298 points and
-repeated reports at both releases it ran (1.0 and 1.2), for example one
+repeated reports on each of them, for example one
 satellite, stop right after the run, no back-pressure, a div4 reset 83 div4
 cycles after the stop. Release 1.3 has the first fix only in part: the
 probe at 0.909 ns finds reports without the flag at 858 points (a div2
