@@ -14,17 +14,19 @@ This is **release 1.4**, the 1.0 GHz line's functional ECO for the reset
 flag and the repeated report (level `doubs_prp_eco3`), beside **release
 1.3**, the block's 1.1 GHz speed grade (level `doubs_prp_1g1`). **Release
 1.4 is signed off**: the sign-off command gives SIGNOFF PASS on it and every
-own check passes. Releases 1.0 to 1.3 are not signed off. Release 1.0 is the frozen RTL routed to GDS with every
-target of the specification met. Releases 1.1, 1.2 and 1.4 fix faults of the
-earlier releases by functional ECOs on the routed databases, release 1.4 on
-release 1.2's. Release 1.3 runs `clk_core` at 909 ps: release 1.2's RTL with
-the first reset-flag fix, implemented again on release 1.2's die, pins and
-pin order. The sign-off command gives **SIGNOFF PASS on release 1.4**, and
-OPEN on releases 1.0 to 1.3: every check passes but the mutation bar (25 of
-30 caught, 26 needed), and on release 1.1 also the gate simulation of its
+own check passes. Releases 1.0 to 1.3 are not signed off: the command gives
+OPEN on them, with every check passing but the mutation bar (25 of 30
+caught, 26 needed), and on release 1.1 also the gate simulation of its
 synthesized netlist from one random start (the power-up hazard that release
-1.2 fixes). `make signoff` therefore still fails as a whole. The misses are
-listed with their causes in `signoff/pending`. Release notes are in `doc/release_notes.rst`.
+1.2 fixes), so `make signoff` still fails as a whole. The misses are listed
+with their causes in `signoff/pending`.
+
+Release 1.0 is the frozen RTL routed to GDS with every target of the
+specification met. Releases 1.1, 1.2 and 1.4 fix faults of the earlier
+releases by functional ECOs on the routed databases, release 1.4 on release
+1.2's. Release 1.3 runs `clk_core` at 909 ps: release 1.2's RTL with the
+first reset-flag fix, implemented again on release 1.2's die, pins and pin
+order. Release notes are in `doc/release_notes.rst`.
 
 **Release 1.4** makes the specification's section Resets say when a slot is
 held (from its staging until the report has taken its sums), which report
@@ -41,9 +43,9 @@ on a short sweep of its routed netlist.
 
 **Known faults of releases 1.0 to 1.3.** Releases 1.0 to 1.2 have every
 fault above; the probe finds reports without the flag at 4,298 points and
-repeated reports on each of them, for example one
-satellite, stop right after the run, no back-pressure, a div4 reset 83 div4
-cycles after the stop. Release 1.3 has the first fix only in part: the
+repeated reports on each of them. The simplest case: one satellite, stop
+right after the run, no back-pressure, a div4 reset 83 div4 cycles after the
+stop. Release 1.3 has the first fix only in part: the
 probe at 0.909 ns finds reports without the flag at 858 points (a div2
 reset during the drain, core and div4 resets while the loops update or a
 header waits), 916 repeated reports and 3 lost ones. The grade takes the
