@@ -79,9 +79,19 @@ foreach name $eco_removed_cells {
 
 # New gates, each first put at the mean place of the cells that it connects
 # to, then legalized with every start cell locked.
+# With ECO_NEW_CELL_VT set, every new gate takes that threshold flavour
+# (the suffix of the kit's cell names). Synthesis picks thresholds for a
+# layout of its own, and the timing repair below raises them again where a
+# path through the change fails.
+set new_cell_vt [expr {[info exists ::env(ECO_NEW_CELL_VT)] ? $::env(ECO_NEW_CELL_VT) : ""}]
+set vt_changes {}
 set new_insts {}
 foreach cell $eco_new_cells {
     lassign $cell name master_name connections
+    if {$new_cell_vt ne "" && [regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name -> base vt] && $vt ne $new_cell_vt} {
+        lappend vt_changes [list $name $master_name $base$new_cell_vt]
+        set master_name $base$new_cell_vt
+    }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no cell $master_name"
@@ -161,6 +171,48 @@ foreach {port master_name} $port_buffer_list {
     dict set touched_nets [$load_net getName] 1
     lappend port_buffers $buffer
     puts "eco: port $port buffered by $name ($master_name)"
+}
+
+# NET BUFFERS
+# An existing net named in ECO_NET_BUFFERS (net and cell) gets one buffer at
+# its driver, which then drives every load of the net. The post-route
+# electrical check names such nets when the new wires' coupling takes them
+# too near their slew or capacitance limit.
+set net_buffer_list [expr {[info exists ::env(ECO_NET_BUFFERS)] ? $::env(ECO_NET_BUFFERS) : ""}]
+set net_buffer_count 0
+foreach {net_name master_name} $net_buffer_list {
+    set net [find_net $net_name]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "eco: net $net_name has no driving cell"
+    }
+    incr net_buffer_count
+    set name "$::env(ECO_PREFIX)_net_buffer_$net_buffer_count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set load_net [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $load_net
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set touched_nets $net_name 1
+    dict set touched_nets [$load_net getName] 1
+    lappend port_buffers $buffer
+    puts "eco: net $net_name buffered at its driver [[$driver getInst] getName] by $name ($master_name)"
 }
 
 # Nets left with no pin at all go.
@@ -522,9 +574,74 @@ with_output_to_variable hold_text {report_worst_slack -min}
 regexp {([-0-9.]+)\s*$} [string trim $setup_text] -> worst_setup
 regexp {([-0-9.]+)\s*$} [string trim $hold_text] -> worst_hold
 puts "eco: worst setup $worst_setup ps, hold $worst_hold ps after the edits"
-if {$worst_setup < 0} {
-    repair_timing -setup
+# Setup misses at the change are repaired in three steps, each only while a
+# miss is left: the new cells' size and threshold, then buffers on the new
+# nets, then the start's cells on the failing paths through the change, which
+# lose their do-not-touch for it. Every cell that a step changes is listed
+# in the repair report.
+proc cell_masters {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+    return $cells
 }
+set masters_before_repair [cell_masters $block]
+set repair_report [open $reports/eco_timing_repair.rpt w]
+puts $repair_report "worst setup $worst_setup ps, hold $worst_hold ps after the edits (global routes)"
+foreach change $vt_changes {
+    puts $repair_report "threshold [lindex $change 0]: [lindex $change 1] -> [lindex $change 2] (new cells' flavour)"
+}
+if {$worst_setup < 0} {
+    set step_names {"size and threshold of the new cells" "buffers on the new nets" "start cells on the failing paths"}
+    set step_moves {{size vt_swap} {buffer} {size vt_swap}}
+    for {set step 0} {$step < 3 && $worst_setup < 0} {incr step} {
+        set before [cell_masters $block]
+        if {$step == 2} {
+            set opened {}
+            foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+                set through_change 0
+                set path_cells {}
+                foreach point [get_property $path points] {
+                    set inst_name [file dirname [get_full_name [get_property $point pin]]]
+                    if {[dict exists $new_names $inst_name]} {
+                        set through_change 1
+                    }
+                    lappend path_cells $inst_name
+                }
+                if {!$through_change} {
+                    continue
+                }
+                foreach inst_name $path_cells {
+                    set inst [$block findInst $inst_name]
+                    if {$inst ne "NULL" && [dict exists $start_status $inst_name] && ![$inst isBlock]
+                        && ![string match SDF* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]
+                        && [$inst getDoNotTouch]} {
+                        $inst setDoNotTouch 0
+                        $inst setPlacementStatus PLACED
+                        lappend opened $inst_name
+                    }
+                }
+            }
+            puts $repair_report "step 3 opens [llength $opened] start cells: [lsort -unique $opened]"
+        }
+        repair_timing -setup -sequence [lindex $step_moves $step] -skip_last_gasp
+        with_output_to_variable setup_text {report_worst_slack -max}
+        regexp {([-0-9.]+)\s*$} [string trim $setup_text] -> worst_setup
+        set after [cell_masters $block]
+        puts $repair_report "step [expr {$step + 1}] ([lindex $step_names $step]): worst setup $worst_setup ps"
+        dict for {name master} $after {
+            if {![dict exists $before $name]} {
+                puts $repair_report "  added $name $master"
+            } elseif {[dict get $before $name] ne $master} {
+                puts $repair_report "  resized $name [dict get $before $name] -> $master"
+            }
+        }
+    }
+} else {
+    puts $repair_report "no setup miss: nothing repaired"
+}
+close $repair_report
 if {$worst_hold < 0} {
     repair_timing -hold -hold_margin 0
 }
@@ -541,14 +658,17 @@ foreach net $kept_nets {
 # Repair cells are legalized like the ECO's own, and the nets that they
 # split are routed again.
 set repair_cells {}
+set resized_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before_repair [$inst getName]]} {
         lappend repair_cells $inst
+    } elseif {[dict get $masters_before_repair [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend resized_cells $inst
     }
 }
-if {[llength $repair_cells] > 0} {
-    legalize_new $repair_cells
-    foreach inst $repair_cells {
+if {[llength $repair_cells] + [llength $resized_cells] > 0} {
+    legalize_new [concat $repair_cells $resized_cells]
+    foreach inst [concat $repair_cells $resized_cells] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -557,7 +677,7 @@ if {[llength $repair_cells] > 0} {
         }
     }
 }
-puts "eco: [llength $repair_cells] repair cells added"
+puts "eco: [llength $repair_cells] repair cells added, [llength $resized_cells] cells resized"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
 write_timing_report $reports/eco_global_route_timing.rpt
