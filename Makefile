@@ -6,7 +6,8 @@ LAGS         ?= 32
 PYTHON       ?= python3
 CONFIG       := signoff/doubs_prp.toml
 
-.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture eco2-picture eco3-picture grade-picture
+.PHONY: all vectors model-test bench mutants early ci signoff clean picture readme-picture eco-picture eco2-picture eco3-picture grade-picture \
+        grade-eco-picture
 
 all: place
 
@@ -31,7 +32,8 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 mutants place check-floorplan equivalence early \
+ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 grade-eco-bench mutants place check-floorplan \
+    equivalence early \
     grade-place grade-floorplan grade-equivalence grade-early
 
 clean: flow-clean
@@ -165,23 +167,46 @@ OWN_CHECKS     := check-scan check-xprop check-clocks check-sequence check-clock
                   check-floorplan equivalence-route
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
-# Releases 1.0, 1.1, 1.2 and 1.4 and the 1.1 GHz grade (release 1.3) are
-# all built, and each gets the sign-off command with its own configuration
-# and every own check on its own database. The sign-off runs of releases 1.0
-# to 1.2 go side by side, then those of the grade and release 1.4 beside the
-# first three releases' own checks, which leaves the memory of three runs at
-# most, then the own checks of the grade and release 1.4. Only SIGNOFF PASS
-# counts; OPEN (misses on the pending list) is a miss here.
+# Releases 1.0 to 1.5 are all built, and each gets the sign-off command with
+# its own configuration and every own check on its own database. The
+# sign-off runs of releases 1.0 to 1.2 go side by side, then those of the
+# grade (release 1.3) and release 1.4 beside the first three releases' own
+# checks, then release 1.5's beside the own checks of releases 1.3 and 1.4,
+# and last release 1.5's own checks, which leaves the memory of three runs at
+# most. Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss
+# here.
+#
+# A sign-off run copies the project for its planted faults and mutants and
+# keeps its tools' files. Once its verdict is read, every file of its folder
+# over 1 MB goes, but its report, its logs and the extracted parasitics,
+# which other targets read. The run needs SIGNOFF_FREE_GB of free disk
+# space to start.
 ECO_LOG_DIR  = $(ECO_BUILD_DIR)/logs
 ECO2_LOG_DIR = $(ECO2_BUILD_DIR)/logs
 ECO3_LOG_DIR = $(ECO3_BUILD_DIR)/logs
 GRADE_LOG_DIR = $(GRADE_BUILD_DIR)/logs
+GECO_LOG_DIR = $(GECO_BUILD_DIR)/logs
 SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log $(ECO2_LOG_DIR)/signoff.log $(GRADE_LOG_DIR)/signoff.log \
-               $(ECO3_LOG_DIR)/signoff.log
+               $(ECO3_LOG_DIR)/signoff.log $(GECO_LOG_DIR)/signoff.log
+SIGNOFF_FREE_GB ?= 60
+SIGNOFF_OUT_DIRS = $(addprefix build/signoff/,$(DESIGN) $(DESIGN)_eco $(DESIGN)_eco2 $(DESIGN)_1g1 $(DESIGN)_eco3 $(DESIGN)_1g1_eco)
+define signoff_cleanup
+	find $(1) -type f -size +1M ! -name report.json ! -name '*.log' ! -name '*.spef' -delete
+endef
 
-signoff: gds views eco-views eco2-views grade-views eco3-views
-	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) $(GRADE_LOG_DIR) $(ECO3_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
+.PHONY: signoff-space
+
+signoff-space:
+	@mkdir -p build
+	@free=$$(df --output=avail -BG build/. | tail -1 | tr -dc 0-9); \
+	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then echo "FAIL signoff: $$free GB free under build/, $(SIGNOFF_FREE_GB) GB needed"; exit 1; fi; \
+	echo "signoff: $$free GB free under build/"
+
+signoff: signoff-space
+	+$(MAKE) --no-print-directory gds views eco-views eco2-views grade-views eco3-views grade-eco-views
+	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) $(GRADE_LOG_DIR) $(ECO3_LOG_DIR) $(GECO_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) > $(LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO2_LOG_DIR)/signoff.log 2>&1 & wait
+	$(call signoff_cleanup,$(wordlist 1,3,$(SIGNOFF_OUT_DIRS)))
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) > $(GRADE_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO3_LOG_DIR)/signoff.log 2>&1 & \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(LOG_DIR)/own_$$check.log 2>&1 || echo "1.0 $$check" >> $(SIGNOFF_MISSES); \
@@ -193,19 +218,25 @@ signoff: gds views eco-views eco2-views grade-views eco3-views
 	  $(ECO2_MAKE) $$check > $(ECO2_LOG_DIR)/own_$$check.log 2>&1 || echo "1.2 $$check" >> $(SIGNOFF_MISSES); \
 	done & \
 	wait
-	@for check in $(OWN_CHECKS); do \
+	$(call signoff_cleanup,$(wordlist 4,5,$(SIGNOFF_OUT_DIRS)))
+	$(SIGNOFF) run $(GECO_CONFIG) -j $(SIGNOFF_JOBS) > $(GECO_LOG_DIR)/signoff.log 2>&1 & \
+	for check in $(OWN_CHECKS); do \
 	  $(GRADE_MAKE) $$check > $(GRADE_LOG_DIR)/own_$$check.log 2>&1 || echo "1.3 $$check" >> $(SIGNOFF_MISSES); \
 	done & \
 	for check in $(OWN_CHECKS); do \
 	  $(ECO3_MAKE) $$check > $(ECO3_LOG_DIR)/own_$$check.log 2>&1 || echo "1.4 $$check" >> $(SIGNOFF_MISSES); \
 	done & \
 	wait
+	$(call signoff_cleanup,$(word 6,$(SIGNOFF_OUT_DIRS)))
+	@for check in $(OWN_CHECKS); do \
+	  $(GECO_MAKE) $$check > $(GECO_LOG_DIR)/own_$$check.log 2>&1 || echo "1.5 $$check" >> $(SIGNOFF_MISSES); \
+	done
 	@for log in $(SIGNOFF_LOGS); do \
 	  tail -1 $$log; \
 	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "sign-off verdict in $$log: $$(tail -1 $$log | cut -c1-40)" >> $(SIGNOFF_MISSES); \
 	done
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "PASS signoff: the five sign-off runs and every own check on the five databases"
+	@echo "PASS signoff: the six sign-off runs and every own check on the six databases"
 
 # ECO FOR RELEASE 1.1
 # Release 1.0's RTL and benches stay as they are, so the targets above still
@@ -503,6 +534,81 @@ eco2-grade-timing: $(GRADE_SESSIONS)
 eco2-grade-slvt: eco2-grade-timing-func-SS
 	$(MAKE) --no-print-directory eco2-grade-timing GRADE_SWAP_FILE=$(GRADE_REPORT_DIR)/func_SS.cone
 
+# RELEASE 1.5: THE GRADE'S FUNCTIONAL ECO
+# Release 1.4's RTL (release 1.2's two patches, the reset-flag patch and the
+# report-once patch) applied to the grade's routed database at its period.
+# The patched RTL is synthesized with the grade's settings, compared with the
+# grade's routed netlist, and the change is patched there. The bench is the
+# grade's, with the four patches' testbench parts, at 0.909 ns.
+GECO_SRC       := build/1g1_eco/src
+GECO_DESIGN    := build/1g1_eco/design.json
+GECO_CONFIG    := signoff/doubs_prp_1g1_eco.toml
+GECO_BUILD_DIR := build/$(DESIGN)_1g1_eco
+GECO_START_DB  := $(GRADE_BUILD_DIR)/route/$(DESIGN).odb
+
+.PHONY: grade-eco-src grade-eco-bench grade-eco-synth grade-eco grade-eco-views grade-eco-equivalence grade-eco-check
+
+build/1g1_eco/hash/src.hash: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(ECO3_PATCH) $(ECO_SOURCES),)
+
+$(GECO_SRC)/design.json: build/1g1_eco/hash/src.hash
+	rm -rf $(GECO_SRC) && mkdir -p $(GECO_SRC)
+	cp -r rtl tb design.json $(GECO_SRC)/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(ECO_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(ECO2_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(GRADE_PATCH)
+	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(ECO3_PATCH)
+	sed -i -e 's|"rtl/|"$(GECO_SRC)/rtl/|' -e 's|"tb/doubs|"$(GECO_SRC)/tb/doubs|' $@
+
+$(GECO_DESIGN): $(GECO_SRC)/design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ps $(GRADE_PERIOD_PS)
+
+grade-eco-src: $(GECO_DESIGN)
+
+GECO_DIRS      := BUILD_DIR=$(GECO_BUILD_DIR) RESULTS_DIR=$(GECO_BUILD_DIR)/results LOG_DIR=$(GECO_BUILD_DIR)/logs \
+                  REPORTS_DIR=$(GECO_BUILD_DIR)/reports HASH_DIR=$(GECO_BUILD_DIR)/hash ROUTE_DIR=$(GECO_BUILD_DIR)/route \
+                  VIEWS_DIR=$(GECO_BUILD_DIR)/views
+GECO_MAKE       = $(MAKE) --no-print-directory $(GECO_DIRS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
+                  DONT_USE="$(DONT_USE) $(SLVT_REGISTERS) $(FAST_LIBRARY_GAPS)" RTL_FILES="$(addprefix $(GECO_SRC)/,$(RTL_FILES))" \
+                  SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" CONFIG=$(GECO_CONFIG) \
+                  ECO_START_DB=$(GECO_START_DB) ECO_PREFIX=eco15 ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 \
+                  ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R ECO_NET_BUFFERS="$(GECO_NET_BUFFERS)" \
+                  POWER_PERIOD=$(GRADE_PERIOD_NS) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) SIM_BENCH_DIR=$(GECO_SRC)/tb \
+                  USE_TIMER_SETTINGS=1 LIBRARY_GAP_CHECK=1
+# Existing nets that the post-route electrical check found over its limit
+# less the margin, each with the buffer that goes at its driver (net, cell).
+GECO_NET_BUFFERS ?=
+
+grade-eco-synth: $(GECO_DESIGN)
+	$(GECO_MAKE) synth
+
+grade-eco: $(GECO_DESIGN) grade
+	$(GECO_MAKE) route gds
+
+grade-eco-views: grade-eco
+	$(GECO_MAKE) views
+
+grade-eco-equivalence: grade-eco
+	$(GECO_MAKE) equivalence-route
+
+# One own check on release 1.5's database (make grade-eco-check CHECK=check-scan).
+grade-eco-check:
+	$(GECO_MAKE) $(CHECK)
+
+grade-eco-bench: $(GECO_DESIGN)
+	$(SIGNOFF) run $(GECO_CONFIG) --only lock,design,bench --out build/signoff/grade_eco_bench -j $(SIGNOFF_JOBS)
+
+# Release 1.4's power and drop at the SS corner, taken once with a copy of
+# its configuration that sets the power corner; its released configuration
+# and its record stay as they are.
+.PHONY: eco3-drop-slow
+
+build/eco3/doubs_prp_eco3_slow.toml: $(ECO3_CONFIG)
+	{ cat $<; printf '\n[power]\ncorner = "SS"\n'; } > $@
+
+eco3-drop-slow: build/eco3/doubs_prp_eco3_slow.toml
+	$(SIGNOFF) run $< --only power,ir --out build/signoff/eco3_drop_slow -j $(SIGNOFF_JOBS)
+
 # LAYOUT PICTURE
 # The routed layout; PICTURE_DEF and PICTURE_NAME pick another stage.
 PICTURE_DEF  ?= $(ROUTE_DIR)/$(DESIGN).def
@@ -543,6 +649,12 @@ ECO3_PICTURE_MARK ?= eco3_* u_config.held_q* u_sequencer.shadow_seen*
 eco3-picture: eco3
 	$(ECO3_MAKE) picture PICTURE_NAME=eco3 PICTURE_MARK='$(ECO3_PICTURE_MARK)'
 	convert $(ECO3_BUILD_DIR)/reports/eco3.png -resize 640x doc/images/doubs_prp_eco3_layout.png
+
+# Picture of release 1.5's database with its new cells and registers marked.
+GECO_PICTURE_MARK ?= eco15_* u_config.held_q* u_sequencer.dump_due* u_sequencer.lost_dump*
+grade-eco-picture: grade-eco
+	$(GECO_MAKE) picture PICTURE_NAME=grade_eco PICTURE_MARK='$(GECO_PICTURE_MARK)'
+	convert $(GECO_BUILD_DIR)/reports/grade_eco.png -resize 640x doc/images/doubs_prp_1g1_eco_layout.png
 
 # Picture of the grade's routed database.
 grade-picture: grade
