@@ -38,7 +38,7 @@ foreach check {max_slew max_capacitance} {
         set last_clear $clear
         lappend rows [list $check $pin $limit $bound $value $clear]
         if {!$clear} {
-            set net [[[sta::find_pin $pin] net] name]
+            set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
             lappend misses [list $check $pin $net $limit $bound $value]
         }
     }
