@@ -57,6 +57,26 @@ if {[info exists ::env(ECO_REGISTER_REPORT)] && [file exists $::env(ECO_REGISTER
                 set scan_slack [get_property [get_pins $instance/SI] slack_min]
                 puts $sink_report [format "SINK %-9s %8.1f  hold D %7.1f  SI %7.1f  %s" $clock \
                     [dict get $sinks($clock) $pin] $data_slack $scan_slack $pin]
+
+                # The other sinks of the same leaf net, against the new one
+                set leaf [get_nets -of_objects [get_pins $pin]]
+                set peers {}
+                foreach peer [get_pins -of_objects $leaf] {
+                    set peer_name [get_full_name $peer]
+                    if {$peer_name ne $pin && [dict exists $sinks($clock) $peer_name]} {
+                        lappend peers [dict get $sinks($clock) $peer_name]
+                    }
+                }
+                if {[llength $peers] == 0} {
+                    puts "clock tree: ECO register $register has no other sink on its leaf net at $corner"
+                    exit 1
+                }
+                set low [tcl::mathfunc::min {*}$peers]
+                set high [tcl::mathfunc::max {*}$peers]
+                puts $sink_report [format "LEAF %-9s %-24s %3d other sinks %8.1f to %8.1f, new sink %+6.1f from the nearest" \
+                    $clock [get_full_name $leaf] [llength $peers] $low $high \
+                    [expr {[dict get $sinks($clock) $pin] < $low ? [dict get $sinks($clock) $pin] - $low : \
+                        ([dict get $sinks($clock) $pin] > $high ? [dict get $sinks($clock) $pin] - $high : 0.0)}]]
                 set found 1
             }
         }
