@@ -29,6 +29,21 @@ doubs_prp_1g1,setup_slack_ns,0.014548
 doubs_prp_1g1,synth_cells,55351
 doubs_prp_1g1,timed_endpoints,55086
 doubs_prp_1g1,wire_length_um,349699
+doubs_prp_1g1_eco,bench_switch_cycles,9
+doubs_prp_1g1_eco,bench_symbol_cycles,8264
+doubs_prp_1g1_eco,cell_area_um2,9658.73
+doubs_prp_1g1_eco,core_area_um2,34410.7
+doubs_prp_1g1_eco,die_area_um2,36065.1
+doubs_prp_1g1_eco,excepted_endpoints,12
+doubs_prp_1g1_eco,exceptions,8
+doubs_prp_1g1_eco,hold_slack_ns,0.005359
+doubs_prp_1g1_eco,max_delays_ns,0.909
+doubs_prp_1g1_eco,period_ns,0.909
+doubs_prp_1g1_eco,power_mw,69.4174
+doubs_prp_1g1_eco,setup_slack_ns,0.014549
+doubs_prp_1g1_eco,synth_cells,55065
+doubs_prp_1g1_eco,timed_endpoints,55098
+doubs_prp_1g1_eco,wire_length_um,351785
 doubs_prp_eco,bench_switch_cycles,9
 doubs_prp_eco,bench_symbol_cycles,8264
 doubs_prp_eco,cell_area_um2,9587.21
