@@ -713,6 +713,60 @@ were reasoned through by the reviewer; the own checks then ran them on
 release 1.4 (the four-state power-up run and the scan flush through every
 chain pass with the three new registers).
 
+Release 1.5
+-----------
+
+Release 1.5's plan (the grade's functional ECO) had one review, by a
+reviewer who read the requirements, the plan's section and the records of
+releases 1.3 and 1.4 and worked the ECO through the grade's database. It
+found two faults, and the plan was fixed before the stage was extended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - J1. The patch was to be computed against the grade's synthesized
+       netlist. The grade's routed netlist has 9,464 resized cells, 1,362
+       repair and 1,423 hold buffers and 3,474 changed thresholds that the
+       synthesized one lacks, so an edit named from it stops on a pin that
+       now sits on a buffer's net, or removes a gate as driving nothing that
+       after repair also feeds a buffer. The proof of the patch on the
+       synthesized netlist would still pass.
+     - high
+     - The 909 ps synthesis of the patched RTL is compared with release
+       1.3's routed netlist, and names, register pairing and the drivers of
+       removed gates are taken from it, as for releases 1.1, 1.2 and 1.4.
+       A missed name stops the stage.
+     - ``make grade-eco``: the comparison (43 endpoints changed) and the
+       difference report against release 1.3's routed netlist, the patch's
+       proof in two rounds, and the sign-off command's equiv and rtl checks
+       of release 1.5 (run record "Release 1.5")
+   * - J2. Release 1.4's ``test_mode`` net kept its wires, yet the new
+       wires' coupling raised its slew from 0.3153 to 0.3211 ns against
+       0.32 ns. The stage repaired slew before detailed routing and only at
+       its own cells, so a margin there never sees an existing net pushed
+       over by coupling, and the miss shows first at sign-off.
+     - medium
+     - After detailed routing and extraction the stage holds every pin to
+       its slew limit less 10 ps and its capacitance limit less 5%, at SS
+       and FF, and stops on a miss. An existing net that misses gets one
+       named buffer at its driver (``ECO_NET_BUFFERS``), listed under
+       ``except`` and counted in the goals.
+     - the check on release 1.5 (clear at both corners, worst 285.5 ps at
+       SS against the 310 ps bound), the same check stopping at a 40 ps
+       margin on 21 pins of net ``u_sequencer._2091_``, and the sign-off
+       command's electrical check of release 1.5
+
+The reviewer also checked, and found sound, the change's setup margin at
+909 ps, release 1.3 failing the fourth patch's rounds at 0.909 ns, the
+sequence's length against its watchdog, the idle share's leakage headroom
+and the three new sinks against the skew budget. The drop at SS had been
+estimated at about 1.9% and was then run (run record "Release 1.5").
+
 Risks
 -----
 

@@ -500,6 +500,59 @@ by the new chain order. Its floorplan, pin assignment and supply connection
 need no change. Firmware follows the interface's new rules after a combined
 reset and a div4 reset (Doubs-PRP interface, section Resets).
 
+Release 1.5
+-----------
+
+Release 1.5 gives the 1.1 GHz product the fix of release 1.4 (the reset
+flag, the repeated report and the slot hand-over at a core reset), by a
+functional ECO on release 1.3's routed database at 909 ps (Doubs-PRP release
+notes, release 1.5). Both products now run one RTL. ``make grade-eco-views``
+writes its hand-off set into ``build/doubs_prp_1g1_eco/views/``, with the
+same file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.3
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - Still resolved at 909 ps, with the same port budgets. The new sinks
+       moved the median-latency reference registers: div2 refers to
+       ``u_accum.job_sym[6]`` at 273.1 ps (SS), div4 to
+       ``u_loops.freq_p[6]`` at 273.5 ps and ``clk_core`` to
+       ``u_correlator.done_s3`` at 264.9 ps; the shift mode keeps
+       ``u_loops.divisor[30]`` at 398.2 ps. The top level reads the new
+       files as they are.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - 106 gates, 3 registers and 2 scan buffers added and 44 gates
+       removed, no start cell moved or resized, and 380 nets routed again.
+       The three registers are scan flops on existing leaf nets.
+   * - scan order
+     - Chains 2, 4 and 5 gained one flop each: chains 2, 3, 4, 5 and 7 now
+       hold 1,647 flops and the others 1,646. The ECO's register report
+       (``build/doubs_prp_1g1_eco/reports/eco_registers.rpt``) gives each
+       new flop's chain, place and neighbours. A test program written for
+       release 1.3 must be generated again.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO database.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again, one corner a session. The area grows by 6.6 um2
+       (19,431.8 um2). The top-level check of one path of each port group
+       passes at both corners with the new views.
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO database, the sequence report at
+       0.909 ns.
+
+The top level takes release 1.5 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, and the scan test program.
+Its floorplan, pin assignment, supply connection and clock need no change.
+Firmware follows the same rules as for release 1.4 (Doubs-PRP interface,
+result flags).
+
 Release 1.4
 -----------
 
@@ -526,9 +579,10 @@ names.
        as they are.
    * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
        ``doubs_prp.v``
-     - 105 gates, 3 registers, 3 scan buffers and 2 repair buffers added and
-       52 gates removed, no start cell moved or resized, and 442 nets routed
-       again. The three registers are scan flops on existing leaf nets.
+     - 105 gates, 3 registers, 3 scan buffers, the ``test_mode`` port buffer
+       and 9 repair buffers added and 52 gates removed, no start cell moved
+       or resized, and 455 nets routed again. The three registers are scan
+       flops on existing leaf nets.
    * - scan order
      - Chains 0, 2 and 5 gained one flop each: chains 0, 2, 4, 5 and 6 now
        hold 1,647 flops and the others 1,646. The ECO's register report

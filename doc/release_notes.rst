@@ -38,8 +38,9 @@ most once after any reset. Release 1.4 fixes:
 The change is a fourth patch (``eco/report_once.patch``) after release 1.2's
 two and the grade's reset-flag patch, so ``make`` still rebuilds releases 1.0
 to 1.3 exactly. It went to the layout by ``make eco3``: 105 gates, 3
-registers, 3 scan buffers and 2 repair buffers added, 52 gates removed, no
-cell of release 1.2 moved or resized, and 442 nets routed again. Ports,
+registers, 3 scan buffers, the ``test_mode`` port buffer and 9 repair
+buffers added, 52 gates removed, no cell of release 1.2 moved or resized,
+and 455 nets routed again. Ports,
 pins, pin order, outline and the clock tree's cells are release 1.2's. The
 run records "Testbench of release 1.4", "Reset and report probe" and
 "Release 1.4: functional ECO of the 1.0 GHz line for the reset flag and the
