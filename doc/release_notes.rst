@@ -7,8 +7,51 @@ satellite's predicted delay and phase, correlates them against a sign replica
 at 32 lags, adds the lag sums coherently across PRS occasions and closes
 second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
-clock and a die of 231.498 x 155.790 um. Release 1.3 is its 1.1 GHz grade on
-the same die and pins, and release 1.4 the 1.0 GHz line's latest release.
+clock and a die of 231.498 x 155.790 um. The 1.0 GHz product takes release
+1.4 and the 1.1 GHz product release 1.5, which run the same RTL on the same
+die and pins. Releases 1.0 to 1.3 are superseded, and their known faults are
+listed below.
+
+Release 1.5
+-----------
+
+Release 1.5 (level ``doubs_prp_1g1_eco``) is the 1.1 GHz grade with release
+1.4's fix, as a functional ECO on release 1.3's routed database at 909 ps.
+Its RTL is release 1.4's, with no new change, so it meets the rule of the
+specification's section Resets that release 1.4 brought (the held slot, the
+reset flag's condition, the header rule, the outcome of a pending report),
+and it fixes for the 1.1 GHz product every fault that release 1.4 fixed:
+
+* a slot reported without the reset flag after a div2 reset that cuts a
+  drain after CONTROL stop, or after a core or div4 reset while the loops
+  update or a header waits;
+* the loops' last report sent a second time after a div4 reset;
+* an occasion event lost during the loops' div4 reset;
+* a slot reported twice, lost, or the block stalled, at a core reset near
+  the hand-over of a slot's sums to the banks.
+
+It went to the layout by ``make grade-eco``: 106 gates, 3 registers and 2
+scan buffers added, 44 gates removed, no cell of release 1.3 moved or
+resized, and 380 nets routed again. Ports, pins, pin order, outline,
+placement and the clock tree's cells are release 1.3's; the three new
+registers are scan flops on existing leaf nets. The timing ECO stage had
+nothing to repair (the change's worst setup slack is +117.8 ps at SS), and
+the post-route electrical check passed with its margins. The run record
+"Release 1.5" gives the runs and figures.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Release 1.5 gives **SIGNOFF PASS** in its record run: 30 checks pass, among
+them the frozen check against release 1.3's routed DEF, the goals on cells
+added (111), removed (44), moved and resized (none) and nets routed again
+(380), timing at 909 ps at SS and FF in both modes (setup +14.5 ps at SS,
+hold +5.4 ps at FF in the shift mode), the gate simulations of both
+netlists from every start, equivalence, the mutation bar (26 of 30, 19 of
+20 in control logic), the four planted faults of release 1.3's logic, DRC,
+LVS, and power and IR drop at SS (69.42 mW, 2.03%). Every own check passes
+on its database.
+
 
 Release 1.4
 -----------
@@ -70,8 +113,8 @@ Known faults of release 1.3
 
 Release 1.3, the 1.1 GHz grade, keeps every fault above except the first
 case of the first item (its probe and bench runs in the run records
-"Reset and report probe" and "Testbench of release 1.4"). The grade takes
-the fourth patch in a release of its own.
+"Reset and report probe" and "Testbench of release 1.4"). Release 1.5
+fixes them for the 1.1 GHz product.
 
 Release 1.3 (1.1 GHz grade)
 ---------------------------

@@ -207,3 +207,14 @@ wires are estimated from placement.
      - 0
      - as runs 8, 12 and 14
      - `Release 1.4: functional ECO of the 1.0 GHz line for the reset flag and the repeated report <s16_release_1_4.rst>`_
+   * - 16 (release 1.5, ECO)
+     - 0aec534 (stage), 3f74bb9 (sign-off configuration)
+     - functional ECO on release 1.3's routed database at 909 ps, with its mode and corner sessions, hold repair at FF in both modes, the post-route electrical check, and a sign-off with the record row
+     - 32
+     - +14.5 (SS, 909 ps)
+     - 0
+     - +5.4 (FF shift), +11.3 (FF func)
+     - 0
+     - 0
+     - 9,658.7
+     - `Release 1.5: functional ECO of the 1.1 GHz grade for the reset flag and the repeated report <s18_release_1_5.rst>`_
