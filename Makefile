@@ -702,3 +702,19 @@ probe-reset-report-netlist: $(ECO3_SRC)/design.json
 	PROBE_SWEEP=$(PROBE_NETLIST_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models \
 	  sh tools/probe_reset_report.sh netlist $(PROBE_NETLIST) $(PROBE_NETLIST_PERIOD) $(PROBE_NETLIST_DIR) \
 	  $(PROBE_NETLIST_REPORT)
+
+# HELD-SLOT GAP BENCH
+# A core reset at each div4 offset and core phase of the gap between the two
+# symbols of an occasion after CONTROL stop, when the occasion's slots are
+# held in the banks and nothing else is busy (the probe's late_two setting at
+# its stop 2200). The window is set for 0.909 ns. Releases 1.4 and 1.5 fail
+# it, which stays as a listed miss; for example
+# make probe-reset-held HELD_RTL=build/1g1_eco/src/rtl.
+HELD_RTL    ?= $(GECO_SRC)/rtl
+HELD_PERIOD ?= 0.909
+HELD_DIR    ?= build/probe_held/$(notdir $(patsubst %/src/rtl,%,$(HELD_RTL)))_$(HELD_PERIOD)
+
+.PHONY: probe-reset-held
+
+probe-reset-held: $(ECO3_SRC)/design.json $(GECO_DESIGN)
+	sh tools/probe_reset_held.sh $(HELD_RTL) $(HELD_PERIOD) $(HELD_DIR)
