@@ -4,11 +4,14 @@
 # period, then write the report. Usage:
 # probe_reset_report.sh rtl|netlist SOURCE PERIOD_NS WORK_DIR REPORT
 # SOURCE is an RTL folder or a netlist file. A netlist takes its memory
-# models from PROBE_MODELS.
+# models from PROBE_MODELS. PROBE_BENCH, PROBE_TOP and PROBE_SCRIPT give
+# another bench of the same sweep columns and its report writer.
 set -eu
 
 simulator=${SIMULATOR:-poppy}
 limit=${PROBE_TIMEOUT:-1800}
+bench=${PROBE_BENCH:-tb/reset_report_probe_tb.sv}
+top=${PROBE_TOP:-reset_report_probe_tb}
 
 # ONE SETTING
 # Called again by the script itself for each line of the run list. The exit
@@ -20,7 +23,7 @@ if [ "$1" = --one ]; then
     shift 4
     status=0
     timeout --kill-after=30 "$limit" \
-        $simulator sim -f "$work/files.f" --top reset_report_probe_tb --threads 1 $(cat "$work/options") \
+        $simulator sim -f "$work/files.f" --top "$top" --threads 1 $(cat "$work/options") \
         +period_ns="$period" "$@" > "$work/$name.log" 2>&1 || status=$?
     echo "$status" > "$work/$name.status"
     echo "probe: $name exit $status, $(grep -h '^probe: summary' "$work/$name.log" || echo 'no summary')"
@@ -51,7 +54,7 @@ case $kind in
         exit 1
         ;;
 esac
-for file in "$sweep" "$memories/fakeram_256x128.v" "$memories/fakeram_256x64.v" "$memories/fakeram7_64x256.v"; do
+for file in "$sweep" "$bench" "$memories/fakeram_256x128.v" "$memories/fakeram_256x64.v" "$memories/fakeram7_64x256.v"; do
     [ -f "$file" ] || { echo "probe: $file is missing"; exit 1; }
 done
 
@@ -66,7 +69,7 @@ python3 scripts/cell_models.py "$models" "$work/asap7_cells.v"
         echo -nospecify
         echo +define+NETLIST
     fi
-    echo tb/reset_report_probe_tb.sv
+    echo "$bench"
     if [ "$kind" = netlist ]; then
         echo "$source"
     else
@@ -96,5 +99,5 @@ done | sed 's/ *$//' > "$work/runs.txt"
 xargs -P "$jobs" -L 1 sh "$0" --one "$work" "$period" < "$work/runs.txt"
 seconds=$(( $(date +%s) - begin ))
 
-python3 scripts/reset_report_probe.py --sweep "$sweep" --work "$work" --sources "$source" --period "$period" \
+python3 "${PROBE_SCRIPT:-scripts/reset_report_probe.py}" --sweep "$sweep" --work "$work" --sources "$source" --period "$period" \
     --seconds "$seconds" --jobs "$jobs" --output "$report"
