@@ -703,6 +703,22 @@ probe-reset-report-netlist: $(ECO3_SRC)/design.json
 	  sh tools/probe_reset_report.sh netlist $(PROBE_NETLIST) $(PROBE_NETLIST_PERIOD) $(PROBE_NETLIST_DIR) \
 	  $(PROBE_NETLIST_REPORT)
 
+# BACK-PRESSURE PROBE
+# Long stretches of res_tready low with eight satellites and the loops on,
+# with no reset and with resets of each domain inside the stretch, every
+# report judged against a clean run of the same stop, for example
+# make probe-backpressure PROBE_RTL=build/eco3/src/rtl PROBE_PERIOD=0.909.
+BACKPRESSURE_SWEEP  ?= tests/probe/backpressure_sweep.txt
+BACKPRESSURE_DIR    ?= build/probe_backpressure/$(PROBE_NAME)
+BACKPRESSURE_REPORT ?= $(BACKPRESSURE_DIR)/backpressure_probe.rpt
+
+.PHONY: probe-backpressure
+
+probe-backpressure: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json
+	PROBE_SWEEP=$(BACKPRESSURE_SWEEP) PROBE_BENCH=tb/backpressure_probe_tb.sv PROBE_TOP=backpressure_probe_tb \
+	  PROBE_SCRIPT=scripts/backpressure_probe.py \
+	  sh tools/probe_reset_report.sh rtl $(PROBE_RTL) $(PROBE_PERIOD) $(BACKPRESSURE_DIR) $(BACKPRESSURE_REPORT)
+
 # HELD-SLOT GAP BENCH
 # A core reset at each div4 offset and core phase of the gap between the two
 # symbols of an occasion after CONTROL stop, when the occasion's slots are
