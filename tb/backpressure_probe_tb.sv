@@ -353,7 +353,7 @@ module backpressure_probe_tb;
   // Shifts of zero keep every loop correction far below a sample.
   task automatic send_gains(input int slot, input logic [7:0] start_number);
     queue_beat(1'b0, {TYPE_GAINS, 5'd0, 3'(slot), 48'd0});
-    queue_beat(1'b0, {23'd0, 1'(loop_on), 40'd0, start_number});
+    queue_beat(1'b0, {23'd0, 1'(loop_on), 32'd0, start_number});
     for (int b = 1; b < 4; b++) queue_beat(b == 3, 64'd0);
   endtask
 
