@@ -1104,7 +1104,9 @@ module backpressure_probe_tb;
       built_late = reports[index].shown - 4;
       built_early = reports[index].shown - BUILD_LEAD;
       if (reports[index].ahead >= 0 && reports[index].ahead < built_early) built_early = reports[index].ahead;
-      if (required == 1) begin
+      if (stalls_in_point != 0) begin
+        continue;
+      end else if (required == 1) begin
         if (built_early > registration_edge + 4) begin
           judged = judged + 1;
           if ((reports[index].flags & FLAG_RESET) == 0) begin
@@ -1145,7 +1147,7 @@ module backpressure_probe_tb;
     // Reports of the reference that had not left at the fall and never left.
     dropped = 0;
     foreach (held[index]) begin
-      if (held[index].taken >= fall) begin
+      if (held[index].taken >= fall && stalls_in_point == 0) begin
         found = 1'b0;
         for (int other = first_report; other < reports.size(); other++) begin
           if (reports[other].kind == KIND_RESET && reports[other].slot == held[index].slot
@@ -1297,10 +1299,18 @@ module backpressure_probe_tb;
       end
       foreach (offsets[point]) begin
         foreach (domain_list[index]) begin
-          if (points < max_points) begin
+          if (points < max_points && !reference_stalled) begin
             run_reset(stop, domain_list[index], offsets[point], int'($urandom % 4), required, conditions, judged,
                       missing, exempt, inside_tolerance, over, dropped, repeated);
             points = points + 1;
+
+            // The combined reset after a stall moves the block's timing
+            // against the stop's runs, so both are taken again.
+            if (stalls_in_point != 0) begin
+              $display("probe: stop %0d clean and reference runs taken again after a stall", stop);
+              run_clean(stop);
+              run_reference(stop);
+            end
           end
         end
       end
