@@ -596,6 +596,7 @@ module backpressure_probe_tb;
   task automatic start_point(input int kind, input int stop, input int domain, input int offset, input int phase);
     longint last_taken;
     wait_idle();
+    restart_block();
     last_taken = samples_taken;
     while (samples_taken == last_taken || samples_taken % 4 != 0) @(negedge clk_core);
     @(posedge clk_div4);
@@ -1008,10 +1009,39 @@ module backpressure_probe_tb;
              flagged, extra, overrun, stalls_in_point, stamps, overwrites_in_point);
   endtask
 
+  // COMBINED RESET BEFORE EACH RUN
+  // A lost loop update leaves the predictor waiting into the next schedule,
+  // and a combined reset is the only way out that firmware has besides a
+  // div4 reset. Every run therefore starts from a combined reset, with the
+  // streams dropped, the segments and gains written again and a few samples
+  // taken, so every run of a stop starts from the same state.
+  task automatic restart_block();
+    cfg_queued = cfg_sent;
+    cfg_tvalid <= 1'b0;
+    cfg_tlast <= 1'b0;
+    rep_queued = rep_sent;
+    rep_active = 1'b0;
+    rep_tvalid <= 1'b0;
+    rep_tlast <= 1'b0;
+    smp_run = 1'b0;
+    wait_core(16);
+    power_up();
+    samples_taken = 0;
+    smp_run = 1'b1;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (sat_mask[slot]) begin
+        send_segments(slot, delay_of[slot]);
+        send_gains(slot, start_number);
+      end
+    end
+    send_control(1'b1, 1'b0);
+    wait_configuration();
+    while (samples_taken < 64) @(negedge clk_core);
+  endtask
+
   // STALLED BLOCK
   // A block that does not go idle is recorded and brought back with a
-  // combined reset, the segments and gains written again and the ring
-  // refilled, so the sweep goes on.
+  // combined reset, so the sweep goes on.
 
   task automatic record_stall(input string why);
     stalls = stalls + 1;
@@ -1023,23 +1053,7 @@ module backpressure_probe_tb;
       end_run();
     end
     recovering = 1'b1;
-    cfg_queued = cfg_sent;
-    rep_queued = rep_sent;
-    smp_run = 1'b0;
-    wait_core(16);
-    power_up();
-    samples_taken = 0;
-    samples_refused = 0;
-    smp_run = 1'b1;
-    for (int slot = 0; slot < 8; slot++) begin
-      if (sat_mask[slot]) begin
-        send_segments(slot, delay_of[slot]);
-        send_gains(slot, start_number);
-      end
-    end
-    send_control(1'b1, 1'b0);
-    wait_configuration();
-    while (samples_taken < PREFIX + WINDOW_READY + 2000 + 256) @(negedge clk_core);
+    restart_block();
     recovering = 1'b0;
   endtask
 
@@ -1303,14 +1317,6 @@ module backpressure_probe_tb;
             run_reset(stop, domain_list[index], offsets[point], int'($urandom % 4), required, conditions, judged,
                       missing, exempt, inside_tolerance, over, dropped, repeated);
             points = points + 1;
-
-            // The combined reset after a stall moves the block's timing
-            // against the stop's runs, so both are taken again.
-            if (stalls_in_point != 0) begin
-              $display("probe: stop %0d clean and reference runs taken again after a stall", stop);
-              run_clean(stop);
-              run_reference(stop);
-            end
           end
         end
       end
