@@ -16,14 +16,13 @@ SUMS_LINE = re.compile(r"probe: SUMS setting (\S+) (.*)$")
 STALL = re.compile(r"probe: STALL t=([0-9.]+) ns setting (\S+) (.*)$")
 CLEAN = re.compile(r"probe: clean stop (-?\d+) (reports (\d+)|slot (\d) symbol (\d+) flags ([0-9a-f]{2}))$")
 LEFT_OUT = re.compile(r"probe: stop (-?\d+) reset points left out, the reference run stalled$")
-AGAIN = re.compile(r"probe: stop (-?\d+) clean and reference runs taken again after a stall$")
 SUMS_SUMMARY = re.compile(r"probe: sums summary lines (\d+) stalls (\d+)$")
 
 
 def parse_log(name, work):
     problems = []
     run = {"points": [], "fails": [], "repeats": [], "drifts": [], "stops": [], "held": [], "sums": [],
-           "sums_lines": [], "stalls": [], "clean": [], "clean_flags": [], "left_out": [], "again": [], "setting": None,
+           "sums_lines": [], "stalls": [], "clean": [], "clean_flags": [], "left_out": [], "setting": None,
            "summary": None, "done": None, "sums_summary": None}
     log = os.path.join(work, name + ".log")
     status = os.path.join(work, name + ".status")
@@ -39,7 +38,7 @@ def parse_log(name, work):
         elif code != "0":
             problems.append("simulator exit %s" % code)
     finished = False
-    patterns = ((SUMS, "sums"), (SUMS_LINE, "sums_lines"), (STALL, "stalls"), (LEFT_OUT, "left_out"), (AGAIN, "again"),
+    patterns = ((SUMS, "sums"), (SUMS_LINE, "sums_lines"), (STALL, "stalls"), (LEFT_OUT, "left_out"),
                 (probe.POINT, "points"), (probe.FAIL, "fails"), (probe.REPEAT, "repeats"), (probe.DRIFT, "drifts"),
                 (probe.STOP, "stops"), (probe.HELD, "held"))
     singles = ((probe.SETTING, "setting"), (probe.SUMMARY, "summary"), (probe.DONE, "done"),
