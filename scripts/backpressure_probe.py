@@ -16,6 +16,9 @@ SUMS_LINE = re.compile(r"probe: SUMS setting (\S+) (.*)$")
 STALL = re.compile(r"probe: STALL t=([0-9.]+) ns setting (\S+) (.*)$")
 CLEAN = re.compile(r"probe: clean stop (-?\d+) (reports (\d+)|slot (\d) symbol (\d+) flags ([0-9a-f]{2}))$")
 LEFT_OUT = re.compile(r"probe: stop (-?\d+) reset points left out, the reference run stalled$")
+# The tail of a reference run that stalled counts from the combined reset
+# that ended it, so it can be negative.
+STOP = re.compile(r"probe: stop (-?\d+) tail (-?\d+) div4 cycles, reports (\d+), focus (-?\d+) to (-?\d+)$")
 SUMS_SUMMARY = re.compile(r"probe: sums summary lines (\d+) stalls (\d+)$")
 
 
@@ -40,7 +43,7 @@ def parse_log(name, work):
     finished = False
     patterns = ((SUMS, "sums"), (SUMS_LINE, "sums_lines"), (STALL, "stalls"), (LEFT_OUT, "left_out"),
                 (probe.POINT, "points"), (probe.FAIL, "fails"), (probe.REPEAT, "repeats"), (probe.DRIFT, "drifts"),
-                (probe.STOP, "stops"), (probe.HELD, "held"))
+                (STOP, "stops"), (probe.HELD, "held"))
     singles = ((probe.SETTING, "setting"), (probe.SUMMARY, "summary"), (probe.DONE, "done"),
                (SUMS_SUMMARY, "sums_summary"))
     with open(log) as handle:
