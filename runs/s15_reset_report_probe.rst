@@ -407,3 +407,16 @@ Not covered
   tails and 3 to 6 in the fine window, not at every cycle.
 * The probe is not part of CI, and the reset-flag probe of the earlier
   record is kept as it is.
+
+Correction
+----------
+
+The bench builds the gains beat from a 72-bit concatenation, which puts the
+loop enable at bit 48 instead of bit 40 where the interface's gains entry
+has it. The settings of this record marked with the loops on therefore ran
+with the loop enable clear, on every release and on the routed netlists.
+This was found later, when the back-pressure probe was built from this bench
+(run record "Back-pressure probe on release 1.4"); that bench has the bit
+right and found no missing or repeated reset flag with the loops on. The
+figures above stand as they were run, and the bench is left as released.
+

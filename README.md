@@ -145,9 +145,10 @@ release 1.0 stand as recorded: 16 cells added, 11 removed, 65 nets rerouted.
 
 Closed:
 
-* release 1.4 gives SIGNOFF PASS (30 checks, the record check comparing
-  its 17 figures) and passes every own check in the clean run; its
-  simulations run its patched bench and models
+* release 1.5 gives SIGNOFF PASS in its record run (30 checks) and passes
+  every own check; release 1.4 gives SIGNOFF PASS (30 checks, the record
+  check comparing its 17 figures) and passes every own check; both run
+  their patched benches and models, release 1.5 at 0.909 ns
 * the specification, interface, review table, integration notes and release
   notes (`doc/`), and the bit-accurate reference model (`model/`); the
   specification's section Resets gives the held slot, the reset flag's
@@ -158,25 +159,26 @@ Closed:
   1.1's change as a patch (`eco/replica_cut.patch`), release 1.2's as a
   second (`eco/loop_state.patch`), release 1.3's reset-flag fix as a third
   (`eco/reset_flag.patch`) and release 1.4's as a fourth
-  (`eco/report_once.patch`); every review finding is a row of the review
-  table, with its run
+  (`eco/report_once.patch`), which release 1.5 takes unchanged; every review
+  finding is a row of the review table, with its run
 * the testbench with twelve runs that pass on every release at 1.0 ns and
-  on releases 1.2 to 1.4 at 0.909 ns (`tb/`, and the patches' testbench
-  parts); release 1.4's rounds fail on releases 1.2 and 1.3, and each of
-  the four planted faults of release 1.2's logic fails the bench
-* the reset and report probe (`tb/reset_report_probe_tb.sv`, `make
-  probe-reset-report`), which takes the held slot from the ports and judges
-  missing flags, repeated and lost reports: it fails on releases 1.0, 1.2
-  and 1.3 and passes on release 1.4 at 1.0 and 0.909 ns and on a short
-  sweep of its routed netlist (run record "Reset and report probe"); the
-  earlier reset-flag probe stays as it was
+  on releases 1.2 to 1.5 at 0.909 ns (`tb/`, and the patches' testbench
+  parts); the fourth patch's rounds fail on releases 1.2 and 1.3, and each
+  planted fault of release 1.2's logic (release 1.4) and of release 1.3's
+  (release 1.5) fails the bench
+* the reset and report probe (`make probe-reset-report`), which fails on
+  releases 1.0, 1.2 and 1.3 and passes on release 1.4's sources at 1.0 and
+  0.909 ns (release 1.5's sources are the same) and on a short sweep of the
+  routed netlists of releases 1.4 (1.0 ns) and 1.5 (0.909 ns)
 * constraints for both modes (`constraints/`), with the core period from
-  `CORE_PERIOD_PS`; the flow from synthesis to GDS, the functional ECO stage
-  (`flow/eco.tcl`), which for release 1.4 also pairs registers whose reset
-  changed, buffers the test_mode port, locks start cells during repair and
-  times the change in each mode at each corner with a shift-mode hold repair
-  at FF (`flow/eco_modes.tcl`), and the grade's flow (`make grade`)
-* the hand-off views of the five releases, with standalone constraints,
+  `CORE_PERIOD_PS`; the flow from synthesis to GDS, the grade's flow (`make
+  grade`), and the functional ECO stage (`flow/eco.tcl`), which pairs
+  registers whose reset changed, times the change in each mode at each
+  corner (`flow/eco_modes.tcl`), repairs hold at FF in the modes named,
+  repairs setup in three listed steps, and for release 1.5 holds every pin
+  of the routed database 10 ps and 5% inside its slew and capacitance limits
+  (`flow/eco_electrical.tcl`)
+* the hand-off views of the six releases, with standalone constraints,
   both hand-off reports and a top-level check of one path of each port group
 * equivalence of the placed netlists (CI, release 1.0 and the grade) and of
   each routed netlist (to its synthesized netlist register by register, and
@@ -184,41 +186,70 @@ Closed:
 
 Open:
 
+* two faults of releases 1.4 and 1.5 (one RTL), found after their sign-off
+  by runs of our own that stay in and fail (`signoff/pending`, rows
+  `backpressure_reports` and `reset_held_gap`):
+  * under sustained back-pressure on the result stream, reports are lost
+    when a newer period's token replaces one not yet reported, and the
+    overrun flag marks the next report only sometimes; a header waiting on
+    `res_tready` can hold the loops at a token while later dumps overwrite
+    undrained shadows, and the block then waits until a div4 or combined
+    reset (`make probe-backpressure`, run record "Back-pressure probe on
+    release 1.4": 430 reports lost with no flag after them and 11 stalled
+    runs at 1.0 ns, 366 and 6 at 0.909 ns). Where the result stream keeps
+    up, every report matches its clean run.
+  * a core reset in the gap between the two symbols of an occasion after
+    CONTROL stop, when the slots are held in the banks and nothing that the
+    flag's condition reads is busy, leaves the next report without the reset
+    flag (`make probe-reset-held`, 35 of 48 points at 0.909 ns; release 1.4
+    from offset 4,478 at 1.0 ns). The same gap lets control mutant 109 of
+    release 1.5's draw survive (run record "Surviving mutant of the reset
+    flag's held copy"); div2 and div4 resets in the gap were not run.
+  Neither is fixed in release 1.5, whose RTL is release 1.4's by plan.
+* the reset and report probe's settings with the loops on ran with the loop
+  enable clear, since its bench puts that bit at bit 48 of the gains beat
+  instead of 40 (found while the back-pressure probe was built from it); the back-pressure probe, built from it, has the right bit
+  and found no missing or repeated reset flag with the loops on at 1.0 and
+  0.909 ns, and the bench's rounds with the loops updating pass. The probe's
+  bench is released and stays as it is.
 * the mutation bar of releases 1.0 to 1.3, 25 of 30 over all modules
   against 26. The five survivors change no port in any legal run: one only
-  raises the idle-gating enable (caught on release 1.4 by its new rounds),
-  two let an SRAM wrapper capture data that no client takes, one sets a
-  replica fetch whose data is replaced before use, and one drops an enable
-  term that is always 1 when read. Their benches are released and stay as
-  they are.
+  raises the idle-gating enable (caught on releases 1.4 and 1.5 by the new
+  rounds), two let an SRAM wrapper capture data that no client takes, one
+  sets a replica fetch whose data is replaced before use, and one drops an
+  enable term that is always 1 when read. Their benches are released and
+  stay as they are.
 * release 1.1's gate simulation of its synthesized netlist from one random
   start (19 of 24 items), which showed the power-up hazard that release 1.2
   fixes; the miss stays listed for release 1.1's configuration
-* the known faults of releases 1.0 to 1.3 above; the grade takes the fourth
-  patch in a release of its own
+* the known faults of releases 1.0 to 1.3 above
 * the planned size of about 52,000 placed cells, corrected to 60,012 at the
   lowest accepted `LAGS`
-* the static IR drop is computed at the sign-off command's typical power
-  corner, not at SS
+* the static IR drop of releases 1.0 to 1.4 is computed at the sign-off
+  command's typical power corner; release 1.5's runs at SS (2.03%), and
+  release 1.4's was taken once at SS (1.85%) without changing its released
+  configuration
 * the sequence run at 0.909 ns takes 99,850 core cycles, 150 under the
   100,000 of the clock and reset sequence check, because the DFE paces the
   workload in time (about 90.8 us at either grade)
-* release 1.3's hold at FF in the shift mode is +5.1 ps (a scan hop into
-  `u_accum.occ_info[27]`), against +13.0 ps on release 1.2; the grade's flow
-  times the functional mode only (release 1.4's ECO stage times both)
+* hold at FF in the shift mode is +5.1 ps on release 1.3 and +5.4 ps on
+  release 1.5 (a scan hop into `u_accum.occ_info[27]`), against +13.0 ps on
+  the 1.0 GHz releases; the grade's flow times the functional mode only
 * the netlist patches are larger than their RTL changes: release 1.2's
-  takes every changed register's whole cone (593 gates), and release 1.4's is
-  105 gates, about 50 of them for the rescue record's second source
+  takes every changed register's whole cone (593 gates), and releases 1.4
+  and 1.5 take 105 and 106 gates, about 50 of them for the rescue record's
+  second source
 * release 1.4's stage chose the test_mode port buffer from the sign-off
-  report, since the flow's extraction read that slew under the limit; its
-  shift-mode hold repair had nothing to do on the final layout and was seen
-  to act only with a raised margin
-* one case of release 1.4 reasoned through but not run: sustained result
-  back-pressure holding the loops at a token while a later dump overwrites
-  an undrained shadow; the probe sweeps one reset domain at a time, and
-  overlapping and combined resets only in the bench's runs
+  report, since the flow's extraction read that slew under the limit;
+  release 1.5's post-route electrical check takes its margin from that net,
+  with the whole coupling rise counted because the flow's reading of that
+  layout was not kept
+* the ECO stage's setup repair steps and its net buffers had nothing to do
+  on release 1.5 and were not seen to act; its hold repair acted only on a
+  trial database with a raised margin (release 1.4), and the electrical
+  check was seen to stop only with a raised margin
 * the own checks of releases 1.1 and 1.2 run the released bench and SRAM
-  models of `tb/`, not their patched copies (releases 1.3 and 1.4 run their
+  models of `tb/`, not their patched copies (releases 1.3 to 1.5 run their
   own)
 
 The block is one flat level, so flat timing across a hierarchy does not
