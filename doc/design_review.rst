@@ -705,10 +705,11 @@ rows on the second cut.
      - make probe-reset-report on release 1.4's third cut; the planted
        hand-over fault fails the bench
 
-Two more cases were only reasoned through and stay open: sustained
+One more case was only reasoned through at release 1.4: sustained
 back-pressure on the result stream can hold the loops at a token for the
 slot whose header is being built, so the banks' occasion event waits and a
-later dump can overwrite a shadow not yet drained. Power-up and scan exit
+later dump can overwrite a shadow not yet drained. The back-pressure probe
+has since run it and found it (row B1 of release 1.5). Power-up and scan exit
 were reasoned through by the reviewer; the own checks then ran them on
 release 1.4 (the four-state power-up run and the scan flush through every
 chain pass with the three new registers).
@@ -760,6 +761,45 @@ found two faults, and the plan was fixed before the stage was extended.
        SS against the 310 ps bound), the same check stopping at a 40 ps
        margin on 21 pins of net ``u_sequencer._2091_``, and the sign-off
        command's electrical check of release 1.5
+
+Two faults of release 1.4's RTL, which release 1.5 shares, were found
+after both releases were signed off, by runs written for this release. They
+are not fixed in release 1.5, whose RTL is release 1.4's by plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1. Eight satellites, loops on, ``res_tready`` low for long
+       stretches. Once the stream falls about a report period behind, a
+       newer period's token replaces an unreported one and the older packet
+       never leaves, with the overrun flag on the next packet only
+       sometimes. A header waiting on ``res_tready`` holds the loops at a
+       token while the shadows of slots 4 to 6 are overwritten (gap_12000,
+       stop 3000), so their reports and loop updates are lost and the
+       predictor waits until a div4 or combined reset.
+     - high
+     - None in release 1.5. A later release needs the report's token store
+       and the loops' token wait changed so that no token replaces an
+       unreported one and no dump overwrites an undrained shadow.
+     - ``make probe-backpressure``, which fails on release 1.4's sources at
+       1.0 and 0.909 ns (``signoff/pending``, ``backpressure_reports``)
+   * - H1. After CONTROL stop, two symbols in an occasion, the first with no
+       replica: after its slot's zero write nothing that the flag's
+       condition reads is busy for about 45 div4 cycles, while the
+       occasion's slots are held in the banks. A core reset there leaves the
+       next report without the reset flag. The same gap lets control mutant
+       109 (``core_in_reset`` stuck at 0 in ``resets_quiet``) survive.
+     - medium
+     - None in release 1.5. A later release can keep the banks busy from a
+       period's first record write until the report has read its last lane.
+     - ``make probe-reset-held``, which fails on release 1.5's sources at
+       0.909 ns (35 of 48 points) and on release 1.4's at 1.0 ns
+       (``signoff/pending``, ``reset_held_gap``)
 
 The reviewer also checked, and found sound, the change's setup margin at
 909 ps, release 1.3 failing the fourth patch's rounds at 0.909 ns, the

@@ -551,7 +551,10 @@ The top level takes release 1.5 by replacing the netlist, GDS, SPEF,
 Liberty and both constraint files of the block, and the scan test program.
 Its floorplan, pin assignment, supply connection and clock need no change.
 Firmware follows the same rules as for release 1.4 (Doubs-PRP interface,
-result flags).
+result flags). Both releases lose reports when the result stream is held
+back for about a report period, and may then stop until a div4 or combined
+reset, so the L1 fabric must take each period's packets within the period
+(Doubs-PRP release notes, known faults of releases 1.4 and 1.5).
 
 Release 1.4
 -----------

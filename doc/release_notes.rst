@@ -52,6 +52,30 @@ netlists from every start, equivalence, the mutation bar (26 of 30, 19 of
 LVS, and power and IR drop at SS (69.42 mW, 2.03%). Every own check passes
 on its database.
 
+Known faults of releases 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two probes run after the sign-off of both releases fail on their RTL, which
+is the same. Neither is fixed in release 1.5, whose RTL is release 1.4's.
+
+* Sustained back-pressure. When the result stream falls about a report
+  period behind, a newer period's token replaces a slot's token that was not
+  yet reported, so the older packet never leaves, and the overrun flag marks
+  the next packet only sometimes. A header that waits on ``res_tready`` can
+  hold the loops at a token while later dumps overwrite shadows that the
+  banks have not drained; those reports and loop updates are lost, and the
+  predictor then waits until a div4 or combined reset. Where the result
+  stream keeps up, every report matches (run record "Back-pressure probe on
+  release 1.4"). The L1 fabric must take each report period's packets
+  within the period.
+* Reset flag in the gap between symbols. After CONTROL stop, between the
+  two symbols of an occasion whose first symbol had no replica, nothing
+  that the flag's condition reads is busy for about 45 div4 cycles although
+  the occasion's slots are held in the banks, so a core reset there leaves
+  the next report without the reset flag (run record "Surviving mutant of
+  the reset flag's held copy"). Firmware that resets the core after CONTROL
+  stop should treat the next report as cut.
+
 
 Release 1.4
 -----------

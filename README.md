@@ -16,6 +16,11 @@ flag and the repeated report (level `doubs_prp_1g1_eco`), beside **release
 GHz product takes release 1.4 and the 1.1 GHz product release 1.5: both run
 one RTL on the same die, pins and pin order, and **both are signed off**,
 with SIGNOFF PASS from the sign-off command and every own check passing.
+Runs of our own made after their sign-off found two faults that they share
+and that this release does not fix: reports lost, and the block stalled,
+under sustained back-pressure on the result stream, and a missing reset
+flag after a core reset between the symbols of an occasion after CONTROL
+stop (section Closed and open).
 Releases 1.0 to 1.3 are superseded and not signed off: the command gives
 OPEN on them, with every check passing but the mutation bar (25 of 30
 caught, 26 needed), and on release 1.1 also the gate simulation of its
