@@ -71,7 +71,7 @@ module reset_held_tb;
   int lead = 400;                            // samples from the schedule to the first window
   int max_points = 100000;
   logic trace = 1'b0;
-  int offset_first = 0;                      // div4 cycles after the stop, first core reset
+  int offset_first = 0;                      // div4 cycles after the stop, first reset
   int offset_last = -1;
 
   // PORTS
@@ -959,18 +959,20 @@ module reset_held_tb;
     send_witness();
 
     // HELD GAP
-    // One stop, then a core reset at every div4 offset of the window and at
-    // each core phase. The witness header after each point must carry the
-    // reset flag, because the occasion's slots are held in the banks until
-    // its report has taken their sums.
+    // One stop, then a reset of each domain named at every div4 offset of
+    // the window and at each core phase. The witness header after each point
+    // must carry the reset flag, because the occasion's slots are held in
+    // the banks until its report has taken their sums.
     points = 0;
     run_reference(stop_first);
-    for (int offset = offset_first; offset <= offset_last; offset++) begin
-      for (int phase = 0; phase < 4; phase++) begin
-        run_reset(stop_first, DOMAIN_CORE, offset, phase, required, conditions, judged, missing, exempt,
-                  inside_tolerance, over, dropped, repeated);
-        judge_witness(offset, phase);
-        points = points + 1;
+    foreach (domain_list[entry]) begin
+      for (int offset = offset_first; offset <= offset_last; offset++) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          run_reset(stop_first, domain_list[entry], offset, phase, required, conditions, judged, missing, exempt,
+                    inside_tolerance, over, dropped, repeated);
+          judge_witness(offset, phase);
+          points = points + 1;
+        end
       end
     end
     $display("probe: summary points %0d repeats %0d closes %0d refused %0d drift %0d", points, repeats, closes,
