@@ -302,3 +302,49 @@ netlist at 0.909 ns (``make probe-reset-report-netlist`` with the netlist
 and period given, 4 settings, 112 s)::
 
     Verdict: PASS: 321 points, 103/103/103 required, every judged report carries the flag, none sent twice or lost
+
+Mutant 109
+----------
+
+Control mutant 109 of release 1.5's draw survives and lies in the fourth
+patch's lines: ``core_in_reset`` stuck at 0 in ``prp_config``'s
+``resets_quiet``, so ``held_q`` also samples on the first div4 edge of a
+core reset. A search for a port-level sequence that tells it apart (run
+record "Surviving mutant of the reset flag's held copy") found one: a core
+reset whose first div4 edge is the first edge of the gap between the two
+symbols of an occasion after CONTROL stop, when nothing that the flag's
+condition reads is busy. The same search found that the design itself sets
+no flag for a core reset one div4 cycle later in that gap, so the better
+test (``tb/reset_held_tb.sv``, ``make probe-reset-held``) fails on release
+1.5 (35 of 48 points) as well as on the mutant (39 of 48). The test stays in
+as a listed miss. It is not an extra bench of the sign-off configuration,
+because the mutation check needs every run to pass without a mutant, and a
+window cut short where the design's own miss begins was not taken as the
+test. Mutant 109 therefore stays a survivor; the mutation bar is met
+without it.
+
+Faults found after sign-off
+---------------------------
+
+Two runs written for this release fail on release 1.4's RTL, which release
+1.5 shares, and stay listed in ``signoff/pending``:
+
+* ``make probe-backpressure`` (run record "Back-pressure probe on release
+  1.4") runs the case that release 1.4's review had left reasoned only. It
+  fails at 1.0 and at 0.909 ns: reports are lost when a newer period's token
+  replaces an unreported one, the overrun flag marks the next report only
+  sometimes, and a header waiting on ``res_tready`` holds the loops at a
+  token while later dumps overwrite undrained shadows, after which the
+  block waits until a div4 or combined reset::
+
+     Verdict: FAIL: 151 reports differ from the clean run unexcused; 366 reports lost with no overrun flag after them; 581 reports lost, the next one flagged overrun; 6 runs stalled; 52 reports lost after a core or div2 reset
+
+* ``make probe-reset-held`` fails on release 1.5's sources at 0.909 ns (35
+  of 48 points; 153 of 216 over offsets 4,919 to 4,972) and on release 1.4's
+  at 1.0 ns, where the gap begins at offset 4,478::
+
+     held: offset 4922 phase 1 witness flags 0a FAIL
+
+Neither is fixed here: the plan gives release 1.5 release 1.4's RTL with no
+new change. Div2 and div4 resets in the gap were not run (the bench sweeps
+core resets only).
