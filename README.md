@@ -272,7 +272,7 @@ numpy for the model.
 | command | does |
 |---|---|
 | `bash .ci/run` | the landing check: `make ci` |
-| `make ci` | model self-checks, `signoff run --only lock,design,bench` on releases 1.0, 1.1, 1.2 and 1.4 and on the grade at both periods, mutants and coverage, synthesis and placement of release 1.0 and of the grade with the floorplan and scan check, equivalence of each placed netlist, and `signoff run --early` on each placed DEF |
+| `make ci` | model self-checks, `signoff run --only lock,design,bench` on releases 1.0, 1.1, 1.2, 1.4 and 1.5 and on the grade at both periods, mutants and coverage, synthesis and placement of release 1.0 and of the grade with the floorplan and scan check, equivalence of each placed netlist, and `signoff run --early` on each placed DEF |
 | `make vectors` | writes the test vectors in `tests/cases/` from the model |
 | `make place`, `make route`, `make gds` | synthesis to placement, clock tree and routing, GDS, under `build/` |
 | `make check-scan`, `check-xprop`, `check-clocks` | our own simulations: scan shift through every chain, four-state power-up, clock sequence |
@@ -285,14 +285,18 @@ numpy for the model.
 | `make eco2-src`, `make eco2-bench`, `make eco2`, `make eco2-views`, `make eco2-equivalence` | the same for release 1.2, whose patch is applied after release 1.1's and whose ECO starts from release 1.1's routed database |
 | `make eco2-check CHECK=...` | one own check on release 1.2's database |
 | `make eco3-src`, `make eco3-bench`, `make eco3`, `make eco3-views`, `make eco3-equivalence`, `make eco3-check CHECK=...`, `make eco3-picture` | the same for release 1.4, whose fourth patch is applied after the grade's reset-flag patch and whose ECO starts from release 1.2's routed database; its stage also times the ECO and its start in each mode at each corner and buffers the change's shift-mode hold misses at FF |
+| `make grade-eco-src`, `make grade-eco-bench`, `make grade-eco`, `make grade-eco-views`, `make grade-eco-equivalence`, `make grade-eco-check CHECK=...`, `make grade-eco-picture` | the same for release 1.5: release 1.4's sources with `clk_core` at 0.909 ns, synthesized with the grade's settings and patched into release 1.3's routed database; its stage also repairs hold at FF in both modes and ends with the post-route electrical check (`eco-electrical`, margins `ECO_SLEW_MARGIN_PS` and `ECO_CAP_MARGIN_PCT`, another database by `ECO_CHECK_DB`) |
+| `make eco3-drop-slow` | release 1.4's power and drop at SS, from a copy of its configuration |
 | `make eco2-grade-timing`, `make eco2-grade-slvt` | release 1.2's routed database timed with the constraints at 909 ps (`GRADE_PERIOD_PS`), each mode and corner, on the parasitics of its sign-off run; and the same with the failing cones' logic on SLVT in the session |
 | `make grade-src`, `make grade-bench`, `make grade-bench-1000` | release 1.3's sources (three patches) with `clk_core` at 0.909 ns, and the sign-off command's lock, design and bench checks on them at 0.909 and at 1.0 ns |
 | `make grade`, `make grade-views`, `make grade-picture` | release 1.3 from synthesis to GDS in `build/doubs_prp_1g1`, its hand-off views, its layout picture |
 | `make grade-check CHECK=...` | one own check on release 1.3's database, at 0.909 ns |
 | `make probe-reset-flag PROBE_RTL=... PROBE_PERIOD=...` | the reset-flag probe of release 1.3 on one source folder at one core period |
-| `make probe-reset-report PROBE_RTL=... PROBE_PERIOD=...`, `make probe-reset-report-netlist` | the reset and report probe (core, div2 and div4 resets, the held slot taken from the ports) on one source folder, and its short sweep on release 1.4's routed netlist |
-| `make signoff` | releases 1.0 to 1.4 built, the sign-off command on releases 1.0 to 1.2 side by side, then on the grade and release 1.4 beside the first three releases' own checks, then the own checks of the grade and release 1.4 |
-| `make picture`, `make eco-picture`, `make eco2-picture`, `make eco3-picture` | pictures of the routed layout, and of each ECO with its cells marked |
+| `make probe-reset-report PROBE_RTL=... PROBE_PERIOD=...`, `make probe-reset-report-netlist PROBE_NETLIST=... PROBE_NETLIST_PERIOD=...` | the reset and report probe (core, div2 and div4 resets, the held slot taken from the ports) on one source folder, and its short sweep on a routed netlist (release 1.4's by default) |
+| `make probe-backpressure PROBE_RTL=... PROBE_PERIOD=...` | the back-pressure probe: long stretches of `res_tready` low, with and without resets, every report compared with a clean run (fails on releases 1.4 and 1.5) |
+| `make probe-reset-held HELD_RTL=... HELD_PERIOD=...` | resets in the gap between an occasion's symbols after stop (fails on releases 1.4 and 1.5) |
+| `make signoff` | checks free disk space, builds releases 1.0 to 1.5, runs the sign-off command on releases 1.0 to 1.2 side by side, then on the grade and release 1.4 beside the first three releases' own checks, then on release 1.5 beside the own checks of the grade and release 1.4, then release 1.5's own checks; each run's large files go once its verdict is read |
+| `make picture`, `make eco-picture`, `make eco2-picture`, `make eco3-picture`, `make grade-picture`, `make grade-eco-picture` | pictures of the routed layout, and of each ECO with its cells marked |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
 when the content of their inputs changes. The landing check took 19 min on a
@@ -310,10 +314,10 @@ write copies of the project; keep about 60 GB free.
 | `doc/` | specification, interface, design review table, integration notes, release notes |
 | `rtl/` | one module a file, top module `doubs_prp` |
 | `tb/` | testbench and the SRAM models that overwrite |
-| `eco/` | the patches of releases 1.1, 1.2, 1.3 and 1.4 to the RTL and testbench, and the earlier release's logic as planted faults (one for 1.1, one for 1.2, four for 1.4) |
+| `eco/` | the patches of releases 1.1, 1.2, 1.3 and 1.4 (release 1.5 takes the four) to the RTL and testbench, and the earlier release's logic as planted faults (one for 1.1, one for 1.2, four for 1.4, four for 1.5) |
 | `model/` | reference model and test-vector generator |
 | `tests/cases/` | generated test vectors |
-| `tests/probe/` | the sweep settings of the reset-flag probe and of the reset and report probe |
+| `tests/probe/` | the sweep settings of the reset-flag probe, the reset and report probe and the back-pressure probe |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, grid, placement, clock tree, routing, ECO, timing ECO, leakage recovery and GDS scripts |
 | `tools/` | synthesis script and tool calls |
