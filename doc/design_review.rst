@@ -791,8 +791,8 @@ are not fixed in release 1.5, whose RTL is release 1.4's by plan.
    * - H1. After CONTROL stop, two symbols in an occasion, the first with no
        replica: after its slot's zero write nothing that the flag's
        condition reads is busy for about 45 div4 cycles, while the
-       occasion's slots are held in the banks. A core reset there leaves the
-       next report without the reset flag. The same gap lets control mutant
+       occasion's slots are held in the banks. A reset of any one domain
+       there leaves the next report without the reset flag. The same gap lets control mutant
        109 (``core_in_reset`` stuck at 0 in ``resets_quiet``) survive.
      - medium
      - None in release 1.5. A later release can keep the banks busy from a

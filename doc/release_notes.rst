@@ -71,9 +71,9 @@ is the same. Neither is fixed in release 1.5, whose RTL is release 1.4's.
 * Reset flag in the gap between symbols. After CONTROL stop, between the
   two symbols of an occasion whose first symbol had no replica, nothing
   that the flag's condition reads is busy for about 45 div4 cycles although
-  the occasion's slots are held in the banks, so a core reset there leaves
-  the next report without the reset flag (run record "Surviving mutant of
-  the reset flag's held copy"). Firmware that resets the core after CONTROL
+  the occasion's slots are held in the banks, so a reset of any one domain
+  there leaves the next report without the reset flag (run record "Surviving mutant of
+  the reset flag's held copy"). Firmware that resets a domain after CONTROL
   stop should treat the next report as cut.
 
 

@@ -340,11 +340,34 @@ Two runs written for this release fail on release 1.4's RTL, which release
      Verdict: FAIL: 151 reports differ from the clean run unexcused; 366 reports lost with no overrun flag after them; 581 reports lost, the next one flagged overrun; 6 runs stalled; 52 reports lost after a core or div2 reset
 
 * ``make probe-reset-held`` fails on release 1.5's sources at 0.909 ns (35
-  of 48 points; 153 of 216 over offsets 4,919 to 4,972) and on release 1.4's
-  at 1.0 ns, where the gap begins at offset 4,478::
+  of 48 points) and on release 1.4's at 1.0 ns, where the gap begins at
+  offset 4,478. We then ran the bench over the whole gap with each domain's
+  reset (the bench had read ``+domains`` but run core resets only, which we
+  mended):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - sources, period
+       - offsets after the stop
+       - core
+       - div2
+       - div4
+     * - release 1.5, 0.909 ns
+       - 4,919 to 4,972
+       - 153 of 216
+       - 153 of 216
+       - 172 of 216
+     * - release 1.4, 1.0 ns
+       - 4,400 to 4,560
+       - 163 of 644
+       - not run
+       - not run
+
+  ::
 
      held: offset 4922 phase 1 witness flags 0a FAIL
+     ERROR t=654770.0 ns: setting late_two_gap stop 2200 div2 reset 4921 phase 2: witness of slot 0 symbol 148 without the reset flag (flags 0a)
 
 Neither is fixed here: the plan gives release 1.5 release 1.4's RTL with no
-new change. Div2 and div4 resets in the gap were not run (the bench sweeps
-core resets only).
+new change.

@@ -207,9 +207,9 @@ Open:
     CONTROL stop, when the slots are held in the banks and nothing that the
     flag's condition reads is busy, leaves the next report without the reset
     flag (`make probe-reset-held`, 35 of 48 points at 0.909 ns; release 1.4
-    from offset 4,478 at 1.0 ns). The same gap lets control mutant 109 of
-    release 1.5's draw survive (run record "Surviving mutant of the reset
-    flag's held copy"); div2 and div4 resets in the gap were not run.
+    from offset 4,478 at 1.0 ns); div2 and div4 resets there miss it too.
+    The same gap lets control mutant 109 of release 1.5's draw survive (run
+    record "Surviving mutant of the reset flag's held copy").
   Neither is fixed in release 1.5, whose RTL is release 1.4's by plan.
 * the reset and report probe's settings with the loops on ran with the loop
   enable clear, since its bench puts that bit at bit 48 of the gains beat
