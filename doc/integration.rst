@@ -668,10 +668,12 @@ clock tree path.
 Status
 ------
 
-Releases 1.0 to 1.4 are not signed off, and the README gives their state
-against each target. The views of release 1.0 are those that ``make views``
-writes from the routed database of commit 2a1a491, those of release 1.1
-come from ``make eco-views``, those of release 1.2 from ``make eco2-views``
-those of release 1.3 from ``make grade-views`` and those of release 1.4
-from ``make eco3-views``. Note that they come from the flow's own
-extraction and timing, not from the sign-off command's.
+Releases 1.4 and 1.5 are signed off, with the known faults that their
+release notes list; releases 1.0 to 1.3 are not. The README gives each
+release's state against each target. The views of release 1.0 are those that
+``make views`` writes from the routed database of commit 2a1a491, those of
+release 1.1 come from ``make eco-views``, those of release 1.2 from ``make
+eco2-views``, those of release 1.3 from ``make grade-views``, those of
+release 1.4 from ``make eco3-views`` and those of release 1.5 from ``make
+grade-eco-views``. Note that they come from the flow's own extraction and
+timing, not from the sign-off command's.
