@@ -66,13 +66,24 @@ if [ $status -ne 2 ] && [ $status -ne 1 ]; then
     echo "eco_compare: eqcheck exit $status in the sweep" >&2
     exit 5
 fi
-status=0
-EQUIVALENCE_MAX_DIFFERENCES=100000 bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/search" || status=$?
-if [ $status -ne 1 ]; then
-    echo "eco_compare: eqcheck exit $status in the search; a change needs exit 1 (not equivalent)" >&2
-    exit 5
-fi
+# The search runs on several threads, and on a loaded machine it was seen to
+# end after 1 of 88 differences with the same inputs that gave all 88
+# before. It is run again, up to three times, until it lists every point
+# that the sweep counts; the last search stands otherwise, and
+# scripts/eco_diff.py must then find the rest by simulation.
+for attempt in 1 2 3; do
+    status=0
+    EQUIVALENCE_MAX_DIFFERENCES=100000 bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/search" || status=$?
+    if [ $status -ne 1 ]; then
+        echo "eco_compare: eqcheck exit $status in the search; a change needs exit 1 (not equivalent)" >&2
+        exit 5
+    fi
 
-# The count, the points listed and their witnesses, in the neutral form that
-# scripts/eco_diff.py reads.
-python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" "$3/search/report.json" "$4"
+    # The count, the points listed and their witnesses, in the neutral form
+    # that scripts/eco_diff.py reads.
+    python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" "$3/search/report.json" "$4"
+    if python3 -c 'import json, sys; found = json.load(open(sys.argv[1])); sys.exit(len(found["changed"]) != found["count"])' "$4"; then
+        break
+    fi
+    echo "eco_compare: search $attempt listed fewer points than the sweep counts"
+done
