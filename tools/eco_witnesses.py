@@ -2,9 +2,9 @@
 """Points that differ and their witnesses, from eqcheck's report of a search.
 
 The neutral form that scripts/eco_diff.py reads: registers by instance name,
-ports by name. With --sweep, the count of differing points comes from the
-sweep's report and must leave no point undecided; without it, the count is
-that of the points listed.
+ports by name. With --sweep, the count of differing points and their names come from the
+sweep's report, which must leave no point undecided; without it, they are
+those of the points listed.
 """
 
 import argparse
@@ -59,8 +59,13 @@ def main():
         if not match or match.group(2) != "0":
             sys.exit(f"eco_witnesses: the sweep left points open: {sweep.get('why')}")
         count = int(match.group(1))
-    json.dump({"count": count, "changed": sorted(points), "patterns": [points[key] for key in sorted(points)]},
-              open(args.output, "w"), indent=1)
+        swept = sorted({endpoint(item["golden"]) for item in sweep.get("diagnosis", {}).get("failing") or []})
+        if len(swept) != count:
+            sys.exit(f"eco_witnesses: the sweep names {len(swept)} points and counts {count}")
+    else:
+        swept = sorted(points)
+    json.dump({"count": count, "changed": sorted(points), "patterns": [points[key] for key in sorted(points)],
+               "swept": swept}, open(args.output, "w"), indent=1)
     print(f"eco_witnesses: {count} points differ, {len(points)} listed with a witness")
     return 0
 
