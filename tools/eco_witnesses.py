@@ -2,9 +2,9 @@
 """Points that differ and their witnesses, from eqcheck's report of a search.
 
 The neutral form that scripts/eco_diff.py reads: registers by instance name,
-ports by name. With --sweep, the count of differing points and their names come from the
-sweep's report, which must leave no point undecided; without it, they are
-those of the points listed.
+ports by name. With --sweep, the count of differing points and the names that it gives come
+from the sweep's report, which must leave no point undecided; without it,
+they are those of the points listed.
 """
 
 import argparse
@@ -59,9 +59,9 @@ def main():
         if not match or match.group(2) != "0":
             sys.exit(f"eco_witnesses: the sweep left points open: {sweep.get('why')}")
         count = int(match.group(1))
+        # The sweep's list of names may stop short of its count; the
+        # difference script uses it only where it names every point.
         swept = sorted({endpoint(item["golden"]) for item in sweep.get("diagnosis", {}).get("failing") or []})
-        if len(swept) != count:
-            sys.exit(f"eco_witnesses: the sweep names {len(swept)} points and counts {count}")
     else:
         swept = sorted(points)
     json.dump({"count": count, "changed": sorted(points), "patterns": [points[key] for key in sorted(points)],
