@@ -371,3 +371,34 @@ Two runs written for this release fail on release 1.4's RTL, which release
 
 Neither is fixed here: the plan gives release 1.5 release 1.4's RTL with no
 new change.
+
+The ECO comparison under load
+-----------------------------
+
+A landing check run on a fresh clone while three sign-off runs loaded the
+machine stopped in release 1.1's ECO::
+
+    eco_witnesses: 88 points differ, 1 listed with a witness
+    eco_diff: 69 endpoints differ in simulation, 88 in the comparison
+
+The comparison's sweep counts the endpoints that differ, and its search then
+lists them with witnesses. With the same inputs (both netlists byte-equal)
+the search had listed all 88 before; under load it listed 1, 42 or 49 of
+them, from run to run, whatever its thread count or time budget. The stage
+stopped as it should, since the simulation could not reach the count. Two
+changes followed:
+
+* the search runs again, up to three times, until it lists every point that
+  the sweep counts (``tools/eco_compare.sh``);
+* the sweep's own names of the differing points go into the witness file,
+  and an endpoint that the sweep names but no witness or pattern shows takes
+  its own new cone, as a wrongly patched one does (``tools/eco_witnesses.py``,
+  ``scripts/eco_diff.py``). The sweep does not always name every point
+  (release 1.1's named 1 of 88), and the fallback is used only where it does.
+
+Neither changes a run whose search lists every point. With both, releases
+1.1, 1.2, 1.4 and 1.5 were built again in the working build while the clean
+run below loaded the machine, and their routed DEFs are byte for byte those
+before (86e9201b, da8705d5, ca6dfbf6, fc0f9b07). For release 1.4 the
+fallback was tried by hand on a search that had listed 42 of 43 points: the
+patch came out at the released counts (105 gates, 3 registers, 52 removed).
