@@ -163,18 +163,18 @@ Outcome
   One way is a bit in ``prp_accum`` set by a record's write and cleared when
   the report has read the period's last lane, taken into the banks' busy.
   That is an RTL change for a later release.
-* The sign-off runs of the brief (``--only lock,design,bench`` and
-  ``--only mutants`` with the new bench) were not run, since there is no
-  passing bench to add.
+* The sign-off runs with the new bench as an extra bench (``--only
+  lock,design,bench`` and ``--only mutants``) were not run, since there is
+  no passing bench to add.
 
 Not covered
 -----------
 
-* Release 1.4 at 1.0 ns was not run with the new bench. The gap lies at other
-  offsets there, and the window was set from the 0.909 ns run only.
-* Div2 and div4 resets in the gap, gaps between occasions of a report period
-  of more than one occasion (after the loops' update), and a stop after an
-  occasion that is not the last of its period, whose sums are never
-  reported, were not tried.
+* Release 1.4 at 1.0 ns and div2 and div4 resets in the gap were run later
+  (run record "Release 1.5", section "Faults found after sign-off"); they
+  miss the flag too.
+* Gaps between occasions of a report period of more than one occasion
+  (after the loops' update), and a stop after an occasion that is not the
+  last of its period, whose sums are never reported, were not tried.
 * The search covers the settings of the probe's sweep file, not every legal
   sequence.
