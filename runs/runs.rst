@@ -218,3 +218,14 @@ wires are estimated from placement.
      - 0
      - 9,658.7
      - `Release 1.5: functional ECO of the 1.1 GHz grade for the reset flag and the repeated report <s18_release_1_5.rst>`_
+   * - 17 (releases 1.0 to 1.5)
+     - 5a83ffb
+     - the six releases rebuilt from an empty build folder (DEFs equal to runs 12, 13, 14 and 16), sign-off of the six configurations and own checks on the six, in one uninterrupted make signoff
+     - 32
+     - +33.7 (1.0 to 1.2, 1.4), +14.5 (1.3 and 1.5, SS)
+     - 0
+     - +13.0 (1.0 to 1.2, 1.4), +5.1 (1.3), +5.4 (1.5, FF shift)
+     - 0
+     - 0
+     - as runs 8, 12, 14 and 16
+     - `Release 1.5: functional ECO of the 1.1 GHz grade for the reset flag and the repeated report <s18_release_1_5.rst>`_

@@ -402,3 +402,29 @@ run below loaded the machine, and their routed DEFs are byte for byte those
 before (86e9201b, da8705d5, ca6dfbf6, fc0f9b07). For release 1.4 the
 fallback was tried by hand on a search that had listed 42 of 43 points: the
 patch came out at the released counts (105 gates, 3 registers, 52 removed).
+
+Clean run
+---------
+
+``make signoff THREADS=4`` in a clean checkout of commit 5a83ffb, run once
+and without a restart, from 10:08 to 13:43 (215 min 31 s of wall time). It found 91 GB
+free, built the six releases from an empty build folder in 28 minutes (the
+routed DEFs byte for byte those built step by step: 1.0 2e127181, 1.1
+86e9201b, 1.2 da8705d5, 1.3 6cba0fb9, 1.4 ca6dfbf6, 1.5 fc0f9b07), then ran
+its four phases in 48, 56, 56 and 27 minutes. After each phase it
+deleted the large files of the finished sign-off runs; their folders kept
+3.4 GB in all. The verdicts::
+
+    SIGNOFF OPEN doubs_prp (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN doubs_prp_eco (not signed off): 28 passed; open: mutants, gatesim; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF OPEN doubs_prp_eco2 (not signed off): 29 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF OPEN doubs_prp_1g1 (not signed off): 28 passed; open: mutants; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS doubs_prp_eco3: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SIGNOFF PASS doubs_prp_1g1_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The lock check is not applicable in a checkout that has no lock folder
+beside it; it passes in our working checkout (release 1.5's record run: 2 of
+2). Release 1.5's record check compared its 17 figures with the row of its
+record run and passed. Every own check passed on each of the six databases: the target listed no own check among its misses. Release 1.5's idle share at SS was 14.2% (13.0% typical) and its SLVT share 1.1%, as in the working build. The target's last line reads
+``FAIL signoff`` because releases 1.0 to 1.3 are OPEN, as listed in
+``signoff/pending``.

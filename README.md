@@ -63,25 +63,22 @@ it for the 1.1 GHz product.
 
 ## Targets and results
 
-Figures come from one `make signoff` in a clean checkout of commit f358556
-(run record "Release 1.4: functional ECO of the 1.0 GHz line for the reset
-flag and the repeated report"). It built release 1.0 from the RTL frozen at
-commit 705ea29, with `LAGS = 32`, the ECOs of releases 1.1, 1.2 and 1.4,
-and release 1.3 from synthesis of its own sources at 909 ps, from an empty
-build folder; all five routed DEFs are byte for byte those built step by
-step before (1.0 2e127181, 1.1 86e9201b, 1.2 da8705d5, 1.3 6cba0fb9, 1.4
-ca6dfbf6). The checkout was moved on to commit 0da277c, which adds only
-release 1.4's record row, before the sign-off runs of releases 1.3 and 1.4.
-The run signed releases 1.0 to 1.2 in its first phase, and then stopped in
-its second when the disk filled with our other run folders; its second and
-third phases (the sign-off runs of releases 1.3 and 1.4 and every own check
-of the five releases) were run again on the same build with the commands of
-the `signoff` target. Release 1.4's figures agree with its separate record
-run. Later commits add only documents, run records and this README. SS is
-0.63 V and 100 C. The SRAM views are typical only, so figures that rest on
-them are estimates. Releases 1.0 to 1.2 and 1.4 are timed at 1,000 ps and
-release 1.3 at 909 ps, with the same uncertainty rules (3% of each period)
-and limits.
+Figures come from one `make signoff`, run once and without a restart in a
+clean checkout of commit 5a83ffb (run record "Release 1.5: functional ECO
+of the 1.1 GHz grade for the reset flag and the repeated report"). It
+checked the free disk space, built release 1.0 from the RTL frozen at commit
+705ea29, with `LAGS = 32`, release 1.3 from synthesis of its own sources at
+909 ps and the ECOs of releases 1.1, 1.2, 1.4 and 1.5 from an empty build
+folder; all six routed DEFs are byte for byte those built step by step
+(1.0 2e127181, 1.1 86e9201b, 1.2 da8705d5, 1.3 6cba0fb9, 1.4 ca6dfbf6, 1.5
+fc0f9b07). It then signed the six releases and ran every own check on each,
+in 3 h 36 min of wall time. Later commits change the ECO comparison for a loaded machine
+(the four ECO DEFs were built again with it, byte for byte, in our working
+build), add the back-pressure probe, the held-slot bench and their misses,
+and documents. SS is 0.63 V and 100 C. The SRAM views are typical only, so
+figures that rest on them are estimates. Releases 1.0 to 1.2 and 1.4 are
+timed at 1,000 ps and releases 1.3 and 1.5 at 909 ps, with the same
+uncertainty rules (3% of each period) and limits.
 
 | target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | release 1.3 (1.1 GHz grade) |release 1.4 (ECO) | release 1.5 (1.1 GHz, ECO) | status |
 |---|---|---|---|---|---|---|---|
@@ -97,7 +94,7 @@ and limits.
 | 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) |the same outline (frozen) | the same outline (frozen) | met |
 | pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen), LEF byte for byte release 1.2's |the same pins and order (frozen), LEF byte for byte release 1.2's | the same pins and order (frozen), LEF byte for byte release 1.3's | met |
 | signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | the same | the same | the same |the same | the same | met |
-| static IR drop 3% a rail | 1.50% (10.5 mV) at TT | 1.50% at TT | 1.50% at TT | 1.73% (12.1 mV) at TT, macros at 3.3 and 1.1 mW | 1.50% (10.5 mV) at TT | 2.03% (12.8 mV) at SS; release 1.4 at SS 1.85% (11.6 mV) | met |
+| static IR drop 3% a rail | 1.50% (10.5 mV) at TT | 1.50% at TT | 1.50% at TT | 1.73% (12.1 mV) at TT, macros at 3.3 and 1.1 mW | 1.50% (10.5 mV) at TT | 2.03% (12.8 mV) at SS; release 1.4 at SS 1.85% (11.6 mV, `make eco3-drop-slow`) | met |
 | about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | 60,017 | 60,090 | 60,343 (ceiling 104,000) |60,159 | 60,410 | planned size corrected |
 
 Release 1.5's own targets, from the sign-off command's frozen check against
@@ -150,10 +147,9 @@ release 1.0 stand as recorded: 16 cells added, 11 removed, 65 nets rerouted.
 
 Closed:
 
-* release 1.5 gives SIGNOFF PASS in its record run (30 checks) and passes
-  every own check; release 1.4 gives SIGNOFF PASS (30 checks, the record
-  check comparing its 17 figures) and passes every own check; both run
-  their patched benches and models, release 1.5 at 0.909 ns
+* releases 1.4 and 1.5 give SIGNOFF PASS in the clean run (30 checks each,
+  the record check comparing each release's 17 figures) and pass every own
+  check; both run their patched benches and models, release 1.5 at 0.909 ns
 * the specification, interface, review table, integration notes and release
   notes (`doc/`), and the bit-accurate reference model (`model/`); the
   specification's section Resets gives the held slot, the reset flag's
@@ -299,13 +295,13 @@ numpy for the model.
 | `make picture`, `make eco-picture`, `make eco2-picture`, `make eco3-picture`, `make grade-picture`, `make grade-eco-picture` | pictures of the routed layout, and of each ECO with its cells marked |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
-when the content of their inputs changes. The landing check took 19 min on a
-fresh clone with an empty home folder (it builds releases 1.0 to 1.2 to
-place the grade on release 1.2's pins). In the clean run of `make signoff`
-the builds of the five releases took about 25 minutes from an empty build
-folder, the first phase of sign-off runs about 40, and the second and third
-phases, run again after the disk filled, 53 and about 25. The sign-off runs
-write copies of the project; keep about 60 GB free.
+when the content of their inputs changes. The landing check took 22 min on
+a fresh clone with an empty home folder, on a loaded machine (it builds
+releases 1.0 to 1.2 to place the grade on release 1.2's pins). In the clean
+run of `make signoff` the builds of the six releases took 28 minutes from an
+empty build folder, and the four phases of sign-off runs and own checks 48,
+56, 56 and 27 minutes. The sign-off runs write copies of the project;
+the target wants 60 GB free and keeps about 3.4 GB of their files.
 
 ## Layout of the repository
 
