@@ -19,8 +19,9 @@ with SIGNOFF PASS from the sign-off command and every own check passing.
 Runs of our own made after their sign-off found two faults that they share
 and that this release does not fix: reports lost, and the block stalled,
 under sustained back-pressure on the result stream, and a missing reset
-flag after a core reset between the symbols of an occasion after CONTROL
-stop (section Closed and open).
+flag after a reset between the symbols of an occasion after CONTROL stop
+(section Closed and open).
+
 Releases 1.0 to 1.3 are superseded and not signed off: the command gives
 OPEN on them, with every check passing but the mutation bar (25 of 30
 caught, 26 needed), and on release 1.1 also the gate simulation of its
