@@ -333,7 +333,8 @@ Result packets
 --------------
 
 After each report period the block sends one packet for each active slot in
-slot order, ``LAGS + 3`` beats with ``tlast`` on the last.
+slot order, ``LAGS + 3`` beats with ``tlast`` on the last, as long as the
+result fabric keeps within its duty (below).
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +382,59 @@ The stamps count core cycles from the end of the core reset. After a reset of
 the report's domain has cut a packet short, one beat with 0xEE in bits 63:56,
 zeros elsewhere and ``tlast`` closes it before the next packet.
 
+Result fabric's duty
+~~~~~~~~~~~~~~~~~~~~
+
+The block never waits for the result stream, because the samples cannot
+wait (Doubs-PRP specification, section Budgets). The result fabric must
+instead take each packet, ``LAGS + 3`` beats, within its share of the gap
+that follows a report period, which is G/n div4 cycles from the cycle in
+which the packet's first beat is offered. Here n is the number of active
+slots and G is P - M + 1 symbol periods, the time from the period's last
+symbol to the next period's first, which replaces each slot's stamps and
+then its sums.
+G equals the report period, K x P symbol periods, when K and M are 1, and is
+shorter otherwise. A symbol period is 8,919 ns, 2,229.75 div4 cycles at
+1.0 GHz and 2,452.7 in the 1.1 GHz grade.
+
+While it takes a period's packets, the fabric must therefore take a beat in
+n (LAGS + 3) / G of the div4 cycles. The share is highest with eight slots
+and G of one symbol (M = P). At 32 lags that is 35 beats within 278 div4
+cycles (G/n = 278.7), or 280 beats a symbol, 12.6% of the div4 cycles
+(11.4% in the grade).
+
+Within the duty, one packet leaves for each active slot after each report
+period, and its sums, stamps and wait count all come from that period.
+Beyond it, the block still takes every token from the loops and makes every
+loop update, and it flags what it cannot send whole:
+
+* A report whose token a newer period's token replaces before its packet
+  starts is dropped, and the slot's next packet carries the report-dropped
+  flag.
+* A packet whose stamps or wait count are of a later symbol than its sums
+  carries the overrun flag itself. Its header was built after the slot's
+  next symbol began streaming, which the block finds by comparing the symbol
+  number of the sequencer's record with the packet's own, mod 2^16.
+* A packet whose lanes a later period's first write overtook had already
+  sent its header, so the slot's next packet carries the overrun flag.
+
+No report is lost, and no packet carries content of two report periods,
+without a flag.
+
+When the back-pressure ends, the report holds at most one packet in progress
+and one stored token a slot. If the fabric then takes every beat as it is
+offered, these leave within G + G/n, and a report-dropped or overrun flag
+owed from before appears in each slot's first packet after that. Every
+packet of a report period that ends two report periods or more after the
+back-pressure ended is then that of a run without back-pressure, flags
+included. A fabric that only just keeps within its duty, taking each packet
+in exactly its share, does not clear that backlog, because each slot's next
+token arrives while the one before it still waits, and the report stays as
+late as it was.
+
+Releases 1.4 and 1.5 break these rules beyond the duty and never set the
+report-dropped flag (Doubs-PRP release notes, known faults).
+
 Flags
 -----
 
@@ -401,7 +455,9 @@ Flags
      - slot, period
    * - 2
      - report overrun
-     - the slot's previous report overtaken by this period's accumulation
+     - this packet's stamps or wait count of a later symbol than its sums,
+       or the slot's previous packet, whose lanes this period's first write
+       overtook before they were read
      - slot, period
    * - 3
      - time-base lost
@@ -416,6 +472,13 @@ Flags
      - a single-domain reset that cut a packet or a period, or that came
        while a slot was held between its staging and its report
      - sticky
+   * - 6
+     - report dropped
+     - a newer period's token replaced the slot's previous report before its
+       packet started
+     - slot, next packet
+
+Bit 7 is zero.
 
 Sticky flags are cleared by a CONTROL packet with bit 1 set, and by the
 combined reset except for time-base lost, which the combined reset sets.
@@ -424,8 +487,9 @@ A result header carries the sticky flags as they stand when it is built. A
 reset that the block registers after that is marked in the following
 reports, so firmware reads the reset flag of the next report too before it
 trusts a report that left around a reset. After a div4 reset a report that
-the loops or the report held is dropped, and none is ever sent twice
-(Doubs-PRP specification, section Resets).
+the loops were updating, or that the report held in its store or in a packet
+in progress, is dropped, and none is ever sent twice (Doubs-PRP
+specification, section Resets).
 
 Resets
 ------
@@ -440,11 +504,14 @@ this order:
    progress.
 #. Wait until that occasion has been reported. It began before the stop, so
    its report has left at most M + 1 symbol periods, the largest satellite
-   delay and 160 samples after the stop (eight slots at 32 lags). After a div4
+   delay and 160 samples after the stop (eight slots at 32 lags, with the
+   result fabric taking every beat as it is offered). After a div4
    reset wait at least one symbol period (8,928 core cycles, at either
    grade) from the end of the reset in any case. The slot that the core was processing is still
    accumulated, and its loop update must be written before the new gains, or
-   it would count under the new start number.
+   it would count under the new start number. The loops never wait for the
+   result stream, so the update is written within this wait whatever the
+   fabric does.
 #. Send CONTROL with bit 1 set, which clears the sticky flags.
 #. Send GAINS for every slot, with a start number that differs from the one
    in the slot's loop state, so the loop state reads as zero.
@@ -702,6 +769,24 @@ follows.
        a slot's entries after its period ends. If the next period writes them
        first, the report's packet still completes and the next period's
        packet for that slot carries the overrun flag.
+   * - correlator shadow
+     - correlator, ``prp_accum``
+     - The correlator's dump waits while the shadow holds a slot that the
+       banks have not taken, and the sequencer loads no slot while that dump
+       is due (Doubs-PRP specification, section Budgets).
+   * - report store
+     - loops, report
+     - The report takes every token as it arrives into its slot's entry, and
+       builds a packet from a copy of the entry taken at the packet's start.
+       A later token leaves that packet as it is and waits for the slot's
+       next packet. A token that replaces an entry whose packet has not
+       started drops that report, and the slot's next packet carries the
+       report-dropped flag.
+   * - slot records (stamps, wait count)
+     - sequencer, report
+     - The header reads the slot's record when it is built. If the slot's
+       next symbol has begun streaming by then, the packet carries the
+       overrun flag.
    * - replica buffers
      - replica port, sequencer
      - The port writes only a free buffer. The sequencer frees a buffer when

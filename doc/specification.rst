@@ -290,11 +290,72 @@ Dump. ``prp_accum`` reads, adds and writes one entry every two div2 cycles,
 so ``LAGS`` entries take ``4 * LAGS`` core cycles, 256 at 64 lags, within the
 next slot's 1,048.
 
-Report. A slot's packet is ``LAGS + 3`` beats, so a period's report of eight
-slots at 64 lags is 536 beats, 2,144 core cycles at 250 MHz. It reads each
-slot's entries before that slot's next accumulation, at least a symbol later,
-unless the result stream holds it back. A report overtaken that way is
-flagged.
+Switch guard. The correlator's dump of a finished slot waits while the
+shadow still holds an older slot that the banks have not taken, and the
+sequencer does not load the next slot while that dump is due, so a shadow is
+never overwritten. Because the loops never wait for the result stream, the
+banks take each shadow within the next slot (a drain takes 128 of its 1,048
+core cycles at 32 lags). The guard therefore does not act in the workload
+run, which measures 8,264 symbol cycles and 9 switch cycles. A wait at the
+guard would count in ``switch_cycles`` like the rest of the switch, since it
+is not a wait for samples.
+
+Report. The samples are a real-time input, so the result stream never holds
+back the loops, the banks or the correlation. At the end of a report period
+the loops hand the report a token for each slot, with its flags, symbol
+count, last symbol number and loop state. The report keeps one store entry a
+slot and takes every token as it arrives, so a newer period's token can
+replace an entry at any time. A packet is built from a copy of its slot's
+entry taken at the packet's start, with the stamps and wait count from the
+sequencer's record of the slot and the lane sums read from the banks. A
+slot's packet is ``LAGS + 3`` beats, so a period's report of eight slots at
+64 lags is 536 beats, 2,144 core cycles at 250 MHz.
+
+The result fabric must take each packet within its share of the gap before
+the next period's first symbol (Doubs-PRP interface, section Result
+packets). Within that duty every packet's content is of its own period:
+
+* Tokens reach the report about a slot apart, because each slot's occasion
+  event follows its last record into the banks.
+* The packets are offered back to back and each is taken within its share.
+  At 1.0 GHz and K = P = M = 1 with eight slots the share is 1,115 core
+  cycles, and the tokens come at least 1,033 core cycles apart (1,024 samples and the
+  workload's 9-cycle switch). The last slot's header is then built at most
+  about 570 core cycles after its token.
+* A slot's record is replaced when the slot's next symbol starts streaming,
+  one symbol (8,919 core cycles) after the slot itself did, which is about
+  7,500 core cycles after its token with the loops on. Its bank entries are
+  overwritten only after that symbol's last sample.
+
+Beyond the duty, a report whose store entry a newer period's token replaces
+before its packet starts is dropped, and the slot's next packet says so with
+a flag of its own (report dropped). We did not use the overrun flag for it,
+because the packet that carries the flag has whole content of its own
+period, while overrun tells firmware that a packet's content is mixed.
+Overrun is set in the packet itself when its stamps or wait count are of a
+later symbol than its sums, and in the slot's next packet when a later
+period's first write overtook its lanes (Doubs-PRP interface, section
+Flags). So no report is lost, and no content is mixed, without a flag, and
+every loop update of every occasion is made.
+
+Waits. No chain of waits in the block closes on itself:
+
+* The report waits only for ``res_tready`` and for its bank reads.
+* The accumulation banks serve the loops' and the report's reads, the loops
+  first, in every cycle in which their engine is not using the bank. The
+  engine waits only between records, for the loops to take the previous
+  occasion event, so a bank read never waits for a waiting engine.
+* The loops wait only for the state table's port, which serves them first,
+  and for their bank reads. They never wait for the report.
+* The sequencer waits for the staged slot, for the slot's window in the
+  ring and for the switch guard, which waits for the banks to take the
+  shadow. A skip record waits for the banks to take the record before it and
+  for the dump of the slot before it.
+* The predictor waits for the state table's port, for the staging register
+  to be free and for the loops' update of the slot's previous occasion.
+
+The staging register holds one slot, so the sequencer waits on it only while
+it is empty and the predictor only while it is full.
 
 Accumulation banks. Entry ``e = slot * S + lag`` of the 512 (bank ``e[8]``,
 row ``e[7:0]``), where the stride ``S`` is 64 up to 64 lags and ``LAGS``
@@ -581,11 +642,34 @@ A reset of one domain alone has these effects.
        correlated and accumulated, and its result is reported with the reset
        flag.
 
-A slot is held from its staging until the report has taken its sums: in the
-staging registers, in the sequencer, in the accumulation banks, in the loops'
-update and token, and in the report until the last lane of its result packet
-has been read from the banks (a header waiting on ``res_tready`` included). A
-reset of one domain alone sets the sticky reset flag when it comes while the
+A slot is held from its staging until the loops have ended its occasion's
+update and, when that occasion ends a report period, until the report has
+read the last lane of the slot's packet from the banks (a header waiting on
+``res_tready`` included) or has dropped the report. The staging registers,
+the sequencer, the accumulation banks, the loops and the report hold it in
+turn. For the stretches that no unit's busy flag covers, ``prp_config``
+keeps two terms a slot on the free div4 branch:
+
+* a bit that is set at the staging of an occasion's first symbol and cleared
+  at the staging of its last;
+* a two-bit count of the slot's occasions whose last symbol is staged and
+  whose loop update has not ended.
+
+From the loops' token on, the report's busy holds the slot until its last
+lane is read. The two terms feed only the reset flag's condition, not the
+activity enable, so the idle share is unchanged. The div4 reset clears them,
+since it stops the predictor, and the slots then in the core or the banks
+are covered by those units' own busy flags. One bit a slot, cleared at the
+read of the last lane, would not do. Under back-pressure, or with ``M`` of 2
+or more, a slot's next occasion can be staged before its previous report has
+been read, and a stop before a period's last occasion leaves a period that
+is never reported. Counting occasions up to the end of the loops' update
+covers both cases, and the count never stays set once the loops have ended
+every staged occasion. The first term closes the gap between the symbols of
+an occasion after CONTROL stop, about 45 div4 cycles in which nothing else
+was busy.
+
+A reset of one domain alone sets the sticky reset flag when it comes while the
 schedule runs, while a packet is open on a stream or not yet written, or
 while a slot is held, at any edge while the reset lasts. The last condition
 holds after CONTROL stop too. The
@@ -607,14 +691,20 @@ domain's reset begins:
      - Sent once. The loops and the report are not reset. A slot whose lane
        sums have reached the correlator's shadow is still drained into the
        banks after the reset, and a slot cut before that gets a skip record,
-       so each slot of the occasion is reported once.
+       so each slot of the occasion is reported once. The skip records that
+       follow the reset reach the banks within about 2,300 core cycles,
+       faster than the result fabric's duty assumes. Where they bring the
+       slot's next period's token before the pending packet has started,
+       the pending report is dropped instead, and the slot's next packet
+       carries the report-dropped flag. The reset flag is set either way.
    * - div2
      - Sent once. The sums of the period that the reset cuts are undefined,
        as described above.
    * - div4
-     - Dropped where the loops were updating it or held its token, or where
-       the report held it. A result packet that has begun to leave is cut
-       and closed by an error beat. A slot still staged, in the core or in
+     - Dropped where the loops were updating it or where the report held
+       it, in its store or in a packet in progress. The loops hold no token
+       for the report, so nothing of it is left after the reset. A result
+       packet that has begun to leave is cut and closed by an error beat. A slot still staged, in the core or in
        the accumulation banks is reported after the reset, once.
    * - combined
      - Dropped, with every slot held.
@@ -623,9 +713,13 @@ In each row a report whose header is built from the edge on which the flag
 is set carries the flag, and one built before it leaves without it and the
 next report carries it.
 
-Release 1.4 meets these rules. Releases 1.0 to 1.2 leave out the held slot
-from the flag's condition, can send the loops' last report a second time
-after a div4 reset, and can report a slot twice, lose it or stall at a core
+Release 1.6 meets these rules. Releases 1.4 and 1.5 hold the loops at a
+token for the header in progress, can lose a report without a flag and
+overwrite a shadow that the banks have not taken under back-pressure, read
+the stamps late, and set no reset flag in the gap between the symbols of an
+occasion after CONTROL stop (see the release notes, known faults). Releases
+1.0 to 1.2 leave out the held slot from the flag's condition, can send the
+loops' last report a second time after a div4 reset, and can report a slot twice, lose it or stall at a core
 reset near the hand-over of its sums to the banks. Release 1.3 (the 1.1 GHz
 grade) takes only the sequencer and the banks into the flag's condition and
 keeps the other faults (see the release notes, known faults).
