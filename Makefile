@@ -161,240 +161,88 @@ check-sequence-rtl:
 # The full run of the sign-off command, then every own check, among them the
 # clock and reset sequence and the equivalence of the routed netlist that is
 # handed off. All of them run, so that one report shows every miss. The
-# sign-off run stays on a line of its own without $(MAKE), so that make -n
-# only prints it.
+# sign-off runs and the own checks stay on lines without $(MAKE), so that
+# make -n only prints them.
 OWN_CHECKS     := check-scan check-xprop check-clocks check-sequence check-clock-tree check-idle-power check-slvt \
                   check-floorplan equivalence-route
 SIGNOFF_MISSES := $(BUILD_DIR)/signoff_misses.txt
 
-# Releases 1.0 to 1.5 are all built, and each gets the sign-off command with
-# its own configuration and every own check on its own database. The
-# sign-off runs of releases 1.0 to 1.2 go side by side, then those of the
-# grade (release 1.3) and release 1.4 beside the first three releases' own
-# checks, then release 1.5's beside the own checks of releases 1.3 and 1.4,
-# and last release 1.5's own checks, which leaves the memory of three runs at
-# most. Only SIGNOFF PASS counts; OPEN (misses on the pending list) is a miss
-# here.
+# Every release of the release table is built first, gds and views. Then
+# the sign-off runs go three at a time in the table's order, and each phase
+# also runs the own checks of the releases signed in the phase before, so
+# that a release's own checks never write its build folder while its own
+# sign-off run reads it. No phase runs more than three sign-off runs, the
+# most that has been seen to fit in memory. Only SIGNOFF PASS counts; OPEN
+# (misses on the pending list) is a miss here.
 #
 # A sign-off run copies the project for its planted faults and mutants and
 # keeps its tools' files. Once its verdict is read, every file of its folder
 # over 1 MB goes, but its report, its logs and the extracted parasitics,
-# which other targets read. The run needs SIGNOFF_FREE_GB of free disk
-# space to start.
-ECO_LOG_DIR  = $(ECO_BUILD_DIR)/logs
-ECO2_LOG_DIR = $(ECO2_BUILD_DIR)/logs
-ECO3_LOG_DIR = $(ECO3_BUILD_DIR)/logs
-GRADE_LOG_DIR = $(GRADE_BUILD_DIR)/logs
-GECO_LOG_DIR = $(GECO_BUILD_DIR)/logs
-SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(ECO_LOG_DIR)/signoff.log $(ECO2_LOG_DIR)/signoff.log $(GRADE_LOG_DIR)/signoff.log \
-               $(ECO3_LOG_DIR)/signoff.log $(GECO_LOG_DIR)/signoff.log
+# which other targets read. The run and each of its phases need
+# SIGNOFF_FREE_GB of free disk space to start.
 SIGNOFF_FREE_GB ?= 60
-SIGNOFF_OUT_DIRS = $(addprefix build/signoff/,$(DESIGN) $(DESIGN)_eco $(DESIGN)_eco2 $(DESIGN)_1g1 $(DESIGN)_eco3 $(DESIGN)_1g1_eco)
+GRADE_LOG_DIR    = $(GRADE_BUILD_DIR)/logs
+SIGNOFF_LOGS     = $(call signoff_logs,$(RELEASES))
+SIGNOFF_OUT_DIRS = $(call signoff_out_dirs,$(RELEASES))
+signoff_logs     = $(foreach release,$(1),$($(release).logs)/signoff.log)
+signoff_out_dirs = $(foreach release,$(1),build/signoff/$(basename $(notdir $($(release).config))))
+
 define signoff_cleanup
 	find $(1) -type f -size +1M ! -name report.json ! -name '*.log' ! -name '*.spef' -delete
+endef
+
+free_space_check = free=$$(df --output=avail -BG build/. | tail -1 | tr -dc 0-9); \
+  if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then echo "FAIL signoff: $$free GB free under build/$(1), $(SIGNOFF_FREE_GB) GB needed"; exit 1; fi; \
+  echo "signoff: $$free GB free under build/$(1)"
+
+# Phases
+# The releases in threes, then each phase as RUNS/CHECKS (- for none): the
+# first phase signs the first three, the last checks the last three.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+define newline
+
+
+endef
+signoff_groups = $(if $(1),$(subst $(space),$(comma),$(wordlist 1,3,$(1))) $(call signoff_groups,$(wordlist 4,$(words $(1)),$(1))))
+signoff_phases = $(join $(addsuffix /,$(call signoff_groups,$(1)) -),- $(call signoff_groups,$(1)))
+phase_runs     = $(subst $(comma),$(space),$(filter-out -,$(firstword $(subst /, ,$(1)))))
+phase_checks   = $(subst $(comma),$(space),$(filter-out -,$(lastword $(subst /, ,$(1)))))
+phase_numbers  = $(wordlist 1,$(words $(1)),1 2 3 4 5 6 7 8 9)
+
+# Phase $(3): the sign-off runs of releases $(1) and the own checks of
+# releases $(2), side by side.
+define signoff_phase
+	@$(call free_space_check, before phase $(3))
+	$(foreach release,$(1),$(SIGNOFF) run $($(release).config) -j $(SIGNOFF_JOBS) > $($(release).logs)/signoff.log 2>&1 &) \
+	$(foreach release,$(2),for check in $(OWN_CHECKS); do \
+	  $($(release).make) $$check > $($(release).logs)/own_$$check.log 2>&1 || echo "$($(release).release) $$check" >> $(SIGNOFF_MISSES); \
+	done &) wait
+	$(if $(1),$(call signoff_cleanup,$(call signoff_out_dirs,$(1))))
+endef
+
+# Releases $(1) signed with every own check; $(2) ends the line of a pass.
+define signoff_releases
+	@mkdir -p $(foreach release,$(1),$($(release).logs)) $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	$(foreach number,$(call phase_numbers,$(call signoff_phases,$(1))),$(newline)$(call signoff_phase,$(call phase_runs,$(word $(number),$(call signoff_phases,$(1)))),$(call phase_checks,$(word $(number),$(call signoff_phases,$(1)))),$(number)))
+	@for log in $(call signoff_logs,$(1)); do \
+	  tail -1 $$log; \
+	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "sign-off verdict in $$log: $$(tail -1 $$log | cut -c1-40)" >> $(SIGNOFF_MISSES); \
+	done
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
+	@echo "PASS signoff: $(2)"
 endef
 
 .PHONY: signoff-space
 
 signoff-space:
 	@mkdir -p build
-	@free=$$(df --output=avail -BG build/. | tail -1 | tr -dc 0-9); \
-	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then echo "FAIL signoff: $$free GB free under build/, $(SIGNOFF_FREE_GB) GB needed"; exit 1; fi; \
-	echo "signoff: $$free GB free under build/"
+	@$(call free_space_check,)
 
 signoff: signoff-space
-	+$(MAKE) --no-print-directory gds views eco-views eco2-views grade-views eco3-views grade-eco-views
-	@mkdir -p $(LOG_DIR) $(ECO_LOG_DIR) $(ECO2_LOG_DIR) $(GRADE_LOG_DIR) $(ECO3_LOG_DIR) $(GECO_LOG_DIR) && rm -f $(SIGNOFF_MISSES)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) > $(LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO2_LOG_DIR)/signoff.log 2>&1 & wait
-	$(call signoff_cleanup,$(wordlist 1,3,$(SIGNOFF_OUT_DIRS)))
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) > $(GRADE_LOG_DIR)/signoff.log 2>&1 & $(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO3_LOG_DIR)/signoff.log 2>&1 & \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(LOG_DIR)/own_$$check.log 2>&1 || echo "1.0 $$check" >> $(SIGNOFF_MISSES); \
-	done & \
-	for check in $(OWN_CHECKS); do \
-	  $(ECO_MAKE) $$check > $(ECO_LOG_DIR)/own_$$check.log 2>&1 || echo "1.1 $$check" >> $(SIGNOFF_MISSES); \
-	done & \
-	for check in $(OWN_CHECKS); do \
-	  $(ECO2_MAKE) $$check > $(ECO2_LOG_DIR)/own_$$check.log 2>&1 || echo "1.2 $$check" >> $(SIGNOFF_MISSES); \
-	done & \
-	wait
-	$(call signoff_cleanup,$(wordlist 4,5,$(SIGNOFF_OUT_DIRS)))
-	$(SIGNOFF) run $(GECO_CONFIG) -j $(SIGNOFF_JOBS) > $(GECO_LOG_DIR)/signoff.log 2>&1 & \
-	for check in $(OWN_CHECKS); do \
-	  $(GRADE_MAKE) $$check > $(GRADE_LOG_DIR)/own_$$check.log 2>&1 || echo "1.3 $$check" >> $(SIGNOFF_MISSES); \
-	done & \
-	for check in $(OWN_CHECKS); do \
-	  $(ECO3_MAKE) $$check > $(ECO3_LOG_DIR)/own_$$check.log 2>&1 || echo "1.4 $$check" >> $(SIGNOFF_MISSES); \
-	done & \
-	wait
-	$(call signoff_cleanup,$(word 6,$(SIGNOFF_OUT_DIRS)))
-	@for check in $(OWN_CHECKS); do \
-	  $(GECO_MAKE) $$check > $(GECO_LOG_DIR)/own_$$check.log 2>&1 || echo "1.5 $$check" >> $(SIGNOFF_MISSES); \
-	done
-	@for log in $(SIGNOFF_LOGS); do \
-	  tail -1 $$log; \
-	  tail -1 $$log | grep -q '^SIGNOFF PASS' || echo "sign-off verdict in $$log: $$(tail -1 $$log | cut -c1-40)" >> $(SIGNOFF_MISSES); \
-	done
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "FAIL signoff:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "PASS signoff: the six sign-off runs and every own check on the six databases"
-
-# ECO FOR RELEASE 1.1
-# Release 1.0's RTL and benches stay as they are, so the targets above still
-# rebuild its routed database. The change is a patch, applied to a copy whose
-# design file names the patched sources.
-ECO_PATCH   := eco/replica_cut.patch
-ECO_SRC     := build/eco/src
-ECO_CONFIG  := signoff/doubs_prp_eco.toml
-ECO_SOURCES := design.json $(wildcard rtl/*.v tb/*.sv)
-
-.PHONY: eco-src eco-bench
-
-build/eco/hash/src.hash: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO_SOURCES),)
-
-$(ECO_SRC)/design.json: build/eco/hash/src.hash
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/doubs|"$(ECO_SRC)/tb/doubs|' design.json > $@
-
-eco-src: $(ECO_SRC)/design.json
-
-# The ECO's own build folder, where the same stage targets run in ECO mode:
-# synthesis as for release 1.0, then the ECO stage on 1.0's routed database
-# in place of placement, clock tree and routing.
-ECO_BUILD_DIR := build/$(DESIGN)_eco
-ECO_DIRS      := BUILD_DIR=$(ECO_BUILD_DIR) RESULTS_DIR=$(ECO_BUILD_DIR)/results LOG_DIR=$(ECO_BUILD_DIR)/logs \
-                 REPORTS_DIR=$(ECO_BUILD_DIR)/reports HASH_DIR=$(ECO_BUILD_DIR)/hash ROUTE_DIR=$(ECO_BUILD_DIR)/route \
-                 VIEWS_DIR=$(ECO_BUILD_DIR)/views
-ECO_MAKE       = $(MAKE) --no-print-directory $(ECO_DIRS) ECO_START_DB=$(ROUTE_DB) \
-                 RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
-                 CONFIG=$(ECO_CONFIG)
-
-.PHONY: eco-synth eco eco-views eco-equivalence
-
-eco-synth: $(ECO_SRC)/design.json
-	$(ECO_MAKE) synth
-
-eco: $(ECO_SRC)/design.json $(GDS_FILE)
-	$(ECO_MAKE) route gds
-
-eco-views: eco views
-	$(ECO_MAKE) views
-
-eco-equivalence: eco
-	$(ECO_MAKE) equivalence-route
-
-eco-bench: $(ECO_SRC)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
-
-# ECO FOR RELEASE 1.2
-# The second change is applied after the first, to a copy of its own, and
-# starts from release 1.1's routed database. Its patch also carries the
-# bench's design file, for plusargs that only the new bench knows. Its
-# changed registers sit behind an 8-bit compare, where nets replaced on the
-# strength of simulation failed the proof, so every changed endpoint takes
-# its own new cone.
-ECO2_PATCH     := eco/loop_state.patch
-ECO2_SRC       := build/eco2/src
-ECO2_CONFIG    := signoff/doubs_prp_eco2.toml
-ECO2_BUILD_DIR := build/$(DESIGN)_eco2
-ECO2_START_DB  := $(ECO_BUILD_DIR)/route/$(DESIGN).odb
-
-.PHONY: eco2-src eco2-bench eco2-synth eco2 eco2-views eco2-equivalence eco2-check
-
-build/eco2/hash/src.hash: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(ECO_SOURCES),)
-
-$(ECO2_SRC)/design.json: build/eco2/hash/src.hash
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp -r rtl tb design.json $(ECO2_SRC)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO_PATCH)
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH)
-	sed -i -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' -e 's|"tb/doubs|"$(ECO2_SRC)/tb/doubs|' $@
-
-eco2-src: $(ECO2_SRC)/design.json
-
-ECO2_DIRS      := BUILD_DIR=$(ECO2_BUILD_DIR) RESULTS_DIR=$(ECO2_BUILD_DIR)/results LOG_DIR=$(ECO2_BUILD_DIR)/logs \
-                  REPORTS_DIR=$(ECO2_BUILD_DIR)/reports HASH_DIR=$(ECO2_BUILD_DIR)/hash ROUTE_DIR=$(ECO2_BUILD_DIR)/route \
-                  VIEWS_DIR=$(ECO2_BUILD_DIR)/views
-ECO2_MAKE       = $(MAKE) --no-print-directory $(ECO2_DIRS) ECO_START_DB=$(ECO2_START_DB) ECO_PREFIX=eco2 \
-                  ECO_DIFF_ARGS=--own-cones \
-                  RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
-                  CONFIG=$(ECO2_CONFIG)
-
-eco2-synth: $(ECO2_SRC)/design.json
-	$(ECO2_MAKE) synth
-
-eco2: $(ECO2_SRC)/design.json eco
-	$(ECO2_MAKE) route gds
-
-eco2-views: eco2 views
-	$(ECO2_MAKE) views
-
-eco2-equivalence: eco2
-	$(ECO2_MAKE) equivalence-route
-
-# One own check on release 1.2's database (make eco2-check CHECK=check-scan).
-eco2-check:
-	$(ECO2_MAKE) $(CHECK)
-
-eco2-bench: $(ECO2_SRC)/design.json
-	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2_bench -j $(SIGNOFF_JOBS)
-
-# ECO FOR RELEASE 1.4
-# Release 1.2's two patches, the grade's reset-flag patch, then the fourth
-# patch, which completes the flag's condition and mends the report token
-# handshake, on a copy of their own. The change is made on release 1.2's
-# routed database.
-ECO3_PATCH     := eco/report_once.patch
-ECO3_SRC       := build/eco3/src
-ECO3_CONFIG    := signoff/doubs_prp_eco3.toml
-ECO3_BUILD_DIR := build/$(DESIGN)_eco3
-ECO3_START_DB  := $(ECO2_BUILD_DIR)/route/$(DESIGN).odb
-
-.PHONY: eco3-src eco3-bench eco3-synth eco3 eco3-views eco3-equivalence eco3-check
-
-build/eco3/hash/src.hash: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(ECO3_PATCH) $(ECO_SOURCES),)
-
-$(ECO3_SRC)/design.json: build/eco3/hash/src.hash
-	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
-	cp -r rtl tb design.json $(ECO3_SRC)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO_PATCH)
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO2_PATCH)
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(GRADE_PATCH)
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO3_SRC) < $(ECO3_PATCH)
-	sed -i -e 's|"rtl/|"$(ECO3_SRC)/rtl/|' -e 's|"tb/doubs|"$(ECO3_SRC)/tb/doubs|' $@
-
-eco3-src: $(ECO3_SRC)/design.json
-
-ECO3_DIRS      := BUILD_DIR=$(ECO3_BUILD_DIR) RESULTS_DIR=$(ECO3_BUILD_DIR)/results LOG_DIR=$(ECO3_BUILD_DIR)/logs \
-                  REPORTS_DIR=$(ECO3_BUILD_DIR)/reports HASH_DIR=$(ECO3_BUILD_DIR)/hash ROUTE_DIR=$(ECO3_BUILD_DIR)/route \
-                  VIEWS_DIR=$(ECO3_BUILD_DIR)/views
-ECO3_MAKE       = $(MAKE) --no-print-directory $(ECO3_DIRS) ECO_START_DB=$(ECO3_START_DB) ECO_PREFIX=eco3 \
-                  RTL_FILES="$(addprefix $(ECO3_SRC)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
-                  SIM_BENCH_DIR=$(ECO3_SRC)/tb ECO_MODE_TIMING=1 ECO_PORT_BUFFERS="test_mode BUFx12f_ASAP7_75t_R" \
-                  CONFIG=$(ECO3_CONFIG)
-
-eco3-synth: $(ECO3_SRC)/design.json
-	$(ECO3_MAKE) synth
-
-eco3: $(ECO3_SRC)/design.json eco2
-	$(ECO3_MAKE) route gds
-
-eco3-views: eco3 views
-	$(ECO3_MAKE) views
-
-eco3-equivalence: eco3
-	$(ECO3_MAKE) equivalence-route
-
-# One own check on release 1.4's database (make eco3-check CHECK=check-scan).
-eco3-check:
-	$(ECO3_MAKE) $(CHECK)
-
-eco3-bench: $(ECO3_SRC)/design.json
-	$(SIGNOFF) run $(ECO3_CONFIG) --only lock,design,bench --out build/signoff/eco3_bench -j $(SIGNOFF_JOBS)
+	+$(MAKE) --no-print-directory $(foreach release,$(RELEASES),$($(release).views))
+	$(call signoff_releases,$(RELEASES),the six sign-off runs and every own check on the six databases)
 
 # 1.1 GHZ SPEED GRADE
 # Release 1.2's sources with the reset-flag fix as a third patch, and the
@@ -499,6 +347,195 @@ grade-early: grade-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD_DIR)/results/3_place.def --out build/signoff/grade_early \
 	  -j $(SIGNOFF_JOBS)
 
+# RELEASE TABLE
+# Every release that make signoff builds and signs, one entry each, in build
+# order. Release 1.0 and the grade (release 1.3) are full flows with their
+# own targets above, and their entries give only what the other entries and
+# the sign-off phases read. Every other release is a functional ECO on the
+# routed database of the release named by its from field, so the RTL and
+# scripts of the releases before it stay as they are. Its patches are
+# applied in turn to a copy of the sources, whose design file names the
+# patched files. In its own build folder, synthesis runs as for a full flow,
+# then the ECO stage in place of placement, clock tree and routing, with the
+# make variables of the entry in their order. An entry with a period (ps)
+# belongs to the 1.1 GHz product, and its design file is made for that
+# period.
+RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO
+
+ECO_PATCH   := eco/replica_cut.patch
+ECO2_PATCH  := eco/loop_state.patch
+ECO3_PATCH  := eco/report_once.patch
+ECO_SOURCES := design.json $(wildcard rtl/*.v tb/*.sv)
+
+release_dirs = BUILD_DIR=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports HASH_DIR=$(1)/hash \
+               ROUTE_DIR=$(1)/route VIEWS_DIR=$(1)/views
+release_rtl  = RTL_FILES="$(addprefix $(1)/,$(RTL_FILES))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)"
+
+# The 1.1 GHz product's ECO runs: the grade's settings, hold repair in both
+# modes and the post-route electrical check. $(1) is the entry, $(2) the
+# prefix of the new cells.
+grade_eco_variables = CORE_PERIOD_PS=$(GRADE_PERIOD_PS) DONT_USE="$(DONT_USE) $(SLVT_REGISTERS) $(FAST_LIBRARY_GAPS)" \
+                      $(call release_rtl,$($(1)_SRC)) CONFIG=$($(1)_CONFIG) ECO_START_DB=$($(1).start) ECO_PREFIX=$(2) \
+                      ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
+                      ECO_NET_BUFFERS="$($(1)_NET_BUFFERS)" POWER_PERIOD=$(GRADE_PERIOD_NS) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) \
+                      SIM_BENCH_DIR=$($(1)_SRC)/tb USE_TIMER_SETTINGS=1 LIBRARY_GAP_CHECK=1
+
+# Release 1.0
+MAIN.release := 1.0
+MAIN.route   := $(ROUTE_DB)
+MAIN.built   := $(GDS_FILE)
+MAIN.views   := gds views
+MAIN.config  := $(CONFIG)
+MAIN.logs    := $(LOG_DIR)
+MAIN.make     = $(MAKE) --no-print-directory
+
+# Release 1.1: the replica cut. Its copy takes the design file from the
+# checkout, where later releases take it through their patches.
+ECO.release   := 1.1
+ECO.target    := eco
+ECO.from      := MAIN
+ECO.patches   := $(ECO_PATCH)
+ECO.copy      := rtl tb
+ECO.source    := build/eco/src
+ECO.build     := build/$(DESIGN)_eco
+ECO.config    := signoff/doubs_prp_eco.toml
+ECO.variables  = ECO_START_DB=$(ECO.start) $(call release_rtl,$(ECO_SRC)) CONFIG=$(ECO_CONFIG)
+
+# Release 1.2: the loop state. Its patch also carries the bench's design
+# file, for plusargs that only the new bench knows. Its changed registers
+# sit behind an 8-bit compare, where nets replaced on the strength of
+# simulation failed the proof, so every changed endpoint takes its own new
+# cone.
+ECO2.release   := 1.2
+ECO2.target    := eco2
+ECO2.from      := ECO
+ECO2.patches   := $(ECO_PATCH) $(ECO2_PATCH)
+ECO2.source    := build/eco2/src
+ECO2.build     := build/$(DESIGN)_eco2
+ECO2.config    := signoff/doubs_prp_eco2.toml
+ECO2.variables  = ECO_START_DB=$(ECO2.start) ECO_PREFIX=eco2 ECO_DIFF_ARGS=--own-cones $(call release_rtl,$(ECO2_SRC)) \
+                  CONFIG=$(ECO2_CONFIG)
+ECO2_PICTURE_MARK ?= eco2_* u_config.loop_written* u_config.read_written* u_config.tbl_written* u_clocks.all_met* \
+                     u_accum.event_due*
+
+# Release 1.3, the 1.1 GHz grade
+GRADE.release := 1.3
+GRADE.route   := $(GRADE_BUILD_DIR)/route/$(DESIGN).odb
+GRADE.built   := grade
+GRADE.views   := grade-views
+GRADE.config  := $(GRADE_CONFIG)
+GRADE.logs     = $(GRADE_LOG_DIR)
+GRADE.make     = $(GRADE_MAKE)
+
+# Release 1.4: the grade's three patches and the report-once patch, which
+# completes the reset flag's condition and mends the report token handshake.
+ECO3.release   := 1.4
+ECO3.target    := eco3
+ECO3.from      := ECO2
+ECO3.patches   := $(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(ECO3_PATCH)
+ECO3.source    := build/eco3/src
+ECO3.build     := build/$(DESIGN)_eco3
+ECO3.config    := signoff/doubs_prp_eco3.toml
+ECO3.variables  = ECO_START_DB=$(ECO3.start) ECO_PREFIX=eco3 $(call release_rtl,$(ECO3_SRC)) SIM_BENCH_DIR=$(ECO3_SRC)/tb \
+                  ECO_MODE_TIMING=1 ECO_PORT_BUFFERS="test_mode BUFx12f_ASAP7_75t_R" CONFIG=$(ECO3_CONFIG)
+ECO3_PICTURE_MARK ?= eco3_* u_config.held_q* u_sequencer.shadow_seen*
+
+# Release 1.5: release 1.4's RTL on the grade's database at its period
+GECO.release   := 1.5
+GECO.target    := grade-eco
+GECO.from      := GRADE
+GECO.patches   := $(ECO3.patches)
+GECO.source    := build/1g1_eco/src
+GECO.build     := build/$(DESIGN)_1g1_eco
+GECO.config    := signoff/doubs_prp_1g1_eco.toml
+GECO.period    := $(GRADE_PERIOD_PS)
+GECO.variables  = $(call grade_eco_variables,GECO,eco15)
+GECO_PICTURE_MARK ?= eco15_* u_config.held_q* u_sequencer.dump_due* u_sequencer.lost_dump*
+
+# Existing nets that the post-route electrical check found over its limit
+# less the margin, each with the buffer that goes at its driver (net, cell).
+GECO_NET_BUFFERS ?=
+
+# Variables of one ECO entry $(1): the names that other targets and
+# documents read, and the fields that later entries and the phases take.
+# Release 1.1 keeps no start variable of its own, since ECO_START_DB set
+# in this make would switch release 1.0's stages into ECO mode.
+define release_fields
+$(1)_SRC       := $($(1).source)
+$(1)_BUILD_DIR := $($(1).build)
+$(1)_CONFIG    := $($(1).config)
+$(1)_DIRS      := $(call release_dirs,$($(1).build))
+$(1)_LOG_DIR    = $$($(1)_BUILD_DIR)/logs
+$(1)_MAKE       = $$(MAKE) --no-print-directory $$($(1)_DIRS) $$($(1).variables)
+$(1).copy      ?= rtl tb design.json
+$(1).start     := $($($(1).from).route)
+$(if $(filter-out ECO,$(1)),$(1)_START_DB := $$($(1).start))
+$(1).route     := $($(1).build)/route/$(DESIGN).odb
+$(1).built     := $($(1).target)
+$(1).design    := $(if $($(1).period),$(dir $($(1).source))design.json,$($(1).source)/design.json)
+$(1).views     := $($(1).target)-views
+$(1).logs       = $$($(1)_LOG_DIR)
+$(1).make       = $$($(1)_MAKE)
+endef
+
+# Targets of one ECO entry $(1), for example eco2-src, eco2-synth, eco2 (the
+# ECO stage and the GDS), eco2-views, eco2-equivalence, eco2-check (one own
+# check, make eco2-check CHECK=check-scan), eco2-bench, and eco2-picture
+# where the entry marks cells. At 1.0 GHz the views follow release 1.0's.
+define release_rules
+.PHONY: $($(1).target) $(addprefix $($(1).target)-,src synth views equivalence check bench)
+
+$(dir $($(1).source))hash/src.hash: FORCE
+	$$(call hash_inputs,$$($(1).patches) $$(ECO_SOURCES),)
+
+$($(1).source)/design.json: $(dir $($(1).source))hash/src.hash
+	rm -rf $$($(1)_SRC) && mkdir -p $$($(1)_SRC)
+	cp -r $$($(1).copy) $$($(1)_SRC)/
+	$$(foreach patch,$$($(1).patches),patch -p1 --quiet --no-backup-if-mismatch -d $$($(1)_SRC) < $$(patch)$$(newline))
+ifeq ($(filter design.json,$($(1).copy)),)
+	sed -e 's|"rtl/|"$$($(1)_SRC)/rtl/|' -e 's|"tb/doubs|"$$($(1)_SRC)/tb/doubs|' design.json > $$@
+else
+	sed -i -e 's|"rtl/|"$$($(1)_SRC)/rtl/|' -e 's|"tb/doubs|"$$($(1)_SRC)/tb/doubs|' $$@
+endif
+
+ifneq ($($(1).period),)
+$(1)_DESIGN := $($(1).design)
+
+$($(1).design): $($(1).source)/design.json scripts/grade_design.py
+	$$(PYTHON) scripts/grade_design.py $$< $$@ --clock clk_core --period-ps $($(1).period)
+endif
+
+$($(1).target)-src: $($(1).design)
+
+$($(1).target)-synth: $($(1).design)
+	$$($(1)_MAKE) synth
+
+$($(1).target): $($(1).design) $($($(1).from).built)
+	$$($(1)_MAKE) route gds
+
+$($(1).target)-views: $($(1).target) $(if $($(1).period),,views)
+	$$($(1)_MAKE) views
+
+$($(1).target)-equivalence: $($(1).target)
+	$$($(1)_MAKE) equivalence-route
+
+$($(1).target)-check:
+	$$($(1)_MAKE) $$(CHECK)
+
+$($(1).target)-bench: $($(1).design)
+	$$(SIGNOFF) run $$($(1)_CONFIG) --only lock,design,bench --out build/signoff/$(subst -,_,$($(1).target))_bench -j $$(SIGNOFF_JOBS)
+
+ifdef $(1)_PICTURE_MARK
+.PHONY: $($(1).target)-picture
+
+$($(1).target)-picture: $($(1).target)
+	$$($(1)_MAKE) picture PICTURE_NAME=$(subst -,_,$($(1).target)) PICTURE_MARK='$$($(1)_PICTURE_MARK)'
+	convert $$($(1)_BUILD_DIR)/reports/$(subst -,_,$($(1).target)).png -resize 640x doc/images/$(notdir $($(1).build))_layout.png
+endif
+endef
+
+$(foreach release,$(RELEASES),$(if $($(release).from),$(eval $(call release_fields,$(release)))$(eval $(call release_rules,$(release)))))
+
 # RELEASE 1.2 AT THE 1.1 GHZ GRADE'S PERIOD
 # Release 1.2's routed database timed with the constraints at the grade's
 # core period, each mode and corner in a session of its own, on the
@@ -533,70 +570,6 @@ eco2-grade-timing: $(GRADE_SESSIONS)
 # the functional mode on its SLVT twin, in the sessions only.
 eco2-grade-slvt: eco2-grade-timing-func-SS
 	$(MAKE) --no-print-directory eco2-grade-timing GRADE_SWAP_FILE=$(GRADE_REPORT_DIR)/func_SS.cone
-
-# RELEASE 1.5: THE GRADE'S FUNCTIONAL ECO
-# Release 1.4's RTL (release 1.2's two patches, the reset-flag patch and the
-# report-once patch) applied to the grade's routed database at its period.
-# The patched RTL is synthesized with the grade's settings, compared with the
-# grade's routed netlist, and the change is patched there. The bench is the
-# grade's, with the four patches' testbench parts, at 0.909 ns.
-GECO_SRC       := build/1g1_eco/src
-GECO_DESIGN    := build/1g1_eco/design.json
-GECO_CONFIG    := signoff/doubs_prp_1g1_eco.toml
-GECO_BUILD_DIR := build/$(DESIGN)_1g1_eco
-GECO_START_DB  := $(GRADE_BUILD_DIR)/route/$(DESIGN).odb
-
-.PHONY: grade-eco-src grade-eco-bench grade-eco-synth grade-eco grade-eco-views grade-eco-equivalence grade-eco-check
-
-build/1g1_eco/hash/src.hash: FORCE
-	$(call hash_inputs,$(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) $(ECO3_PATCH) $(ECO_SOURCES),)
-
-$(GECO_SRC)/design.json: build/1g1_eco/hash/src.hash
-	rm -rf $(GECO_SRC) && mkdir -p $(GECO_SRC)
-	cp -r rtl tb design.json $(GECO_SRC)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(ECO_PATCH)
-	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(ECO2_PATCH)
-	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(GRADE_PATCH)
-	patch -p1 --quiet --no-backup-if-mismatch -d $(GECO_SRC) < $(ECO3_PATCH)
-	sed -i -e 's|"rtl/|"$(GECO_SRC)/rtl/|' -e 's|"tb/doubs|"$(GECO_SRC)/tb/doubs|' $@
-
-$(GECO_DESIGN): $(GECO_SRC)/design.json scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py $< $@ --clock clk_core --period-ps $(GRADE_PERIOD_PS)
-
-grade-eco-src: $(GECO_DESIGN)
-
-GECO_DIRS      := BUILD_DIR=$(GECO_BUILD_DIR) RESULTS_DIR=$(GECO_BUILD_DIR)/results LOG_DIR=$(GECO_BUILD_DIR)/logs \
-                  REPORTS_DIR=$(GECO_BUILD_DIR)/reports HASH_DIR=$(GECO_BUILD_DIR)/hash ROUTE_DIR=$(GECO_BUILD_DIR)/route \
-                  VIEWS_DIR=$(GECO_BUILD_DIR)/views
-GECO_MAKE       = $(MAKE) --no-print-directory $(GECO_DIRS) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
-                  DONT_USE="$(DONT_USE) $(SLVT_REGISTERS) $(FAST_LIBRARY_GAPS)" RTL_FILES="$(addprefix $(GECO_SRC)/,$(RTL_FILES))" \
-                  SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" CONFIG=$(GECO_CONFIG) \
-                  ECO_START_DB=$(GECO_START_DB) ECO_PREFIX=eco15 ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 \
-                  ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R ECO_NET_BUFFERS="$(GECO_NET_BUFFERS)" \
-                  POWER_PERIOD=$(GRADE_PERIOD_NS) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) SIM_BENCH_DIR=$(GECO_SRC)/tb \
-                  USE_TIMER_SETTINGS=1 LIBRARY_GAP_CHECK=1
-# Existing nets that the post-route electrical check found over its limit
-# less the margin, each with the buffer that goes at its driver (net, cell).
-GECO_NET_BUFFERS ?=
-
-grade-eco-synth: $(GECO_DESIGN)
-	$(GECO_MAKE) synth
-
-grade-eco: $(GECO_DESIGN) grade
-	$(GECO_MAKE) route gds
-
-grade-eco-views: grade-eco
-	$(GECO_MAKE) views
-
-grade-eco-equivalence: grade-eco
-	$(GECO_MAKE) equivalence-route
-
-# One own check on release 1.5's database (make grade-eco-check CHECK=check-scan).
-grade-eco-check:
-	$(GECO_MAKE) $(CHECK)
-
-grade-eco-bench: $(GECO_DESIGN)
-	$(SIGNOFF) run $(GECO_CONFIG) --only lock,design,bench --out build/signoff/grade_eco_bench -j $(SIGNOFF_JOBS)
 
 # Release 1.4's power and drop at the SS corner, taken once with a copy of
 # its configuration that sets the power corner; its released configuration
@@ -636,25 +609,8 @@ eco-picture: eco
 	convert $(ECO_BUILD_DIR)/reports/eco.png -resize 640x doc/images/doubs_prp_eco_layout.png
 	convert $(ECO_BUILD_DIR)/reports/eco_detail.png -resize 640x doc/images/doubs_prp_eco_detail.png
 
-# Picture of release 1.2's database with its new cells and registers marked.
-ECO2_PICTURE_MARK ?= eco2_* u_config.loop_written* u_config.read_written* u_config.tbl_written* u_clocks.all_met* \
-                     u_accum.event_due*
-eco2-picture: eco2
-	$(ECO2_MAKE) picture PICTURE_NAME=eco2 PICTURE_MARK='$(ECO2_PICTURE_MARK)'
-	convert $(ECO2_BUILD_DIR)/reports/eco2.png -resize 640x doc/images/doubs_prp_eco2_layout.png
-
-
-# Picture of release 1.4's database with its new cells and registers marked.
-ECO3_PICTURE_MARK ?= eco3_* u_config.held_q* u_sequencer.shadow_seen*
-eco3-picture: eco3
-	$(ECO3_MAKE) picture PICTURE_NAME=eco3 PICTURE_MARK='$(ECO3_PICTURE_MARK)'
-	convert $(ECO3_BUILD_DIR)/reports/eco3.png -resize 640x doc/images/doubs_prp_eco3_layout.png
-
-# Picture of release 1.5's database with its new cells and registers marked.
-GECO_PICTURE_MARK ?= eco15_* u_config.held_q* u_sequencer.dump_due* u_sequencer.lost_dump*
-grade-eco-picture: grade-eco
-	$(GECO_MAKE) picture PICTURE_NAME=grade_eco PICTURE_MARK='$(GECO_PICTURE_MARK)'
-	convert $(GECO_BUILD_DIR)/reports/grade_eco.png -resize 640x doc/images/doubs_prp_1g1_eco_layout.png
+# The later ECOs' pictures (eco2-picture and on) come from the release
+# table, with the cells and registers of each one's PICTURE_MARK marked.
 
 # Picture of the grade's routed database.
 grade-picture: grade
