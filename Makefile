@@ -234,7 +234,7 @@ define signoff_releases
 	@echo "PASS signoff: $(2)"
 endef
 
-.PHONY: signoff-space
+.PHONY: signoff-space signoff-products
 
 signoff-space:
 	@mkdir -p build
@@ -242,7 +242,16 @@ signoff-space:
 
 signoff: signoff-space
 	+$(MAKE) --no-print-directory $(foreach release,$(RELEASES),$($(release).views))
-	$(call signoff_releases,$(RELEASES),the six sign-off runs and every own check on the six databases)
+	$(call signoff_releases,$(RELEASES),the eight sign-off runs and every own check on the eight databases)
+
+# Release 1.6 alone, both products, for quick runs. Its misses go to a file
+# of their own, so that the full run's list stays.
+PRODUCT_RELEASES := ECO4 GECO2
+
+signoff-products: SIGNOFF_MISSES := $(BUILD_DIR)/signoff_products_misses.txt
+signoff-products: signoff-space
+	+$(MAKE) --no-print-directory $(foreach release,$(PRODUCT_RELEASES),$($(release).views))
+	$(call signoff_releases,$(PRODUCT_RELEASES),the two sign-off runs of release 1.6 and every own check on its two databases)
 
 # 1.1 GHZ SPEED GRADE
 # Release 1.2's sources with the reset-flag fix as a third patch, and the
@@ -360,11 +369,12 @@ grade-early: grade-place
 # make variables of the entry in their order. An entry with a period (ps)
 # belongs to the 1.1 GHz product, and its design file is made for that
 # period.
-RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO
+RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO ECO4 GECO2
 
 ECO_PATCH   := eco/replica_cut.patch
 ECO2_PATCH  := eco/loop_state.patch
 ECO3_PATCH  := eco/report_once.patch
+ECO4_PATCH  := eco/result_stream.patch
 ECO_SOURCES := design.json $(wildcard rtl/*.v tb/*.sv)
 
 release_dirs = BUILD_DIR=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports HASH_DIR=$(1)/hash \
@@ -452,9 +462,37 @@ GECO.period    := $(GRADE_PERIOD_PS)
 GECO.variables  = $(call grade_eco_variables,GECO,eco15)
 GECO_PICTURE_MARK ?= eco15_* u_config.held_q* u_sequencer.dump_due* u_sequencer.lost_dump*
 
+# Release 1.6 at 1.0 GHz: release 1.4's patches and the result-stream patch
+# on release 1.4's database. Release 1.4's port buffer is in that database
+# already.
+ECO4.release   := 1.6 (1.0 GHz)
+ECO4.target    := eco4
+ECO4.from      := ECO3
+ECO4.patches   := $(ECO3.patches) $(ECO4_PATCH)
+ECO4.source    := build/eco4/src
+ECO4.build     := build/$(DESIGN)_eco4
+ECO4.config    := signoff/doubs_prp_eco4.toml
+ECO4.variables  = ECO_START_DB=$(ECO4.start) ECO_PREFIX=eco16 $(call release_rtl,$(ECO4_SRC)) SIM_BENCH_DIR=$(ECO4_SRC)/tb \
+                  ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
+                  CONFIG=$(ECO4_CONFIG)
+ECO4_PICTURE_MARK ?= eco16_*
+
+# Release 1.6 at 1.1 GHz: the same five patches on release 1.5's database
+GECO2.release   := 1.6 (1.1 GHz)
+GECO2.target    := grade-eco2
+GECO2.from      := GECO
+GECO2.patches   := $(ECO4.patches)
+GECO2.source    := build/1g1_eco2/src
+GECO2.build     := build/$(DESIGN)_1g1_eco2
+GECO2.config    := signoff/doubs_prp_1g1_eco2.toml
+GECO2.period    := $(GRADE_PERIOD_PS)
+GECO2.variables  = $(call grade_eco_variables,GECO2,eco16)
+GECO2_PICTURE_MARK ?= eco16_*
+
 # Existing nets that the post-route electrical check found over its limit
 # less the margin, each with the buffer that goes at its driver (net, cell).
-GECO_NET_BUFFERS ?=
+GECO_NET_BUFFERS  ?=
+GECO2_NET_BUFFERS ?=
 
 # Variables of one ECO entry $(1): the names that other targets and
 # documents read, and the fields that later entries and the phases take.
