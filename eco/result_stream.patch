@@ -321,44 +321,26 @@ diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
  
 +    // SWITCH GUARD
 +    // The last slot's dump waits in the correlator while the shadow still
-+    // holds an older slot, so the next slot is not loaded before it, since
-+    // its first token would clear the lanes.
++    // holds an older slot, so the next slot is not checked, and so not
++    // loaded, before it, since its first token would clear the lanes. The
++    // wait sits ahead of the check to leave the load and its registers as
++    // they are.
 +    wire        switch_hold;
-+    wire        load_go;
 +
 +    assign switch_hold = inflight & tokens_done & shadow_valid;
-+    assign load_go = (state == ST_LOAD) & gap_done & ~switch_hold;
 +
      assign seq_busy = (state != ST_IDLE) | pending | inflight | lost | shadow_valid | skip_handoff;
  
      always @(posedge clk) begin
-@@ -254,7 +265,7 @@
+@@ -220,7 +231,7 @@
+                         rescue <= 1'b1;
+                         skip_flags <= FLAG_WINDOW;
+                         state <= ST_SKIP;
+-                    end else if (pending & (stage_age == 2'd3)) begin
++                    end else if (pending & (stage_age == 2'd3) & ~switch_hold) begin
+                         state <= ST_CHECK;
+                     end
                  end
- 
-                 ST_LOAD: begin
--                    if (gap_done) begin
-+                    if (gap_done & ~switch_hold) begin
-                         sw_load <= 1'b1;
-                         sw_position <= stage_position;
-                         sw_step <= stage_step;
-@@ -314,7 +325,7 @@
-     wire take_stage;
-     wire send_skip;
- 
--    assign take_stage = ((state == ST_LOAD) & gap_done) | ((state == ST_SKIP) & skip_free & ~rescue & ~dump_pending);
-+    assign take_stage = load_go | ((state == ST_SKIP) & skip_free & ~rescue & ~dump_pending);
-     assign send_skip = (state == ST_SKIP) & skip_free & (rescue | ~dump_pending);
- 
-     always @(posedge clk) begin
-@@ -407,7 +418,7 @@
-             end else if (send_skip & rescue) begin
-                 inflight <= 1'b0;
-                 lost <= 1'b0;
--            end else if ((state == ST_LOAD) & gap_done) begin
-+            end else if (load_go) begin
-                 inflight <= 1'b1;
-                 tokens_done <= 1'b0;
-                 dump_due <= inflight & tokens_done & ~shadow_load;
 @@ -435,6 +446,7 @@
      // plus 1023 and only the first is stored. A skipped slot has both equal.
      reg  [15:0] record_wait     [0:7];

@@ -40,8 +40,12 @@ The change
 * Switch guard (``prp_correlator``, ``prp_sequencer``). A dump of a finished
   slot waits while the shadow still holds a slot that the banks have not
   taken, and fires on the first edge after ``shadow_valid`` falls. The
-  sequencer does not load the next slot while that dump is due and the
-  shadow is valid, since the next slot's first token would clear the lanes.
+  sequencer does not check, and so does not load, the next slot while that
+  dump is due and the shadow is valid, since the next slot's first token
+  would clear the lanes. The wait sits ahead of the check (in ``ST_IDLE``),
+  so the load and its 192 parameter registers keep their logic; a first cut
+  that waited in ``ST_LOAD`` changed the enable of every ``sw_*`` register,
+  and the ECO's comparison then replaced all of their input gates.
   A core reset still loses a waiting dump with its slot, which gets its
   skip record. With the loops never held the guard does not act in the
   bench: the workload run gives ``symbol_cycles`` 8264 and
