@@ -191,7 +191,7 @@ diff -ru a/rtl/prp_report.v b/rtl/prp_report.v
  
      // STICKY FLAGS
      input  wire         timebase_lost,
-@@ -55,6 +56,11 @@
+@@ -55,6 +56,14 @@
      reg         rp_sent;          // request for lane_q is out
      reg  [7:0]  store_valid;
      reg  [90:0] store [0:7];      // flags, count, last symbol, corr_d, corr_p[39:24]
@@ -200,10 +200,13 @@ diff -ru a/rtl/prp_report.v b/rtl/prp_report.v
 +    reg         entry_dropped;
 +    reg  [31:0] stamp_first;
 +    reg  [31:0] stamp_last;
++    reg  [15:0] stamp_wait;
++    reg  [15:0] stamp_sym;
++    reg         record_taken;     // the slot's record is sampled
      reg         timebase_q;
      reg  [63:0] next_data;
      reg         next_last;
-@@ -79,10 +85,10 @@
+@@ -79,10 +88,10 @@
      wire start        = (state == S_IDLE) & pick_any & rp_idle & ~(res_packet_open & ~tlast_queued);
      wire tok_new      = rep_tok_req ^ rep_tok_ack;
  
@@ -218,7 +221,7 @@ diff -ru a/rtl/prp_report.v b/rtl/prp_report.v
  
      // TOKEN STORE
      // One entry a slot. A newer period's token replaces one not yet
-@@ -96,13 +102,11 @@
+@@ -96,13 +105,11 @@
      end
  
      always @(posedge clk) begin
@@ -233,7 +236,7 @@ diff -ru a/rtl/prp_report.v b/rtl/prp_report.v
      always @(posedge clk) begin
          if (rst) begin
              store_valid <= 8'd0;
-@@ -110,12 +114,42 @@
+@@ -110,12 +117,42 @@
              if (start) begin
                  store_valid[pick_slot] <= 1'b0;
              end
@@ -277,33 +280,58 @@ diff -ru a/rtl/prp_report.v b/rtl/prp_report.v
      // NEXT SLOT
      // Round robin from the slot after the last one reported keeps the slot
      // order of a period when the next period's tokens already wait.
-@@ -220,12 +254,24 @@
+@@ -137,7 +174,8 @@
+     wire lane_push  = (state == S_LANE) & lane_ready & next_free;
+     wire lane_last  = (lane_q == LAST_LANE);
+     wire close_push = (state == S_IDLE) & res_packet_open & ~tlast_queued & next_free;
+-    wire head_push  = heading & next_free;
++    wire record_due = (state == S_HEAD0) & ~record_taken;
++    wire head_push  = heading & next_free & ~record_due;
+     wire push       = close_push | head_push | lane_push;
+ 
+     always @(posedge clk) begin
+@@ -155,7 +193,7 @@
+                     end
+                 end
+                 S_HEAD0: begin
+-                    if (next_free) begin
++                    if (next_free & record_taken) begin
+                         state <= S_HEAD1;
+                     end
+                 end
+@@ -220,9 +258,29 @@
          timebase_q <= timebase_lost;
      end
  
 -    wire [7:0]  flags = {2'b00, reset_flag, bad_packet, timebase_q, entry[90:88]};
-+    // The records are sampled on the edge that builds beat 0, so the wait
-+    // count and the stamps come from one record. A record of another symbol
-+    // than the period's last (a later one, overwritten while the packet
-+    // waited) marks the packet overrun.
-+    wire        overtaken = (rec_sym != entry[79:64]);
-+    wire [7:0]  flags = {1'b0, entry_dropped, reset_flag, bad_packet, timebase_q, entry[90] | overtaken, entry[89:88]};
-     wire [63:0] beat0 = {8'hC0, 5'd0, cur_slot, flags, entry[87:80], entry[79:64], rec_wait};
+-    wire [63:0] beat0 = {8'hC0, 5'd0, cur_slot, flags, entry[87:80], entry[79:64], rec_wait};
 -    wire [63:0] beat1 = {rec_first, rec_last};
++    // The slot's record is sampled on the first edge of the header, and
++    // beat 0 is built one edge later, so the wait count, the stamps and the
++    // record's symbol come from one record and the compare starts from
++    // div4 registers, not from the core's record across the crossing. A
++    // record of another symbol than the period's last (a later one,
++    // overwritten while the packet waited) marks the packet overrun.
++    always @(posedge clk) begin
++        record_taken <= ~rst & (state == S_HEAD0);
++    end
++
++    always @(posedge clk) begin
++        if (record_due) begin
++            stamp_first <= rec_first;
++            stamp_last <= rec_last;
++            stamp_wait <= rec_wait;
++            stamp_sym <= rec_sym;
++        end
++    end
++
++    wire        overtaken = (stamp_sym != entry[79:64]);
++    wire [7:0]  flags = {1'b0, entry_dropped, reset_flag, bad_packet, timebase_q, entry[90] | overtaken, entry[89:88]};
++    wire [63:0] beat0 = {8'hC0, 5'd0, cur_slot, flags, entry[87:80], entry[79:64], stamp_wait};
 +    wire [63:0] beat1 = {stamp_first, stamp_last};
      wire [63:0] beat2 = {entry[15:0], entry[63:16]};
  
      always @(posedge clk) begin
-+        if (head_push & (state == S_HEAD0)) begin
-+            stamp_first <= rec_first;
-+            stamp_last <= rec_last;
-+        end
-+    end
-+
-+    always @(posedge clk) begin
-         if (push) begin
-             if (close_push) begin
-                 next_data <= {8'hEE, 56'd0};
 diff -ru a/rtl/prp_sequencer.v b/rtl/prp_sequencer.v
 --- a/rtl/prp_sequencer.v
 +++ b/rtl/prp_sequencer.v
