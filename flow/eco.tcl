@@ -82,13 +82,24 @@ foreach name $eco_removed_cells {
 # With ECO_NEW_CELL_VT set, every new gate takes that threshold flavour
 # (the suffix of the kit's cell names). Synthesis picks thresholds for a
 # layout of its own, and the timing repair below raises them again where a
-# path through the change fails.
+# path through the change fails. A gate whose cell in that flavour is on the
+# don't-use list keeps the flavour that synthesis gave it, since the grade
+# bars cells that lack timing arcs at the fast corner.
+proc dont_use {master_name} {
+    foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set new_cell_vt [expr {[info exists ::env(ECO_NEW_CELL_VT)] ? $::env(ECO_NEW_CELL_VT) : ""}]
 set vt_changes {}
 set new_insts {}
 foreach cell $eco_new_cells {
     lassign $cell name master_name connections
-    if {$new_cell_vt ne "" && [regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name -> base vt] && $vt ne $new_cell_vt} {
+    if {$new_cell_vt ne "" && [regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name -> base vt] && $vt ne $new_cell_vt
+        && ![dont_use $base$new_cell_vt]} {
         lappend vt_changes [list $name $master_name $base$new_cell_vt]
         set master_name $base$new_cell_vt
     }
@@ -616,7 +627,7 @@ if {$worst_setup < 0} {
                     set inst [$block findInst $inst_name]
                     if {$inst ne "NULL" && [dict exists $start_status $inst_name] && ![$inst isBlock]
                         && ![string match SDF* [[$inst getMaster] getName]] && ![string match DFF* [[$inst getMaster] getName]]
-                        && [$inst getDoNotTouch]} {
+                        && [$inst isDoNotTouch]} {
                         $inst setDoNotTouch 0
                         $inst setPlacementStatus PLACED
                         lappend opened $inst_name
