@@ -32,7 +32,8 @@ early: $(PLACE_DB)
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS_DIR)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # LANDING CHECK
-ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 grade-eco-bench mutants place check-floorplan \
+ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 grade-eco-bench eco4-bench grade-eco2-bench \
+    mutants place check-floorplan \
     equivalence early \
     grade-place grade-floorplan grade-equivalence grade-early
 
@@ -474,7 +475,7 @@ ECO4.build     := build/$(DESIGN)_eco4
 ECO4.config    := signoff/doubs_prp_eco4.toml
 ECO4.variables  = ECO_START_DB=$(ECO4.start) ECO_PREFIX=eco16 $(call release_rtl,$(ECO4_SRC)) SIM_BENCH_DIR=$(ECO4_SRC)/tb \
                   ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
-                  CONFIG=$(ECO4_CONFIG)
+                  ECO_NET_BUFFERS="$(ECO4_NET_BUFFERS)" CONFIG=$(ECO4_CONFIG)
 ECO4_PICTURE_MARK ?= eco16_*
 
 # Release 1.6 at 1.1 GHz: the same five patches on release 1.5's database
@@ -492,6 +493,7 @@ GECO2_PICTURE_MARK ?= eco16_*
 # Existing nets that the post-route electrical check found over its limit
 # less the margin, each with the buffer that goes at its driver (net, cell).
 GECO_NET_BUFFERS  ?=
+ECO4_NET_BUFFERS  ?=
 GECO2_NET_BUFFERS ?=
 
 # Variables of one ECO entry $(1): the names that other targets and
