@@ -414,7 +414,10 @@ loop update, and it flags what it cannot send whole:
 * A packet whose stamps or wait count are of a later symbol than its sums
   carries the overrun flag itself. Its header was built after the slot's
   next symbol began streaming, which the block finds by comparing the symbol
-  number of the sequencer's record with the packet's own, mod 2^16.
+  number of the sequencer's record with the packet's own, mod 2^16. The same
+  compare flags a slot that a core reset cut before its first sample, since
+  its record still holds an earlier symbol's stamps (the reset flag is set
+  as well).
 * A packet whose lanes a later period's first write overtook had already
   sent its header, so the slot's next packet carries the overrun flag.
 
