@@ -235,14 +235,31 @@ foreach name [dict keys $touched_nets] {
     }
 }
 
+# With ECO_PLACE_FANOUT_LIMIT set, nets with more pins than that are left
+# out of a gate's mean place where the gate has smaller nets. A register
+# bank's write enable otherwise pulls every one of its new input gates to the
+# bank's middle, and they pile up there.
 proc mean_place {inst new_names} {
-    set xs {}
-    set ys {}
+    set limit 0
+    if {[info exists ::env(ECO_PLACE_FANOUT_LIMIT)] && $::env(ECO_PLACE_FANOUT_LIMIT) ne ""} {
+        set limit $::env(ECO_PLACE_FANOUT_LIMIT)
+    }
+    set nets {}
+    set large {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
+        if {$limit > 0 && [llength [$net getITerms]] > $limit} {
+            lappend large $net
+        } else {
+            lappend nets $net
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach net $nets {
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
             if {[dict exists $new_names [$other_inst getName]]} {
@@ -251,6 +268,19 @@ proc mean_place {inst new_names} {
             lassign [$other_inst getLocation] x y
             lappend xs $x
             lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        foreach net $large {
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {[dict exists $new_names [$other_inst getName]]} {
+                    continue
+                }
+                lassign [$other_inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
         }
     }
     if {[llength $xs] == 0} {
@@ -535,7 +565,15 @@ puts "eco: $rerouted nets routed again"
 # ones, on the change's nets; the start met both corners, so any miss is the
 # change's. Start cells are also locked in place, since do-not-touch does not
 # stop the repair from moving a driver's neighbours.
-estimate_parasitics -global_routing
+# The new nets have no route yet, so global-route parasitics show them
+# without wire, and a new net that crosses the block passes the repair
+# unbuffered. ECO_REPAIR_PARASITICS=placement takes every net from placement
+# instead, for a change whose registers sit far from their logic.
+set repair_parasitics global_routing
+if {[info exists ::env(ECO_REPAIR_PARASITICS)] && $::env(ECO_REPAIR_PARASITICS) ne ""} {
+    set repair_parasitics $::env(ECO_REPAIR_PARASITICS)
+}
+estimate_parasitics -$repair_parasitics
 set repair_status [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
@@ -576,7 +614,11 @@ foreach line [split $electrical_text \n] {
     }
 }
 puts "eco: $misses slew and capacitance misses after the edits, $new_misses at the ECO's cells"
-if {$new_misses > 0} {
+# With placement parasitics the repair aims 10% inside the limits, for the
+# detours and coupling of routing that the estimate lacks.
+if {$new_misses > 0 && $repair_parasitics eq "placement"} {
+    repair_design -slew_margin 10 -cap_margin 10
+} elseif {$new_misses > 0} {
     repair_design
 }
 write_timing_report $reports/eco_edit_timing.rpt
@@ -713,3 +755,12 @@ write_timing_report $reports/route_timing.rpt
 write_clock_report $reports/route_clocks.rpt
 report_design_area > $reports/route_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+
+# A route that leaves violations stops the stage, after the database and
+# the reports are written for the diagnosis.
+set drc_file [open $reports/eco_route_drc.rpt]
+set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+if {$drc_count > 0} {
+    error "eco: $drc_count routing violations left after detailed route ($reports/eco_route_drc.rpt)"
+}

@@ -8,6 +8,14 @@ set cap_margin $::env(ECO_CAP_MARGIN_PCT)
 set report_file $::env(ECO_ELECTRICAL_REPORT)
 extract_for_timing $platform/rcx_patterns.rules
 
+# The functional constraints hold scan_en and test_mode constant, and the
+# timer then gives their nets no slew, though both switch on the tester and
+# the sign-off command judges their pins. Their case analysis is taken off
+# here.
+foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+}
+
 # WORST PINS
 # The worst pins of each limit are listed, met or not, and every pin whose
 # slew lies within the slew margin of its limit, or whose load lies within
