@@ -475,7 +475,8 @@ ECO4.build     := build/$(DESIGN)_eco4
 ECO4.config    := signoff/doubs_prp_eco4.toml
 ECO4.variables  = ECO_START_DB=$(ECO4.start) ECO_PREFIX=eco16 $(call release_rtl,$(ECO4_SRC)) SIM_BENCH_DIR=$(ECO4_SRC)/tb \
                   ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
-                  ECO_NET_BUFFERS="$(ECO4_NET_BUFFERS)" CONFIG=$(ECO4_CONFIG)
+                  ECO_NET_BUFFERS="$(ECO4_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
+                  ECO_PLACE_FANOUT_LIMIT=16 CONFIG=$(ECO4_CONFIG)
 ECO4_PICTURE_MARK ?= eco16_*
 
 # Release 1.6 at 1.1 GHz: the same five patches on release 1.5's database
@@ -493,8 +494,20 @@ GECO2_PICTURE_MARK ?= eco16_*
 # Existing nets that the post-route electrical check found over its limit
 # less the margin, each with the buffer that goes at its driver (net, cell).
 GECO_NET_BUFFERS  ?=
-ECO4_NET_BUFFERS  ?=
-GECO2_NET_BUFFERS ?=
+# Release 1.6 at 1.0 GHz: two of the loops' nets that feed release 1.2's
+# gates, u_loops._2967_ (six loads) and u_loops._2978_ (four), reach up to
+# 315 ps of slew by the new wires' coupling (limit less margin 310 ps) in the
+# trial layouts.
+ECO4_NET_BUFFERS  ?= u_loops._2967_ BUFx4f_ASAP7_75t_R u_loops._2978_ BUFx4f_ASAP7_75t_R
+# Release 1.6 at 1.1 GHz: two new nets from the symbol records' QN to their
+# logic and to the next scan input, which cross from the sequencer to the
+# configuration unit, reach 320 to 330 ps of slew after routing; and four of
+# the report area's scan-enable nets, which the new registers join through
+# their clock peers (54, 33, 30 and 7 pins within the margin, up to 548 ps
+# on net1780 behind an INVx2).
+GECO2_NET_BUFFERS ?= eco16_net_1257 BUFx4f_ASAP7_75t_R eco16_net_1370 BUFx4f_ASAP7_75t_R \
+                     net1780 BUFx12f_ASAP7_75t_R net1782 BUFx12f_ASAP7_75t_R net1774 BUFx12f_ASAP7_75t_R \
+                     net1758 BUFx12f_ASAP7_75t_R
 
 # Variables of one ECO entry $(1): the names that other targets and
 # documents read, and the fields that later entries and the phases take.
