@@ -23,6 +23,7 @@ REPEAT = re.compile(r"probe: REPEAT t=([0-9.]+) ns (.*) slot (\d) symbol (\d+) f
 DRIFT = re.compile(r"probe: DRIFT (.*)$")
 SUMMARY = re.compile(r"probe: summary points (\d+) repeats (\d+) closes (\d+) refused (\d+) drift (\d+)$")
 DONE = re.compile(r"probe: done errors (\d+)$")
+LOOPS = re.compile(r"probe: loops enable ([01]) reports (\d+) corr_d moved (\d+)$")
 
 
 def read_sweep(path):
@@ -47,7 +48,7 @@ def stop_text(stop):
 def parse_log(name, work):
     problems = []
     run = {"points": [], "fails": [], "repeats": [], "drifts": [], "stops": [], "held": [], "setting": None,
-           "summary": None, "done": None}
+           "summary": None, "done": None, "loops": None}
     log = os.path.join(work, name + ".log")
     status = os.path.join(work, name + ".status")
     if not os.path.exists(log):
@@ -64,7 +65,7 @@ def parse_log(name, work):
     finished = False
     patterns = ((POINT, "points"), (FAIL, "fails"), (REPEAT, "repeats"), (DRIFT, "drifts"), (STOP, "stops"),
                 (HELD, "held"))
-    singles = ((SETTING, "setting"), (SUMMARY, "summary"), (DONE, "done"))
+    singles = ((SETTING, "setting"), (SUMMARY, "summary"), (DONE, "done"), (LOOPS, "loops"))
     with open(log) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -94,9 +95,12 @@ def parse_log(name, work):
                     problems.append("unparsed line: " + line)
     if not finished:
         problems.append("no PROBE DONE line")
-    for key in ("setting", "summary", "done"):
+    for key in ("setting", "summary", "done", "loops"):
         if run[key] is None:
             problems.append("no %s line" % key)
+    # A setting with the loops on that never moves corr_d has not run its loops.
+    if run["loops"] is not None and run["loops"][0] == "1" and int(run["loops"][2]) == 0:
+        problems.append("loops enabled, but no report of %s shows a loop update in corr_d" % run["loops"][1])
     if run["summary"] is not None:
         if int(run["summary"][0]) != len(run["points"]):
             problems.append("summary gives %s points, the log %d" % (run["summary"][0], len(run["points"])))
@@ -147,7 +151,7 @@ def main():
 
     # BY SETTING
     header = ("setting", "mask", "delays", "M", "P", "loop", "back-pressure", "stops", "points", "required", "idle",
-              "judged", "missing", "failing", "over", "dropped", "repeats")
+              "judged", "missing", "failing", "over", "dropped", "repeats", "corr_d moved")
     rows = []
     for setting, run in runs:
         points = run["points"]
@@ -164,13 +168,15 @@ def main():
                      str(sum(1 for point in points if int(point[9]) > 0)),
                      str(sum(int(point[12]) for point in points)),
                      str(sum(int(point[13]) for point in points)),
-                     str(sum(int(point[14]) for point in points))))
+                     str(sum(int(point[14]) for point in points)),
+                     "%s of %s" % (run["loops"][2], run["loops"][1]) if run["loops"] else "none"))
     totals = ["all", "", "", "", "", "", "", ""]
-    for column in range(8, len(header)):
+    for column in range(8, len(header) - 1):
         totals.append(str(sum(int(row[column]) for row in rows)))
+    totals.append("")
     rows.append(tuple(totals))
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    lines.append("By setting")
+    lines.append("By setting (corr_d moved: reports whose corr_d a loop update has changed)")
     for row in [header] + rows:
         lines.append("  " + "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
     lines.append("")

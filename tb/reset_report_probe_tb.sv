@@ -321,7 +321,7 @@ module reset_report_probe_tb;
   // Shifts of zero keep every loop correction far below a sample.
   task automatic send_gains(input int slot, input logic [7:0] start_number);
     queue_beat(1'b0, {TYPE_GAINS, 5'd0, 3'(slot), 48'd0});
-    queue_beat(1'b0, {23'd0, 1'(loop_on), 40'd0, start_number});
+    queue_beat(1'b0, {23'd0, 1'(loop_on), 32'd0, start_number});
     for (int b = 1; b < 4; b++) queue_beat(b == 3, 64'd0);
   endtask
 
@@ -370,6 +370,8 @@ module reset_report_probe_tb;
   int report_kind = KIND_REFERENCE;
   int point_number = 0;
   int position = 0;
+  int loop_reports = 0;
+  int loop_updates = 0;                      // reports whose corr_d a loop update has moved
   logic beat_shown = 1'b0;
   longint beat_first = 0;
   longint previous_first = -1;
@@ -423,6 +425,9 @@ module reset_report_probe_tb;
       end else if (position == 1 && reports.size() > 0) begin
         reports[$].first_stamp = res_tdata[63:32];
         reports[$].last_stamp = res_tdata[31:0];
+      end else if (position == 2 && reports.size() > 0 && reports[$].kind != KIND_WITNESS) begin
+        loop_reports = loop_reports + 1;
+        if (res_tdata[47:0] != 48'd0) loop_updates = loop_updates + 1;
       end
       if (res_tlast && reports.size() > 0 && reports[$].closed < 0) reports[$].closed = core_edges;
       previous_first = beat_first;
@@ -958,6 +963,7 @@ module reset_report_probe_tb;
     end
     $display("probe: summary points %0d repeats %0d closes %0d refused %0d drift %0d", points, repeats, closes,
              samples_refused, drift);
+    $display("probe: loops enable %0d reports %0d corr_d moved %0d", loop_on, loop_reports, loop_updates);
     end_run();
   end
 
