@@ -88,12 +88,14 @@ fi
 
 # RUNS
 begin=$(date +%s)
+# A sweep may add a last column of further plusargs, "-" for none.
 tail -n +2 "$sweep" | grep -v '^ *$' | while read -r name mask delay step symbols period loop domains first stops last \
-        stride fine stall percent cycle low seed; do
+        stride fine stall percent cycle low seed options; do
+    [ "$options" = - ] && options=
     echo "$name +setting=$name +sat_mask=$mask +delay_first=$delay +delay_step=$step +symbols=$symbols" \
         "+occasion_period=$period +loop=$loop +domains=$domains +stop_first=$first +stop_step=$stops +stop_last=$last" \
         "+stride=$stride +fine=$fine +stall=$stall +stall_percent=$percent +stall_period=$cycle +stall_low=$low +seed=$seed" \
-        "${PROBE_PLUSARGS:-}"
+        "$options ${PROBE_PLUSARGS:-}"
 done | sed 's/ *$//' > "$work/runs.txt"
 [ -s "$work/runs.txt" ] || { echo "probe: no setting in $sweep"; exit 1; }
 xargs -P "$jobs" -L 1 sh "$0" --one "$work" "$period" < "$work/runs.txt"
