@@ -76,7 +76,7 @@ fi
 # RUNS
 tail -n +2 "$sweep" | awk -v period="$period" '$2 == period || $2 == "any"' | while read -r name _ options; do
     echo "$name $options $*"
-done > "$work/runs.txt"
+done | sed 's/ *$//' > "$work/runs.txt"
 [ -s "$work/runs.txt" ] || { echo "held: no setting in $sweep for $period ns"; exit 1; }
 xargs -P "$jobs" -L 1 sh "$0" --one "$work" "$period" < "$work/runs.txt"
 
