@@ -691,21 +691,24 @@ probe-reset-flag: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/de
 # loops' update and a waiting header, with the held slot taken from the
 # ports, on one source folder at one core period, for example
 # make probe-reset-report PROBE_RTL=build/eco3/src/rtl PROBE_PERIOD=1.0.
-# The netlist target runs a short sweep on release 1.4's routed netlist with
-# the kit's cell models, for example
-# make probe-reset-report-netlist PROBE_NETLIST=build/doubs_prp_eco3/route/doubs_prp.v.
+# The netlist target runs a short sweep on a routed netlist with the kit's
+# cell models, release 1.4's by default, for example
+# make probe-reset-report-netlist PROBE_NETLIST=build/doubs_prp_1g1_eco2/route/doubs_prp.v PROBE_NETLIST_PERIOD=0.909.
+REPORT_PROBE_SWEEP    ?= tests/probe/reset_report_sweep.txt
 REPORT_PROBE_DIR      ?= build/probe_report/$(PROBE_NAME)
 REPORT_PROBE_REPORT   ?= $(REPORT_PROBE_DIR)/reset_report_probe.rpt
 PROBE_NETLIST         ?= $(ECO3_BUILD_DIR)/route/$(DESIGN).v
 PROBE_NETLIST_PERIOD  ?= 1.0
 PROBE_NETLIST_SWEEP   ?= tests/probe/reset_report_netlist.txt
-PROBE_NETLIST_DIR     ?= build/probe_report/eco3_route_$(PROBE_NETLIST_PERIOD)
+PROBE_NETLIST_NAME    ?= $(patsubst $(DESIGN)_%,%,$(notdir $(patsubst %/route/$(DESIGN).v,%,$(PROBE_NETLIST))))
+PROBE_NETLIST_DIR     ?= build/probe_report/$(PROBE_NETLIST_NAME)_route_$(PROBE_NETLIST_PERIOD)
 PROBE_NETLIST_REPORT  ?= $(PROBE_NETLIST_DIR)/reset_report_probe.rpt
 
 .PHONY: probe-reset-report probe-reset-report-netlist
 
 probe-reset-report: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json
-	sh tools/probe_reset_report.sh rtl $(PROBE_RTL) $(PROBE_PERIOD) $(REPORT_PROBE_DIR) $(REPORT_PROBE_REPORT)
+	PROBE_SWEEP=$(REPORT_PROBE_SWEEP) \
+	  sh tools/probe_reset_report.sh rtl $(PROBE_RTL) $(PROBE_PERIOD) $(REPORT_PROBE_DIR) $(REPORT_PROBE_REPORT)
 
 probe-reset-report-netlist: $(ECO3_SRC)/design.json
 	PROBE_SWEEP=$(PROBE_NETLIST_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models \
@@ -713,33 +716,55 @@ probe-reset-report-netlist: $(ECO3_SRC)/design.json
 	  $(PROBE_NETLIST_REPORT)
 
 # BACK-PRESSURE PROBE
-# Long stretches of res_tready low with eight satellites and the loops on,
-# with no reset and with resets of each domain inside the stretch, every
-# report judged against a clean run of the same stop, for example
+# Bursty res_tready within the result fabric's duty, and stretches beyond it
+# with and without a return, with eight satellites and the loops on, with no
+# reset and with resets of each domain inside the stretch, every report
+# judged against a clean run of the same stop, for example
 # make probe-backpressure PROBE_RTL=build/eco3/src/rtl PROBE_PERIOD=0.909.
-BACKPRESSURE_SWEEP  ?= tests/probe/backpressure_sweep.txt
-BACKPRESSURE_DIR    ?= build/probe_backpressure/$(PROBE_NAME)
-BACKPRESSURE_REPORT ?= $(BACKPRESSURE_DIR)/backpressure_probe.rpt
+# The netlist target runs a short subset on a routed netlist, for example
+# make probe-backpressure-netlist PROBE_NETLIST=build/doubs_prp_eco4/route/doubs_prp.v PROBE_NETLIST_PERIOD=1.0.
+BACKPRESSURE_SWEEP          ?= tests/probe/backpressure_sweep.txt
+BACKPRESSURE_DIR            ?= build/probe_backpressure/$(PROBE_NAME)
+BACKPRESSURE_REPORT         ?= $(BACKPRESSURE_DIR)/backpressure_probe.rpt
+BACKPRESSURE_NETLIST_SWEEP  ?= tests/probe/backpressure_netlist.txt
+BACKPRESSURE_NETLIST_DIR    ?= build/probe_backpressure/$(PROBE_NETLIST_NAME)_route_$(PROBE_NETLIST_PERIOD)
+BACKPRESSURE_NETLIST_REPORT ?= $(BACKPRESSURE_NETLIST_DIR)/backpressure_probe.rpt
+BACKPRESSURE_ENV             = PROBE_BENCH=tb/backpressure_probe_tb.sv PROBE_TOP=backpressure_probe_tb \
+                               PROBE_SCRIPT=scripts/backpressure_probe.py
 
-.PHONY: probe-backpressure
+.PHONY: probe-backpressure probe-backpressure-netlist
 
 probe-backpressure: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json
-	PROBE_SWEEP=$(BACKPRESSURE_SWEEP) PROBE_BENCH=tb/backpressure_probe_tb.sv PROBE_TOP=backpressure_probe_tb \
-	  PROBE_SCRIPT=scripts/backpressure_probe.py \
+	PROBE_SWEEP=$(BACKPRESSURE_SWEEP) $(BACKPRESSURE_ENV) \
 	  sh tools/probe_reset_report.sh rtl $(PROBE_RTL) $(PROBE_PERIOD) $(BACKPRESSURE_DIR) $(BACKPRESSURE_REPORT)
 
-# HELD-SLOT GAP BENCH
-# A core reset at each div4 offset and core phase of the gap between the two
-# symbols of an occasion after CONTROL stop, when the occasion's slots are
-# held in the banks and nothing else is busy (the probe's late_two setting at
-# its stop 2200). The window is set for 0.909 ns. Releases 1.4 and 1.5 fail
-# it, which stays as a listed miss; for example
-# make probe-reset-held HELD_RTL=build/1g1_eco/src/rtl.
-HELD_RTL    ?= $(GECO_SRC)/rtl
-HELD_PERIOD ?= 0.909
-HELD_DIR    ?= build/probe_held/$(notdir $(patsubst %/src/rtl,%,$(HELD_RTL)))_$(HELD_PERIOD)
+probe-backpressure-netlist: $(ECO3_SRC)/design.json
+	PROBE_SWEEP=$(BACKPRESSURE_NETLIST_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models $(BACKPRESSURE_ENV) \
+	  sh tools/probe_reset_report.sh netlist $(PROBE_NETLIST) $(PROBE_NETLIST_PERIOD) $(BACKPRESSURE_NETLIST_DIR) \
+	  $(BACKPRESSURE_NETLIST_REPORT)
 
-.PHONY: probe-reset-held
+# HELD-SLOT BENCH
+# Resets of each domain at every div4 offset and core phase of the gap
+# between the two symbols of an occasion after CONTROL stop, when the
+# occasion's slots are held in the banks and nothing else is busy (the reset
+# and report probe's late_two setting at its stop 2200, with the window of
+# each period), and over the whole tail of an occasion of two symbols under
+# sustained back-pressure. The witness report after each point must carry the
+# reset flag. Releases 1.4 and 1.5 fail it, which stays as a listed miss; for
+# example make probe-reset-held HELD_RTL=build/1g1_eco/src/rtl HELD_PERIOD=0.909.
+# The netlist target runs the same settings on a routed netlist, for example
+# make probe-reset-held-netlist PROBE_NETLIST=build/doubs_prp_1g1_eco2/route/doubs_prp.v PROBE_NETLIST_PERIOD=0.909.
+HELD_RTL         ?= $(GECO_SRC)/rtl
+HELD_PERIOD      ?= 0.909
+HELD_SWEEP       ?= tests/probe/reset_held_sweep.txt
+HELD_DIR         ?= build/probe_held/$(notdir $(patsubst %/src/rtl,%,$(HELD_RTL)))_$(HELD_PERIOD)
+HELD_NETLIST_DIR ?= build/probe_held/$(PROBE_NETLIST_NAME)_route_$(PROBE_NETLIST_PERIOD)
+
+.PHONY: probe-reset-held probe-reset-held-netlist
 
 probe-reset-held: $(ECO3_SRC)/design.json $(GECO_DESIGN)
-	sh tools/probe_reset_held.sh $(HELD_RTL) $(HELD_PERIOD) $(HELD_DIR)
+	HELD_SWEEP=$(HELD_SWEEP) sh tools/probe_reset_held.sh rtl $(HELD_RTL) $(HELD_PERIOD) $(HELD_DIR)
+
+probe-reset-held-netlist: $(ECO3_SRC)/design.json
+	HELD_SWEEP=$(HELD_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models \
+	  sh tools/probe_reset_held.sh netlist $(PROBE_NETLIST) $(PROBE_NETLIST_PERIOD) $(HELD_NETLIST_DIR)

@@ -7,11 +7,13 @@ import reset_report_probe as probe
 
 FIRST_LINES = 12
 DOMAINS = ("none",) + probe.DOMAINS
-COUNTS = ("judged", "equal", "excused", "differ", "next_lost", "cut", "around", "lost", "flagged", "extra", "overrun", "stalls",
-          "stamps", "overwrites")
+COUNTS = ("judged", "strict", "equal", "excused", "differ", "dropped", "lost", "spurious", "extra", "around", "cut",
+          "restart", "restart_differ", "stalls", "overwrites")
 
-SUMS = re.compile(r"probe: sums setting (\S+) stop (-?\d+) (.*) domain (\S+) " +
+SUMS = re.compile(r"probe: sums setting (\S+) stop (-?\d+) (.*) domain (\S+) return (-?\d+) " +
                   " ".join(r"%s (\d+)" % name for name in COUNTS) + "$")
+DUTY = re.compile(r"probe: duty share (\d+) div4 cycles a packet, until (-?\d+), restart (\d)$")
+FRESH = re.compile(r"probe: fresh reports (\d+)$")
 SUMS_LINE = re.compile(r"probe: SUMS setting (\S+) (.*)$")
 STALL = re.compile(r"probe: STALL t=([0-9.]+) ns setting (\S+) (.*)$")
 CLEAN = re.compile(r"probe: clean stop (-?\d+) (reports (\d+)|slot (\d) symbol (\d+) flags ([0-9a-f]{2}))$")
@@ -26,7 +28,7 @@ def parse_log(name, work):
     problems = []
     run = {"points": [], "fails": [], "repeats": [], "drifts": [], "stops": [], "held": [], "sums": [],
            "sums_lines": [], "stalls": [], "clean": [], "clean_flags": [], "left_out": [], "setting": None,
-           "summary": None, "done": None, "sums_summary": None}
+           "summary": None, "done": None, "sums_summary": None, "duty": None, "fresh": None}
     log = os.path.join(work, name + ".log")
     status = os.path.join(work, name + ".status")
     if not os.path.exists(log):
@@ -45,7 +47,7 @@ def parse_log(name, work):
                 (probe.POINT, "points"), (probe.FAIL, "fails"), (probe.REPEAT, "repeats"), (probe.DRIFT, "drifts"),
                 (STOP, "stops"), (probe.HELD, "held"))
     singles = ((probe.SETTING, "setting"), (probe.SUMMARY, "summary"), (probe.DONE, "done"),
-               (SUMS_SUMMARY, "sums_summary"))
+               (SUMS_SUMMARY, "sums_summary"), (DUTY, "duty"), (FRESH, "fresh"))
     with open(log) as handle:
         for line in handle:
             line = line.rstrip("\n")
@@ -82,9 +84,11 @@ def parse_log(name, work):
                     problems.append("unparsed line: " + line)
     if not finished:
         problems.append("no PROBE DONE line")
-    for key in ("setting", "summary", "done", "sums_summary"):
+    for key in ("setting", "summary", "done", "sums_summary", "duty"):
         if run[key] is None:
             problems.append("no %s line" % key)
+    if run["duty"] is not None and run["duty"][2] == "1" and run["fresh"] is None:
+        problems.append("a restart setting without its fresh run")
     if run["summary"] is not None and int(run["summary"][0]) != len(run["points"]):
         problems.append("summary gives %s points, the log %d" % (run["summary"][0], len(run["points"])))
     if run["sums_summary"] is not None and int(run["sums_summary"][1]) != len(run["stalls"]):
@@ -98,7 +102,7 @@ def parse_log(name, work):
 
 
 def count(rows, name):
-    return sum(int(row[4 + COUNTS.index(name)]) for row in rows)
+    return sum(int(row[5 + COUNTS.index(name)]) for row in rows)
 
 
 def table(header, rows):
@@ -134,38 +138,52 @@ def main():
                  (arguments.sweep, len(settings), arguments.jobs, arguments.seconds))
     lines.append("")
     lines.append("Each stop runs clean (res_tready high, no reset), then with the setting's back-pressure and no")
-    lines.append("reset, then with the back-pressure and one reset a point. Every report of the clean run must")
-    lines.append("leave once, equal in every beat but the stamps, the wait count and the overrun flag (after a")
-    lines.append("reset also the reset and time-base-lost flags); one that differs is excused when the slot's")
-    lines.append("report of the next period carries the overrun flag. A report that the run without reset")
-    lines.append("already changed is not judged again at its reset points. After a reset only periods whose transfer")
-    lines.append("into the banks had ended before the pin fell are compared, and after a div4 reset neither the")
-    lines.append("loop state nor a cut packet. A packet that was open at the fall with its header built before")
-    lines.append("the flag left around the reset and is not compared (around). The reset flag, repeats and")
-    lines.append("losses at a reset are judged as in the reset and report probe.")
+    lines.append("reset, then with the back-pressure and one reset a point. The fabric's duty is one packet taken")
+    lines.append("within G/n div4 cycles of its first beat, G = P - M + 1 symbol periods (share). A run leaves it")
+    lines.append("where a window of that length has fewer ready cycles than a packet has beats, and its return")
+    lines.append("is then the end of the back-pressure (return, -1: the run kept its duty). Every period of a run")
+    lines.append("that kept its duty, and every period that ends two report periods or more after the return, is")
+    lines.append("judged strictly: every report once and equal to the clean run in every beat, stamps, wait count")
+    lines.append("and flags included.")
+    lines.append("Before that a report may be missing when the slot's next packet carries 0x40 (dropped), its")
+    lines.append("stamps or wait count may differ when it carries 0x04 itself, and its sums may differ when the")
+    lines.append("slot's next packet carries 0x04 (excused). A 0x40 with no dropped report before it is spurious.")
+    lines.append("After a reset only the sums of periods whose transfer into the banks had ended before the pin")
+    lines.append("fell are compared, with the reset and time-base-lost flags free; a packet open around the")
+    lines.append("reset is not compared (around), nor after a div4 reset the loop state or a cut packet. A report")
+    lines.append("pending at a core or div2 reset that never leaves passes only with 0x40 in the slot's next")
+    lines.append("packet. In restart settings every div4 reset is followed by the interface's restart sequence")
+    lines.append("and the new schedule's reports must equal a fresh block's on the same schedule (restart).")
+    lines.append("The reset flag and repeats are judged as in the reset and report probe. A stall fails.")
     lines.append("")
 
     # BY SETTING
-    header = ("setting", "mask", "delays", "M", "P", "back-pressure", "runs", "judged", "equal", "excused", "differ",
-              "lost", "lost, next flagged", "extra", "stalls", "flag missing", "repeats", "dropped")
+    header = ("setting", "mask", "delays", "M", "P", "back-pressure", "until", "share", "runs", "judged", "strict",
+              "equal", "excused", "differ", "dropped", "lost", "spurious", "extra", "restart", "restart differ",
+              "stalls", "flag missing", "repeats", "lost at reset")
     rows = []
     for setting, run in runs:
         points = run["points"]
+        duty = run["duty"] or ("?", "?", "?")
         rows.append((setting["setting"], setting["mask"], "%s+%s" % (setting["delay"], setting["step"]),
                      setting["symbols"], setting["period"],
                      probe.stall_text(setting["stall"], setting["percent"], setting["cycle"], setting["low"]),
-                     str(len(run["sums"])), str(count(run["sums"], "judged")), str(count(run["sums"], "equal")),
-                     str(count(run["sums"], "excused")), str(count(run["sums"], "differ")),
-                     str(count(run["sums"], "lost")), str(count(run["sums"], "flagged")),
-                     str(count(run["sums"], "extra")), str(len(run["stalls"])),
+                     duty[1], duty[0],
+                     str(len(run["sums"])), str(count(run["sums"], "judged")), str(count(run["sums"], "strict")),
+                     str(count(run["sums"], "equal")), str(count(run["sums"], "excused")),
+                     str(count(run["sums"], "differ")), str(count(run["sums"], "dropped")),
+                     str(count(run["sums"], "lost")), str(count(run["sums"], "spurious")),
+                     str(count(run["sums"], "extra")), str(count(run["sums"], "restart")),
+                     str(count(run["sums"], "restart_differ")), str(len(run["stalls"])),
                      str(sum(int(point[9]) for point in points)),
                      str(sum(int(point[14]) for point in points)),
                      str(sum(int(point[13]) for point in points if point[1] in ("core", "div2")))))
-    totals = ["all", "", "", "", "", ""]
-    for column in range(6, len(header)):
+    totals = ["all", "", "", "", "", "", "", ""]
+    for column in range(8, len(header)):
         totals.append(str(sum(int(row[column]) for row in rows)))
     rows.append(tuple(totals))
-    lines.append("By setting (runs: references and reset points; dropped: core and div2 resets only)")
+    lines.append("By setting (runs: references and reset points; until: div4 cycles of a point after which")
+    lines.append("res_tready stays high; share: div4 cycles a packet; lost at reset: core and div2 resets, unflagged)")
     lines.extend(table(header, rows))
     lines.append("")
 
@@ -176,10 +194,8 @@ def main():
     for domain in DOMAINS:
         chosen = [row for row in every if row[3] == domain]
         rows.append(tuple([domain, str(len(chosen))] + [str(count(chosen, name)) for name in COUNTS]))
-    lines.append("By reset (none: the run with back-pressure and no reset; overrun counts reports flagged")
-    lines.append("where the clean run is not; stamps counts equal reports of the runs without reset whose")
-    lines.append("stamps differ from the clean run, and overwrites counts dumps into a shadow that the banks")
-    lines.append("had not taken, seen inside the RTL; neither is judged)")
+    lines.append("By reset (none: the run with back-pressure and no reset; overwrites counts dumps into a shadow")
+    lines.append("that the banks had not taken, seen inside the RTL, and judges nothing)")
     lines.extend(table(header, rows))
     lines.append("")
 
@@ -224,10 +240,11 @@ def main():
     causes = []
     if problems:
         causes.append("%d run problems" % len(problems))
-    for name, text in (("differ", "%d reports differ from the clean run unexcused"),
-                       ("lost", "%d reports lost with no overrun flag after them"),
-                       ("flagged", "%d reports lost, the next one flagged overrun"),
-                       ("extra", "%d reports that the clean run does not have")):
+    for name, text in (("differ", "%d reports differ from the clean run without their flag"),
+                       ("lost", "%d reports lost without the dropped flag"),
+                       ("spurious", "%d reports flag a drop that did not happen"),
+                       ("extra", "%d reports that the clean run does not have"),
+                       ("restart_differ", "%d reports of a restart differ from the fresh block's")):
         if count(every, name):
             causes.append(text % count(every, name))
     stalls = sum(len(run["stalls"]) for _, run in runs)
@@ -241,17 +258,24 @@ def main():
         causes.append("%d reports sent twice" % repeats)
     dropped = sum(int(point[13]) for point in points if point[1] in ("core", "div2"))
     if dropped:
-        causes.append("%d reports lost after a core or div2 reset" % dropped)
+        causes.append("%d reports lost after a core or div2 reset without the dropped flag" % dropped)
     if count(every, "judged") == 0:
         causes.append("no report was judged")
+    if count(every, "strict") == 0:
+        causes.append("no report was judged within the duty")
+    if count(every, "judged") == count(every, "strict"):
+        causes.append("no report was judged beyond the duty")
+    if any(run["duty"] is not None and run["duty"][2] == "1" for _, run in runs) and count(every, "restart") == 0:
+        causes.append("no restart was judged")
     for domain in probe.DOMAINS:
         if count([row for row in every if row[3] == domain], "judged") == 0:
             causes.append("no report judged after a %s reset" % domain)
     if causes:
         lines.append("Verdict: FAIL: " + "; ".join(causes))
     else:
-        lines.append("Verdict: PASS: %d runs, %d reports judged, every report once and equal to the clean run" %
-                     (len(every), count(every, "judged")))
+        lines.append("Verdict: PASS: %d runs, %d reports judged (%d within the duty), %d restarts' reports equal to "
+                     "a fresh block's, no stall" %
+                     (len(every), count(every, "judged"), count(every, "strict"), count(every, "restart")))
 
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")

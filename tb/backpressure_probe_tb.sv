@@ -12,8 +12,12 @@ module backpressure_probe_tb;
   localparam longint POINT_LIMIT_CYCLES = 200000;
   localparam int MAX_FAIL_LINES = 30;
   localparam int SYMBOL_SAMPLES = 1096;
+  localparam real SYMBOL_NS = 1096.0 * 1000.0 / 122.88;
+  localparam int REPORT_OCCASIONS = 1;       // K of every schedule
+  localparam int RESTART_WAIT_NS = 8928;     // one symbol period after a div4 reset, as the interface asks
   localparam logic [7:0] FLAG_OVERRUN = 8'h04;
   localparam logic [7:0] FLAG_TIMEBASE = 8'h08;
+  localparam logic [7:0] FLAG_DROPPED = 8'h40;
   localparam int DRAIN_CYCLES = 160;         // core cycles from a slot's last sample to the end of its transfer
   localparam int MARGIN = 8;                 // core cycles kept off each end of a port-derived interval
   localparam int BUILD_LEAD = 12;            // core cycles a header may be built before it is presented
@@ -30,6 +34,7 @@ module backpressure_probe_tb;
   localparam int KIND_RESET = 1;
   localparam int KIND_WITNESS = 2;
   localparam int KIND_CLEAN = 3;
+  localparam int KIND_RESTART = 4;
 
   localparam int DOMAIN_CORE = 0;
   localparam int DOMAIN_DIV2 = 1;
@@ -72,6 +77,9 @@ module backpressure_probe_tb;
   int stall_percent = 0;
   int stall_period = 1;
   int stall_low = 0;
+  int stall_until = -1;                      // div4 cycles of a point after which res_tready stays high
+  int restart = 0;                           // div4 reset points run the interface's restart sequence
+  int restart_stop = 2500;                   // samples after the restart's first window
   int lead = 1100;                           // samples from the schedule to the first window
   int max_points = 100000;
   logic trace = 1'b0;
@@ -370,19 +378,23 @@ module backpressure_probe_tb;
   int stall_count = 0;
   logic clean_run = 1'b0;
   logic [31:0] stall_state = 32'h1;
+  logic ready_history [$];                   // res_tready of each div4 cycle of the point
 
   always @(posedge clk_div4) begin : stall_driver
+    logic ready;
     stall_count = stall_count + 1;
     stall_state = {stall_state[30:0], stall_state[31] ^ stall_state[21] ^ stall_state[1] ^ stall_state[0]};
-    if (clean_run) begin
-      res_tready <= 1'b1;
+    if (clean_run || (stall_until >= 0 && stall_count > stall_until)) begin
+      ready = 1'b1;
     end else if (stall == "random") begin
-      res_tready <= (stall_state % 100) >= stall_percent;
+      ready = (stall_state % 100) >= stall_percent;
     end else if (stall == "period") begin
-      res_tready <= (stall_count % stall_period) >= stall_low;
+      ready = (stall_count % stall_period) >= stall_low;
     end else begin
-      res_tready <= 1'b1;
+      ready = 1'b1;
     end
+    res_tready <= ready;
+    ready_history.push_back(ready);
   end
 
   // RESULT STREAM
@@ -505,6 +517,7 @@ module backpressure_probe_tb;
   // Stamps count core cycles from the core's logic release, the third core
   // edge after rst_core_n rises.
   longint stamp_base = 0;
+  longint point_stamp_base = 0;
 
   // RESETS
   // The flag registers on the first div4 edge of a div4 logic reset and on
@@ -513,6 +526,7 @@ module backpressure_probe_tb;
   // div4 edge after the pin falls (two synchronizer edges, the hold, the
   // close count).
   longint registration_edge = -1;
+  longint rise_edge = -1;
 
   task automatic find_registration(input int domain);
     case (domain)
@@ -552,6 +566,7 @@ module backpressure_probe_tb;
       DOMAIN_DIV2: rst_div2_n = 1'b1;
       default: rst_div4_n = 1'b1;
     endcase
+    rise_edge = core_edges;
     if (domain == DOMAIN_CORE) stamp_base = core_edges + 3;
     while (registration_edge < 0) @(negedge clk_core);
     wait_core(32);
@@ -589,7 +604,44 @@ module backpressure_probe_tb;
   int delay_of [8];
   int witness_slot = 0;
   longint point_start = 0;
+  longint clear_edge = -1;                   // CONTROL clear of a restart, -1 without one
   int first_report = 0;
+
+  // FABRIC DUTY
+  // A packet must be taken within its share of the gap after a report
+  // period, G / n div4 cycles from the cycle its first beat is offered, with
+  // G = P - M + 1 symbol periods. A run in which every window of that length
+  // holds at least one packet's beats of res_tready high stays within the
+  // duty. In any other run the recovery counts from the end of the
+  // back-pressure, the last div4 cycle with res_tready low, since a stream
+  // that only just keeps its duty afterwards need not clear the backlog.
+  int share_cycles = 0;
+  int packet_beats = 0;
+
+  function automatic int share_of_period();
+    real symbol_div4;
+    symbol_div4 = SYMBOL_NS / (4.0 * real'(period_ps) / 1000.0);
+    return int'($floor(real'(occasion_period - symbols + 1) * symbol_div4 / real'(slots)));
+  endfunction
+
+  // Core edges from the point's start at which the back-pressure ended, or
+  // -1 when the stream kept within its duty.
+  function automatic longint duty_return();
+    int ready_sum [$];
+    int last_low;
+    logic beyond;
+    ready_sum.push_back(0);
+    last_low = -1;
+    foreach (ready_history[index]) begin
+      ready_sum.push_back(ready_sum[$] + int'(ready_history[index]));
+      if (!ready_history[index]) last_low = index;
+    end
+    beyond = 1'b0;
+    for (int start = 0; start + share_cycles < ready_sum.size(); start++) begin
+      if (ready_sum[start + share_cycles] - ready_sum[start] < packet_beats) beyond = 1'b1;
+    end
+    return beyond ? 4 * longint'(last_low + 1) : -1;
+  endfunction
 
   // Every point begins at a div4 edge just after a sample beat that closes a
   // ring word, with the DFE, the back-pressure and the flags restarted.
@@ -609,7 +661,10 @@ module backpressure_probe_tb;
     noise = 32'h1234_5678 ^ seed;
     stall_count = 0;
     stall_state = 32'h1 ^ seed;
+    ready_history.delete();
     point_start = core_edges;
+    point_stamp_base = stamp_base;
+    clear_edge = -1;
     point_number = point_number + 1;
     report_kind = kind;
     repeats_in_point = 0;
@@ -622,6 +677,8 @@ module backpressure_probe_tb;
       point_label = $sformatf("setting %s stop %0d reference", setting, stop);
     end else if (kind == KIND_CLEAN) begin
       point_label = $sformatf("setting %s stop %0d clean", setting, stop);
+    end else if (kind == KIND_RESTART) begin
+      point_label = $sformatf("setting %s fresh", setting);
     end else begin
       point_label = $sformatf("setting %s stop %0d %s reset %0d phase %0d", setting, stop, domain_names[domain],
                               offset, phase);
@@ -629,14 +686,15 @@ module backpressure_probe_tb;
     if (trace) $display("trace: t=%0.1f ns %s", $realtime, point_label);
   endtask
 
-  // A schedule of one symbol and one slot without a replica. Its slot is
-  // skipped for want of the replica and reported, so its header shows the
-  // sticky flags as they stand, and older replica buffers are released.
+  // A schedule of one symbol without a replica. Every active slot is skipped
+  // for want of the replica and reported, so each header shows the sticky
+  // flags as they stand and the slot's own flags of a dropped report, and
+  // older replica buffers are released.
   task automatic send_witness();
     longint first_abs;
     report_kind = KIND_WITNESS;
     first_abs = samples_taken - longint'(PREFIX + WINDOW_READY + delay_of[witness_slot]) - 64;
-    send_schedule(first_abs, next_symbol, 1, 1, 8'd1 << witness_slot);
+    send_schedule(first_abs, next_symbol, 1, 1, sat_mask);
     send_control(1'b0, 1'b1);
     send_control(1'b0, 1'b0);
     wait_configuration();
@@ -648,13 +706,18 @@ module backpressure_probe_tb;
   task automatic wait_witness(input logic [15:0] symbol);
     longint limit;
     logic seen;
+    int count;
     limit = core_edges + POINT_LIMIT_CYCLES;
     seen = 1'b0;
     while (!seen) begin
       @(negedge clk_core);
+      count = 0;
       foreach (reports[index]) begin
-        if (reports[index].kind == KIND_WITNESS && reports[index].symbol == symbol && reports[index].closed >= 0) seen = 1'b1;
+        if (reports[index].kind == KIND_WITNESS && reports[index].symbol == symbol && reports[index].closed >= 0) begin
+          count = count + 1;
+        end
       end
+      if (count >= slots) seen = 1'b1;
       if (core_edges > limit) begin
         record_stall($sformatf("no witness report for symbol %0d", symbol));
         seen = 1'b1;
@@ -703,6 +766,7 @@ module backpressure_probe_tb;
       while (core_edges < stop_edge + 4 * offset) @(posedge clk_div4);
       wait_core(phase + 1);
       pulse_reset(domain, fall_edge);
+      if (restart != 0 && domain == DOMAIN_DIV4) return;
     end
     wait_idle();
   endtask
@@ -723,7 +787,7 @@ module backpressure_probe_tb;
   endtask
 
   function automatic longint stamp_time(input logic [31:0] stamp);
-    return stamp_base + longint'(stamp) - point_start;
+    return point_stamp_base + longint'(stamp) - point_start;
   endfunction
 
   task automatic run_reference(input int stop);
@@ -795,6 +859,7 @@ module backpressure_probe_tb;
     logic [7:0] flags;
     int beat_base;
     int beat_count;
+    logic [15:0] wait_cycles;
     longint first;                           // stamps from the point's start
     longint last;
   } clean_t;
@@ -816,6 +881,7 @@ module backpressure_probe_tb;
       entry.slot = reports[index].slot;
       entry.symbol = int'(reports[index].symbol - first_symbol);
       entry.flags = reports[index].flags;
+      entry.wait_cycles = reports[index].wait_cycles;
       entry.beat_base = clean_log.size();
       entry.beat_count = reports[index].beat_count;
       entry.first = stamp_time(reports[index].first_stamp);
@@ -834,14 +900,26 @@ module backpressure_probe_tb;
   endtask
 
   // JUDGEMENT OF THE SUMS
-  // Each report of the clean run must leave once, equal to it in every beat
-  // but the stamps, the wait count and the flags that the run may add: the
-  // overrun flag, and after a reset the reset and time-base-lost flags. A
-  // report that differs is excused when the slot's report of the next period
-  // carries the overrun flag. After a reset only the periods whose last
-  // transfer into the banks had ended before the pin fell are compared, and
-  // after a div4 reset the loop state and cut packets are not.
+  // Within the fabric's duty every report of the clean run must leave once,
+  // equal to it in every beat, stamps, wait count and flags included. After
+  // a run has left the duty, a period is held to that only when it ends two
+  // report periods or more after the back-pressure ended. Beyond the duty a report may be
+  // dropped when the slot's next packet carries the dropped flag, its stamps
+  // or wait count may be of a later symbol when it carries the overrun flag
+  // itself, and its sums may be overtaken when the slot's next packet carries
+  // the overrun flag. After a reset only the sums of periods whose last
+  // transfer into the banks had ended before the pin fell are compared, with
+  // the reset and time-base-lost flags free, and after a div4 reset neither
+  // the loop state nor a cut packet. A reset point is judged as beyond the
+  // duty, because the skip records of a core reset bring the next period's
+  // tokens faster than the duty assumes (specification, section Resets).
+  localparam logic [63:0] HEADER_MASK = 64'hFFFF_00FF_0000_0000;
+
   int sums_lines = 0;
+  longint return_edge = -1;                  // core edges from the point's start, -1 within the duty throughout
+  int restart_judged = 0;
+  int restart_differ = 0;
+  int reset_drops = 0;                       // pending at a core or div2 reset, flagged in the slot's next packet
 
   function automatic int find_report(input logic [2:0] slot, input int symbol, input logic [15:0] first_symbol);
     for (int index = first_report; index < reports.size(); index++) begin
@@ -851,11 +929,53 @@ module backpressure_probe_tb;
     return -1;
   endfunction
 
+  // The slot's next packet after a period, the witness included.
+  function automatic int next_report(input logic [2:0] slot, input int symbol, input logic [15:0] first_symbol);
+    int best;
+    best = -1;
+    for (int index = first_report; index < reports.size(); index++) begin
+      if (reports[index].slot != slot || int'(reports[index].symbol - first_symbol) <= symbol) continue;
+      if (best < 0 || int'(reports[index].symbol - first_symbol) < int'(reports[best].symbol - first_symbol)) begin
+        best = index;
+      end
+    end
+    return best;
+  endfunction
+
+  // A clean report of the slot that did not leave between the slot's packet
+  // before this period and this one.
+  function automatic logic dropped_before(input logic [2:0] slot, input int symbol, input logic [15:0] first_symbol);
+    int previous;
+    previous = -1;
+    for (int index = first_report; index < reports.size(); index++) begin
+      int relative;
+      relative = int'(reports[index].symbol - first_symbol);
+      if (reports[index].slot == slot && relative < symbol && relative > previous) previous = relative;
+    end
+    foreach (clean[key]) begin
+      if (clean[key].slot == slot && clean[key].symbol > previous && clean[key].symbol < symbol
+          && find_report(slot, clean[key].symbol, first_symbol) < 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int find_held(input logic [2:0] slot, input int symbol);
     foreach (held[index]) begin
       if (held[index].slot == slot && held[index].symbol == symbol) return index;
     end
     return -1;
+  endfunction
+
+  function automatic logic within_duty(input int symbol);
+    longint period_end;
+    real bound;
+    if (return_edge < 0) return 1'b1;
+    period_end = 0;
+    foreach (clean[key]) begin
+      if (clean[key].symbol == symbol && clean[key].last > period_end) period_end = clean[key].last;
+    end
+    bound = real'(return_edge) + 2.0 * real'(REPORT_OCCASIONS * occasion_period) * SYMBOL_NS * 1000.0 / real'(period_ps);
+    return real'(period_end) >= bound;
   endfunction
 
   function automatic string next_text(input int next);
@@ -871,59 +991,103 @@ module backpressure_probe_tb;
     sums_lines = sums_lines + 1;
   endtask
 
+  task automatic compare_beats(input int index, input int key, input logic skip_state, output int first_bad,
+                               output logic stamps_differ, output logic wait_differs);
+    logic [63:0] got;
+    logic [63:0] want;
+    first_bad = -1;
+    if (reports[index].beat_count != clean[key].beat_count) begin
+      first_bad = reports[index].beat_count < clean[key].beat_count ? reports[index].beat_count : clean[key].beat_count;
+    end
+    for (int beat = 0; beat < clean[key].beat_count && beat < reports[index].beat_count; beat++) begin
+      got = beat_log[reports[index].beat_base + beat];
+      want = clean_log[clean[key].beat_base + beat];
+      if (beat == 0) begin
+        got = got & HEADER_MASK;
+        want = want & HEADER_MASK;
+      end
+      if (beat == 1 || (beat == 2 && skip_state)) continue;
+      if (got != want && (first_bad < 0 || beat < first_bad)) first_bad = beat;
+    end
+    stamps_differ = stamp_time(reports[index].first_stamp) != clean[key].first
+                    || stamp_time(reports[index].last_stamp) != clean[key].last;
+    wait_differs = reports[index].wait_cycles != clean[key].wait_cycles;
+  endtask
+
+  function automatic string difference_text(input int index, input int key, input int first_bad,
+                                            input logic stamps_differ, input logic wait_differs);
+    if (first_bad >= clean[key].beat_count || first_bad >= reports[index].beat_count) begin
+      return $sformatf("%0d beats, clean %0d", reports[index].beat_count, clean[key].beat_count);
+    end
+    if (first_bad >= 0) begin
+      return $sformatf("beat %0d %016h, clean %016h", first_bad, beat_log[reports[index].beat_base + first_bad],
+                       clean_log[clean[key].beat_base + first_bad]);
+    end
+    if (stamps_differ) begin
+      return $sformatf("stamps %0d %0d, clean %0d %0d", stamp_time(reports[index].first_stamp),
+                       stamp_time(reports[index].last_stamp), clean[key].first, clean[key].last);
+    end
+    if (wait_differs) return $sformatf("wait %0d, clean %0d", reports[index].wait_cycles, clean[key].wait_cycles);
+    return $sformatf("flags, clean %02h", clean[key].flags);
+  endfunction
+
   task automatic judge_sums(input int domain, input longint fall, input logic [15:0] first_symbol);
     int judged;
+    int strict;
     int equal;
     int excused;
     int differ;
-    int cut;
+    int dropped;
     int lost;
-    int flagged;
+    int spurious;
     int extra;
-    int overrun;
-    int orphan;
-    int stamps;
     int around;
+    int cut;
     logic [7:0] free_flags;
     judged = 0;
+    strict = 0;
     equal = 0;
     excused = 0;
     differ = 0;
-    cut = 0;
+    dropped = domain < 0 ? 0 : reset_drops;
     lost = 0;
-    flagged = 0;
+    spurious = 0;
     extra = 0;
-    overrun = 0;
-    orphan = 0;
-    stamps = 0;
     around = 0;
-    free_flags = domain < 0 ? FLAG_OVERRUN : (FLAG_OVERRUN | FLAG_TIMEBASE | FLAG_RESET);
+    cut = 0;
+    if (packet_beats == 0 && clean.size() > 0) packet_beats = clean[0].beat_count;
+    return_edge = duty_return();
+    free_flags = domain < 0 ? 8'h00 : (FLAG_TIMEBASE | FLAG_RESET);
 
     foreach (clean[key]) begin
       int index;
       int next;
       int reference;
       int first_bad;
-      logic [63:0] got;
-      logic [63:0] want;
+      logic stamps_differ;
+      logic wait_differs;
+      logic in_duty;
+      logic ok;
+      logic [7:0] changed;
+      in_duty = domain < 0 && within_duty(clean[key].symbol);
       index = find_report(clean[key].slot, clean[key].symbol, first_symbol);
-      next = find_report(clean[key].slot, clean[key].symbol + occasion_period, first_symbol);
+      next = next_report(clean[key].slot, clean[key].symbol, first_symbol);
       reference = find_held(clean[key].slot, clean[key].symbol);
 
-      // A missing report is counted against the reference run only, since
-      // the reset points judge their own losses against that run.
+      // A missing report is judged in the run without reset only, since the
+      // reset points judge their own losses against that run.
       if (index < 0) begin
         if (domain < 0) begin
-          if (next >= 0 && (reports[next].flags & FLAG_OVERRUN) != 0) begin
-            flagged = flagged + 1;
+          if (!in_duty && next >= 0 && (reports[next].flags & FLAG_DROPPED) != 0) begin
+            dropped = dropped + 1;
           end else begin
             lost = lost + 1;
+            if (sums_lines < MAX_FAIL_LINES) begin
+              $display("probe: SUMS %s lost slot %0d symbol %0d%s: %s", point_label, clean[key].slot,
+                       clean[key].symbol + first_symbol, in_duty ? " within the duty" : "", next_text(next));
+            end
+            sums_lines = sums_lines + 1;
           end
-          if (sums_lines < MAX_FAIL_LINES) begin
-            $display("probe: SUMS %s lost slot %0d symbol %0d: %s", point_label, clean[key].slot,
-                     clean[key].symbol + first_symbol, next_text(next));
-          end
-          sums_lines = sums_lines + 1;
         end
         continue;
       end
@@ -947,66 +1111,218 @@ module backpressure_probe_tb;
       end
 
       judged = judged + 1;
-      first_bad = -1;
-      if (reports[index].beat_count != clean[key].beat_count) first_bad = reports[index].beat_count;
-      if (((reports[index].flags ^ clean[key].flags) & ~free_flags) != 0) first_bad = 0;
-      for (int beat = 0; beat < clean[key].beat_count && beat < reports[index].beat_count && first_bad < 0; beat++) begin
-        got = beat_log[reports[index].beat_base + beat];
-        want = clean_log[clean[key].beat_base + beat];
-        if (beat == 0) begin
-          got = got & 64'hFFFF_00FF_0000_0000;
-          want = want & 64'hFFFF_00FF_0000_0000;
-        end
-        if (beat == 1 || (beat == 2 && domain == DOMAIN_DIV4)) continue;
-        if (got != want) first_bad = beat;
+      if (in_duty) strict = strict + 1;
+      compare_beats(index, key, domain == DOMAIN_DIV4, first_bad, stamps_differ, wait_differs);
+
+      // Stamps and wait count are judged in the runs without reset.
+      if (domain >= 0) begin
+        stamps_differ = 1'b0;
+        wait_differs = 1'b0;
       end
-      if (domain < 0 && (reports[index].flags & FLAG_OVERRUN) != 0 && (clean[key].flags & FLAG_OVERRUN) == 0) begin
-        overrun = overrun + 1;
+      changed = (reports[index].flags ^ clean[key].flags) & ~free_flags;
+      if (in_duty) begin
+        ok = first_bad < 0 && !stamps_differ && !wait_differs && changed == 0;
+      end else begin
+        ok = (changed & ~(FLAG_OVERRUN | FLAG_DROPPED)) == 0;
+        if ((stamps_differ || wait_differs) && (reports[index].flags & FLAG_OVERRUN) == 0) ok = 1'b0;
+        if (first_bad >= 0 && !(next >= 0 && (reports[next].flags & FLAG_OVERRUN) != 0)) ok = 1'b0;
       end
-      if (first_bad < 0) begin
+      if (ok && first_bad < 0 && !stamps_differ && !wait_differs && changed == 0) begin
         equal = equal + 1;
-        if (domain < 0 && (stamp_time(reports[index].first_stamp) != clean[key].first
-                           || stamp_time(reports[index].last_stamp) != clean[key].last)) stamps = stamps + 1;
-      end else if (next >= 0 && (reports[next].flags & FLAG_OVERRUN) != 0) begin
+      end else if (ok) begin
         excused = excused + 1;
         if (domain < 0 && reference >= 0) held[reference].differs = 1'b1;
       end else begin
         differ = differ + 1;
-        if (next < 0) orphan = orphan + 1;
         if (domain < 0 && reference >= 0) held[reference].differs = 1'b1;
-        if (first_bad >= clean[key].beat_count || first_bad >= reports[index].beat_count) begin
-          sums_line("differs", index, next_text(next), $sformatf("%0d beats, clean %0d", reports[index].beat_count,
-                                                clean[key].beat_count));
-        end else if (first_bad == 0) begin
-          sums_line("differs", index, next_text(next), $sformatf("flags, clean %02h", clean[key].flags));
-        end else begin
-          sums_line("differs", index, next_text(next), $sformatf("beat %0d %016h, clean %016h", first_bad,
-                                                beat_log[reports[index].beat_base + first_bad],
-                                                clean_log[clean[key].beat_base + first_bad]));
-        end
+        sums_line(in_duty ? "differs within the duty" : "differs", index, next_text(next),
+                  difference_text(index, key, first_bad, stamps_differ, wait_differs));
       end
     end
 
-    // Reports of the reference run that the clean run does not have.
     if (domain < 0) begin
       for (int index = first_report; index < reports.size(); index++) begin
         logic known;
-        if (reports[index].kind == KIND_WITNESS) continue;
+        logic dropped_flag;
         known = 1'b0;
+        dropped_flag = 1'b0;
         foreach (clean[key]) begin
           if (clean[key].slot == reports[index].slot && clean[key].symbol == int'(reports[index].symbol - first_symbol)) begin
             known = 1'b1;
+            dropped_flag = (clean[key].flags & FLAG_DROPPED) != 0;
           end
         end
-        if (!known) begin
+
+        // Reports of the run that the clean run does not have.
+        if (!known && reports[index].kind != KIND_WITNESS) begin
           extra = extra + 1;
           sums_line("extra", index, "", "not in the clean run");
         end
+
+        // A dropped flag needs a report of the slot that did not leave.
+        if ((reports[index].flags & FLAG_DROPPED) != 0 && !dropped_flag
+            && !dropped_before(reports[index].slot, int'(reports[index].symbol - first_symbol), first_symbol)) begin
+          spurious = spurious + 1;
+          sums_line("flags a drop", index, "", "no report of the slot was dropped before it");
+        end
       end
     end
-    $display("probe: sums %s domain %s judged %0d equal %0d excused %0d differ %0d next_lost %0d cut %0d around %0d lost %0d flagged %0d extra %0d overrun %0d stalls %0d stamps %0d overwrites %0d",
-             point_label, domain < 0 ? "none" : domain_names[domain], judged, equal, excused, differ, orphan, cut, around, lost,
-             flagged, extra, overrun, stalls_in_point, stamps, overwrites_in_point);
+    $display("probe: sums %s domain %s return %0d judged %0d strict %0d equal %0d excused %0d differ %0d dropped %0d lost %0d spurious %0d extra %0d around %0d cut %0d restart %0d restart_differ %0d stalls %0d overwrites %0d",
+             point_label, domain < 0 ? "none" : domain_names[domain], return_edge, judged, strict, equal, excused,
+             differ, dropped, lost, spurious, extra, around, cut, restart_judged, restart_differ, stalls_in_point,
+             overwrites_in_point);
+  endtask
+
+  // RESTART AFTER A DIV4 RESET
+  // The interface's sequence: one symbol period after the reset, CONTROL
+  // clear, GAINS with new start numbers, SCHEDULE, run. The stream keeps the
+  // setting's back-pressure up to the run and is free after it. The new
+  // schedule starts one symbol before its first replica, as the interface
+  // asks, because a replica sent beyond the stop may still hold a buffer.
+  // Its samples and replicas restart with it, so its reports must equal
+  // those of a block started fresh on the same schedule.
+  clean_t fresh [$];
+  logic [63:0] fresh_log [$];
+  logic fresh_done = 1'b0;
+
+  task automatic feed_restart_replicas(input longint base, input logic [15:0] first_symbol);
+    for (int place = 1; place * SYMBOL_SAMPLES <= restart_stop + SYMBOL_SAMPLES; place++) begin
+      while (samples_taken + 300 < base + lead + longint'(place - 1) * SYMBOL_SAMPLES) @(negedge clk_core);
+      queue_replica(first_symbol + 16'(place), 100 + place);
+    end
+  endtask
+
+  task automatic run_restart(output logic [15:0] first_symbol, output longint origin, output int first_index);
+    longint base;
+    longint first_abs;
+    longint last_taken;
+    last_taken = samples_taken;
+    while (samples_taken == last_taken || samples_taken % 4 != 0) @(negedge clk_core);
+    @(posedge clk_div4);
+    @(negedge clk_core);
+    dfe_phase = 0;
+    noise = 32'h8765_4321 ^ seed;
+    origin = core_edges;
+    base = samples_taken;
+    first_symbol = next_symbol;
+    next_symbol = next_symbol + 16'(restart_stop / SYMBOL_SAMPLES + 4);
+
+    clear_edge = core_edges;
+    send_control(1'b1, 1'b0);
+    for (int slot = 0; slot < 8; slot++) begin
+      if (sat_mask[slot]) send_gains(slot, start_number + 8'd128);
+    end
+    first_abs = base + longint'(lead - PREFIX - WINDOW_READY - delay_min);
+    send_schedule(first_abs, first_symbol, symbols, occasion_period, sat_mask);
+    fork
+      feed_restart_replicas(base, first_symbol);
+    join_none
+    wait_configuration();
+    clean_run = 1'b1;
+    report_kind = KIND_RESTART;
+    first_index = reports.size();
+    send_control(1'b0, 1'b1);
+    wait_configuration();
+    while (samples_taken < base + lead + restart_stop) @(negedge clk_core);
+    send_control(1'b0, 1'b0);
+    wait_configuration();
+    wait_idle();
+  endtask
+
+  function automatic logic in_restart(input int index, input logic [15:0] first_symbol);
+    int relative;
+    relative = int'(reports[index].symbol - first_symbol);
+    return relative >= 0 && relative < restart_stop / SYMBOL_SAMPLES + 4 && reports[index].kind == KIND_RESTART;
+  endfunction
+
+  task automatic run_fresh();
+    logic [15:0] first_symbol;
+    longint origin;
+    int first_index;
+    start_point(KIND_RESTART, -1, DOMAIN_DIV4, -1, 0);
+    stalls_in_point = 0;
+    run_restart(first_symbol, origin, first_index);
+    fresh.delete();
+    fresh_log.delete();
+    for (int index = first_index; index < reports.size(); index++) begin
+      clean_t entry;
+      if (!in_restart(index, first_symbol)) continue;
+      entry.slot = reports[index].slot;
+      entry.symbol = int'(reports[index].symbol - first_symbol);
+      entry.flags = reports[index].flags;
+      entry.wait_cycles = reports[index].wait_cycles;
+      entry.beat_base = fresh_log.size();
+      entry.beat_count = reports[index].beat_count;
+      entry.first = stamp_base + longint'(reports[index].first_stamp) - origin;
+      entry.last = stamp_base + longint'(reports[index].last_stamp) - origin;
+      for (int beat = 0; beat < entry.beat_count; beat++) begin
+        fresh_log.push_back(beat_log[reports[index].beat_base + beat]);
+      end
+      fresh.push_back(entry);
+    end
+    if (fresh.size() == 0 || stalls_in_point != 0) error($sformatf("%s: no fresh reports", point_label));
+    fresh_done = 1'b1;
+    $display("probe: fresh reports %0d", fresh.size());
+  endtask
+
+  task automatic judge_restart(input logic [15:0] first_symbol, input longint origin, input int first_index);
+    restart_judged = 0;
+    restart_differ = 0;
+    foreach (fresh[key]) begin
+      int index;
+      string detail;
+      index = -1;
+      for (int other = first_index; other < reports.size(); other++) begin
+        if (in_restart(other, first_symbol) && reports[other].slot == fresh[key].slot
+            && int'(reports[other].symbol - first_symbol) == fresh[key].symbol) index = other;
+      end
+      restart_judged = restart_judged + 1;
+      detail = "";
+      if (index < 0) begin
+        detail = "missing";
+      end else if (reports[index].beat_count != fresh[key].beat_count) begin
+        detail = $sformatf("%0d beats, fresh %0d", reports[index].beat_count, fresh[key].beat_count);
+      end else if (stamp_base + longint'(reports[index].first_stamp) - origin != fresh[key].first
+                   || stamp_base + longint'(reports[index].last_stamp) - origin != fresh[key].last) begin
+        detail = $sformatf("stamps %0d %0d, fresh %0d %0d", stamp_base + longint'(reports[index].first_stamp) - origin,
+                           stamp_base + longint'(reports[index].last_stamp) - origin, fresh[key].first,
+                           fresh[key].last);
+      end else begin
+        for (int beat = 0; beat < fresh[key].beat_count && detail == ""; beat++) begin
+          logic [63:0] got;
+          logic [63:0] want;
+          got = beat_log[reports[index].beat_base + beat];
+          want = fresh_log[fresh[key].beat_base + beat];
+          if (beat == 0) begin
+            got[31:16] = 16'd0;
+            want[31:16] = 16'd0;
+          end
+          if (beat != 1 && got != want) detail = $sformatf("beat %0d %016h, fresh %016h", beat, got, want);
+        end
+      end
+      if (detail != "") begin
+        restart_differ = restart_differ + 1;
+        if (sums_lines < MAX_FAIL_LINES) begin
+          $display("probe: SUMS %s restart slot %0d symbol %0d: %s", point_label, fresh[key].slot,
+                   fresh[key].symbol + first_symbol, detail);
+        end
+        sums_lines = sums_lines + 1;
+      end
+    end
+    for (int index = first_index; index < reports.size(); index++) begin
+      logic known;
+      if (!in_restart(index, first_symbol)) continue;
+      known = 1'b0;
+      foreach (fresh[key]) begin
+        if (fresh[key].slot == reports[index].slot && fresh[key].symbol == int'(reports[index].symbol - first_symbol)) begin
+          known = 1'b1;
+        end
+      end
+      if (!known) begin
+        restart_differ = restart_differ + 1;
+        sums_line("restart extra", index, "", "not in the fresh run");
+      end
+    end
   endtask
 
   // COMBINED RESET BEFORE EACH RUN
@@ -1079,10 +1395,21 @@ module backpressure_probe_tb;
     logic idle;
     logic [CONDITIONS-1:0] met;
     logic in_sequence;
+    logic [15:0] restart_symbol;
+    longint origin;
+    int restart_index;
     start_point(KIND_RESET, stop, domain, offset, phase);
     stalls_in_point = 0;
+    restart_judged = 0;
+    restart_differ = 0;
     run_schedule(stop, domain, offset, phase, first_symbol, fall_edge);
-    send_witness();
+    if (restart != 0 && domain == DOMAIN_DIV4) begin
+      while (core_edges < rise_edge + cycles_for_ns(RESTART_WAIT_NS) + 16) @(negedge clk_core);
+      run_restart(restart_symbol, origin, restart_index);
+      if (stalls_in_point == 0) judge_restart(restart_symbol, origin, restart_index);
+    end else begin
+      send_witness();
+    end
 
     fall = fall_edge - point_start;
     registered = registration_edge - point_start;
@@ -1115,6 +1442,9 @@ module backpressure_probe_tb;
       longint built_early;
       longint built_late;
       if (reports[index].taken < fall_edge) continue;
+
+      // The restart clears the sticky flags.
+      if (clear_edge >= 0 && reports[index].taken >= clear_edge) continue;
       built_late = reports[index].shown - 4;
       built_early = reports[index].shown - BUILD_LEAD;
       if (reports[index].ahead >= 0 && reports[index].ahead < built_early) built_early = reports[index].ahead;
@@ -1159,15 +1489,25 @@ module backpressure_probe_tb;
     end
 
     // Reports of the reference that had not left at the fall and never left.
+    // After a core or div2 reset one passes only with the dropped flag in the
+    // slot's next packet.
     dropped = 0;
+    reset_drops = 0;
     foreach (held[index]) begin
       if (held[index].taken >= fall && stalls_in_point == 0) begin
+        int next;
         found = 1'b0;
         for (int other = first_report; other < reports.size(); other++) begin
-          if (reports[other].kind == KIND_RESET && reports[other].slot == held[index].slot
+          if ((reports[other].kind == KIND_RESET || reports[other].kind == KIND_RESTART)
+              && reports[other].slot == held[index].slot
               && int'(reports[other].symbol - first_symbol) == held[index].symbol) found = 1'b1;
         end
-        if (!found) dropped = dropped + 1;
+        next = next_report(held[index].slot, held[index].symbol, first_symbol);
+        if (!found && domain != DOMAIN_DIV4 && next >= 0 && (reports[next].flags & FLAG_DROPPED) != 0) begin
+          reset_drops = reset_drops + 1;
+        end else if (!found) begin
+          dropped = dropped + 1;
+        end
       end
     end
     repeated = repeats_in_point;
@@ -1244,6 +1584,9 @@ module backpressure_probe_tb;
     void'($value$plusargs("stall_period=%d", stall_period));
     void'($value$plusargs("stall_low=%d", stall_low));
     void'($value$plusargs("lead=%d", lead));
+    void'($value$plusargs("stall_until=%d", stall_until));
+    void'($value$plusargs("restart=%d", restart));
+    void'($value$plusargs("restart_stop=%d", restart_stop));
     void'($value$plusargs("max_points=%d", max_points));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
@@ -1281,6 +1624,8 @@ module backpressure_probe_tb;
     $display("probe: setting %s period %0d ps mask %02h delay %0d step %0d symbols %0d occasion %0d loop %0d domains %s stops %0d %0d %0d stride %0d fine %0d backpressure %s %0d %0d %0d seed %0d",
              setting, period_ps, sat_mask, delay_first, delay_step, symbols, occasion_period, loop_on, domains,
              stop_first, stop_step, stop_last, stride, fine, stall, stall_percent, stall_period, stall_low, seed);
+    share_cycles = share_of_period();
+    $display("probe: duty share %0d div4 cycles a packet, until %0d, restart %0d", share_cycles, stall_until, restart);
 
     power_up();
     smp_run = 1'b1;
@@ -1294,6 +1639,7 @@ module backpressure_probe_tb;
     // every point leaves it.
     start_point(KIND_WITNESS, -1, 0, -1, 0);
     send_witness();
+    if (restart != 0) run_fresh();
 
     points = 0;
     stop_end = stop_last >= 0 ? stop_last : symbols * 1096 + delay_max - delay_min;

@@ -72,7 +72,9 @@ module reset_held_tb;
   int max_points = 100000;
   logic trace = 1'b0;
   int offset_first = 0;                      // div4 cycles after the stop, first reset
-  int offset_last = -1;
+  int offset_last = -1;                      // -1 for the whole tail, judged where a slot is held
+  int offset_step = 1;
+  int phases = 4;                            // core phases a reset offset, 1 for one that the offset picks
 
   // PORTS
   logic clk_core = 1'b0;
@@ -323,7 +325,7 @@ module reset_held_tb;
   // Shifts of zero keep every loop correction far below a sample.
   task automatic send_gains(input int slot, input logic [7:0] start_number);
     queue_beat(1'b0, {TYPE_GAINS, 5'd0, 3'(slot), 48'd0});
-    queue_beat(1'b0, {23'd0, 1'(loop_on), 40'd0, start_number});
+    queue_beat(1'b0, {23'd0, 1'(loop_on), 32'd0, start_number});
     for (int b = 1; b < 4; b++) queue_beat(b == 3, 64'd0);
   endtask
 
@@ -822,6 +824,8 @@ module reset_held_tb;
 
   // WITNESS JUDGEMENT
   int witness_missing = 0;
+  int witnesses_judged = 0;
+  logic whole_tail = 1'b0;
 
   task automatic judge_witness(input int offset, input int phase);
     logic seen;
@@ -829,6 +833,7 @@ module reset_held_tb;
     foreach (reports[index]) begin
       if (reports[index].kind == KIND_WITNESS) begin
         seen = 1'b1;
+        witnesses_judged = witnesses_judged + 1;
         $display("held: offset %0d phase %0d witness flags %02h %s", offset, phase, reports[index].flags,
                  (reports[index].flags & FLAG_RESET) ? "pass" : "FAIL");
         if ((reports[index].flags & FLAG_RESET) == 0) begin
@@ -861,7 +866,8 @@ module reset_held_tb;
   endtask
 
   task automatic end_run();
-    $display("held: done errors %0d, witnesses without the reset flag %0d", error_count, witness_missing);
+    $display("held: done errors %0d, witnesses judged %0d, without the reset flag %0d", error_count, witnesses_judged,
+             witness_missing);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -907,6 +913,8 @@ module reset_held_tb;
     void'($value$plusargs("max_points=%d", max_points));
     void'($value$plusargs("offset_first=%d", offset_first));
     void'($value$plusargs("offset_last=%d", offset_last));
+    void'($value$plusargs("offset_step=%d", offset_step));
+    void'($value$plusargs("phases=%d", phases));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
@@ -936,7 +944,7 @@ module reset_held_tb;
       endcase
     end
     if (slots == 0 || symbols < 1 || symbols > 14 || occasion_period < symbols || stride < 1 || fine < 1 || stop_step < 1
-        || offset_last < offset_first
+        || (offset_last >= 0 && offset_last < offset_first) || offset_step < 1 || phases < 1 || phases > 4
         || domain_list.size() == 0 || error_count != 0) begin
       error("sweep setting out of range");
       end_run();
@@ -962,19 +970,28 @@ module reset_held_tb;
     // One stop, then a reset of each domain named at every div4 offset of
     // the window and at each core phase. The witness header after each point
     // must carry the reset flag, because the occasion's slots are held in
-    // the banks until its report has taken their sums.
+    // the banks until its report has taken their sums. Without a window the
+    // whole tail is swept, and a witness is judged where the reference holds
+    // a slot from its staging to the tlast of its report.
     points = 0;
     run_reference(stop_first);
+    whole_tail = offset_last < 0;
+    if (whole_tail) offset_last = int'(reference_tail) + tail_extra;
     foreach (domain_list[entry]) begin
-      for (int offset = offset_first; offset <= offset_last; offset++) begin
+      for (int offset = offset_first; offset <= offset_last; offset += offset_step) begin
         for (int phase = 0; phase < 4; phase++) begin
+          if (phases < 4 && phase != offset % 4) continue;
           run_reset(stop_first, domain_list[entry], offset, phase, required, conditions, judged, missing, exempt,
                     inside_tolerance, over, dropped, repeated);
-          judge_witness(offset, phase);
+          if (!whole_tail || required == 1) judge_witness(offset, phase);
+          if (whole_tail && missing > 0) begin
+            error($sformatf("%s: %0d reports without the reset flag", point_label, missing));
+          end
           points = points + 1;
         end
       end
     end
+    if (witnesses_judged == 0) error("no witness was judged");
     $display("probe: summary points %0d repeats %0d closes %0d refused %0d drift %0d", points, repeats, closes,
              samples_refused, drift);
     end_run();
