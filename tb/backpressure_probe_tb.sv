@@ -608,15 +608,16 @@ module backpressure_probe_tb;
   int first_report = 0;
 
   // FABRIC DUTY
-  // A packet must be taken within its share of the gap after a report
-  // period, G / n div4 cycles from the cycle its first beat is offered, with
-  // G = P - M + 1 symbol periods. A run in which every window of that length
-  // holds at least one packet's beats of res_tready high stays within the
-  // duty. In any other run the recovery counts from the end of the
-  // back-pressure, the last div4 cycle with res_tready low, since a stream
-  // that only just keeps its duty afterwards need not clear the backlog.
+  // The fabric must take each packet within its share of the gap after a
+  // report period, G / n div4 cycles from the cycle its first beat is
+  // offered, with G = P - M + 1 symbol periods. A run leaves the duty where
+  // a packet took longer with res_tready low in between. The ready cycles
+  // of a window alone do not decide it, because the report offers a lane
+  // beat only every second div4 cycle. After a run has left the duty, the
+  // recovery counts from the end of the back-pressure, the last div4 cycle
+  // with res_tready low, since a stream that only just keeps its duty
+  // afterwards need not clear the backlog.
   int share_cycles = 0;
-  int packet_beats = 0;
 
   function automatic int share_of_period();
     real symbol_div4;
@@ -624,21 +625,26 @@ module backpressure_probe_tb;
     return int'($floor(real'(occasion_period - symbols + 1) * symbol_div4 / real'(slots)));
   endfunction
 
+  function automatic logic ready_low_between(input longint first_edge, input longint last_edge);
+    for (longint cycle = (first_edge - point_start) / 4; cycle <= (last_edge - point_start) / 4; cycle++) begin
+      if (cycle >= 0 && cycle < ready_history.size() && !ready_history[cycle]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Core edges from the point's start at which the back-pressure ended, or
-  // -1 when the stream kept within its duty.
+  // -1 when the run kept its duty.
   function automatic longint duty_return();
-    int ready_sum [$];
     int last_low;
     logic beyond;
-    ready_sum.push_back(0);
     last_low = -1;
     foreach (ready_history[index]) begin
-      ready_sum.push_back(ready_sum[$] + int'(ready_history[index]));
       if (!ready_history[index]) last_low = index;
     end
     beyond = 1'b0;
-    for (int start = 0; start + share_cycles < ready_sum.size(); start++) begin
-      if (ready_sum[start + share_cycles] - ready_sum[start] < packet_beats) beyond = 1'b1;
+    foreach (reports[index]) begin
+      if (reports[index].closed >= 0 && reports[index].closed - reports[index].shown > 4 * longint'(share_cycles)
+          && ready_low_between(reports[index].shown, reports[index].closed)) beyond = 1'b1;
     end
     return beyond ? 4 * longint'(last_low + 1) : -1;
   endfunction
@@ -1055,7 +1061,6 @@ module backpressure_probe_tb;
     extra = 0;
     around = 0;
     cut = 0;
-    if (packet_beats == 0 && clean.size() > 0) packet_beats = clean[0].beat_count;
     return_edge = duty_return();
     free_flags = domain < 0 ? 8'h00 : (FLAG_TIMEBASE | FLAG_RESET);
 
