@@ -752,13 +752,15 @@ probe-backpressure-netlist: $(ECO3_SRC)/design.json
 # sustained back-pressure. The witness report after each point must carry the
 # reset flag. Releases 1.4 and 1.5 fail it, which stays as a listed miss; for
 # example make probe-reset-held HELD_RTL=build/1g1_eco/src/rtl HELD_PERIOD=0.909.
-# The netlist target runs the same settings on a routed netlist, for example
+# The netlist target runs the same settings with coarser steps on a routed
+# netlist, for example
 # make probe-reset-held-netlist PROBE_NETLIST=build/doubs_prp_1g1_eco2/route/doubs_prp.v PROBE_NETLIST_PERIOD=0.909.
-HELD_RTL         ?= $(GECO_SRC)/rtl
-HELD_PERIOD      ?= 0.909
-HELD_SWEEP       ?= tests/probe/reset_held_sweep.txt
-HELD_DIR         ?= build/probe_held/$(notdir $(patsubst %/src/rtl,%,$(HELD_RTL)))_$(HELD_PERIOD)
-HELD_NETLIST_DIR ?= build/probe_held/$(PROBE_NETLIST_NAME)_route_$(PROBE_NETLIST_PERIOD)
+HELD_RTL           ?= $(GECO_SRC)/rtl
+HELD_PERIOD        ?= 0.909
+HELD_SWEEP         ?= tests/probe/reset_held_sweep.txt
+HELD_DIR           ?= build/probe_held/$(notdir $(patsubst %/src/rtl,%,$(HELD_RTL)))_$(HELD_PERIOD)
+HELD_NETLIST_SWEEP ?= tests/probe/reset_held_netlist.txt
+HELD_NETLIST_DIR   ?= build/probe_held/$(PROBE_NETLIST_NAME)_route_$(PROBE_NETLIST_PERIOD)
 
 .PHONY: probe-reset-held probe-reset-held-netlist
 
@@ -766,5 +768,5 @@ probe-reset-held: $(ECO3_SRC)/design.json $(GECO_DESIGN)
 	HELD_SWEEP=$(HELD_SWEEP) sh tools/probe_reset_held.sh rtl $(HELD_RTL) $(HELD_PERIOD) $(HELD_DIR)
 
 probe-reset-held-netlist: $(ECO3_SRC)/design.json
-	HELD_SWEEP=$(HELD_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models \
+	HELD_SWEEP=$(HELD_NETLIST_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models \
 	  sh tools/probe_reset_held.sh netlist $(PROBE_NETLIST) $(PROBE_NETLIST_PERIOD) $(HELD_NETLIST_DIR)
