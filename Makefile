@@ -706,7 +706,8 @@ PROBE_NETLIST_REPORT  ?= $(PROBE_NETLIST_DIR)/reset_report_probe.rpt
 
 .PHONY: probe-reset-report probe-reset-report-netlist
 
-probe-reset-report: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json
+probe-reset-report: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json \
+                    $(ECO4_SRC)/design.json
 	PROBE_SWEEP=$(REPORT_PROBE_SWEEP) \
 	  sh tools/probe_reset_report.sh rtl $(PROBE_RTL) $(PROBE_PERIOD) $(REPORT_PROBE_DIR) $(REPORT_PROBE_REPORT)
 
@@ -734,7 +735,8 @@ BACKPRESSURE_ENV             = PROBE_BENCH=tb/backpressure_probe_tb.sv PROBE_TOP
 
 .PHONY: probe-backpressure probe-backpressure-netlist
 
-probe-backpressure: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json
+probe-backpressure: $(ECO_SRC)/design.json $(ECO2_SRC)/design.json $(GRADE_SRC)/design.json $(ECO3_SRC)/design.json \
+                    $(ECO4_SRC)/design.json
 	PROBE_SWEEP=$(BACKPRESSURE_SWEEP) $(BACKPRESSURE_ENV) \
 	  sh tools/probe_reset_report.sh rtl $(PROBE_RTL) $(PROBE_PERIOD) $(BACKPRESSURE_DIR) $(BACKPRESSURE_REPORT)
 
@@ -764,7 +766,7 @@ HELD_NETLIST_DIR   ?= build/probe_held/$(PROBE_NETLIST_NAME)_route_$(PROBE_NETLI
 
 .PHONY: probe-reset-held probe-reset-held-netlist
 
-probe-reset-held: $(ECO3_SRC)/design.json $(GECO_DESIGN)
+probe-reset-held: $(ECO3_SRC)/design.json $(GECO_DESIGN) $(ECO4_SRC)/design.json
 	HELD_SWEEP=$(HELD_SWEEP) sh tools/probe_reset_held.sh rtl $(HELD_RTL) $(HELD_PERIOD) $(HELD_DIR)
 
 probe-reset-held-netlist: $(ECO3_SRC)/design.json
