@@ -67,8 +67,9 @@ and now judges by the rule above:
   that never leaves passes only with 0x40 in the slot's next packet. The
   reset flag and repeats are judged as in the reset and report probe.
 * In the restart settings every div4 reset point is followed by the
-  interface's restart sequence (section Resets): one symbol period
-  (8,928 ns) after the pin rises, CONTROL clear, GAINS for every slot with a
+  interface's restart sequence (section Resets): 8,928 ns after the pin
+  rises (at least the interface's 8,928 core cycles at either period),
+  CONTROL clear, GAINS for every slot with a
   new start number, SCHEDULE, run. The back-pressure lasts until the run and
   the stream is free after it. The new schedule starts one symbol before its
   first replica, as the interface asks when a replica beyond the stop may
@@ -182,11 +183,11 @@ fixed one:
 Commands
 --------
 
-The sources of release 1.4 come from ``make eco3-src``. The fifth patch's
-sources were made by the same recipe with ``eco/result_stream.patch``
-applied after the four patches, in a folder of our own (the Makefile's
-``eco4-src`` makes the same folder as ``build/eco4/src``). One source folder
-at one period::
+The sources of release 1.4 come from ``make eco3-src``. We made the fifth
+patch's sources by the same recipe with ``eco/result_stream.patch`` applied
+after the four patches, in a folder of our own, which holds what
+``make eco4-src`` now makes in ``build/eco4/src``. The probe targets make
+both folders first. One source folder at one period::
 
    make probe-backpressure PROBE_RTL=build/eco4/src/rtl PROBE_PERIOD=0.909
    make probe-reset-held HELD_RTL=build/eco4/src/rtl HELD_PERIOD=1.0
@@ -261,7 +262,20 @@ Results
      - PASS
    * - reset and report, loops on
      - release 1.4, 1.0 ns
-     - 4,272 points, 1,349/1,349/1,347 required (core, div2, div4)
+     - 4,272 points, 1,349/1,349/1,347 required (core, div2, div4), corr_d
+       moved in 12,566 of 13,384 reports
+     - none
+     - PASS
+   * - reset and report, loops on
+     - fifth patch, 1.0 ns
+     - 4,272 points, 1,349/1,349/1,347 required, corr_d moved in 12,566 of
+       13,384 reports (the figures of release 1.4)
+     - none
+     - PASS
+   * - reset and report, loops on
+     - fifth patch, 0.909 ns
+     - 4,458 points, 1,406/1,405/1,405 required, corr_d moved in 12,710 of
+       13,564 reports
      - none
      - PASS
 
@@ -287,9 +301,9 @@ or wait count of a later symbol, with no overrun flag in its own header.
 Release 1.4 never sets 0x40, so every report that a newer token replaced is
 lost without it. The stalls are those of the back-pressure record: the loops
 wait at a token for the header in progress and the predictor then waits for
-a loop update that never comes. The last point line is from the first form
-of the sweep (burst_256 at low 200 of every 256 div4 cycles), where three
-reports pending at a core reset never left.
+a loop update that never comes. The point line is from the first form of
+the sweep (burst_256, low 200 of every 256 div4 cycles), where three reports
+pending at a core reset never left and no packet carried 0x40.
 
 The fifth patch gives none of these at either period: no report lost
 without 0x40, none with mixed content without 0x04, no stall, every period
@@ -374,10 +388,13 @@ Not run or not covered
 ----------------------
 
 * The routed netlists of release 1.6 do not exist yet, so no netlist target
-  ran on them. The back-pressure subset ran once on release 1.4's routed
-  netlist with the first form of the bench, to see the target take a
-  netlist (four settings, 40 points, it failed as release 1.4 does); the
-  held-slot and reset and report netlist targets were not run.
+  ran on them. To see the targets take a netlist we ran the back-pressure
+  subset once on release 1.4's routed netlist with the first form of the
+  bench (four settings, 40 points; it fails as release 1.4 does), and the
+  held-slot bench on the same netlist with one setting, core resets at
+  every 40th offset of the 1.0 ns window (24 points, 12 witnesses without
+  the flag, as on its RTL). The reset and report netlist target was not
+  run.
 * Release 1.4's back-pressure figures come from two runs: 21 settings with
   the first form of the duty test (windows of ready cycles) and the three
   burst settings with the final form. The two forms differ only for runs
@@ -393,5 +410,7 @@ Not run or not covered
   (K = 1) everywhere, and the loops are always on.
 * The stamps and wait count are judged in the runs without reset only.
 * The reset and report probe ran its eight loops-on settings, not its whole
-  sweep, on release 1.4 and the fifth patch.
+  sweep, on release 1.4 and the fifth patch. At 1.0 ns the fifth patch's
+  run was split in two (six settings with one run at a time, two with two
+  side by side) and reported together.
 * None of the probes is part of CI.
