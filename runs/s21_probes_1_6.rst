@@ -218,6 +218,12 @@ reset and report subset is that of its own record.
 Results
 -------
 
+The fifth patch's runs below used ``eco/result_stream.patch`` as of commit
+91067d0. Its later revision (commit 81a7ff5) changes only ``prp_report``:
+the header samples the slot's record on its first edge and builds beat 0
+one edge later. On that revision we ran the back-pressure probe at 1.0 ns
+again (at the end of this section).
+
 .. list-table::
    :header-rows: 1
 
@@ -278,6 +284,15 @@ Results
        13,564 reports
      - none
      - PASS
+
+On the revised patch (commit 81a7ff5) at 1.0 ns, 23 of the 24 settings
+gave no failure; restart_one was still running when this record was
+written, so its line is open:
+
+.. code-block:: text
+
+   Verdict: PASS: 2543 runs, 25395 reports judged (552 within the duty), 792 restarts' reports equal
+     to a fresh block's, no stall          (23 settings, restart_one left out)
 
 First failing lines on release 1.4 at 1.0 ns (from the reports and logs):
 
@@ -409,6 +424,10 @@ Not run or not covered
 * Resets are swept one domain at a time. The report period is one occasion
   (K = 1) everywhere, and the loops are always on.
 * The stamps and wait count are judged in the runs without reset only.
+* On the revised patch (commit 81a7ff5) only the back-pressure probe ran,
+  at 1.0 ns, and its restart_one setting had not finished. The held-slot
+  bench and the reset and report probe, and every probe at 0.909 ns, ran on
+  the patch as of commit 91067d0 only.
 * The reset and report probe ran its eight loops-on settings, not its whole
   sweep, on release 1.4 and the fifth patch. At 1.0 ns the fifth patch's
   run was split in two (six settings with one run at a time, two with two
