@@ -285,14 +285,13 @@ again (at the end of this section).
      - none
      - PASS
 
-On the revised patch (commit 81a7ff5) at 1.0 ns, 23 of the 24 settings
-gave no failure; restart_one was still running when this record was
-written, so its line is open:
+On the revised patch (commit 81a7ff5) the back-pressure probe passes at
+1.0 ns as well:
 
 .. code-block:: text
 
-   Verdict: PASS: 2543 runs, 25395 reports judged (552 within the duty), 792 restarts' reports equal
-     to a fresh block's, no stall          (23 settings, restart_one left out)
+   Verdict: PASS: 2660 runs, 25403 reports judged (552 within the duty), 1372 restarts' reports equal
+     to a fresh block's, no stall
 
 First failing lines on release 1.4 at 1.0 ns (from the reports and logs):
 
@@ -425,7 +424,7 @@ Not run or not covered
   (K = 1) everywhere, and the loops are always on.
 * The stamps and wait count are judged in the runs without reset only.
 * On the revised patch (commit 81a7ff5) only the back-pressure probe ran,
-  at 1.0 ns, and its restart_one setting had not finished. The held-slot
+  at 1.0 ns. The held-slot
   bench and the reset and report probe, and every probe at 0.909 ns, ran on
   the patch as of commit 91067d0 only.
 * The reset and report probe ran its eight loops-on settings, not its whole
