@@ -397,6 +397,14 @@ G equals the report period, K x P symbol periods, when K and M are 1, and is
 shorter otherwise. A symbol period is 8,919 ns, 2,229.75 div4 cycles at
 1.0 GHz and 2,452.7 in the 1.1 GHz grade.
 
+The report offers the header's beats on consecutive div4 cycles and a lane
+beat at most every second cycle, since it keeps one bank read outstanding,
+so a packet takes at least about 2 x LAGS + 4 div4 cycles (68 at 32 lags)
+with ``res_tready`` held high. The duty counts a packet's time from its
+first offered beat to its last transfer, so a fabric that holds
+``res_tready`` low in some cycles still keeps within it as long as each
+packet completes within its share.
+
 While it takes a period's packets, the fabric must therefore take a beat in
 n (LAGS + 3) / G of the div4 cycles. The share is highest with eight slots
 and G of one symbol (M = P). At 32 lags that is 35 beats within 278 div4
