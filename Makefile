@@ -476,7 +476,7 @@ ECO4.config    := signoff/doubs_prp_eco4.toml
 ECO4.variables  = ECO_START_DB=$(ECO4.start) ECO_PREFIX=eco16 $(call release_rtl,$(ECO4_SRC)) SIM_BENCH_DIR=$(ECO4_SRC)/tb \
                   ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
                   ECO_NET_BUFFERS="$(ECO4_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
-                  ECO_PLACE_FANOUT_LIMIT=16 CONFIG=$(ECO4_CONFIG)
+                  ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 CONFIG=$(ECO4_CONFIG)
 ECO4_PICTURE_MARK ?= eco16_*
 
 # Release 1.6 at 1.1 GHz: the same five patches on release 1.5's database
@@ -488,7 +488,7 @@ GECO2.source    := build/1g1_eco2/src
 GECO2.build     := build/$(DESIGN)_1g1_eco2
 GECO2.config    := signoff/doubs_prp_1g1_eco2.toml
 GECO2.period    := $(GRADE_PERIOD_PS)
-GECO2.variables  = $(call grade_eco_variables,GECO2,eco16)
+GECO2.variables  = $(call grade_eco_variables,GECO2,eco16) ECO_HOLD_LEAF_PEERS=1
 GECO2_PICTURE_MARK ?= eco16_*
 
 # Existing nets that the post-route electrical check found over its limit

@@ -61,6 +61,38 @@ proc change_endpoints {change_names} {
     return [dict keys $pins]
 }
 
+# With ECO_HOLD_LEAF_PEERS set, the data pins of the start's registers on a
+# leaf net that a new register joined count as the change's for the hold
+# repair: the new sinks load the leaf and delay its edge, which shortens the
+# hold of every path into those registers.
+proc leaf_peer_endpoints {change_names} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach name [dict keys $change_names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        dict set leaves [[[$inst findITerm CLK] getNet] getName] 1
+    }
+    set pins {}
+    foreach leaf [dict keys $leaves] {
+        foreach iterm [[$block findNet $leaf] getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $change_names [$inst getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            foreach pin {D SI} {
+                set data [$inst findITerm $pin]
+                if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+                    lappend pins "[$inst getName]/$pin"
+                }
+            }
+        }
+    }
+    return $pins
+}
+
 proc worst_slack {pins side} {
     set worst ""
     set worst_pin ""
@@ -98,9 +130,14 @@ set added {}
 if {$repair} {
     global_route -start_incremental
     set touched [dict create]
+    set peer_pins {}
+    if {[info exists ::env(ECO_HOLD_LEAF_PEERS)] && $::env(ECO_HOLD_LEAF_PEERS) eq "1"} {
+        set peer_pins [leaf_peer_endpoints $change_names]
+        puts "eco timing: [llength $peer_pins] data pins of the start's registers on the new sinks' leaves"
+    }
     for {set round 1} {$round <= 4} {incr round} {
         set missing {}
-        foreach name [change_endpoints $change_names] {
+        foreach name [concat [change_endpoints $change_names] $peer_pins] {
             set slack [lindex [worst_slack [list $name] min] 0]
             if {$slack ne "" && $slack < $hold_margin} {
                 lappend missing [list $name $slack]
