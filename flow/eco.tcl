@@ -331,16 +331,68 @@ proc distance {inst other} {
     return [expr {abs($x - $ox) + abs($y - $oy)}]
 }
 
+# With ECO_LEAF_SINKS=spread, a register takes the nearest peer on a leaf
+# that holds fewer sinks than the largest leaf of the peers' tree had in the
+# start, and only when every such leaf is full the leaf with the fewest new
+# sinks. The nearest peer alone put up to 84 new sinks on one leaf of 29 and
+# took the div4 tree's skew past 80 ps.
+set spread [expr {[info exists ::env(ECO_LEAF_SINKS)] && $::env(ECO_LEAF_SINKS) eq "spread"}]
+set leaf_start [dict create]
+set leaf_added [dict create]
+proc clock_sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set clock_sinks {}
 foreach register $new_registers {
     lassign $register inst peers
     set nearest {}
+    set by_leaf [dict create]
     foreach peer $peers {
         set peer_inst [find_inst $peer]
         set gap [distance $inst $peer_inst]
         if {$nearest eq {} || $gap < [lindex $nearest 1]} {
             set nearest [list $peer_inst $gap]
         }
+        if {$spread} {
+            set leaf [[$peer_inst findITerm CLK] getNet]
+            set leaf_name [$leaf getName]
+            if {![dict exists $leaf_start $leaf_name]} {
+                dict set leaf_start $leaf_name [clock_sink_count $leaf]
+                dict set leaf_added $leaf_name 0
+            }
+            if {![dict exists $by_leaf $leaf_name] || $gap < [lindex [dict get $by_leaf $leaf_name] 1]} {
+                dict set by_leaf $leaf_name [list $peer_inst $gap]
+            }
+        }
+    }
+    if {$spread} {
+        set limit 0
+        dict for {leaf_name choice} $by_leaf {
+            set limit [expr {max($limit, [dict get $leaf_start $leaf_name])}]
+        }
+        set open {}
+        set fewest {}
+        dict for {leaf_name choice} $by_leaf {
+            set added [dict get $leaf_added $leaf_name]
+            lassign $choice peer_inst gap
+            if {[dict get $leaf_start $leaf_name] + $added < $limit} {
+                if {$open eq {} || $gap < [lindex $open 1]} {
+                    set open [list $peer_inst $gap $leaf_name]
+                }
+            }
+            if {$fewest eq {} || $added < [lindex $fewest 3] || ($added == [lindex $fewest 3] && $gap < [lindex $fewest 1])} {
+                set fewest [list $peer_inst $gap $leaf_name $added]
+            }
+        }
+        set nearest [expr {$open ne {} ? $open : $fewest}]
+        dict incr leaf_added [lindex $nearest 2]
     }
     set peer_inst [lindex $nearest 0]
     set clock_net [[$peer_inst findITerm CLK] getNet]
