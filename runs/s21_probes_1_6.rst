@@ -398,6 +398,45 @@ settings, two side by side each, with one report over both). Release 1.4
 took 1,138 s for its first run of all 24 settings. The held-slot sweep
 takes about eight minutes a period at three or four side by side.
 
+Runs on the final patch
+-----------------------
+
+The fifth patch changed once more after the runs above (commit 81a7ff5:
+the report samples the slot's record one edge ahead of beat 0, for the
+grade's timing). We ran every probe again on its sources (``build/eco4/src``,
+the same RTL as ``build/1g1_eco2/src``), four runs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - period
+     - result
+   * - back-pressure
+     - 1.0 ns
+     - PASS: 2,660 runs, 25,403 reports judged, 1,372 restart reports equal
+       to a fresh block's, no stall
+   * - back-pressure
+     - 0.909 ns
+     - PASS: 2,695 runs, 27,545 reports judged (528 within the duty), 1,280
+       restart reports equal to a fresh block's, no stall
+   * - held slot
+     - 1.0 ns
+     - PASS: 4 settings, 1,365 witnesses judged, every one with the reset
+       flag
+   * - held slot
+     - 0.909 ns
+     - PASS: 4 settings, 1,470 witnesses judged, every one with the reset
+       flag
+   * - reset and report, loops-on settings
+     - 1.0 ns
+     - PASS: 4,323 points, every judged report carries the flag, none sent
+       twice or lost
+   * - reset and report, loops-on settings
+     - 0.909 ns
+     - PASS: 4,491 points, every judged report carries the flag, none sent
+       twice or lost
+
 Not run or not covered
 ----------------------
 
@@ -423,10 +462,9 @@ Not run or not covered
 * Resets are swept one domain at a time. The report period is one occasion
   (K = 1) everywhere, and the loops are always on.
 * The stamps and wait count are judged in the runs without reset only.
-* On the revised patch (commit 81a7ff5) only the back-pressure probe ran,
-  at 1.0 ns. The held-slot
-  bench and the reset and report probe, and every probe at 0.909 ns, ran on
-  the patch as of commit 91067d0 only.
+* The figures in the sections above come from the patch as of commit
+  91067d0, except the back-pressure run at 1.0 ns; the final patch's runs
+  are in the section "Runs on the final patch".
 * The reset and report probe ran its eight loops-on settings, not its whole
   sweep, on release 1.4 and the fifth patch. At 1.0 ns the fifth patch's
   run was split in two (six settings with one run at a time, two with two
