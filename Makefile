@@ -477,7 +477,7 @@ ECO4.variables  = ECO_START_DB=$(ECO4.start) ECO_PREFIX=eco16 $(call release_rtl
                   ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
                   ECO_NET_BUFFERS="$(ECO4_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
                   ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 \
-                  ECO_LEAF_SINKS=spread CONFIG=$(ECO4_CONFIG)
+                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 CONFIG=$(ECO4_CONFIG)
 ECO4_PICTURE_MARK ?= eco16_*
 
 # Release 1.6 at 1.1 GHz: the same five patches on release 1.5's database
@@ -490,7 +490,7 @@ GECO2.build     := build/$(DESIGN)_1g1_eco2
 GECO2.config    := signoff/doubs_prp_1g1_eco2.toml
 GECO2.period    := $(GRADE_PERIOD_PS)
 GECO2.variables  = $(call grade_eco_variables,GECO2,eco16) ECO_HOLD_LEAF_PEERS=1 ECO_LEAF_SINKS=spread \
-                   ECO_PLACE_FANOUT_LIMIT=16
+                   ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16
 GECO2_PICTURE_MARK ?= eco16_*
 
 # Existing nets that the post-route electrical check found over its limit
@@ -499,10 +499,11 @@ GECO_NET_BUFFERS  ?=
 # Release 1.6 at 1.0 GHz: two of the loops' nets that feed release 1.2's
 # gates, u_loops._2967_ (six loads) and u_loops._2978_ (four), reach up to
 # 315 ps of slew by the new wires' coupling (limit less margin 310 ps) in the
-# trial layouts; and two scan-enable nets that the new registers join through
-# their clock peers (net1866 and net1858, 18 and 2 pins within the margin).
+# trial layouts; and three scan-enable nets that the new registers join
+# through their clock peers (net1866, net1858 and, once the spread kept to
+# 15 um, net1927: 18, 2 and 20 pins within the margin).
 ECO4_NET_BUFFERS  ?= u_loops._2967_ BUFx4f_ASAP7_75t_R u_loops._2978_ BUFx4f_ASAP7_75t_R \
-                     net1866 BUFx12f_ASAP7_75t_R net1858 BUFx12f_ASAP7_75t_R
+                     net1866 BUFx12f_ASAP7_75t_R net1858 BUFx12f_ASAP7_75t_R net1927 BUFx12f_ASAP7_75t_R
 # Release 1.6 at 1.1 GHz: two new nets from the symbol records' QN to their
 # logic and to the next scan input, which cross from the sequencer to the
 # configuration unit, reach 320 to 330 ps of slew after routing; and four of

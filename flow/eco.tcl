@@ -337,6 +337,13 @@ proc distance {inst other} {
 # sinks. The nearest peer alone put up to 84 new sinks on one leaf of 29 and
 # took the div4 tree's skew past 80 ps.
 set spread [expr {[info exists ::env(ECO_LEAF_SINKS)] && $::env(ECO_LEAF_SINKS) eq "spread"}]
+# ECO_LEAF_SINK_RADIUS_UM keeps the spread to leaves with a peer that near,
+# since a sink far from the rest of its leaf gets a long branch and a slow
+# clock edge.
+set spread_radius 0
+if {[info exists ::env(ECO_LEAF_SINK_RADIUS_UM)] && $::env(ECO_LEAF_SINK_RADIUS_UM) ne ""} {
+    set spread_radius [expr {$::env(ECO_LEAF_SINK_RADIUS_UM) * [$block getDbUnitsPerMicron]}]
+}
 set leaf_start [dict create]
 set leaf_added [dict create]
 proc clock_sink_count {net} {
@@ -382,6 +389,9 @@ foreach register $new_registers {
         dict for {leaf_name choice} $by_leaf {
             set added [dict get $leaf_added $leaf_name]
             lassign $choice peer_inst gap
+            if {$spread_radius > 0 && $gap > $spread_radius} {
+                continue
+            }
             if {[dict get $leaf_start $leaf_name] + $added < $limit} {
                 if {$open eq {} || $gap < [lindex $open 1]} {
                     set open [list $peer_inst $gap $leaf_name]
@@ -391,7 +401,14 @@ foreach register $new_registers {
                 set fewest [list $peer_inst $gap $leaf_name $added]
             }
         }
-        set nearest [expr {$open ne {} ? $open : $fewest}]
+        if {$open ne {}} {
+            set nearest $open
+        } elseif {$fewest ne {}} {
+            set nearest $fewest
+        } else {
+            set leaf_name [[[[lindex $nearest 0] findITerm CLK] getNet] getName]
+            set nearest [list [lindex $nearest 0] [lindex $nearest 1] $leaf_name]
+        }
         dict incr leaf_added [lindex $nearest 2]
     }
     set peer_inst [lindex $nearest 0]
