@@ -44,6 +44,21 @@ doubs_prp_1g1_eco,setup_slack_ns,0.014549
 doubs_prp_1g1_eco,synth_cells,55065
 doubs_prp_1g1_eco,timed_endpoints,55098
 doubs_prp_1g1_eco,wire_length_um,351785
+doubs_prp_1g1_eco2,bench_switch_cycles,9
+doubs_prp_1g1_eco2,bench_symbol_cycles,8264
+doubs_prp_1g1_eco2,cell_area_um2,9904.72
+doubs_prp_1g1_eco2,core_area_um2,34410.7
+doubs_prp_1g1_eco2,die_area_um2,36065.1
+doubs_prp_1g1_eco2,excepted_endpoints,12
+doubs_prp_1g1_eco2,exceptions,8
+doubs_prp_1g1_eco2,hold_slack_ns,0.004176
+doubs_prp_1g1_eco2,max_delays_ns,0.909
+doubs_prp_1g1_eco2,period_ns,0.909
+doubs_prp_1g1_eco2,power_mw,69.6865
+doubs_prp_1g1_eco2,setup_slack_ns,0.014551
+doubs_prp_1g1_eco2,synth_cells,57796
+doubs_prp_1g1_eco2,timed_endpoints,56518
+doubs_prp_1g1_eco2,wire_length_um,390139
 doubs_prp_eco,bench_switch_cycles,9
 doubs_prp_eco,bench_symbol_cycles,8264
 doubs_prp_eco,cell_area_um2,9587.21
@@ -89,3 +104,18 @@ doubs_prp_eco3,setup_slack_ns,0.033664
 doubs_prp_eco3,synth_cells,54498
 doubs_prp_eco3,timed_endpoints,55098
 doubs_prp_eco3,wire_length_um,355264
+doubs_prp_eco4,bench_switch_cycles,9
+doubs_prp_eco4,bench_symbol_cycles,8264
+doubs_prp_eco4,cell_area_um2,9840.38
+doubs_prp_eco4,core_area_um2,34410.7
+doubs_prp_eco4,die_area_um2,36065.1
+doubs_prp_eco4,excepted_endpoints,12
+doubs_prp_eco4,exceptions,8
+doubs_prp_eco4,hold_slack_ns,0.011161
+doubs_prp_eco4,max_delays_ns,1
+doubs_prp_eco4,period_ns,1
+doubs_prp_eco4,power_mw,64.5808
+doubs_prp_eco4,setup_slack_ns,0.033655
+doubs_prp_eco4,synth_cells,56142
+doubs_prp_eco4,timed_endpoints,56518
+doubs_prp_eco4,wire_length_um,378396
