@@ -807,6 +807,109 @@ sequence's length against its watchdog, the idle share's leakage headroom
 and the three new sinks against the skew budget. The drop at SS had been
 estimated at about 1.9% and was then run (run record "Release 1.5").
 
+Release 1.6
+-----------
+
+Release 1.6's plan (a fifth RTL patch for both products, against faults B1
+and H1 above) had one review, by a reviewer who read the requirements, the
+plan's section, the specification's sections Schedule and Resets, the
+interface's sections Result packets, Flags and Shared resources, the
+back-pressure probe's record and the RTL of the report, loops, banks,
+sequencer, correlator and predictor, and worked cases at 32 lags. It found
+five faults, and the plan's rule was changed before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - K1. Eight slots, M = P = K = 1, ``res_tready`` high 10% of div4
+       cycles. Had the loops been held for the report, the report would
+       pace the loops, banks, shadow and sequencer, the sequencer would fall
+       0.2 symbol behind each symbol and skip every slot within about ten
+       symbols, and a backlog of skip packets would follow the stream's
+       recovery.
+     - high
+     - The result stream never holds back the loops, banks or correlation.
+       The report copies the slot's token at the packet's start and takes
+       every token on arrival. A replaced report is dropped, and the slot's
+       next packet carries the new report-dropped flag (bit 6). The
+       interface states the result fabric's duty.
+     - the back-pressure run's rounds at 5% ready and with each header held
+       5,000 div4 cycles, which fail on release 1.4's sources at both
+       periods and pass on the fifth patch's; ``make probe-backpressure``
+       (run record "Probes judged by release 1.6's rule")
+   * - K2. M = P = K = 1, ``res_tready`` low. A header built after the slot's
+       next symbol started streaming takes that symbol's stamps and wait
+       count with the period's sums, unflagged (171 reports in release
+       1.4's probe).
+     - medium
+     - The sequencer's slot records keep their symbol number. The report
+       samples wait count and stamps on one edge and sets the overrun flag
+       in the packet when the record is of another symbol.
+     - the same rounds, which compare stamps with the clean pass; the
+       ``stamps`` planted fault
+   * - K3. (a) A div4 reset drops a held report and one held bit a bank half
+       stays set, so later resets of a stopped block set the flag. (b) Under
+       back-pressure period n + 1 writes a half before the report reads
+       period n, and the read clears the bit while period n + 1 is held.
+     - medium
+     - Two terms a slot in ``prp_config``, feeding only the flag's
+       condition: a bit from the staging of an occasion's first symbol to
+       that of its last, and a two-bit count of occasions whose last symbol
+       is staged and whose loop update has not ended. From the token on the
+       report's busy holds the slot. The div4 reset clears them. The
+       specification gives the reason for this form over one bit cleared at
+       the last lane's read.
+     - the reset runs' held-gap rounds at M = 2 on each domain, which fail
+       on release 1.4's sources and pass on the fifth patch's; ``make
+       probe-reset-held``; the idle share at SS on both routed netlists;
+       the ``held`` planted fault
+   * - K4. One slot, ``res_tready`` low, a div4 reset with an occasion event
+       owed. Loops that wait at the token for the report would write the
+       late update after firmware's restart sequence had sent GAINS, so the
+       new schedule would start from a non-zero loop state, unflagged.
+     - medium
+     - Removed with K1's change, since the loops no longer wait for the
+       report. The interface's restart notes that the owed update is
+       written within the sequence's one-symbol wait.
+     - the back-pressure probe's div4 reset points with the restart
+       sequence
+   * - K5. Signing only the two shipped levels in ``make signoff`` and
+       checking the other six by hashes conflicts with the requirements,
+       and releases 1.0 to 1.3 were never signed off.
+     - high
+     - ``make signoff`` builds and signs all eight releases with every own
+       check on each, the sign-off runs side by side, from one release
+       table. ``make signoff-products`` signs the two release 1.6 levels
+       alone for quick runs.
+     - a clean ``make signoff`` of eight releases (not yet run; see the
+       README)
+
+The reviewer also checked and found sound the symbol and switch budgets
+with the stream steady, the absence of a wait cycle, the shadow taken before
+the banks' occasion wait, the new terms as timed paths between the
+synchronous domains, and a core reset during a switch wait. The outcome of
+pending reports that a core reset's skip records replace was not worked by
+the reviewer. The specification states it (dropped with bit 6 and the reset
+flag).
+
+Work on the patch added three points that the plan did not have:
+
+* The plan's switch guard, a check in the sequencer alone, cannot prevent
+  the overwrite, because a slot's dump is committed once its last token
+  has left. The correlator's dump therefore waits while the shadow is
+  full, and the sequencer holds the next slot's check meanwhile.
+* The duty has to be counted over the gap before the next period's first
+  symbol (P - M + 1 symbol periods), not over the report period, since the
+  slot's next symbol replaces its stamps. The two agree when K = M = 1.
+* The round with back-pressure inside the duty cannot fail on release
+  1.4's sources, which keep up there. It was seen to fail on a planted
+  fault instead (a stamp offset under back-pressure).
+
 Risks
 -----
 

@@ -500,6 +500,36 @@ by the new chain order. Its floorplan, pin assignment and supply connection
 need no change. Firmware follows the interface's new rules after a combined
 reset and a div4 reset (Doubs-PRP interface, section Resets).
 
+Release 1.6
+-----------
+
+Release 1.6 gives both products the fifth patch (result back-pressure and
+the held slot), by functional ECOs on the databases of releases 1.4 and 1.5
+(Doubs-PRP release notes, release 1.6). ``make eco4-views`` and ``make
+grade-eco2-views`` write the hand-off sets into
+``build/doubs_prp_eco4/views/`` and ``build/doubs_prp_1g1_eco2/views/``,
+with the same file names.
+
+The views of release 1.6 were not built in the session that made its
+databases, so their files are not compared here with release 1.4's and
+1.5's. What the top level sees is known from the databases: the LEF's
+outline, pins and pin order are kept (the sign-off command's frozen check
+against each start), each block has 355 more registers, the eight scan
+chains hold 1,691 flops each (a test program written for release 1.4 or 1.5
+must be generated again), and the clock insertion delay at SS is at most
+270.8, 261.5 and 268.5 ps (core, div2, div4) at 1.0 GHz and 281.5, 291.4 and
+300.0 ps in the 1.1 GHz product, so the median-latency reference registers
+of the hand-off constraints move and the constraints must be read as
+written again.
+
+The top level takes release 1.6 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, and the scan test program
+(the chains now hold 1,691 flops each). Its floorplan, pin assignment,
+supply connection and clock need no change. Firmware reads flag bit 6
+(report dropped) and keeps the L1 fabric within the result fabric's duty
+(Doubs-PRP interface, section Result packets); within it every packet is
+whole, and beyond it no report is lost or mixed without a flag.
+
 Release 1.5
 -----------
 

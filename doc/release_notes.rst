@@ -7,10 +7,111 @@ satellite's predicted delay and phase, correlates them against a sign replica
 at 32 lags, adds the lag sums coherently across PRS occasions and closes
 second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
-clock and a die of 231.498 x 155.790 um. The 1.0 GHz product takes release
-1.4 and the 1.1 GHz product release 1.5, which run the same RTL on the same
-die and pins. Releases 1.0 to 1.3 are superseded, and their known faults are
-listed below.
+clock and a die of 231.498 x 155.790 um. Release 1.6 gives both products
+one RTL again with a fifth patch, as two functional ECOs: level
+``doubs_prp_eco4`` for the 1.0 GHz product and ``doubs_prp_1g1_eco2`` for the
+1.1 GHz product, on the same die and pins. Releases 1.0 to 1.5 are
+superseded, and their known faults are listed below.
+
+Release 1.6
+-----------
+
+Release 1.6 fixes the two faults that releases 1.4 and 1.5 share (known
+faults of releases 1.4 and 1.5, below), at their cause, in both products.
+The specification and the interface first state the rule: the samples are a
+real-time input, so the result stream never holds back the loops, the banks
+or the correlation. The interface gives the result fabric's duty (each
+packet of ``LAGS + 3`` beats taken within its share of the gap before the
+next period's first symbol, 35 beats in 278 div4 cycles at 32 lags, eight
+slots and M = P = 1). Within the duty every packet is whole and of its own
+period. Beyond it nothing is lost or mixed without a flag:
+
+* a report that a newer period's token replaces before its packet starts is
+  dropped, and the slot's next packet carries the new report-dropped flag
+  (bit 6);
+* a packet whose stamps or wait count are of a later symbol than its sums
+  carries the overrun flag (bit 2) itself;
+* every loop update of every occasion is made, and the block never stalls
+  for the stream;
+* a reset of any one domain between the symbols of an occasion after
+  CONTROL stop sets the reset flag.
+
+The change is a fifth patch (``eco/result_stream.patch``) after release
+1.4's four. The report builds each packet from a copy of the slot's token
+taken at the packet's start, so every token is taken on arrival; it keeps a
+dropped bit a slot; the sequencer's slot records keep their symbol number,
+which the report compares after sampling the record on the header's first
+edge; the correlator's dump waits while the shadow is still full, with the
+sequencer holding the next slot's check meanwhile; and ``prp_config`` holds
+each slot from the staging of an occasion to the loops' end of it, for the
+reset flag's condition only. The patch's bench rounds and the two probes
+fail on release 1.4's sources and pass on the fifth patch's at 1.0 and
+0.909 ns (run records "Fifth RTL patch: result back-pressure and the held slot" and "Probes judged by release 1.6's rule").
+
+The patch is larger than the plan's estimate: 355 registers (the token copy
+91, the sampled record 97, the records' symbol numbers 128, dropped bits 9,
+held state 26, dump wait 4) and about 1,480 gates, since every entry of the
+token store takes a new write condition and the copy needs its own slot
+select. Both ECOs went through the ECO stage of releases 1.1 to 1.5,
+extended where this size showed its gaps (run record "Release 1.6: the
+fifth patch as functional ECOs of both products"): the repair sees the new
+nets' wire, new gates are placed by their own registers and not by a bank's
+enable, new sinks are spread over their tree's leaves, the hold repair also
+covers start registers on those leaves, the electrical check sees the
+scan-enable nets, and a routing violation stops the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz (``make eco4``)
+     - 1.1 GHz (``make grade-eco2``)
+   * - cells added, of them gates and registers of the patch
+     - 2,041 (1,482 and 355)
+     - 2,145 (1,484 and 355)
+   * - gates removed; start cells moved or resized
+     - 506; none
+     - 507; none
+   * - nets routed again
+     - 4,258
+     - 4,268
+   * - scan chains
+     - eight of 1,691 flops
+     - eight of 1,691 flops
+
+Ports, pins, pin order, outline and the placement and clock tree cells of
+the start are kept. Firmware takes bit 6 of the flags as report dropped,
+reads the overrun flag of a packet as covering its own stamps too, and keeps
+the result fabric within its duty (Doubs-PRP interface, section Result
+packets).
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+The 1.1 GHz level (``doubs_prp_1g1_eco2``) gives **SIGNOFF PASS** in its
+record run: 30 checks pass, among them the frozen check against release
+1.5's routed DEF, the goals on cells added (2,137), removed (515), moved
+and resized (none) and nets routed again (4,243), timing at 909 ps at SS and
+FF in both modes (setup +14.6 ps at SS, hold +4.2 ps at FF in the shift
+mode), the gate simulations of both netlists from every start, equivalence,
+the mutation bar (26 of 30, 19 of 20 in control logic), the four planted
+faults, DRC, LVS, and power and drop at SS (69.69 mW, 2.03%). Every own
+check passes: the idle share is 14.5% at SS, SLVT 1.1%, and the worst
+crossing skew 67.9 ps at SS.
+
+The 1.0 GHz level (``doubs_prp_eco4``) is **not signed off**. Its record run
+passes 29 checks (setup +33.7 ps at SS, hold +11.2 ps at FF, frozen against
+release 1.4's DEF with 2,001 cells added and 506 removed, mutants 26 of 30
+and 19 of 20, the four planted faults, drop 1.85% at SS), but the
+equivalence check leaves the next states of 21 registers of the resampler's
+Farrow multipliers undecided, in three runs. The patch does not touch the
+resampler, and the netlist's proof against the patched RTL passes; the
+resynthesis of the patched RTL built those multipliers differently from
+release 1.4's, and the proof at the command's conflict limit does not
+close between the two structures. Every own check passes (idle share 14.6%
+at SS, SLVT 4.9%, worst crossing skew 50.8 ps). The 1.0 GHz product stays
+on release 1.4 until that proof closes.
+
 
 Release 1.5
 -----------
@@ -56,7 +157,8 @@ Known faults of releases 1.4 and 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two probes run after the sign-off of both releases fail on their RTL, which
-is the same. Neither is fixed in release 1.5, whose RTL is release 1.4's.
+is the same. Neither is fixed in release 1.5, whose RTL is release 1.4's;
+release 1.6 fixes both.
 
 * Sustained back-pressure. When the result stream falls about a report
   period behind, a newer period's token replaces a slot's token that was not

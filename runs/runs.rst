@@ -229,3 +229,25 @@ wires are estimated from placement.
      - 0
      - as runs 8, 12, 14 and 16
      - `Release 1.5: functional ECO of the 1.1 GHz grade for the reset flag and the repeated report <s18_release_1_5.rst>`_
+   * - 18 (release 1.6, 1.0 GHz ECO)
+     - 8b6e73b (configurations; flow of 45d0cac)
+     - functional ECO of the fifth patch on release 1.4's routed database, with the stage's new placement, repair, sink spread and leaf hold rules, named buffers from the post-route check, and a sign-off with the record row
+     - 32
+     - +33.7 (SS)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 9,840.4
+     - `Release 1.6: the fifth patch as functional ECOs of both products <s22_release_1_6.rst>`_
+   * - 19 (release 1.6, 1.1 GHz ECO)
+     - 8b6e73b (configurations; flow of 45d0cac)
+     - the same on release 1.5's routed database at 909 ps
+     - 32
+     - +14.6 (SS, 909 ps)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 9,904.7
+     - `Release 1.6: the fifth patch as functional ECOs of both products <s22_release_1_6.rst>`_

@@ -1,0 +1,312 @@
+Release 1.6: the fifth patch as functional ECOs of both products
+================================================================
+
+Release 1.6 takes the fifth patch (``eco/result_stream.patch``, run record
+"Fifth RTL patch: result back-pressure and the held slot") into both products: level ``doubs_prp_eco4`` on release
+1.4's routed database at 1.0 ns (``make eco4``) and level
+``doubs_prp_1g1_eco2`` on release 1.5's at 909 ps (``make grade-eco2``). Both
+use the ECO stage of releases 1.1 to 1.5. The patch is much larger than the
+earlier ones, and the stage needed several changes before both layouts
+closed.
+This record gives the trial layouts in order, their failures and the fixes.
+
+Size of the change
+------------------
+
+The comparison of the patched RTL's synthesis with the start's routed
+netlist gives, for both products, 355 new registers and about 1,480 gates,
+against 3 registers and about 105 gates for releases 1.4 and 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - registers
+     - why the gates are many
+   * - token copy for the packet in progress (``prp_report``)
+     - 91
+     - an 8-to-1 slot select for each of the 91 bits
+   * - token store's write condition (``prp_report``)
+     - none
+     - every one of the 728 store bits takes a new input gate, since the
+       write no longer waits for the header in progress; the comparison
+       replaces each bit's gate rather than the eight enable nets behind
+       them, because the start's enables sit behind repair buffers
+   * - sampled record: stamps, wait count, symbol (``prp_report``)
+     - 97
+     - a 16-bit compare
+   * - records' symbol numbers (``prp_sequencer``)
+     - 128
+     - write and read selects for eight slots
+   * - dropped bits (``prp_report``)
+     - 9
+     -
+   * - held occasions (``prp_config``)
+     - 26
+     - two-bit counts and the staging edge
+   * - dump wait (``prp_correlator``)
+     - 4
+     -
+
+Trial layouts
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - product
+     - patch and stage
+     - result
+     - cause and fix
+   * - 1
+     - 1.0 GHz
+     - first cut, guard in ``ST_LOAD``
+     - 1,608 gates and 322 registers added; slew misses at 3 nets; setup
+       -8.4 ps at SS (``sw_phase[0]`` to the derotator)
+     - the guard changed the enable of the 192 ``sw_*`` registers, so their
+       input gates were replaced and loaded their outputs; the guard now
+       waits ahead of the slot check
+   * - 2
+     - both
+     - guard moved
+     - 1.0 GHz: the electrical check stopped on one new net; 1.1 GHz: new
+       gates swapped to RVT XOR and XNOR cells, which the grade bars (no
+       fast-corner arcs), and the stage stopped
+     - a new gate keeps synthesis's flavour where the RVT cell is a
+       don't-use cell
+   * - 3
+     - both
+     - 1.0 GHz with a buffer on that net
+     - 1.0 GHz: setup -3.9 ps at SS; 1.1 GHz: setup -21.3 ps at SS from
+       ``record_sym`` (core) through the compare to ``next_data[42]``
+       (div4) across the 909 ps crossing, and the third repair step
+       stopped on a Tcl error (``getDoNotTouch``)
+     - the report samples the record one edge ahead of beat 0 (97
+       registers instead of 64), and the step reads ``isDoNotTouch``
+   * - 4 to 6
+     - both
+     - record sampled, named buffers
+     - the post-route electrical check stopped on 1 to 11 pins a run (new
+       nets at 320 to 358 ps, and the loops' nets ``u_loops._2967_`` and
+       ``u_loops._2978_`` at up to 315 ps by coupling); each named buffer
+       on a new net moved the miss to another
+     - the repair ran on global-route parasitics, in which the new nets,
+       not yet routed, have no wire
+   * - 7
+     - both
+     - repair on placement parasitics, 10% inside the limits
+     - 1.0 GHz: electrical clear, but 4,149 routing violations left in a
+       20 x 20 um area of the report, which the stage did not stop on (LVS
+       of a record run: 97 shorts, 2 opens); 1.1 GHz: setup -58 ps after
+       323 resizes
+     - the grade keeps global-route parasitics; see run 9 for the hot spot
+   * - 8
+     - 1.1 GHz
+     - global-route parasitics, buffers on two new nets
+     - the stage stopped: ``ECO_REPAIR_PARASITICS`` set empty gave an empty
+       estimate option
+     - an empty value means the default
+   * - 9
+     - 1.0 GHz
+     - mean place without nets of more than 16 pins
+     - setup +24.7 ps, hold +9.5 ps, electrical clear, no routing
+       violation
+     - record run 1: all passed up to coverage but equiv, where 21
+       registers of the resampler's Farrow multiplier (logic the patch does
+       not touch) were left undecided with four other runs on the machine
+   * - 10
+     - 1.1 GHz
+     - as run 8
+     - setup +7.2 ps, hold +4.9 ps, electrical clear in the flow
+     - record run 1: electrical failed on 54 scan-enable pins (up to 537 ps
+       on ``net1780`` behind an INVx2, 46 of its 53 loads new). The flow's
+       check read the functional constraints, where ``scan_en`` is held by
+       case analysis, so its nets had no slew; the check now takes the case
+       analysis off ``scan_en`` and ``test_mode``, and four scan-enable nets
+       take named buffers
+   * - 11
+     - 1.1 GHz
+     - scan-enable buffers
+     - record run 2: hold -0.08 ps in the shift mode at FF from
+       ``res_tready`` to ``u_report.res_packet_open`` (a start path)
+     - the new sinks load a leaf and delay its edge; the hold repair now
+       also takes the data pins of start registers on those leaves (5
+       buffers)
+   * - 12
+     - 1.1 GHz
+     - hold on leaf peers
+     - own check of the clock trees failed: div4 skew 81.7 ps and crossing
+       skew 104.1 ps at SS, div4 insertion 336.4 ps
+     - up to 84 new sinks had joined one leaf of 29 (the nearest peer's);
+       new sinks now fill the nearest leaf only up to the size of the
+       tree's largest start leaf, and then the leaf with the fewest new
+       sinks
+   * - 13, 14
+     - both
+     - sinks spread
+     - 1.0 GHz: two scan-enable nets within the margin; 1.1 GHz: 1,259
+       routing violations in the report area, then, with the placement
+       fanout limit, one scan-enable net (``net1739``)
+     - named buffers on those nets; the grade takes the placement fanout
+       limit too
+   * - 15
+     - both
+     - spread as in runs 13 and 14
+     - record runs: clock-pin slew at TT 80.3 ps on 14 sinks (1.0 GHz) and
+       60.3 ps on one (1.1 GHz), against the command's 60 ps (ASAP7)
+     - a spread sink could join a leaf whose sinks lay far away; the spread
+       now keeps to leaves with a peer within 15 um
+   * - 16
+     - both
+     - spread within 15 um
+     - 1.0 GHz: one more scan-enable net (``net1927``), named buffer
+     - the final layouts below
+   * - 17
+     - both
+     - final
+     - every figure below
+     - record runs 3 of both levels
+
+The hot spot of run 7 came from the stage's placement of new gates at the
+mean place of every pin they connect to. A store bit's input gate connects
+to its slot's write enable, which has 91 loads, so the 728 gates and the
+copy's select piled up in the middle of the store: in that area 740 new
+report gates sat on top of 1,300 start cells. With nets of more than 16
+pins left out of the mean (``ECO_PLACE_FANOUT_LIMIT``), each gate lands by
+its own register, where the gate that it replaces was taken out.
+
+The stage now also stops when the detailed route leaves a violation, after
+writing the database and reports. It had let run 7 through to the sign-off,
+where LVS found the shorts.
+
+The changes of the stage act only through variables that release 1.6 sets
+(``ECO_REPAIR_PARASITICS``, ``ECO_PLACE_FANOUT_LIMIT``,
+``ECO_HOLD_LEAF_PEERS``, ``ECO_LEAF_SINKS``) or in cases that releases 1.1
+to 1.5 never reach (a don't-use cell in ``ECO_NEW_CELL_VT``'s flavour, the
+third repair step, a routing violation), except the electrical check's case
+analysis, which release 1.5's stage runs and passes.
+
+The two layouts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz (``doubs_prp_eco4``)
+     - 1.1 GHz (``doubs_prp_1g1_eco2``)
+   * - gates and registers of the patch
+     - 1,482 and 355
+     - 1,484 and 355
+   * - scan hop buffers
+     - 111
+     - 143
+   * - repair buffers
+     - 48
+     - 148
+   * - named buffers
+     - 5 (``u_loops._2967_``, ``u_loops._2978_``, ``net1866``,
+       ``net1858``, ``net1927``)
+     - 7 (``eco16_net_1257``, ``eco16_net_1370``, ``net1780``,
+       ``net1782``, ``net1774``, ``net1758``, ``net1739``)
+   * - cells added (frozen check's figure)
+     - 2,001
+     - 2,137
+   * - gates removed
+     - 506
+     - 515
+   * - start cells moved or resized
+     - 0
+     - 0
+   * - nets routed again (of them taken up by the stage)
+     - 4,178 (3,272)
+     - 4,243 (3,309)
+   * - setup repair; hold buffers
+     - none needed (+13.7 ps after the edits); none
+     - none needed (+4.8 ps after the edits); none
+   * - worst setup at SS, flow (change's paths)
+     - +24.72 ps (+43.94)
+     - +10.09 ps (+34.35)
+   * - worst hold at FF, flow, func and shift
+     - +11.71 and +11.71 ps
+     - +11.07 and +8.77 ps
+   * - new sinks: leaves used, most on one leaf
+     - 51, 12
+     - 45, 20
+   * - scan chains
+     - eight of 1,691 flops
+     - eight of 1,691 flops
+   * - electrical check at SS and FF, 10 ps and 5% margins
+     - clear
+     - clear
+   * - routing violations
+     - 0
+     - 0
+
+Sign-off
+--------
+
+``signoff run signoff/doubs_prp_1g1_eco2.toml --record`` on the final
+layout (commit 45d0cac's flow with the configuration of commit 8b6e73b)::
+
+    SIGNOFF PASS doubs_prp_1g1_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup +14.6 ps at SS and hold +4.2 ps at FF in the shift mode (+10.2 ps in
+the functional mode), port skew 10.5 ps, mutants 26 of 30 and 19 of 20 in
+control logic, faults 4 of 4, power 69.69 mW and drop 2.03% (12.8 mV) at SS,
+62,032 placed cells.
+
+``signoff run signoff/doubs_prp_eco4.toml --record`` on the final layout::
+
+    ERROR equiv        5 of 6 items passed, 1456 s
+            error registers: 21 of 13531 registers' next states are undecided: u_resampler.farrow[0].c3_4[10], ...
+    SIGNOFF FAIL doubs_prp_eco4 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, record
+
+Every other check passes: setup +33.7 ps at SS, hold +11.2 ps at FF in both
+modes, port skew 10.6 ps, clock-pin slew 35.6 ps at TT, mutants 26 of 30 and
+19 of 20, faults 4 of 4, drop 1.85% (11.6 mV) at SS, 61,654 placed cells.
+The first record run on the layout of run 9 left the same 21 registers
+undecided, and a run of the check alone with patience 6 as well (1,223 s),
+so the miss is deterministic: the abc proof runs with a conflict limit. The
+resampler is release 1.4's logic in the ECO netlist, while the patched
+RTL's resynthesis has 6,316 resampler cells against 6,271 in release 1.4's,
+so the proof must match two structures of the Farrow multiplier. The
+``rtl`` item (netlist against the patched RTL, with random runs where
+undecided) passed, and the stage's own proof of the patched start against
+the new netlist passed. The row stands in ``signoff/pending``.
+
+Own checks on both databases at their periods (``make eco4-check`` and
+``make grade-eco2-check`` for each of the nine): all pass. Idle share at SS
+14.6% (3.32 of 22.76 mW) and 14.5% (3.45 of 23.77 mW); SLVT 4.9% and 1.1%;
+worst crossing skew at SS 50.8 and 67.9 ps. The probes' netlist subsets on
+both routed netlists pass: back-pressure 51 and 50 runs, held slot 351 and
+378 witnesses, reset and report 381 and 390 points.
+
+What was not done
+-----------------
+
+* The ECO's comparison replaces each store bit's input gate, not the eight
+  write-enable nets behind them (the start's enables sit behind repair
+  buffers, and the rectification does not look through them). A smaller
+  patch would need that search.
+* The grade keeps global-route parasitics for its repair, since placement
+  parasitics made its timing repair resize 323 cells and miss setup by
+  58 ps.
+* The twelve named buffers were found one layout at a time by the
+  post-route electrical check. Five of them sit on scan-enable nets that
+  the new registers join through their clock peers; the stage has no rule
+  of its own for a scan-enable net's load, and a change of the sinks'
+  leaves moves the load to other nets. Some of the earlier named nets may
+  no longer need their buffer in the final layouts; we did not run the
+  final layouts without them.
+* The comparison of the new netlist with the start is not the same from
+  run to run under load (the grade's patch came out at 1,473 or 1,484 gates
+  and 507 or 515 removed in different runs, each proved equal to the new
+  netlist), so a rebuild may give another valid patch than the signed one.
+  The final layouts were each built once with the final scripts; the
+  1.0 GHz layout of run 10 was rebuilt byte for byte in a folder of its
+  own, the final ones were not.
+* The stage's changes were made in the order above, and releases 1.1, 1.2,
+  1.4 and 1.5 were rebuilt byte for byte after the change of run 11; the
+  spread's radius came after that rebuild.
