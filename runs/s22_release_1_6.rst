@@ -308,5 +308,7 @@ What was not done
   1.0 GHz layout of run 10 was rebuilt byte for byte in a folder of its
   own, the final ones were not.
 * The stage's changes were made in the order above, and releases 1.1, 1.2,
-  1.4 and 1.5 were rebuilt byte for byte after the change of run 11; the
-  spread's radius came after that rebuild.
+  1.4 and 1.5 were rebuilt byte for byte (DEFs and databases) after the
+  change of run 12; the spread's radius (run 15) came after that rebuild
+  and acts only where release 1.6 sets it, so those four were not built
+  again with it.

@@ -66,7 +66,8 @@ repeated report"): it built release 1.0 from the RTL frozen at commit
 folder, signed the six releases and ran every own check on each, in 3 h
 36 min. The six routed DEFs (1.0 2e127181, 1.1 86e9201b, 1.2 da8705d5, 1.3
 6cba0fb9, 1.4 ca6dfbf6, 1.5 fc0f9b07) were built again byte for byte in our
-working build after the ECO stage's changes for release 1.6. Release 1.6's
+working build after the ECO stage's changes for release 1.6, all but the
+last (the spread's radius, which acts only where release 1.6 sets it). Release 1.6's
 figures come from its two record runs of the sign-off command on commit
 8b6e73b (configurations; flow of 45d0cac) and from the own checks on the same databases in our working
 build (run record "Release 1.6: the fifth patch as functional ECOs of both
