@@ -6,7 +6,7 @@ export SIMULATOR
 
 define run_synthesis
 	SYNTH_DIR=$(RESULTS_DIR) SYNTH_REPORTS=$(REPORTS_DIR) \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE="$(SYNTH_LIKE)" \
 	$(SYNTHESIS_TOOL) tools/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
 endef

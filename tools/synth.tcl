@@ -48,8 +48,18 @@ read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 set_timing_derate -late 1.10
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -stages $results/1_synth_stages
+# A functional ECO's resynthesis may name SYNTH_LIKE, the operator choices of
+# the synthesis whose cells its start's layout holds: the units that the
+# patch leaves are then built as they were, so that the proof of the ECO's
+# netlist against this one meets one structure of each multiplier.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    lappend like_options -like $::env(SYNTH_LIKE)
+}
+synthesize -stages $results/1_synth_stages {*}$like_options
 write_netlist -flat -paths $results/1_synth.v
+# How the operators were built, for a later resynthesis's SYNTH_LIKE.
+report_choices > $results/synth_choices.txt
 
 # REPORTS
 report_design_area > $reports/synth_area.rpt
