@@ -463,6 +463,16 @@ GECO.period    := $(GRADE_PERIOD_PS)
 GECO.variables  = $(call grade_eco_variables,GECO,eco15)
 GECO_PICTURE_MARK ?= eco15_* u_config.held_q* u_sequencer.dump_due* u_sequencer.lost_dump*
 
+# The operator choices of release 1.0's synthesis, whose units that no patch
+# touched (the resampler's multipliers among them) are still the cells of the
+# 1.0 GHz line's layouts. Release 1.6's resynthesis builds as they say, so
+# that the sign-off's proof of the ECO netlist against it meets the same
+# structure: a free resynthesis built the resampler's Farrow multipliers
+# otherwise (6,316 cells against 6,111), and 21 of their registers stayed
+# undecided.
+MAIN_CHOICES := $(RESULTS_DIR)/synth_choices.txt
+$(MAIN_CHOICES): $(NETLIST)
+
 # Release 1.6 at 1.0 GHz: release 1.4's patches and the result-stream patch
 # on release 1.4's database. Release 1.4's port buffer is in that database
 # already.
@@ -477,7 +487,7 @@ ECO4.variables  = ECO_START_DB=$(ECO4.start) ECO_PREFIX=eco16 $(call release_rtl
                   ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
                   ECO_NET_BUFFERS="$(ECO4_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
                   ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 \
-                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 CONFIG=$(ECO4_CONFIG)
+                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 SYNTH_LIKE=$(MAIN_CHOICES) CONFIG=$(ECO4_CONFIG)
 ECO4_PICTURE_MARK ?= eco16_*
 
 # Release 1.6 at 1.1 GHz: the same five patches on release 1.5's database
