@@ -106,16 +106,16 @@ doubs_prp_eco3,timed_endpoints,55098
 doubs_prp_eco3,wire_length_um,355264
 doubs_prp_eco4,bench_switch_cycles,9
 doubs_prp_eco4,bench_symbol_cycles,8264
-doubs_prp_eco4,cell_area_um2,9840.38
+doubs_prp_eco4,cell_area_um2,9839.63
 doubs_prp_eco4,core_area_um2,34410.7
 doubs_prp_eco4,die_area_um2,36065.1
 doubs_prp_eco4,excepted_endpoints,12
 doubs_prp_eco4,exceptions,8
-doubs_prp_eco4,hold_slack_ns,0.011161
+doubs_prp_eco4,hold_slack_ns,0.009164
 doubs_prp_eco4,max_delays_ns,1
 doubs_prp_eco4,period_ns,1
-doubs_prp_eco4,power_mw,64.5808
-doubs_prp_eco4,setup_slack_ns,0.033655
-doubs_prp_eco4,synth_cells,56142
+doubs_prp_eco4,power_mw,64.5823
+doubs_prp_eco4,setup_slack_ns,0.033641
+doubs_prp_eco4,synth_cells,56340
 doubs_prp_eco4,timed_endpoints,56518
-doubs_prp_eco4,wire_length_um,378396
+doubs_prp_eco4,wire_length_um,379150
