@@ -510,17 +510,56 @@ grade-eco2-views`` write the hand-off sets into
 ``build/doubs_prp_eco4/views/`` and ``build/doubs_prp_1g1_eco2/views/``,
 with the same file names.
 
-The views of release 1.6 were not built in the session that made its
-databases, so their files are not compared here with release 1.4's and
-1.5's. What the top level sees is known from the databases: the LEF's
-outline, pins and pin order are kept (the sign-off command's frozen check
-against each start), each block has 355 more registers, the eight scan
-chains hold 1,691 flops each (a test program written for release 1.4 or 1.5
-must be generated again), and the clock insertion delay at SS is at most
-270.8, 261.5 and 268.5 ps (core, div2, div4) at 1.0 GHz and 281.5, 291.4 and
-300.0 ps in the 1.1 GHz product, so the median-latency reference registers
-of the hand-off constraints move and the constraints must be read as
-written again.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against releases 1.4 (1.0 GHz) and 1.5 (1.1 GHz)
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte, in both products.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - The same periods and port budgets. The new sinks moved the
+       median-latency reference registers. At 1.0 GHz div2 refers to
+       ``u_accum.lane_q[24]`` at 253.8 ps (SS), div4 to
+       ``u_config.entry_q[27]`` at 254.1 ps, ``clk_core`` to
+       ``u_ring.window3[97]`` at 248.2 ps and the shift mode to
+       ``u_loops.corr_d[39]`` at 255.6 ps. At 1.1 GHz div2 refers to
+       ``u_accum.bank_address0[0]`` at 275.7 ps, div4 to
+       ``u_report.next_data[1]`` at 278.4 ps, ``clk_core`` to
+       ``u_correlator.g_lane[4].u_lane.acc_q[17]`` at 267.4 ps and the
+       shift mode to ``u_ring.buffer_data0[68]`` at 401.6 ps. The top
+       level reads the new files as they are.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - 1,995 and 2,137 cells added (355 registers each, the rest gates
+       and buffers), 506 and 515 gates removed, no start cell moved or
+       resized, and 4,247 and 4,243 nets routed again. The new registers
+       are scan flops on existing leaf nets.
+   * - scan order
+     - Every chain now holds 1,691 flops. The ECOs' register reports
+       (``reports/eco_registers.rpt`` of each build) give each new flop's
+       chain, place and neighbours. A test program written for release
+       1.4 or 1.5 must be generated again.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO databases.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again, one corner a session, with the same pins. The area
+       grows to 19,612.7 um2 at 1.0 GHz (release 1.4: 19,379.3) and
+       19,677.8 um2 at 1.1 GHz (release 1.5: 19,431.8). The top-level
+       check of one path of each port group passes at both corners with
+       the new views (worst hold at FF +4.3 ps on ``res_tready`` at
+       1.0 GHz, +4.8 ps on ``cfg_tdata[3]`` at 1.1 GHz).
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO databases. The worst crossing skew at SS
+       is 51.6 ps at 1.0 GHz and 67.9 ps at 1.1 GHz, and the clock
+       insertion delay at SS at most 270.8, 261.8 and 269.4 ps (core,
+       div2, div4) and 281.5, 291.4 and 300.0 ps.
+
+The views were built by ``make eco4-views`` on the 1.0 GHz layout of
+commit 37d426f and by ``make grade-eco2-views`` on the 1.1 GHz layout of
+commit 8b6e73b, and compared file by file with those of releases 1.4 and
+1.5 in the same build.
 
 The top level takes release 1.6 by replacing the netlist, GDS, SPEF,
 Liberty and both constraint files of the block, and the scan test program

@@ -67,14 +67,14 @@ scan-enable nets, and a routing violation stops the stage.
      - 1.0 GHz (``make eco4``)
      - 1.1 GHz (``make grade-eco2``)
    * - cells added, of them gates and registers of the patch
-     - 2,041 (1,482 and 355)
-     - 2,145 (1,484 and 355)
+     - 1,995 (1,477 and 355)
+     - 2,137 (1,484 and 355)
    * - gates removed; start cells moved or resized
      - 506; none
-     - 507; none
+     - 515; none
    * - nets routed again
-     - 4,258
-     - 4,268
+     - 4,247
+     - 4,243
    * - scan chains
      - eight of 1,691 flops
      - eight of 1,691 flops
@@ -99,18 +99,25 @@ faults, DRC, LVS, and power and drop at SS (69.69 mW, 2.03%). Every own
 check passes: the idle share is 14.5% at SS, SLVT 1.1%, and the worst
 crossing skew 67.9 ps at SS.
 
-The 1.0 GHz level (``doubs_prp_eco4``) is **not signed off**. Its record run
-passes 29 checks (setup +33.7 ps at SS, hold +11.2 ps at FF, frozen against
-release 1.4's DEF with 2,001 cells added and 506 removed, mutants 26 of 30
-and 19 of 20, the four planted faults, drop 1.85% at SS), but the
-equivalence check leaves the next states of 21 registers of the resampler's
-Farrow multipliers undecided, in three runs. The patch does not touch the
-resampler, and the netlist's proof against the patched RTL passes; the
-resynthesis of the patched RTL built those multipliers differently from
-release 1.4's, and the proof at the command's conflict limit does not
-close between the two structures. Every own check passes (idle share 14.6%
-at SS, SLVT 4.9%, worst crossing skew 50.8 ps). The 1.0 GHz product stays
-on release 1.4 until that proof closes.
+The 1.0 GHz level (``doubs_prp_eco4``) gives **SIGNOFF PASS** in its record
+run: 30 checks pass, with setup +33.6 ps at SS, hold +9.2 ps at FF in both
+modes, the frozen check against release 1.4's DEF (1,995 cells added, 506
+removed, none moved or resized, 4,247 nets routed again), equivalence of
+every register with the resynthesis, the mutation bar (26 of 30, 19 of 20
+in control logic), the four planted faults, and power and drop at SS
+(64.58 mW, 1.85%). Every own check passes (idle share 14.6% at SS, SLVT
+4.9%, worst crossing skew 51.6 ps). An earlier layout of this level left
+21 registers of the resampler's Farrow multipliers undecided in the
+equivalence check: a free resynthesis of the patched RTL builds those
+multipliers, which the patch does not touch, otherwise than the cells of
+the start's layout. The level's resynthesis now builds its operators as
+release 1.0's synthesis did, and the ECO was made again from it.
+
+On both levels control mutant 90 survives in the fifth patch's lines (slot
+7's occasion count falls back one edge after each increment). The count
+feeds only the reset flag's condition, and no bench round resets a domain
+while slot 7 alone holds the count. It is listed among the open points of
+the project's README.
 
 
 Release 1.5

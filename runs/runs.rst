@@ -230,15 +230,15 @@ wires are estimated from placement.
      - as runs 8, 12, 14 and 16
      - `Release 1.5: functional ECO of the 1.1 GHz grade for the reset flag and the repeated report <s18_release_1_5.rst>`_
    * - 18 (release 1.6, 1.0 GHz ECO)
-     - 8b6e73b (configurations; flow of 45d0cac)
-     - functional ECO of the fifth patch on release 1.4's routed database, with the stage's new placement, repair, sink spread and leaf hold rules, named buffers from the post-route check, and a sign-off with the record row
+     - 37d426f
+     - functional ECO of the fifth patch on release 1.4's routed database, with the stage's new placement, repair, sink spread and leaf hold rules, named buffers from the post-route check, the resynthesis built as release 1.0's, and a sign-off with the record row
      - 32
-     - +33.7 (SS)
+     - +33.6 (SS)
      - 0
-     - +11.2 (FF)
+     - +9.2 (FF)
      - 0
      - 0
-     - 9,840.4
+     - 9,839.6
      - `Release 1.6: the fifth patch as functional ECOs of both products <s22_release_1_6.rst>`_
    * - 19 (release 1.6, 1.1 GHz ECO)
      - 8b6e73b (configurations; flow of 45d0cac)

@@ -167,6 +167,11 @@ Trial layouts
      - final
      - every figure below
      - record runs 3 of both levels
+   * - 18
+     - 1.0 GHz
+     - resynthesis built as release 1.0's
+     - sign-off ``equiv`` proves every register
+     - record run 4 of the 1.0 GHz level; section Run 18
 
 The hot spot of run 7 came from the stage's placement of new gates at the
 mean place of every pin they connect to. A store bit's input gate connects
@@ -189,6 +194,9 @@ analysis, which release 1.5's stage runs and passes.
 
 The two layouts
 ---------------
+
+The 1.0 GHz column is run 17's layout, which run 18 below replaced
+(section Run 18 gives its figures beside these).
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +282,8 @@ RTL's resynthesis has 6,316 resampler cells against 6,271 in release 1.4's,
 so the proof must match two structures of the Farrow multiplier. The
 ``rtl`` item (netlist against the patched RTL, with random runs where
 undecided) passed, and the stage's own proof of the patched start against
-the new netlist passed. The row stands in ``signoff/pending``.
+the new netlist passed. The row stood in ``signoff/pending`` until run 18
+below.
 
 Own checks on both databases at their periods (``make eco4-check`` and
 ``make grade-eco2-check`` for each of the nine): all pass. Idle share at SS
@@ -282,6 +291,89 @@ Own checks on both databases at their periods (``make eco4-check`` and
 worst crossing skew at SS 50.8 and 67.9 ps. The probes' netlist subsets on
 both routed netlists pass: back-pressure 51 and 50 runs, held slot 351 and
 378 witnesses, reset and report 381 and 390 points.
+
+Run 18: the resynthesis built as release 1.0's
+----------------------------------------------
+
+The 21 undecided registers lie in logic that no patch touches. Each
+resynthesis draws the cells of every unit anew when any part of the text
+changes, so the resampler came out at 6,111 cells in release 1.0's
+synthesis, 6,117 in release 1.2's, 6,271 in release 1.4's and 6,316 in
+release 1.6's, while the 1.0 GHz layouts still hold release 1.0's cells.
+The earlier proofs of the same kind closed; this one met the conflict limit.
+
+The synthesis script now writes the operator choices of every run
+(``results/synth_choices.txt``), and a resynthesis that names
+``SYNTH_LIKE`` builds its operators as that file says where they are the
+same. Release 1.6 at 1.0 GHz names release 1.0's file, whose units are the
+cells of its start's layout::
+
+    Note: [FLOW-063] 268 of 274 operators are built as the file of -like tells
+
+The eight synthesized netlists without ``SYNTH_LIKE`` are byte for byte
+those before. The ECO stage then ran again on release 1.4's routed
+database with every other setting unchanged. The patch is nearly the same,
+and the same 506 gates are removed, so the frozen check's ``except`` list
+(``scripts/frozen_except.py``) came out identical. The goals now hold the
+new figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 1.0 GHz
+     - run 17
+     - run 18
+   * - resampler cells in the resynthesis
+     - 6,316
+     - 6,183
+   * - gates and registers of the patch
+     - 1,482 and 355
+     - 1,477 and 355
+   * - scan hop, repair and named buffers
+     - 111, 48, 5
+     - 107, 51, 5
+   * - cells added, removed
+     - 2,001, 506
+     - 1,995, 506
+   * - nets routed again (taken up by the stage)
+     - 4,178 (3,272)
+     - 4,247 (3,262)
+   * - worst setup at SS, flow (change's paths)
+     - +24.72 ps (+43.94)
+     - +24.70 ps (+45.58)
+   * - worst hold at FF, flow, func and shift
+     - +11.71 and +11.71 ps
+     - +10.24 and +10.24 ps
+   * - new sinks: leaves used, most on one leaf
+     - 51, 12
+     - 51, 13
+   * - electrical check at SS and FF; routing violations
+     - clear; 0
+     - clear; 0
+   * - sign-off ``equiv``
+     - 21 registers undecided (1,456 s)
+     - 6 of 6 items (187 s; 34 s alone)
+
+``signoff run signoff/doubs_prp_eco4.toml --record`` on commit 37d426f, in
+66 min at four jobs beside the own checks and the probes (largest process
+10.0 GB)::
+
+    PASS  equiv        6 of 6 items passed, 187 s
+    PASS  frozen       7 of 7 items passed, 104 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS doubs_prp_eco4: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup +33.6 ps at SS, hold +9.2 ps at FF in both modes, port skew 10.7 ps,
+clock-pin slew 34.9 ps at TT, mutants 26 of 30 and 19 of 20, faults 4 of 4,
+power 64.58 mW and drop 1.85% (11.6 mV) at SS, 61,648 placed cells. The
+own checks all pass on the new database (idle share 14.6% at SS, 3.32 of
+22.76 mW; SLVT 4.9%; worst crossing skew 51.6 ps at SS), and the three
+probes' netlist subsets pass on its routed netlist (back-pressure 51 runs,
+held slot 351 witnesses, reset and report 381 points). The pending row
+``doubs_prp_eco4:equiv`` is gone.
+
+The 1.1 GHz level proved without this and keeps its free resynthesis; its
+layout and record row are those of run 17.
 
 What was not done
 -----------------

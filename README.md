@@ -14,13 +14,13 @@ This is **release 1.6**: one RTL for both products again, with a fifth
 patch for result back-pressure and the held slot, taken by two functional
 ECOs: level `doubs_prp_eco4` (1.0 GHz product) on release 1.4's routed
 database and level `doubs_prp_1g1_eco2` (1.1 GHz product) on release 1.5's,
-on the same die, pins and pin order. The 1.1 GHz
-level gives **SIGNOFF PASS** in its record run, with every own check
-passing. The 1.0 GHz level is **not signed off**: its record run passes
-every check but the equivalence proof, which leaves 21 registers of the
-resampler's multipliers (logic the patch does not touch) undecided, and
-every own check passes. The 1.0 GHz product therefore stays on release 1.4
-until that proof closes.
+on the same die, pins and pin order. Both levels give **SIGNOFF PASS** in
+their record runs, with every own check passing. The 1.0 GHz level's
+resynthesis builds its operators as release 1.0's synthesis did, so that the
+equivalence proof of its ECO netlist meets the structure of the layout's
+cells. No clean `make signoff` of the eight releases has been run yet, and
+one control mutant in the fifth patch's lines survives on both levels
+(section Closed and open).
 
 **Release 1.6** makes the specification and the interface state that the
 result stream never holds back the loops, the banks or the correlation,
@@ -68,10 +68,12 @@ folder, signed the six releases and ran every own check on each, in 3 h
 6cba0fb9, 1.4 ca6dfbf6, 1.5 fc0f9b07) were built again byte for byte in our
 working build after the ECO stage's changes for release 1.6, all but the
 last (the spread's radius, which acts only where release 1.6 sets it). Release 1.6's
-figures come from its two record runs of the sign-off command on commit
-8b6e73b (configurations; flow of 45d0cac) and from the own checks on the same databases in our working
-build (run record "Release 1.6: the fifth patch as functional ECOs of both
-products"); no clean `make signoff` of the eight releases has been run yet.
+figures come from the record runs of the sign-off command, the 1.1 GHz
+level's on commit 8b6e73b (configurations; flow of 45d0cac) and the 1.0 GHz
+level's on commit 37d426f, and from the own checks on the same databases in
+our working build (run record "Release 1.6: the fifth patch as functional
+ECOs of both products"); no clean `make signoff` of the eight releases has
+been run yet.
 SS is 0.63 V and 100 C. The SRAM views are typical only, so figures that
 rest on them are estimates. Releases 1.0 to 1.2, 1.4 and 1.6 at 1.0 GHz are
 timed at 1,000 ps and releases 1.3, 1.5 and 1.6 at 1.1 GHz at 909 ps, with
@@ -79,28 +81,28 @@ the same uncertainty rules (3% of each period) and limits.
 
 | target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | release 1.3 (1.1 GHz grade) |release 1.4 (ECO) | release 1.5 (1.1 GHz, ECO) | release 1.6 (1.0 GHz, ECO) | release 1.6 (1.1 GHz, ECO) | status |
 |---|---|---|---|---|---|---|---|---|---|
-| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps |+33.7 ps | +14.5 ps at 909 ps | +33.7 ps | +14.6 ps at 909 ps | met |
-| hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | +13.0 ps | +13.0 ps | +5.1 ps (FF, shift), +11.5 ps (FF, func) |+13.0 ps (FF, func and shift) | +5.4 ps (FF, shift), +11.3 ps (FF, func) | +11.2 ps (FF, func and shift) | +4.2 ps (FF, shift), +10.2 ps (FF, func) | met |
-| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps |port skew 10.2 ps | port skew 11.6 ps | port skew 10.6 ps | port skew 10.5 ps | met |
+| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps |+33.7 ps | +14.5 ps at 909 ps | +33.6 ps | +14.6 ps at 909 ps | met |
+| hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | +13.0 ps | +13.0 ps | +5.1 ps (FF, shift), +11.5 ps (FF, func) |+13.0 ps (FF, func and shift) | +5.4 ps (FF, shift), +11.3 ps (FF, func) | +9.2 ps (FF, func and shift) | +4.2 ps (FF, shift), +10.2 ps (FF, func) | met |
+| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps |port skew 10.2 ps | port skew 11.6 ps | port skew 10.7 ps | port skew 10.5 ps | met |
 | symbol budget 8,928 core cycles | 8,264 | 8,264 | 8,264 | 8,264 |8,264 | 8,264 | 8,264 | 8,264 | met |
 | satellite switch 24 cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | met |
-| insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | 280.8, 287.6, 280.2 ps | 270.7, 261.1, 267.4 ps | 280.8, 287.8, 280.4 ps | 270.8, 261.5, 268.5 ps | 281.5, 291.4, 300.0 ps | met |
-| skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | 29.5 ps, 49.6 ps | 49.5 ps in a domain with the SRAM pins (22.5 ps between registers), 56.4 ps across (SS) | 29.4 ps, 49.7 ps | 49.5 ps with the SRAM pins, 56.5 ps across (SS) | 28.7 ps between registers (53.1 ps with the SRAM pins), 50.8 ps across (SS) | 49.3 ps in a domain with the SRAM pins (29.2 ps between registers), 67.9 ps across (SS) | met |
+| insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | 280.8, 287.6, 280.2 ps | 270.7, 261.1, 267.4 ps | 280.8, 287.8, 280.4 ps | 270.8, 261.8, 269.4 ps | 281.5, 291.4, 300.0 ps | met |
+| skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | 29.5 ps, 49.6 ps | 49.5 ps in a domain with the SRAM pins (22.5 ps between registers), 56.4 ps across (SS) | 29.4 ps, 49.7 ps | 49.5 ps with the SRAM pins, 56.5 ps across (SS) | 28.8 ps between registers (53.1 ps with the SRAM pins), 51.6 ps across (SS) | 49.3 ps in a domain with the SRAM pins (29.2 ps between registers), 67.9 ps across (SS) | met |
 | idle standard-cell power at most 15% of full load, at SS (typical beside it) | 14.2% (3.19 of 22.45 mW); typical 12.5% | 14.2%; typical 12.5% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | 14.6% (3.32 of 22.76 mW); typical 12.9% | 14.5% (3.45 of 23.77 mW, activity at 909 ps); typical 13.4% | met |
 | SLVT at most 32% of cells | 5.0% | 5.0% | 5.0% | 1.1% | 5.0% | 1.1% | 4.9% | 1.1% | met |
 | 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) |the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | met |
 | pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen), LEF byte for byte release 1.2's |the same pins and order (frozen), LEF byte for byte release 1.2's | the same pins and order (frozen), LEF byte for byte release 1.3's | the same pins and order (frozen) | the same pins and order (frozen) | met |
 | signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | the same | the same | the same |the same | the same | the same | the same | met |
 | static IR drop 3% a rail | 1.50% (10.5 mV) at TT | 1.50% at TT | 1.50% at TT | 1.73% (12.1 mV) at TT, macros at 3.3 and 1.1 mW | 1.50% (10.5 mV) at TT | 2.03% (12.8 mV) at SS; release 1.4 at SS 1.85% (11.6 mV, `make eco3-drop-slow`) | 1.85% (11.6 mV) at SS | 2.03% (12.8 mV) at SS | met |
-| about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | 60,017 | 60,090 | 60,343 (ceiling 104,000) |60,159 | 60,410 | 61,654 | 62,032 | planned size corrected |
+| about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | 60,017 | 60,090 | 60,343 (ceiling 104,000) |60,159 | 60,410 | 61,648 | 62,032 | planned size corrected |
 
 Release 1.6's own targets, from the sign-off command's frozen checks
-against the routed DEFs of releases 1.4 and 1.5: 2,001 and 2,137 cells
-added (1,482 and 1,484 gates and 355 registers of the patch, scan hop,
+against the routed DEFs of releases 1.4 and 1.5: 1,995 and 2,137 cells
+added (1,477 and 1,484 gates and 355 registers of the patch, scan hop,
 repair and named buffers), 506 and 515 gates removed, none moved or
-resized, and 4,178 and 4,243 nets routed again, each at its bound. Ports,
+resized, and 4,247 and 4,243 nets routed again, each at its bound. Ports,
 pins, pin order, outline, placement and the clock trees' cells are
-unchanged; the 355 new sinks of each sit on existing leaf nets, at most 12
+unchanged; the 355 new sinks of each sit on existing leaf nets, at most 13
 and 20 on one leaf. The ECO netlists are proved equal to the patched RTL's
 synthesized netlists register by register and to the patched RTL, the gate
 simulations of both netlists pass from every start, and release 1.4's logic
@@ -166,15 +168,15 @@ release 1.0 stand as recorded: 16 cells added, 11 removed, 65 nets rerouted.
 
 Closed:
 
-* release 1.6 at 1.1 GHz (`doubs_prp_1g1_eco2`) gives SIGNOFF PASS in its
-  record run (30 checks: setup +14.6 ps at SS, hold +4.2 ps at FF in the
-  shift mode, frozen against release 1.5's DEF with 2,137 cells added and
-  515 removed, none moved or resized, mutants 26 of 30 and 19 of 20, the
-  four planted faults, power 69.69 mW and drop 2.03% at SS) and passes
-  every own check; release 1.6 at 1.0 GHz passes every check of its record
-  run but `equiv` (setup +33.7 ps, hold +11.2 ps, 2,001 cells added and 506
-  removed, mutants 26 of 30 and 19 of 20, drop 1.85% at SS) and every own
-  check
+* release 1.6 gives SIGNOFF PASS in the record runs of both levels (30
+  checks each) and passes every own check: at 1.0 GHz (`doubs_prp_eco4`)
+  setup +33.6 ps at SS, hold +9.2 ps at FF, frozen against release 1.4's
+  DEF with 1,995 cells added and 506 removed, none moved or resized, every
+  register proved equal to the resynthesis, power 64.58 mW and drop 1.85%
+  at SS; at 1.1 GHz (`doubs_prp_1g1_eco2`) setup +14.6 ps at SS, hold
+  +4.2 ps at FF in the shift mode, 2,137 cells added and 515 removed, power
+  69.69 mW and drop 2.03% at SS; both with mutants 26 of 30 and 19 of 20
+  and the four planted faults caught
 * releases 1.4 and 1.5 give SIGNOFF PASS in the clean run of commit 5a83ffb
   (30 checks each, the record check comparing each release's 17 figures)
   and pass every own check
@@ -212,14 +214,11 @@ Closed:
 
 Open:
 
-* release 1.6 at 1.0 GHz (`doubs_prp_eco4`) is not signed off: its record
-  run gives every check but `equiv`, where the next states of 21 registers
-  of the resampler's Farrow multipliers stay undecided at the command's
-  conflict limit (three runs, one with patience 6). The patch does not touch
-  the resampler; its logic in the ECO netlist is release 1.4's, while the
-  resynthesis of the patched RTL built the multiplier differently, and the
-  `rtl` item (the netlist against the patched RTL) and the stage's own proof
-  pass (`signoff/pending`, `doubs_prp_eco4:equiv`)
+* control mutant 90 of both release 1.6 levels survives in the fifth
+  patch's own lines: slot 7's occasion count in `prp_config` falls back
+  one div4 edge after each increment. The count feeds only the reset
+  flag's condition, and the bench's held-slot rounds run on slot 0 only.
+  It has no better test yet
 * no clean `make signoff` of the eight releases has been run; the target
   and its phases are written (one release table, three sign-off runs side
   by side), and only its dry runs were compared with the six-release target
@@ -302,7 +301,7 @@ numpy for the model.
 | `make eco2-check CHECK=...` | one own check on release 1.2's database |
 | `make eco3-src`, `make eco3-bench`, `make eco3`, `make eco3-views`, `make eco3-equivalence`, `make eco3-check CHECK=...`, `make eco3-picture` | the same for release 1.4, whose fourth patch is applied after the grade's reset-flag patch and whose ECO starts from release 1.2's routed database; its stage also times the ECO and its start in each mode at each corner and buffers the change's shift-mode hold misses at FF |
 | `make grade-eco-src`, `make grade-eco-bench`, `make grade-eco`, `make grade-eco-views`, `make grade-eco-equivalence`, `make grade-eco-check CHECK=...`, `make grade-eco-picture` | the same for release 1.5: release 1.4's sources with `clk_core` at 0.909 ns, synthesized with the grade's settings and patched into release 1.3's routed database; its stage also repairs hold at FF in both modes and ends with the post-route electrical check (`eco-electrical`, margins `ECO_SLEW_MARGIN_PS` and `ECO_CAP_MARGIN_PCT`, another database by `ECO_CHECK_DB`) |
-| `make eco4-src`, `make eco4-bench`, `make eco4`, `make eco4-views`, `make eco4-equivalence`, `make eco4-check CHECK=...`, `make eco4-picture` | the same for release 1.6 at 1.0 GHz: the fifth patch after release 1.4's four, on release 1.4's routed database; the stage also repairs on placement parasitics, places new gates without nets of more than 16 pins, spreads new sinks over leaves within 15 um and repairs hold on their leaves' registers, and stops on a routing violation |
+| `make eco4-src`, `make eco4-bench`, `make eco4`, `make eco4-views`, `make eco4-equivalence`, `make eco4-check CHECK=...`, `make eco4-picture` | the same for release 1.6 at 1.0 GHz: the fifth patch after release 1.4's four, on release 1.4's routed database; the stage also repairs on placement parasitics, places new gates without nets of more than 16 pins, spreads new sinks over leaves within 15 um and repairs hold on their leaves' registers, and stops on a routing violation; its resynthesis builds the operators as release 1.0's synthesis did (`SYNTH_LIKE`) |
 | `make grade-eco2-src`, `make grade-eco2-bench`, `make grade-eco2`, `make grade-eco2-views`, `make grade-eco2-equivalence`, `make grade-eco2-check CHECK=...`, `make grade-eco2-picture` | the same for release 1.6 at 1.1 GHz, on release 1.5's routed database at 909 ps |
 | `make eco3-drop-slow` | release 1.4's power and drop at SS, from a copy of its configuration |
 | `make eco2-grade-timing`, `make eco2-grade-slvt` | release 1.2's routed database timed with the constraints at 909 ps (`GRADE_PERIOD_PS`), each mode and corner, on the parasitics of its sign-off run; and the same with the failing cones' logic on SLVT in the session |
