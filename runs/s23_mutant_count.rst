@@ -103,6 +103,10 @@ planted mutant give, at both periods::
      - 4 each
      - the same offsets
 
+The script fails where it cannot run: on sources already mutated it stops
+with ``count: mutant not planted (0 lines changed)``, and with a 5 s limit per
+run it ends with ``count: FAIL: 6 runs did not finish``.
+
 So a legal sequence tells the mutant from the design: one div4 cycle of pin
 falls for each domain, at the end of the loops' update of an occasion that
 ends no report period. Earlier points carry the flag on both copies, later
