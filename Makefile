@@ -788,3 +788,18 @@ probe-reset-held: $(ECO3_SRC)/design.json $(GECO_DESIGN) $(ECO4_SRC)/design.json
 probe-reset-held-netlist: $(ECO3_SRC)/design.json
 	HELD_SWEEP=$(HELD_NETLIST_SWEEP) PROBE_MODELS=$(ECO3_SRC)/tb/models \
 	  sh tools/probe_reset_held.sh netlist $(PROBE_NETLIST) $(PROBE_NETLIST_PERIOD) $(HELD_NETLIST_DIR)
+
+# OCCASION-COUNT PROBE
+# Control mutant 90 of release 1.6 (slot 7's occasion count falls back on
+# the edge after each increment) against the sources: resets of each domain
+# around the end of the loops' update of an occasion that ends no report
+# period, on both copies; it lists the points whose witness flags differ.
+# The bench reads the block's internals, so it stays a probe.
+COUNT_RTL    ?= $(ECO4_SRC)/rtl
+COUNT_PERIOD ?= 1.0
+COUNT_DIR    ?= build/probe_count/$(notdir $(patsubst %/src/rtl,%,$(COUNT_RTL)))_$(COUNT_PERIOD)
+
+.PHONY: probe-reset-count
+
+probe-reset-count: $(ECO4_SRC)/design.json
+	sh tools/probe_reset_count.sh $(COUNT_RTL) $(COUNT_PERIOD) $(COUNT_DIR)

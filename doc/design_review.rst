@@ -867,7 +867,9 @@ five faults, and the plan's rule was changed before the patch was written.
      - the reset runs' held-gap rounds at M = 2 on each domain, which fail
        on release 1.4's sources and pass on the fifth patch's; ``make
        probe-reset-held``; the idle share at SS on both routed netlists;
-       the ``held`` planted fault
+       the ``held`` planted fault. The count's own last edge is seen only
+       by ``make probe-reset-count`` (control mutant 90, run record
+       "Surviving mutant of the occasion count")
    * - K4. One slot, ``res_tready`` low, a div4 reset with an occasion event
        owed. Loops that wait at the token for the report would write the
        late update after firmware's restart sequence had sent GAINS, so the

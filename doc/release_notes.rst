@@ -115,9 +115,12 @@ release 1.0's synthesis did, and the ECO was made again from it.
 
 On both levels control mutant 90 survives in the fifth patch's lines (slot
 7's occasion count falls back one edge after each increment). The count
-feeds only the reset flag's condition, and no bench round resets a domain
-while slot 7 alone holds the count. It is listed among the open points of
-the project's README.
+feeds only the reset flag's condition, and it is the only term of that
+condition for one div4 edge, at the end of the loops' update of an
+occasion that ends no report period. No port marks that edge, so the
+mutant is seen only by a probe that plants it beside the design (``make
+probe-reset-count``, 12 reset points apart at each period), and it stays
+listed among the open points of the project's README.
 
 
 Release 1.5

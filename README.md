@@ -216,9 +216,15 @@ Open:
 
 * control mutant 90 of both release 1.6 levels survives in the fifth
   patch's own lines: slot 7's occasion count in `prp_config` falls back
-  one div4 edge after each increment. The count feeds only the reset
-  flag's condition, and the bench's held-slot rounds run on slot 0 only.
-  It has no better test yet
+  one div4 edge after each increment. `make probe-reset-count` shows it
+  apart from the design at the ports at 12 points of each period, a reset
+  whose pin falls in the last div4 cycle of the loops' update of an
+  occasion that ends no report period (K of 2 or more, after CONTROL
+  stop), where the count is the only term of the flag's condition for one
+  edge. No port marks the end of that update and the specification gives
+  its length in no cycles, so a bench judged by the specification cannot
+  require the flag there, and none was added (run record "Surviving mutant
+  of the occasion count")
 * no clean `make signoff` of the eight releases has been run; the target
   and its phases are written (one release table, three sign-off runs side
   by side), and only its dry runs were compared with the six-release target
@@ -311,6 +317,7 @@ numpy for the model.
 | `make probe-reset-flag PROBE_RTL=... PROBE_PERIOD=...` | the reset-flag probe of release 1.3 on one source folder at one core period |
 | `make probe-reset-report PROBE_RTL=... PROBE_PERIOD=...`, `make probe-reset-report-netlist PROBE_NETLIST=... PROBE_NETLIST_PERIOD=...` | the reset and report probe (core, div2 and div4 resets, the held slot taken from the ports) on one source folder, and its short sweep on a routed netlist (release 1.4's by default) |
 | `make probe-backpressure PROBE_RTL=... PROBE_PERIOD=...`, `make probe-backpressure-netlist PROBE_NETLIST=... PROBE_NETLIST_PERIOD=...` | the back-pressure probe, judged by the result fabric's duty: within it every beat equals the clean run's, beyond it every loss and mixed packet must carry its flag, no stall, a bounded recovery, and the restart after a div4 reset (fails on releases 1.4 and 1.5, passes on release 1.6) |
+| `make probe-reset-count COUNT_RTL=... COUNT_PERIOD=...` | control mutant 90 of release 1.6 planted beside the sources, resets of each domain at the end of a loop update of an occasion that ends no report period, and the points whose witness flags differ |
 | `make probe-reset-held HELD_RTL=... HELD_PERIOD=...`, `make probe-reset-held-netlist ...` | core, div2 and div4 resets in the gap between an occasion's symbols after stop and under back-pressure (fails on releases 1.4 and 1.5, passes on release 1.6) |
 | `make signoff` | checks free disk space before each phase, builds the eight releases, then runs the sign-off command on three releases at a time beside the own checks of the phase before (phases made from the release table), and last the own checks of both release 1.6 levels; each run's large files go once its verdict is read |
 | `make signoff-products` | the two release 1.6 levels alone, with their own checks |
