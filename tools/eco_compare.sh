@@ -66,14 +66,21 @@ if [ $status -ne 2 ] && [ $status -ne 1 ]; then
     echo "eco_compare: eqcheck exit $status in the sweep" >&2
     exit 5
 fi
-# The search runs on several threads, and on a loaded machine it was seen to
-# end after 1 of 88 differences with the same inputs that gave all 88
-# before. It is run again, up to three times, until it lists every point
-# that the sweep counts; the last search stands otherwise, and
-# scripts/eco_diff.py must then find the rest by simulation.
+# The search runs on ECO_SEARCH_THREADS threads (EQUIVALENCE_THREADS if
+# unset). On several, the points that it lists and their witnesses hang on
+# the machine's load (1 of 88 differences where all 88 came before, and
+# release 1.6's 1.1 GHz patch with 507 or 515 gates removed), and the patch
+# follows them; on one they were seen to stay the same under load, but for
+# the number listed in a single search. It is run up to three times until
+# it lists every point that the sweep counts, and otherwise the last of the
+# searches that listed the most stands; scripts/eco_diff.py must then find
+# the rest by simulation.
+search_threads=${ECO_SEARCH_THREADS:-${EQUIVALENCE_THREADS:-4}}
+most=-1
 for attempt in 1 2 3; do
     status=0
-    EQUIVALENCE_MAX_DIFFERENCES=100000 bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/search" || status=$?
+    EQUIVALENCE_THREADS=$search_threads EQUIVALENCE_MAX_DIFFERENCES=100000 \
+        bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/search" || status=$?
     if [ $status -ne 1 ]; then
         echo "eco_compare: eqcheck exit $status in the search; a change needs exit 1 (not equivalent)" >&2
         exit 5
@@ -81,9 +88,15 @@ for attempt in 1 2 3; do
 
     # The count, the points listed and their witnesses, in the neutral form
     # that scripts/eco_diff.py reads.
-    python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" "$3/search/report.json" "$4"
-    if python3 -c 'import json, sys; found = json.load(open(sys.argv[1])); sys.exit(len(found["changed"]) != found["count"])' "$4"; then
+    python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" "$3/search/report.json" "$3/attempt.json"
+    counts=$(python3 -c 'import json, sys; found = json.load(open(sys.argv[1])); print(len(found["changed"]), found["count"])' "$3/attempt.json")
+    read -r listed count <<< "$counts"
+    if [ "$listed" -ge "$most" ]; then
+        cp "$3/attempt.json" "$4"
+        most=$listed
+    fi
+    if [ "$listed" -eq "$count" ]; then
         break
     fi
-    echo "eco_compare: search $attempt listed fewer points than the sweep counts"
+    echo "eco_compare: search $attempt listed $listed of the $count points that the sweep counts"
 done

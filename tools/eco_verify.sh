@@ -14,7 +14,9 @@ fi
 tools=$(dirname "$0")
 rm -f "$4"
 status=0
-EQUIVALENCE_MAX_DIFFERENCES=100000 bash "$tools/equivalence_paired.sh" "$1" "$2" "$3" || status=$?
+# The witnesses of a difference on as many threads as the comparison's search
+EQUIVALENCE_THREADS=${ECO_SEARCH_THREADS:-${EQUIVALENCE_THREADS:-4}} EQUIVALENCE_MAX_DIFFERENCES=100000 \
+    bash "$tools/equivalence_paired.sh" "$1" "$2" "$3" || status=$?
 case $status in
     0)
         echo "eco_verify: the patched start is equivalent to the new netlist"
