@@ -487,7 +487,8 @@ ECO4.variables  = ECO_START_DB=$(ECO4.start) ECO_PREFIX=eco16 $(call release_rtl
                   ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
                   ECO_NET_BUFFERS="$(ECO4_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
                   ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 \
-                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 SYNTH_LIKE=$(MAIN_CHOICES) CONFIG=$(ECO4_CONFIG)
+                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 SYNTH_LIKE=$(MAIN_CHOICES) ECO_SEARCH_THREADS=1 \
+                  CONFIG=$(ECO4_CONFIG)
 ECO4_PICTURE_MARK ?= eco16_*
 
 # Release 1.6 at 1.1 GHz: the same five patches on release 1.5's database
@@ -500,7 +501,7 @@ GECO2.build     := build/$(DESIGN)_1g1_eco2
 GECO2.config    := signoff/doubs_prp_1g1_eco2.toml
 GECO2.period    := $(GRADE_PERIOD_PS)
 GECO2.variables  = $(call grade_eco_variables,GECO2,eco16) ECO_HOLD_LEAF_PEERS=1 ECO_LEAF_SINKS=spread \
-                   ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16
+                   ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16 ECO_SEARCH_THREADS=1
 GECO2_PICTURE_MARK ?= eco16_*
 
 # Existing nets that the post-route electrical check found over its limit
