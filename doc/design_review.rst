@@ -888,8 +888,12 @@ five faults, and the plan's rule was changed before the patch was written.
        check on each, the sign-off runs side by side, from one release
        table. ``make signoff-products`` signs the two release 1.6 levels
        alone for quick runs.
-     - a clean ``make signoff`` of eight releases (not yet run; see the
-       README)
+     - the clean ``make signoff`` of commit 2f98044 (4 h 27 min), which signed
+       releases 1.4, 1.5 and 1.6 at 1.0 GHz and failed release 1.6 at
+       1.1 GHz on a patch built otherwise under load (run record "Release
+       1.6: the fifth patch as functional ECOs of both products", section
+       Clean run); a clean run after the one-thread search is still to
+       come
 
 The reviewer also checked and found sound the symbol and switch budgets
 with the stream steady, the absence of a wait cycle, the shadow taken before

@@ -113,6 +113,15 @@ multipliers, which the patch does not touch, otherwise than the cells of
 the start's layout. The level's resynthesis now builds its operators as
 release 1.0's synthesis did, and the ECO was made again from it.
 
+One clean ``make signoff`` of commit 2f98044 built and signed the eight
+releases in 4 h 27 min. It gave SIGNOFF PASS for releases 1.4, 1.5 and the
+1.0 GHz level of release 1.6, on the signed layouts byte for byte. Its
+1.1 GHz layout of release 1.6 came out with another valid patch (507 gates
+removed against 515), which the frozen check of that level fails. The ECO
+comparison of release 1.6 now searches on one thread, with which both
+signed layouts rebuild byte for byte; a clean run of that commit is still
+to be made.
+
 On both levels control mutant 90 survives in the fifth patch's lines (slot
 7's occasion count falls back one edge after each increment). The count
 feeds only the reset flag's condition, and it is the only term of that

@@ -375,6 +375,89 @@ held slot 351 witnesses, reset and report 381 points). The pending row
 The 1.1 GHz level proved without this and keeps its free resynthesis; its
 layout and record row are those of run 17.
 
+Clean run
+---------
+
+``make signoff THREADS=4`` in a clean checkout of commit 2f98044 (the flow
+and configurations of the signed layouts, the occasion-count probe and
+documents beside them), run once and without a restart, from 22:00 to 02:28
+(4 h 27 min of wall time). It found 115 GB free, built the eight releases
+from an empty build folder in 47 minutes, then ran its four phases in 48,
+64, 80 and 29 minutes. The highest memory in use on the machine, sampled
+every 20 s, was 42.7 GB of 47 (three sign-off runs, own checks and our own
+runs beside them); the largest single process of the run took 9.5 GB. Seven
+routed DEFs are byte for byte those of the signed layouts (1.0 2e127181,
+1.1 86e9201b, 1.2 da8705d5, 1.3 6cba0fb9, 1.4 ca6dfbf6, 1.5 fc0f9b07, 1.6
+at 1.0 GHz fbc3769e). The 1.1 GHz layout of release 1.6 is not (41a60e2f
+against f16cfba1): its comparison's three searches each listed 1 of the
+1,166 points that differ, and the patch drawn from that witness removes 507
+gates where the signed one removes 515. The verdicts::
+
+    SIGNOFF OPEN doubs_prp (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN doubs_prp_eco (not signed off): 29 passed; open: mutants, gatesim; not applicable: antenna, rebuilt, levels
+    SIGNOFF OPEN doubs_prp_eco2 (not signed off): 30 passed; open: mutants; not applicable: antenna, rebuilt, levels
+    SIGNOFF OPEN doubs_prp_1g1 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS doubs_prp_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS doubs_prp_1g1_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS doubs_prp_eco4: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF FAIL doubs_prp_1g1_eco2 (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels
+
+The lock check ran in this checkout and passed. Every own check passed on
+each of the eight databases (the target listed none among its misses), with
+release 1.6's idle share at SS 14.6% and 14.5% and its SLVT share 4.9% and
+1.1%. The target's last line reads ``FAIL signoff``, for the four OPEN
+verdicts of releases 1.0 to 1.3 and the FAIL of release 1.6 at 1.1 GHz,
+whose goal on cells added also failed (2,138 against at most 2,137); its
+record check passed (17 of 17, within 2%: setup +14.6 ps, hold +4.9 ps).
+Commit 2f98044 holds no change that a build reads after commit 37d426f but
+the make target of the occasion-count probe.
+
+Searches on one thread
+----------------------
+
+The clean run of commit 2f98044 (below) built the 1.1 GHz layout with a
+patch of 1,484 gates and 507 gates removed, where the signed layout removes
+515. Its three searches each listed 1 of the 1,166 points that differ, on
+four threads beside a loaded machine, so the witnesses that the patch is
+drawn from were others. We ran the comparison on the same inputs by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - search threads, load
+     - points listed by the three searches
+     - outcome
+   * - 4, clean run's build phase
+     - 1, 1, 1
+     - 507 removed, DEF 41a60e2f
+   * - 1, light (twice)
+     - 1, 469, 469 (both runs the same)
+     - the same list
+   * - 1, beside three sign-off runs
+     - 1, 1, 469
+     - DEF f16cfba1, the signed layout
+   * - 1, final script, beside three sign-off runs
+     - 469, 469, 469
+     - DEF f16cfba1
+
+``ECO_SEARCH_THREADS`` now sets the threads of the search and of the
+witness runs of the stage's proof, and the last of the searches that listed
+the most points stands (before, the last search). Release 1.6 sets one
+thread at both products. Releases 1.1 to 1.5 keep four: on one thread
+release 1.5's search lists 42 of its 43 points where four threads list all
+43, and its patch then removes 51 gates instead of 44. With the final
+scripts the stage gave, from the clean run's start databases, beside three
+sign-off runs:
+
+.. code-block:: text
+
+   86e9201b82651b40715a2a1b9c2b017e  release 1.1
+   da8705d5b056bcd8168fe96163bd8453  release 1.2
+   ca6dfbf64ad90380c34f90cf3205ca34  release 1.4
+   fc0f9b07473b37710c61c685003376de  release 1.5
+   fbc3769e533d5ad8f88a0a22e8a4d905  release 1.6, 1.0 GHz
+   f16cfba14804f5e9c1b6811455737dd2  release 1.6, 1.1 GHz
+
 What was not done
 -----------------
 
@@ -392,15 +475,17 @@ What was not done
   leaves moves the load to other nets. Some of the earlier named nets may
   no longer need their buffer in the final layouts; we did not run the
   final layouts without them.
-* The comparison of the new netlist with the start is not the same from
+* The comparison of the new netlist with the start was not the same from
   run to run under load (the grade's patch came out at 1,473 or 1,484 gates
   and 507 or 515 removed in different runs, each proved equal to the new
-  netlist), so a rebuild may give another valid patch than the signed one.
-  The final layouts were each built once with the final scripts; the
-  1.0 GHz layout of run 10 was rebuilt byte for byte in a folder of its
-  own, the final ones were not.
-* The stage's changes were made in the order above, and releases 1.1, 1.2,
-  1.4 and 1.5 were rebuilt byte for byte (DEFs and databases) after the
-  change of run 12; the spread's radius (run 15) came after that rebuild
-  and acts only where release 1.6 sets it, so those four were not built
-  again with it.
+  netlist). The clean run below met it: its 1.1 GHz layout differs from
+  the signed one. The search of both release 1.6 ECOs now runs on one
+  thread (section Searches on one thread), and both signed layouts came out
+  byte for byte with it. One thread is not proof against load in every
+  case: a single search still listed 1 point where 469 came before, and
+  only the repeated search and its rule keep the list.
+* After the last change of the stage (commit 082231a), the routed DEFs of
+  releases 1.1, 1.2, 1.4, 1.5 and both release 1.6 levels were built again
+  byte for byte, each from the clean run's database of its start, while
+  that run loaded the machine. Their databases (odb) were not compared,
+  and no clean ``make signoff`` of that commit has been run.

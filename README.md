@@ -16,11 +16,17 @@ ECOs: level `doubs_prp_eco4` (1.0 GHz product) on release 1.4's routed
 database and level `doubs_prp_1g1_eco2` (1.1 GHz product) on release 1.5's,
 on the same die, pins and pin order. Both levels give **SIGNOFF PASS** in
 their record runs, with every own check passing. The 1.0 GHz level's
-resynthesis builds its operators as release 1.0's synthesis did, so that the
-equivalence proof of its ECO netlist meets the structure of the layout's
-cells. No clean `make signoff` of the eight releases has been run yet, and
-one control mutant in the fifth patch's lines survives on both levels
-(section Closed and open).
+resynthesis builds its operators as release 1.0's synthesis did, so that
+the equivalence proof of its ECO netlist meets the structure of the
+layout's cells. One uninterrupted clean `make signoff` of commit 2f98044
+built and signed the eight releases in 4 h 27 min: releases 1.4, 1.5 and
+1.6 at 1.0 GHz gave SIGNOFF PASS and seven routed DEFs came out byte for
+byte, but its 1.1 GHz layout of release 1.6 was built with another valid
+patch (507 gates removed against the signed 515), which fails that level's
+frozen check. The ECO comparison of release 1.6 now searches on one thread,
+and both signed layouts rebuild byte for byte with it; no clean run of that
+commit has been made yet. One control mutant in the fifth patch's lines
+survives on both levels (section Closed and open).
 
 **Release 1.6** makes the specification and the interface state that the
 result stream never holds back the loops, the banks or the correlation,
@@ -72,8 +78,9 @@ figures come from the record runs of the sign-off command, the 1.1 GHz
 level's on commit 8b6e73b (configurations; flow of 45d0cac) and the 1.0 GHz
 level's on commit 37d426f, and from the own checks on the same databases in
 our working build (run record "Release 1.6: the fifth patch as functional
-ECOs of both products"); no clean `make signoff` of the eight releases has
-been run yet.
+ECOs of both products"). The clean `make signoff` of commit 2f98044 (same
+run record, section Clean run) gave the same verdicts and DEFs for releases
+1.0 to 1.5 and 1.6 at 1.0 GHz.
 SS is 0.63 V and 100 C. The SRAM views are typical only, so figures that
 rest on them are estimates. Releases 1.0 to 1.2, 1.4 and 1.6 at 1.0 GHz are
 timed at 1,000 ps and releases 1.3, 1.5 and 1.6 at 1.1 GHz at 909 ps, with
@@ -225,9 +232,14 @@ Open:
   its length in no cycles, so a bench judged by the specification cannot
   require the flag there, and none was added (run record "Surviving mutant
   of the occasion count")
-* no clean `make signoff` of the eight releases has been run; the target
-  and its phases are written (one release table, three sign-off runs side
-  by side), and only its dry runs were compared with the six-release target
+* the clean `make signoff` of commit 2f98044 ran once without a restart
+  (4 h 27 min, peak 42.7 GB of memory in use on the machine): releases 1.0
+  to 1.3 OPEN as listed, 1.4, 1.5 and 1.6 at 1.0 GHz PASS, and 1.6 at
+  1.1 GHz FAIL, because its ECO came out with 507 gates removed where the
+  signed layout removes 515, so 8 names of its frozen check's `except`
+  list match no change and it adds 2,138 cells against its goal of 2,137. The search on one thread (commit
+  51bef72) rebuilds the signed layout byte for byte, with releases 1.1,
+  1.2, 1.4, 1.5 and 1.6 at 1.0 GHz, but no clean run of it has been made
 * releases 1.4 and 1.5 keep the two faults that release 1.6 fixes
   (`signoff/pending`, rows `backpressure_reports` and `reset_held_gap`):
   reports lost without a flag and the block stalled under sustained
@@ -256,8 +268,10 @@ Open:
 * release 1.6's netlist patches are about fifteen times release 1.4's (a
   new write condition for every bit of the token store, the copy's slot
   select and 355 registers); the comparison replaces each store bit's input
-  gate, not the eight enable nets behind them, and comes out slightly
-  different from run to run under load (each patch proved equal)
+  gate, not the eight enable nets behind them, and its search now runs on
+  one thread, since on four its list and so the patch hung on the
+  machine's load; on one thread a single search still listed fewer points
+  under load, and only the repeated search keeps the list
 * release 1.6's twelve named buffers were found one layout at a time by the
   post-route electrical check, five of them on scan-enable nets that the
   new registers join through their clock peers; the stage has no rule of its
