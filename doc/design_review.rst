@@ -178,9 +178,10 @@ findings are in the second table.
        allow, and a testbench that takes its port clocks from the block
        passes.
      - high
-     - Both divided clocks rise together on the fourth core edge after the
-       last edge at which the strobe is sampled high, and on every fourth
-       edge after that (Doubs-PRP specification, section Clocks). The testbench
+     - ``clk_div2`` rises on every second core edge from the second after
+       the last edge at which the strobe is sampled high, and ``clk_div4``
+       with it on every fourth edge from the fourth (Doubs-PRP
+       specification, section Clocks). The testbench
        drives its port clocks from its own divider built to that rule.
      - strobe (in and out of phase, port outputs checked against the
        testbench's divided edges), and the zero-delay netlist simulation of

@@ -179,10 +179,10 @@ Clocks and strobe
 
 The divided clocks are not outputs. The ports on them are timed against that
 clock at the block's registers, so the neighbors must run dividers that keep
-the same phase. The rule is that both divided clocks rise together on the
-fourth ``clk_core`` edge after the last edge at which ``div_strobe`` is sampled
-high, and on every fourth edge after that, and ``clk_div2`` also rises two core
-edges after each of those (Doubs-PRP specification, section Clocks). The DFE
+the same phase. The rule is that ``clk_div2`` rises on every second
+``clk_core`` edge from the second after the last edge at which ``div_strobe``
+is sampled high, and ``clk_div4`` rises with it on every fourth edge from the
+fourth (Doubs-PRP specification, section Clocks). The DFE
 divider (500 MHz) and the L1 fabric divider (250 MHz) must take their phase
 from the same strobe with the same count. A strobe in phase changes nothing,
 and one out of phase can only stretch a divided period.

@@ -115,9 +115,10 @@ Ports
      - scan_clk
      - the eight scan chains
 
-The divided port clocks are not outputs. They rise together on the fourth
-``clk_core`` edge after the last edge at which ``div_strobe`` is sampled high,
-and every fourth edge after that, and ``clk_div2`` also rises halfway between.
+The divided port clocks are not outputs. ``clk_div2`` rises on every second
+``clk_core`` edge from the second after the last edge at which ``div_strobe``
+is sampled high, and ``clk_div4`` rises with it on every fourth edge from the
+fourth.
 The neighbors' dividers must follow the same rule (Doubs-PRP specification,
 section Clocks).
 
@@ -163,12 +164,17 @@ first.
 ``first_abs`` is the absolute sample index of symbol ``first_sym``'s cyclic
 prefix, counted from the combined reset. ``sat_mask`` selects the slots
 processed. ``M`` is 1 to 14 symbols an occasion, ``P >= M`` the occasion
-period in symbols and ``K`` 1 to 255 occasions a report period.
+period in symbols and ``K`` 1 to 255 occasions a report period. A
+``sat_mask`` of 0 runs without reports.
 
 A bad packet is discarded up to and including its ``tlast``, nothing of it is
 written and the bad-packet flag is set. A packet is bad when its type is
 unknown, its ``tlast`` comes early or late, its slot is above 7, or it is a
 SCHEDULE while the block runs.
+
+CONTROL with ``run`` set while the schedule runs, with no stop pending,
+changes nothing, and ``run`` after a stop without a new SCHEDULE starts its
+occasion 0 again.
 
 SEGMENTS writes the slot's inactive segment set. The set becomes active once
 the packet's ``tlast`` has been taken and both entries are written, at a cycle
@@ -353,7 +359,7 @@ result fabric keeps within its duty (below).
      - flags
    * -
      - 39:32
-     - symbols accumulated in the period
+     - symbols accumulated in the period, saturating at 255
    * -
      - 31:16
      - number of the period's last symbol
@@ -367,7 +373,9 @@ result fabric keeps within its duty (below).
        symbol
    * -
      - 31:0
-     - stamp of its last correlated sample
+     - stamp of its last correlated sample. For a slot skipped in the last
+       symbol, both stamps hold the core cycle of the skip, and the wait
+       count the wait before it.
    * - 2
      - 47:0
      - ``corr_d`` after the period's last loop update
@@ -618,7 +626,8 @@ length error in a later beat is hidden by the cut and not reported.
      - reset
    * - header in the input register behind the commit of the packet before
      - previous ``tlast`` on H - 6, header on H - 4, beat 1 on H - 2
-     - previous packet written and lost, this one cut
+     - previous packet written and lost, this one cut (a one-beat packet
+       there is cut too, with the reset and bad-packet flags)
      - reset
    * - header taken, next beat not offered yet
      - header only, on H - 4 or earlier

@@ -263,8 +263,9 @@ counts that each result packet carries. ``symbol_cycles`` is the largest, over
 consecutive pairs of symbols, of the core cycles from the first correlated
 sample of one symbol's first slot to that of the next symbol, less the cycles
 in which the sequencer waited for samples in between. ``switch_cycles`` is the
-largest gap between the last sample of one slot and the first of the next, the
-switch into the next symbol included, less any such wait. The workload run
+largest gap between the last sample of one slot and the first of the next,
+counted as the cycles between the two stamps, less one, with the switch into
+the next symbol included and any such wait taken off. The workload run
 also checks that no slot of a run of consecutive symbols is skipped, so the
 block keeps pace with the samples.
 
@@ -414,9 +415,9 @@ Divider. A 2-bit phase counter on the free core branch counts every core edge
 and is loaded with 1 on the edge after ``div_strobe`` is sampled high. The div2
 gate passes the core pulse after a cycle with an odd count, the div4 gate the
 pulse after a count of 3, and both are held off while the sampled strobe is
-high. The divided clocks therefore rise together on the fourth core edge after
-the last edge at which the strobe is sampled high, and every fourth edge after
-that. ``clk_div2`` also rises two edges after each of those. Each divided
+high. ``clk_div2`` therefore rises on every second ``clk_core`` edge from the
+second after the last edge at which ``div_strobe`` is sampled high, and
+``clk_div4`` rises with it on every fourth edge from the fourth. Each divided
 clock is high for one core phase in two or in four periods (500 ps, or
 454.5 ps in the grade), and the constraints define it by the core clock's
 edges 1, 2 and 5 or 1, 2 and 9 on the gate outputs. An out-of-phase
@@ -672,8 +673,9 @@ was busy.
 A reset of one domain alone sets the sticky reset flag when it comes while the
 schedule runs, while a packet is open on a stream or not yet written, or
 while a slot is held, at any edge while the reset lasts. The last condition
-holds after CONTROL stop too. The
-flag is set on the first div4 edge of a div4 reset, and on the second div4
+holds after CONTROL stop too. The conditions are read on each div4 edge from
+the one that sets the flag until the domain's logic reset ends, and a result
+packet is open until its ``tlast`` transfers. The flag is set on the first div4 edge of a div4 reset, and on the second div4
 edge after a core or div2 logic reset begins. A result header takes the flag
 as it stands when the header is built, so a reset that the flag registers
 after that marks only the following reports.
