@@ -67,36 +67,66 @@ if [ $status -ne 2 ] && [ $status -ne 1 ]; then
     exit 5
 fi
 # The search runs on ECO_SEARCH_THREADS threads (EQUIVALENCE_THREADS if
-# unset). On several, the points that it lists and their witnesses hang on
-# the machine's load (1 of 88 differences where all 88 came before, and
-# release 1.6's 1.1 GHz patch with 507 or 515 gates removed), and the patch
-# follows them; on one they were seen to stay the same under load, but for
-# the number listed in a single search. It is run up to three times until
-# it lists every point that the sweep counts, and otherwise the last of the
-# searches that listed the most stands; scripts/eco_diff.py must then find
-# the rest by simulation.
-search_threads=${ECO_SEARCH_THREADS:-${EQUIVALENCE_THREADS:-4}}
-most=-1
-for attempt in 1 2 3; do
-    status=0
-    EQUIVALENCE_THREADS=$search_threads EQUIVALENCE_MAX_DIFFERENCES=100000 \
-        bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/search" || status=$?
-    if [ $status -ne 1 ]; then
-        echo "eco_compare: eqcheck exit $status in the search; a change needs exit 1 (not equivalent)" >&2
-        exit 5
-    fi
+# unset). How many points it lists is a race inside eqcheck on any number of
+# threads: on release 1.6's 1.1 GHz comparison, 2 of 40 searches listed 469
+# points and the rest 1, with the same inputs, and release 1.4's lists 42 or
+# all 43. The patch follows the witnesses (507 or 515 gates removed there).
+# Searches are therefore run ECO_SEARCH_PARALLEL at a time, in order, until
+# one lists every point that the sweep counts, at most ECO_SEARCH_ATTEMPTS
+# in all, and the last in order of the searches that listed the most
+# stands; scripts/eco_diff.py must then find the rest by simulation.
+# A release whose witnesses are recorded (ECO_WITNESS_RECORD) takes them
+# in place of the search, once the sweep agrees with them, so that its
+# patch does not hang on the race.
+if [ -n "${ECO_WITNESS_RECORD:-}" ]; then
+    python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" --recorded "$ECO_WITNESS_RECORD" - "$4"
+    exit 0
+fi
 
-    # The count, the points listed and their witnesses, in the neutral form
-    # that scripts/eco_diff.py reads.
-    python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" "$3/search/report.json" "$3/attempt.json"
-    counts=$(python3 -c 'import json, sys; found = json.load(open(sys.argv[1])); print(len(found["changed"]), found["count"])' "$3/attempt.json")
-    read -r listed count <<< "$counts"
-    if [ "$listed" -ge "$most" ]; then
-        cp "$3/attempt.json" "$4"
-        most=$listed
+search_threads=${ECO_SEARCH_THREADS:-${EQUIVALENCE_THREADS:-4}}
+attempts=${ECO_SEARCH_ATTEMPTS:-100}
+parallel=${ECO_SEARCH_PARALLEL:-4}
+most=-1
+listed=0
+count=-1
+first=1
+while [ "$first" -le "$attempts" ] && [ "$listed" -ne "$count" ]; do
+    last=$(( first + parallel - 1 ))
+    if [ "$last" -gt "$attempts" ]; then
+        last=$attempts
     fi
-    if [ "$listed" -eq "$count" ]; then
-        break
-    fi
-    echo "eco_compare: search $attempt listed $listed of the $count points that the sweep counts"
+    for attempt in $(seq "$first" "$last"); do
+        ( status=0
+          EQUIVALENCE_THREADS=$search_threads EQUIVALENCE_MAX_DIFFERENCES=100000 \
+              bash "$tools/equivalence_paired.sh" "$1" "$3/start.v" "$3/search_$attempt" > "$3/search_$attempt.log" 2>&1 \
+              || status=$?
+          echo $status > "$3/search_$attempt.status" ) &
+    done
+    wait
+
+    for attempt in $(seq "$first" "$last"); do
+        status=$(cat "$3/search_$attempt.status")
+        if [ "$status" -ne 1 ]; then
+            cat "$3/search_$attempt.log" >&2
+            echo "eco_compare: eqcheck exit $status in search $attempt; a change needs exit 1 (not equivalent)" >&2
+            exit 5
+        fi
+
+        # The count, the points listed and their witnesses, in the neutral
+        # form that scripts/eco_diff.py reads.
+        python3 "$tools/eco_witnesses.py" --sweep "$3/points/report.json" "$3/search_$attempt/report.json" "$3/attempt.json"
+        counts=$(python3 -c 'import json, sys; found = json.load(open(sys.argv[1])); print(len(found["changed"]), found["count"])' "$3/attempt.json")
+        read -r listed count <<< "$counts"
+        echo "eco_compare: search $attempt listed $listed of the $count points that the sweep counts"
+        if [ "$listed" -ge "$most" ]; then
+            cp "$3/attempt.json" "$4"
+            most=$listed
+        fi
+        if [ "$listed" -eq "$count" ]; then
+            break
+        fi
+    done
+    rm -rf "$3"/search_*/in
+    first=$(( last + 1 ))
 done
+echo "eco_compare: the most listed by a search, $most points, stands"

@@ -34,13 +34,48 @@ def pattern(values):
     return found
 
 
+def read_sweep(path):
+    sweep = json.load(open(path))
+    match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", sweep.get("why", ""))
+    if not match or match.group(2) != "0":
+        sys.exit(f"eco_witnesses: the sweep left points open: {sweep.get('why')}")
+    # The sweep's list of names may stop short of its count; the difference
+    # script uses it only where it names every point.
+    swept = sorted({endpoint(item["golden"]) for item in sweep.get("diagnosis", {}).get("failing") or []})
+    return int(match.group(1)), swept
+
+
+# A recorded comparison stands only for the sweep that it was drawn from:
+# the same count and the same names. Its witnesses are checked again by the
+# difference script, which must see every listed point differ under them.
+def take_recorded(args):
+    if not args.sweep:
+        sys.exit("eco_witnesses: --recorded needs the sweep's report")
+    recorded = json.load(open(args.recorded))
+    comparison = recorded.get("comparison")
+    if not comparison or not comparison.get("changed") or len(comparison.get("patterns", [])) != len(comparison["changed"]):
+        sys.exit(f"eco_witnesses: {args.recorded} holds no comparison with a witness for each point")
+    count, swept = read_sweep(args.sweep)
+    if count != comparison.get("count") or swept != comparison.get("swept"):
+        sys.exit(f"eco_witnesses: the sweep counts {count} points and names {len(swept)}, and {args.recorded} was "
+                 f"recorded for {comparison.get('count')} and {len(comparison.get('swept', []))}; record it anew")
+    json.dump(comparison, open(args.output, "w"), indent=1)
+    print(f"eco_witnesses: {count} points differ, {len(comparison['changed'])} listed with a witness, "
+          f"as recorded in {args.recorded}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sweep", help="report of the sweep that counts the differing points")
-    parser.add_argument("search", help="report of the search that lists points with witnesses")
+    parser.add_argument("--recorded", help="witnesses recorded from an earlier search of the same comparison, "
+                        "taken in place of the search when the sweep agrees with them")
+    parser.add_argument("search", help="report of the search that lists points with witnesses (- with --recorded)")
     parser.add_argument("output")
     args = parser.parse_args()
 
+    if args.recorded:
+        return take_recorded(args)
     search = json.load(open(args.search))
     if search.get("verdict") != "NOT-EQUIVALENT":
         sys.exit(f"eco_witnesses: the search gave {search.get('verdict')}")
@@ -54,14 +89,7 @@ def main():
 
     count = len(points)
     if args.sweep:
-        sweep = json.load(open(args.sweep))
-        match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", sweep.get("why", ""))
-        if not match or match.group(2) != "0":
-            sys.exit(f"eco_witnesses: the sweep left points open: {sweep.get('why')}")
-        count = int(match.group(1))
-        # The sweep's list of names may stop short of its count; the
-        # difference script uses it only where it names every point.
-        swept = sorted({endpoint(item["golden"]) for item in sweep.get("diagnosis", {}).get("failing") or []})
+        count, swept = read_sweep(args.sweep)
     else:
         swept = sorted(points)
     json.dump({"count": count, "changed": sorted(points), "patterns": [points[key] for key in sorted(points)],
