@@ -536,7 +536,8 @@ $(1)_BUILD_DIR := $($(1).build)
 $(1)_CONFIG    := $($(1).config)
 $(1)_DIRS      := $(call release_dirs,$($(1).build))
 $(1)_LOG_DIR    = $$($(1)_BUILD_DIR)/logs
-$(1)_MAKE       = $$(MAKE) --no-print-directory $$($(1)_DIRS) $$($(1).variables)
+$(1)_WITNESS_RECORD := $(wildcard eco/witnesses/$(basename $(notdir $($(1).config))).json)
+$(1)_MAKE       = $$(MAKE) --no-print-directory $$($(1)_DIRS) $$($(1).variables) ECO_WITNESS_RECORD=$$($(1)_WITNESS_RECORD)
 $(1).copy      ?= rtl tb design.json
 $(1).start     := $($($(1).from).route)
 $(if $(filter-out ECO,$(1)),$(1)_START_DB := $$($(1).start))
@@ -553,7 +554,7 @@ endef
 # check, make eco2-check CHECK=check-scan), eco2-bench, and eco2-picture
 # where the entry marks cells. At 1.0 GHz the views follow release 1.0's.
 define release_rules
-.PHONY: $($(1).target) $(addprefix $($(1).target)-,src synth views equivalence check bench)
+.PHONY: $($(1).target) $(addprefix $($(1).target)-,src synth views equivalence check bench witnesses)
 
 $(dir $($(1).source))hash/src.hash: FORCE
 	$$(call hash_inputs,$$($(1).patches) $$(ECO_SOURCES),)
@@ -591,6 +592,15 @@ $($(1).target)-equivalence: $($(1).target)
 
 $($(1).target)-check:
 	$$($(1)_MAKE) $$(CHECK)
+
+# The witnesses of the built ECO's comparison and proof, recorded for the
+# release, so that every later build draws the same patch.
+$($(1).target)-witnesses:
+	@mkdir -p eco/witnesses
+	$$(PYTHON) scripts/record_witnesses.py record $$($(1)_BUILD_DIR)/results/eco_compare.json \
+	  $$$$(ls $$($(1)_BUILD_DIR)/results/eco_witnesses_*.json 2>/dev/null) \
+	  --def-md5 $$$$(md5sum $$($(1)_BUILD_DIR)/route/$$(DESIGN).def | cut -c1-32) --target "make $($(1).target)" \
+	  --output eco/witnesses/$(basename $(notdir $($(1).config))).json
 
 $($(1).target)-bench: $($(1).design)
 	$$(SIGNOFF) run $$($(1)_CONFIG) --only lock,design,bench --out build/signoff/$(subst -,_,$($(1).target))_bench -j $$(SIGNOFF_JOBS)
