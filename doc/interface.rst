@@ -163,8 +163,10 @@ first.
 
 ``first_abs`` is the absolute sample index of symbol ``first_sym``'s cyclic
 prefix, counted from the combined reset. ``sat_mask`` selects the slots
-processed. ``M`` is 1 to 14 symbols an occasion, ``P >= M`` the occasion
-period in symbols and ``K`` 1 to 255 occasions a report period. A
+processed. Above 64 lags the accumulation banks hold slots 0 to 4 only, and a
+SCHEDULE whose ``sat_mask`` selects slot 5, 6 or 7 is a bad packet. ``M`` is 1
+to 14 symbols an occasion, ``P >= M`` the occasion period in symbols and ``K``
+1 to 255 occasions a report period. A
 ``sat_mask`` of 0 runs without reports.
 
 A bad packet is discarded up to and including its ``tlast``, nothing of it is
@@ -172,9 +174,22 @@ written and the bad-packet flag is set. A packet is bad when its type is
 unknown, its ``tlast`` comes early or late, its slot is above 7, or it is a
 SCHEDULE while the block runs.
 
+CONTROL with ``run`` clear ends the schedule with the occasion in progress
+(Doubs-PRP specification, section Schedule). The block runs on until the
+predictor has staged the last slot of that occasion. This is at most 1,100
+core cycles after the stop or after that slot's first correlated sample,
+whichever is later, and before the occasion's report leaves, so firmware that
+waits for that report (section Resets) always finds the block stopped. Until
+then:
+
+* a SCHEDULE is a bad packet, and the schedule that runs is left as it is;
+* CONTROL with ``run`` set cancels the stop, and the schedule goes on as if no
+  stop had been sent.
+
+Once the block has stopped, a SCHEDULE is taken, and CONTROL with ``run`` set
+starts occasion 0 of the last SCHEDULE taken, again if no new SCHEDULE came.
 CONTROL with ``run`` set while the schedule runs, with no stop pending,
-changes nothing, and ``run`` after a stop without a new SCHEDULE starts its
-occasion 0 again.
+changes nothing.
 
 SEGMENTS writes the slot's inactive segment set. The set becomes active once
 the packet's ``tlast`` has been taken and both entries are written, at a cycle
@@ -331,7 +346,9 @@ The replica port writes into a free ping-pong buffer and holds ``rep_tready``
 low while neither is free. A header that finds no free buffer waits in the
 port's input register, which takes one more beat before ``rep_tready`` goes
 low. A buffer becomes full at ``tlast`` and carries the packet's symbol number. The sequencer uses a buffer only for the symbol of
-that number and frees buffers of older symbols. If no buffer matches when the
+that number. When the first slot of a symbol is due, it frees the buffer that
+the symbol before it used, whatever that buffer's number, and every buffer
+whose number lies 1 to 32,767 below the symbol's (mod 2^16). If no buffer matches when the
 symbol's first slot has its window, every slot of the symbol is skipped and
 flagged replica-missing.
 
@@ -434,8 +451,10 @@ loop update, and it flags what it cannot send whole:
   compare flags a slot that a core reset cut before its first sample, since
   its record still holds an earlier symbol's stamps (the reset flag is set
   as well).
-* A packet whose lanes a later period's first write overtook had already
-  sent its header, so the slot's next packet carries the overrun flag.
+* A packet with a lane that a later period's write reached before the report
+  had read it has already sent its header, so the slot's next packet carries
+  the overrun flag. A write into the entries of a dropped report flags
+  nothing, since no packet reads them.
 
 No report is lost, and no packet carries content of two report periods,
 without a flag.
@@ -475,8 +494,8 @@ Flags
    * - 2
      - report overrun
      - this packet's stamps or wait count of a later symbol than its sums,
-       or the slot's previous packet, whose lanes this period's first write
-       overtook before they were read
+       or a lane of the slot's previous packet that a later period's write
+       reached before it was read
      - slot, period
    * - 3
      - time-base lost
@@ -540,12 +559,17 @@ this order:
 #. Send CONTROL with ``run`` set.
 
 The segments need not be sent again, because the state table and the
-register of active segment sets are kept. After a div2 or div4 reset, replicas
-sent for symbols that the stopped schedule did not reach stay in their buffers
-until the first symbol of the new schedule is due. If both buffers are held
-that way, the replica of that symbol cannot be written in time and its slots
-are reported replica missing. Firmware therefore sends no replica beyond the
-stop, or starts the new schedule one symbol before its first replica. A core
+register of active segment sets are kept. After a div2 or div4 reset, the
+buffer of the last symbol that the stopped schedule processed stays full until
+the first symbol of the new schedule is due, and is freed then, whatever the
+new schedule's symbol numbers. Replicas sent for symbols that the stopped
+schedule did not reach stay in their buffers until a symbol 1 to 32,767 above
+their number is due (section Replica packets). While such a buffer is held,
+the replica of each symbol of the new schedule is written only when that
+symbol is due, too late, and its slots are reported replica missing. Firmware
+therefore sends no replica beyond the stop, or starts the new schedule one
+symbol before its first replica and 1 to 32,767 above the numbers of the
+replicas beyond the stop. A core
 reset empties both buffers instead, so every replica taken before it is lost.
 
 The results of the new schedule are then exactly those of a block that holds
@@ -559,7 +583,10 @@ After the combined reset firmware configures the block as at power-up,
 segments included, since that reset also clears the register of active
 segment sets and the sample counter. All three reset pins held low together
 for at least 24 ns give a combined reset (Doubs-PRP specification, section
-Resets). Firmware sends nothing and starts no reset of one domain until all three pins
+Resets). Where the three logic resets meet only briefly, every domain is held
+in reset until each has taken the combined reset, so a port can reopen later
+than its own pin asks (same section).
+Firmware sends nothing and starts no reset of one domain until all three pins
 of the combined reset have risen, since a divided domain that enters its reset
 again before then takes the combined reset once more. Every slot in
 ``sat_mask`` must have its segments and gains written after the combined
@@ -568,6 +595,34 @@ since the block checks neither and would read undefined table or ring
 content. Every slot's loop state reads as zero
 after it, so firmware may give the slots the start numbers that they had
 before.
+
+Configuration packets at a div4 reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here c1, c2 and so on are the ``clk_div4`` edges after ``rst_div4_n`` falls,
+while no ``div_strobe`` is sampled high. A beat can still transfer on c4, and
+``cfg_tready`` is low after it. The div4 logic enters its reset on c6, but
+the configuration parser first obeys every beat that transferred up to c4,
+so a reset between packets discards nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - packet
+     - outcome
+     - flags
+   * - ``tlast`` on c4 or earlier
+     - Obeyed whole. SEGMENTS and GAINS are written, and the new segments
+       become the slot's active set. The schedule and ``run`` that SCHEDULE
+       and CONTROL set are then cleared by the reset, as at every div4 reset.
+     - reset, when the parser has not ended the packet before c6
+   * - header on c4 or earlier, ``tlast`` later
+     - Cut, and discarded up to and including its ``tlast``.
+     - reset
+
+A CONTROL packet with bit 1 set that is obeyed on c6 or later clears the
+sticky flags except the reset flag.
 
 Replica packets at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -786,9 +841,9 @@ follows.
    * - accumulation banks
      - ``prp_accum``, loops, report
      - ``prp_accum`` first, then the loops, then the report. The report reads
-       a slot's entries after its period ends. If the next period writes them
-       first, the report's packet still completes and the next period's
-       packet for that slot carries the overrun flag.
+       a slot's entries after its period ends. If a later period writes one of
+       them before the report has read it, the report's packet still
+       completes and the slot's next packet carries the overrun flag.
    * - correlator shadow
      - correlator, ``prp_accum``
      - The correlator's dump waits while the shadow holds a slot that the
@@ -809,6 +864,8 @@ follows.
        overrun flag.
    * - replica buffers
      - replica port, sequencer
-     - The port writes only a free buffer. The sequencer frees a buffer when
-       the first slot of a newer symbol is due, so the buffer of the last
-       symbol before a stop stays full until the next schedule starts.
+     - The port writes only a free buffer. The sequencer frees buffers when
+       the first slot of a symbol is due (section Replica packets), so the
+       buffer of the last symbol before a stop stays full until the first
+       symbol of the next schedule is due, and is freed then whatever the new
+       schedule's symbol numbers.

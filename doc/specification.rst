@@ -177,10 +177,11 @@ slot the accumulators move to the shadow and restart from zero.
 Coherent add
 ~~~~~~~~~~~~
 
-For each lane the shadow is sign-extended to 32 bits. On the first symbol of a
-report period it is written into the slot's entry. On later symbols it is
-added, mod 2^32. A slot that was skipped leaves its entries as they are, or
-writes zeros when the skipped symbol is the first of the period.
+For each lane the shadow is sign-extended to 32 bits. On the slot's first
+correlated symbol of a report period it is written into the slot's entry. On
+later symbols it is added, mod 2^32. A slot that was skipped leaves its
+entries as they are. A period in which the slot was skipped in every symbol
+has a symbol count of zero, and its sums are reported as zero.
 
 Loops
 ~~~~~
@@ -210,8 +211,9 @@ The combined reset clears the bits, and the table port sets a slot's bit on
 the edge that writes its loop-state entry. On the edge that reads an entry the
 port also reads the bit of the entry's slot, and hands it to the reader with
 the read data (``tbl_written``). The predictor waits for a slot's loop update
-only when the slot's loop was on at its previous evaluation. A read and a
-write of one slot's loop state therefore meet only when GAINS turns the loop
+only when the slot's loop was on at its previous evaluation, and it then waits
+until every occasion of the slot that it has staged has had its update. A read
+and a write of one slot's loop state therefore meet only when GAINS turns the loop
 on between the slot's last evaluation of an occasion and the loops' gains
 read, and the slot is evaluated again, by a run started while the update is
 due, within two div4 cycles of the write request. The loops are served first,
@@ -231,9 +233,27 @@ accumulation entries and the later ones add. The loops run after every
 occasion, the report after the last occasion of each period.
 
 The predictor iterates the schedule while ``run`` is set. A CONTROL packet with
-``run`` clear stops the block at the end of the current occasion. A new
-SCHEDULE is accepted only while the block is stopped, and ``run`` then starts
-at occasion 0 of it.
+``run`` clear stops the block at the end of the occasion in progress. Occasion
+0 is in progress from CONTROL run on. Occasion ``o + 1`` takes over from
+occasion ``o`` once both of these hold:
+
+* the last slot of occasion ``o``'s last symbol has begun to correlate, which
+  its report shows as the stamp of its first correlated sample;
+* occasion ``o + 1`` is due, that is the ring holds sample ``S`` of its first
+  symbol.
+
+A stop taken inside an occasion, before the last slot of its last symbol has
+begun, therefore ends the block with that occasion. A stop taken later, or
+between occasions, ends it with occasion ``o`` while occasion ``o + 1`` is not
+yet due, and with occasion ``o + 1`` once it is. With ``P = M`` the next
+occasion is due before the last slot begins, so a stop during that slot lets
+the next occasion run. The ring holds a sample about 20 core cycles after the
+beat that completes its word of four, and a stop taken within 64 core cycles
+after the beat of sample ``S``, or within 16 core cycles of the last slot's
+first stamp, can end the block either way.
+
+A new SCHEDULE is accepted only while the block is stopped, and ``run`` then
+starts at occasion 0 of it.
 
 Budgets
 ~~~~~~~
@@ -326,7 +346,8 @@ packets). Within that duty every packet's content is of its own period:
 * A slot's record is replaced when the slot's next symbol starts streaming,
   one symbol (8,919 core cycles) after the slot itself did, which is about
   7,500 core cycles after its token with the loops on. Its bank entries are
-  overwritten only after that symbol's last sample.
+  overwritten only after the last sample of the slot's next correlated
+  symbol, because a skipped symbol writes nothing into them.
 
 Beyond the duty, a report whose store entry a newer period's token replaces
 before its packet starts is dropped, and the slot's next packet says so with
@@ -335,9 +356,10 @@ because the packet that carries the flag has whole content of its own
 period, while overrun tells firmware that a packet's content is mixed.
 Overrun is set in the packet itself when its stamps or wait count are of a
 later symbol than its sums, and in the slot's next packet when a later
-period's first write overtook its lanes (Doubs-PRP interface, section
-Flags). So no report is lost, and no content is mixed, without a flag, and
-every loop update of every occasion is made.
+period's write reached one of its lanes before the report had read it
+(Doubs-PRP interface, section Flags). A write into the entries of a report
+that is then dropped sets neither. So no report is lost, and no content is
+mixed, without a flag, and every loop update of every occasion is made.
 
 Waits. No chain of waits in the block closes on itself:
 
@@ -353,7 +375,8 @@ Waits. No chain of waits in the block closes on itself:
   shadow. A skip record waits for the banks to take the record before it and
   for the dump of the slot before it.
 * The predictor waits for the state table's port, for the staging register
-  to be free and for the loops' update of the slot's previous occasion.
+  to be free and for the loops' update of the slot's previous occasion. At
+  an occasion's first symbol it also waits for the occasion to be due.
 
 The staging register holds one slot, so the sequencer waits on it only while
 it is empty and the predictor only while it is full.
@@ -569,7 +592,12 @@ is in reset.
 Minimum lengths. With the clocks running, each pin must stay asserted for 24 ns
 (``rst_core_n`` and ``rst_div2_n``) or 48 ns (``rst_div4_n``). That covers two
 synchronizer edges, the close count, the first edge of the gated branch after
-the activity enable rises, and one more edge of the logic reset. A strobe may
+the activity enable rises, and one more edge of the logic reset. The
+configuration parser takes the div4 reset only after it has obeyed the beats
+that the port took before it closed. It ends the last of their table writes
+and set switches by the fifth edge of the logic reset and is reset on the
+sixth, so ``rst_div4_n`` must be low for eight div4 periods (32 ns, 29.1 ns in
+the grade), within its 48 ns. A strobe may
 stretch a divided period, so a reset during which ``div_strobe`` is pulsed is
 held for its minimum length counted from the last core edge that samples the
 strobe high, as at power-up.
@@ -584,7 +612,12 @@ edge and keeps it until it leaves its own reset. The record clears once every
 domain has left its reset, so a domain that enters its reset again before then
 takes the combined reset again; this holds for the divided domains only, since
 the core takes its combined reset from the overlap itself. Each divided domain
-keeps the combined reset for one edge after it leaves its own reset. With the
+keeps the combined reset for one edge after it leaves its own reset. The div4
+logic takes it last, one div4 edge after its copy is set, and every domain
+stays in its logic reset until then. Both ends of every toggle handshake
+between domains are therefore cleared before any domain leaves its reset.
+Where the logic resets meet only briefly, this holds a domain in reset for at
+most two div4 periods more than its pin asks. With the
 minimum lengths above, and no strobe sampled during the resets, the three pins
 held low together for 24 ns or more always give a combined reset.
 
@@ -620,13 +653,12 @@ A reset of one domain alone has these effects.
      - The sample and replica ports and ``prp_accum`` clear. The counter is
        kept. The time-base-lost flag is set if a sample was refused, and the
        period in progress is reported with the overrun and reset flags, since
-       its sums are incomplete. A record (a satellite's lane sums or a
-       skipped satellite's zero write) that ``prp_accum`` had begun to write
-       into the banks is written again from its start after the reset, and
-       an occasion event that a finished record owes the loops is still
-       sent. The loops therefore update every slot of the occasion, and the
-       predictor, which waits for that update, does not stall. The sums and
-       symbol counts of every period that the reset cuts are undefined (a
+       its sums are incomplete. A record (a satellite's lane sums) that
+       ``prp_accum`` had begun to write into the banks is written again
+       from its start after the reset, and an occasion event that a
+       finished record owes the loops is still sent. The loops therefore
+       update every slot of the occasion, and the predictor, which waits
+       for that update, does not stall. The sums and symbol counts of every period that the reset cuts are undefined (a
        lane sum written again is added twice, a shadow already partly
        shifted out fills the last lanes, and a newer satellite's sums may be
        written before the record that was cut). Every report that leaves
@@ -824,15 +856,18 @@ same as before it.
      - A partly written buffer is never read, and the next good packet
        rewrites every row before its commit.
    * - accumulation banks
-     - None. ``prp_accum`` reads an entry only to add a symbol that is not
-       the first of its period, and the first symbol writes all ``LAGS``
-       entries of the slot, with its sums or with zeros. A div2 reset that
+     - The report's reads for a period in which the slot was skipped in
+       every symbol. ``prp_accum`` reads an entry only to add to sums that
+       the period has written, and the slot's first correlated symbol of the
+       period writes all ``LAGS`` entries of the slot. A div2 reset that
        cuts that write makes ``prp_accum`` write the record again from its
-       start (section Resets). The loops and the report read a slot's
-       entries only after the write. Up to 64 lags, entries ``LAGS`` to 63
-       of each slot are never written and never read.
-     - After a div2 reset the sums of the periods in progress are undefined
-       and their reports carry the reset flag (section Resets). The loop
+       start (section Resets). The loops read a slot's entries only after
+       the write. Up to 64 lags, entries ``LAGS`` to 63 of each slot are
+       never written and never read.
+     - The report sends zeros in place of the lanes of a period whose
+       symbol count is zero, whatever it reads. After a div2 reset the sums
+       of the periods in progress are undefined and their reports carry
+       the reset flag (section Resets). The loop
        state derived from them is discarded by the new start numbers of the
        restart.
    * - state table, segments and gains

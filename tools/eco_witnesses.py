@@ -34,15 +34,24 @@ def pattern(values):
     return found
 
 
+# The sweep's count, and the names of the points that differ. The names
+# come from the reason that gives the count, which lists every point; the
+# diagnosis lists them only in some runs, and sometimes a few, so it is the
+# fallback.
 def read_sweep(path):
     sweep = json.load(open(path))
     match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", sweep.get("why", ""))
     if not match or match.group(2) != "0":
         sys.exit(f"eco_witnesses: the sweep left points open: {sweep.get('why')}")
-    # The sweep's list of names may stop short of its count; the difference
-    # script uses it only where it names every point.
-    swept = sorted({endpoint(item["golden"]) for item in sweep.get("diagnosis", {}).get("failing") or []})
-    return int(match.group(1)), swept
+    count = int(match.group(1))
+    named = set()
+    for reason in sweep.get("reasons") or []:
+        for item in reason.get("objects") or []:
+            if item.startswith("differs "):
+                named.add(endpoint(item[len("differs "):]))
+    if len(named) != count:
+        named = {endpoint(item["golden"]) for item in sweep.get("diagnosis", {}).get("failing") or []}
+    return count, sorted(named)
 
 
 # A recorded comparison stands only for the sweep that it was drawn from:
@@ -56,9 +65,11 @@ def take_recorded(args):
     if not comparison or not comparison.get("changed") or len(comparison.get("patterns", [])) != len(comparison["changed"]):
         sys.exit(f"eco_witnesses: {args.recorded} holds no comparison with a witness for each point")
     count, swept = read_sweep(args.sweep)
-    if count != comparison.get("count") or swept != comparison.get("swept"):
+    strays = sorted((set(comparison["changed"]) | set(comparison.get("swept", []))) - set(swept))
+    if count != comparison.get("count") or len(swept) != count or strays:
         sys.exit(f"eco_witnesses: the sweep counts {count} points and names {len(swept)}, and {args.recorded} was "
-                 f"recorded for {comparison.get('count')} and {len(comparison.get('swept', []))}; record it anew")
+                 f"recorded for {comparison.get('count')} with names the sweep lacks, such as {strays[:3]}; "
+                 f"record it anew")
     json.dump(comparison, open(args.output, "w"), indent=1)
     print(f"eco_witnesses: {count} points differ, {len(comparison['changed'])} listed with a witness, "
           f"as recorded in {args.recorded}")
