@@ -33,6 +33,7 @@ early: $(PLACE_DB)
 
 # LANDING CHECK
 ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 grade-eco-bench eco4-bench grade-eco2-bench \
+    eco5-bench grade-eco3-bench predictor-due-bench \
     mutants place check-floorplan \
     equivalence early \
     grade-place grade-floorplan grade-equivalence grade-early
@@ -243,16 +244,16 @@ signoff-space:
 
 signoff: signoff-space
 	+$(MAKE) --no-print-directory $(foreach release,$(RELEASES),$($(release).views))
-	$(call signoff_releases,$(RELEASES),the eight sign-off runs and every own check on the eight databases)
+	$(call signoff_releases,$(RELEASES),the ten sign-off runs and every own check on the ten databases)
 
-# Release 1.6 alone, both products, for quick runs. Its misses go to a file
+# Release 1.7 alone, both products, for quick runs. Its misses go to a file
 # of their own, so that the full run's list stays.
-PRODUCT_RELEASES := ECO4 GECO2
+PRODUCT_RELEASES := ECO5 GECO3
 
 signoff-products: SIGNOFF_MISSES := $(BUILD_DIR)/signoff_products_misses.txt
 signoff-products: signoff-space
 	+$(MAKE) --no-print-directory $(foreach release,$(PRODUCT_RELEASES),$($(release).views))
-	$(call signoff_releases,$(PRODUCT_RELEASES),the two sign-off runs of release 1.6 and every own check on its two databases)
+	$(call signoff_releases,$(PRODUCT_RELEASES),the two sign-off runs of release 1.7 and every own check on its two databases)
 
 # 1.1 GHZ SPEED GRADE
 # Release 1.2's sources with the reset-flag fix as a third patch, and the
@@ -370,12 +371,13 @@ grade-early: grade-place
 # make variables of the entry in their order. An entry with a period (ps)
 # belongs to the 1.1 GHz product, and its design file is made for that
 # period.
-RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO ECO4 GECO2
+RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO ECO4 GECO2 ECO5 GECO3
 
 ECO_PATCH   := eco/replica_cut.patch
 ECO2_PATCH  := eco/loop_state.patch
 ECO3_PATCH  := eco/report_once.patch
 ECO4_PATCH  := eco/result_stream.patch
+ECO5_PATCH  := eco/port_faults.patch
 ECO_SOURCES := design.json $(wildcard rtl/*.v tb/*.sv)
 
 release_dirs = BUILD_DIR=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports HASH_DIR=$(1)/hash \
@@ -504,6 +506,37 @@ GECO2.variables  = $(call grade_eco_variables,GECO2,eco16) ECO_HOLD_LEAF_PEERS=1
                    ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16 ECO_SEARCH_THREADS=1
 GECO2_PICTURE_MARK ?= eco16_*
 
+# Release 1.7 at 1.0 GHz: the sixth patch on release 1.6's database, with
+# release 1.6's settings and operator choices.
+ECO5.release   := 1.7 (1.0 GHz)
+ECO5.target    := eco5
+ECO5.from      := ECO4
+ECO5.patches   := $(ECO4.patches) $(ECO5_PATCH)
+ECO5.source    := build/eco5/src
+ECO5.build     := build/$(DESIGN)_eco5
+ECO5.config    := signoff/doubs_prp_eco5.toml
+ECO5.variables  = ECO_START_DB=$(ECO5.start) ECO_PREFIX=eco17 $(call release_rtl,$(ECO5_SRC)) SIM_BENCH_DIR=$(ECO5_SRC)/tb \
+                  ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
+                  ECO_NET_BUFFERS="$(ECO5_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
+                  ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 \
+                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 SYNTH_LIKE=$(MAIN_CHOICES) ECO_SEARCH_THREADS=1 \
+                  CONFIG=$(ECO5_CONFIG)
+ECO5_PICTURE_MARK ?= eco17_*
+
+# Release 1.7 at 1.1 GHz: the same six patches on release 1.6's database at
+# 909 ps
+GECO3.release   := 1.7 (1.1 GHz)
+GECO3.target    := grade-eco3
+GECO3.from      := GECO2
+GECO3.patches   := $(ECO5.patches)
+GECO3.source    := build/1g1_eco3/src
+GECO3.build     := build/$(DESIGN)_1g1_eco3
+GECO3.config    := signoff/doubs_prp_1g1_eco3.toml
+GECO3.period    := $(GRADE_PERIOD_PS)
+GECO3.variables  = $(call grade_eco_variables,GECO3,eco17) ECO_HOLD_LEAF_PEERS=1 ECO_LEAF_SINKS=spread \
+                   ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16 ECO_SEARCH_THREADS=1
+GECO3_PICTURE_MARK ?= eco17_*
+
 # Existing nets that the post-route electrical check found over its limit
 # less the margin, each with the buffer that goes at its driver (net, cell).
 GECO_NET_BUFFERS  ?=
@@ -525,6 +558,8 @@ ECO4_NET_BUFFERS  ?= u_loops._2967_ BUFx4f_ASAP7_75t_R u_loops._2978_ BUFx4f_ASA
 GECO2_NET_BUFFERS ?= eco16_net_1257 BUFx4f_ASAP7_75t_R eco16_net_1370 BUFx4f_ASAP7_75t_R \
                      net1780 BUFx12f_ASAP7_75t_R net1782 BUFx12f_ASAP7_75t_R net1774 BUFx12f_ASAP7_75t_R \
                      net1758 BUFx12f_ASAP7_75t_R net1739 BUFx12f_ASAP7_75t_R
+ECO5_NET_BUFFERS  ?=
+GECO3_NET_BUFFERS ?=
 
 # Variables of one ECO entry $(1): the names that other targets and
 # documents read, and the fields that later entries and the phases take.
@@ -615,6 +650,54 @@ endif
 endef
 
 $(foreach release,$(RELEASES),$(if $($(release).from),$(eval $(call release_fields,$(release)))$(eval $(call release_rules,$(release)))))
+
+# BENCH AT 96 LAGS
+# The products build 32 lags, where the smoke run's round on a SCHEDULE that
+# selects slot 5 skips with a note. This target builds release 1.7's sources
+# at 96 lags and plays the smoke run on cases generated for that size, in a
+# folder of its own, whose tests/cases the bench reads. The RTL instantiates
+# the kit's clock gate and mux cells, so the build takes the kit's cell
+# models. LAGS96_SRC=build/eco4/src runs release 1.6's sources the same way.
+LAGS96_SRC ?= $(ECO5_SRC)
+LAGS96_DIR := build/lags96
+
+.PHONY: lags96-bench
+
+lags96-bench: $(ECO5_SRC)/design.json
+	rm -rf $(LAGS96_DIR)
+	mkdir -p $(LAGS96_DIR)/tests $(LAGS96_DIR)/rtl
+	$(PYTHON) model/gen_cases.py --lags 96 --out $(LAGS96_DIR)/tests/cases smoke
+	cp $(LAGS96_SRC)/rtl/*.v $(LAGS96_DIR)/rtl/
+	sed -i 's/parameter LAGS = 32/parameter LAGS = 96/' $(LAGS96_DIR)/rtl/doubs_prp.v
+	$(PYTHON) scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(LAGS96_DIR)/asap7_cells.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial unique --x-assign unique --top-module doubs_prp_tb \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -j 2 --Mdir $(LAGS96_DIR)/obj -o bench \
+	    $(LAGS96_DIR)/asap7_cells.v $(LAGS96_SRC)/tb/models/*.v $(LAGS96_DIR)/rtl/*.v $(LAGS96_SRC)/tb/doubs_prp_tb.sv
+	cd $(LAGS96_DIR) && obj/bench +verilator+seed+1 +test=smoke +period_ns=1 > smoke.log
+	@grep -q '^BENCH PASS' $(LAGS96_DIR)/smoke.log || { grep -m 5 ERROR $(LAGS96_DIR)/smoke.log; echo "FAIL lags96-bench"; exit 1; }
+	@echo "PASS lags96-bench: smoke run at 96 lags"
+
+# PREDICTOR DUE COMPARE
+# The top-level bench cannot run the ring 2^25 samples past a schedule, so
+# this target runs release 1.7's predictor alone on a ring count that starts
+# 20,000, 2^25 + 2^22 and 2^26 + 2^22 samples past occasion 0. Each run must
+# catch up with the ring, and no occasion after the first may be staged
+# before the ring holds its first sample. DUE_SRC=DIR runs the predictor of
+# another source tree with the ring count port on the same bench.
+DUE_SRC ?= $(ECO5_SRC)
+DUE_DIR := build/predictor_due
+
+.PHONY: predictor-due-bench
+
+predictor-due-bench: $(ECO5_SRC)/design.json
+	rm -rf $(DUE_DIR)
+	mkdir -p $(DUE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module predictor_due_tb \
+	    -j 2 --Mdir $(DUE_DIR)/obj -o bench $(ECO5_SRC)/tb/predictor_due_tb.sv $(DUE_SRC)/rtl/prp_predictor.v
+	$(DUE_DIR)/obj/bench > $(DUE_DIR)/due.log 2>&1 || true
+	@grep -q '^BENCH PASS' $(DUE_DIR)/due.log || { grep -m 5 ERROR $(DUE_DIR)/due.log; echo "FAIL predictor-due-bench"; exit 1; }
+	@echo "PASS predictor-due-bench: the predictor catches up from 2^26 samples behind"
 
 # RELEASE 1.2 AT THE 1.1 GHZ GRADE'S PERIOD
 # Release 1.2's routed database timed with the constraints at the grade's

@@ -893,8 +893,9 @@ five faults, and the plan's rule was changed before the patch was written.
        releases 1.4, 1.5 and 1.6 at 1.0 GHz and failed release 1.6 at
        1.1 GHz on a patch built otherwise under load (run record "Release
        1.6: the fifth patch as functional ECOs of both products", section
-       Clean run); a clean run after the one-thread search is still to
-       come
+       Clean run); since then each ECO release's witnesses are recorded, and
+       the six ECO layouts rebuild byte for byte from an empty build folder,
+       but no clean run of the ten-release target has been made
 
 The reviewer also checked and found sound the symbol and switch budgets
 with the stream steady, the absence of a wait cycle, the shadow taken before
@@ -916,6 +917,86 @@ Work on the patch added three points that the plan did not have:
 * The round with back-pressure inside the duty cannot fail on release
   1.4's sources, which keep up there. It was seen to fail on a planted
   fault instead (a stamp offset under back-pressure).
+
+Review of release 1.7's patch
+-----------------------------
+
+One reviewer who had no part in the sixth patch read the requirements, the
+patch, the changed specification and interface and the patch's run record,
+worked cases through the RTL and ran the predictor and the clock unit alone
+and the top-level bench. Five faults. The two of medium severity are fixed
+in the patch; the three of low severity are listed as known faults of
+release 1.7 in the release notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - L1. Stop in occasion 0, slots 1 and 2, M = 1, P = 200, no replica.
+       The last report (zero count) has left, but the predictor counts the
+       P - M + 1 div4 cycles of the occasion gap before it takes the stop,
+       so a SCHEDULE sent after that report is refused and the run that
+       follows cancels the stop.
+     - medium
+     - The predictor goes idle in the occasion gap when ``run`` is clear.
+       The interface's bound counts a skipped slot from the cycle of its
+       skip.
+     - the ``smoke`` run's round on a SCHEDULE after the report of a
+       stopped occasion; the ``idle`` planted fault
+   * - L2. The next occasion lies more than 2^25 samples behind the ring
+       (CONTROL run restarting the last SCHEDULE late). The 24-bit due
+       compare wraps, and every later occasion runs 2^26 samples late with
+       every slot skipped, where release 1.6 caught up.
+     - medium
+     - The ring count is copied and compared at full width (22 registers).
+     - ``make predictor-due-bench`` (the predictor alone at 20,000,
+       2^25 + 2^22 and 2^26 + 2^22 samples behind), which fails on the
+       24-bit compare
+   * - L3. A div2 reset whose pin falls 0 to 3 ns after the last pin of a
+       combined reset has risen takes the combined reset again in the div2
+       logic while the core runs, so the core takes a ring word that was
+       never sent and the sample counter clears a second time.
+     - low
+     - None in release 1.7; release 1.6 behaves the same. Firmware that
+       waits until every port has reopened after a combined reset before
+       it starts a reset of one domain never meets it.
+     - the reviewer's run of the clock unit alone
+   * - L4. An overtake hit on the div2 edge that falls on a div4 edge, with
+       ``div_strobe`` sampled in the next phase-2 cycle: the two-cycle hold
+       ends before the next div4 edge, and mixed sums leave without the
+       overrun flag.
+     - low
+     - None in release 1.7. The case needs a strobe while a write
+       overtakes the report, which happens only beyond the result fabric's
+       duty.
+     - reasoning only
+   * - L5. With K > 1, a stop before a period's last occasion leaves that
+       period unreported, but the restart sequence tells firmware to wait
+       for that occasion's report.
+     - low
+     - None in release 1.7. Firmware waits for the interface's time bound
+       from the stop instead when K > 1.
+     - reasoning only
+
+The reviewer also checked and found sound the SCHEDULE refusal until the
+predictor is idle, the run that cancels a stop, the 1,100-cycle bound with
+a correlated last slot (measured), the ring count's copy as a timed path,
+the loop wait on the owed count, the combined reset's hold, the parser's
+deferred div4 reset, the slot mask above 64 lags, the skip records that
+write nothing, the replica buffer freed at a new schedule and the
+time-base flag.
+
+Work on the patch found one more fault of release 1.6 by reading the
+sequencer: a slot of a symbol with no replica was skipped before its window
+was in the ring, so its skip record and token came a few hundred core
+cycles after the slot's previous symbol, and within the result fabric's
+duty a held header lost its report to the replacing token. The slot now
+waits for its window before it is skipped (the ``backpressure`` run's
+record round, the ``record`` planted fault).
 
 Risks
 -----

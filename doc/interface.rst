@@ -177,10 +177,10 @@ SCHEDULE while the block runs.
 CONTROL with ``run`` clear ends the schedule with the occasion in progress
 (Doubs-PRP specification, section Schedule). The block runs on until the
 predictor has staged the last slot of that occasion. This is at most 1,100
-core cycles after the stop or after that slot's first correlated sample,
-whichever is later, and before the occasion's report leaves, so firmware that
-waits for that report (section Resets) always finds the block stopped. Until
-then:
+core cycles after the stop or after that slot's first correlated sample (for a
+skipped slot, the core cycle of the skip), whichever is later, and before the
+occasion's report leaves, so firmware that waits for that report (section
+Resets) always finds the block stopped. Until then:
 
 * a SCHEDULE is a bad packet, and the schedule that runs is left as it is;
 * CONTROL with ``run`` set cancels the stop, and the schedule goes on as if no
@@ -345,12 +345,15 @@ bad-packet flag.
 The replica port writes into a free ping-pong buffer and holds ``rep_tready``
 low while neither is free. A header that finds no free buffer waits in the
 port's input register, which takes one more beat before ``rep_tready`` goes
-low. A buffer becomes full at ``tlast`` and carries the packet's symbol number. The sequencer uses a buffer only for the symbol of
-that number. When the first slot of a symbol is due, it frees the buffer that
-the symbol before it used, whatever that buffer's number, and every buffer
-whose number lies 1 to 32,767 below the symbol's (mod 2^16). If no buffer matches when the
-symbol's first slot has its window, every slot of the symbol is skipped and
-flagged replica-missing.
+low. A buffer becomes full at ``tlast`` and carries the packet's symbol number.
+The sequencer uses a buffer only for the symbol of that number. When the
+first slot of a symbol is due, it frees the buffer that the symbol before it
+used, whatever that buffer's number, and every buffer whose number lies 1 to
+32,767 below the symbol's (mod 2^16). If no buffer matches when the symbol's
+first slot has its window, every slot of the symbol is skipped and flagged
+replica-missing. Each slot is skipped in the cycle in which its own window is
+in the ring, where it would have streamed, so its skip record never replaces
+the slot's previous record sooner than a streamed symbol would.
 
 Result packets
 --------------
