@@ -558,7 +558,11 @@ ECO4_NET_BUFFERS  ?= u_loops._2967_ BUFx4f_ASAP7_75t_R u_loops._2978_ BUFx4f_ASA
 GECO2_NET_BUFFERS ?= eco16_net_1257 BUFx4f_ASAP7_75t_R eco16_net_1370 BUFx4f_ASAP7_75t_R \
                      net1780 BUFx12f_ASAP7_75t_R net1782 BUFx12f_ASAP7_75t_R net1774 BUFx12f_ASAP7_75t_R \
                      net1758 BUFx12f_ASAP7_75t_R net1739 BUFx12f_ASAP7_75t_R
-ECO5_NET_BUFFERS  ?=
+# Release 1.7 at 1.0 GHz: the scan-enable net net1911 (30 pins, the
+# sequencer's symbol records among them), which the new registers join
+# through their clock peers, reaches 313 ps of slew in the first layout
+# (limit less margin 310 ps).
+ECO5_NET_BUFFERS  ?= net1911 BUFx12f_ASAP7_75t_R
 GECO3_NET_BUFFERS ?=
 
 # Variables of one ECO entry $(1): the names that other targets and
