@@ -507,7 +507,10 @@ GECO2.variables  = $(call grade_eco_variables,GECO2,eco16) ECO_HOLD_LEAF_PEERS=1
 GECO2_PICTURE_MARK ?= eco16_*
 
 # Release 1.7 at 1.0 GHz: the sixth patch on release 1.6's database, with
-# release 1.6's settings and operator choices.
+# release 1.6's settings and operator choices. The time-base flag's new
+# gate reads smp_tvalid, whose only load in the start is a hold buffer, and
+# the sign-off's port check refuses a port that meets logic directly, so
+# new gates read input ports through such a buffer.
 ECO5.release   := 1.7 (1.0 GHz)
 ECO5.target    := eco5
 ECO5.from      := ECO4
@@ -515,7 +518,8 @@ ECO5.patches   := $(ECO4.patches) $(ECO5_PATCH)
 ECO5.source    := build/eco5/src
 ECO5.build     := build/$(DESIGN)_eco5
 ECO5.config    := signoff/doubs_prp_eco5.toml
-ECO5.variables  = ECO_START_DB=$(ECO5.start) ECO_PREFIX=eco17 $(call release_rtl,$(ECO5_SRC)) SIM_BENCH_DIR=$(ECO5_SRC)/tb \
+ECO5.variables  = ECO_START_DB=$(ECO5.start) ECO_PREFIX=eco17 ECO_DIFF_ARGS=--through-input-buffers \
+                  $(call release_rtl,$(ECO5_SRC)) SIM_BENCH_DIR=$(ECO5_SRC)/tb \
                   ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
                   ECO_NET_BUFFERS="$(ECO5_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
                   ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 \

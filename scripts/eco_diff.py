@@ -488,6 +488,8 @@ def main():
     parser.add_argument("--witnesses", nargs="*", default=[],
                         help="more points and witnesses, from checks of earlier patches")
     parser.add_argument("--patched", help="the start with the edits made, as a netlist for the equivalence check")
+    parser.add_argument("--through-input-buffers", action="store_true",
+                        help="a new gate reads an input port through the start's one buffer on it")
     parser.add_argument("--own-cones", action="store_true",
                         help="no net is replaced; every changed endpoint takes its own new cone")
     args = parser.parse_args()
@@ -860,6 +862,13 @@ def main():
         candidates = [candidate for candidate in by_value.get(values, []) if candidate not in dirty]
         if net in new.inputs:
             candidates = [net]
+            # A port whose only load in the start is a buffer keeps it as
+            # its only load, so the port still meets no logic directly.
+            port_loads = sorted(loads.get(net, ()))
+            if args.through_input_buffers and len(port_loads) == 1:
+                instance, _ = port_loads[0]
+                if start.instances[instance][0].startswith("BUF") and outputs_of.get(instance):
+                    candidates = [outputs_of[instance][0]]
         if candidates:
             def distance(candidate):
                 driver = start_runs[0].driver.get(candidate)
