@@ -500,6 +500,70 @@ by the new chain order. Its floorplan, pin assignment and supply connection
 need no change. Firmware follows the interface's new rules after a combined
 reset and a div4 reset (Doubs-PRP interface, section Resets).
 
+Release 1.7
+-----------
+
+Release 1.7 gives both products the sixth patch (eleven faults at the
+ports), by functional ECOs on the databases of release 1.6 (Doubs-PRP
+release notes, release 1.7). ``make eco5-views`` and ``make
+grade-eco3-views`` write the hand-off sets into
+``build/doubs_prp_eco5/views/`` and ``build/doubs_prp_1g1_eco3/views/``,
+with the same file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.6 (1.0 GHz and 1.1 GHz)
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte at 1.1 GHz; at 1.0 GHz the views were still to be compared.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - The same periods and port budgets. The new sinks moved the
+       median-latency reference registers. At 1.1 GHz div2 refers to
+       ``u_accum.bank_write_data[22]`` at 276.4 ps (SS), div4 to
+       ``u_report.res_tdata[11]`` at 279.3 ps, ``clk_core`` to
+       ``u_derotator.ic_low_3[20]`` at 267.7 ps and the shift mode to
+       ``u_sequencer.record_wait[1][3]`` at 402.5 ps. The top level reads
+       the new files as they are.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - 1,245 and 1,308 cells added (70 registers each, the rest gates and
+       buffers), 825 and 841 gates removed, no start cell moved or
+       resized, and 3,852 and 3,834 nets routed again. The new registers
+       are scan flops on existing leaf nets.
+   * - scan order
+     - The 70 new flops join the eight chains, which now hold 1,699 or
+       1,700 flops. The ECOs' register reports
+       (``reports/eco_registers.rpt`` of each build) give each new flop's
+       chain, place and neighbours. A test program written for release 1.6
+       must be generated again.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO databases.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again, one corner a session, with the same pins. The area
+       grows to 19,749.2 um2 at 1.1 GHz (release 1.6: 19,677.8).
+       The top-level check of one path of each port group passes at both
+       corners with the new views (worst hold at FF +4.5 ps on
+       ``cfg_tdata[3]`` at 1.1 GHz).
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO databases. The worst crossing skew at SS
+       is 70.1 ps at 1.1 GHz, and the clock insertion delay at SS at most
+       281.5, 292.7 and 302.5 ps (core, div2, div4).
+
+The views were built by ``make grade-eco3-views`` on the 1.1 GHz layout
+of commit 274cd8e and compared file by file with those of release 1.6 built
+from the same commit's records (``make eco4-views`` and ``make
+grade-eco2-views``).
+
+The top level takes release 1.7 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, and the scan test program.
+Its floorplan, pin assignment, supply connection and clock need no change.
+Firmware follows the interface's rules for CONTROL stop (a SCHEDULE before
+the stop has taken effect is a bad packet, and a run then cancels the
+stop), sends no SCHEDULE that selects slots 5 to 7 above 64 lags, and may
+start a new schedule at any symbol number.
+
 Release 1.6
 -----------
 

@@ -7,11 +7,109 @@ satellite's predicted delay and phase, correlates them against a sign replica
 at 32 lags, adds the lag sums coherently across PRS occasions and closes
 second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
-clock and a die of 231.498 x 155.790 um. Release 1.6 gives both products
-one RTL again with a fifth patch, as two functional ECOs: level
-``doubs_prp_eco4`` for the 1.0 GHz product and ``doubs_prp_1g1_eco2`` for the
-1.1 GHz product, on the same die and pins. Releases 1.0 to 1.5 are
-superseded, and their known faults are listed below.
+clock and a die of 231.498 x 155.790 um. Release 1.7 gives both products a sixth patch
+that fixes eleven faults of release 1.6 at the ports, as two functional
+ECOs on release 1.6's routed databases: level ``doubs_prp_eco5`` for the
+1.0 GHz product and ``doubs_prp_1g1_eco3`` for the 1.1 GHz product, on the
+same die and pins. Releases 1.0 to 1.6 are superseded, and their known
+faults are listed below.
+
+Release 1.7
+-----------
+
+Release 1.7 fixes eleven faults that release 1.6 shows at its ports, in
+both products, at their causes, and states each outcome in the
+specification and the interface (run record "Sixth RTL patch: ten faults
+at the ports"):
+
+* A new schedule whose symbol numbers lie below the stopped one's, or more
+  than half the number range above, gets both replica buffers: the buffer
+  of the stopped schedule's last symbol is freed when the new schedule's
+  first symbol is due.
+* CONTROL stop ends the schedule with the occasion in progress, as the
+  specification's section Schedule now defines it, and the block stops
+  within the interface's bound. Until it has stopped, a SCHEDULE is a bad
+  packet and a CONTROL run cancels the stop.
+* The overrun flag comes only on a packet whose stamps or wait count are of
+  a later symbol, or on the slot's packet after one whose unread lane a
+  later write reached; a dropped report flags nothing.
+* A div2 reset with no refused sample leaves time-base lost clear.
+* After GAINS turns a running slot's loop off and on, the predictor waits
+  for every owed loop update of the slot.
+* Above 64 lags a SCHEDULE that selects slot 5, 6 or 7 is a bad packet (no
+  logic at the products' 32 lags).
+* A skipped symbol writes nothing into the banks, so within the result
+  fabric's duty a packet is whole; a period with no correlated symbol
+  reports zero sums.
+* A SEGMENTS or GAINS packet whose ``tlast`` the port took before a div4
+  reset closed it is written and in force after the reset.
+* A combined reset whose pins overlap only briefly holds every domain in
+  reset until the div4 logic has taken it, so no stale packet leaves.
+* A slot of a symbol with no replica is skipped when its window is in the
+  ring, so its token never replaces a held report within the duty.
+
+A review of the patch found two faults of its new stop logic, which are
+fixed in it (the block stops in the occasion gap as well, and the due
+compare is full width), and three of low severity, which stay (below).
+
+The patch went to both layouts by release 1.6's ECO stage with its
+settings (run record "Release 1.7: the sixth patch as functional ECOs of
+both products"). Each ECO's comparison witnesses are recorded, so every
+build draws the same patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz (``make eco5``)
+     - 1.1 GHz (``make grade-eco3``)
+   * - cells added, of them gates and registers of the patch
+     - 1,245 (1,044 and 70)
+     - 1,308 (1,125 and 70)
+   * - gates removed; start cells moved or resized
+     - 825; none
+     - 841; none
+   * - nets routed again
+     - 3,852
+     - 3,834
+   * - scan chains
+     - eight of 1,699 or 1,700 flops
+     - eight of 1,699 or 1,700 flops
+
+Ports, pins, pin order, outline and the placement and clock tree cells of
+the start are kept. Firmware follows the interface's rules for CONTROL stop
+and SCHEDULE, sends no SCHEDULE that selects slots 5 to 7 above 64 lags, and
+may start a new schedule at any symbol number.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Release 1.7 is not yet signed off. The record runs of the sign-off command
+on both levels had not ended when these notes were written. The first
+1.0 GHz layout failed the sign-off's port check, since a new gate read
+``smp_tvalid`` directly; the ECO stage now connects new gates to an input
+port through the start's one buffer on it, and that layout's run was
+started again. The 1.1 GHz layout passes every own check (idle share 14.6%
+at SS, SLVT 1.3%, worst crossing skew 70.1 ps at SS).
+
+Known faults of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A div2 reset whose pin falls within about 3 ns after the last pin of a
+  combined reset has risen takes the combined reset again in the div2
+  logic while the core runs, so the sample counter clears a second time.
+  Release 1.6 does the same. Firmware that waits until every port has
+  reopened after a combined reset before it resets one domain never meets
+  it.
+* A bank write that overtakes the report, on the div2 edge that falls on a
+  div4 edge, with ``div_strobe`` sampled in the next phase-2 cycle, is not
+  seen by the report, and the slot's next packet lacks the overrun flag.
+  It needs back-pressure beyond the result fabric's duty and a strobe.
+* With K above 1, a stop before a period's last occasion leaves that period
+  unreported, while the interface's restart sequence waits for that
+  occasion's report; firmware then waits for the sequence's time bound.
+* Replicas sent for symbols that the stopped schedule did not reach are
+  freed by the half-range number rule only (interface, section Resets).
 
 Release 1.6
 -----------
