@@ -84,13 +84,30 @@ may start a new schedule at any symbol number.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-Release 1.7 is not yet signed off. The record runs of the sign-off command
-on both levels had not ended when these notes were written. The first
-1.0 GHz layout failed the sign-off's port check, since a new gate read
-``smp_tvalid`` directly; the ECO stage now connects new gates to an input
-port through the start's one buffer on it, and that layout's run was
-started again. The 1.1 GHz layout passes every own check (idle share 14.6%
-at SS, SLVT 1.3%, worst crossing skew 70.1 ps at SS).
+Release 1.7 is **not signed off**. The 1.1 GHz level
+(``doubs_prp_1g1_eco3``) gives SIGNOFF FAIL in its record run, with 28
+checks passing: the frozen check against release 1.6's DEF, the goals
+(1,308 cells added, 841 removed, none moved or resized, 3,834 nets routed
+again), timing at 909 ps at SS and FF in both modes (setup +14.6 ps at
+SS, hold +5.3 ps at FF in the shift mode), equivalence, the gate
+simulations, DRC, LVS, and power and drop at SS (69.73 mW, 2.03%). Two
+checks fail, and both stand in ``signoff/pending``:
+
+* mutants, 25 of 30 caught against 26: survivor 1 lies in the patch's
+  overrun logic (the slot index of an overtake hit that arrives on the
+  edge that starts a packet), and the others are those of earlier
+  releases;
+* planted faults, 10 of 11: the skip record's early zero write no longer
+  fails the bench at 0.909 ns, since the round was timed before the
+  sequencer's fix that makes a dropped symbol's slot wait for its window.
+
+Every own check passes on the 1.1 GHz database (idle share 14.6% at SS,
+SLVT 1.3%, worst crossing skew 70.1 ps). At 1.0 GHz the first layout failed the
+sign-off's port check, since a new gate read ``smp_tvalid`` directly; the
+ECO stage now connects new gates to an input port through the start's one
+buffer on it, and the record run of that layout had not ended when these
+notes were written. Its own checks pass (idle share 14.6% at SS, SLVT 4.9%,
+worst crossing skew 52.1 ps).
 
 Known faults of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

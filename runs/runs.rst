@@ -251,3 +251,25 @@ wires are estimated from placement.
      - 0
      - 9,904.7
      - `Release 1.6: the fifth patch as functional ECOs of both products <s22_release_1_6.rst>`_
+   * - 20 (release 1.7, 1.0 GHz ECO)
+     - 9fbef9b
+     - functional ECO of the sixth patch on release 1.6's routed database, new gates reading input ports through the start's buffer, with a sign-off and the record row
+     - 32
+     - record run not ended
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+     - `Release 1.7: the sixth patch as functional ECOs of both products <s25_release_1_7.rst>`_
+   * - 21 (release 1.7, 1.1 GHz ECO)
+     - 274cd8e
+     - the same on release 1.6's routed database at 909 ps
+     - 32
+     - +14.6 (SS, 909 ps)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 9,976.1
+     - `Release 1.7: the sixth patch as functional ECOs of both products <s25_release_1_7.rst>`_

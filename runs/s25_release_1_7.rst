@@ -118,8 +118,46 @@ to 1.6 at 1.0 GHz came out byte for byte (2e127181, 86e9201b, da8705d5,
 ca6dfbf6, fbc3769e). The 1.1 GHz layout has one new gate on
 ``smp_tvalid`` as well and passed the same item.
 
-Record runs of both levels were started; they had not ended at this
-writing.
+The 1.1 GHz level's record run (``signoff run signoff/doubs_prp_1g1_eco3.toml
+--record``, 1 h 40 min at four jobs beside the other level's runs and own
+checks)::
+
+    FAIL  mutants      1 of 2 items passed, 5240 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 1 (all): prp_report.v:194: u_report.pick_slot[1] inverted as the condition of 'owed_set[pick_slot]', in the logic of u_report.entry_overrun
+    FAIL  faults       10 of 11 items passed, 628 s
+            fail fault_1_6_1g1_skip: no item of bench went from pass to fail
+    SIGNOFF FAIL doubs_prp_1g1_eco3 (not signed off): 28 passed; failed: mutants, faults; not applicable: antenna, rebuilt, levels, record
+
+Its other figures: setup +14.6 ps at SS (func), hold +5.3 ps at FF (shift)
+and +10.5 ps at FF (func), port skew 11.1 ps, 62,499 placed cells, power
+69.73 mW and drop 2.03% (12.8 mV) at SS, no router or DRC violation,
+control mutants 19 of 20 (control 90 survives as in release 1.6). The
+other survivors are 2, 11, 13 and 19, those of earlier releases. Survivor
+1 differs from the design only when a bank write's overtake hit reaches
+the report on the edge that starts a packet; no round times a hit there.
+The skip planted fault passes the bench at 0.909 ns: the skip round was
+timed before the sequencer's fix that makes a dropped symbol's slot wait
+for its window, and with that fix the late replica's skips no longer
+overtake slot 4's report at that period (read from the round's timing,
+not traced). Both misses stand in ``signoff/pending``.
+
+Own checks on the 1.1 GHz database (``make grade-eco3-check``): all pass.
+Idle share 14.6% at SS (3.48 of 23.84 mW; typical 13.4%), SLVT 1.3% (801
+of 62,499), scan shift through eight chains of 1,699 or 1,700 flops, the
+four-state power-up, the clock sequence on the RTL and the routed netlist,
+the clock trees (insertion at SS at most 281.5, 292.7 and 302.5 ps, worst
+crossing skew 70.1 ps), the floorplan and the equivalence of the routed
+netlist. The hand-off views build, the LEF and pin order are release 1.6's
+byte for byte, and the top-level check of one path of each port group
+passes at SS and FF (worst hold +4.5 ps at FF on ``cfg_tdata[3]``).
+
+The 1.0 GHz level's record run, on the layout of commit 9fbef9b in a
+fresh clone, had not ended at this writing. Its own checks pass: idle share
+14.6% at SS (3.33 of 22.81 mW; typical 12.9%), SLVT 4.9% (3,043 of 62,068),
+scan shift, four-state power-up, clock sequence, clock trees (insertion at
+SS at most 270.9, 262.3 and 269.9 ps, worst crossing skew 52.1 ps) and
+the floorplan.
 
 What was not done
 -----------------

@@ -59,6 +59,21 @@ doubs_prp_1g1_eco2,setup_slack_ns,0.014551
 doubs_prp_1g1_eco2,synth_cells,57796
 doubs_prp_1g1_eco2,timed_endpoints,56518
 doubs_prp_1g1_eco2,wire_length_um,390139
+doubs_prp_1g1_eco3,bench_switch_cycles,9
+doubs_prp_1g1_eco3,bench_symbol_cycles,8264
+doubs_prp_1g1_eco3,cell_area_um2,9976.1
+doubs_prp_1g1_eco3,core_area_um2,34410.7
+doubs_prp_1g1_eco3,die_area_um2,36065.1
+doubs_prp_1g1_eco3,excepted_endpoints,12
+doubs_prp_1g1_eco3,exceptions,8
+doubs_prp_1g1_eco3,hold_slack_ns,0.005262
+doubs_prp_1g1_eco3,max_delays_ns,0.909
+doubs_prp_1g1_eco3,period_ns,0.909
+doubs_prp_1g1_eco3,power_mw,69.7306
+doubs_prp_1g1_eco3,setup_slack_ns,0.014566
+doubs_prp_1g1_eco3,synth_cells,57786
+doubs_prp_1g1_eco3,timed_endpoints,56798
+doubs_prp_1g1_eco3,wire_length_um,407373
 doubs_prp_eco,bench_switch_cycles,9
 doubs_prp_eco,bench_symbol_cycles,8264
 doubs_prp_eco,cell_area_um2,9587.21

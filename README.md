@@ -20,14 +20,20 @@ faults that a review of the patch found. It goes to the layout as two
 functional ECOs: level `doubs_prp_eco5` (1.0 GHz product) on release 1.6's
 routed database `doubs_prp_eco4`, and level `doubs_prp_1g1_eco3` (1.1 GHz
 product) on `doubs_prp_1g1_eco2`, on the same die, pins and pin order.
-**Release 1.7 is not signed off at this commit**: the record runs of the
-sign-off command on both levels had been started and had not ended (run
-record "Release 1.7: the sixth patch as functional ECOs of both products").
-The 1.1 GHz layout passes every own check (idle share 14.6% at SS, SLVT
-1.3%, worst crossing skew 70.1 ps at SS), and the 1.0 GHz layout's own
-checks were running. Its first layout failed the sign-off's port check
-(`smp_tvalid` met a new gate directly); new gates now read an input port
-through the start's buffer on it.
+**Release 1.7 is not signed off.** At 1.1 GHz its record run gives SIGNOFF
+FAIL with 28 checks passing: the mutation bar (25 of 30 caught, 26
+needed; one survivor lies in the patch's overrun logic) and one of the
+eleven planted faults (the skip record's early zero write, which the
+bench's skip round no longer reaches at 0.909 ns) fail, and both are
+listed in `signoff/pending`. Timing, equivalence, the frozen check, the
+goals, DRC, LVS, power and drop pass there (setup +14.6 ps at SS, hold
++5.3 ps at FF in the shift mode, 69.73 mW and 2.03% at SS), and every own
+check passes (idle share 14.6% at SS, SLVT 1.3%, worst crossing skew
+70.1 ps). At 1.0 GHz the first layout failed the sign-off's
+port check (`smp_tvalid` met a new gate directly); new gates now read an
+input port through the start's buffer on it, and that layout's record run
+had not ended at this commit, while its own checks pass (idle share 14.6%
+at SS, SLVT 4.9%, worst crossing skew 52.1 ps).
 
 Each ECO release's comparison witnesses are now recorded in
 `eco/witnesses/`, because how many points the equivalence checker's search
@@ -226,14 +232,14 @@ Open:
   its length in no cycles, so a bench judged by the specification cannot
   require the flag there, and none was added (run record "Surviving mutant
   of the occasion count")
-* the clean `make signoff` of commit 2f98044 ran once without a restart
-  (4 h 27 min, peak 42.7 GB of memory in use on the machine): releases 1.0
-  to 1.3 OPEN as listed, 1.4, 1.5 and 1.6 at 1.0 GHz PASS, and 1.6 at
-  1.1 GHz FAIL, because its ECO came out with 507 gates removed where the
-  signed layout removes 515, so 8 names of its frozen check's `except`
-  list match no change and it adds 2,138 cells against its goal of 2,137. The search on one thread (commit
-  51bef72) rebuilds the signed layout byte for byte, with releases 1.1,
-  1.2, 1.4, 1.5 and 1.6 at 1.0 GHz, but no clean run of it has been made
+* no clean `make signoff` of the ten releases has been run. The last,
+  of commit 2f98044 with eight releases (4 h 27 min, peak 42.7 GB in use),
+  failed release 1.6 at 1.1 GHz on a patch that the checker's search race
+  had drawn otherwise (507 gates removed against 515). Each ECO release's
+  witnesses are now recorded, and on this session's machine the ECO
+  layouts of releases 1.1 to 1.6 came out byte for byte with them,
+  releases 1.0 to 1.6 at 1.0 GHz also in a fresh clone from an empty
+  build folder
 * releases 1.4 and 1.5 keep the two faults that release 1.6 fixes
   (`signoff/pending`, rows `backpressure_reports` and `reset_held_gap`):
   reports lost without a flag and the block stalled under sustained
@@ -262,14 +268,15 @@ Open:
 * release 1.6's netlist patches are about fifteen times release 1.4's (a
   new write condition for every bit of the token store, the copy's slot
   select and 355 registers); the comparison replaces each store bit's input
-  gate, not the eight enable nets behind them, and its search now runs on
-  one thread, since on four its list and so the patch hung on the
-  machine's load; on one thread a single search still listed fewer points
-  under load, and only the repeated search keeps the list
-* release 1.6's twelve named buffers were found one layout at a time by the
-  post-route electrical check, five of them on scan-enable nets that the
-  new registers join through their clock peers; the stage has no rule of its
-  own for a scan-enable net's load
+  gate, not the eight enable nets behind them
+* how many points the equivalence checker's search lists is a race inside
+  the tool; the recorded witnesses fix each release's patch, but a new
+  release's first patch still follows whatever its searches listed, and a
+  record names the DEF of the build that it was drawn from
+* release 1.6's twelve named buffers and release 1.7's one were found one
+  layout at a time by the post-route electrical check, six of them on
+  scan-enable nets that the new registers join through their clock peers;
+  the stage has no rule of its own for a scan-enable net's load
 * the within-duty round of the fifth patch's bench cannot fail on release
   1.4's sources, which keep up within the duty; it was seen to fail on a
   planted stamp fault instead
