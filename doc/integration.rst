@@ -517,14 +517,18 @@ with the same file names.
    * - file
      - against release 1.6 (1.0 GHz and 1.1 GHz)
    * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
-     - Unchanged, byte for byte at 1.1 GHz; at 1.0 GHz the views were still to be compared.
+     - Unchanged, byte for byte, in both products.
    * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
      - The same periods and port budgets. The new sinks moved the
        median-latency reference registers. At 1.1 GHz div2 refers to
        ``u_accum.bank_write_data[22]`` at 276.4 ps (SS), div4 to
        ``u_report.res_tdata[11]`` at 279.3 ps, ``clk_core`` to
        ``u_derotator.ic_low_3[20]`` at 267.7 ps and the shift mode to
-       ``u_sequencer.record_wait[1][3]`` at 402.5 ps. The top level reads
+       ``u_sequencer.record_wait[1][3]`` at 402.5 ps. At 1.0 GHz div2
+       refers to ``u_accum.lane_q[22]`` at 254.4 ps, div4 to
+       ``u_report.store[5][55]`` at 255.3 ps, ``clk_core`` to
+       ``u_ring.window0[126]`` at 248.3 ps and the shift mode to
+       ``u_loops.freq_p[11]`` at 256.0 ps. The top level reads
        the new files as they are.
    * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
        ``doubs_prp.v``
@@ -542,17 +546,21 @@ with the same file names.
      - Extracted again from the ECO databases.
    * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
      - Written again, one corner a session, with the same pins. The area
-       grows to 19,749.2 um2 at 1.1 GHz (release 1.6: 19,677.8).
+       grows to 19,680.8 um2 at 1.0 GHz (release 1.6: 19,612.7) and
+       19,749.2 um2 at 1.1 GHz (release 1.6: 19,677.8).
        The top-level check of one path of each port group passes at both
        corners with the new views (worst hold at FF +4.5 ps on
-       ``cfg_tdata[3]`` at 1.1 GHz).
+       ``cfg_tdata[3]`` at 1.1 GHz, +6.0 ps on ``cfg_tdata[54]`` at
+       1.0 GHz).
    * - ``crossings.rpt``, ``netlist_sequence.rpt``
      - Written again from the ECO databases. The worst crossing skew at SS
-       is 70.1 ps at 1.1 GHz, and the clock insertion delay at SS at most
-       281.5, 292.7 and 302.5 ps (core, div2, div4).
+       is 52.1 ps at 1.0 GHz and 70.1 ps at 1.1 GHz, and the clock
+       insertion delay at SS at most 270.9, 262.3 and 269.9 ps (core, div2,
+       div4) and 281.5, 292.7 and 302.5 ps.
 
-The views were built by ``make grade-eco3-views`` on the 1.1 GHz layout
-of commit 274cd8e and compared file by file with those of release 1.6 built
+The views were built by ``make eco5-views`` on the 1.0 GHz layout of
+commit 9fbef9b, in a fresh clone, and by ``make grade-eco3-views`` on the
+1.1 GHz layout of commit 274cd8e, and compared file by file with those of release 1.6 built
 from the same commit's records (``make eco4-views`` and ``make
 grade-eco2-views``).
 

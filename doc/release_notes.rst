@@ -105,8 +105,11 @@ Every own check passes on the 1.1 GHz database (idle share 14.6% at SS,
 SLVT 1.3%, worst crossing skew 70.1 ps). At 1.0 GHz the first layout failed the
 sign-off's port check, since a new gate read ``smp_tvalid`` directly; the
 ECO stage now connects new gates to an input port through the start's one
-buffer on it, and the record run of that layout had not ended when these
-notes were written. Its own checks pass (idle share 14.6% at SS, SLVT 4.9%,
+buffer on it. The record run of that layout had not ended when these notes
+were written: 25 checks had passed, among them the bench, the frozen
+check, equivalence, LVS, the port check and timing (setup +33.6 ps at SS,
+hold +8.2 ps at FF), and the gate simulations, mutants, planted faults and
+DRC had not reported. Its own checks pass (idle share 14.6% at SS, SLVT 4.9%,
 worst crossing skew 52.1 ps).
 
 Known faults of release 1.7

@@ -255,9 +255,9 @@ wires are estimated from placement.
      - 9fbef9b
      - functional ECO of the sixth patch on release 1.6's routed database, new gates reading input ports through the start's buffer, with a sign-off and the record row
      - 32
-     - record run not ended
+     - +33.6 (SS; the record run had not ended)
      - 0
-     - not read
+     - +8.2 (FF)
      - 0
      - 0
      - not read

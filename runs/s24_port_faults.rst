@@ -161,7 +161,8 @@ faults fail on the patch without their fixes:
 
    ERROR run=smoke t=231826.0 ns: SCHEDULE after the report of a stopped occasion: no report of slot 1, symbol 300 within 4 symbol periods
    ERROR ...: behind=37748736 samples: 1 occasions staged in 200000 cycles, not caught up   (make predictor-due-bench)
- At 96 lags the slot-5 round fails on release 1.6 behind the
+
+At 96 lags the slot-5 round fails on release 1.6 behind the
 earlier rounds, and with the planted fault alone on the patched sources:
 ``report of slot 5, symbol 280 (flags 00), which must not run``.
 

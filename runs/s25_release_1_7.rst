@@ -153,11 +153,21 @@ byte for byte, and the top-level check of one path of each port group
 passes at SS and FF (worst hold +4.5 ps at FF on ``cfg_tdata[3]``).
 
 The 1.0 GHz level's record run, on the layout of commit 9fbef9b in a
-fresh clone, had not ended at this writing. Its own checks pass: idle share
+fresh clone, had not ended at this writing. These checks had passed: lock,
+placement, grid, size, structure, frozen, design, equiv, LVS, crossings,
+parasitics, electrical (the port check among them), slack (worst setup
++33.6 ps at SS, hold +8.2 ps at FF in both modes, read from its timing
+stage), corners, power, constraints, exceptions, clocks, SDC, bench, macros,
+RTL, IR drop (1.85%, 11.6 mV at SS), coverage and routing; the gate
+simulations, mutants, planted faults and DRC had not reported. Its own
+checks pass: idle share
 14.6% at SS (3.33 of 22.81 mW; typical 12.9%), SLVT 4.9% (3,043 of 62,068),
 scan shift, four-state power-up, clock sequence, clock trees (insertion at
 SS at most 270.9, 262.3 and 269.9 ps, worst crossing skew 52.1 ps) and
-the floorplan.
+the floorplan and the equivalence of the routed netlist. Its hand-off
+views build, the LEF and pin order are release 1.6's byte for byte, and the
+top-level check of one path of each port group passes at SS and FF (worst
+hold +6.0 ps at FF on ``cfg_tdata[54]``).
 
 What was not done
 -----------------

@@ -31,9 +31,13 @@ goals, DRC, LVS, power and drop pass there (setup +14.6 ps at SS, hold
 check passes (idle share 14.6% at SS, SLVT 1.3%, worst crossing skew
 70.1 ps). At 1.0 GHz the first layout failed the sign-off's
 port check (`smp_tvalid` met a new gate directly); new gates now read an
-input port through the start's buffer on it, and that layout's record run
-had not ended at this commit, while its own checks pass (idle share 14.6%
-at SS, SLVT 4.9%, worst crossing skew 52.1 ps).
+input port through the start's buffer on it. That layout's record run had
+not ended at this commit: 25 checks had passed, the bench and timing among
+them (setup +33.6 ps at SS, hold +8.2 ps at FF), with drop 1.85% at SS,
+and the gate simulations, mutants, planted faults and DRC had not
+reported.
+Its own checks pass (idle share 14.6% at SS, SLVT 4.9%, worst crossing
+skew 52.1 ps).
 
 Each ECO release's comparison witnesses are now recorded in
 `eco/witnesses/`, because how many points the equivalence checker's search
@@ -80,28 +84,43 @@ level's on commit 37d426f, and from the own checks on the same databases in
 our working build (run record "Release 1.6: the fifth patch as functional
 ECOs of both products"). The clean `make signoff` of commit 2f98044 (same
 run record, section Clean run) gave the same verdicts and DEFs for releases
-1.0 to 1.5 and 1.6 at 1.0 GHz.
+1.0 to 1.5 and 1.6 at 1.0 GHz. Release 1.7's figures at 1.1 GHz come from
+the record run of the sign-off command on the layout of commit 274cd8e and
+from the own checks on the same database; at 1.0 GHz from the own checks
+on the layout of commit 9fbef9b, built in a fresh clone, whose record run
+had not ended (run record "Release 1.7: the sixth patch as functional ECOs
+of both products").
 SS is 0.63 V and 100 C. The SRAM views are typical only, so figures that
-rest on them are estimates. Releases 1.0 to 1.2, 1.4 and 1.6 at 1.0 GHz are
-timed at 1,000 ps and releases 1.3, 1.5 and 1.6 at 1.1 GHz at 909 ps, with
+rest on them are estimates. Releases 1.0 to 1.2, 1.4, 1.6 and 1.7 at 1.0 GHz are
+timed at 1,000 ps and releases 1.3, 1.5, 1.6 and 1.7 at 1.1 GHz at 909 ps, with
 the same uncertainty rules (3% of each period) and limits.
 
-| target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | release 1.3 (1.1 GHz grade) |release 1.4 (ECO) | release 1.5 (1.1 GHz, ECO) | release 1.6 (1.0 GHz, ECO) | release 1.6 (1.1 GHz, ECO) | status |
-|---|---|---|---|---|---|---|---|---|---|
-| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps |+33.7 ps | +14.5 ps at 909 ps | +33.6 ps | +14.6 ps at 909 ps | met |
-| hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | +13.0 ps | +13.0 ps | +5.1 ps (FF, shift), +11.5 ps (FF, func) |+13.0 ps (FF, func and shift) | +5.4 ps (FF, shift), +11.3 ps (FF, func) | +9.2 ps (FF, func and shift) | +4.2 ps (FF, shift), +10.2 ps (FF, func) | met |
-| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps |port skew 10.2 ps | port skew 11.6 ps | port skew 10.7 ps | port skew 10.5 ps | met |
-| symbol budget 8,928 core cycles | 8,264 | 8,264 | 8,264 | 8,264 |8,264 | 8,264 | 8,264 | 8,264 | met |
-| satellite switch 24 cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | met |
-| insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | 280.8, 287.6, 280.2 ps | 270.7, 261.1, 267.4 ps | 280.8, 287.8, 280.4 ps | 270.8, 261.8, 269.4 ps | 281.5, 291.4, 300.0 ps | met |
-| skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | 29.5 ps, 49.6 ps | 49.5 ps in a domain with the SRAM pins (22.5 ps between registers), 56.4 ps across (SS) | 29.4 ps, 49.7 ps | 49.5 ps with the SRAM pins, 56.5 ps across (SS) | 28.8 ps between registers (53.1 ps with the SRAM pins), 51.6 ps across (SS) | 49.3 ps in a domain with the SRAM pins (29.2 ps between registers), 67.9 ps across (SS) | met |
-| idle standard-cell power at most 15% of full load, at SS (typical beside it) | 14.2% (3.19 of 22.45 mW); typical 12.5% | 14.2%; typical 12.5% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | 14.6% (3.32 of 22.76 mW); typical 12.9% | 14.5% (3.45 of 23.77 mW, activity at 909 ps); typical 13.4% | met |
-| SLVT at most 32% of cells | 5.0% | 5.0% | 5.0% | 1.1% | 5.0% | 1.1% | 4.9% | 1.1% | met |
-| 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) |the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | met |
-| pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen), LEF byte for byte release 1.2's |the same pins and order (frozen), LEF byte for byte release 1.2's | the same pins and order (frozen), LEF byte for byte release 1.3's | the same pins and order (frozen) | the same pins and order (frozen) | met |
-| signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | the same | the same | the same |the same | the same | the same | the same | met |
-| static IR drop 3% a rail | 1.50% (10.5 mV) at TT | 1.50% at TT | 1.50% at TT | 1.73% (12.1 mV) at TT, macros at 3.3 and 1.1 mW | 1.50% (10.5 mV) at TT | 2.03% (12.8 mV) at SS; release 1.4 at SS 1.85% (11.6 mV, `make eco3-drop-slow`) | 1.85% (11.6 mV) at SS | 2.03% (12.8 mV) at SS | met |
-| about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | 60,017 | 60,090 | 60,343 (ceiling 104,000) |60,159 | 60,410 | 61,648 | 62,032 | planned size corrected |
+| target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | release 1.3 (1.1 GHz grade) |release 1.4 (ECO) | release 1.5 (1.1 GHz, ECO) | release 1.6 (1.0 GHz, ECO) | release 1.6 (1.1 GHz, ECO) | release 1.7 (1.0 GHz, ECO) | release 1.7 (1.1 GHz, ECO) | status |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps |+33.7 ps | +14.5 ps at 909 ps | +33.6 ps | +14.6 ps at 909 ps | +33.6 ps (timing stage of the unfinished record run) | +14.6 ps at 909 ps | met |
+| hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | +13.0 ps | +13.0 ps | +5.1 ps (FF, shift), +11.5 ps (FF, func) |+13.0 ps (FF, func and shift) | +5.4 ps (FF, shift), +11.3 ps (FF, func) | +9.2 ps (FF, func and shift) | +4.2 ps (FF, shift), +10.2 ps (FF, func) | +8.2 ps (FF, func and shift) | +5.3 ps (FF, shift), +10.5 ps (FF, func) | met |
+| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps |port skew 10.2 ps | port skew 11.6 ps | port skew 10.7 ps | port skew 10.5 ps | port skew not read (run not ended) | port skew 11.1 ps | met |
+| symbol budget 8,928 core cycles | 8,264 | 8,264 | 8,264 | 8,264 |8,264 | 8,264 | 8,264 | 8,264 | 8,264 | 8,264 | met |
+| satellite switch 24 cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | met |
+| insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | 280.8, 287.6, 280.2 ps | 270.7, 261.1, 267.4 ps | 280.8, 287.8, 280.4 ps | 270.8, 261.8, 269.4 ps | 281.5, 291.4, 300.0 ps | 270.9, 262.3, 269.9 ps | 281.5, 292.7, 302.5 ps | met |
+| skew 80 ps in each domain and across crossings | 29.5 ps in a domain, 48.5 ps across (SS) | 29.5 ps, 48.5 ps | 29.5 ps, 49.6 ps | 49.5 ps in a domain with the SRAM pins (22.5 ps between registers), 56.4 ps across (SS) | 29.4 ps, 49.7 ps | 49.5 ps with the SRAM pins, 56.5 ps across (SS) | 28.8 ps between registers (53.1 ps with the SRAM pins), 51.6 ps across (SS) | 49.3 ps in a domain with the SRAM pins (29.2 ps between registers), 67.9 ps across (SS) | 28.6 ps between registers (53.1 ps with the SRAM pins), 52.1 ps across (SS) | 51.3 ps in a domain with the SRAM pins (29.8 ps between registers), 70.1 ps across (SS) | met |
+| idle standard-cell power at most 15% of full load, at SS (typical beside it) | 14.2% (3.19 of 22.45 mW); typical 12.5% | 14.2%; typical 12.5% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | 14.3% (3.20 of 22.47 mW); typical 12.6% | 14.2% (3.32 of 23.42 mW, activity at 909 ps); typical 13.0% | 14.6% (3.32 of 22.76 mW); typical 12.9% | 14.5% (3.45 of 23.77 mW, activity at 909 ps); typical 13.4% | 14.6% (3.33 of 22.81 mW); typical 12.9% | 14.6% (3.48 of 23.84 mW, activity at 909 ps); typical 13.4% | met |
+| SLVT at most 32% of cells | 5.0% | 5.0% | 5.0% | 1.1% | 5.0% | 1.1% | 4.9% | 1.1% | 4.9% | 1.3% | met |
+| 53% starting utilization, 3:2, long side north | core 227.178 x 151.470 um, 53.0% at the floorplan | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) |the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | the same outline (frozen) | met |
+| pins: DFE west, streams north, clock and test south | as specified | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen), LEF byte for byte release 1.2's |the same pins and order (frozen), LEF byte for byte release 1.2's | the same pins and order (frozen), LEF byte for byte release 1.3's | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen) | the same pins and order (frozen), LEF byte for byte release 1.6's | met |
+| signals on M1 to M7 | signals on M2 to M7, supplies on M8 and M9 | the same | the same | the same |the same | the same | the same | the same | the same | the same | met |
+| static IR drop 3% a rail | 1.50% (10.5 mV) at TT | 1.50% at TT | 1.50% at TT | 1.73% (12.1 mV) at TT, macros at 3.3 and 1.1 mW | 1.50% (10.5 mV) at TT | 2.03% (12.8 mV) at SS; release 1.4 at SS 1.85% (11.6 mV, `make eco3-drop-slow`) | 1.85% (11.6 mV) at SS | 2.03% (12.8 mV) at SS | 1.85% (11.6 mV) at SS | 2.03% (12.8 mV) at SS | met |
+| about 52,000 placed cells | 60,012 at the lowest accepted `LAGS` (32) | 60,017 | 60,090 | 60,343 (ceiling 104,000) |60,159 | 60,410 | 61,648 | 62,032 | 62,068 | 62,499 | planned size corrected |
+
+Release 1.7's own targets, from the sign-off command's frozen checks
+against the routed DEFs of release 1.6: 1,245 and 1,308 cells added (1,044
+and 1,125 gates and 70 registers of the patch, scan hop, repair and hold
+buffers, and at 1.0 GHz one named buffer on the scan-enable net
+`net1911`), 825 and 841 gates removed, none moved or resized, and 3,852 and
+3,834 nets routed again, each at its bound. The frozen and goals checks
+pass at both levels (at 1.0 GHz in a run of those two checks); the new
+sinks sit on existing leaf nets, and the third repair step opened no start
+cell.
 
 Release 1.6's own targets, from the sign-off command's frozen checks
 against the routed DEFs of releases 1.4 and 1.5: 1,995 and 2,137 cells
@@ -175,6 +194,20 @@ release 1.0 stand as recorded: 16 cells added, 11 removed, 65 nets rerouted.
 
 Closed:
 
+* the sixth patch (`eco/port_faults.patch`): the ten faults of release
+  1.6 at the ports, an eleventh found while fixing them and the review's
+  two medium faults are fixed at their causes, each with a bench round
+  that fails without its fix and passes with it at 1.0 and 0.909 ns (run
+  record "Sixth RTL patch: ten faults at the ports"); the specification,
+  the interface and the review table state the outcomes, and `make
+  lags96-bench` and `make predictor-due-bench` cover the fixes that the
+  32-lag bench cannot reach
+* release 1.7's two layouts, frozen against release 1.6's with the
+  patch's bounds met, and at 1.1 GHz timing, equivalence, the gate
+  simulations, DRC, LVS, power and drop passing in its record run; every
+  own check passes on both layouts
+* each ECO release's comparison witnesses are recorded in `eco/witnesses/`,
+  so that the checker's search race no longer decides a patch
 * release 1.6 gives SIGNOFF PASS in the record runs of both levels (30
   checks each) and passes every own check: at 1.0 GHz (`doubs_prp_eco4`)
   setup +33.6 ps at SS, hold +9.2 ps at FF, frozen against release 1.4's
@@ -221,6 +254,25 @@ Closed:
 
 Open:
 
+* release 1.7 is not signed off. At 1.1 GHz its record run fails on the
+  mutation bar (25 of 30; survivor 1 in the patch's overrun logic, where an
+  overtake hit reaches the report on the edge that starts a packet) and on
+  one planted fault (the skip record's early zero write, which the skip
+  round no longer reaches at 0.909 ns); both stand in `signoff/pending`
+  and need better rounds. At 1.0 GHz the record run of the final layout
+  had not ended at this commit; the first layout failed the port check on
+  `smp_tvalid`
+* the review's three low faults of release 1.7 (a div2 reset within about
+  3 ns after a combined reset, an overtake hit lost at a strobe, and the
+  restart wait with K above 1), and the replicas sent beyond a stop, which
+  the half-range number rule alone frees (release notes)
+* the probes (back-pressure, held slot, reset and report, occasion count)
+  have not been run on release 1.7's sources or netlists; the
+  back-pressure probe passed on release 1.6's sources with the banks' and
+  report's fixes alone
+* the reference model (`model/`) still has release 1.6's stop, loop-wait
+  and SCHEDULE rules; the committed cases pass, but the model needs the new
+  rules before cases are generated again
 * control mutant 90 of both release 1.6 levels survives in the fifth
   patch's own lines: slot 7's occasion count in `prp_config` falls back
   one div4 edge after each increment. `make probe-reset-count` shows it
