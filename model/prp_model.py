@@ -644,12 +644,14 @@ class PrpModel:
         elif kind == GAINS:
             self.table[slot][KIND_GAINS] = sum(word << (64 * i) for i, word in enumerate(words))
         elif kind == SCHEDULE:
-            if self.running:
+            first_abs = words[0] & mask(48)
+            second = words[1]
+
+            # Above 64 lags the banks hold slots 0 to 4 only.
+            if self.running or (self.lags > 64 and (second >> 21) & 0x7):
                 record["bad"] = True
                 self.sticky |= FLAG_BAD_PACKET
                 return
-            first_abs = words[0] & mask(48)
-            second = words[1]
             schedule = {
                 "first_abs": first_abs,
                 "first_sym": second & 0xFFFF,
@@ -660,8 +662,6 @@ class PrpModel:
             }
             if not 1 <= schedule["m_sym"] <= 14 or schedule["p_sym"] < schedule["m_sym"] or schedule["k_occ"] == 0:
                 raise ModelError("schedule outside the specified ranges: %r" % schedule)
-            if self.lags > 64 and schedule["sat_mask"] >> 5:
-                raise ModelError("above 64 lags only slots 0 to 4 are accumulated")
             self.schedule = schedule
         elif kind == CONTROL:
             run = header & 1
@@ -741,6 +741,7 @@ class PrpModel:
         self.sticky |= FLAG_TIMEBASE_LOST | flags
         if domain in (CORE, DIV2_THEN_CORE):
             self.buffers = [None, None]
+            self.symbol_buffer = None
         self.reset_log.append({"time": self.now, "domain": domain, "cut": cut, "first": first, "full": full,
                                "free": tuple(buffer for buffer in (0, 1) if self.buffers[buffer] is None)})
         self.buffer_reserved = [False, False]
@@ -777,6 +778,7 @@ class PrpModel:
                                "full": sum(content is not None for content in self.buffers), "free": (0, 1)})
         self.buffers = [None, None]
         self.buffer_reserved = [False, False]
+        self.symbol_buffer = None
         self.rep_epoch += 1
         if self.rep_next < len(self.rep_packets):
             self.post(max(self.now, self.rep_packets[self.rep_next][0]), self.rep_try)
@@ -836,7 +838,16 @@ class PrpModel:
         start_time = self.now
         self.starts.append(start_time)
 
+        # The first slot of a symbol frees the buffer that the symbol before
+        # it used, whatever its number, and every buffer 1 to 32,767 below
+        # the symbol. A run that restarts the same schedule finds its first
+        # symbol in the buffer that the symbol before it used, and that
+        # buffer is kept for it.
         if item.first_in_symbol:
+            previous = self.symbol_buffer
+            content = None if previous is None else self.buffers[previous]
+            if content is not None and content[0] != item.symbol:
+                self.release_buffer(previous)
             for buffer in (0, 1):
                 content = self.buffers[buffer]
                 if content is not None and signed(item.symbol - content[0], 16) > 0:

@@ -611,5 +611,79 @@ class LoopEnableTest(unittest.TestCase):
             self.assertIn(name, gen_cases.BUILDERS)
 
 
+
+# SCHEDULE CONTROL
+# Small dry-run cases on two or three slots without loops, with a replica
+# for each symbol that the schedule processes.
+def control_case(name, mask, p_sym, indices, loops=(), run=True, seed=111):
+    satellites = gen_cases.make_satellites(3, seed)
+    case = gen_cases.Case(name, 32, grid_start=200, base_symbol=0x0500, satellites=satellites, seed=seed + 1)
+    slots = {slot: satellites[slot] for slot in range(3) if (mask >> slot) & 1}
+    gen_cases.configure_slots(case, 0, slots, ref_index=4, loops=set(loops))
+    case.schedule(0, indices[0], mask, 1, p_sym, 1)
+    if run:
+        case.send(0, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+    for index in indices:
+        for slot, satellite in slots.items():
+            case.assign(index, slot, satellite)
+        case.replica(index)
+    return case
+
+
+def processed(model):
+    return sorted({entry["symbol"] for entry in model.slot_log})
+
+
+def slot_starts(model, symbol):
+    return [entry["start"] for entry in model.slot_log if entry["symbol"] == symbol]
+
+
+LENGTH = 14 * prp.SYMBOL_LENGTH
+
+
+class SlotMaskTest(unittest.TestCase):
+    def test_slots_5_to_7_above_64_lags_are_a_bad_packet(self):
+        zeros = np.zeros(10, dtype=np.int64)
+        for lags, bad in ((96, True), (66, True), (64, False)):
+            with self.subTest(lags=lags):
+                model = prp.PrpModel(lags, zeros, zeros)
+                packets = [(0, prp.control_packet(0, clear=1)), (0, prp.schedule_packet(5000, 7, 0x1F, 1, 1, 1)),
+                           (0, prp.schedule_packet(6000, 9, 0x21, 1, 1, 1))]
+                model.simulate(packets, [])
+                self.assertEqual([record["bad"] for record in model.cfg_log], [False, False, bad])
+                self.assertEqual(model.sticky, prp.FLAG_BAD_PACKET if bad else 0)
+                self.assertEqual(model.schedule["sat_mask"], 0x1F if bad else 0x21)
+
+
+class ReplicaBufferTest(unittest.TestCase):
+    def test_schedule_below_the_stopped_one_gets_both_buffers(self):
+        # Segments without rates put every symbol's window 30 samples after
+        # its useful part, whatever its number.
+        case = control_case("below", 0x03, 1, [1, 2])
+        flat = prp.pack_entry(prp.DELAY_FIELDS, d0=30 << 28)
+        case.cfg = [(at, prp.segments_packet((beats[0][0] >> 48) & 0x7, flat, 0), "SEGMENTS without rates")
+                    if gen_cases.packet_kind(beats) == prp.SEGMENTS else (at, beats, note)
+                    for at, beats, note in case.cfg]
+        dry = case.dry_run(LENGTH)
+        case.send(gen_cases.stop_point(dry, case, 2, 3, final=True), prp.control_packet(0), "CONTROL stop")
+        dry = case.dry_run(LENGTH)
+        restart = dry.end_time + 2 * prp.HAZARD_MARGIN
+        low = prp.wrap(case.symbol_number(5) - 15051, 16)
+        case.send(restart, prp.schedule_packet(case.symbol_start(5), low, 0x03, 1, 1, 1), "SCHEDULE below")
+        case.send(restart, prp.control_packet(1), "CONTROL run")
+        zeros = [np.zeros(prp.USEFUL_LENGTH, dtype=np.int64)] * prp.SLOTS
+        for offset in (0, 1):
+            case.rep.append((int(restart), prp.replica_packet(low + offset, zeros, zeros), "symbol %d" % (low + offset)))
+        dry = case.dry_run(LENGTH)
+        later = gen_cases.boundary_window(dry, low + 1)[1]
+        closing = gen_cases.boundary_window(dry, low + 2)[0]
+        case.send((later + closing) / 2, prp.control_packet(0), "CONTROL stop")
+        model = case.dry_run(LENGTH)
+        self.assertEqual(processed(model)[-2:], [low, low + 1])
+        skips = {entry["symbol"]: entry["skip"] for entry in model.slot_log}
+        self.assertEqual((skips[low], skips[low + 1]), (0, 0))
+        self.assertEqual(model.hazards(), [])
+
+
 if __name__ == "__main__":
     unittest.main()
