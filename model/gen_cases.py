@@ -214,7 +214,7 @@ def eval_window(model, slot, symbol):
 
 
 def boundary_window(model, symbol):
-    for earliest, latest, window_symbol, _ in model.start_windows + model.boundary_windows:
+    for earliest, latest, window_symbol, _ in model.start_windows + model.boundary_windows + model.preempted_windows:
         if window_symbol == symbol:
             return earliest, latest
     raise prp.ModelError("no occasion boundary at symbol %d" % symbol)

@@ -507,6 +507,7 @@ def schedule_items(schedule):
                     first_in_period=m == 0 and occasion % schedule["k_occ"] == 0,
                     last_in_occasion=last_in_occasion,
                     last_in_period=last_in_occasion and occasion % schedule["k_occ"] == schedule["k_occ"] - 1,
+                    taken_over=False,
                 )
                 index += 1
         occasion += 1
@@ -561,6 +562,11 @@ class PrpModel:
         self.core_free = 0.0
         self.items = None
         self.held_item = None
+        self.due_item = None
+        self.staged = False
+        self.in_gap = False
+        self.run_epoch = 0
+        self.stop_request = None
         self.loop_pending = [False] * SLOTS
         self.loop_wait = [False] * SLOTS
         self.starts = []
@@ -579,6 +585,9 @@ class PrpModel:
         self.unwaited_reads = []
         self.boundary_windows = []
         self.start_windows = []
+        self.stop_windows = []
+        self.stop_log = []
+        self.preempted_windows = []
         self.replica_needs = []
         self.inline_hazards = []
         self.end_time = 0.0
@@ -646,8 +655,9 @@ class PrpModel:
         elif kind == SCHEDULE:
             first_abs = words[0] & mask(48)
             second = words[1]
-
-            # Above 64 lags the banks hold slots 0 to 4 only.
+            record["running"] = self.running
+            # Until a stop has taken effect the schedule in force is left as
+            # it is. Above 64 lags the banks hold slots 0 to 4 only.
             if self.running or (self.lags > 64 and (second >> 21) & 0x7):
                 record["bad"] = True
                 self.sticky |= FLAG_BAD_PACKET
@@ -670,7 +680,16 @@ class PrpModel:
             record["clear"] = clear
             if clear:
                 self.sticky = 0
+
+            # A run before a stop has taken effect cancels it, and one while
+            # the schedule runs with no stop pending changes nothing. Once
+            # stopped, a run starts occasion 0 of the last SCHEDULE taken.
+            if self.running and self.run_flag and not run and self.stop_request is None:
+                self.stop_request = (number, self.now)
             self.run_flag = bool(run)
+            if not run and self.in_gap:
+                self.stop_windows.append((number, self.now, self.now))
+                self.stop()
             if run and not self.running:
                 if self.schedule is None:
                     raise ModelError("run without a schedule")
@@ -678,7 +697,10 @@ class PrpModel:
                 self.items = schedule_items(self.schedule)
                 self.starts = [self.now, self.now]
                 self.run_time = self.now
-                self.post(self.now, self.evaluate)
+                # A slot of the stopped occasion that is still staged holds
+                # the predictor until the sequencer takes it.
+                if not self.staged:
+                    self.post(self.now, self.evaluate)
 
     # REPLICA STREAM
     def rep_try(self):
@@ -722,7 +744,7 @@ class PrpModel:
     # must agree with the counts: packets before the cut complete, cut ones
     # in transfer or waiting, and none after them begun.
     def domain_reset(self, domain, taken):
-        if self.running or self.now < self.core_free or self.report_busy or self.report_order:
+        if self.running or self.staged or self.now < self.core_free or self.report_busy or self.report_order:
             raise ModelError("%s reset at sample %.1f while the block is not stopped and idle" % (domain, self.now))
         cut, first, flags = replica_cut([beats for _, beats in self.rep_packets], taken, domain)
         written = {record["number"] for record in self.rep_log}
@@ -761,7 +783,7 @@ class PrpModel:
     # SCHEDULE back by the samples sent before it, so the model keeps its
     # own time axis.
     def combined_reset(self):
-        busy = (self.running or self.now < self.core_free or self.report_busy or self.report_order
+        busy = (self.running or self.staged or self.now < self.core_free or self.report_busy or self.report_order
                 or any(self.loop_pending) or self.rep_busy or self.now < self.cfg_due)
         if busy:
             raise ModelError("combined reset at sample %.1f while the block is not stopped and idle" % self.now)
@@ -770,6 +792,7 @@ class PrpModel:
         self.loop_wait = [False] * SLOTS
         self.schedule = None
         self.run_flag = False
+        self.stop_request = None
         self.held_item = None
         self.items = None
         self.sticky = FLAG_TIMEBASE_LOST
@@ -785,30 +808,48 @@ class PrpModel:
 
     # PREDICTOR
     def evaluate(self):
+        # Once stopped, the take of the occasion's last slot still records
+        # where the next occasion would have taken over.
+        if not self.running:
+            if self.items is not None:
+                item = next(self.items)
+                self.preempted_windows.append((self.starts[-2], self.now + EVAL_SAMPLES, item.symbol, self.run_time))
+                self.items = None
+            return
+        if self.due_item is not None:
+            return
         if self.held_item is not None:
             item = self.held_item
             self.held_item = None
         else:
             item = next(self.items)
+
+        # Occasion o+1 takes over once the last slot of occasion o is in the
+        # core and o+1 is due, that is the ring holds sample S of its first
+        # symbol. Occasion 0 is in progress from the run on.
+        if item.first_of_occasion and not item.taken_over:
+            if item.occasion == 0:
+                self.start_windows.append((self.starts[-2], self.now + EVAL_SAMPLES, item.symbol, self.run_time))
+            else:
+                due = item.symbol_start + 1 + READY_LAG
+                if self.now < due:
+                    self.due_item = item
+                    self.post(due, self.occasion_due, self.run_epoch)
+                    return
+                earliest = self.starts[-2] if due <= self.starts[-1] else item.symbol_start
+                self.boundary_windows.append((earliest, self.now + EVAL_SAMPLES, item.symbol, self.run_time))
+            self.in_gap = False
+            item.taken_over = True
+
         # A slot's next occasion is evaluated only after its loop update, when
         # the loop was on at the evaluation before.
-        if self.loop_wait[item.slot] and self.loop_pending[item.slot]:
+        slot = item.slot
+        if self.loop_wait[slot] and self.loop_pending[slot]:
             self.held_item = item
             return
+
         earliest = self.starts[-2]
         latest = self.now + EVAL_SAMPLES
-        # A stop ends the run only between occasions, so the start of a run
-        # is no boundary that a packet could race.
-        if item.first_of_occasion:
-            window = (earliest, latest, item.symbol, self.run_time)
-            if item.occasion == 0:
-                self.start_windows.append(window)
-            else:
-                self.boundary_windows.append(window)
-            if item.occasion > 0 and not self.run_flag:
-                self.running = False
-                return
-        slot = item.slot
         self.eval_windows.append((slot, item.symbol, earliest, latest, self.run_time))
         if self.active_set[slot]:
             delay_entry = self.table[slot][KIND_DELAY_B]
@@ -829,14 +870,51 @@ class PrpModel:
             self.inline_hazards.append("symbol %d slot %d waits for samples past the end of the stream"
                                        % (item.symbol, slot))
             return
-        start = max(ready, self.core_free, self.now + EVAL_SAMPLES)
+
+        # The block runs on until the predictor has staged the occasion's
+        # last slot, so a stop sent before then ends the schedule there.
+        if item.last_in_occasion and item.last_in_symbol:
+            self.post(latest, self.occasion_staged, self.run_epoch, earliest)
+        start = max(ready, self.core_free, latest)
+        self.staged = True
         self.post(start, self.begin, item, prediction, earliest)
+
+    def occasion_due(self, epoch):
+        if epoch != self.run_epoch or self.due_item is None:
+            return
+        self.held_item = self.due_item
+        self.due_item = None
+        self.evaluate()
+
+    # A stop requested in the occasion takes effect, or is cancelled by a
+    # later run, somewhere between the earliest staging and this one.
+    def occasion_staged(self, epoch, earliest):
+        if epoch != self.run_epoch:
+            return
+        if self.stop_request is not None:
+            number, requested = self.stop_request
+            self.stop_windows.append((number, max(earliest, requested), self.now))
+        if self.run_flag:
+            self.stop_request = None
+            self.in_gap = True
+        else:
+            self.stop()
+
+    def stop(self):
+        self.running = False
+        self.in_gap = False
+        self.due_item = None
+        self.held_item = None
+        self.stop_request = None
+        self.run_epoch += 1
+        self.stop_log.append(self.now)
 
     # SEQUENCER AND DATAPATH
     def begin(self, item, prediction, earliest):
         slot = item.slot
         start_time = self.now
         self.starts.append(start_time)
+        self.staged = False
 
         # The first slot of a symbol frees the buffer that the symbol before
         # it used, whatever its number, and every buffer 1 to 32,767 below
@@ -1020,6 +1098,16 @@ class PrpModel:
                 for window in report_windows:
                     if overlaps(low, high, *window):
                         found.append("%s changes a sticky flag while a report header may be sent" % name)
+                        break
+
+            # A SCHEDULE or a run near the instant that a stop takes effect
+            # may come before it or after it.
+            restarts = ((record["kind"] == SCHEDULE and "running" in record)
+                        or (record["kind"] == CONTROL and record.get("run")))
+            if restarts:
+                for stop_number, window_low, window_high in self.stop_windows:
+                    if record["number"] > stop_number and overlaps(low, high, window_low, window_high):
+                        found.append("%s lands while a stop may be taking effect" % name)
                         break
             if record["bad"]:
                 continue

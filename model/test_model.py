@@ -641,6 +641,85 @@ def slot_starts(model, symbol):
 LENGTH = 14 * prp.SYMBOL_LENGTH
 
 
+class StopTest(unittest.TestCase):
+    def test_stop_between_occasions_ends_with_the_occasion_before(self):
+        case = control_case("gap", 0x03, 3, [1, 4, 7])
+        dry = case.dry_run(LENGTH)
+        last = slot_starts(dry, case.symbol_number(1))[-1]
+        due = case.symbol_start(4)
+        case.send((last + due) / 2, prp.control_packet(0), "CONTROL stop between occasions")
+        model = case.dry_run(LENGTH)
+        self.assertEqual(processed(model), [case.symbol_number(1)])
+        self.assertEqual(model.hazards(), [])
+        self.assertFalse(model.running)
+        self.assertLess(model.stop_log[0], due)
+
+    def test_stop_after_the_last_slot_lets_a_due_occasion_run(self):
+        # With P = M the next occasion is due before the last slot begins,
+        # and the loop wait of slot 0 does not hold the takeover back.
+        case = control_case("due", 0x01, 1, [1, 2, 3], loops=(0,))
+        dry = case.dry_run(LENGTH)
+        last = slot_starts(dry, case.symbol_number(1))[-1]
+        update = gen_cases.loop_time(dry, 0, case.symbol_number(1))
+        self.assertGreater(update - last, 4 * prp.HAZARD_MARGIN)
+        case.send(last + 2 * prp.HAZARD_MARGIN, prp.control_packet(0), "CONTROL stop before the loop update")
+        model = case.dry_run(LENGTH)
+        self.assertEqual(processed(model), [case.symbol_number(1), case.symbol_number(2)])
+        self.assertEqual(model.hazards(), [])
+
+    def test_stop_inside_an_occasion_ends_with_it(self):
+        case = control_case("inside", 0x07, 3, [1, 4, 7])
+        dry = case.dry_run(LENGTH)
+        case.send(gen_cases.stop_point(dry, case, 4, 7), prp.control_packet(0), "CONTROL stop inside an occasion")
+        model = case.dry_run(LENGTH)
+        self.assertEqual(processed(model), [case.symbol_number(1), case.symbol_number(4)])
+        self.assertEqual(model.hazards(), [])
+
+
+class StopWindowTest(unittest.TestCase):
+    def test_schedule_is_refused_until_the_stop_takes_effect(self):
+        case = control_case("window", 0x07, 1, [1], run=False)
+        run_at = case.symbol_start(1)
+        case.send(run_at, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+        case.send(run_at + 100, prp.control_packet(0), "CONTROL stop in occasion 0")
+        case.schedule(run_at + 100, 5, 0x01, 1, 1, 1)
+        dry = case.dry_run(LENGTH)
+        starts = slot_starts(dry, case.symbol_number(1))
+        self.assertEqual(len(starts), 3)
+
+        # The predictor stages the last slot once the slot before it has
+        # begun, and the sequencer takes it a slot later.
+        taken = starts[1] + 70
+        case.schedule(taken, 3, 0x07, 1, 1, 1)
+        case.send(taken, prp.control_packet(1), "CONTROL run")
+        case.send(taken, prp.control_packet(0), "CONTROL stop")
+        case.replica(3, at=taken)
+        model = case.dry_run(LENGTH)
+        schedules = [record for record in model.cfg_log if record["kind"] == prp.SCHEDULE]
+        self.assertEqual([record["bad"] for record in schedules], [False, True, False])
+        self.assertEqual(model.schedule["first_sym"], case.symbol_number(3))
+        self.assertEqual(processed(model), [case.symbol_number(1), case.symbol_number(3)])
+        self.assertEqual(slot_starts(model, case.symbol_number(1)), starts)
+        self.assertEqual(model.sticky, prp.FLAG_BAD_PACKET)
+        self.assertLess(model.stop_log[0] + prp.HAZARD_MARGIN, taken)
+        self.assertLess(taken, starts[2])
+        self.assertEqual(model.hazards(), [])
+
+    def test_run_before_the_stop_takes_effect_cancels_it(self):
+        case = control_case("cancel", 0x07, 1, [1, 2, 3])
+        dry = case.dry_run(LENGTH)
+        case.send(gen_cases.stop_point(dry, case, 3, 4, final=True), prp.control_packet(0), "CONTROL stop")
+        reference = case.dry_run(LENGTH)
+        at = reference.eval_windows[0][3] + 100
+        case.send(at, prp.control_packet(0), "CONTROL stop in occasion 0")
+        case.send(at, prp.control_packet(1), "CONTROL run")
+        model = case.dry_run(LENGTH)
+        self.assertEqual(processed(model), [case.symbol_number(index) for index in (1, 2, 3)])
+        self.assertEqual(model.results, reference.results)
+        self.assertEqual([entry["start"] for entry in model.slot_log], [entry["start"] for entry in reference.slot_log])
+        self.assertEqual(model.hazards(), [])
+
+
 class SlotMaskTest(unittest.TestCase):
     def test_slots_5_to_7_above_64_lags_are_a_bad_packet(self):
         zeros = np.zeros(10, dtype=np.int64)
