@@ -567,8 +567,8 @@ class PrpModel:
         self.in_gap = False
         self.run_epoch = 0
         self.stop_request = None
-        self.loop_pending = [False] * SLOTS
-        self.loop_wait = [False] * SLOTS
+        self.loop_owed = [0] * SLOTS
+        self.loop_on_before = [False] * SLOTS
         self.starts = []
         self.run_time = 0.0
 
@@ -784,12 +784,12 @@ class PrpModel:
     # own time axis.
     def combined_reset(self):
         busy = (self.running or self.staged or self.now < self.core_free or self.report_busy or self.report_order
-                or any(self.loop_pending) or self.rep_busy or self.now < self.cfg_due)
+                or any(self.loop_owed) or self.rep_busy or self.now < self.cfg_due)
         if busy:
             raise ModelError("combined reset at sample %.1f while the block is not stopped and idle" % self.now)
         self.active_set = [0] * SLOTS
         self.loop_written = [False] * SLOTS
-        self.loop_wait = [False] * SLOTS
+        self.loop_on_before = [False] * SLOTS
         self.schedule = None
         self.run_flag = False
         self.stop_request = None
@@ -841,10 +841,11 @@ class PrpModel:
             self.in_gap = False
             item.taken_over = True
 
-        # A slot's next occasion is evaluated only after its loop update, when
-        # the loop was on at the evaluation before.
+        # The predictor waits for the slot's loop updates only when the
+        # loop was on at the slot's evaluation before, and then until every
+        # occasion that it has staged for the slot has had its update.
         slot = item.slot
-        if self.loop_wait[slot] and self.loop_pending[slot]:
+        if self.loop_on_before[slot] and self.loop_owed[slot]:
             self.held_item = item
             return
 
@@ -862,9 +863,12 @@ class PrpModel:
                              self.loop_written[slot])
         prediction["set"] = self.active_set[slot]
         prediction["loop_on"] = bool(unpack_entry(GAINS_FIELDS, self.table[slot][KIND_GAINS])["enable"])
-        if not self.loop_wait[slot]:
+        if not self.loop_on_before[slot]:
             self.unwaited_reads.append((slot, item.symbol, earliest, latest, delay_entry, phase_entry,
                                         self.table[slot][KIND_GAINS], item.symbol_start))
+        self.loop_on_before[slot] = prediction["loop_on"]
+        if item.last_in_occasion:
+            self.loop_owed[slot] += 1
         ready = prediction["start_int"] + WINDOW_AHEAD + READY_LAG
         if ready > self.total_samples:
             self.inline_hazards.append("symbol %d slot %d waits for samples past the end of the stream"
@@ -937,9 +941,6 @@ class PrpModel:
                     self.symbol_buffer = buffer
             self.replica_needs.append((item.symbol, start_time))
 
-        if item.last_in_occasion:
-            self.loop_pending[slot] = True
-            self.loop_wait[slot] = prediction["loop_on"]
         skip = 0
         written = start_time - READY_LAG
         limit = prediction["start_int"] + RING_SIZE - RING_GUARD
@@ -1021,7 +1022,7 @@ class PrpModel:
     # LOOPS
     def run_loops(self, item):
         slot = item.slot
-        self.loop_pending[slot] = False
+        self.loop_owed[slot] -= 1
         if self.held_item is not None and self.held_item.slot == slot:
             self.post(self.now, self.evaluate)
         self.loop_windows.append((slot, item.symbol, self.now))

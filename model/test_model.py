@@ -720,6 +720,51 @@ class StopWindowTest(unittest.TestCase):
         self.assertEqual(model.hazards(), [])
 
 
+class LoopOwedTest(unittest.TestCase):
+    # Slot 2 correlates symbol A with its loop off, and the run stops. GAINS
+    # then turns the loop on and a second run takes symbols B and C from
+    # windows already in the ring, so B begins before A's update and two
+    # updates are owed when C is evaluated. C has no replica.
+    def case(self):
+        satellites = gen_cases.make_satellites(3, 121)
+        case = gen_cases.Case("owed", 32, grid_start=200, base_symbol=0x0900, satellites=satellites, seed=122)
+        gen_cases.configure_slots(case, 0, {2: satellites[2]}, ref_index=2, loops=set(), errors={2: (0.3, 0.03)})
+        case.schedule(0, 1, 0x04, 1, 1, 1)
+        for index in (1, 2):
+            case.assign(index, 2, satellites[2])
+            case.replica(index)
+        start = case.symbol_start(3) + 1300
+        case.send(start, prp.control_packet(1, clear=1), "CONTROL clear flags and run")
+        case.send(start, prp.control_packet(0), "CONTROL stop")
+        case.send(start + 75, prp.gains_packet(2, gen_cases.gains_entry(1, 1)), "GAINS slot 2 loop on")
+        case.schedule(start + 75, 2, 0x04, 1, 1, 1)
+        case.send(start + 75, prp.control_packet(1), "CONTROL run")
+        case.send(start + 300, prp.control_packet(0), "CONTROL stop after C")
+        return case
+
+    def test_wait_covers_every_owed_update(self):
+        case = self.case()
+        model = case.dry_run(LENGTH)
+        symbols = [case.symbol_number(index) for index in (1, 2, 3)]
+        self.assertEqual(processed(model), symbols)
+        updates = {symbol: time for slot, symbol, time in model.loop_windows if slot == 2}
+        begin_b = slot_starts(model, symbols[1])[0]
+        self.assertLess(begin_b, updates[symbols[0]])
+        evaluated_c = [window[3] for window in model.eval_windows if window[1] == symbols[2]][0] - prp.EVAL_SAMPLES
+        self.assertGreaterEqual(evaluated_c, updates[symbols[1]])
+        self.assertEqual(model.hazards(), [])
+
+    def test_prediction_takes_the_last_update(self):
+        case = self.case()
+        samples_i, samples_q = gen_cases.render(case.satellites, case.grid_start, 7 * prp.SYMBOL_LENGTH, case.seed)
+        model = case.run(samples_i, samples_q, compute=True)
+        corr = {entry["symbol"]: entry["corr_d"] for entry in model.loop_log}
+        symbol_a, symbol_b, symbol_c = [case.symbol_number(index) for index in (1, 2, 3)]
+        predicted = [entry["prediction"]["corr_d"] for entry in model.slot_log if entry["symbol"] == symbol_c][0]
+        self.assertNotEqual(corr[symbol_a], corr[symbol_b])
+        self.assertEqual(predicted, corr[symbol_b])
+
+
 class SlotMaskTest(unittest.TestCase):
     def test_slots_5_to_7_above_64_lags_are_a_bad_packet(self):
         zeros = np.zeros(10, dtype=np.int64)
