@@ -493,7 +493,8 @@ def schedule_items(schedule):
             symbol = wrap(schedule["first_sym"] + offset, 16)
             symbol_start = wrap(schedule["first_abs"] + wrap(symbol - schedule["first_sym"], 16) * SYMBOL_LENGTH, 48)
             last_in_occasion = m == schedule["m_sym"] - 1
-            for position, slot in enumerate(slots):
+            # An empty sat_mask still steps through the occasions.
+            for position, slot in enumerate(slots or [None]):
                 yield Item(
                     index=index,
                     occasion=occasion,
@@ -502,7 +503,7 @@ def schedule_items(schedule):
                     symbol=symbol,
                     symbol_start=symbol_start,
                     first_in_symbol=position == 0,
-                    last_in_symbol=position == len(slots) - 1,
+                    last_in_symbol=position == max(len(slots), 1) - 1,
                     first_of_occasion=m == 0 and position == 0,
                     first_in_period=m == 0 and occasion % schedule["k_occ"] == 0,
                     last_in_occasion=last_in_occasion,
@@ -840,6 +841,15 @@ class PrpModel:
                 self.boundary_windows.append((earliest, self.now + EVAL_SAMPLES, item.symbol, self.run_time))
             self.in_gap = False
             item.taken_over = True
+
+        if item.slot is None:
+            if item.symbol_start > self.total_samples:
+                self.inline_hazards.append("symbol %d is due past the end of the stream" % item.symbol)
+                return
+            if item.last_in_occasion:
+                self.post(self.now, self.occasion_staged, self.run_epoch, self.now)
+            self.post(self.now, self.evaluate)
+            return
 
         # The predictor waits for the slot's loop updates only when the
         # loop was on at the slot's evaluation before, and then until every

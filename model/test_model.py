@@ -720,6 +720,19 @@ class StopWindowTest(unittest.TestCase):
         self.assertEqual(model.hazards(), [])
 
 
+class EmptyMaskTest(unittest.TestCase):
+    def test_empty_mask_steps_through_occasions_until_stopped(self):
+        zeros = np.zeros(8000, dtype=np.int64)
+        model = prp.PrpModel(32, zeros, zeros)
+        packets = [(0, prp.schedule_packet(1000, 5, 0x00, 1, 1, 1)), (0, prp.control_packet(1, clear=1)),
+                   (3000, prp.control_packet(0))]
+        model.simulate(packets, [])
+        self.assertFalse(model.running)
+        self.assertEqual([window[2] for window in model.boundary_windows], [6])
+        self.assertLess(model.stop_log[0], 1000 + 2 * prp.SYMBOL_LENGTH)
+        self.assertEqual(model.results, [])
+        self.assertEqual(model.hazards(), [])
+
 class LoopOwedTest(unittest.TestCase):
     # Slot 2 correlates symbol A with its loop off, and the run stops. GAINS
     # then turns the loop on and a second run takes symbols B and C from
