@@ -134,3 +134,18 @@ doubs_prp_eco4,setup_slack_ns,0.033641
 doubs_prp_eco4,synth_cells,56340
 doubs_prp_eco4,timed_endpoints,56518
 doubs_prp_eco4,wire_length_um,379150
+doubs_prp_eco5,bench_switch_cycles,9
+doubs_prp_eco5,bench_symbol_cycles,8264
+doubs_prp_eco5,cell_area_um2,9907.71
+doubs_prp_eco5,core_area_um2,34410.7
+doubs_prp_eco5,die_area_um2,36065.1
+doubs_prp_eco5,excepted_endpoints,12
+doubs_prp_eco5,exceptions,8
+doubs_prp_eco5,hold_slack_ns,0.008197
+doubs_prp_eco5,max_delays_ns,1
+doubs_prp_eco5,period_ns,1
+doubs_prp_eco5,power_mw,64.6137
+doubs_prp_eco5,setup_slack_ns,0.033603
+doubs_prp_eco5,synth_cells,56326
+doubs_prp_eco5,timed_endpoints,56798
+doubs_prp_eco5,wire_length_um,392511
