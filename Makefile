@@ -875,6 +875,9 @@ probe-backpressure-netlist: $(ECO3_SRC)/design.json
 # The netlist target runs the same settings with coarser steps on a routed
 # netlist, for example
 # make probe-reset-held-netlist PROBE_NETLIST=build/doubs_prp_1g1_eco2/route/doubs_prp.v PROBE_NETLIST_PERIOD=0.909.
+# Release 1.7 ends the block with the occasion in progress, so its gap
+# settings stop later, at sample 3400: take HELD_SWEEP=tests/probe/reset_held_sweep_1_7.txt
+# and HELD_NETLIST_SWEEP=tests/probe/reset_held_netlist_1_7.txt for it.
 HELD_RTL           ?= $(GECO_SRC)/rtl
 HELD_PERIOD        ?= 0.909
 HELD_SWEEP         ?= tests/probe/reset_held_sweep.txt
