@@ -689,8 +689,10 @@ keeps two terms a slot on the free div4 branch:
   whose loop update has not ended.
 
 From the loops' token on, the report's busy holds the slot until its last
-lane is read. The two terms feed only the reset flag's condition, not the
-activity enable, so the idle share is unchanged. The div4 reset clears them,
+lane is read. The two terms feed the reset flag's condition, and the count
+is also the predictor's record of the occasions whose loop update it waits
+for (section Loops). Neither feeds the activity enable, so the idle share
+is unchanged. The div4 reset clears them,
 since it stops the predictor, and the slots then in the core or the banks
 are covered by those units' own busy flags. One bit a slot, cleared at the
 read of the last lane, would not do. Under back-pressure, or with ``M`` of 2
@@ -698,9 +700,11 @@ or more, a slot's next occasion can be staged before its previous report has
 been read, and a stop before a period's last occasion leaves a period that
 is never reported. Counting occasions up to the end of the loops' update
 covers both cases, and the count never stays set once the loops have ended
-every staged occasion. The first term closes the gap between the symbols of
-an occasion after CONTROL stop, about 45 div4 cycles in which nothing else
-was busy.
+every staged occasion. The first term closes the gaps between the symbols of
+an occasion after CONTROL stop, in which nothing else is busy. With both
+symbols skipped for want of a replica they last about 85 div4 cycles
+between the symbols and about 70 between the slots of one symbol (two
+slots, 1.0 GHz).
 
 A reset of one domain alone sets the sticky reset flag when it comes while the
 schedule runs, while a packet is open on a stream or not yet written, or
