@@ -564,6 +564,10 @@ commit 9fbef9b, in a fresh clone, and by ``make grade-eco3-views`` on the
 from the same commit's records (``make eco4-views`` and ``make
 grade-eco2-views``).
 
+Release 1.7 is not signed off. Both levels stand open on the mutation bar
+alone, with every other check of the sign-off passing (Doubs-PRP release
+notes, release 1.7, sign-off state).
+
 The top level takes release 1.7 by replacing the netlist, GDS, SPEF,
 Liberty and both constraint files of the block, and the scan test program.
 Its floorplan, pin assignment, supply connection and clock need no change.

@@ -84,33 +84,43 @@ may start a new schedule at any symbol number.
 Sign-off state
 ~~~~~~~~~~~~~~
 
-Release 1.7 is **not signed off**. The 1.1 GHz level
-(``doubs_prp_1g1_eco3``) gives SIGNOFF FAIL in its record run, with 28
-checks passing: the frozen check against release 1.6's DEF, the goals
-(1,308 cells added, 841 removed, none moved or resized, 3,834 nets routed
-again), timing at 909 ps at SS and FF in both modes (setup +14.6 ps at
-SS, hold +5.3 ps at FF in the shift mode), equivalence, the gate
-simulations, DRC, LVS, and power and drop at SS (69.73 mW, 2.03%). Two
-checks fail, and both stand in ``signoff/pending``:
+Release 1.7 is **not signed off**. Both levels give SIGNOFF OPEN in their
+record runs of commit 4875ce5 on the mutation bar alone, 25 of 30 caught
+against 26, which stands in ``signoff/pending``. The draw's one new
+survivor inverts a slot index in a term of the report's overrun logic that
+is zero on every edge that reads it, so no port can show it, and the other
+four are those of earlier releases. Every other check passes at both
+levels: the frozen check against release 1.6's DEF, the goals, timing in
+both modes at SS and FF, the eleven planted faults, equivalence, the gate
+simulations, DRC, LVS, and power and drop at SS.
 
-* mutants, 25 of 30 caught against 26: survivor 1 lies in the patch's
-  overrun logic (the slot index of an overtake hit that arrives on the
-  edge that starts a packet), and the others are those of earlier
-  releases;
-* planted faults, 10 of 11: the skip record's early zero write no longer
-  fails the bench at 0.909 ns, since the round was timed before the
-  sequencer's fix that makes a dropped symbol's slot wait for its window.
+.. list-table::
+   :header-rows: 1
 
-Every own check passes on the 1.1 GHz database (idle share 14.6% at SS,
-SLVT 1.3%, worst crossing skew 70.1 ps). At 1.0 GHz the first layout failed the
-sign-off's port check, since a new gate read ``smp_tvalid`` directly; the
-ECO stage now connects new gates to an input port through the start's one
-buffer on it. The record run of that layout had not ended when these notes
-were written: 25 checks had passed, among them the bench, the frozen
-check, equivalence, LVS, the port check and timing (setup +33.6 ps at SS,
-hold +8.2 ps at FF), and the gate simulations, mutants, planted faults and
-DRC had not reported. Its own checks pass (idle share 14.6% at SS, SLVT 4.9%,
-worst crossing skew 52.1 ps).
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - setup at SS
+     - +33.6 ps
+     - +14.6 ps at 909 ps
+   * - hold at FF
+     - +8.2 ps, both modes
+     - +5.3 ps in the shift mode, +10.5 ps in the functional mode
+   * - port skew
+     - 11.1 ps
+     - 11.1 ps
+   * - power and drop at SS
+     - 64.61 mW, 1.85%
+     - 69.73 mW, 2.03%
+   * - placed cells
+     - 62,068
+     - 62,499
+
+Every own check passes on both databases (idle share 14.6% at SS at both
+periods, SLVT 4.9% and 1.3%, worst crossing skew 52.1 and 70.1 ps). The
+probes pass on release 1.7's sources at both periods and on both routed
+netlists, the held-slot probe with release 1.7's sweep, whose stop lies
+later because the block ends with the occasion in progress.
 
 Known faults of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

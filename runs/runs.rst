@@ -255,12 +255,12 @@ wires are estimated from placement.
      - 9fbef9b
      - functional ECO of the sixth patch on release 1.6's routed database, new gates reading input ports through the start's buffer, with a sign-off and the record row
      - 32
-     - +33.6 (SS; the record run had not ended)
+     - +33.6 (SS)
      - 0
      - +8.2 (FF)
      - 0
      - 0
-     - not read
+     - 9,907.7
      - `Release 1.7: the sixth patch as functional ECOs of both products <s25_release_1_7.rst>`_
    * - 21 (release 1.7, 1.1 GHz ECO)
      - 274cd8e
@@ -273,3 +273,25 @@ wires are estimated from placement.
      - 0
      - 9,976.1
      - `Release 1.7: the sixth patch as functional ECOs of both products <s25_release_1_7.rst>`_
+   * - 22 (release 1.7, 1.0 GHz sign-off)
+     - 4875ce5
+     - record run on run 20's layout (DEF b17761f5) with the bench's held skip pass and loop wait round
+     - 32
+     - +33.6 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 9,907.7
+     - `Release 1.7 sign-off: a held skip pass and an overrun survivor <s26_release_1_7_signoff.rst>`_
+   * - 23 (release 1.7, 1.1 GHz sign-off)
+     - 4875ce5
+     - the same on run 21's layout (DEF c1979f3e)
+     - 32
+     - +14.6 (SS, 909 ps)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 9,976.1
+     - `Release 1.7 sign-off: a held skip pass and an overrun survivor <s26_release_1_7_signoff.rst>`_

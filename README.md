@@ -20,24 +20,19 @@ faults that a review of the patch found. It goes to the layout as two
 functional ECOs: level `doubs_prp_eco5` (1.0 GHz product) on release 1.6's
 routed database `doubs_prp_eco4`, and level `doubs_prp_1g1_eco3` (1.1 GHz
 product) on `doubs_prp_1g1_eco2`, on the same die, pins and pin order.
-**Release 1.7 is not signed off.** At 1.1 GHz its record run gives SIGNOFF
-FAIL with 28 checks passing: the mutation bar (25 of 30 caught, 26
-needed; one survivor lies in the patch's overrun logic) and one of the
-eleven planted faults (the skip record's early zero write, which the
-bench's skip round no longer reaches at 0.909 ns) fail, and both are
-listed in `signoff/pending`. Timing, equivalence, the frozen check, the
-goals, DRC, LVS, power and drop pass there (setup +14.6 ps at SS, hold
-+5.3 ps at FF in the shift mode, 69.73 mW and 2.03% at SS), and every own
-check passes (idle share 14.6% at SS, SLVT 1.3%, worst crossing skew
-70.1 ps). At 1.0 GHz the first layout failed the sign-off's
-port check (`smp_tvalid` met a new gate directly); new gates now read an
-input port through the start's buffer on it. That layout's record run had
-not ended at this commit: 25 checks had passed, the bench and timing among
-them (setup +33.6 ps at SS, hold +8.2 ps at FF), with drop 1.85% at SS,
-and the gate simulations, mutants, planted faults and DRC had not
-reported.
-Its own checks pass (idle share 14.6% at SS, SLVT 4.9%, worst crossing
-skew 52.1 ps).
+**Release 1.7 is not signed off.** The record runs of both levels give
+SIGNOFF OPEN: every check passes but the mutation bar, 25 of 30 caught
+against 26, which stands in `signoff/pending`. The draw's one new survivor
+inverts a slot index in the patch's overrun logic, in a term that is zero
+on every edge that reads it, so no port can show it; the other four are
+those of release 1.6 and earlier. Timing, the eleven planted faults,
+equivalence, the frozen check, the goals, the gate simulations, DRC, LVS,
+power and drop pass: at 1.0 GHz setup +33.6 ps at SS, hold +8.2 ps at FF,
+64.61 mW and 1.85% at SS; at 1.1 GHz setup +14.6 ps, hold +5.3 ps at FF in
+the shift mode, 69.73 mW and 2.03%. Every own check passes (idle share
+14.6% at SS at both periods, SLVT 4.9% and 1.3%, worst crossing skew 52.1
+and 70.1 ps), and the probes pass on release 1.7's sources at both periods and
+on both routed netlists, the held-slot probe with release 1.7's sweep.
 
 Each ECO release's comparison witnesses are now recorded in
 `eco/witnesses/`, because how many points the equivalence checker's search
@@ -84,12 +79,13 @@ level's on commit 37d426f, and from the own checks on the same databases in
 our working build (run record "Release 1.6: the fifth patch as functional
 ECOs of both products"). The clean `make signoff` of commit 2f98044 (same
 run record, section Clean run) gave the same verdicts and DEFs for releases
-1.0 to 1.5 and 1.6 at 1.0 GHz. Release 1.7's figures at 1.1 GHz come from
-the record run of the sign-off command on the layout of commit 274cd8e and
-from the own checks on the same database; at 1.0 GHz from the own checks
-on the layout of commit 9fbef9b, built in a fresh clone, whose record run
-had not ended (run record "Release 1.7: the sixth patch as functional ECOs
-of both products").
+1.0 to 1.5 and 1.6 at 1.0 GHz. Release 1.7's figures come from
+the record runs of the sign-off command on commit 4875ce5, on the layouts
+of commits 9fbef9b (1.0 GHz, DEF b17761f5, built in a fresh clone) and
+274cd8e (1.1 GHz, DEF c1979f3e), and from the own checks on the same
+databases (run records "Release 1.7: the sixth patch as functional ECOs
+of both products" and "Release 1.7 sign-off: a held skip pass and an
+overrun survivor").
 SS is 0.63 V and 100 C. The SRAM views are typical only, so figures that
 rest on them are estimates. Releases 1.0 to 1.2, 1.4, 1.6 and 1.7 at 1.0 GHz are
 timed at 1,000 ps and releases 1.3, 1.5, 1.6 and 1.7 at 1.1 GHz at 909 ps, with
@@ -97,9 +93,9 @@ the same uncertainty rules (3% of each period) and limits.
 
 | target (specification) | release 1.0 | release 1.1 (ECO) | release 1.2 (ECO) | release 1.3 (1.1 GHz grade) |release 1.4 (ECO) | release 1.5 (1.1 GHz, ECO) | release 1.6 (1.0 GHz, ECO) | release 1.6 (1.1 GHz, ECO) | release 1.7 (1.0 GHz, ECO) | release 1.7 (1.1 GHz, ECO) | status |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps |+33.7 ps | +14.5 ps at 909 ps | +33.6 ps | +14.6 ps at 909 ps | +33.6 ps (timing stage of the unfinished record run) | +14.6 ps at 909 ps | met |
+| core clock (1.0 GHz; 1.1 GHz for the grade), 3% uncertainty, 5% OCV, setup at SS | +33.7 ps | +33.7 ps | +33.7 ps | +14.5 ps at 909 ps |+33.7 ps | +14.5 ps at 909 ps | +33.6 ps | +14.6 ps at 909 ps | +33.6 ps | +14.6 ps at 909 ps | met |
 | hold, 10 ps uncertainty, SS and FF, both modes | +13.0 ps (FF, func and shift) | +13.0 ps | +13.0 ps | +5.1 ps (FF, shift), +11.5 ps (FF, func) |+13.0 ps (FF, func and shift) | +5.4 ps (FF, shift), +11.3 ps (FF, func) | +9.2 ps (FF, func and shift) | +4.2 ps (FF, shift), +10.2 ps (FF, func) | +8.2 ps (FF, func and shift) | +5.3 ps (FF, shift), +10.5 ps (FF, func) | met |
-| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps |port skew 10.2 ps | port skew 11.6 ps | port skew 10.7 ps | port skew 10.5 ps | port skew not read (run not ended) | port skew 11.1 ps | met |
+| DFE and stream port budgets, strobe 500 ps | every port constrained, port skew 10.4 ps | port skew 10.4 ps | port skew 9.8 ps | port skew 11.8 ps |port skew 10.2 ps | port skew 11.6 ps | port skew 10.7 ps | port skew 10.5 ps | port skew 11.1 ps | port skew 11.1 ps | met |
 | symbol budget 8,928 core cycles | 8,264 | 8,264 | 8,264 | 8,264 |8,264 | 8,264 | 8,264 | 8,264 | 8,264 | 8,264 | met |
 | satellite switch 24 cycles | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | 9 | met |
 | insertion delay 350 ps (core), 420 ps (divided) | 270.7, 260.7, 266.1 ps (largest at SS) | 270.7, 260.7, 266.1 ps | 270.7, 260.8, 267.2 ps | 280.8, 287.6, 280.2 ps | 270.7, 261.1, 267.4 ps | 280.8, 287.8, 280.4 ps | 270.8, 261.8, 269.4 ps | 281.5, 291.4, 300.0 ps | 270.9, 262.3, 269.9 ps | 281.5, 292.7, 302.5 ps | met |
@@ -118,7 +114,7 @@ and 1,125 gates and 70 registers of the patch, scan hop, repair and hold
 buffers, and at 1.0 GHz one named buffer on the scan-enable net
 `net1911`), 825 and 841 gates removed, none moved or resized, and 3,852 and
 3,834 nets routed again, each at its bound. The frozen and goals checks
-pass at both levels (at 1.0 GHz in a run of those two checks); the new
+pass at both levels; the new
 sinks sit on existing leaf nets, and the third repair step opened no start
 cell.
 
@@ -203,9 +199,24 @@ Closed:
   lags96-bench` and `make predictor-due-bench` cover the fixes that the
   32-lag bench cannot reach
 * release 1.7's two layouts, frozen against release 1.6's with the
-  patch's bounds met, and at 1.1 GHz timing, equivalence, the gate
-  simulations, DRC, LVS, power and drop passing in its record run; every
+  patch's bounds met; in the record runs of both levels every check but
+  the mutation bar passes, the eleven planted faults among them, and every
   own check passes on both layouts
+* the bench's rounds for release 1.7's sign-off: a skip pass with
+  `res_tready` held across the late symbol's skip, which the planted skip
+  fault fails at both periods, and a loop wait round with slot 7 alone and
+  among eight, which control mutant 90 fails at both periods, since
+  release 1.7's loop wait reads the occasion count (run record "Release
+  1.7 sign-off: a held skip pass and an overrun survivor")
+* the probes on release 1.7's sources at 1.0 and 0.909 ns (back-pressure,
+  reset and report, reset flag, held slot with release 1.7's sweep
+  `tests/probe/reset_held_sweep_1_7.txt`, occasion count), and the
+  back-pressure, reset and report and held-slot netlist subsets on both
+  routed netlists
+* the reference model (`model/`) follows release 1.7's rules for CONTROL
+  stop, a SCHEDULE or run before the stop's effect, the loop-update wait,
+  slots 5 to 7 above 64 lags and the replica buffer of a stopped schedule,
+  each with a test that fails on the model before
 * each ECO release's comparison witnesses are recorded in `eco/witnesses/`,
   so that the checker's search race no longer decides a patch
 * release 1.6 gives SIGNOFF PASS in the record runs of both levels (30
@@ -254,25 +265,34 @@ Closed:
 
 Open:
 
-* release 1.7 is not signed off. At 1.1 GHz its record run fails on the
-  mutation bar (25 of 30; survivor 1 in the patch's overrun logic, where an
-  overtake hit reaches the report on the edge that starts a packet) and on
-  one planted fault (the skip record's early zero write, which the skip
-  round no longer reaches at 0.909 ns); both stand in `signoff/pending`
-  and need better rounds. At 1.0 GHz the record run of the final layout
-  had not ended at this commit; the first layout failed the port check on
-  `smp_tvalid`
+* release 1.7 is not signed off: both levels miss the mutation bar, 25 of
+  30 caught against 26, and stand OPEN with it in `signoff/pending`.
+  Survivor 1 inverts bit 1 of the slot index in `owed_set[pick_slot]` of
+  `prp_report`'s `entry_overrun`, a term that is zero on every edge that
+  starts a packet (an overtake hit is held for two div2 cycles, and a
+  write that close to a start finds the slot's last lane already read or
+  its token already taken); a monitor
+  over the bench saw it nonzero on 115 and 195 edges and on none of about
+  1,020 start edges at each period. No bench can catch it, and the
+  sign-off command's equivalence proof of it does not end. The other four
+  survivors are those of release 1.6 and earlier
 * the review's three low faults of release 1.7 (a div2 reset within about
   3 ns after a combined reset, an overtake hit lost at a strobe, and the
   restart wait with K above 1), and the replicas sent beyond a stop, which
   the half-range number rule alone frees (release notes)
-* the probes (back-pressure, held slot, reset and report, occasion count)
-  have not been run on release 1.7's sources or netlists; the
-  back-pressure probe passed on release 1.6's sources with the banks' and
-  report's fixes alone
-* the reference model (`model/`) still has release 1.6's stop, loop-wait
-  and SCHEDULE rules; the committed cases pass, but the model needs the new
-  rules before cases are generated again
+* the held-slot probe's sweep of release 1.6 (`tests/probe/reset_held_sweep.txt`)
+  fails on release 1.7's sources at every gap point (1,212 witnesses
+  without the flag at each period), because its stop at sample 2200 now
+  ends the block before the occasion whose gap it sweeps; the specification
+  requires no flag there, and release 1.7's sweep moves the stop to sample
+  3400. The bench does not itself know which points are held, so that
+  sweep's window rests on its placement and on a run with the held state
+  planted out
+* the cases in `tests/cases/` were generated before the model's release
+  1.7 rules. Generated again, two stop send points move (`errors` and
+  `late_start`, where the stop is centred in its safe interval), and we
+  kept the committed cases, which every release's bench passes and which
+  the new model replayed beat for beat in one check that we did not commit
 * control mutant 90 of both release 1.6 levels survives in the fifth
   patch's own lines: slot 7's occasion count in `prp_config` falls back
   one div4 edge after each increment. `make probe-reset-count` shows it
@@ -283,7 +303,8 @@ Open:
   edge. No port marks the end of that update and the specification gives
   its length in no cycles, so a bench judged by the specification cannot
   require the flag there, and none was added (run record "Surviving mutant
-  of the occasion count")
+  of the occasion count"). In release 1.7 the predictor's loop wait reads
+  the count too, and the bench's loop wait round catches the mutant there
 * no clean `make signoff` of the ten releases has been run. The last,
   of commit 2f98044 with eight releases (4 h 27 min, peak 42.7 GB in use),
   failed release 1.6 at 1.1 GHz on a patch that the checker's search race
@@ -390,7 +411,7 @@ numpy for the model.
 | `make probe-reset-report PROBE_RTL=... PROBE_PERIOD=...`, `make probe-reset-report-netlist PROBE_NETLIST=... PROBE_NETLIST_PERIOD=...` | the reset and report probe (core, div2 and div4 resets, the held slot taken from the ports) on one source folder, and its short sweep on a routed netlist (release 1.4's by default) |
 | `make probe-backpressure PROBE_RTL=... PROBE_PERIOD=...`, `make probe-backpressure-netlist PROBE_NETLIST=... PROBE_NETLIST_PERIOD=...` | the back-pressure probe, judged by the result fabric's duty: within it every beat equals the clean run's, beyond it every loss and mixed packet must carry its flag, no stall, a bounded recovery, and the restart after a div4 reset (fails on releases 1.4 and 1.5, passes on release 1.6) |
 | `make probe-reset-count COUNT_RTL=... COUNT_PERIOD=...` | control mutant 90 of release 1.6 planted beside the sources, resets of each domain at the end of a loop update of an occasion that ends no report period, and the points whose witness flags differ |
-| `make probe-reset-held HELD_RTL=... HELD_PERIOD=...`, `make probe-reset-held-netlist ...` | core, div2 and div4 resets in the gap between an occasion's symbols after stop and under back-pressure (fails on releases 1.4 and 1.5, passes on release 1.6) |
+| `make probe-reset-held HELD_RTL=... HELD_PERIOD=...`, `make probe-reset-held-netlist ...` | core, div2 and div4 resets in the gap between an occasion's symbols after stop and under back-pressure (fails on releases 1.4 and 1.5, passes on release 1.6); release 1.7 takes `HELD_SWEEP=tests/probe/reset_held_sweep_1_7.txt` and, for a netlist, `HELD_NETLIST_SWEEP=tests/probe/reset_held_netlist_1_7.txt` |
 | `make signoff` | checks free disk space before each phase, builds the ten releases, then runs the sign-off command on three releases at a time beside the own checks of the phase before (phases made from the release table), and last the own checks of the last release; each run's large files go once its verdict is read |
 | `make signoff-products` | the two release 1.7 levels alone, with their own checks |
 | `make picture`, `make eco-picture`, `make eco2-picture`, `make eco3-picture`, `make grade-picture`, `make grade-eco-picture`, `make eco4-picture`, `make grade-eco2-picture`, `make eco5-picture`, `make grade-eco3-picture` | pictures of the routed layout, and of each ECO with its cells marked |
@@ -413,7 +434,7 @@ the target wants 60 GB free and keeps about 3.4 GB of their files.
 | `eco/` | the patches of releases 1.1, 1.2, 1.3, 1.4, 1.6 and 1.7 (release 1.5 takes the first four) to the RTL and testbench, the earlier release's logic as planted faults (one for 1.1, one for 1.2, four each for 1.4, 1.5 and both levels of 1.6, eleven for each level of 1.7), and the recorded comparison witnesses of each ECO release (`eco/witnesses/`) |
 | `model/` | reference model and test-vector generator |
 | `tests/cases/` | generated test vectors |
-| `tests/probe/` | the sweep settings of the reset-flag, reset and report, back-pressure and held-slot probes, and their netlist subsets |
+| `tests/probe/` | the sweep settings of the reset-flag, reset and report, back-pressure and held-slot probes (the held slot's also for release 1.7), and their netlist subsets |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, grid, placement, clock tree, routing, ECO, timing ECO, leakage recovery and GDS scripts |
 | `tools/` | synthesis script and tool calls |
