@@ -417,7 +417,7 @@ numpy for the model.
 | `make picture`, `make eco-picture`, `make eco2-picture`, `make eco3-picture`, `make grade-picture`, `make grade-eco-picture`, `make eco4-picture`, `make grade-eco2-picture`, `make eco5-picture`, `make grade-eco3-picture` | pictures of the routed layout, and of each ECO with its cells marked |
 
 `build/` may be a link to a folder outside the checkout. Stages are redone
-when the content of their inputs changes. The landing check took 22 min on a fresh clone of commit 45d0cac with an empty home folder, on a loaded machine (it builds releases 1.0
+when the content of their inputs changes. The landing check took 20 min on a fresh clone of commit 12334db with an empty home folder (it builds releases 1.0
 to 1.2 to place the grade on release 1.2's pins). In the clean run of the
 six-release `make signoff` the builds took 28 minutes from an empty build
 folder, and the four phases of sign-off runs and own checks 48, 56, 56 and
