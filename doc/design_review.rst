@@ -381,13 +381,14 @@ written for the change found the last fault of the table.
        carries the sticky reset flag until firmware clears it.
      - none directly; the reset_div2 rounds restart after the reset and
        compare the restarted schedule only
-   * - A divided domain that enters its reset again before all three pins of
-       a combined reset have risen takes the combined reset once more, which
+   * - A divided domain that enters its reset again before every domain has
+       left the combined reset takes the combined reset once more, which
        clears the active segment sets.
      - medium
      - The interface forbids configuration and single-domain resets until
-       the combined reset has ended, and the specification states the rule
-       for the divided domains and for the core.
+       every port has reopened after the combined reset, and the
+       specification states the rule for the divided domains and for the
+       core.
      - none; the bench follows the rule
    * - A div2 reset re-arms the shadow, so a shadow drained while the core is
        in reset would be drained twice.
@@ -925,8 +926,9 @@ One reviewer who had no part in the sixth patch read the requirements, the
 patch, the changed specification and interface and the patch's run record,
 worked cases through the RTL and ran the predictor and the clock unit alone
 and the top-level bench. Five faults. The two of medium severity are fixed
-in the patch; the three of low severity are listed as known faults of
-release 1.7 in the release notes.
+in the patch. Of the three of low severity, L4 and L5 are listed as known
+faults of release 1.7 in the release notes, and the interface forbids the
+input of L3.
 
 .. list-table::
    :header-rows: 1
@@ -961,9 +963,10 @@ release 1.7 in the release notes.
        logic while the core runs, so the core takes a ring word that was
        never sent and the sample counter clears a second time.
      - low
-     - None in release 1.7; release 1.6 behaves the same. Firmware that
-       waits until every port has reopened after a combined reset before
-       it starts a reset of one domain never meets it.
+     - No logic. The input lies in the few cycles of leaving the combined
+       reset, and the interface forbids it: firmware sends nothing and
+       starts no reset of one domain until every port has reopened after
+       the combined reset.
      - the reviewer's run of the clock unit alone
    * - L4. An overtake hit on the div2 edge that falls on a div4 edge, with
        ``div_strobe`` sampled in the next phase-2 cycle: the two-cycle hold

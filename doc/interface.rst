@@ -589,9 +589,10 @@ for at least 24 ns give a combined reset (Doubs-PRP specification, section
 Resets). Where the three logic resets meet only briefly, every domain is held
 in reset until each has taken the combined reset, so a port can reopen later
 than its own pin asks (same section).
-Firmware sends nothing and starts no reset of one domain until all three pins
-of the combined reset have risen, since a divided domain that enters its reset
-again before then takes the combined reset once more. Every slot in
+Firmware sends nothing and starts no reset of one domain until every port has
+reopened after the combined reset, since a divided domain that enters its reset
+again before every domain has left its reset takes the combined reset once
+more. Every slot in
 ``sat_mask`` must have its segments and gains written after the combined
 reset, and every window must start at sample 1 or later,
 since the block checks neither and would read undefined table or ring

@@ -50,7 +50,9 @@ at the ports"):
 
 A review of the patch found two faults of its new stop logic, which are
 fixed in it (the block stops in the occasion gap as well, and the due
-compare is full width), and three of low severity, which stay (below).
+compare is full width), and three of low severity. Two stay (below), and
+the third is an input that the interface forbids (a reset of one domain
+before every port has reopened after a combined reset).
 
 The patch went to both layouts by release 1.6's ECO stage with its
 settings (run record "Release 1.7: the sixth patch as functional ECOs of
@@ -125,12 +127,6 @@ later because the block ends with the occasion in progress.
 Known faults of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A div2 reset whose pin falls within about 3 ns after the last pin of a
-  combined reset has risen takes the combined reset again in the div2
-  logic while the core runs, so the sample counter clears a second time.
-  Release 1.6 does the same. Firmware that waits until every port has
-  reopened after a combined reset before it resets one domain never meets
-  it.
 * A bank write that overtakes the report, on the div2 edge that falls on a
   div4 edge, with ``div_strobe`` sampled in the next phase-2 cycle, is not
   seen by the report, and the slot's next packet lacks the overrun flag.
