@@ -493,6 +493,9 @@ def schedule_items(schedule):
             symbol = wrap(schedule["first_sym"] + offset, 16)
             symbol_start = wrap(schedule["first_abs"] + wrap(symbol - schedule["first_sym"], 16) * SYMBOL_LENGTH, 48)
             last_in_occasion = m == schedule["m_sym"] - 1
+            gap = schedule["p_sym"] - schedule["m_sym"] + 1
+            next_step = gap if last_in_occasion else 1
+            after_step = gap if (m + 1) % schedule["m_sym"] == schedule["m_sym"] - 1 else 1
             # An empty sat_mask still steps through the occasions.
             for position, slot in enumerate(slots or [None]):
                 yield Item(
@@ -509,6 +512,7 @@ def schedule_items(schedule):
                     last_in_occasion=last_in_occasion,
                     last_in_period=last_in_occasion and occasion % schedule["k_occ"] == schedule["k_occ"] - 1,
                     taken_over=False,
+                    kept=(0, next_step, next_step + after_step),
                 )
                 index += 1
         occasion += 1
@@ -930,19 +934,13 @@ class PrpModel:
         self.starts.append(start_time)
         self.staged = False
 
-        # The first slot of a symbol frees the buffer that the symbol before
-        # it used, whatever its number, and every buffer 1 to 32,767 below
-        # the symbol. A run that restarts the same schedule finds its first
-        # symbol in the buffer that the symbol before it used, and that
-        # buffer is kept for it.
+        # The first slot of a symbol frees every buffer whose number is
+        # neither the symbol's nor one of the next two symbols' of the
+        # schedule.
         if item.first_in_symbol:
-            previous = self.symbol_buffer
-            content = None if previous is None else self.buffers[previous]
-            if content is not None and content[0] != item.symbol:
-                self.release_buffer(previous)
             for buffer in (0, 1):
                 content = self.buffers[buffer]
-                if content is not None and signed(item.symbol - content[0], 16) > 0:
+                if content is not None and wrap(content[0] - item.symbol, 16) not in item.kept:
                     self.release_buffer(buffer)
             self.symbol_buffer = None
             for buffer in (0, 1):

@@ -821,6 +821,36 @@ class ReplicaBufferTest(unittest.TestCase):
         self.assertEqual((skips[low], skips[low + 1]), (0, 0))
         self.assertEqual(model.hazards(), [])
 
+    def test_replicas_beyond_the_stop_are_freed_by_a_schedule_below(self):
+        # The stop ends the schedule with symbol 2, while the replicas of
+        # symbols 3 and 4 are sent. The new schedule lies 10,175 below and
+        # sends no replica for its first symbol.
+        case = control_case("beyond", 0x03, 1, [1, 2, 3, 4])
+        flat = prp.pack_entry(prp.DELAY_FIELDS, d0=30 << 28)
+        case.cfg = [(at, prp.segments_packet((beats[0][0] >> 48) & 0x7, flat, 0), "SEGMENTS without rates")
+                    if gen_cases.packet_kind(beats) == prp.SEGMENTS else (at, beats, note)
+                    for at, beats, note in case.cfg]
+        dry = case.dry_run(LENGTH)
+        case.send(gen_cases.stop_point(dry, case, 2, 3, final=True), prp.control_packet(0), "CONTROL stop")
+        dry = case.dry_run(LENGTH)
+        self.assertEqual(processed(dry)[-1], case.symbol_number(2))
+        restart = dry.end_time + 2 * prp.HAZARD_MARGIN
+        low = prp.wrap(case.symbol_number(5) - 10175, 16)
+        case.send(restart, prp.schedule_packet(case.symbol_start(5), low, 0x03, 1, 1, 1), "SCHEDULE below")
+        case.send(restart, prp.control_packet(1), "CONTROL run")
+        zeros = [np.zeros(prp.USEFUL_LENGTH, dtype=np.int64)] * prp.SLOTS
+        for offset in (1, 2, 3):
+            case.rep.append((int(restart), prp.replica_packet(low + offset, zeros, zeros), "symbol %d" % (low + offset)))
+        dry = case.dry_run(LENGTH)
+        later = gen_cases.boundary_window(dry, low + 3)[1]
+        closing = gen_cases.boundary_window(dry, low + 4)[0]
+        case.send((later + closing) / 2, prp.control_packet(0), "CONTROL stop")
+        model = case.dry_run(LENGTH)
+        self.assertEqual(processed(model)[-4:], [low, low + 1, low + 2, low + 3])
+        skips = {entry["symbol"]: entry["skip"] for entry in model.slot_log}
+        self.assertEqual([skips[low + offset] for offset in range(4)], [prp.FLAG_REPLICA_MISSING, 0, 0, 0])
+        self.assertEqual(model.hazards(), [])
+
 
 if __name__ == "__main__":
     unittest.main()
