@@ -934,15 +934,10 @@ class PrpModel:
         self.starts.append(start_time)
         self.staged = False
 
-        # The first slot of a symbol frees the buffer that the symbol before
-        # it used, unless its number is the symbol's, and every buffer whose
-        # number is neither the symbol's nor one of the next two symbols' of
-        # the schedule.
+        # The first slot of a symbol frees every buffer whose number is
+        # neither the symbol's nor one of the next two symbols' of the
+        # schedule, the last symbol's own buffer included.
         if item.first_in_symbol:
-            previous = self.symbol_buffer
-            content = None if previous is None else self.buffers[previous]
-            if content is not None and content[0] != item.symbol:
-                self.release_buffer(previous)
             for buffer in (0, 1):
                 content = self.buffers[buffer]
                 if content is not None and wrap(content[0] - item.symbol, 16) not in item.kept:
