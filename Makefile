@@ -33,7 +33,7 @@ early: $(PLACE_DB)
 
 # LANDING CHECK
 ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 grade-eco-bench eco4-bench grade-eco2-bench \
-    eco5-bench grade-eco3-bench predictor-due-bench \
+    eco5-bench grade-eco3-bench eco6-bench grade-eco4-bench predictor-due-bench \
     mutants place check-floorplan \
     equivalence early \
     grade-place grade-floorplan grade-equivalence grade-early
@@ -244,16 +244,16 @@ signoff-space:
 
 signoff: signoff-space
 	+$(MAKE) --no-print-directory $(foreach release,$(RELEASES),$($(release).views))
-	$(call signoff_releases,$(RELEASES),the ten sign-off runs and every own check on the ten databases)
+	$(call signoff_releases,$(RELEASES),the twelve sign-off runs and every own check on the twelve databases)
 
-# Release 1.7 alone, both products, for quick runs. Its misses go to a file
+# Release 1.8 alone, both products, for quick runs. Its misses go to a file
 # of their own, so that the full run's list stays.
-PRODUCT_RELEASES := ECO5 GECO3
+PRODUCT_RELEASES := ECO6 GECO4
 
 signoff-products: SIGNOFF_MISSES := $(BUILD_DIR)/signoff_products_misses.txt
 signoff-products: signoff-space
 	+$(MAKE) --no-print-directory $(foreach release,$(PRODUCT_RELEASES),$($(release).views))
-	$(call signoff_releases,$(PRODUCT_RELEASES),the two sign-off runs of release 1.7 and every own check on its two databases)
+	$(call signoff_releases,$(PRODUCT_RELEASES),the two sign-off runs of release 1.8 and every own check on its two databases)
 
 # 1.1 GHZ SPEED GRADE
 # Release 1.2's sources with the reset-flag fix as a third patch, and the
@@ -371,13 +371,14 @@ grade-early: grade-place
 # make variables of the entry in their order. An entry with a period (ps)
 # belongs to the 1.1 GHz product, and its design file is made for that
 # period.
-RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO ECO4 GECO2 ECO5 GECO3
+RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO ECO4 GECO2 ECO5 GECO3 ECO6 GECO4
 
 ECO_PATCH   := eco/replica_cut.patch
 ECO2_PATCH  := eco/loop_state.patch
 ECO3_PATCH  := eco/report_once.patch
 ECO4_PATCH  := eco/result_stream.patch
 ECO5_PATCH  := eco/port_faults.patch
+ECO6_PATCH  := eco/replica_overtake.patch
 ECO_SOURCES := design.json $(wildcard rtl/*.v tb/*.sv)
 
 release_dirs = BUILD_DIR=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports HASH_DIR=$(1)/hash \
@@ -541,6 +542,38 @@ GECO3.variables  = $(call grade_eco_variables,GECO3,eco17) ECO_HOLD_LEAF_PEERS=1
                    ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16 ECO_SEARCH_THREADS=1
 GECO3_PICTURE_MARK ?= eco17_*
 
+# Release 1.8 at 1.0 GHz: the seventh patch on release 1.7's database, with
+# release 1.7's settings
+ECO6.release   := 1.8 (1.0 GHz)
+ECO6.target    := eco6
+ECO6.from      := ECO5
+ECO6.patches   := $(ECO5.patches) $(ECO6_PATCH)
+ECO6.source    := build/eco6/src
+ECO6.build     := build/$(DESIGN)_eco6
+ECO6.config    := signoff/doubs_prp_eco6.toml
+ECO6.variables  = ECO_START_DB=$(ECO6.start) ECO_PREFIX=eco18 ECO_DIFF_ARGS=--through-input-buffers \
+                  $(call release_rtl,$(ECO6_SRC)) SIM_BENCH_DIR=$(ECO6_SRC)/tb \
+                  ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
+                  ECO_NET_BUFFERS="$(ECO6_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
+                  ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 \
+                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 SYNTH_LIKE=$(MAIN_CHOICES) ECO_SEARCH_THREADS=1 \
+                  CONFIG=$(ECO6_CONFIG)
+ECO6_PICTURE_MARK ?= eco18_*
+
+# Release 1.8 at 1.1 GHz: the same seven patches on release 1.7's database
+# at 909 ps
+GECO4.release   := 1.8 (1.1 GHz)
+GECO4.target    := grade-eco4
+GECO4.from      := GECO3
+GECO4.patches   := $(ECO6.patches)
+GECO4.source    := build/1g1_eco4/src
+GECO4.build     := build/$(DESIGN)_1g1_eco4
+GECO4.config    := signoff/doubs_prp_1g1_eco4.toml
+GECO4.period    := $(GRADE_PERIOD_PS)
+GECO4.variables  = $(call grade_eco_variables,GECO4,eco18) ECO_HOLD_LEAF_PEERS=1 ECO_LEAF_SINKS=spread \
+                   ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16 ECO_SEARCH_THREADS=1
+GECO4_PICTURE_MARK ?= eco18_*
+
 # Existing nets that the post-route electrical check found over its limit
 # less the margin, each with the buffer that goes at its driver (net, cell).
 GECO_NET_BUFFERS  ?=
@@ -568,6 +601,15 @@ GECO2_NET_BUFFERS ?= eco16_net_1257 BUFx4f_ASAP7_75t_R eco16_net_1370 BUFx4f_ASA
 # (limit less margin 310 ps).
 ECO5_NET_BUFFERS  ?= net1911 BUFx12f_ASAP7_75t_R
 GECO3_NET_BUFFERS ?=
+# Release 1.8 at 1.0 GHz: a loops net that feeds release 1.2's gates,
+# u_loops._2922_ (five loads), reaches 318 ps of slew by the new wires'
+# coupling in the first layout (limit less margin 310 ps).
+ECO6_NET_BUFFERS  ?= u_loops._2922_ BUFx4f_ASAP7_75t_R
+# Release 1.8 at 1.1 GHz: two new nets of the predictor's staged symbol
+# numbers, eco18_net_190 from stage_after_sym[9] to its compare and to the
+# next scan input, and eco18_net_259, reach 326 and 315 ps of slew after
+# routing in the first layout.
+GECO4_NET_BUFFERS ?= eco18_net_190 BUFx4f_ASAP7_75t_R eco18_net_259 BUFx4f_ASAP7_75t_R
 
 # Variables of one ECO entry $(1): the names that other targets and
 # documents read, and the fields that later entries and the phases take.
@@ -661,17 +703,17 @@ $(foreach release,$(RELEASES),$(if $($(release).from),$(eval $(call release_fiel
 
 # BENCH AT 96 LAGS
 # The products build 32 lags, where the smoke run's round on a SCHEDULE that
-# selects slot 5 skips with a note. This target builds release 1.7's sources
+# selects slot 5 skips with a note. This target builds release 1.8's sources
 # at 96 lags and plays the smoke run on cases generated for that size, in a
 # folder of its own, whose tests/cases the bench reads. The RTL instantiates
 # the kit's clock gate and mux cells, so the build takes the kit's cell
 # models. LAGS96_SRC=build/eco4/src runs release 1.6's sources the same way.
-LAGS96_SRC ?= $(ECO5_SRC)
+LAGS96_SRC ?= $(ECO6_SRC)
 LAGS96_DIR := build/lags96
 
 .PHONY: lags96-bench
 
-lags96-bench: $(ECO5_SRC)/design.json
+lags96-bench: $(ECO6_SRC)/design.json
 	rm -rf $(LAGS96_DIR)
 	mkdir -p $(LAGS96_DIR)/tests $(LAGS96_DIR)/rtl
 	$(PYTHON) model/gen_cases.py --lags 96 --out $(LAGS96_DIR)/tests/cases smoke
@@ -688,21 +730,21 @@ lags96-bench: $(ECO5_SRC)/design.json
 
 # PREDICTOR DUE COMPARE
 # The top-level bench cannot run the ring 2^25 samples past a schedule, so
-# this target runs release 1.7's predictor alone on a ring count that starts
+# this target runs release 1.8's predictor alone on a ring count that starts
 # 20,000, 2^25 + 2^22 and 2^26 + 2^22 samples past occasion 0. Each run must
 # catch up with the ring, and no occasion after the first may be staged
 # before the ring holds its first sample. DUE_SRC=DIR runs the predictor of
 # another source tree with the ring count port on the same bench.
-DUE_SRC ?= $(ECO5_SRC)
+DUE_SRC ?= $(ECO6_SRC)
 DUE_DIR := build/predictor_due
 
 .PHONY: predictor-due-bench
 
-predictor-due-bench: $(ECO5_SRC)/design.json
+predictor-due-bench: $(ECO6_SRC)/design.json
 	rm -rf $(DUE_DIR)
 	mkdir -p $(DUE_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module predictor_due_tb \
-	    -j 2 --Mdir $(DUE_DIR)/obj -o bench $(ECO5_SRC)/tb/predictor_due_tb.sv $(DUE_SRC)/rtl/prp_predictor.v
+	    -j 2 --Mdir $(DUE_DIR)/obj -o bench $(ECO6_SRC)/tb/predictor_due_tb.sv $(DUE_SRC)/rtl/prp_predictor.v
 	$(DUE_DIR)/obj/bench > $(DUE_DIR)/due.log 2>&1 || true
 	@grep -q '^BENCH PASS' $(DUE_DIR)/due.log || { grep -m 5 ERROR $(DUE_DIR)/due.log; echo "FAIL predictor-due-bench"; exit 1; }
 	@echo "PASS predictor-due-bench: the predictor catches up from 2^26 samples behind"
