@@ -926,9 +926,9 @@ One reviewer who had no part in the sixth patch read the requirements, the
 patch, the changed specification and interface and the patch's run record,
 worked cases through the RTL and ran the predictor and the clock unit alone
 and the top-level bench. Five faults. The two of medium severity are fixed
-in the patch. Of the three of low severity, L4 and L5 are listed as known
-faults of release 1.7 in the release notes, and the interface forbids the
-input of L3.
+in the patch. Of the three of low severity, L4 is fixed in release 1.8, L5
+is a known fault in the release notes, and the interface forbids the input
+of L3.
 
 .. list-table::
    :header-rows: 1
@@ -973,10 +973,10 @@ input of L3.
        ends before the next div4 edge, and mixed sums leave without the
        overrun flag.
      - low
-     - None in release 1.7. The case needs a strobe while a write
-       overtakes the report, which happens only beyond the result fabric's
-       duty.
-     - reasoning only
+     - Fixed in release 1.8: each hit is held until a div2 edge that is
+       also a div4 edge (specification, section Clocks, crossings).
+     - the ``strobe`` run's round on a lane overtaken at a strobe, six
+       strobe points around the hit (the ``overtake`` planted fault)
    * - L5. With K > 1, a stop before a period's last occasion leaves that
        period unreported, but the restart sequence tells firmware to wait
        for that occasion's report.
@@ -1000,6 +1000,59 @@ cycles after the slot's previous symbol, and within the result fabric's
 duty a held header lost its report to the replacing token. The slot now
 waits for its window before it is skipped (the ``backpressure`` run's
 record round, the ``record`` planted fault).
+
+Review of release 1.8's patch
+-----------------------------
+
+One reviewer who had no part in the seventh patch read the requirements,
+the patch, the changed specification and interface and the bench rounds,
+worked cases through the RTL and ran the top-level bench and a unit bench
+of ``prp_accum`` and ``prp_clocks``. Three faults, all fixed in the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1. The stop of the replicas-beyond round (7965 in a buffer, 7966
+       waiting in the port), then a schedule from 7963 with M = P = 2. The
+       last symbol's buffer (7964) was freed whatever its number, so 7964,
+       7967 and 7968 came out replica missing where a block started from
+       empty buffers misses only 7963.
+     - medium
+     - The last symbol's buffer is freed by the same rule as every other,
+       so a buffer whose number is one of the next two symbols' is kept. A
+       replica serves the symbol of its number whichever schedule it was
+       sent for, and firmware sends no replica again for a number that a
+       replica beyond the stop carries (interface, sections Replica packets
+       and Resets).
+     - the reviewer's run of the ``smoke`` item with the restart at 7963;
+       no committed round
+   * - M2. A hit on the last lane of slot 1's drain with a skip record of
+       slot 3 waiting, and single-cycle strobes in four phase-2 cycles in a
+       row. The held hit's slot came from the job register, so the report
+       took it as slot 3's: slot 1 lost its overrun flag and slot 3 got a
+       false one.
+     - low
+     - The slot is registered with the hit (``hit_slot``).
+     - the reviewer's unit bench; no committed round
+   * - M3. A drain ends while the next dump waits, and ``div_strobe`` is
+       held three core cycles after the correlator takes the done toggle.
+       The new shadow and the next skip record both arrive before the
+       engine is armed again, so the skip record was accumulated first and
+       its occasion event carried the previous period's flags.
+     - medium
+     - A skip record starts only while no shadow is valid.
+     - the reviewer's unit bench; no committed round
+
+The reviewer also checked and found sound the staged numbers of the next
+two symbols at M = 1, P = M, P = 255 and M = 14, a replica sent up to two
+symbols early, the overtake hold on exactly one div4 edge with a single
+strobe of any length, the busy flags while a hit is held, and the engine's
+re-arming through resets of each domain and the combined reset.
 
 Risks
 -----

@@ -346,12 +346,13 @@ The replica port writes into a free ping-pong buffer and holds ``rep_tready``
 low while neither is free. A header that finds no free buffer waits in the
 port's input register, which takes one more beat before ``rep_tready`` goes
 low. A buffer becomes full at ``tlast`` and carries the packet's symbol number.
-The sequencer uses a buffer only for the symbol of that number. When the
-first slot of a symbol is due, it frees the buffer that the symbol before it
-used, whatever that buffer's number, and every buffer whose number lies 1 to
-32,767 below the symbol's (mod 2^16). If no buffer matches when the symbol's
-first slot has its window, every slot of the symbol is skipped and flagged
-replica-missing. Each slot is skipped in the cycle in which its own window is
+The sequencer uses a buffer only for the symbol of that number, whichever
+schedule the replica was sent for. When the first slot of a symbol is due, it
+frees every buffer whose number is neither the symbol's nor that of one of
+the next two symbols of the schedule. A replica can therefore be sent up to
+two symbols of the running schedule ahead of its own, and not for a later
+schedule while one runs. If no buffer matches when the symbol's first slot has its window, every
+slot of the symbol is skipped and flagged replica-missing. Each slot is skipped in the cycle in which its own window is
 in the ring, where it would have streamed, so its skip record never replaces
 the slot's previous record sooner than a streamed symbol would.
 
@@ -456,7 +457,8 @@ loop update, and it flags what it cannot send whole:
   as well).
 * A packet with a lane that a later period's write reached before the report
   had read it has already sent its header, so the slot's next packet carries
-  the overrun flag. A write into the entries of a dropped report flags
+  the overrun flag. This holds also where ``div_strobe`` stretches a divided
+  period at the write. A write into the entries of a dropped report flags
   nothing, since no packet reads them.
 
 No report is lost, and no packet carries content of two report periods,
@@ -562,18 +564,20 @@ this order:
 #. Send CONTROL with ``run`` set.
 
 The segments need not be sent again, because the state table and the
-register of active segment sets are kept. After a div2 or div4 reset, the
-buffer of the last symbol that the stopped schedule processed stays full until
-the first symbol of the new schedule is due, and is freed then, whatever the
-new schedule's symbol numbers. Replicas sent for symbols that the stopped
-schedule did not reach stay in their buffers until a symbol 1 to 32,767 above
-their number is due (section Replica packets). While such a buffer is held,
-the replica of each symbol of the new schedule is written only when that
-symbol is due, too late, and its slots are reported replica missing. Firmware
-therefore sends no replica beyond the stop, or starts the new schedule one
-symbol before its first replica and 1 to 32,767 above the numbers of the
-replicas beyond the stop. A core
-reset empties both buffers instead, so every replica taken before it is lost.
+register of active segment sets are kept. After CONTROL stop, and after a
+div2 or div4 reset, the buffer of the last symbol that the stopped schedule
+processed and the replicas sent for symbols that it did not reach stay in
+their buffers until the first symbol of the new schedule is due. They are
+freed then, whatever the new schedule's symbol numbers, except a buffer
+whose number is that of one of the new schedule's first three symbols,
+which serves that symbol (section Replica packets). A replica of the
+stopped schedule that still waits in the port then takes a freed buffer,
+and is freed by the same rule when the new schedule's second symbol is due.
+Firmware starts the new schedule one symbol before its first replica, and
+sends no replica again for a number that a replica beyond the stop already
+carries, so every symbol of the new schedule after its first finds its
+replica. A core reset empties both buffers instead, so every replica taken
+before it is lost.
 
 The results of the new schedule are then exactly those of a block that holds
 the same segments and gains and starts from zero loop state on the same
@@ -850,9 +854,9 @@ follows.
        completes and the slot's next packet carries the overrun flag.
    * - correlator shadow
      - correlator, ``prp_accum``
-     - The correlator's dump waits while the shadow holds a slot that the
-       banks have not taken, and the sequencer loads no slot while that dump
-       is due (Doubs-PRP specification, section Budgets).
+     - The correlator's dump waits while the shadow holds a slot, or a skip
+       record waits, that the banks have not taken, and the sequencer loads
+       no slot while that dump is due (Doubs-PRP specification, section Budgets).
    * - report store
      - loops, report
      - The report takes every token as it arrives into its slot's entry, and
@@ -870,6 +874,6 @@ follows.
      - replica port, sequencer
      - The port writes only a free buffer. The sequencer frees buffers when
        the first slot of a symbol is due (section Replica packets), so the
-       buffer of the last symbol before a stop stays full until the first
-       symbol of the next schedule is due, and is freed then whatever the new
-       schedule's symbol numbers.
+       buffers of the last symbol before a stop and of the replicas sent
+       beyond it stay full until the first symbol of the next schedule is
+       due, and are freed then whatever the new schedule's symbol numbers.

@@ -312,7 +312,8 @@ so ``LAGS`` entries take ``4 * LAGS`` core cycles, 256 at 64 lags, within the
 next slot's 1,048.
 
 Switch guard. The correlator's dump of a finished slot waits while the
-shadow still holds an older slot that the banks have not taken, and the
+shadow still holds an older slot that the banks have not taken, or while an
+older slot's skip record waits for the banks, and the
 sequencer does not load the next slot while that dump is due, so a shadow is
 never overwritten. Because the loops never wait for the result stream, the
 banks take each shadow within the next slot (a drain takes 128 of its 1,048
@@ -367,7 +368,8 @@ Waits. No chain of waits in the block closes on itself:
 * The accumulation banks serve the loops' and the report's reads, the loops
   first, in every cycle in which their engine is not using the bank. The
   engine waits only between records, for the loops to take the previous
-  occasion event, so a bank read never waits for a waiting engine.
+  occasion event and for the correlator to take the end of the last drain,
+  so a bank read never waits for a waiting engine.
 * The loops wait only for the state table's port, which serves them first,
   and for their bank reads. They never wait for the report.
 * The sequencer waits for the staged slot, for the slot's window in the
@@ -465,8 +467,24 @@ edges, so every functional crossing is synchronous and timed at the core edge
 spacing (1 ns, or 909 ps in the grade), with the crossing's skew against it.
 There is no multicycle path. Control crossing between two frequencies uses a
 two-phase toggle handshake, in which the payload is held stable from the
-request's toggle until the acknowledge's. The three resets are the only
-asynchronous inputs.
+request's toggle until the acknowledge's. A strobe can stretch a divided
+period by any number of core cycles, so no crossing counts on a divided edge
+within a fixed number of cycles of the faster side:
+
+* The overtake hits that ``prp_accum`` hands to the report can come on
+  every div2 edge, too fast for a handshake. Each is held until a div2 edge
+  that is also a div4 edge, which ``prp_accum`` reads from the div4 gate's
+  enable, so the report takes every hit on exactly one edge.
+* ``prp_accum`` drains a shadow again only once the correlator has taken the
+  toggle that ended the last drain, a level that lasts, where the gap in
+  ``shadow_valid`` before a waiting dump lasts two core cycles. A skip
+  record waits while a shadow is valid, and a dump waits while a skip
+  record is pending, so records reach the banks in slot order however long
+  the hand-over takes.
+* The slot of a held overtake hit is registered with the hit, so a job that
+  starts while the hit is held does not take it over.
+
+The three resets are the only asynchronous inputs.
 
 Clock budgets. Insertion delay is at most 350 ps on clk_core and 420 ps on the
 divided clocks, and skew at most 80 ps within each domain and across every
