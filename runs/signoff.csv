@@ -149,3 +149,18 @@ doubs_prp_eco5,setup_slack_ns,0.033603
 doubs_prp_eco5,synth_cells,56326
 doubs_prp_eco5,timed_endpoints,56798
 doubs_prp_eco5,wire_length_um,392511
+doubs_prp_eco6,bench_switch_cycles,9
+doubs_prp_eco6,bench_symbol_cycles,8264
+doubs_prp_eco6,cell_area_um2,9959.66
+doubs_prp_eco6,core_area_um2,34410.7
+doubs_prp_eco6,die_area_um2,36065.1
+doubs_prp_eco6,excepted_endpoints,12
+doubs_prp_eco6,exceptions,8
+doubs_prp_eco6,hold_slack_ns,0.00818
+doubs_prp_eco6,max_delays_ns,1
+doubs_prp_eco6,period_ns,1
+doubs_prp_eco6,power_mw,64.6314
+doubs_prp_eco6,setup_slack_ns,0.033603
+doubs_prp_eco6,synth_cells,56536
+doubs_prp_eco6,timed_endpoints,56954
+doubs_prp_eco6,wire_length_um,402532
