@@ -74,6 +74,21 @@ doubs_prp_1g1_eco3,setup_slack_ns,0.014566
 doubs_prp_1g1_eco3,synth_cells,57786
 doubs_prp_1g1_eco3,timed_endpoints,56798
 doubs_prp_1g1_eco3,wire_length_um,407373
+doubs_prp_1g1_eco4,bench_switch_cycles,9
+doubs_prp_1g1_eco4,bench_symbol_cycles,8264
+doubs_prp_1g1_eco4,cell_area_um2,10038.1
+doubs_prp_1g1_eco4,core_area_um2,34410.7
+doubs_prp_1g1_eco4,die_area_um2,36065.1
+doubs_prp_1g1_eco4,excepted_endpoints,12
+doubs_prp_1g1_eco4,exceptions,8
+doubs_prp_1g1_eco4,hold_slack_ns,0.004737
+doubs_prp_1g1_eco4,max_delays_ns,0.909
+doubs_prp_1g1_eco4,period_ns,0.909
+doubs_prp_1g1_eco4,power_mw,69.7576
+doubs_prp_1g1_eco4,setup_slack_ns,0.014566
+doubs_prp_1g1_eco4,synth_cells,58438
+doubs_prp_1g1_eco4,timed_endpoints,56954
+doubs_prp_1g1_eco4,wire_length_um,422748
 doubs_prp_eco,bench_switch_cycles,9
 doubs_prp_eco,bench_symbol_cycles,8264
 doubs_prp_eco,cell_area_um2,9587.21
