@@ -976,7 +976,8 @@ of L3.
      - Fixed in release 1.8: each hit is held until a div2 edge that is
        also a div4 edge (specification, section Clocks, crossings).
      - the ``strobe`` run's round on a lane overtaken at a strobe, six
-       strobe points around the hit (the ``overtake`` planted fault)
+       passes of strobe trains in three alignments around the write (the
+       ``overtake`` planted fault)
    * - L5. With K > 1, a stop before a period's last occasion leaves that
        period unreported, but the restart sequence tells firmware to wait
        for that occasion's report.

@@ -500,6 +500,77 @@ by the new chain order. Its floorplan, pin assignment and supply connection
 need no change. Firmware follows the interface's new rules after a combined
 reset and a div4 reset (Doubs-PRP interface, section Resets).
 
+Release 1.8
+-----------
+
+Release 1.8 gives both products the seventh patch (replica buffers after a
+stop, and hand-offs at a strobe), by functional ECOs on the databases of
+release 1.7 (Doubs-PRP release notes, release 1.8). ``make eco6-views`` and
+``make grade-eco4-views`` write the hand-off sets into
+``build/doubs_prp_eco6/views/`` and ``build/doubs_prp_1g1_eco4/views/``,
+with the same file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.7 (1.0 GHz and 1.1 GHz)
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte, in both products.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - The same periods and port budgets. The new sinks moved the
+       median-latency reference registers. At 1.0 GHz div2 refers to
+       ``u_accum.lane_i[22]`` at 254.8 ps (SS), div4 to
+       ``u_report.store[4][87]`` at 255.7 ps, ``clk_core`` to
+       ``u_ring.window0[126]`` at 248.2 ps and the shift mode to
+       ``u_sequencer.record_sym[5][4]`` at 256.1 ps. At 1.1 GHz div2
+       refers to ``u_accum.lane_q[30]`` at 277.3 ps, div4 to
+       ``u_loops.divisor[7]`` at 280.3 ps, ``clk_core`` to
+       ``u_correlator.g_lane[2].u_lane.shadow[45]`` at 268.4 ps and the
+       shift mode to ``u_sequencer.dump_info[7]`` at 403.3 ps. The top
+       level reads the new files as they are.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - 498 and 593 cells added (39 registers each, the rest gates and
+       buffers), 109 and 107 gates removed, no start cell moved or resized,
+       and 1,520 and 1,173 nets routed again. The new registers are scan
+       flops on existing leaf nets.
+   * - scan order
+     - The 39 new flops join the eight chains, which now hold 1,704 or
+       1,705 flops. The ECOs' register reports
+       (``reports/eco_registers.rpt`` of each build) give each new flop's
+       chain, place and neighbours. A test program written for release 1.7
+       must be generated again.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO databases.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again, one corner a session, with the same pins. The area
+       grows to 19,732.7 um2 at 1.0 GHz (release 1.7: 19,680.8) and
+       19,811.1 um2 at 1.1 GHz (release 1.7: 19,749.2). The top-level
+       check of one path of each port group passes at both corners with
+       the new views (worst hold at FF +5.9 ps on ``cfg_tdata[54]`` at
+       1.0 GHz, +4.1 ps on ``cfg_tdata[3]`` at 1.1 GHz).
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO databases (figures in the README's
+       targets table).
+
+The views were built by ``make eco6-views`` and ``make grade-eco4-views``
+on the layouts of commit 1655cca in our working build, and compared file
+by file with those of release 1.7.
+
+Release 1.8 is not signed off. Both levels stand open on the mutation bar
+alone, with every other check of the sign-off passing (Doubs-PRP release
+notes, release 1.8, sign-off state).
+
+The top level takes release 1.8 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, and the scan test program.
+Its floorplan, pin assignment, supply connection and clock need no change.
+Firmware starts a new schedule after a stop one symbol before its first
+replica, sends no replica again for a number that a replica beyond the
+stop carries, and sends no replica for a later schedule while one runs
+(Doubs-PRP interface, sections Replica packets and Resets).
+
 Release 1.7
 -----------
 

@@ -295,3 +295,47 @@ wires are estimated from placement.
      - 0
      - 9,976.1
      - `Release 1.7 sign-off: a held skip pass and an overrun survivor <s26_release_1_7_signoff.rst>`_
+   * - 24 (release 1.8, 1.0 GHz ECO)
+     - 1655cca
+     - functional ECO of the seventh patch on release 1.7's routed database (run 20's layout), after eight trial layouts
+     - 32
+     - +24.4 (SS, stage's timer)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 9,959.7
+     - `Release 1.8: replica buffers after a stop and hand-offs at a strobe <s27_release_1_8.rst>`_
+   * - 25 (release 1.8, 1.1 GHz ECO)
+     - 1655cca
+     - the same on release 1.7's routed database at 909 ps (run 21's layout)
+     - 32
+     - +10.1 (SS, 909 ps, stage's timer)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 10,038.1
+     - `Release 1.8: replica buffers after a stop and hand-offs at a strobe <s27_release_1_8.rst>`_
+   * - 26 (release 1.8, 1.0 GHz sign-off)
+     - 1655cca
+     - record run on run 24's layout (DEF efcfb8e5)
+     - 32
+     - +33.6 (SS)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 9,959.7
+     - `Release 1.8: replica buffers after a stop and hand-offs at a strobe <s27_release_1_8.rst>`_
+   * - 27 (release 1.8, 1.1 GHz sign-off)
+     - 8462312
+     - the same on run 25's layout (DEF ae073c19), after a first run that named release 1.7's design file and was stopped
+     - 32
+     - +14.6 (SS, 909 ps)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 10,038.1
+     - `Release 1.8: replica buffers after a stop and hand-offs at a strobe <s27_release_1_8.rst>`_
