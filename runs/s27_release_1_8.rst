@@ -177,10 +177,11 @@ the stop lost symbols because the last symbol's buffer was freed whatever
 its number (M1), a held hit took the slot of a job that started meanwhile
 (M2), and a skip record passed a shadow that waited to be armed (M3). A
 second review of the fixes, made on the trial with the schedule epoch,
-found the epoch's fault above and two cases that stay (release notes,
-known faults): hits of two slots held at once when the div4 clock is held
-off across two drains, and a later shadow that passes an earlier skip
-record, which the dump's wait for a pending skip record now prevents.
+found the epoch's fault above and two more cases. A later shadow could
+pass an earlier skip record; the correlator's dump now waits while a skip
+record is pending. Hits of two slots held at once, when the div4 clock is
+held off across two drains, lose the first slot's overrun flag; that case
+stays (release notes, known faults).
 
 The layouts
 -----------
