@@ -926,9 +926,9 @@ One reviewer who had no part in the sixth patch read the requirements, the
 patch, the changed specification and interface and the patch's run record,
 worked cases through the RTL and ran the predictor and the clock unit alone
 and the top-level bench. Five faults. The two of medium severity are fixed
-in the patch. Of the three of low severity, L4 is fixed in release 1.8, L5
-is a known fault in the release notes, and the interface forbids the input
-of L3.
+in the patch. Of the three of low severity, L4 is fixed in release 1.8,
+the interface's restart sequence gives the rule for L5, and the interface
+forbids the input of L3.
 
 .. list-table::
    :header-rows: 1
@@ -982,8 +982,10 @@ of L3.
        period unreported, but the restart sequence tells firmware to wait
        for that occasion's report.
      - low
-     - None in release 1.7. Firmware waits for the interface's time bound
-       from the stop instead when K > 1.
+     - No logic, since the requirements ask for no report of an unfinished
+       period. The interface's restart sequence says that such an occasion
+       is never reported and that firmware then waits its time bound from
+       the stop.
      - reasoning only
 
 The reviewer also checked and found sound the SCHEDULE refusal until the

@@ -545,9 +545,11 @@ this order:
 #. If the schedule still runs (after a core or div2 reset), send CONTROL with
    ``run`` clear. The stop takes effect at the end of the occasion in
    progress.
-#. Wait until that occasion has been reported. It began before the stop, so
-   its report has left at most M + 1 symbol periods, the largest satellite
-   delay and 160 samples after the stop (eight slots at 32 lags, with the
+#. Wait until that occasion has been reported. An occasion before the last
+   of its report period is never reported, and firmware then waits the
+   bound below. The occasion began before the stop, so a report of it has
+   left at most M + 1 symbol periods, the largest satellite delay and 160
+   samples after the stop (eight slots at 32 lags, with the
    result fabric taking every beat as it is offered). After a div4
    reset wait at least one symbol period (8,928 core cycles, at either
    grade) from the end of the reset in any case. The slot that the core was processing is still

@@ -112,9 +112,6 @@ netlists.
 Known faults of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* With K above 1, a stop before a period's last occasion leaves that period
-  unreported, while the interface's restart sequence waits for that
-  occasion's report; firmware then waits for the sequence's time bound.
 * A held overtake hit carries one slot. If ``div_strobe`` holds the div4
   clock off across two drains, so that hits of two slots are held at once,
   the first slot's overrun flag is lost.
@@ -228,13 +225,6 @@ periods, SLVT 4.9% and 1.3%, worst crossing skew 52.1 and 70.1 ps). The
 probes pass on release 1.7's sources at both periods and on both routed
 netlists, the held-slot probe with release 1.7's sweep, whose stop lies
 later because the block ends with the occasion in progress.
-
-Known faults of release 1.7
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* With K above 1, a stop before a period's last occasion leaves that period
-  unreported, while the interface's restart sequence waits for that
-  occasion's report; firmware then waits for the sequence's time bound.
 
 Release 1.6
 -----------

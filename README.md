@@ -307,10 +307,9 @@ Open:
   end; a monitor over the bench showed the term zero on every start edge on
   release 1.7's sources and was not run again on release 1.8's. Release
   1.7 stays OPEN on the same bar
-* release 1.8's known faults (release notes): the restart wait with K above
-  1 (review L5), and hits of two slots held at once when `div_strobe` holds
-  the div4 clock off across two drains, where the first slot's overrun
-  flag is lost
+* release 1.8's known fault (release notes): hits of two slots held at
+  once when `div_strobe` holds the div4 clock off across two drains, where
+  the first slot's overrun flag is lost
 * the case of the review's M1 (a restart whose first symbols' numbers are
   those of replicas beyond the stop) was run by the review only; no bench
   round covers it, and the interface asks firmware not to send such a
