@@ -508,6 +508,7 @@ def schedule_items(schedule):
                     first_in_symbol=position == 0,
                     last_in_symbol=position == max(len(slots), 1) - 1,
                     first_of_occasion=m == 0 and position == 0,
+                    first_of_schedule=occasion == 0 and m == 0 and position == 0,
                     first_in_period=m == 0 and occasion % schedule["k_occ"] == 0,
                     last_in_occasion=last_in_occasion,
                     last_in_period=last_in_occasion and occasion % schedule["k_occ"] == schedule["k_occ"] - 1,
@@ -560,6 +561,9 @@ class PrpModel:
         self.symbol_buffer = None
         self.rep_epoch = 0
         self.rep_dropped = set()
+        self.judged_header = None
+        self.refused_symbol = None
+        self.rep_refusals = []
 
         self.events = []
         self.sequence = 0
@@ -732,10 +736,17 @@ class PrpModel:
         parsed = parse_replica_packet(beats)
         record = {"number": number, "at": at, "began": began, "done": self.now, "bad": parsed is None,
                   "symbol": beats[0][0] & 0xFFFF}
-        self.rep_log.append(record)
         if parsed is None:
             self.sticky |= FLAG_BAD_PACKET
+            self.rep_log.append(record)
+        elif self.refused_symbol == record["symbol"]:
+            self.refused_symbol = None
+            for refusal in self.rep_refusals:
+                if refusal["number"] == number:
+                    refusal.update(began=began, done=self.now)
         else:
+            self.refused_symbol = None
+            self.rep_log.append(record)
             self.buffers[buffer] = parsed
         if self.rep_next < len(self.rep_packets):
             self.post(max(self.now, self.rep_packets[self.rep_next][0]), self.rep_try)
@@ -743,6 +754,50 @@ class PrpModel:
     def release_buffer(self, buffer):
         self.buffers[buffer] = None
         self.post(self.now, self.rep_try)
+
+    # The packet whose header waits at the port because neither buffer is
+    # free, or None. A bad header or a one-beat packet never waits.
+    def waiting_header(self):
+        if self.rep_busy or self.rep_next >= len(self.rep_packets):
+            return None
+        at, beats = self.rep_packets[self.rep_next]
+        if at > self.now or len(beats) < 2 or (beats[0][0] >> 24) & 0xFF != 0xA5:
+            return None
+        if any(self.buffers[buffer] is None and not self.buffer_reserved[buffer] for buffer in (0, 1)):
+            return None
+        return self.rep_next
+
+    # A refused packet still takes a freed buffer, and its commit leaves the
+    # buffer empty. The refusal lasts until the next commit, and the number
+    # must match.
+    def rep_refuse(self, number, reason):
+        at, beats = self.rep_packets[number]
+        self.refused_symbol = beats[0][0] & 0xFFFF
+        self.rep_refusals.append({"number": number, "at": at, "judged": self.now,
+                                  "symbol": self.refused_symbol, "reason": reason})
+
+    # WAITING HEADER AT A FIRST SLOT
+    # Nothing is refused while a stop is pending. A header that waited at
+    # the schedule's first symbol is judged at the first of these first
+    # slots that leaves a buffer free, so a replica sent beyond a stop can
+    # never take the buffer that the new schedule's next symbol needs.
+    def judge_header(self, item, number, next_symbol, after_symbol):
+        if not self.run_flag:
+            return
+        symbol = self.rep_packets[number][1][0][0] & 0xFFFF
+        if item.first_of_schedule:
+            self.judged_header = number
+        if wrap(item.symbol - symbol, 16) < 0x8000:
+            self.judged_header = None
+            self.rep_refuse(number, "own or older")
+            return
+        if self.judged_header != number or all(content is not None for content in self.buffers):
+            return
+        self.judged_header = None
+        held = [content[0] for content in self.buffers if content is not None]
+        expected = after_symbol if next_symbol in held else next_symbol
+        if symbol != expected:
+            self.rep_refuse(number, "not the symbol that the kept buffer lacks")
 
     # RESET OF ONE DOMAIN
     # Modelled only while the block is stopped and idle. The nominal timing
@@ -753,7 +808,8 @@ class PrpModel:
             raise ModelError("%s reset at sample %.1f while the block is not stopped and idle" % (domain, self.now))
         cut, first, flags = replica_cut([beats for _, beats in self.rep_packets], taken, domain)
         written = {record["number"] for record in self.rep_log}
-        for number in set(range(first)) - self.rep_dropped:
+        refused = {record["number"] for record in self.rep_refusals}
+        for number in set(range(first)) - self.rep_dropped - refused:
             if (number in cut) == (number in written):
                 raise ModelError("%s reset at sample %.1f: replica packet %d is %s in the nominal timing"
                                  % (domain, self.now, number, "written" if number in written else "not written"))
@@ -772,6 +828,8 @@ class PrpModel:
         self.reset_log.append({"time": self.now, "domain": domain, "cut": cut, "first": first, "full": full,
                                "free": tuple(buffer for buffer in (0, 1) if self.buffers[buffer] is None)})
         self.buffer_reserved = [False, False]
+        self.judged_header = None
+        self.refused_symbol = None
         self.rep_epoch += 1
         self.rep_busy = False
         self.rep_next = first
@@ -807,6 +865,8 @@ class PrpModel:
         self.buffers = [None, None]
         self.buffer_reserved = [False, False]
         self.symbol_buffer = None
+        self.judged_header = None
+        self.refused_symbol = None
         self.rep_epoch += 1
         if self.rep_next < len(self.rep_packets):
             self.post(max(self.now, self.rep_packets[self.rep_next][0]), self.rep_try)
@@ -936,12 +996,26 @@ class PrpModel:
 
         # The first slot of a symbol frees every buffer whose number is
         # neither the symbol's nor one of the next two symbols' of the
-        # schedule, the last symbol's own buffer included.
+        # schedule, the last symbol's own buffer included. At the schedule's
+        # first symbol a buffer of the symbol after next is freed as well,
+        # unless the other buffer holds the next symbol.
         if item.first_in_symbol:
+            waiting = self.waiting_header()
+            next_symbol = wrap(item.symbol + item.kept[1], 16)
+            after_symbol = wrap(item.symbol + item.kept[2], 16)
             for buffer in (0, 1):
                 content = self.buffers[buffer]
                 if content is not None and wrap(content[0] - item.symbol, 16) not in item.kept:
                     self.release_buffer(buffer)
+            if item.first_of_schedule:
+                for buffer in (0, 1):
+                    content = self.buffers[buffer]
+                    other = self.buffers[1 - buffer]
+                    other_next = other is not None and other[0] == next_symbol
+                    if content is not None and content[0] == after_symbol and not other_next:
+                        self.release_buffer(buffer)
+            if waiting is not None:
+                self.judge_header(item, waiting, next_symbol, after_symbol)
             self.symbol_buffer = None
             for buffer in (0, 1):
                 content = self.buffers[buffer]

@@ -852,5 +852,118 @@ class ReplicaBufferTest(unittest.TestCase):
         self.assertEqual(model.hazards(), [])
 
 
+# REPLICAS AT A FIRST SLOT
+def flat_segments(case):
+    flat = prp.pack_entry(prp.DELAY_FIELDS, d0=30 << 28)
+    case.cfg = [(at, prp.segments_packet((beats[0][0] >> 48) & 0x7, flat, 0), "SEGMENTS without rates")
+                if gen_cases.packet_kind(beats) == prp.SEGMENTS else (at, beats, note)
+                for at, beats, note in case.cfg]
+
+
+def skips_after(model, time):
+    return {entry["symbol"]: entry["skip"] for entry in model.slot_log if entry["start"] > time}
+
+
+def written_after(model, time):
+    return [record for record in model.rep_log if record["began"] >= time]
+
+
+class ReplicaRefusalTest(unittest.TestCase):
+    # A one-symbol schedule of L stops while the replicas of L + 1 and L + 2
+    # are sent, so the buffers hold L and L + 1 and the header of L + 2
+    # waits. The new schedule runs from L - 2, and firmware sends its
+    # replicas from S1 on.
+    def restart(self, m_sym, stop_at_once):
+        case = control_case("restart", 0x03, 1, [3, 4, 5])
+        flat_segments(case)
+        dry = case.dry_run(LENGTH)
+        case.send(gen_cases.stop_point(dry, case, 3, 4, final=True), prp.control_packet(0), "CONTROL stop")
+        dry = case.dry_run(LENGTH)
+        self.assertEqual(processed(dry), [case.symbol_number(3)])
+        restart = dry.end_time + 2 * prp.HAZARD_MARGIN
+        first = case.symbol_number(1)
+        case.send(restart, prp.schedule_packet(case.symbol_start(6), first, 0x03, m_sym, m_sym, 1),
+                  "SCHEDULE from L - 2")
+        case.send(restart, prp.control_packet(1), "CONTROL run")
+        if stop_at_once:
+            case.send(restart, prp.control_packet(0), "CONTROL stop in occasion 0")
+        zeros = [np.zeros(prp.USEFUL_LENGTH, dtype=np.int64)] * prp.SLOTS
+        for offset in (1, 2, 3):
+            case.rep.append((int(restart), prp.replica_packet(first + offset, zeros, zeros), "S%d" % offset))
+        if not stop_at_once:
+            dry = case.dry_run(LENGTH)
+            later = gen_cases.boundary_window(dry, first + 3)[1]
+            closing = gen_cases.boundary_window(dry, first + 4)[0]
+            case.send((later + closing) / 2, prp.control_packet(0), "CONTROL stop after S3")
+        return case, restart, first
+
+    def test_restart_below_frees_both_buffers_and_refuses_the_waiting_packet(self):
+        case, restart, first = self.restart(1, stop_at_once=False)
+        model = case.dry_run(LENGTH)
+        skips = skips_after(model, restart)
+        self.assertEqual([skips.get(first + offset) for offset in range(4)], [prp.FLAG_REPLICA_MISSING, 0, 0, 0])
+
+        # S1 and S2 are both written before S1 is due, so S0 left no buffer
+        # kept, and L + 2 was refused at S0's first slot.
+        s0_start = slot_starts(model, first)[0]
+        s1_start = slot_starts(model, first + 1)[0]
+        written = written_after(model, restart)
+        self.assertEqual([record["symbol"] for record in written], [first + 1, first + 2, first + 3])
+        self.assertLess(written[1]["done"] + prp.HAZARD_MARGIN, s1_start)
+        self.assertEqual([(record["symbol"], record["began"]) for record in model.rep_refusals],
+                         [(first + 4, s0_start)])
+
+        # The arrival check keys replicas by number, so the resent replica of
+        # L is held against the first schedule's use of L.
+        self.assertEqual(model.hazards(), ["replica of symbol %d arrives within %d samples of its use"
+                                           % (first + 2, prp.HAZARD_MARGIN)])
+
+    def test_replica_sent_again_is_refused_once_old(self):
+        case = control_case("again", 0x03, 1, [1, 2, 3, 4, 5, 6])
+        case.replica(2, at=case.symbol_start(3) + 10, note="S1 again")
+        dry = case.dry_run(LENGTH)
+        case.send(gen_cases.stop_point(dry, case, 6, 7, final=True), prp.control_packet(0), "CONTROL stop")
+        model = case.dry_run(LENGTH)
+        symbols = [case.symbol_number(index) for index in range(1, 7)]
+        self.assertEqual(processed(model), symbols)
+        self.assertEqual([entry["skip"] for entry in model.slot_log], [0] * 12)
+        self.assertEqual([record["symbol"] for record in model.rep_log], symbols)
+        self.assertEqual([(record["symbol"], record["began"]) for record in model.rep_refusals],
+                         [(symbols[1], slot_starts(model, symbols[3])[0])])
+        self.assertEqual(model.hazards(), [])
+
+    # R2 is not held back by the stop, so S1 finds a buffer.
+    def test_stop_pending_keeps_the_waiting_header(self):
+        case, restart, first = self.restart(2, stop_at_once=True)
+        model = case.dry_run(LENGTH)
+        skips = skips_after(model, restart)
+        self.assertEqual([skips.get(first + offset) for offset in range(3)], [prp.FLAG_REPLICA_MISSING, 0, None])
+        s0_start = slot_starts(model, first)[0]
+        written = written_after(model, restart)
+        self.assertEqual([(record["symbol"], record["began"]) for record in written[:2]],
+                         [(first + 4, s0_start), (first + 1, written[0]["done"])])
+        self.assertEqual(model.rep_refusals, [])
+        self.assertFalse(model.running)
+
+    # Replicas sent at once leave a header waiting at S0, which S1 takes.
+    def test_in_order_stream_is_not_affected(self):
+        for mask, p_sym, paced in ((0x03, 1, True), (0x03, 1, False), (0x07, 3, True), (0x07, 3, False)):
+            with self.subTest(mask=mask, p_sym=p_sym, paced=paced):
+                indices = list(range(1, 1 + 4 * p_sym, p_sym))
+                case = control_case("order", mask, p_sym, indices)
+                if not paced:
+                    case.rep = [(0, beats, note) for _, beats, note in case.rep]
+                dry = case.dry_run(LENGTH)
+                case.send(gen_cases.stop_point(dry, case, indices[-1], indices[-1] + p_sym, final=True),
+                          prp.control_packet(0), "CONTROL stop")
+                model = case.dry_run(LENGTH)
+                symbols = [case.symbol_number(index) for index in indices]
+                self.assertEqual(processed(model), symbols)
+                self.assertEqual({entry["skip"] for entry in model.slot_log}, {0})
+                self.assertEqual([record["symbol"] for record in model.rep_log], symbols)
+                self.assertEqual(model.rep_refusals, [])
+                self.assertEqual(model.hazards(), [])
+
+
 if __name__ == "__main__":
     unittest.main()
