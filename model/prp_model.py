@@ -563,6 +563,7 @@ class PrpModel:
         self.rep_dropped = set()
         self.judged_header = None
         self.refused_symbol = None
+        self.decided_symbol = None
         self.rep_refusals = []
 
         self.events = []
@@ -739,11 +740,15 @@ class PrpModel:
         if parsed is None:
             self.sticky |= FLAG_BAD_PACKET
             self.rep_log.append(record)
-        elif self.refused_symbol == record["symbol"]:
+        elif self.refused_symbol == record["symbol"] or self.decided_old(record["symbol"]):
             self.refused_symbol = None
             for refusal in self.rep_refusals:
-                if refusal["number"] == number:
+                if refusal["number"] == number and "done" not in refusal:
                     refusal.update(began=began, done=self.now)
+                    break
+            else:
+                self.rep_refusals.append({"number": number, "at": at, "judged": self.now, "began": began,
+                                          "done": self.now, "symbol": record["symbol"], "reason": "old at its commit"})
         else:
             self.refused_symbol = None
             self.rep_log.append(record)
@@ -769,7 +774,11 @@ class PrpModel:
 
     # A refused packet still takes a freed buffer, and its commit leaves the
     # buffer empty. The refusal lasts until the next commit, and the number
-    # must match.
+    # must match. While the schedule goes on, a packet of the last symbol
+    # decided or an older one is refused at its commit as well.
+    def decided_old(self, symbol):
+        return self.decided_symbol is not None and wrap(self.decided_symbol - symbol, 16) < 0x8000
+
     def rep_refuse(self, number, reason):
         at, beats = self.rep_packets[number]
         self.refused_symbol = beats[0][0] & 0xFFFF
@@ -777,20 +786,17 @@ class PrpModel:
                                   "symbol": self.refused_symbol, "reason": reason})
 
     # WAITING HEADER AT A FIRST SLOT
-    # Nothing is refused while a stop is pending. A header that waited at
-    # the schedule's first symbol is judged at the first of these first
-    # slots that leaves a buffer free, so a replica sent beyond a stop can
-    # never take the buffer that the new schedule's next symbol needs.
-    def judge_header(self, item, number, next_symbol, after_symbol):
-        if not self.run_flag:
+    # Nothing is refused at the last symbol before a stop. A header that
+    # waited at the schedule's first symbol is judged at the first of these
+    # first slots that leaves a buffer free, so a replica sent beyond a stop
+    # can never take the buffer that the new schedule's next symbol needs.
+    def judge_header(self, item, number, next_symbol, after_symbol, goes_on):
+        if not goes_on:
+            self.judged_header = None
             return
         symbol = self.rep_packets[number][1][0][0] & 0xFFFF
         if item.first_of_schedule:
             self.judged_header = number
-        if wrap(item.symbol - symbol, 16) < 0x8000:
-            self.judged_header = None
-            self.rep_refuse(number, "own or older")
-            return
         if self.judged_header != number or all(content is not None for content in self.buffers):
             return
         self.judged_header = None
@@ -830,6 +836,7 @@ class PrpModel:
         self.buffer_reserved = [False, False]
         self.judged_header = None
         self.refused_symbol = None
+        self.decided_symbol = None
         self.rep_epoch += 1
         self.rep_busy = False
         self.rep_next = first
@@ -867,6 +874,7 @@ class PrpModel:
         self.symbol_buffer = None
         self.judged_header = None
         self.refused_symbol = None
+        self.decided_symbol = None
         self.rep_epoch += 1
         if self.rep_next < len(self.rep_packets):
             self.post(max(self.now, self.rep_packets[self.rep_next][0]), self.rep_try)
@@ -980,6 +988,7 @@ class PrpModel:
 
     def stop(self):
         self.running = False
+        self.decided_symbol = None
         self.in_gap = False
         self.due_item = None
         self.held_item = None
@@ -1007,6 +1016,10 @@ class PrpModel:
                 content = self.buffers[buffer]
                 if content is not None and wrap(content[0] - item.symbol, 16) not in item.kept:
                     self.release_buffer(buffer)
+            # a second buffer of the symbol's number
+            contents = [self.buffers[buffer] for buffer in (0, 1)]
+            if all(content is not None and content[0] == item.symbol for content in contents):
+                self.release_buffer(1)
             if item.first_of_schedule:
                 for buffer in (0, 1):
                     content = self.buffers[buffer]
@@ -1014,8 +1027,10 @@ class PrpModel:
                     other_next = other is not None and other[0] == next_symbol
                     if content is not None and content[0] == after_symbol and not other_next:
                         self.release_buffer(buffer)
+            goes_on = self.run_flag or not item.last_in_occasion
             if waiting is not None:
-                self.judge_header(item, waiting, next_symbol, after_symbol)
+                self.judge_header(item, waiting, next_symbol, after_symbol, goes_on)
+            self.decided_symbol = item.symbol if goes_on else None
             self.symbol_buffer = None
             for buffer in (0, 1):
                 content = self.buffers[buffer]

@@ -932,16 +932,26 @@ class ReplicaRefusalTest(unittest.TestCase):
                          [(symbols[1], slot_starts(model, symbols[3])[0])])
         self.assertEqual(model.hazards(), [])
 
-    # R2 is not held back by the stop, so S1 finds a buffer.
-    def test_stop_pending_keeps_the_waiting_header(self):
+    # A stop sent with the run ends the schedule with occasion 0. With two
+    # symbols to an occasion S1 still needs a buffer, so L + 2 is refused;
+    # with one, S0 is the last symbol and L + 2 is kept.
+    def test_stop_pending_refuses_only_while_the_occasion_goes_on(self):
         case, restart, first = self.restart(2, stop_at_once=True)
         model = case.dry_run(LENGTH)
         skips = skips_after(model, restart)
         self.assertEqual([skips.get(first + offset) for offset in range(3)], [prp.FLAG_REPLICA_MISSING, 0, None])
         s0_start = slot_starts(model, first)[0]
+        self.assertEqual([(record["symbol"], record["began"]) for record in model.rep_refusals],
+                         [(first + 4, s0_start)])
+        self.assertFalse(model.running)
+
+        case, restart, first = self.restart(1, stop_at_once=True)
+        model = case.dry_run(LENGTH)
+        skips = skips_after(model, restart)
+        self.assertEqual([skips.get(first + offset) for offset in range(2)], [prp.FLAG_REPLICA_MISSING, None])
+        s0_start = slot_starts(model, first)[0]
         written = written_after(model, restart)
-        self.assertEqual([(record["symbol"], record["began"]) for record in written[:2]],
-                         [(first + 4, s0_start), (first + 1, written[0]["done"])])
+        self.assertEqual([(record["symbol"], record["began"]) for record in written[:1]], [(first + 4, s0_start)])
         self.assertEqual(model.rep_refusals, [])
         self.assertFalse(model.running)
 
