@@ -33,7 +33,7 @@ early: $(PLACE_DB)
 
 # LANDING CHECK
 ci: model-test bench eco-bench eco2-bench eco3-bench grade-bench grade-bench-1000 grade-eco-bench eco4-bench grade-eco2-bench \
-    eco5-bench grade-eco3-bench eco6-bench grade-eco4-bench predictor-due-bench \
+    eco5-bench grade-eco3-bench eco6-bench grade-eco4-bench eco7-bench grade-eco5-bench predictor-due-bench \
     mutants place check-floorplan \
     equivalence early \
     grade-place grade-floorplan grade-equivalence grade-early
@@ -244,16 +244,16 @@ signoff-space:
 
 signoff: signoff-space
 	+$(MAKE) --no-print-directory $(foreach release,$(RELEASES),$($(release).views))
-	$(call signoff_releases,$(RELEASES),the twelve sign-off runs and every own check on the twelve databases)
+	$(call signoff_releases,$(RELEASES),the fourteen sign-off runs and every own check on the fourteen databases)
 
-# Release 1.8 alone, both products, for quick runs. Its misses go to a file
+# Release 1.9 alone, both products, for quick runs. Its misses go to a file
 # of their own, so that the full run's list stays.
-PRODUCT_RELEASES := ECO6 GECO4
+PRODUCT_RELEASES := ECO7 GECO5
 
 signoff-products: SIGNOFF_MISSES := $(BUILD_DIR)/signoff_products_misses.txt
 signoff-products: signoff-space
 	+$(MAKE) --no-print-directory $(foreach release,$(PRODUCT_RELEASES),$($(release).views))
-	$(call signoff_releases,$(PRODUCT_RELEASES),the two sign-off runs of release 1.8 and every own check on its two databases)
+	$(call signoff_releases,$(PRODUCT_RELEASES),the two sign-off runs of release 1.9 and every own check on its two databases)
 
 # 1.1 GHZ SPEED GRADE
 # Release 1.2's sources with the reset-flag fix as a third patch, and the
@@ -371,7 +371,7 @@ grade-early: grade-place
 # make variables of the entry in their order. An entry with a period (ps)
 # belongs to the 1.1 GHz product, and its design file is made for that
 # period.
-RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO ECO4 GECO2 ECO5 GECO3 ECO6 GECO4
+RELEASES := MAIN ECO ECO2 GRADE ECO3 GECO ECO4 GECO2 ECO5 GECO3 ECO6 GECO4 ECO7 GECO5
 
 ECO_PATCH   := eco/replica_cut.patch
 ECO2_PATCH  := eco/loop_state.patch
@@ -379,6 +379,7 @@ ECO3_PATCH  := eco/report_once.patch
 ECO4_PATCH  := eco/result_stream.patch
 ECO5_PATCH  := eco/port_faults.patch
 ECO6_PATCH  := eco/replica_overtake.patch
+ECO7_PATCH  := eco/replica_restart.patch
 ECO_SOURCES := design.json $(wildcard rtl/*.v tb/*.sv)
 
 release_dirs = BUILD_DIR=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports HASH_DIR=$(1)/hash \
@@ -574,6 +575,38 @@ GECO4.variables  = $(call grade_eco_variables,GECO4,eco18) ECO_HOLD_LEAF_PEERS=1
                    ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16 ECO_SEARCH_THREADS=1
 GECO4_PICTURE_MARK ?= eco18_*
 
+# Release 1.9 at 1.0 GHz: the eighth patch on release 1.8's database, with
+# release 1.8's settings
+ECO7.release   := 1.9 (1.0 GHz)
+ECO7.target    := eco7
+ECO7.from      := ECO6
+ECO7.patches   := $(ECO6.patches) $(ECO7_PATCH)
+ECO7.source    := build/eco7/src
+ECO7.build     := build/$(DESIGN)_eco7
+ECO7.config    := signoff/doubs_prp_eco7.toml
+ECO7.variables  = ECO_START_DB=$(ECO7.start) ECO_PREFIX=eco19 ECO_DIFF_ARGS=--through-input-buffers \
+                  $(call release_rtl,$(ECO7_SRC)) SIM_BENCH_DIR=$(ECO7_SRC)/tb \
+                  ECO_MODE_TIMING=1 ECO_ELECTRICAL_CHECK=1 ECO_HOLD_REPAIR_MODES="func shift" ECO_NEW_CELL_VT=R \
+                  ECO_NET_BUFFERS="$(ECO7_NET_BUFFERS)" ECO_REPAIR_PARASITICS=placement \
+                  ECO_PLACE_FANOUT_LIMIT=16 ECO_HOLD_LEAF_PEERS=1 \
+                  ECO_LEAF_SINKS=spread ECO_LEAF_SINK_RADIUS_UM=15 SYNTH_LIKE=$(MAIN_CHOICES) ECO_SEARCH_THREADS=1 \
+                  CONFIG=$(ECO7_CONFIG)
+ECO7_PICTURE_MARK ?= eco19_*
+
+# Release 1.9 at 1.1 GHz: the same eight patches on release 1.8's database
+# at 909 ps
+GECO5.release   := 1.9 (1.1 GHz)
+GECO5.target    := grade-eco5
+GECO5.from      := GECO4
+GECO5.patches   := $(ECO7.patches)
+GECO5.source    := build/1g1_eco5/src
+GECO5.build     := build/$(DESIGN)_1g1_eco5
+GECO5.config    := signoff/doubs_prp_1g1_eco5.toml
+GECO5.period    := $(GRADE_PERIOD_PS)
+GECO5.variables  = $(call grade_eco_variables,GECO5,eco19) ECO_HOLD_LEAF_PEERS=1 ECO_LEAF_SINKS=spread \
+                   ECO_LEAF_SINK_RADIUS_UM=15 ECO_PLACE_FANOUT_LIMIT=16 ECO_SEARCH_THREADS=1
+GECO5_PICTURE_MARK ?= eco19_*
+
 # Existing nets that the post-route electrical check found over its limit
 # less the margin, each with the buffer that goes at its driver (net, cell).
 GECO_NET_BUFFERS  ?=
@@ -610,6 +643,14 @@ ECO6_NET_BUFFERS  ?= u_loops._2922_ BUFx4f_ASAP7_75t_R
 # next scan input, and eco18_net_259, reach 326 and 315 ps of slew after
 # routing in the first layout.
 GECO4_NET_BUFFERS ?= eco18_net_190 BUFx4f_ASAP7_75t_R eco18_net_259 BUFx4f_ASAP7_75t_R
+ECO7_NET_BUFFERS  ?=
+# Release 1.9 at 1.1 GHz: u_replica._1552_, an inverter's output in the
+# replica buffers' status logic with four loads, gains five of the refused
+# commit's logic and reaches 318 ps of slew after routing in the first
+# layout (limit less margin 310 ps); _0417_, another inverter's output in
+# the replica unit (u_replica._2990_) with five loads, gains three and
+# reaches 320 ps in the second.
+GECO5_NET_BUFFERS ?= u_replica._1552_ BUFx4f_ASAP7_75t_R _0417_ BUFx4f_ASAP7_75t_R
 
 # Variables of one ECO entry $(1): the names that other targets and
 # documents read, and the fields that later entries and the phases take.
@@ -703,17 +744,17 @@ $(foreach release,$(RELEASES),$(if $($(release).from),$(eval $(call release_fiel
 
 # BENCH AT 96 LAGS
 # The products build 32 lags, where the smoke run's round on a SCHEDULE that
-# selects slot 5 skips with a note. This target builds release 1.8's sources
+# selects slot 5 skips with a note. This target builds release 1.9's sources
 # at 96 lags and plays the smoke run on cases generated for that size, in a
 # folder of its own, whose tests/cases the bench reads. The RTL instantiates
 # the kit's clock gate and mux cells, so the build takes the kit's cell
 # models. LAGS96_SRC=build/eco4/src runs release 1.6's sources the same way.
-LAGS96_SRC ?= $(ECO6_SRC)
+LAGS96_SRC ?= $(ECO7_SRC)
 LAGS96_DIR := build/lags96
 
 .PHONY: lags96-bench
 
-lags96-bench: $(ECO6_SRC)/design.json
+lags96-bench: $(ECO7_SRC)/design.json
 	rm -rf $(LAGS96_DIR)
 	mkdir -p $(LAGS96_DIR)/tests $(LAGS96_DIR)/rtl
 	$(PYTHON) model/gen_cases.py --lags 96 --out $(LAGS96_DIR)/tests/cases smoke
@@ -730,21 +771,21 @@ lags96-bench: $(ECO6_SRC)/design.json
 
 # PREDICTOR DUE COMPARE
 # The top-level bench cannot run the ring 2^25 samples past a schedule, so
-# this target runs release 1.8's predictor alone on a ring count that starts
+# this target runs release 1.9's predictor alone on a ring count that starts
 # 20,000, 2^25 + 2^22 and 2^26 + 2^22 samples past occasion 0. Each run must
 # catch up with the ring, and no occasion after the first may be staged
 # before the ring holds its first sample. DUE_SRC=DIR runs the predictor of
 # another source tree with the ring count port on the same bench.
-DUE_SRC ?= $(ECO6_SRC)
+DUE_SRC ?= $(ECO7_SRC)
 DUE_DIR := build/predictor_due
 
 .PHONY: predictor-due-bench
 
-predictor-due-bench: $(ECO6_SRC)/design.json
+predictor-due-bench: $(ECO7_SRC)/design.json
 	rm -rf $(DUE_DIR)
 	mkdir -p $(DUE_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module predictor_due_tb \
-	    -j 2 --Mdir $(DUE_DIR)/obj -o bench $(ECO6_SRC)/tb/predictor_due_tb.sv $(DUE_SRC)/rtl/prp_predictor.v
+	    -j 2 --Mdir $(DUE_DIR)/obj -o bench $(ECO7_SRC)/tb/predictor_due_tb.sv $(DUE_SRC)/rtl/prp_predictor.v
 	$(DUE_DIR)/obj/bench > $(DUE_DIR)/due.log 2>&1 || true
 	@grep -q '^BENCH PASS' $(DUE_DIR)/due.log || { grep -m 5 ERROR $(DUE_DIR)/due.log; echo "FAIL predictor-due-bench"; exit 1; }
 	@echo "PASS predictor-due-bench: the predictor catches up from 2^26 samples behind"

@@ -1057,6 +1057,78 @@ symbols early, the overtake hold on exactly one div4 edge with a single
 strobe of any length, the busy flags while a hit is held, and the engine's
 re-arming through resets of each domain and the combined reset.
 
+Review of release 1.9's patch
+-----------------------------
+
+One reviewer who had no part in the eighth patch read the requirements,
+the patch, the block rule and the changed interface, worked cases through
+the RTL, and ran the top-level bench and a unit bench of ``prp_clocks``,
+``prp_replica`` and ``prp_sequencer`` on 60 restart cases, beside a
+symbol-level model of the rule over 55,440 cases. Five faults. Two are
+fixed in the patch, the interface is corrected for two, and one is a stated
+consequence of the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1. Stopped schedule 96, 98, 100 (M = 1, P = 2) with 102 in a
+       buffer and 104 waiting; restart from 100 with M = P = 4 and CONTROL
+       stop sent with the run. With a stop pending no waiting packet was
+       refused, so 104 took the buffer freed at 100 and 101 came out
+       replica missing.
+     - high
+     - The waiting packet is judged unless the symbol is the last of its
+       occasion with a stop pending, when no later symbol needs the buffer
+       (interface, section Replica packets).
+     - the ``smoke`` run's restart with the stop sent with the run; the
+       model's test of both occasion shapes
+   * - M1. From idle, firmware sends the replicas of 98 and 100 before the
+       run and leaves out 99. At 98's first slot the buffer of 100 is freed,
+       because the other buffer does not hold 99, so 100 is lost as well as
+       99.
+     - medium
+     - None. At a schedule's first symbol the block cannot tell a second
+       symbol that will never come from one that waits behind a replica
+       sent beyond a stop, and the restart needs the second. The interface
+       states the rule, and firmware sends the second symbol's replica.
+     - the reviewer's unit bench
+   * - M2. K = 2, M = P = 1, the stop taken in 100, the first symbol of a
+       period. No report of 100 leaves, so firmware that takes the last
+       report's symbol (99) as the last processed counts 99 to 102 as
+       served and sends from 103; 99 to 103 are lost.
+     - medium
+     - Firmware may send every replica of the new schedule from its second
+       symbol, and does so when no report names the last symbol processed.
+       A replica of a symbol already decided is refused at its commit and a
+       second buffer of one number is freed, so the replicas sent again
+       cost only their transfer (interface, section Resets).
+     - the ``smoke`` run's restart with every replica sent again
+   * - M3. After a stop a div2 reset cuts the waiting packet, but the
+       interface still counted it among the replicas kept, so firmware
+       left it out and two symbols were lost.
+     - medium
+     - The interface says that a div2 reset cuts the waiting packet, and
+       firmware may send every replica again (M2).
+     - the ``smoke`` run's restart after a div2 reset
+   * - L1. With 100 and 101 in the buffers and 102 waiting, a restart from
+       99 and every replica sent again from 100: the second 101 was taken
+       without a judgement and held a buffer, so 103 was lost.
+     - low
+     - Fixed with M2's rule: the second 101 is refused at its commit.
+     - the ``smoke`` run's restart with every replica sent again
+
+The reviewer also checked and found sound the block rule's three parts in
+the RTL, the freed-buffer term and the watch that follows one waiting
+header, the refused packet's number taken before the port can take the
+header, restarts from L - 4 to L + 4 with occasion gaps in either schedule
+and at both div2 phases, and normal operation with every replica sent, from
+S0 or S1, paced or as fast as the port takes them.
+
 Risks
 -----
 

@@ -351,7 +351,24 @@ schedule the replica was sent for. When the first slot of a symbol is due, it
 frees every buffer whose number is neither the symbol's nor that of one of
 the next two symbols of the schedule. A replica can therefore be sent up to
 two symbols of the running schedule ahead of its own, and not for a later
-schedule while one runs. If no buffer matches when the symbol's first slot has its window, every
+schedule while one runs. At a schedule's first symbol a buffer of its third
+symbol is freed too, unless the other buffer holds its second.
+
+When a symbol's first slot is due and both buffers hold its number, the
+second is freed. Unless the symbol is the last of its occasion with a stop
+pending, two more rules then apply. Until the block stops, a packet of that
+symbol or an earlier one is refused at its commit. At a schedule's first
+symbol, and at each later first slot while the same header waits, the
+packet whose header waits in the input register is also refused once a
+buffer is free after the slot's release, unless its number is that of the
+next symbol that the kept buffer does not hold (the next symbol, or the one
+after it when the kept buffer holds the next). While both buffers stay
+kept, that decision waits for a later first slot. A refused packet still
+takes the freed buffer, but its commit leaves the buffer empty, and the
+refusal sets no flag. The refusal of a waiting packet holds until the next
+commit, and only for a packet of its number.
+
+If no buffer matches when the symbol's first slot has its window, every
 slot of the symbol is skipped and flagged replica-missing. Each slot is skipped in the cycle in which its own window is
 in the ring, where it would have streamed, so its skip record never replaces
 the slot's previous record sooner than a streamed symbol would.
@@ -567,19 +584,26 @@ this order:
 
 The segments need not be sent again, because the state table and the
 register of active segment sets are kept. After CONTROL stop, and after a
-div2 or div4 reset, the buffer of the last symbol that the stopped schedule
+div2 or div4 reset, the replica of the last symbol that the stopped schedule
 processed and the replicas sent for symbols that it did not reach stay in
-their buffers until the first symbol of the new schedule is due. They are
-freed then, whatever the new schedule's symbol numbers, except a buffer
-whose number is that of one of the new schedule's first three symbols,
-which serves that symbol (section Replica packets). A replica of the
-stopped schedule that still waits in the port then takes a freed buffer,
-and is freed by the same rule when the new schedule's second symbol is due.
-Firmware starts the new schedule one symbol before its first replica, and
-sends no replica again for a number that a replica beyond the stop already
-carries, so every symbol of the new schedule after its first finds its
-replica. A core reset empties both buffers instead, so every replica taken
-before it is lost.
+the block until the first symbol of the new schedule is due, two in the
+buffers and at most one waiting in the port. A div2 reset cuts the one that
+waits (section Replica packets at a div2 reset), so it is no longer among them.
+The rules of section Replica packets then decide which of them serve the
+new schedule, whatever its symbol numbers. Taken in the order sent, one of
+these replicas serves the new schedule's symbol S(j) of its number, for j
+of 1 or more, when those sent before it carry the symbols S(1) to S(j-1).
+Every other one is freed or refused.
+
+Firmware starts the new schedule one symbol before its first replica and
+sends the new schedule's replicas in order from its second symbol. Where it
+knows the last symbol processed, from the last report, it may leave out the
+replicas that serve. With K above 1 a stop before a period's last occasion
+leaves no report, and firmware then sends them all. A replica sent again for
+a symbol that is served is refused at its commit or freed at the next first
+slot, and costs only its transfer. Either way every symbol of the new schedule after its first
+finds its replica. A core reset empties both buffers instead, so every
+replica taken before it is lost.
 
 The results of the new schedule are then exactly those of a block that holds
 the same segments and gains and starts from zero loop state on the same

@@ -483,6 +483,18 @@ within a fixed number of cycles of the faster side:
   the hand-over takes.
 * The slot of a held overtake hit is registered with the hit, so a job that
   starts while the hit is held does not take it over.
+* The sequencer reads the replica port's waiting header, a flag and the
+  symbol number, at a symbol's first slot. A header waits only while
+  neither buffer is free, and it stays in the input register while it
+  waits, so the packet that takes the buffer freed at that slot is the one
+  judged. A refusal is held on the core side with the packet's number and
+  applied at the packet's commit, so the div2 port keeps no state of it.
+* The sequencer reads the configuration unit's run bit and the predictor's
+  idle flag as levels. A stop taken just before or after a first slot
+  changes only which of the replica rules that slot applies, and the
+  refusal of old replicas ends a few cycles after the predictor stops,
+  long before firmware sends the next schedule's replicas (Doubs-PRP
+  interface, section Replica packets).
 
 The three resets are the only asynchronous inputs.
 
