@@ -644,13 +644,23 @@ ECO6_NET_BUFFERS  ?= u_loops._2922_ BUFx4f_ASAP7_75t_R
 # routing in the first layout.
 GECO4_NET_BUFFERS ?= eco18_net_190 BUFx4f_ASAP7_75t_R eco18_net_259 BUFx4f_ASAP7_75t_R
 ECO7_NET_BUFFERS  ?=
-# Release 1.9 at 1.1 GHz: u_replica._1552_, an inverter's output in the
-# replica buffers' status logic with four loads, gains five of the refused
-# commit's logic and reaches 318 ps of slew after routing in the first
-# layout (limit less margin 310 ps); _0417_, another inverter's output in
-# the replica unit (u_replica._2990_) with five loads, gains three and
-# reaches 320 ps in the second.
-GECO5_NET_BUFFERS ?= u_replica._1552_ BUFx4f_ASAP7_75t_R _0417_ BUFx4f_ASAP7_75t_R
+# Release 1.9 at 1.1 GHz: the inverters u_replica._3370_ to _3399_ of the
+# replica unit drive up to four loads each in the start. The refused
+# commit's compare adds three loads to eleven of them, and
+# those nets reach 308 to 321 ps of slew after routing (limit 320 ps, less
+# the stage's margin 310 ps): the post-route electrical check stopped the
+# layouts on u_replica._1552_, _1548_ and _1549_, the sign-off command's
+# extraction put u_replica._1546_ at 321.4 ps where the stage's check saw
+# 310.0 ps, and _0417_, another inverter's output in the replica unit
+# (u_replica._2990_), gains three loads and reached 320 ps. Each drives one
+# buffer at its driver.
+GECO5_NET_BUFFERS ?= _0417_ BUFx4f_ASAP7_75t_R \
+                     u_replica._1538_ BUFx4f_ASAP7_75t_R u_replica._1539_ BUFx4f_ASAP7_75t_R \
+                     u_replica._1541_ BUFx4f_ASAP7_75t_R u_replica._1543_ BUFx4f_ASAP7_75t_R \
+                     u_replica._1544_ BUFx4f_ASAP7_75t_R u_replica._1546_ BUFx4f_ASAP7_75t_R \
+                     u_replica._1548_ BUFx4f_ASAP7_75t_R u_replica._1549_ BUFx4f_ASAP7_75t_R \
+                     u_replica._1551_ BUFx4f_ASAP7_75t_R u_replica._1552_ BUFx4f_ASAP7_75t_R \
+                     u_replica._1553_ BUFx4f_ASAP7_75t_R
 
 # Variables of one ECO entry $(1): the names that other targets and
 # documents read, and the fields that later entries and the phases take.

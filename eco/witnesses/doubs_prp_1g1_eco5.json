@@ -569,6 +569,6 @@
 "register u_sequencer.waiting_next$_DFF_P_"
 ]
 },
-"generator": "scripts/record_witnesses.py record, from build/doubs_prp_1g1_eco5/results/eco_compare.json and the proof's rounds of the build whose routed DEF has MD5 9ee04922589599ff1e875be637708f4c (make grade-eco5)",
+"generator": "scripts/record_witnesses.py record, from build/doubs_prp_1g1_eco5/results/eco_compare.json and the proof's rounds of the build whose routed DEF has MD5 751842164bb25c438b9fc7dec95cb1ec (make grade-eco5)",
 "rounds": []
 }
