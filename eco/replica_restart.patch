@@ -433,7 +433,7 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
      if (error_count == 0) note("schedule rounds: reports as specified");
    endtask
  
-@@ -5054,6 +5055,309 @@
+@@ -5054,6 +5055,357 @@
                                           BEYOND_RESTART + 16'd1, BEYOND_RESTART + 16'd5));
    endtask
  
@@ -460,6 +460,9 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 +  // A last trial restarts with one occasion of four symbols from L, CONTROL
 +  // run and stop sent back to back, and only L + 3 sent after the stop. Its
 +  // report must count four symbols and carry no flag.
++  //
++  // Another restarts from L with one symbol every three, so that only S0
++  // finds its replica in the block and the waiting L + 2 must be refused.
 +  localparam logic [15:0] RESTART_REFERENCE = 16'd27642;
 +  localparam logic [15:0] RESTART_FIRST = 16'd27658;
 +  localparam logic [15:0] RESTART_STEP = 16'd16;       // symbols between trials
@@ -689,6 +692,50 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 +    stop_first_beat = beat_log_count;
 +  endtask
 +
++  // The stopped schedule from first, then one symbol every three from L
++  // (M = 1, P = 3, K = 1), stopped after the report of L + 3. L is kept for
++  // S0, L + 1 is freed, and the waiting L + 2, which the next symbol does
++  // not need, must be refused so that the replica of L + 3 finds a buffer.
++  task automatic restart_gap_trial(input logic [15:0] first, input logic [7:0] slots);
++    string label;
++    logic [7:0] counts [16];
++    logic [7:0] flags [16];
++    logic [15:0] last;
++    longint restart_abs;
++    longint stop_edge;
++    int header;
++    last = first + 16'd3;
++    label = $sformatf("every third symbol from %0d after a stop at %0d", last, last);
++    restart_stopped(label, first, slots);
++
++    restart_abs = samples_sent + STOP_LEAD;
++    for (longint i = -COPY_BEFORE; i < BEYOND_COPY; i++) begin
++      smp_mem[(restart_abs + i) % SMP_DEPTH] = restart_samples[i + COPY_BEFORE];
++    end
++    append_control(1'b0, 1'b1);
++    restart_segments(slots, last);
++    copy_replica(last + 16'd3);
++    stop_first_beat = beat_log_count;
++    send_schedule(restart_abs, last, slots, 1, 3, 1);
++    append_control(1'b1, 1'b0);
++    wait_samples(restart_abs);
++    stop_mark = core_edges;
++
++    // stop in the gap after the second occasion's report
++    wait_report(label, highest_slot(slots), last + 16'd3, 8, header);
++    append_control(1'b0, 1'b0);
++    stop_edge = core_edges;
++    wait_result_quiet(4000, 40000);
++    counts = '{default: 8'd1};
++    flags = '{default: 8'h00};
++    check_round_reports(label, slots, last, 2, 3, counts, flags, stop_edge + cycles_for_ns(4 * SYMBOL_NS));
++    if (rep_active || rep_next != rep_packets) begin
++      fail($sformatf("%s: replica %0d not taken by the end of the schedule (tready %0b, %0d beats taken)", label,
++                     rep_mem[rep_start[rep_active ? rep_next - 1 : rep_next]][15:0], rep_tready, rep_beat_in_packet));
++    end
++    stop_first_beat = beat_log_count;
++  endtask
++
 +  task automatic restart_near_last_round();
 +    string label;
 +    longint reference_abs;
@@ -736,6 +783,7 @@ diff -ru a/tb/doubs_prp_tb.sv b/tb/doubs_prp_tb.sv
 +    restart_occasion_trial(RESTART_FIRST + 6 * RESTART_STEP, RESTART_SLOTS);
 +    restart_trial(RESTART_FIRST + 7 * RESTART_STEP, RESTART_SLOTS, -1, 0, 1'b0, 1'b0);
 +    restart_trial(RESTART_FIRST + 8 * RESTART_STEP, RESTART_SLOTS, -1, 0, 1'b0, 1'b1);
++    restart_gap_trial(RESTART_FIRST + 9 * RESTART_STEP, RESTART_SLOTS);
 +    append_control(1'b0, 1'b1);
 +    if (error_count == 0) note("restart near the last symbol: every symbol after the first correlated as in the reference run");
 +  endtask
