@@ -89,6 +89,21 @@ doubs_prp_1g1_eco4,setup_slack_ns,0.014566
 doubs_prp_1g1_eco4,synth_cells,58438
 doubs_prp_1g1_eco4,timed_endpoints,56954
 doubs_prp_1g1_eco4,wire_length_um,422748
+doubs_prp_1g1_eco5,bench_switch_cycles,9
+doubs_prp_1g1_eco5,bench_symbol_cycles,8264
+doubs_prp_1g1_eco5,cell_area_um2,10078.6
+doubs_prp_1g1_eco5,core_area_um2,34410.7
+doubs_prp_1g1_eco5,die_area_um2,36065.1
+doubs_prp_1g1_eco5,excepted_endpoints,12
+doubs_prp_1g1_eco5,exceptions,8
+doubs_prp_1g1_eco5,hold_slack_ns,0.004487
+doubs_prp_1g1_eco5,max_delays_ns,0.909
+doubs_prp_1g1_eco5,period_ns,0.909
+doubs_prp_1g1_eco5,power_mw,69.8168
+doubs_prp_1g1_eco5,setup_slack_ns,0.014566
+doubs_prp_1g1_eco5,synth_cells,58580
+doubs_prp_1g1_eco5,timed_endpoints,57086
+doubs_prp_1g1_eco5,wire_length_um,434275
 doubs_prp_eco,bench_switch_cycles,9
 doubs_prp_eco,bench_symbol_cycles,8264
 doubs_prp_eco,cell_area_um2,9587.21
@@ -179,3 +194,18 @@ doubs_prp_eco6,setup_slack_ns,0.033603
 doubs_prp_eco6,synth_cells,56536
 doubs_prp_eco6,timed_endpoints,56954
 doubs_prp_eco6,wire_length_um,402532
+doubs_prp_eco7,bench_switch_cycles,9
+doubs_prp_eco7,bench_symbol_cycles,8264
+doubs_prp_eco7,cell_area_um2,10004.2
+doubs_prp_eco7,core_area_um2,34410.7
+doubs_prp_eco7,die_area_um2,36065.1
+doubs_prp_eco7,excepted_endpoints,12
+doubs_prp_eco7,exceptions,8
+doubs_prp_eco7,hold_slack_ns,0.008018
+doubs_prp_eco7,max_delays_ns,1
+doubs_prp_eco7,period_ns,1
+doubs_prp_eco7,power_mw,64.6857
+doubs_prp_eco7,setup_slack_ns,0.033603
+doubs_prp_eco7,synth_cells,57102
+doubs_prp_eco7,timed_endpoints,57086
+doubs_prp_eco7,wire_length_um,421934
