@@ -1085,8 +1085,9 @@ consequence of the rule.
      - The waiting packet is judged unless the symbol is the last of its
        occasion with a stop pending, when no later symbol needs the buffer
        (interface, section Replica packets).
-     - the ``smoke`` run's restart with the stop sent with the run; the
-       model's test of both occasion shapes
+     - the model's test of both occasion shapes; the ``smoke`` run's
+       restart with the stop sent with the run has no packet to refuse
+       and passes on release 1.8 as well
    * - M1. From idle, firmware sends the replicas of 98 and 100 before the
        run and leaves out 99. At 98's first slot the buffer of 100 is freed,
        because the other buffer does not hold 99, so 100 is lost as well as

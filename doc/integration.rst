@@ -500,6 +500,78 @@ by the new chain order. Its floorplan, pin assignment and supply connection
 need no change. Firmware follows the interface's new rules after a combined
 reset and a div4 reset (Doubs-PRP interface, section Resets).
 
+Release 1.9
+-----------
+
+Release 1.9 gives both products the eighth patch (replicas kept after a
+stop that meet the restart), by functional ECOs on the databases of
+release 1.8 (Doubs-PRP release notes, release 1.9). ``make eco7-views`` and
+``make grade-eco5-views`` write the hand-off sets into
+``build/doubs_prp_eco7/views/`` and ``build/doubs_prp_1g1_eco5/views/``,
+with the same file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - against release 1.8 (1.0 GHz and 1.1 GHz)
+   * - ``doubs_prp.lef``, ``doubs_prp_pins.csv``
+     - Unchanged, byte for byte, in both products.
+   * - ``doubs_prp_func.sdc``, ``doubs_prp_shift.sdc``
+     - The same periods and port budgets. The new sinks moved the
+       median-latency reference registers. At 1.0 GHz div2 refers to
+       ``u_accum.lane_i[17]`` at 256.2 ps (SS), div4 to
+       ``u_report.entry[78]`` at 256.3 ps, ``clk_core`` to
+       ``u_correlator.g_lane[17].u_lane.shadow[32]`` at 249.1 ps and the
+       shift mode to ``u_sequencer.token_count[6]`` at 257.2 ps. At
+       1.1 GHz div2 refers to ``u_accum.bank_write_data[48]`` at 277.7 ps,
+       div4 to ``u_loops.mag_late[8]`` at 280.7 ps, ``clk_core`` to
+       ``u_correlator.g_lane[4].u_lane.shadow[12]`` at 268.7 ps and the
+       shift mode to ``u_correlator.last_s2[0]`` at 403.5 ps. The top
+       level reads the new files as they are.
+   * - ``doubs_prp.odb``, ``doubs_prp.def``, ``doubs_prp.gds``,
+       ``doubs_prp.v``
+     - 369 and 305 cells added (33 registers each, the rest gates and
+       buffers), 10 and 8 gates removed, no start cell moved or resized,
+       and 1,059 and 591 nets routed again. The new registers are scan
+       flops on existing leaf nets.
+   * - scan order
+     - The 33 new flops join the eight chains, which now hold 1,708 or
+       1,709 flops. The ECOs' register reports
+       (``reports/eco_registers.rpt`` of each build) give each new flop's
+       chain, place and neighbours. A test program written for release 1.8
+       must be generated again.
+   * - ``doubs_prp_ss.spef``, ``doubs_prp_ff.spef``
+     - Extracted again from the ECO databases.
+   * - ``doubs_prp_ss.lib``, ``doubs_prp_ff.lib``
+     - Written again, one corner a session, with the same pins. The area
+       grows to 19,777.3 um2 at 1.0 GHz (release 1.8: 19,732.7) and
+       19,851.6 um2 at 1.1 GHz (release 1.8: 19,811.1). The top-level
+       check of one path of each port group passes at both corners with
+       the new views (worst hold at FF +5.6 ps on ``cfg_tdata[54]`` at
+       1.0 GHz, +4.3 ps on ``cfg_tdata[3]`` at 1.1 GHz).
+   * - ``crossings.rpt``, ``netlist_sequence.rpt``
+     - Written again from the ECO databases (figures in the README's
+       targets table).
+
+The views were built by ``make signoff-products`` (1.0 GHz, commit
+982353d) and ``make grade-eco5-views`` (1.1 GHz, commit 3a1816d) in our
+working build, and compared file by file with those of release 1.8.
+
+Release 1.9 is not signed off. Both levels stand open on the mutation bar
+alone, with every other check of the sign-off passing (Doubs-PRP release
+notes, release 1.9, sign-off state).
+
+The top level takes release 1.9 by replacing the netlist, GDS, SPEF,
+Liberty and both constraint files of the block, and the scan test program.
+Its floorplan, pin assignment, supply connection and clock need no change.
+After a stop firmware starts the new schedule one symbol before its first
+replica and sends the new schedule's replicas from its second symbol,
+leaving out, where the last report names the last symbol processed, those
+that the replicas kept in the block serve (Doubs-PRP interface, sections
+Replica packets and Resets).
+
 Release 1.8
 -----------
 

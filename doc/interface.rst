@@ -588,11 +588,11 @@ div2 or div4 reset, the replica of the last symbol that the stopped schedule
 processed and the replicas sent for symbols that it did not reach stay in
 the block until the first symbol of the new schedule is due, two in the
 buffers and at most one waiting in the port. A div2 reset cuts the one that
-waits (section Replica packets at a div2 reset), so it is no longer among them.
-The rules of section Replica packets then decide which of them serve the
-new schedule, whatever its symbol numbers. Taken in the order sent, one of
-these replicas serves the new schedule's symbol S(j) of its number, for j
-of 1 or more, when those sent before it carry the symbols S(1) to S(j-1).
+waits (section Replica packets at a div2 reset), so it is no longer among
+them. The rules of section Replica packets then decide which of them serve
+the new schedule, whatever its symbol numbers. Taken in the order sent, one
+of these replicas serves the new schedule's symbol S(j) of its number, for
+j from 1 on, when those sent before it carry the symbols S(1) to S(j-1).
 Every other one is freed or refused.
 
 Firmware starts the new schedule one symbol before its first replica and
@@ -601,9 +601,9 @@ knows the last symbol processed, from the last report, it may leave out the
 replicas that serve. With K above 1 a stop before a period's last occasion
 leaves no report, and firmware then sends them all. A replica sent again for
 a symbol that is served is refused at its commit or freed at the next first
-slot, and costs only its transfer. Either way every symbol of the new schedule after its first
-finds its replica. A core reset empties both buffers instead, so every
-replica taken before it is lost.
+slot, and costs only its transfer. Either way every symbol of the new
+schedule after its first finds its replica. A core reset empties both
+buffers instead, so every replica taken before it is lost.
 
 The results of the new schedule are then exactly those of a block that holds
 the same segments and gains and starts from zero loop state on the same

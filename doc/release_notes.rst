@@ -7,13 +7,115 @@ satellite's predicted delay and phase, correlates them against a sign replica
 at 32 lags, adds the lag sums coherently across PRS occasions and closes
 second-order delay and phase loops on the residual. It is one flat
 ASAP7 block of 60,012 placed cells and nine SRAM macros, with a 1.0 GHz core
-clock and a die of 231.498 x 155.790 um. Release 1.8 gives both products a
-seventh patch that fixes two faults of release 1.7 at the ports and one of
-the same cause found by reading the RTL, as two functional ECOs on release
-1.7's routed databases: level ``doubs_prp_eco6`` for the 1.0 GHz product
-and ``doubs_prp_1g1_eco4`` for the 1.1 GHz product, on the same die and
-pins. Releases 1.0 to 1.7 are superseded, and their known faults are listed
-below.
+clock and a die of 231.498 x 155.790 um. Release 1.9 gives both products an
+eighth patch for the replicas that a stop leaves in the block, as two
+functional ECOs on release 1.8's routed databases: level ``doubs_prp_eco7``
+for the 1.0 GHz product and ``doubs_prp_1g1_eco5`` for the 1.1 GHz
+product, on the same die and pins. Releases 1.0 to 1.8 are superseded, and
+their known faults are listed below.
+
+Release 1.9
+-----------
+
+Release 1.9 fixes one fault that release 1.8 shows at its ports, in both
+products, at its cause (run record "Release 1.9: replicas kept after a stop
+meet the restart"):
+
+* A restart whose first symbols meet the replicas kept after a stop no
+  longer loses later symbols. At a schedule's first symbol a buffer of its
+  third symbol is freed unless the other holds its second. The packet whose
+  header waits in the replica port then is refused, once a buffer is free,
+  unless it carries the next symbol that the kept buffer lacks, and a
+  packet committed for a symbol already decided is refused too. Both
+  buffers of one number free the second at the first slot. Neither refusal
+  is made at the last symbol of an occasion with a stop pending.
+
+The same cause, a buffer kept or a packet taken for a number without
+regard to whether a later symbol's replica then finds a buffer, was found
+in three more places, all fixed by the same rules: a replica sent again for
+a symbol already served held a buffer until the symbol after next, two
+buffers of one number were both kept, and a stop sent with the run let the
+waiting packet take the buffer of a later symbol of the same occasion.
+
+A review of the patch found five faults (design review, release 1.9's
+patch). Two are fixed in it, the interface is corrected for two, and one is
+a stated consequence of the rule: a schedule started from idle whose
+second symbol has no replica loses its third as well when that replica
+came first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz (``make eco7``)
+     - 1.1 GHz (``make grade-eco5``)
+   * - cells added, of them gates and registers of the patch
+     - 369 (203 and 33)
+     - 305 (190 and 33)
+   * - gates removed; start cells moved or resized
+     - 10; none
+     - 8; none
+   * - nets routed again
+     - 1,059
+     - 591
+   * - scan chains
+     - eight of 1,708 or 1,709 flops
+     - eight of 1,708 or 1,709 flops
+
+Ports, pins, pin order, outline and the placement and clock tree cells of
+the start are kept. After a stop firmware starts the new schedule one
+symbol before its first replica and sends the new schedule's replicas from
+its second symbol, leaving out, where the last report names the last
+symbol processed, those that the replicas kept in the block serve
+(interface, section Resets).
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Release 1.9 is **not signed off**. In the record runs of both levels every
+check passes but the mutation bar, 25 of 30 caught against 26, with 20 of
+20 in control logic, which stands in ``signoff/pending`` (the runs were
+made before that row existed, so they print SIGNOFF FAIL on that bar
+alone). The five survivors are release 1.8's, at the same places, and none
+lies in the eighth patch's lines; survivor 1 sits in a term of the report's
+overrun logic that is zero on every edge that reads it. The frozen check
+against release 1.8's DEF, the goals, timing in both modes at SS and FF,
+the two planted faults, equivalence, the gate simulations, DRC, LVS, and
+power and drop at SS pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - setup at SS
+     - +33.6 ps
+     - +14.6 ps at 909 ps
+   * - hold at FF
+     - +8.0 ps, both modes
+     - +4.5 ps in the shift mode, +10.2 ps in the functional mode
+   * - port skew
+     - 14.2 ps
+     - 11.3 ps
+   * - power and drop at SS
+     - 64.69 mW, 1.85%
+     - 69.82 mW, 2.03%
+   * - placed cells
+     - 62,816
+     - 63,282
+
+Every own check passes on both databases (idle share 14.7% at SS at both
+periods, SLVT 4.9% and 1.3%, worst crossing skew 52.8 and 70.5 ps). The
+probes pass on release 1.9's sources at both periods and on both routed
+netlists.
+
+Known faults of release 1.9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A held overtake hit carries one slot. If ``div_strobe`` holds the div4
+  clock off across two drains, so that hits of two slots are held at once,
+  the first slot's overrun flag is lost.
 
 Release 1.8
 -----------
@@ -112,6 +214,12 @@ netlists.
 Known faults of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* A restart after a stop whose first symbols meet the replicas kept in the
+  block loses later symbols: from two below the last symbol processed, the
+  kept buffer of the third symbol and the replica waiting in the port hold
+  both buffers while the second symbol's replica waits, and replicas
+  beyond the stop that the interface told firmware not to send again are
+  freed. Release 1.9 fixes it.
 * A held overtake hit carries one slot. If ``div_strobe`` holds the div4
   clock off across two drains, so that hits of two slots are held at once,
   the first slot's overrun flag is lost.

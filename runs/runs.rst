@@ -339,3 +339,47 @@ wires are estimated from placement.
      - 0
      - 10,038.1
      - `Release 1.8: replica buffers after a stop and hand-offs at a strobe <s27_release_1_8.rst>`_
+   * - 28 (release 1.9, 1.0 GHz ECO)
+     - 982353d
+     - functional ECO of the eighth patch on release 1.8's routed database (run 24's layout), after five trial layouts of earlier shapes of the patch; DEF e30ed906
+     - 32
+     - +21.9 (SS, stage's timer)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,004.2
+     - `Release 1.9: replicas kept after a stop meet the restart <s28_release_1_9.rst>`_
+   * - 29 (release 1.9, 1.1 GHz ECO)
+     - 3a1816d
+     - the same on run 25's layout with twelve named buffers, after layouts that the post-route electrical check stopped and one whose first sign-off run failed slew at SS; DEF 75184216
+     - 32
+     - +9.0 (SS, 909 ps, stage's timer)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 10,078.6
+     - `Release 1.9: replicas kept after a stop meet the restart <s28_release_1_9.rst>`_
+   * - 30 (release 1.9, 1.0 GHz sign-off)
+     - 3c3e85a
+     - record run on run 28's layout, after a first run that left control mutant 92 alive
+     - 32
+     - +33.6 (SS)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 10,004.2
+     - `Release 1.9: replicas kept after a stop meet the restart <s28_release_1_9.rst>`_
+   * - 31 (release 1.9, 1.1 GHz sign-off)
+     - 3c3e85a
+     - record run on run 29's layout
+     - 32
+     - +14.6 (SS, 909 ps)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 10,078.6
+     - `Release 1.9: replicas kept after a stop meet the restart <s28_release_1_9.rst>`_
